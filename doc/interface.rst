@@ -1,0 +1,920 @@
+Lane core interface
+===================
+
+This page specifies what is seen at the ports and registers of the lane core
+(``rtmr_core``) and of its quad-lane partition (``rtmr_quad``). It is the
+document that the reference model and the testbench are written from. Cycle
+numbers are ``core_clk`` cycles unless a ``cfg_clk`` cycle is named. "Cycle
+*n*" is the clock period that ends with the rising edge at which a register
+captures the value presented during it.
+
+Lanes are numbered 0 to 15 from west to east. Lane ``l`` lives in partition
+``u_quad_q`` with ``q = l / 4`` as its local lane ``l % 4``. A bus with one
+field per lane (for example ``phy_rx_data``) holds lane ``l`` in bits
+``[W*l + W-1 : W*l]``.
+
+Ports of the top
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 10 58
+
+   * - port
+     - dir
+     - clock
+     - meaning
+   * - ``core_clk``
+     - in
+     -
+     - lane clock, 1.1 GHz
+   * - ``cfg_clk``
+     - in
+     -
+     - configuration clock, 250 MHz, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - async
+     - active-low reset of the ``core_clk`` domain
+   * - ``cfg_rst_n``
+     - in
+     - async
+     - active-low reset of the ``cfg_clk`` domain
+   * - ``phy_rx_data[639:0]``
+     - in
+     - core
+     - 40 raw bits a lane, bit 0 first on the wire
+   * - ``phy_rx_valid[15:0]``
+     - in
+     - core
+     - the lane's 40 bits are new in this cycle
+   * - ``phy_rx_idle[15:0]``
+     - in
+     - core
+     - electrical idle detected on the lane's receiver in this cycle
+   * - ``phy_tx_data[639:0]``
+     - out
+     - core
+     - 40 bits a lane, bit 0 first on the wire
+   * - ``phy_tx_valid[15:0]``
+     - out
+     - core
+     - the lane's 40 bits are presented in this cycle and are taken at its end
+   * - ``phy_tx_ready[15:0]``
+     - in
+     - core
+     - request for one transmit word, two cycles ahead (see below)
+   * - ``phy_tx_idle[15:0]``
+     - out
+     - core
+     - hold the lane's transmitter in electrical idle
+   * - ``phy_rate[47:0]``
+     - out
+     - core
+     - 3 bits a lane, the line rate of the lane's receiver and transmitter
+   * - ``cfg_in_data[31:0]``
+     - in
+     - cfg
+     - configuration request word
+   * - ``cfg_in_first``
+     - in
+     - cfg
+     - the word is the first of a packet
+   * - ``cfg_in_last``
+     - in
+     - cfg
+     - the word is the last of a packet
+   * - ``cfg_in_valid``
+     - in
+     - cfg
+     - a word is offered
+   * - ``cfg_in_ready``
+     - out
+     - cfg
+     - the word is accepted at the end of the cycle if valid is also 1
+   * - ``cfg_out_data[31:0]``
+     - out
+     - cfg
+     - configuration answer word
+   * - ``cfg_out_first``
+     - out
+     - cfg
+     - the word is the first of an answer
+   * - ``cfg_out_last``
+     - out
+     - cfg
+     - the word is the last of an answer
+   * - ``cfg_out_valid``
+     - out
+     - cfg
+     - an answer word is offered
+   * - ``cfg_out_ready``
+     - in
+     - cfg
+     - the bridge takes the answer word at the end of the cycle if valid is 1
+   * - ``scan_en``
+     - in
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in[20:0]``
+     - in
+     -
+     - chain inputs: 0 to 15 are the partitions' (4 a partition, in order),
+       16 to 19 the top's ``core_clk`` chains, 20 its ``cfg_clk`` chain
+   * - ``scan_out[20:0]``
+     - out
+     -
+     - chain outputs, numbered as ``scan_in``
+
+Ports of the partition
+----------------------
+
+The partition has no ``cfg_clk`` logic. Its reset input is synchronous to
+``core_clk`` (a registered copy of the top's synchronized reset).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - port
+     - dir
+     - meaning
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - clock and synchronous active-low reset
+   * - ``phy_rx_data[159:0]``, ``phy_rx_valid[3:0]``, ``phy_rx_idle[3:0]``
+     - in
+     - the four lanes' receive PHY ports, as at the top
+   * - ``phy_tx_data[159:0]``, ``phy_tx_valid[3:0]``, ``phy_tx_idle[3:0]``,
+       ``phy_rate[11:0]``
+     - out
+     - the four lanes' transmit PHY ports, as at the top
+   * - ``phy_tx_ready[3:0]``
+     - in
+     - as at the top
+   * - ``xbar_rx_word[159:0]``, ``xbar_rx_valid[3:0]``
+     - out
+     - received crossbar words, one a lane and cycle
+   * - ``xbar_tx_word[159:0]``, ``xbar_tx_valid[3:0]``
+     - in
+     - crossbar words for the four transmit lanes
+   * - ``evt_pulse[63:0]``
+     - out
+     - 16 event strobes a lane (table below)
+   * - ``trn_state[31:0]``
+     - out
+     - 8 bits of training state a lane
+   * - ``trn_change[3:0]``
+     - out
+     - the lane's ``trn_state`` differs from its value in the cycle before
+   * - ``reg_req_valid``, ``reg_req_write``, ``reg_req_addr[7:0]``,
+       ``reg_req_wdata[31:0]``
+     - in
+     - register request, one cycle wide
+   * - ``reg_rsp_valid``, ``reg_rsp_rdata[31:0]``
+     - out
+     - register answer, one cycle wide
+   * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in/out
+     - scan
+
+Crossbar word
+-------------
+
+Every word on ``xbar_rx_word`` and ``xbar_tx_word`` has 40 bits. The dword
+holds the first transmitted byte in bits 7 to 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 31:0
+     - dword
+     - four bytes
+   * - 35:32
+     - ctl
+     - bit ``i`` set: byte ``i`` is a control character (K code)
+   * - 36
+     - lock
+     - the source lane holds dword or header lock
+   * - 37
+     - code error
+     - the dword had an invalid code or disparity error (8b/10b), or came
+       from a packet with an invalid header (128b/150b)
+   * - 38
+     - idle
+     - electrical idle on the source lane's receiver
+   * - 39
+     - packet start
+     - at 22.5 Gbaud, the first dword of a 128b/150b packet; 0 at other rates
+
+The status bits 36 to 38 are driven in every cycle, with or without
+``xbar_rx_valid``; the dword, ``ctl`` and bit 39 are meaningful only with
+``xbar_rx_valid``.
+
+Line rates
+----------
+
+``phy_rate`` has one field of 3 bits a lane. The lane's receiver and
+transmitter always run at the same rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - line rate
+     - coding
+   * - 0
+     - 1.5 Gbaud
+     - 8b/10b
+   * - 1
+     - 3 Gbaud
+     - 8b/10b
+   * - 2
+     - 6 Gbaud
+     - 8b/10b
+   * - 3
+     - 12 Gbaud
+     - 8b/10b
+   * - 4
+     - 22.5 Gbaud (the 24G rate)
+     - 128b/150b
+   * - 5 to 7
+     - reserved, never driven
+     -
+
+With 8b/10b, one 40-bit PHY word holds four 10-bit characters, character 0 in
+bits 9 to 0, each with bit ``a`` of the code group in its lowest bit. With
+128b/150b, the bit stream is a sequence of 150-bit packets. A packet holds, in
+transmission order, a 2-bit header, 128 payload bits (four dwords, dword 0
+first, each with its bit 0 first) and a 20-bit FEC field. Read as a 2-bit value ``{b1, b0}`` with ``b0``
+sent first, the header is 2'b01 for a data packet and 2'b10 for a control
+packet; any other header is invalid. FEC is
+the PHY's job. The core neither checks nor corrects the received FEC field,
+and transmits it as 20 zero bits that the PHY fills.
+
+A control packet carries four primitive dwords. On the crossbar every dword of
+a control packet has ``ctl = 4'b0001``, the same as a primitive received with
+8b/10b, and every dword of a data packet has ``ctl = 0``.
+
+PHY transfers
+-------------
+
+Receive. The PHY presents 40 bits with ``phy_rx_valid`` = 1 for one cycle each.
+Words may come in any cycle; at a line rate ``R`` Gbaud they come in about
+``R / 44`` of the cycles. ``phy_rx_idle`` is sampled in every cycle, with or
+without valid.
+
+Transmit. ``phy_tx_ready`` = 1 in cycle *n* requests one word. The word is
+presented with ``phy_tx_valid`` = 1 in cycle *n* + 2 and the PHY takes it at the
+end of that cycle. Every request of an enabled lane is answered by exactly one
+word, in exactly that cycle, and ``phy_tx_valid`` is 0 in every other cycle.
+``phy_tx_data`` is all zeros while ``phy_tx_valid`` is 0. A disabled lane
+ignores requests. The PHY must request two cycles ahead of the moment its
+gearbox needs the word.
+
+``phy_tx_idle`` of transmit lane ``i`` follows the ``idle`` status bit of the
+receive lane that its crossbar select names, so that OOB bursts and gaps are
+passed through with their lengths unchanged. The delay from ``phy_rx_idle`` of
+the source lane to ``phy_tx_idle`` is fixed at ``L_IDLE`` = 8 cycles. A
+transmit lane whose select names no lane, or that is disabled, holds
+``phy_tx_idle`` = 1. Requests are answered as usual while ``phy_tx_idle`` is 1,
+and the PHY ignores the words.
+
+Lane enable
+-----------
+
+A lane is enabled by the ``ENABLE`` bit of its ``LANE_CTRL`` register. A lane's receive
+and transmit halves are enabled together. While a lane is disabled:
+
+* ``phy_tx_valid`` = 0, ``phy_tx_idle`` = 1, ``phy_tx_data`` = 0 and
+  ``phy_rate`` = 0, from the second cycle after the register write takes
+  effect in the partition;
+* ``xbar_rx_valid`` = 0, ``evt_pulse`` = 0 and ``trn_change`` = 0 from the
+  same cycle, and the lane's status bits on the crossbar are
+  ``lock`` = 0, ``code error`` = 0, ``idle`` = 1;
+* its data path is reset and then its clock is stopped.
+
+When the lane is enabled again it starts from its reset state: no dword lock,
+an empty elastic buffer, training state ``WAIT_OOB``. Nothing from before the
+disable is ever sent.
+
+Events
+------
+
+Each lane has 16 event strobes, ``evt_pulse[16*k + e]`` for local lane ``k``.
+A strobe is 1 for one cycle for each event. Each is counted by the event
+counters at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - e
+     - name
+     - one strobe for each
+   * - 0
+     - ``RX_DWORD``
+     - dword sent to the crossbar
+   * - 1
+     - ``RX_CODE_ERR``
+     - received dword with an invalid 10-bit code
+   * - 2
+     - ``RX_DISP_ERR``
+     - received dword with a running disparity error
+   * - 3
+     - ``RX_LOCK_LOST``
+     - loss of dword or header lock
+   * - 4
+     - ``RX_ALIGN``
+     - ALIGN primitive received
+   * - 5
+     - ``RX_NOTIFY``
+     - NOTIFY primitive received
+   * - 6
+     - ``OOB_COMINIT``
+     - COMINIT detected
+   * - 7
+     - ``OOB_COMWAKE``
+     - COMWAKE detected
+   * - 8
+     - ``OOB_COMSAS``
+     - COMSAS detected
+   * - 9
+     - ``TX_DWORD``
+     - dword taken by the transmit PHY (one per answered request at 8b/10b,
+       one per dword packed at 128b/150b)
+   * - 10
+     - ``TX_INSERT``
+     - primitive inserted by the elastic buffer
+   * - 11
+     - ``TX_DELETE``
+     - dword deleted by the elastic buffer
+   * - 12
+     - ``TX_OVERFLOW``
+     - crossbar word dropped because the elastic buffer was full
+   * - 13
+     - ``TX_UNDERRUN``
+     - request answered while the transmit queue was empty
+   * - 14
+     - ``RX_HDR_ERR``
+     - 128b/150b packet with an invalid header
+   * - 15
+     - ``TRN_CHANGE``
+     - change of the training state
+
+Training state
+--------------
+
+``trn_state[8*k+7 : 8*k]`` is ``{rate[2:0], lock, state[3:0]}``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - name
+     - meaning
+   * - 0
+     - ``WAIT_OOB``
+     - no OOB sequence seen since reset, enable or loss of link
+   * - 1
+     - ``COMINIT``
+     - COMINIT seen
+   * - 2
+     - ``COMSAS``
+     - COMSAS seen (SAS)
+   * - 3
+     - ``COMWAKE``
+     - COMWAKE seen (SATA)
+   * - 4
+     - ``NEGOTIATE``
+     - trying the rate in ``rate``; a window of ``SNW_WINDOW`` cycles
+   * - 5
+     - ``LINKED``
+     - dword or header lock held at ``rate``
+   * - 6 to 15
+     - reserved
+     - never entered
+
+``rate`` is the value driven on ``phy_rate``; ``lock`` is the lane's dword or
+header lock. ``trn_change`` is 1 in every cycle in which the lane's
+``trn_state`` differs from the cycle before.
+
+Receive lane
+------------
+
+OOB detection
+~~~~~~~~~~~~~
+
+A burst is a run of cycles with ``phy_rx_idle`` = 0 and a gap a run with
+``phy_rx_idle`` = 1 between two bursts. A gap of ``G`` cycles is classed as
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``G`` (cycles)
+     - class
+     - nominal gap
+   * - 39 to 192
+     - COMWAKE
+     - 106.7 ns
+   * - 193 to 577
+     - COMINIT
+     - 320 ns
+   * - 578 to 1732
+     - COMSAS
+     - 960 ns
+
+A burst of more than 192 cycles, or a gap outside these ranges, clears the
+count. Four consecutive gaps of one class, ended by the fifth burst, detect
+that signal: its event strobe and the training change follow within 4 cycles
+of the fifth burst's first cycle, and the count starts again.
+
+Speed negotiation tracking
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane follows the link's negotiation with the states above:
+
+* ``WAIT_OOB`` goes to ``COMINIT`` on COMINIT.
+* ``COMINIT`` goes to ``COMSAS`` on COMSAS and to ``COMWAKE`` on COMWAKE.
+* ``COMSAS`` goes to ``NEGOTIATE`` at ``rate`` = ``MAX_RATE``.
+  ``COMWAKE`` goes to ``NEGOTIATE`` at ``rate`` = min(``MAX_RATE``, 2), since
+  SATA stops at 6 Gbaud. Both moves happen in the cycle after the state is
+  entered.
+* ``NEGOTIATE`` goes to ``LINKED`` when the receiver gains lock. When
+  ``SNW_WINDOW`` cycles pass without lock, it lowers ``rate`` by one and starts
+  a new window, or goes to ``WAIT_OOB`` from rate 0.
+* ``LINKED`` goes to ``WAIT_OOB`` on loss of lock, and any state goes to
+  ``COMINIT`` on COMINIT.
+* With ``FORCE_RATE`` set, the lane ignores OOB and stays at ``FORCE_RATE_VALUE``
+  in ``NEGOTIATE`` or ``LINKED``, as lock comes and goes.
+
+A change of ``rate`` restarts the receiver's lock search.
+
+Dword lock at 8b/10b
+~~~~~~~~~~~~~~~~~~~~
+
+The receiver keeps the previous valid word, so that a dword may start at any
+of 40 bit offsets. It looks for a K28.5 code group (``0011111010`` or
+``1100000101``, bit ``a`` first) at every offset. Without lock, the first K28.5
+at offset ``o`` makes ``o`` the candidate, and a second K28.5 at the same
+offset gives lock at ``o``; a K28.5 at another offset replaces the candidate.
+From lock on, every valid word yields the dword that starts at offset ``o``,
+beginning with the one whose first character is that second K28.5.
+
+Each of the four characters is decoded with the usual 8b/10b tables. A
+character that is not a valid code group sets ``code error`` and raises
+``RX_CODE_ERR`` once for the dword. A valid code group of the wrong running
+disparity raises ``RX_DISP_ERR`` and sets ``code error`` too. Running
+disparity starts from the disparity of the locking K28.5. An error counter
+counts dwords with ``code error``; 16 consecutive good dwords clear it, and a
+count of 4 loses lock (``RX_LOCK_LOST``).
+
+Header lock at 128b/150b
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The receiver keeps a candidate packet boundary and checks each candidate
+header. An invalid header before lock slips the boundary by one bit and
+clears the count of valid headers. Eight consecutive valid headers give lock,
+and the four dwords of the packet that completed the count are the first sent.
+After lock, a packet with an invalid header raises ``RX_HDR_ERR`` and is sent
+with ``code error`` set on its four dwords, and counts in the error counter as
+above (16 good packets clear it, 4 lose lock).
+
+Primitives
+~~~~~~~~~~
+
+A primitive is a dword with ``ctl`` = 4'b0001 and byte 0 = K28.5 (8'hBC).
+
+.. list-table::
+   :header-rows: 1
+
+   * - primitive
+     - dword (byte 3 to byte 0)
+     - characters
+   * - ALIGN(0)
+     - 32'h7B4A_4ABC
+     - K28.5 D10.2 D10.2 D27.3
+   * - ALIGN(1)
+     - 32'h0707_07BC
+     - K28.5 D07.0 D07.0 D07.0
+   * - ALIGN(2)
+     - 32'h6161_61BC
+     - K28.5 D01.3 D01.3 D01.3
+   * - ALIGN(3)
+     - 32'h7B7B_7BBC
+     - K28.5 D27.3 D27.3 D27.3
+   * - NOTIFY
+     - byte 1 = 8'h7F (D31.3)
+     - K28.5 D31.3 and any two data characters
+
+SATA's ALIGN has the code of ALIGN(0). Which primitives the link layer sends as
+triple primitive sequences is set per lane by ``TRIPLE_VALUE`` and
+``TRIPLE_MASK``: a primitive ``d`` is of the triple class when
+``((d ^ TRIPLE_VALUE) & TRIPLE_MASK) == 0``. The reset values match no
+primitive.
+
+Receive latency
+~~~~~~~~~~~~~~~
+
+At 8b/10b a dword whose last bit arrives in cycle *t* is on
+``xbar_rx_word`` with ``xbar_rx_valid`` in cycle *t* + 4. At 128b/150b the
+dwords of a packet leave in order, one a cycle at most: dword ``k`` leaves in
+cycle max(*t_k* + 5, *e_(k-1)* + 1), where *t_k* is the cycle in which its
+last bit arrives and *e_(k-1)* the cycle in which the dword before it left.
+
+Configuration stream
+--------------------
+
+Both streams use valid/ready on ``cfg_clk``: a word passes at the end of a
+cycle in which valid and ready are both 1. A packet is a run of words from one
+with ``first`` = 1 to one with ``last`` = 1 (a single word may carry both).
+
+Requests
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - header
+     - 31:28
+     - ``op``: 4'h1 read, 4'h2 write
+   * -
+     - 27:24
+     - reserved, must be 0
+   * -
+     - 23:16
+     - ``tag``, returned in the answer
+   * -
+     - 15:0
+     - ``addr``, a register address
+   * - data (write only)
+     - 31:0
+     - the value to write
+
+A read packet is the header alone. A write packet is the header and one data
+word.
+
+Answers
+~~~~~~~
+
+Every accepted header gets exactly one answer, in the order of the headers.
+The answer's header has ``first`` = 1, and repeats ``op``, ``tag`` and
+``addr`` of the request, with ``status`` in bits 27 to 24:
+
+.. list-table::
+   :header-rows: 1
+
+   * - status
+     - meaning
+     - answer words
+   * - 0
+     - done
+     - a read: header and the read data (``last`` on the data); a write: the
+       header alone
+   * - 1
+     - malformed or cut packet, dropped
+     - header alone
+   * - 2
+     - the access overlapped a ``core_clk`` reset and was not done
+     - header alone
+   * - 3
+     - no register at ``addr``; a write is ignored
+     - header alone
+
+A packet is malformed when ``op`` is neither read nor write, the reserved bits
+are not 0, or it has the wrong number of words. A word with ``first`` = 1 that
+arrives before the current packet's ``last`` cuts that packet: the cut packet
+is answered with status 1 and the new word starts a new packet. A malformed
+packet is read to its last word and then answered. A word with ``first`` = 0
+outside a packet is discarded with no answer, because it has no header to
+answer.
+
+After ``cfg_rst_n`` the handler discards words until one with ``first`` = 1
+arrives. It never answers a packet whose header was accepted before the reset;
+the bridge must drop its own wait for such answers when it sees
+``cfg_in_ready`` fall. ``cfg_in_ready`` is 0 and ``cfg_out_valid`` is 0 while
+``cfg_rst_n`` is asserted and in the first cycle after it ends.
+
+Only one request is in flight in the ``core_clk`` domain at a time. A write
+answer is sent once the write is done in its register. A read answer carries
+the value of the register at one instant between the request and the answer.
+
+Registers
+---------
+
+Addresses are 16 bits. Registers are 32 bits; unused bits read 0 and ignore
+writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 8 56
+
+   * - address
+     - name
+     - access
+     - contents
+   * - 16'h0000
+     - ``ID``
+     - RO
+     - 32'h5254_4D52
+   * - 16'h0001
+     - ``SCRATCH``
+     - RW
+     - any value, reset 0
+   * - 16'h0003
+     - ``XBAR_REACH``
+     - RO
+     - the build's crossbar reach
+   * - 16'h0004
+     - ``TRACE_STATUS``
+     - RW
+     - [7:0] next trace write index, [8] overflow (sticky, write 1 to clear)
+   * - 16'h0010 + ``i``
+     - ``XBAR_SEL[i]``
+     - RW
+     - source of transmit lane ``i``: [3:0] ``s``, [4] enable; reset 0
+   * - 16'h1000 + 16'h100 * ``l`` + ``r``
+     - lane registers
+     - 
+     - register ``r`` of lane ``l``, table below
+   * - 16'h2000 + 16 * ``l`` + ``e``
+     - ``EVENT[l][e]``
+     - RW
+     - 32-bit count of event ``e`` of lane ``l``, wrapping; a write sets it
+   * - 16'h3000 + ``n``
+     - ``TRACE[n]``
+     - RO
+     - trace entry ``n``, 0 to 255
+
+With ``XBAR_SEL[i]`` enabled, transmit lane ``i`` takes receive lane
+``(4 * (i / 4) + s) mod 16``, provided ``s`` < ``XBAR_REACH``; otherwise it
+has no source. With reach 16 every transmit lane can select every receive
+lane.
+
+Lane registers (``r``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 8 64
+
+   * - r
+     - name
+     - access
+     - contents
+   * - 0
+     - ``LANE_CTRL``
+     - RW
+     - [0] ``SATA`` mode, [1] ``FORCE_RATE``, [4:2] ``FORCE_RATE_VALUE``,
+       [7:5] ``MAX_RATE`` (reset 4), [8] ``ENABLE``; others reset 0
+   * - 1
+     - ``LANE_STATUS``
+     - RO
+     - [7:0] ``trn_state``, [8] receive idle, [15:9] elastic buffer fill
+   * - 2
+     - ``SNW_WINDOW``
+     - RW
+     - [19:0] window length in cycles, reset 20'd1100 (1 us)
+   * - 3
+     - ``TRIPLE_VALUE``
+     - RW
+     - reset 32'hFFFF_FFFF
+   * - 4
+     - ``TRIPLE_MASK``
+     - RW
+     - reset 32'hFFFF_FFFF
+   * - 5
+     - ``EB_MAX_FILL``
+     - RW
+     - [6:0] highest fill since last written, any write clears it
+
+On the register bus, the top sends an access for lane ``l`` to partition
+``l / 4`` with ``reg_req_addr`` = ``{l % 4, r[5:0]}``. The partition answers
+with ``reg_rsp_valid`` exactly 2 cycles after ``reg_req_valid``, for reads and
+writes alike, and a write takes effect at the end of the cycle after
+``reg_req_valid``. A lane's registers keep working while the lane is disabled. A write of
+``LANE_CTRL`` takes effect in the lane's logic in the cycle after the write.
+
+Event counters
+~~~~~~~~~~~~~~
+
+Each lane has a 10-bit counter for each event, which saturates at 1023. A
+flush engine visits the 256 counters in order of address, reads the SRAM word,
+adds the small counter and writes the sum, clearing the small counter in the
+same cycle (an event in that cycle counts in the fresh count). A visit takes
+two cycles, so a round takes 512 cycles when no configuration access
+intervenes. A configuration access to an ``EVENT`` address takes the SRAM in
+place of the next visit and delays the round by two cycles, so a round never
+takes more than 768 cycles and no small counter saturates at one event per
+cycle. A read returns the SRAM word, which includes every event flushed
+before the read and none after it. A write replaces the SRAM word; events
+flushed after the write are added to the written value, and events that were
+still in the small counter at the write are added at its next visit.
+
+Training trace
+~~~~~~~~~~~~~~
+
+Each change of a lane's ``trn_state`` makes a trace entry
+``{timestamp[19:0], lane[3:0], trn_state[7:0]}``, where the timestamp is the
+low 20 bits of a free-running cycle count at the change. Every lane has one
+pending entry. Pending entries are written round-robin into the trace SRAM at
+the next write index, one a cycle, from the lowest lane after the last one
+written; a cycle in which a configuration access uses the SRAM writes none. A
+change in a lane whose entry is still pending replaces that entry and sets the
+overflow bit. Entries reach the SRAM in the order in which the round-robin
+takes them, so entries of different lanes can be out of timestamp order. A
+read of ``TRACE[n]`` returns what the SRAM holds at the read: an entry written
+in the same cycle as the read is the one written after it.
+
+Resets
+------
+
+``core_rst_n`` and ``cfg_rst_n`` are asynchronous at the top and each is
+synchronized in its own domain. A reset of one domain alone leaves the other
+running.
+
+* ``core_clk`` reset: every lane, the crossbar, the counters and the trace
+  return to reset values (every ``ENABLE`` = 0, so all lanes are disabled).
+  The SRAM contents are not cleared. A configuration access that is in the
+  ``core_clk`` domain, or that arrives there, while its reset is asserted is
+  answered with status 2. The read data held for the ``cfg_clk`` side is not
+  reset, so it never changes while the other side samples it.
+* ``cfg_clk`` reset: the packet handler drops any partial packet and pending
+  answer and holds ``cfg_in_ready`` at 0. An access already sent to the
+  ``core_clk`` domain is completed there but not answered.
+
+No port accepts a transfer while the logic behind it is in reset:
+``cfg_in_ready`` is 0 during a ``cfg_clk`` reset, and the lanes are disabled
+(requests ignored, nothing sent) during a ``core_clk`` reset.
+
+Transmit lane
+-------------
+
+The transmit lane is specified cycle by cycle, because the testbench compares
+every transmitted dword with the reference model in the cycle in which it is
+presented. Each name below is a register of the lane, updated at the end of
+the cycle, unless it is called a signal. Reset values are 0 unless given. All
+of the lane's state returns to reset while ``core_rst_n`` is asserted or the
+lane is disabled.
+
+Write side
+~~~~~~~~~~
+
+A word on ``xbar_tx_word`` with ``xbar_tx_valid`` in cycle *a* is held in the
+transmit input register in cycle *w* = *a* + 1 and written into the elastic
+buffer at the end of *w*, unless the buffer is full (``fill`` = 64 in cycle
+*w*), in which case it is dropped with ``TX_OVERFLOW``. Class bits are computed
+from the word in cycle *w* and stored with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - set when the word is
+   * - ``prim``
+     - a primitive
+   * - ``align``, ``anum[1:0]``
+     - ALIGN(``anum``)
+   * - ``skew``
+     - an ALIGN or a NOTIFY (it counts for clock skew management)
+   * - ``del``
+     - deletable: in SAS mode an ALIGN or NOTIFY, in SATA mode an ALIGN
+   * - ``tpos[1:0]``
+     - its place in a triple primitive sequence: 0 when the word is not of
+       the triple class, otherwise 1, or one more than the previous written
+       word's ``tpos`` when that word had the same dword and a ``tpos`` of 1
+       or 2
+   * - ``pstart``
+     - a packet start (crossbar bit 39)
+
+``wr_cnt`` counts words written. ``fill`` in cycle *c* is the number of words
+written before cycle *c* less the number popped before cycle *c*. The loop
+reads three flags of the fill, each computed from ``fill`` of the cycle
+before: ``ABOVE`` (``fill`` > 8), ``BELOW`` (``fill`` < 8) and ``NEAR_EMPTY``
+(``fill`` <= 2). They reset to 0, 1 and 1. The set point is 8 entries.
+
+Head window
+~~~~~~~~~~~
+
+The window holds up to four words, ``h0`` (oldest) to ``h3``, and
+``win_count`` says how many. ``fetch_cnt`` counts words read from the SRAM and
+``pend`` says that a read was issued in the cycle before. In cycle *c* a read
+of the word at ``fetch_cnt`` is issued when ``wr_cnt`` differs from
+``fetch_cnt`` and ``win_count + pend`` < 4. Its data arrive in the next cycle
+and join the window at the end of that cycle, behind the words that stay. So a
+word written in cycle *w* is in the window in cycle *w* + 3 at the earliest.
+
+Interval state
+~~~~~~~~~~~~~~
+
+``since`` counts dwords delivered since the last delivered dword with
+``skew`` set (saturating at 4095); a deletion leaves it alone. The interval
+``LIMIT`` is 2,048 dwords in SAS mode and 256 in SATA mode.
+``DUE`` = ``since`` >= ``LIMIT`` - 16, ``EXPIRE`` = ``since`` >= ``LIMIT`` - 1
+and ``DEL_OK`` = ``since`` < ``LIMIT`` / 2 - 16, each exact in the cycle that
+uses it. ``rot`` is the number of the next inserted ALIGN in SAS mode.
+
+Decision
+~~~~~~~~
+
+A decision is made in every cycle *c* in which the transmit queue (below)
+holds at most two dwords. It delivers at most one dword to the queue, pops
+words from the window, or both. An insertion delivers an inserted ALIGN and
+pops nothing, a deletion pops and delivers nothing, and a pass delivers ``h0``
+and pops it. The rules are taken in order, first match wins.
+
+In SAS mode at 8b/10b (rates 0 to 3):
+
+#. ``win_count`` = 0: insert ALIGN(``rot``).
+#. ``BELOW``, or ``DUE`` with ``h0`` not ``skew``: insert ALIGN(``rot``),
+   except that with the rev B rule on, when ``h0.tpos`` is 2 or 3 and neither
+   ``NEAR_EMPTY`` nor ``EXPIRE`` holds, it passes ``h0`` instead.
+#. ``ABOVE`` and ``h0.del`` and ``DEL_OK``: delete ``h0``.
+#. Otherwise pass ``h0``.
+
+Each insertion in SAS mode advances ``rot`` by one, modulo 4.
+
+In SATA mode (rates 0 to 2), with ``pair`` owing the second ALIGN of an
+inserted pair:
+
+#. ``pair``: insert ALIGN(0) and clear ``pair``.
+#. ``win_count`` = 0: insert ALIGN(0) and set ``pair``.
+#. ``BELOW``, or ``DUE`` with ``h0`` not ``align``: insert ALIGN(0) and set
+   ``pair``.
+#. ``ABOVE``, ``win_count`` >= 2, ``h0.align``, ``h1.align`` and ``DEL_OK``:
+   delete ``h0`` and ``h1``.
+#. Otherwise pass ``h0``.
+
+At 22.5 Gbaud (SAS only) dwords go out in packets of four, and ``phase`` counts
+delivered dwords modulo 4. Inserted packets are four ALIGN(``rot``) dwords, and
+``rot`` advances once a packet; ``ins`` counts the dwords of an inserted
+packet still owed.
+
+#. ``ins`` > 0: insert ALIGN of the current packet.
+#. ``phase`` > 0: pass ``h0`` if ``win_count`` > 0, else deliver nothing.
+#. ``win_count`` = 0: start an inserted packet.
+#. ``BELOW``, or ``DUE`` with ``h0`` not ``skew``: start an inserted packet,
+   with the rev B exception as in SAS mode.
+#. ``ABOVE``, ``win_count`` = 4, ``h0.pstart`` and ``del`` set in ``h0`` to
+   ``h3``, and ``DEL_OK``: delete ``h0`` to ``h3``.
+#. Otherwise pass ``h0``.
+
+The rev B rule is the ECO; rev A has it off.
+
+Each delivered dword updates ``since``. ``TX_INSERT`` is raised for each
+inserted dword and ``TX_DELETE`` for each deleted dword.
+
+Fill bound
+~~~~~~~~~~
+
+With the far end at +100 ppm and this transmitter at -100 ppm, fill grows by
+0.41 dwords in every 2,048. A deletion needs a deletable dword at the head
+while ``DEL_OK`` holds, that is, less than half an interval after the last
+delivered ``skew`` dword. The far end must therefore send at least one
+deletable dword (a control packet of four at 22.5 Gbaud) in every
+``LIMIT`` / 2 - 16 dwords: one in 1,008 in SAS mode. Then no deletion is ever
+undone by a forced insertion, because the next deletable dword arrives before
+``DUE``, and at least one dword is deleted in every 2,048 while ``ABOVE``
+holds, more than twice the 0.41 needed. In SATA mode the far end must send its
+ALIGN pairs at most 112 dwords apart to supply deletions. A far end that
+sends only the minimum that the standards ask for (one in 2,048 for SAS, a pair
+in 256 for SATA) supplies no net deletion; the buffer then fills at the offset
+rate and overflows after about 0.5 ms at 200 ppm, which ``TX_OVERFLOW``
+counts. Below the set point the lane inserts freely, so a slower far end
+(-5,000 ppm) is always matched.
+
+Transmit queue and encoder
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Delivered dwords enter a queue of four. ``req`` is ``phy_tx_ready`` of the
+cycle before.
+
+At 8b/10b, in a cycle with ``req`` the head of the queue is popped, encoded
+and presented in the next cycle (so a request in cycle *n* is answered in
+*n* + 2). When the queue is empty the lane sends ALIGN(0) and raises
+``TX_UNDERRUN``. Characters are encoded with the usual 8b/10b tables,
+byte 0 first, with one running disparity carried over every character that
+the lane sends; it starts negative. ``TX_DWORD`` is raised for each answered
+request.
+
+At 22.5 Gbaud the packer keeps a bit buffer of ``nb`` bits. In a cycle with
+``req`` it presents the lowest 40 bits in the next cycle and removes them
+(with fewer than 40 bits it pads with zeros and raises ``TX_UNDERRUN``). In a
+cycle in which ``nb`` < 120 and the queue is not empty, it pops one dword and
+appends, behind the bits that stay, the dword's packet bits: at packet phase 0
+the header then the dword (34 bits), at phase 3 the dword then 20 zero FEC
+bits (52 bits), else the dword alone. The header is that of a control packet
+when the phase 0 dword has ``ctl`` other than 0, else that of a data packet.
+``TX_DWORD`` is raised for each dword packed.
+
+Latency
+~~~~~~~
+
+The latency of a dword is the number of cycles from the cycle in which its
+last bit arrives on ``phy_rx_data`` to the cycle in which its last bit is
+presented on ``phy_tx_data``. The requirement is at most 36 cycles at
+22.5 Gbaud with the buffer at its set point. The plan derives the figure.
