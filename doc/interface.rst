@@ -290,16 +290,20 @@ A lane is enabled by the ``ENABLE`` bit of its ``LANE_CTRL`` register. A lane's 
 and transmit halves are enabled together. While a lane is disabled:
 
 * ``phy_tx_valid`` = 0, ``phy_tx_idle`` = 1, ``phy_tx_data`` = 0 and
-  ``phy_rate`` = 0, from the second cycle after the register write takes
-  effect in the partition;
+  ``phy_rate`` = 0 from cycle *n* + 4, where *n* is the cycle in which the
+  partition sees ``reg_req_valid`` of the ``LANE_CTRL`` write; a request made
+  in *n* + 1 is still answered, later ones are not;
 * ``xbar_rx_valid`` = 0, ``evt_pulse`` = 0 and ``trn_change`` = 0 from the
   same cycle, and the lane's status bits on the crossbar are
   ``lock`` = 0, ``code error`` = 0, ``idle`` = 1;
 * its data path is reset and then its clock is stopped.
 
-When the lane is enabled again it starts from its reset state: no dword lock,
-an empty elastic buffer, training state ``WAIT_OOB``. Nothing from before the
-disable is ever sent.
+The lane's clock stops after the ends of cycles *n* + 2 and *n* + 3, which
+apply the data path's reset. When the lane is enabled again (a write seen in
+cycle *n*), its data path leaves reset at the end of *n* + 3 and the first
+request answered is the one made in *n* + 3. It starts from its reset state:
+no dword lock, an empty elastic buffer, training state ``WAIT_OOB``. Nothing
+from before the disable is ever sent.
 
 Events
 ------
@@ -521,7 +525,7 @@ Receive latency
 At 8b/10b a dword whose last bit arrives in cycle *t* is on
 ``xbar_rx_word`` with ``xbar_rx_valid`` in cycle *t* + 4. At 128b/150b the
 dwords of a packet leave in order, one a cycle at most: dword ``k`` leaves in
-cycle max(*t_k* + 5, *e_(k-1)* + 1), where *t_k* is the cycle in which its
+cycle max(*t_k* + 4, *e_(k-1)* + 1), where *t_k* is the cycle in which its
 last bit arrives and *e_(k-1)* the cycle in which the dword before it left.
 
 Configuration stream
@@ -792,19 +796,24 @@ from the word in cycle *w* and stored with it:
      - a packet start (crossbar bit 39)
 
 ``wr_cnt`` counts words written. ``fill`` in cycle *c* is the number of words
-written before cycle *c* less the number popped before cycle *c*. The loop
-reads three flags of the fill, each computed from ``fill`` of the cycle
-before: ``ABOVE`` (``fill`` > 8), ``BELOW`` (``fill`` < 8) and ``NEAR_EMPTY``
-(``fill`` <= 2). They reset to 0, 1 and 1. The set point is 8 entries.
+written before cycle *c*, less the words deleted before cycle *c* and less the
+buffered dwords that the encoder took from the transmit queue before cycle
+*c*. So ``fill`` counts the SRAM, the head window and the queue, all that
+stands ahead of a new word in the lane, and the set point of 8 entries holds
+the whole transmit path at 8 dwords. The loop reads four flags of the fill,
+each computed from ``fill`` of the cycle before: ``ABOVE`` (``fill`` > 8),
+``HIGH`` (``fill`` > 11), ``BELOW`` (``fill`` < 8) and ``NEAR_EMPTY``
+(``fill`` <= 2). They reset to 0, 0, 1 and 1.
 
 Head window
 ~~~~~~~~~~~
 
-The window holds up to four words, ``h0`` (oldest) to ``h3``, and
+The window holds up to five words, ``h0`` (oldest) to ``h4``, and
 ``win_count`` says how many. ``fetch_cnt`` counts words read from the SRAM and
 ``pend`` says that a read was issued in the cycle before. In cycle *c* a read
 of the word at ``fetch_cnt`` is issued when ``wr_cnt`` differs from
-``fetch_cnt`` and ``win_count + pend`` < 4. Its data arrive in the next cycle
+``fetch_cnt`` and ``win_count + pend`` < 5. The fifth place lets a
+whole-packet deletion at 22.5 Gbaud find four words in the window. Its data arrive in the next cycle
 and join the window at the end of that cycle, behind the words that stay. So a
 word written in cycle *w* is in the window in cycle *w* + 3 at the earliest.
 
@@ -822,7 +831,8 @@ Decision
 ~~~~~~~~
 
 A decision is made in every cycle *c* in which the transmit queue (below)
-holds at most two dwords. It delivers at most one dword to the queue, pops
+holds at most two dwords at 8b/10b, or at most one at 22.5 Gbaud, where the
+shorter queue saves latency. It delivers at most one dword to the queue, pops
 words from the window, or both. An insertion delivers an inserted ALIGN and
 pops nothing, a deletion pops and delivers nothing, and a pass delivers ``h0``
 and pops it. The rules are taken in order, first match wins.
@@ -856,12 +866,18 @@ packet still owed.
 
 #. ``ins`` > 0: insert ALIGN of the current packet.
 #. ``phase`` > 0: pass ``h0`` if ``win_count`` > 0, else deliver nothing.
-#. ``win_count`` = 0: start an inserted packet.
-#. ``BELOW``, or ``DUE`` with ``h0`` not ``skew``: start an inserted packet,
-   with the rev B exception as in SAS mode.
-#. ``ABOVE``, ``win_count`` = 4, ``h0.pstart`` and ``del`` set in ``h0`` to
+#. ``BELOW``, or ``DUE`` with ``win_count`` = 0 or ``h0`` not ``skew``: start
+   an inserted packet, with the rev B exception as in SAS mode.
+#. ``win_count`` = 0: deliver nothing.
+#. ``HIGH``, ``win_count`` >= 4, ``h0.pstart`` and ``del`` set in ``h0`` to
    ``h3``, and ``DEL_OK``: delete ``h0`` to ``h3``.
 #. Otherwise pass ``h0``.
+
+Packets move the fill in steps of four, so at 22.5 Gbaud the fill is held
+between 8 and 11: an inserted packet starts below 8 and a deletion needs more
+than 11. An empty window at a packet boundary waits for the SRAM instead of
+inserting, because with the fill at or above the set point the words are
+already on their way.
 
 The rev B rule is the ECO; rev A has it off.
 
@@ -904,7 +920,7 @@ request.
 At 22.5 Gbaud the packer keeps a bit buffer of ``nb`` bits. In a cycle with
 ``req`` it presents the lowest 40 bits in the next cycle and removes them
 (with fewer than 40 bits it pads with zeros and raises ``TX_UNDERRUN``). In a
-cycle in which ``nb`` < 120 and the queue is not empty, it pops one dword and
+cycle in which ``nb`` < 64 and the queue is not empty, it pops one dword and
 appends, behind the bits that stay, the dword's packet bits: at packet phase 0
 the header then the dword (34 bits), at phase 3 the dword then 20 zero FEC
 bits (52 bits), else the dword alone. The header is that of a control packet

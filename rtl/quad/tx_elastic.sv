@@ -1,0 +1,540 @@
+// Elastic buffer of one transmit lane. Each crossbar word is written into
+// the lane's SRAM with its class bits, and up to five words are prefetched
+// into a flop window. In every cycle in which the transmit queue has room,
+// one decision inserts an ALIGN, deletes deletable dwords or passes the
+// oldest word, as a one-cycle loop that reads only flops.
+module tx_elastic
+  import rtmr_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        packet,
+  input  logic        cfg_sata,
+  input  logic [31:0] cfg_triple_value,
+  input  logic [31:0] cfg_triple_mask,
+  input  logic [39:0] xbar_word,
+  input  logic        xbar_valid,
+  output logic        sram_write_enable,
+  output logic [5:0]  sram_write_address,
+  output logic [63:0] sram_write_data,
+  output logic        sram_read_enable,
+  output logic [5:0]  sram_read_address,
+  input  logic [63:0] sram_read_data,
+  input  logic        queue_room,
+  input  logic        took_buffered,
+  output logic        deliver,
+  output logic        deliver_insert,
+  output logic [39:0] pass_word,
+  output logic [39:0] insert_word,
+  output logic        event_insert,
+  output logic        event_delete,
+  output logic        event_overflow,
+  output logic [6:0]  fill,
+  output logic [6:0]  max_fill,
+  input  logic        max_fill_clear
+);
+
+  // Buffer word: the dword, ctl and packet start in their crossbar places,
+  // then the class bits and the coder's parity bits. The status bits 36 to
+  // 38 are not kept, since the transmit side never sends them.
+  localparam int C_PRIM = 40;
+  localparam int C_ALIGN = 41;
+  localparam int C_ANUM = 42;
+  localparam int C_SKEW = 44;
+  localparam int C_DEL = 45;
+  localparam int C_TPOS = 46;
+  localparam int C_PARITY = 48;
+
+  typedef struct packed {
+    logic pstart;
+    logic skew;
+    logic del;
+    logic align;
+  } class_t;
+
+  // Input register
+  logic        in_valid;
+  logic [35:0] in_word;
+  logic        in_pstart;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+      in_word <= 36'd0;
+      in_pstart <= 1'b0;
+    end else begin
+      in_valid <= xbar_valid;
+      in_word <= xbar_word[35:0];
+      in_pstart <= xbar_word[W_PSTART];
+    end
+  end
+
+  // Class bits
+  logic [31:0] in_dword;
+  logic        in_prim;
+  logic [3:0]  align_match;
+  logic        in_align;
+  logic [1:0]  in_anum;
+  logic        in_notify;
+  logic        in_skew;
+  logic        in_del;
+  logic        in_triple;
+  logic [1:0]  in_tpos;
+  logic [31:0] last_dword;
+  logic [1:0]  last_tpos;
+
+  assign in_dword = in_word[31:0];
+  assign in_prim = (in_word[35:32] == 4'b0001) & (in_dword[7:0] == K28_5);
+  assign align_match[0] = in_dword == ALIGN0;
+  assign align_match[1] = in_dword == ALIGN1;
+  assign align_match[2] = in_dword == ALIGN2;
+  assign align_match[3] = in_dword == ALIGN3;
+  assign in_align = in_prim & (|align_match);
+  assign in_anum[0] = align_match[1] | align_match[3];
+  assign in_anum[1] = align_match[2] | align_match[3];
+  assign in_notify = in_prim & (in_dword[15:8] == NOTIFY_BYTE1);
+  assign in_skew = in_align | in_notify;
+  assign in_del = cfg_sata ? in_align : in_skew;
+  assign in_triple = in_prim & (((in_dword ^ cfg_triple_value) & cfg_triple_mask) == 32'd0);
+
+  always_comb begin
+    if (!in_triple) begin
+      in_tpos = 2'd0;
+    end else if ((in_dword == last_dword) && ((last_tpos == 2'd1) || (last_tpos == 2'd2))) begin
+      in_tpos = last_tpos + 2'd1;
+    end else begin
+      in_tpos = 2'd1;
+    end
+  end
+
+  // Disparity parity for the coder
+  // Bit i is the parity of the 8b/10b disparity flips before character
+  // i + 1, and bit 3 covers the whole dword. It is stored with the word so
+  // that nothing is computed behind the SRAM read.
+  logic [3:0] in_flip;
+  logic [3:0] in_parity;
+
+  for (genvar i = 0; i < 4; i++) begin : g_in_flip
+    enc_8b10b u_flip (
+      .data(in_word[8 * i +: 8]),
+      .control(in_word[32 + i]),
+      .code_negative(),
+      .code_positive(),
+      .flip(in_flip[i])
+    );
+  end
+
+  assign in_parity[0] = in_flip[0];
+  assign in_parity[1] = in_flip[0] ^ in_flip[1];
+  assign in_parity[2] = in_parity[1] ^ in_flip[2];
+  assign in_parity[3] = in_parity[1] ^ (in_flip[2] ^ in_flip[3]);
+
+  // Buffer write
+  // The counters run modulo 128 so that a full buffer (64 apart) differs
+  // from an empty one.
+  logic       buffer_write;
+  logic [6:0] write_count;
+
+  assign buffer_write = in_valid & ~fill[6];
+  assign sram_write_enable = buffer_write;
+  assign sram_write_address = write_count[5:0];
+
+  always_comb begin
+    sram_write_data = 64'd0;
+    sram_write_data[35:0] = in_word;
+    sram_write_data[W_PSTART] = in_pstart;
+    sram_write_data[C_PRIM] = in_prim;
+    sram_write_data[C_ALIGN] = in_align;
+    sram_write_data[C_ANUM +: 2] = in_anum;
+    sram_write_data[C_SKEW] = in_skew;
+    sram_write_data[C_DEL] = in_del;
+    sram_write_data[C_TPOS +: 2] = in_tpos;
+    sram_write_data[C_PARITY +: 4] = in_parity;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_count <= 7'd0;
+      last_dword <= 32'd0;
+      last_tpos <= 2'd0;
+      event_overflow <= 1'b0;
+    end else begin
+      if (buffer_write) begin
+        write_count <= write_count + 7'd1;
+        last_dword <= in_dword;
+        last_tpos <= in_tpos;
+      end
+      event_overflow <= in_valid & fill[6];
+    end
+  end
+
+  // Head window prefetch
+  // The class bits of h0 to h4 shift, because the decision reads them
+  // straight from flops. The words stay in a ring of five, written at the
+  // tail and read at the head, so only the head pointer follows the pops.
+  // The window count and both ring pointers are one-hot.
+  class_t      window [5];
+  logic [39:0] ring [5];
+  logic [4:0]  ring_head;
+  logic [4:0]  ring_tail;
+  logic [5:0]  window_count;
+  logic        pending;
+  logic [6:0]  fetch_count;
+  logic        window_open;
+  logic        fetch;
+  class_t      arriving;
+
+  assign window_open = ~window_count[5] & ~(window_count[4] & pending);
+  assign fetch = (write_count != fetch_count) & window_open;
+  assign sram_read_enable = fetch;
+  assign sram_read_address = fetch_count[5:0];
+
+  assign arriving.pstart = sram_read_data[W_PSTART];
+  assign arriving.skew = sram_read_data[C_SKEW];
+  assign arriving.del = sram_read_data[C_DEL];
+  assign arriving.align = sram_read_data[C_ALIGN];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_count <= 7'd0;
+      pending <= 1'b0;
+    end else begin
+      fetch_count <= fetch_count + {6'd0, fetch};
+      pending <= fetch;
+    end
+  end
+
+  for (genvar k = 0; k < 5; k++) begin : g_ring
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ring[k] <= 40'd0;
+      end else if (pending && ring_tail[k]) begin
+        ring[k] <= {sram_read_data[C_PARITY +: 4], sram_read_data[35:0]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_tail <= 5'b00001;
+    end else if (pending) begin
+      ring_tail <= {ring_tail[3:0], ring_tail[4]};
+    end
+  end
+
+  // Loop inputs
+  logic        above;
+  logic        high;
+  logic        below;
+  logic        window_empty;
+  logic        window_pair;
+  logic        window_four;
+  logic        due_sas;
+  logic        due_sata;
+  logic        del_ok_sas;
+  logic        del_ok_sata;
+  logic        due;
+  logic        del_ok;
+  logic [1:0]  rot;
+  logic        pair;
+  logic [1:0]  owed;
+  logic [1:0]  phase;
+  logic        sata_rules;
+  logic        sas_rules;
+
+  assign window_empty = window_count[0];
+  assign window_pair = |window_count[5:2];
+  assign window_four = window_count[5] | window_count[4];
+  assign due = cfg_sata ? due_sata : due_sas;
+  assign del_ok = cfg_sata ? del_ok_sata : del_ok_sas;
+  assign sata_rules = cfg_sata & ~packet;
+  assign sas_rules = ~cfg_sata & ~packet;
+
+  // Decision
+  // BELOW never holds with ABOVE or HIGH, nor DUE with DEL_OK, so each
+  // mode's insert and delete terms are disjoint without a priority chain.
+  // A pass and a SAS deletion both pop one word, so the pop of one word
+  // does not wait for the deletion terms of SAS mode.
+  logic sas_insert;
+  logic sas_delete;
+  logic sata_insert;
+  logic sata_delete;
+  logic packet_insert;
+  logic packet_delete;
+  logic want_insert;
+  logic window_held;
+  logic take_insert;
+  logic take_pass;
+  logic take_delete_one;
+  logic take_delete_two;
+  logic take_delete_four;
+  logic pop_one;
+
+  assign sas_insert = window_empty | below | (due & ~window[0].skew);
+  assign sas_delete = ~window_empty & above & window[0].del & del_ok;
+
+  assign sata_insert = pair | window_empty | below | (due & ~window[0].align);
+  assign sata_delete = ~pair & above & window_pair & window[0].align & window[1].align & del_ok;
+
+  assign packet_insert = (owed != 2'd0) | ((phase == 2'd0) & (below | (due & (window_empty | ~window[0].skew))));
+  assign packet_delete = (owed == 2'd0) & (phase == 2'd0) & high & window_four & window[0].pstart
+                         & window[0].del & window[1].del & window[2].del & window[3].del & del_ok;
+
+  assign want_insert = (packet & packet_insert) | (sata_rules & sata_insert) | (sas_rules & sas_insert);
+  assign window_held = (packet & (packet_insert | packet_delete)) | (sata_rules & (sata_insert | sata_delete))
+                       | (sas_rules & sas_insert);
+
+  assign take_insert = queue_room & want_insert;
+  assign pop_one = queue_room & ~window_empty & ~window_held;
+  assign take_delete_one = pop_one & sas_rules & sas_delete;
+  assign take_pass = pop_one & ~(sas_rules & sas_delete);
+  assign take_delete_two = queue_room & sata_rules & sata_delete;
+  assign take_delete_four = queue_room & packet & packet_delete;
+
+  // Delivered dword
+  logic [31:0] align_dword;
+  logic [3:0]  align_flip;
+  logic [3:0]  align_parity;
+
+  // rot moves on when a packet starts, so the rest of it uses rot - 1.
+  logic [1:0] align_number;
+
+  always_comb begin
+    if (sata_rules) begin
+      align_number = 2'd0;
+    end else if (packet && owed != 2'd0) begin
+      align_number = rot - 2'd1;
+    end else begin
+      align_number = rot;
+    end
+  end
+
+  always_comb begin
+    case (align_number)
+      2'd0: align_dword = ALIGN0;
+      2'd1: align_dword = ALIGN1;
+      2'd2: align_dword = ALIGN2;
+      default: align_dword = ALIGN3;
+    endcase
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_align_flip
+    enc_8b10b u_flip (
+      .data(align_dword[8 * i +: 8]),
+      .control(i == 0),
+      .code_negative(),
+      .code_positive(),
+      .flip(align_flip[i])
+    );
+  end
+
+  assign align_parity[0] = align_flip[0];
+  assign align_parity[1] = align_flip[0] ^ align_flip[1];
+  assign align_parity[2] = align_parity[1] ^ align_flip[2];
+  assign align_parity[3] = align_parity[1] ^ (align_flip[2] ^ align_flip[3]);
+
+  // Both candidates are ready early, and the coder picks one late.
+  always_comb begin
+    pass_word = 40'd0;
+    for (int k = 0; k < 5; k++) begin
+      if (ring_head[k]) begin
+        pass_word = pass_word | ring[k];
+      end
+    end
+  end
+
+  assign deliver = take_insert | take_pass;
+  assign deliver_insert = take_insert;
+  assign insert_word = {align_parity, 4'b0001, align_dword};
+
+  // Window shift
+  // Every slot has a candidate for each pop amount, built from flops only
+  // (the word behind it, or the arriving word when the slot becomes the
+  // tail). The pop of one word is the latest signal, so it selects last.
+  for (genvar k = 0; k < 5; k++) begin : g_slot
+    class_t after [4];
+
+    for (genvar p = 0; p < 4; p++) begin : g_pop
+      localparam int SHIFT = (p == 3) ? 4 : p;
+
+      if (k + SHIFT < 5) begin : g_behind
+        assign after[p] = (pending && window_count[k + SHIFT]) ? arriving : window[k + SHIFT];
+      end else begin : g_tail
+        assign after[p] = arriving;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        window[k] <= '0;
+      end else if (pop_one) begin
+        window[k] <= after[1];
+      end else if (take_delete_two) begin
+        window[k] <= after[2];
+      end else if (take_delete_four) begin
+        window[k] <= after[3];
+      end else begin
+        window[k] <= after[0];
+      end
+    end
+  end
+
+  // Window count and head pointer
+  logic [5:0] count_stay;
+  logic [5:0] count_one;
+  logic [5:0] count_two;
+  logic [5:0] count_four;
+
+  assign count_stay = pending ? {window_count[4:0], 1'b0} : window_count;
+  assign count_one = pending ? window_count : {1'b0, window_count[5:1]};
+  assign count_two = pending ? {1'b0, window_count[5:1]} : {2'b0, window_count[5:2]};
+  assign count_four = pending ? {3'b0, window_count[5:3]} : {4'b0, window_count[5:4]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_count <= 6'b000001;
+      ring_head <= 5'b00001;
+    end else if (pop_one) begin
+      window_count <= count_one;
+      ring_head <= {ring_head[3:0], ring_head[4]};
+    end else if (take_delete_two) begin
+      window_count <= count_two;
+      ring_head <= {ring_head[2:0], ring_head[4:3]};
+    end else if (take_delete_four) begin
+      window_count <= count_four;
+      ring_head <= {ring_head[0], ring_head[4:1]};
+    end else begin
+      window_count <= count_stay;
+    end
+  end
+
+  // Fill and its flags
+  // The fill counts the queue too, so a passed word leaves it only when the
+  // coder takes it from the queue.
+  logic [6:0] fill_stay;
+  logic [6:0] fill_one;
+  logic [6:0] fill_two;
+  logic [6:0] fill_four;
+
+  assign fill_stay = fill + {6'd0, buffer_write} - {6'd0, took_buffered};
+  assign fill_one = fill_stay - 7'd1;
+  assign fill_two = fill_stay - 7'd2;
+  assign fill_four = fill_stay - 7'd4;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill <= 7'd0;
+      above <= 1'b0;
+      high <= 1'b0;
+      below <= 1'b1;
+      max_fill <= 7'd0;
+    end else begin
+      if (take_delete_one) begin
+        fill <= fill_one;
+      end else if (take_delete_two) begin
+        fill <= fill_two;
+      end else if (take_delete_four) begin
+        fill <= fill_four;
+      end else begin
+        fill <= fill_stay;
+      end
+      above <= fill > 7'(EB_SET_POINT);
+      high <= fill > 7'd11;
+      below <= fill < 7'(EB_SET_POINT);
+      if (max_fill_clear) begin
+        max_fill <= 7'd0;
+      end else if (fill > max_fill) begin
+        max_fill <= fill;
+      end
+    end
+  end
+
+  // Interval state
+  // DUE and DEL_OK are kept for both interval lengths and for the value of
+  // since after this cycle, so they are exact when read and a change of
+  // cfg_sata takes effect at once.
+  logic [11:0] since;
+  logic        skew_delivered;
+  logic        plain_delivered;
+
+  assign skew_delivered = take_insert | (take_pass & window[0].skew);
+  assign plain_delivered = take_pass & ~window[0].skew;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      since <= 12'd0;
+      due_sas <= 1'b0;
+      due_sata <= 1'b0;
+      del_ok_sas <= 1'b1;
+      del_ok_sata <= 1'b1;
+    end else if (skew_delivered) begin
+      since <= 12'd0;
+      due_sas <= 1'b0;
+      due_sata <= 1'b0;
+      del_ok_sas <= 1'b1;
+      del_ok_sata <= 1'b1;
+    end else if (plain_delivered) begin
+      since <= (since == 12'd4095) ? since : since + 12'd1;
+      due_sas <= since >= 12'(SAS_INTERVAL - 17);
+      due_sata <= since >= 12'(SATA_INTERVAL - 17);
+      del_ok_sas <= since < 12'(SAS_INTERVAL / 2 - 17);
+      del_ok_sata <= since < 12'(SATA_INTERVAL / 2 - 17);
+    end
+  end
+
+  // Rotation, pairs and packets
+  logic packet_start;
+
+  assign packet_start = take_insert & (owed == 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rot <= 2'd0;
+      pair <= 1'b0;
+      owed <= 2'd0;
+      phase <= 2'd0;
+    end else if (packet) begin
+      if (packet_start) begin
+        rot <= rot + 2'd1;
+        owed <= 2'd3;
+      end else if (take_insert) begin
+        owed <= owed - 2'd1;
+      end
+      if (deliver) begin
+        phase <= phase + 2'd1;
+      end
+    end else if (cfg_sata) begin
+      if (take_insert) begin
+        pair <= ~pair;
+      end
+    end else begin
+      if (take_insert) begin
+        rot <= rot + 2'd1;
+      end
+    end
+  end
+
+  // Events
+  // A deletion of two or four dwords is counted one strobe a cycle. The
+  // window holds five words and gains at most one a cycle, so the backlog
+  // never passes four.
+  logic [2:0] deletes_owed;
+  logic [2:0] deletes_now;
+  logic [2:0] deletes_total;
+
+  assign deletes_now = {take_delete_four, take_delete_two, take_delete_one};
+  assign deletes_total = deletes_owed + deletes_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      deletes_owed <= 3'd0;
+      event_delete <= 1'b0;
+      event_insert <= 1'b0;
+    end else begin
+      deletes_owed <= deletes_total - {2'd0, deletes_total != 3'd0};
+      event_delete <= deletes_total != 3'd0;
+      event_insert <= take_insert;
+    end
+  end
+
+endmodule
