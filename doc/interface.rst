@@ -584,7 +584,7 @@ The answer's header has ``first`` = 1, and repeats ``op``, ``tag`` and
      - malformed or cut packet, dropped
      - header alone
    * - 2
-     - the access overlapped a ``core_clk`` reset and was not done
+     - the access overlapped a ``core_clk`` reset and may not have been done
      - header alone
    * - 3
      - no register at ``addr``; a write is ignored
@@ -602,7 +602,8 @@ After ``cfg_rst_n`` the handler discards words until one with ``first`` = 1
 arrives. It never answers a packet whose header was accepted before the reset;
 the bridge must drop its own wait for such answers when it sees
 ``cfg_in_ready`` fall. ``cfg_in_ready`` is 0 and ``cfg_out_valid`` is 0 while
-``cfg_rst_n`` is asserted and in the first cycle after it ends.
+``cfg_rst_n`` is asserted and for two to three cycles after it ends, while the
+reset leaves its synchronizer.
 
 Only one request is in flight in the ``core_clk`` domain at a time. A write
 answer is sent once the write is done in its register. A read answer carries
@@ -612,7 +613,8 @@ Registers
 ---------
 
 Addresses are 16 bits. Registers are 32 bits; unused bits read 0 and ignore
-writes.
+writes. A write to a read-only register is ignored and answered with
+status 0.
 
 .. list-table::
    :header-rows: 1
@@ -637,7 +639,9 @@ writes.
    * - 16'h0004
      - ``TRACE_STATUS``
      - RW
-     - [7:0] next trace write index, [8] overflow (sticky, write 1 to clear)
+     - [7:0] next trace write index (a write sets it, and wins over a trace
+       write in the same cycle), [8] overflow (sticky, write 1 to clear; a new
+       overflow in the same cycle wins)
    * - 16'h0010 + ``i``
      - ``XBAR_SEL[i]``
      - RW
@@ -707,24 +711,26 @@ Event counters
 ~~~~~~~~~~~~~~
 
 Each lane has a 10-bit counter for each event, which saturates at 1023. A
-flush engine visits the 256 counters in order of address, reads the SRAM word,
-adds the small counter and writes the sum, clearing the small counter in the
-same cycle (an event in that cycle counts in the fresh count). A visit takes
-two cycles, so a round takes 512 cycles when no configuration access
-intervenes. A configuration access to an ``EVENT`` address takes the SRAM in
-place of the next visit and delays the round by two cycles, so a round never
-takes more than 768 cycles and no small counter saturates at one event per
-cycle. A read returns the SRAM word, which includes every event flushed
+flush engine visits the 256 counters in pairs, in order of address: it reads
+the two SRAM words in two cycles, then writes the two sums in the next two,
+and clears each small counter when its sum is formed, at least two cycles
+before the sum is written (an event after the clear counts in the fresh
+count). A round takes 512 cycles when no configuration access intervenes. A
+configuration access to the SRAM takes two cycles between pairs, so a round
+never takes more than 768 cycles and no small counter saturates at one event
+per cycle. A read returns the SRAM word, which includes every event flushed
 before the read and none after it. A write replaces the SRAM word; events
 flushed after the write are added to the written value, and events that were
-still in the small counter at the write are added at its next visit.
+still in the small counter at the write, or cleared from it but not yet
+written, are added at its next visit.
 
 Training trace
 ~~~~~~~~~~~~~~
 
 Each change of a lane's ``trn_state`` makes a trace entry
 ``{timestamp[19:0], lane[3:0], trn_state[7:0]}``, where the timestamp is the
-low 20 bits of a free-running cycle count at the change. Every lane has one
+low 20 bits of a free-running cycle count at the change. The count is 0 in the
+third cycle after ``core_rst_n`` rises at the pin. Every lane has one
 pending entry. Pending entries are written round-robin into the trace SRAM at
 the next write index, one a cycle, from the lowest lane after the last one
 written; a cycle in which a configuration access uses the SRAM writes none. A
@@ -738,14 +744,18 @@ Resets
 ------
 
 ``core_rst_n`` and ``cfg_rst_n`` are asynchronous at the top and each is
-synchronized in its own domain. A reset of one domain alone leaves the other
+synchronized in its own domain. The crossing between the two domains needs
+``core_clk`` to run more than three times as fast as ``cfg_clk``. A reset of one domain alone leaves the other
 running.
 
 * ``core_clk`` reset: every lane, the crossbar, the counters and the trace
   return to reset values (every ``ENABLE`` = 0, so all lanes are disabled).
-  The SRAM contents are not cleared. A configuration access that is in the
-  ``core_clk`` domain, or that arrives there, while its reset is asserted is
-  answered with status 2. The read data held for the ``cfg_clk`` side is not
+  The SRAM contents are not cleared, so software writes every ``EVENT`` word
+  it will read. A configuration access that is in the ``core_clk`` domain when
+  its reset is asserted is answered with status 2 at once. One that arrives
+  while the reset is asserted waits up to 15 ``cfg_clk`` cycles for it to end,
+  and is then done as usual, or else answered with status 2. An access
+  answered with status 2 may or may not have been done. The read data held for the ``cfg_clk`` side is not
   reset, so it never changes while the other side samples it.
 * ``cfg_clk`` reset: the packet handler drops any partial packet and pending
   answer and holds ``cfg_in_ready`` at 0. An access already sent to the
