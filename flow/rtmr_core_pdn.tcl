@@ -1,0 +1,40 @@
+# Top power grid
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Cell rows, straps and mesh
+# M1 and M2 rails and M5 and M6 straps serve the top's own cells, M7 straps
+# reach down to the partitions' M6 supply pins, and an M8 and M9 mesh lies
+# under the bumps (50 um apart for each rail). The deck wants V6 cuts
+# 0.078 um apart and V8 cuts 0.114 um apart, wider than the grid generator's
+# default arrays.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Partitions
+# Their supply pins are their M6 straps, which the M7 straps cross.
+define_pdn_grid -name partition -macro -cells rtmr_quad -voltage_domains CORE
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+
+# SRAMs
+# The macros' supply pins are M4 bars across their full width. Straps on M5
+# cross every bar and join the M6 straps above.
+define_pdn_grid -name sram -macro -cells fakeram7_256x32 -voltage_domains CORE -halo 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
