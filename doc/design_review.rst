@@ -1,0 +1,191 @@
+Design review
+=============
+
+Each row below is a fault that a review showed with a concrete failing case,
+worked step by step through the plan or the specification. R1 to R13 come from
+the first review, made before any design work by engineers who had no part in
+the plan and read only the requirements and the plan. S1 to S5 come from the
+second review. The runs named in the last column are the testbench's, unless
+a row names sign-off, the floorplan check or the Murphi models of the elastic
+buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - row
+     - failing case
+     - severity
+     - fix, or why none
+     - covered by
+   * - R1
+     - A lane disabled while ``xbar_rx_valid`` was 1 kept writing that word
+       into its transmit lane every cycle (overflow after about 123 cycles),
+       and a held ``evt_pulse`` counted every cycle. A lane whose clock gate
+       was closed during ``core_rst_n`` was never reset, so it sent stale
+       dwords after it was enabled again.
+     - high
+     - The gate encloses only the lane's data path. The enable, the register
+       decode and the outgoing strobes stay on the free clock or are cleared
+       before the gate closes. The gate is held open during the lane's reset
+       and while ``scan_en`` is 1.
+     - ``lanes``, ``resets``, and the four-state simulation after reset with
+       all lanes disabled
+   * - R2
+     - ``phy_tx_ready`` captured by a bare pin register could not steer the
+       same cycle's output, so the pattern 1, 1, 0, 1, 1 lost one word and sent
+       another twice. Using it without the register broke the PHY budget.
+     - medium
+     - Ready is a request ahead of the word. It is captured bare and the
+       output register loads on the registered copy. S2 settles the timing.
+     - ``ready``
+   * - R3
+     - A latency margin of one cycle was less than one dword at 22.5 Gbaud
+       (1.83 cycles), so one forced ALIGN at fill 8 gave 36.8 cycles.
+     - medium
+     - The crossbar source register was dropped, the partition's output
+       register serving instead, and the transmit input register writes the
+       SRAM directly. S1 reopens the margin.
+     - ``latency24g``
+   * - R4
+     - The training trace had 16 writers and one write a cycle, so a wide
+       port's lanes changing state in one cycle lost entries or stamped them
+       late.
+     - medium
+     - One pending entry per lane, with state and timestamp taken at the
+       change, drained round-robin.
+     - ``trace`` (all 16 lanes change in one cycle, and a read meets a trace
+       write)
+   * - R5
+     - Two bits a lane of ``phy_rate`` could not name five line rates.
+     - low
+     - Three bits a lane, ``phy_rate[47:0]``.
+     - ``oob`` (negotiation from 22.5 down to 1.5 Gbaud)
+   * - R6
+     - The two 256x32 SRAMs at the north centre blocked M1 to M4 over 42 um of
+       a 46 um band, which left about 83 M4 tracks for the 656 broadcast
+       wires.
+     - high
+     - The counter SRAM stands at the west end of the band and the trace SRAM
+       at the east end, outside the span of the broadcast.
+     - sign-off runs of the top (placement and global route without overflow
+       near the macros), and the floorplan check of macro positions and
+       orientations
+   * - R7
+     - The constraints used ``set_max_delay -datapath_only``, which the timer
+       does not have, so each timing session would stop.
+     - medium
+     - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``,
+       bounded to one ``core_clk`` period.
+     - ``signoff run --early`` on both levels in CI
+   * - R8
+     - In SAS mode with the far end at +100 ppm and our transmitter at
+       -100 ppm, 0.41 dwords gather every 2,048. If a forced insertion cancels
+       each deleted ALIGN, net deletion is zero and the 64-entry buffer
+       overflows in about 0.5 ms.
+     - high
+     - The specification derives the deletion supply and shows that the fill
+       stays bounded (Lane core interface, section "Fill bound"). At 22.5 Gbaud
+       the bound does not hold yet, see below.
+     - ``offsets`` (+200 ppm with the minimum density of deletable
+       primitives), and the Murphi models with an offset
+   * - R9
+     - The configuration stream had no framing, so a ``cfg_rst_n`` reset or a
+       cut packet left the handler out of frame and the bridge waiting for an
+       answer.
+     - medium
+     - Last flags on both streams (S3 adds first flags). A cut or malformed
+       packet is dropped to its end and answered with an error, each accepted
+       header gets one answer, and a ``cfg_clk`` reset drops the partial
+       packet and holds ``cfg_in_ready`` low.
+     - ``cfg`` (cut packet, malformed header), ``resets`` (``cfg_rst_n`` alone
+       in mid-packet, then an access in the first cycle after)
+   * - R10
+     - A ``core_rst_n`` reset alone during a register read reset the held read
+       data while the ``cfg_clk`` side sampled it, so a corrupt value came
+       back as a good answer.
+     - medium
+     - The held read data has no reset, and an access that overlaps a
+       ``core_clk`` reset is answered with status 2.
+     - ``resets`` (``core_rst_n`` alone during a stream of reads)
+   * - R11
+     - The plan gave the transmit loop as two thirds of the 760 ps logic
+       budget (507 ps), where the requirement says two thirds of the period
+       (606 ps) before wire.
+     - medium
+     - The loop is about 606 ps before wire, and its budget after
+       uncertainty, OCV and the 60 ps ECO reserve is 777 ps for cells and
+       wire.
+     - routed timing of the loop's worst path at SS in the sign-off runs,
+       recorded in runs/ and in the closure note on the loop
+   * - R12
+     - Sign-off reads the locked ``cells`` as the planned size and allows 1.5
+       times it, so 48,000 per partition admits 72,000.
+     - medium
+     - None. The lock sets ``cells`` at twice each level's estimate on
+       purpose, because synthesis settings alone move the count by half. The
+       size target (about 112,000 placed cells over all levels) is held by
+       the project's cell count, and ``XBAR_REACH`` is set to come
+       nearest it.
+     - the project's cell count at every synthesis and placement, in runs/
+       and the README's table of targets
+   * - R13
+     - Partition utilization of 52% was not among the locked limits.
+     - low
+     - None in the lock. The project's floorplan check measures utilization
+       against 52% in CI and at sign-off, and the outline joins the limits at
+       RTL freeze.
+     - the floorplan check on the placed partition, with a pending row under
+       its own key while it misses
+   * - S1
+     - At 22.5 Gbaud, inserting or deleting a single dword shifts every later
+       dword across the 128b/150b packet boundaries, so all later packets
+       carry the wrong header and a mix of dwords.
+     - high
+     - Whole packets are inserted and deleted. The packet start travels in
+       crossbar status bit 39, and the packer rebuilds the header from the
+       control flags of the packet's first dword (Lane core interface,
+       sections "Crossbar word", "Decision" and "Transmit queue and
+       encoder"). An inserted packet costs four dwords, about 7.3 cycles,
+       against the 36-cycle limit.
+     - ``latency24g`` measures the worst dword. The plan derives about 35
+       cycles at the set point and about 42 behind an inserted packet. Not
+       run yet.
+   * - S2
+     - The word answering ``phy_tx_ready`` appeared two cycles after the
+       request, where the plan promised one, so a PHY built to the plan would
+       take the wrong word.
+     - medium
+     - The specification states *n* + 2, and the PHY requests two cycles
+       ahead of its need (Lane core interface, section "PHY transfers").
+     - ``ready``
+   * - S3
+     - After a ``cfg_rst_n`` reset in mid-packet, the rest of the cut packet
+       was parsed as a new packet, its data word taken for a header.
+     - medium
+     - A first-word flag on both streams (``cfg_in_first``,
+       ``cfg_out_first``). After the reset the handler discards words until
+       one with first set.
+     - ``cfg``
+   * - S4
+     - A lane disabled in traffic kept ``phy_tx_valid`` at 1 and repeated its
+       last word to the PHY.
+     - high
+     - The data path's output registers reset to valid 0 and idle 1 before
+       the gate closes.
+     - ``lanes``
+   * - S5
+     - The top's IR-drop check had no current for the four partitions, so it
+       would pass on the top's cells alone.
+     - medium
+     - None needed in the project. The sign-off command adds each hardened
+       block's own run power at the top by default. This is to be confirmed
+       at the first full sign-off of the top.
+     - the top's sign-off run, not run yet
+
+Deriving the plan's latency table brought up two faults in the 22.5 Gbaud
+rules that no review has settled yet. A whole-packet deletion always empties
+the head window, so the next decision inserts a packet and the fill never
+falls, and the fill rests between 8 and 11 instead of at 8. The plan describes
+both under "Open problems". Their fix changes the specification, so it gets
+the same review and new rows here.
