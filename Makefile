@@ -52,7 +52,7 @@ rtmr_quad_CLOCK_LAYERS := M4-M6
 # Top
 # The partition is a hardened block here, timed by its placed views.
 CORE := $(BUILD_DIR)/rtmr_core
-XBAR_REACH ?= 16
+XBAR_REACH ?= 8
 rtmr_core_SDC := constraints/rtmr_core_func.sdc
 rtmr_core_SDC_FILES := constraints/rtmr_core_func.sdc constraints/rtmr_core_common.sdc
 rtmr_core_MACRO_LIBS := $(LIB_DIR)/fakeram7_256x32.lib $(QUAD)/rtmr_quad_ss.lib
@@ -216,10 +216,10 @@ early-quad: $(QUAD)/3_place.odb
 early-core: place-core
 	signoff run signoff/rtmr_core.toml --early $(CORE)/3_place.def
 
-# CI: the partition through global placement with its checks, and the early
-# sign-off of both levels
+# CI: the function checks, the partition through global placement with its
+# checks, and the early sign-off of both levels
 .PHONY: ci ci-flow
-ci: ci-flow early
+ci: ci-function ci-flow early
 ci-flow: $(QUAD)/3_3_stitch.odb
 	$(MAKE) check-floorplan-quad CHECK_STAGE=3_3_stitch
 	$(MAKE) equiv-quad

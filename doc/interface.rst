@@ -662,7 +662,10 @@ status 0.
 With ``XBAR_SEL[i]`` enabled, transmit lane ``i`` takes receive lane
 ``(4 * (i / 4) + s) mod 16``, provided ``s`` < ``XBAR_REACH``; otherwise it
 has no source. With reach 16 every transmit lane can select every receive
-lane.
+lane. The design is built with reach 8, the setting that brings its placed
+size nearest the planned one: each transmit lane reaches the four receive
+lanes of its own partition and the four of the next partition to the east,
+and partition 3 reaches partition 0.
 
 Lane registers (``r``):
 

@@ -5,7 +5,7 @@
 // its own domain, and core_rst_n then reaches every partition and the top's
 // own logic through one register stage each.
 module rtmr_core #(
-  parameter int XBAR_REACH = 16
+  parameter int XBAR_REACH = 8
 ) (
   input  logic         core_clk,
   input  logic         cfg_clk,

@@ -1,0 +1,11 @@
+# Function checks of CI: the lock, the design descriptions and the bench at
+# both levels, each sign-off run in a folder of its own
+
+.PHONY: ci-function ci-function-quad ci-function-core
+ci-function: ci-function-quad ci-function-core
+ci-function-quad:
+	signoff run signoff/rtmr_quad.toml --only $(CI_FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/ci_rtmr_quad
+ci-function-core:
+	signoff run signoff/rtmr_core.toml --only $(CI_FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/ci_rtmr_core
+
+CI_FUNCTION_CHECKS ?= lock,design,bench
