@@ -454,7 +454,16 @@ The lane follows the link's negotiation with the states above:
 * With ``FORCE_RATE`` set, the lane ignores OOB and stays at ``FORCE_RATE_VALUE``
   in ``NEGOTIATE`` or ``LINKED``, as lock comes and goes.
 
-A change of ``rate`` restarts the receiver's lock search.
+A change of ``rate`` restarts the receiver's lock search. It also resets the
+lane's transmit half, so that a packet boundary at 22.5 Gbaud always starts
+from ``phase`` 0 and no dword framed for one rate is sent at another. The
+transmit half keeps a registered copy of the rate. In a cycle *c* in which the
+rate differs from that copy, every other register of the transmit half takes
+its reset value at the end of *c* (elastic buffer pointers, window, interval
+and rotation state, queue, encoder or packer, the request registers, the
+output registers and the ``phy_tx_idle`` delay, which resets to 1). Requests
+made in *c* - 1 and *c* are not answered; the first answered is made in
+*c* + 1.
 
 Dword lock at 8b/10b
 ~~~~~~~~~~~~~~~~~~~~

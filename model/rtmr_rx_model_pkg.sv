@@ -1,0 +1,555 @@
+// Receive lane and training model, at the level of dwords and state changes
+package rtmr_rx_model_pkg;
+  import rtmr_line_pkg::*;
+  import rtmr_tx_model_pkg::*;
+
+  // A word due on xbar_rx_word of its lane
+  typedef struct packed {
+    logic [63:0] cycle;
+    xword_t data;
+    logic unknown;
+  } emit_t;
+
+  // One expected change of trn_state, in a window of cycles
+  typedef struct packed {
+    logic [7:0] value;
+    logic [63:0] lo;
+    logic [63:0] hi;
+    logic optional;
+  } trn_change_t;
+
+  // A pending trace entry can be replaced by the lane's next change while
+  // up to all 16 lanes wait for the trace in turn
+  localparam int TRACE_REPLACE_CYCLES = 18;
+
+  class rx_lane;
+    int lane;
+    bit enabled;
+    logic [2:0] rate;
+    emit_t out [$];
+    longint last_emit;
+    longint events [16];
+
+    // 8b/10b receiver
+    logic [39:0] prev;
+    bit have_candidate;
+    int candidate;
+    bit locked;
+    int lock_pos;
+    logic rd;
+    int errors;
+    int good_run;
+
+    // 128b/150b receiver
+    logic [511:0] buffer;
+    longint buffer_base;
+    int buffer_bits;
+    longint boundary;
+    int valid_headers;
+    int stage;
+    bit packet_error;
+    bit packet_control;
+    bit drop_lock;
+    longint word_cycle [$];
+    longint word_base;
+    longint stream_words;
+
+    // Lock changes for the training model
+    bit lock_event;
+    bit loss_event;
+
+    function new(int lane_number);
+      lane = lane_number;
+      enabled = 0;
+      rate = 3'd0;
+      for (int e = 0; e < 16; e++) begin
+        events[e] = 0;
+      end
+      restart(3'd0);
+    endfunction
+
+    // Start the lock search again from nothing
+    function void restart(logic [2:0] new_rate);
+      rate = new_rate;
+      out.delete();
+      last_emit = -1;
+      prev = '0;
+      have_candidate = 0;
+      candidate = 0;
+      locked = 0;
+      lock_pos = 0;
+      rd = 1'b0;
+      errors = 0;
+      good_run = 0;
+      buffer = '0;
+      buffer_base = 0;
+      buffer_bits = 0;
+      boundary = 0;
+      valid_headers = 0;
+      stage = 0;
+      packet_error = 0;
+      packet_control = 0;
+      drop_lock = 0;
+      word_cycle.delete();
+      word_base = 0;
+      stream_words = 0;
+      lock_event = 0;
+      loss_event = 0;
+    endfunction
+
+    function void count_error(bit error);
+      if (error) begin
+        errors++;
+        good_run = 0;
+      end else begin
+        good_run++;
+        if (good_run == 16) begin
+          errors = 0;
+          good_run = 0;
+        end
+      end
+    endfunction
+
+    function void emit(longint ready_cycle, logic [31:0] dword, logic [3:0] ctl, bit code_error, bit pstart, longint arrive, bit unknown);
+      emit_t item;
+      logic [1:0] number;
+      longint cycle;
+      cycle = ready_cycle;
+      if (cycle <= last_emit) begin
+        cycle = last_emit + 1;
+      end
+      last_emit = cycle;
+      item = '0;
+      item.cycle = 64'(cycle);
+      item.data.word = {pstart, 1'b0, code_error, 1'b1, ctl, dword};
+      item.data.arrive = 32'(arrive);
+      item.data.from_line = 1'b1;
+      item.unknown = unknown;
+      out.push_back(item);
+      events[EV_RX_DWORD]++;
+      if (!unknown && !code_error && is_align(dword, ctl, number)) begin
+        events[EV_RX_ALIGN]++;
+      end
+      if (!unknown && !code_error && is_notify(dword, ctl)) begin
+        events[EV_RX_NOTIFY]++;
+      end
+    endfunction
+
+    // A valid PHY word in this cycle
+    function void receive(logic [39:0] data, longint cycle);
+      if (!enabled) begin
+        return;
+      end
+      if (rate == 3'd4) begin
+        receive_packets(data, cycle);
+      end else begin
+        receive_dwords(data, cycle);
+      end
+    endfunction
+
+    function void receive_dwords(logic [39:0] data, longint cycle);
+      logic [79:0] window;
+      logic [39:0] dword_bits;
+      logic [31:0] dword;
+      logic [3:0] ctl;
+      bit code_error;
+      bit disparity_error;
+      bit invalid;
+      int status;
+      logic [7:0] value;
+      logic control;
+      window = {data, prev};
+      prev = data;
+
+      // A dword that ends in this word starts at window bit 1 to 40
+      if (!locked) begin
+        for (int p = 1; p <= 40; p++) begin
+          logic [9:0] code;
+          code = window[p +: 10];
+          if (code == K28_5_NEG || code == K28_5_POS) begin
+            if (have_candidate && candidate == p) begin
+              locked = 1;
+              lock_pos = p;
+              lock_event = 1;
+              errors = 0;
+              good_run = 0;
+              rd = (code == K28_5_NEG) ? 1'b0 : 1'b1;
+            end else begin
+              have_candidate = 1;
+              candidate = p;
+            end
+            break;
+          end
+        end
+        if (!locked) begin
+          return;
+        end
+      end
+
+      dword_bits = window[lock_pos +: 40];
+      invalid = 0;
+      disparity_error = 0;
+      for (int i = 0; i < 4; i++) begin
+        status = decode_char(dword_bits[10 * i +: 10], rd, value, control);
+        dword[8 * i +: 8] = value;
+        ctl[i] = control;
+        if (status == 2) begin
+          invalid = 1;
+        end else if (status == 1) begin
+          disparity_error = 1;
+        end
+      end
+      code_error = invalid || disparity_error;
+      if (invalid) begin
+        events[EV_RX_CODE_ERR]++;
+      end
+      if (disparity_error) begin
+        events[EV_RX_DISP_ERR]++;
+      end
+      emit(cycle + 4, dword, ctl, code_error, 1'b0, cycle, invalid);
+      count_error(code_error);
+      if (errors >= 4) begin
+        locked = 0;
+        have_candidate = 0;
+        errors = 0;
+        good_run = 0;
+        loss_event = 1;
+        events[EV_RX_LOCK_LOST]++;
+      end
+    endfunction
+
+    function logic stream_bit(longint index);
+      int position;
+      position = int'(index - buffer_base);
+      return buffer[position];
+    endfunction
+
+    function longint bit_cycle(longint index);
+      int position;
+      position = int'(index / 40 - word_base);
+      return word_cycle[position];
+    endfunction
+
+    function void receive_packets(logic [39:0] data, longint cycle);
+      longint total;
+      logic [1:0] header;
+      bit header_valid;
+      buffer[buffer_bits +: 40] = data;
+      buffer_bits += 40;
+      word_cycle.push_back(cycle);
+      stream_words++;
+      total = buffer_base + longint'(buffer_bits);
+
+      forever begin
+        if (stage == 0) begin
+          if (boundary + 2 > total) begin
+            break;
+          end
+          header = {stream_bit(boundary + 1), stream_bit(boundary)};
+          header_valid = (header == HDR_DATA) || (header == HDR_CTRL);
+          if (!locked) begin
+            if (header_valid) begin
+              valid_headers++;
+              if (valid_headers == 8) begin
+                locked = 1;
+                lock_event = 1;
+                errors = 0;
+                good_run = 0;
+                packet_error = 0;
+                packet_control = (header == HDR_CTRL);
+                stage = 1;
+              end else begin
+                boundary += 150;
+              end
+            end else begin
+              // slip by one bit and test the next packet at the new boundary
+              valid_headers = 0;
+              boundary += 151;
+            end
+          end else begin
+            packet_error = !header_valid;
+            packet_control = (header == HDR_CTRL);
+            if (packet_error) begin
+              events[EV_RX_HDR_ERR]++;
+            end
+            count_error(packet_error);
+            drop_lock = errors >= 4;
+            stage = 1;
+          end
+        end else begin
+          longint last;
+          logic [31:0] dword;
+          int k;
+          k = stage - 1;
+          last = boundary + 2 + 32 * k + 31;
+          if (last + 1 > total) begin
+            break;
+          end
+          for (int i = 0; i < 32; i++) begin
+            dword[i] = stream_bit(boundary + 2 + 32 * k + i);
+          end
+          emit(bit_cycle(last) + 5, dword, packet_control ? CTL_PRIM : 4'b0000, packet_error, k == 0, bit_cycle(last), packet_error);
+          stage++;
+          if (stage == 5) begin
+            stage = 0;
+            boundary += 150;
+            if (drop_lock) begin
+              locked = 0;
+              valid_headers = 0;
+              errors = 0;
+              good_run = 0;
+              drop_lock = 0;
+              loss_event = 1;
+              events[EV_RX_LOCK_LOST]++;
+            end
+          end
+        end
+      end
+
+      // Drop bits and word times that no later packet needs
+      if (boundary > buffer_base) begin
+        longint drop;
+        drop = boundary - buffer_base;
+        if (drop > longint'(buffer_bits)) begin
+          drop = longint'(buffer_bits);
+        end
+        buffer = buffer >> int'(drop);
+        buffer_base += drop;
+        buffer_bits -= int'(drop);
+      end
+      while (word_cycle.size() > 1 && (word_base + 1) * 40 <= buffer_base) begin
+        void'(word_cycle.pop_front());
+        word_base++;
+      end
+    endfunction
+
+    // The word this lane sends to the crossbar in this cycle, if any
+    function bit take(longint cycle, output emit_t item);
+      item = '0;
+      if (out.size() > 0 && longint'(out[0].cycle) == cycle) begin
+        item = out.pop_front();
+        return 1;
+      end
+      return 0;
+    endfunction
+
+  endclass
+
+  // OOB detection and speed negotiation, with a window of cycles on every
+  // change because the specification bounds their delays only loosely
+  class train_lane;
+    int lane;
+    bit enabled;
+    bit sata;
+    bit force_rate;
+    logic [2:0] force_value;
+    logic [2:0] max_rate;
+    int window;
+
+    // OOB detector
+    bit in_burst;
+    bit had_burst;
+    int run;
+    int gap_count;
+    int gap_class;
+    longint detect_cycle;
+    int detected;
+    longint events [16];
+
+    // Nominal state and its window
+    logic [3:0] state;
+    logic [2:0] rate;
+    bit lock;
+    longint since_lo;
+    longint since_hi;
+    bit follow_pending;
+    trn_change_t changes [$];
+    int optional_changes;
+
+    function new(int lane_number);
+      lane = lane_number;
+      enabled = 0;
+      sata = 0;
+      force_rate = 0;
+      force_value = 3'd0;
+      max_rate = 3'd4;
+      window = 1100;
+      for (int e = 0; e < 16; e++) begin
+        events[e] = 0;
+      end
+      optional_changes = 0;
+      reset_state();
+    endfunction
+
+    function void reset_state();
+      in_burst = 0;
+      had_burst = 0;
+      run = 0;
+      gap_count = 0;
+      gap_class = 0;
+      detected = 0;
+      state = ST_WAIT_OOB;
+      rate = 3'd0;
+      lock = 0;
+      since_lo = 0;
+      since_hi = 0;
+      follow_pending = 0;
+    endfunction
+
+    function logic [7:0] value();
+      return {rate, lock, state};
+    endfunction
+
+    function void move(logic [3:0] new_state, logic [2:0] new_rate, bit new_lock, longint lo, longint hi);
+      trn_change_t change;
+      if (new_state == state && new_rate == rate && new_lock == lock) begin
+        return;
+      end
+      // state, rate and lock may settle in different cycles
+      if ((new_state != state) + (new_rate != rate) + (new_lock != lock) > 1) begin
+        optional_changes++;
+      end
+      state = new_state;
+      rate = new_rate;
+      lock = new_lock;
+      since_lo = lo;
+      since_hi = hi;
+      change.value = value();
+      change.lo = 64'(lo);
+      change.hi = 64'(hi);
+      change.optional = 1'b0;
+      if (changes.size() > 0 && lo <= longint'(changes[changes.size() - 1].hi) + TRACE_REPLACE_CYCLES) begin
+        changes[changes.size() - 1].optional = 1'b1;
+      end
+      changes.push_back(change);
+      events[EV_TRN_CHANGE]++;
+    endfunction
+
+    // The write that moved the lane is answered: its changes came by then
+    function void settle(longint hi);
+      for (int i = 0; i < changes.size(); i++) begin
+        if (longint'(changes[i].hi) > hi + 4 && longint'(changes[i].lo) <= hi) begin
+          changes[i].hi = 64'(hi + 4);
+        end
+      end
+      if (since_hi > hi + 4 && since_lo <= hi) begin
+        since_hi = hi + 4;
+      end
+    endfunction
+
+    // Enable or disable inside a window of cycles
+    function void set_enable(bit on, longint lo, longint hi);
+      enabled = on;
+      reset_state();
+      if (on && force_rate) begin
+        move(ST_NEGOTIATE, force_value, 0, lo, hi + 4);
+      end
+    endfunction
+
+    function int gap_kind(int length);
+      if (length >= 39 && length <= 192) return 3;
+      if (length >= 193 && length <= 577) return 1;
+      if (length >= 578 && length <= 1732) return 2;
+      return 0;
+    endfunction
+
+    // One cycle of phy_rx_idle
+    function void step(bit idle, longint cycle);
+      int kind;
+      if (!enabled) begin
+        return;
+      end
+
+      // OOB bursts and gaps
+      detected = 0;
+      if (!idle) begin
+        if (!in_burst) begin
+          if (had_burst) begin
+            kind = gap_kind(run);
+            if (kind == 0) begin
+              gap_count = 0;
+            end else if (gap_count > 0 && kind == gap_class) begin
+              gap_count++;
+            end else begin
+              gap_count = 1;
+              gap_class = kind;
+            end
+            if (gap_count == 4) begin
+              detected = gap_class;
+              gap_count = 0;
+            end
+          end
+          in_burst = 1;
+          had_burst = 1;
+          run = 1;
+        end else begin
+          run++;
+          if (run == 193) begin
+            gap_count = 0;
+          end
+        end
+      end else begin
+        if (in_burst) begin
+          in_burst = 0;
+          run = 1;
+        end else begin
+          run++;
+        end
+      end
+      if (detected == 1) events[EV_OOB_COMINIT]++;
+      if (detected == 3) events[EV_OOB_COMWAKE]++;
+      if (detected == 2) events[EV_OOB_COMSAS]++;
+
+      // Negotiation
+      if (force_rate) begin
+        return;
+      end
+      if (follow_pending) begin
+        follow_pending = 0;
+        if (state == ST_COMSAS) begin
+          move(ST_NEGOTIATE, max_rate, lock, since_lo + 1, since_hi + 1);
+        end else if (state == ST_COMWAKE) begin
+          move(ST_NEGOTIATE, (max_rate < 3'd2) ? max_rate : 3'd2, lock, since_lo + 1, since_hi + 1);
+        end
+      end
+      if (detected == 1) begin
+        move(ST_COMINIT, rate, lock, cycle, cycle + 4);
+      end else if (detected == 2 && state == ST_COMINIT) begin
+        move(ST_COMSAS, rate, lock, cycle, cycle + 4);
+        follow_pending = 1;
+      end else if (detected == 3 && state == ST_COMINIT) begin
+        move(ST_COMWAKE, rate, lock, cycle, cycle + 4);
+        follow_pending = 1;
+      end
+      if (state == ST_NEGOTIATE && !lock && cycle >= since_lo + longint'(window)) begin
+        if (rate == 3'd0) begin
+          move(ST_WAIT_OOB, rate, lock, since_lo + longint'(window), since_hi + longint'(window) + 1);
+        end else begin
+          move(ST_NEGOTIATE, rate - 3'd1, lock, since_lo + longint'(window), since_hi + longint'(window) + 1);
+        end
+      end
+    endfunction
+
+    // Lock gained or lost by the receiver in this cycle
+    function void lock_change(bit locked_now, longint cycle);
+      if (!enabled) begin
+        return;
+      end
+      if (locked_now) begin
+        if (state == ST_NEGOTIATE) begin
+          move(ST_LINKED, rate, 1, cycle, cycle + 6);
+        end else begin
+          move(state, rate, 1, cycle, cycle + 6);
+        end
+      end else begin
+        if (state == ST_LINKED) begin
+          move(force_rate ? ST_NEGOTIATE : ST_WAIT_OOB, rate, 0, cycle, cycle + 6);
+        end else begin
+          move(state, rate, 0, cycle, cycle + 6);
+        end
+      end
+    endfunction
+
+  endclass
+
+endpackage

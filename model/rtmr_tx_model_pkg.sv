@@ -1,0 +1,514 @@
+// Cycle-exact model of one transmit lane
+package rtmr_tx_model_pkg;
+  import rtmr_line_pkg::*;
+
+  // A crossbar word with what the model carries beside it
+  typedef struct packed {
+    logic [39:0] word;
+    logic [31:0] arrive;
+    logic from_line;
+  } xword_t;
+
+  // A buffer entry: the word and its class bits
+  typedef struct packed {
+    xword_t data;
+    logic prim;
+    logic align;
+    logic [1:0] anum;
+    logic skew;
+    logic del;
+    logic [1:0] tpos;
+    logic pstart;
+  } entry_t;
+
+  // A delivered dword waiting for the encoder or packer
+  typedef struct packed {
+    logic [31:0] dword;
+    logic [3:0] ctl;
+    logic [1:0] phase;
+    logic [31:0] arrive;
+    logic from_line;
+  } queued_t;
+
+  // Last bit of a packed dword, for the latency figure
+  typedef struct packed {
+    logic [31:0] last_bit;
+    logic [31:0] arrive;
+  } mark_t;
+
+  localparam int DEPTH = 64;
+  localparam int SET_POINT = 8;
+  localparam int PACKER_BITS = 256;
+
+  class tx_lane;
+    // Settings as the lane sees them
+    bit enabled;
+    bit sata;
+    bit eco;
+    logic [2:0] rate;
+    logic [31:0] triple_value;
+    logic [31:0] triple_mask;
+
+    // Write side
+    bit in_valid;
+    xword_t in_word;
+    entry_t mem [DEPTH];
+    int unsigned wr_cnt;
+    int unsigned fetch_cnt;
+    int fill;
+    bit above;
+    bit below;
+    bit near_empty;
+    logic [31:0] last_dword;
+    logic [1:0] last_tpos;
+
+    // Head window
+    entry_t win [4];
+    int win_count;
+    bit pend;
+    entry_t pend_entry;
+
+    // Decision state
+    int since;
+    int rot;
+    bit pair;
+    int phase;
+    int ins;
+    int ins_anum;
+
+    // Transmit queue, encoder and packer
+    queued_t queue [4];
+    int queue_count;
+    bit req;
+    logic rd;
+    logic [PACKER_BITS-1:0] bits;
+    int nb;
+    longint sent_bits;
+    mark_t marks [$];
+
+    // Output register
+    bit out_valid;
+    logic [39:0] out_data;
+
+    // Event counts as ranges, so that merged hypotheses keep both ends
+    longint count_lo [16];
+    longint count_hi [16];
+
+    // Latency of dwords that came from a receive line
+    int worst_latency;
+    int latency_samples;
+    bit trace_latency;
+
+    function new();
+      enabled = 0;
+      sata = 0;
+      eco = 0;
+      rate = 3'd0;
+      triple_value = 32'hFFFF_FFFF;
+      triple_mask = 32'hFFFF_FFFF;
+      for (int e = 0; e < 16; e++) begin
+        count_lo[e] = 0;
+        count_hi[e] = 0;
+      end
+      worst_latency = -1;
+      latency_samples = 0;
+      clear();
+    endfunction
+
+    function tx_lane copy();
+      tx_lane other = new this;
+      return other;
+    endfunction
+
+    // Reset state of the data path
+    function void clear();
+      in_valid = 0;
+      in_word = '0;
+      wr_cnt = 0;
+      fetch_cnt = 0;
+      fill = 0;
+      above = 0;
+      below = 1;
+      near_empty = 1;
+      last_dword = '0;
+      last_tpos = 2'd0;
+      win_count = 0;
+      pend = 0;
+      pend_entry = '0;
+      for (int i = 0; i < 4; i++) begin
+        win[i] = '0;
+        queue[i] = '0;
+      end
+      since = 0;
+      rot = 0;
+      pair = 0;
+      phase = 0;
+      ins = 0;
+      ins_anum = 0;
+      queue_count = 0;
+      req = 0;
+      rd = 1'b0;
+      bits = '0;
+      nb = 0;
+      sent_bits = 0;
+      marks.delete();
+      out_valid = 0;
+      out_data = '0;
+    endfunction
+
+    function void count(int event_id, int amount = 1);
+      count_lo[event_id] += amount;
+      count_hi[event_id] += amount;
+    endfunction
+
+    // Class bits of a word at the write port
+    function entry_t classify(xword_t data);
+      entry_t entry;
+      logic [31:0] dword;
+      logic [3:0] ctl;
+      logic [1:0] number;
+      bit triple;
+      dword = data.word[31:0];
+      ctl = data.word[35:32];
+      entry = '0;
+      entry.data = data;
+      entry.prim = is_primitive(dword, ctl);
+      entry.align = is_align(dword, ctl, number);
+      entry.anum = entry.align ? number : 2'd0;
+      entry.skew = entry.align || is_notify(dword, ctl);
+      entry.del = sata ? entry.align : entry.skew;
+      triple = entry.prim && (((dword ^ triple_value) & triple_mask) == 32'h0);
+      if (!triple) begin
+        entry.tpos = 2'd0;
+      end else if (last_dword == dword && (last_tpos == 2'd1 || last_tpos == 2'd2)) begin
+        entry.tpos = last_tpos + 2'd1;
+      end else begin
+        entry.tpos = 2'd1;
+      end
+      entry.pstart = data.word[39];
+      return entry;
+    endfunction
+
+    function queued_t inserted(int number);
+      queued_t item;
+      item = '0;
+      item.dword = ALIGN_DWORD[number];
+      item.ctl = CTL_PRIM;
+      return item;
+    endfunction
+
+    function queued_t passed(entry_t entry);
+      queued_t item;
+      item = '0;
+      item.dword = entry.data.word[31:0];
+      item.ctl = entry.data.word[35:32];
+      item.arrive = entry.data.arrive;
+      item.from_line = entry.data.from_line;
+      return item;
+    endfunction
+
+    function void note_latency(logic [31:0] arrive, longint cycle);
+      int latency;
+      latency = int'(cycle - longint'(arrive));
+      latency_samples++;
+      if (latency > worst_latency) begin
+        if (trace_latency) $display("latency %0d at cycle %0d (arrived %0d) fill %0d", latency, cycle, arrive, fill);
+        worst_latency = latency;
+      end
+    endfunction
+
+    // One cycle. Inputs are those of this cycle: the crossbar word at the
+    // lane's north pins and phy_tx_ready. The output register afterwards
+    // holds what the lane presents in the next cycle.
+    function void step(bit xbar_valid, xword_t xbar_word, bit ready, longint cycle);
+      bit write;
+      bit fetch_now;
+      entry_t read_entry;
+      bit decide;
+      bit deliver;
+      queued_t item;
+      int pops;
+      int limit;
+      bit due;
+      bit expire;
+      bit del_ok;
+      entry_t h0;
+      bit hold_for_triple;
+      int fill_now;
+      queued_t head;
+      logic [51:0] chunk;
+      int chunk_bits;
+
+      if (!enabled) begin
+        clear();
+        return;
+      end
+
+      // Write side
+      write = 0;
+      if (in_valid) begin
+        if (fill == DEPTH) begin
+          count(EV_TX_OVERFLOW);
+        end else begin
+          write = 1;
+        end
+      end
+
+      // Prefetch read
+      fetch_now = (wr_cnt != fetch_cnt) && (win_count + int'(pend) < 4);
+      read_entry = '0;
+      if (fetch_now) begin
+        read_entry = mem[fetch_cnt % DEPTH];
+      end
+      if (write) begin
+        entry_t entry;
+        entry = classify(in_word);
+        mem[wr_cnt % DEPTH] = entry;
+        last_dword = in_word.word[31:0];
+        last_tpos = entry.tpos;
+      end
+
+      // Decision
+      decide = queue_count <= 2;
+      deliver = 0;
+      item = '0;
+      pops = 0;
+      h0 = win[0];
+      limit = sata ? 256 : 2048;
+      due = since >= limit - 16;
+      expire = since >= limit - 1;
+      del_ok = since < limit / 2 - 16;
+      hold_for_triple = eco && (h0.tpos == 2'd2 || h0.tpos == 2'd3) && !near_empty && !expire;
+      if (decide) begin
+        if (rate == 3'd4) begin
+          if (ins > 0) begin
+            deliver = 1;
+            item = inserted(ins_anum);
+            ins--;
+            count(EV_TX_INSERT);
+          end else if (phase > 0) begin
+            if (win_count > 0) begin
+              deliver = 1;
+              item = passed(h0);
+              pops = 1;
+            end
+          end else if (win_count == 0 || ((below || (due && !h0.skew)) && !hold_for_triple)) begin
+            deliver = 1;
+            item = inserted(rot);
+            ins_anum = rot;
+            ins = 3;
+            rot = (rot + 1) % 4;
+            count(EV_TX_INSERT);
+          end else if (above && win_count == 4 && h0.pstart && win[0].del && win[1].del && win[2].del && win[3].del && del_ok) begin
+            pops = 4;
+            count(EV_TX_DELETE, 4);
+          end else begin
+            deliver = 1;
+            item = passed(h0);
+            pops = 1;
+          end
+        end else if (sata) begin
+          if (pair) begin
+            deliver = 1;
+            item = inserted(0);
+            pair = 0;
+            count(EV_TX_INSERT);
+          end else if (win_count == 0 || below || (due && !h0.align)) begin
+            deliver = 1;
+            item = inserted(0);
+            pair = 1;
+            count(EV_TX_INSERT);
+          end else if (above && win_count >= 2 && win[0].align && win[1].align && del_ok) begin
+            pops = 2;
+            count(EV_TX_DELETE, 2);
+          end else begin
+            deliver = 1;
+            item = passed(h0);
+            pops = 1;
+          end
+        end else begin
+          if (win_count == 0 || ((below || (due && !h0.skew)) && !hold_for_triple)) begin
+            deliver = 1;
+            item = inserted(rot);
+            rot = (rot + 1) % 4;
+            count(EV_TX_INSERT);
+          end else if (above && h0.del && del_ok) begin
+            pops = 1;
+            count(EV_TX_DELETE);
+          end else begin
+            deliver = 1;
+            item = passed(h0);
+            pops = 1;
+          end
+        end
+      end
+
+      // Interval state follows every delivered dword
+      if (deliver) begin
+        bit skew_item;
+        logic [1:0] number;
+        skew_item = is_align(item.dword, item.ctl, number) || is_notify(item.dword, item.ctl);
+        if (skew_item) begin
+          since = 0;
+        end else if (since < 4095) begin
+          since++;
+        end
+        item.phase = 2'(phase);
+        phase = (phase + 1) % 4;
+      end
+
+      // Window: pops leave the front, the read data join behind
+      for (int i = 0; i < 4; i++) begin
+        if (i + pops < 4) begin
+          win[i] = win[i + pops];
+        end
+      end
+      win_count -= pops;
+      if (pend) begin
+        win[win_count] = pend_entry;
+        win_count++;
+      end
+      pend = fetch_now;
+      pend_entry = read_entry;
+      if (fetch_now) begin
+        fetch_cnt++;
+      end
+      if (write) begin
+        wr_cnt++;
+      end
+
+      // Fill flags come from this cycle's fill
+      fill_now = fill;
+      above = fill_now > SET_POINT;
+      below = fill_now < SET_POINT;
+      near_empty = fill_now <= 2;
+      fill = fill_now + int'(write) - pops;
+
+      // Encoder or packer, then the delivered dword joins the queue
+      out_valid = 0;
+      out_data = '0;
+      if (rate != 3'd4) begin
+        if (req) begin
+          if (queue_count > 0) begin
+            head = queue[0];
+            pop_queue();
+          end else begin
+            head = inserted(0);
+            count(EV_TX_UNDERRUN);
+          end
+          out_data = encode_dword(head.dword, head.ctl, rd);
+          out_valid = 1;
+          count(EV_TX_DWORD);
+          if (head.from_line) begin
+            note_latency(head.arrive, cycle + 1);
+          end
+        end
+      end else begin
+        int nb_now;
+        nb_now = nb;
+        if (req) begin
+          out_valid = 1;
+          out_data = bits[39:0];
+          if (nb >= 40) begin
+            bits = bits >> 40;
+            nb -= 40;
+            sent_bits += 40;
+          end else begin
+            bits = '0;
+            sent_bits += nb;
+            nb = 0;
+            count(EV_TX_UNDERRUN);
+          end
+          while (marks.size() > 0 && longint'(marks[0].last_bit) < sent_bits) begin
+            note_latency(marks[0].arrive, cycle + 1);
+            void'(marks.pop_front());
+          end
+        end
+        if (nb_now < 120 && queue_count > 0) begin
+          head = queue[0];
+          pop_queue();
+          if (head.phase == 2'd0) begin
+            chunk = {18'b0, head.dword, (head.ctl != 4'd0) ? HDR_CTRL : HDR_DATA};
+            chunk_bits = 34;
+          end else if (head.phase == 2'd3) begin
+            chunk = {20'b0, head.dword};
+            chunk_bits = 52;
+          end else begin
+            chunk = {20'b0, head.dword};
+            chunk_bits = 32;
+          end
+          if (head.from_line) begin
+            mark_t mark;
+            mark.last_bit = 32'(sent_bits + longint'(nb) + ((head.phase == 2'd0) ? 33 : 31));
+            mark.arrive = head.arrive;
+            marks.push_back(mark);
+          end
+          bits = bits | ({{(PACKER_BITS-52){1'b0}}, chunk} << nb);
+          nb += chunk_bits;
+          count(EV_TX_DWORD);
+        end
+      end
+      if (deliver) begin
+        queue[queue_count] = item;
+        queue_count++;
+      end
+      req = ready;
+
+      // Input register
+      in_valid = xbar_valid;
+      in_word = xbar_word;
+    endfunction
+
+    function void pop_queue();
+      for (int i = 0; i < 3; i++) begin
+        queue[i] = queue[i + 1];
+      end
+      queue[3] = '0;
+      queue_count--;
+    endfunction
+
+    // Same state, counts aside, for merging hypotheses
+    function bit same_state(tx_lane other);
+      bit same;
+      int span;
+      same = enabled == other.enabled && sata == other.sata && eco == other.eco && rate == other.rate;
+      same = same && triple_value == other.triple_value && triple_mask == other.triple_mask;
+      same = same && in_valid == other.in_valid && (!in_valid || in_word == other.in_word);
+      same = same && wr_cnt == other.wr_cnt && fetch_cnt == other.fetch_cnt && fill == other.fill;
+      same = same && above == other.above && below == other.below && near_empty == other.near_empty;
+      same = same && last_dword == other.last_dword && last_tpos == other.last_tpos;
+      same = same && win_count == other.win_count && pend == other.pend;
+      same = same && since == other.since && rot == other.rot && pair == other.pair && phase == other.phase;
+      same = same && ins == other.ins && ins_anum == other.ins_anum;
+      same = same && queue_count == other.queue_count && req == other.req && rd == other.rd && nb == other.nb;
+      same = same && out_valid == other.out_valid && out_data == other.out_data;
+      same = same && (!pend || pend_entry == other.pend_entry);
+      if (!same) begin
+        return 0;
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (i < win_count && win[i] != other.win[i]) same = 0;
+        if (i < queue_count && queue[i] != other.queue[i]) same = 0;
+      end
+      span = int'(wr_cnt - fetch_cnt);
+      for (int i = 0; i < span && i < DEPTH; i++) begin
+        if (mem[(fetch_cnt + 32'(i)) % DEPTH] != other.mem[(fetch_cnt + 32'(i)) % DEPTH]) same = 0;
+      end
+      if (((bits ^ other.bits) & ((256'b1 << nb) - 256'b1)) != '0) same = 0;
+      return same;
+    endfunction
+
+    // Keep both ends of the counts when two hypotheses merge
+    function void absorb(tx_lane other);
+      for (int e = 0; e < 16; e++) begin
+        if (other.count_lo[e] < count_lo[e]) count_lo[e] = other.count_lo[e];
+        if (other.count_hi[e] > count_hi[e]) count_hi[e] = other.count_hi[e];
+      end
+      if (other.worst_latency > worst_latency) begin
+        worst_latency = other.worst_latency;
+      end
+    endfunction
+
+  endclass
+
+endpackage

@@ -1,0 +1,2301 @@
+// Top-level testbench of the lane core
+module rtmr_core_tb;
+  import rtmr_line_pkg::*;
+  import rtmr_tx_model_pkg::*;
+  import rtmr_rx_model_pkg::*;
+  import rtmr_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int LANES = 16;
+  localparam int HISTORY = 1 << 18;
+  localparam int MAX_HYPOTHESES = 96;
+
+  // Ports of the design
+  logic core_clk;
+  logic cfg_clk;
+  logic core_rst_n;
+  logic cfg_rst_n;
+  logic [639:0] phy_rx_data;
+  logic [15:0] phy_rx_valid;
+  logic [15:0] phy_rx_idle;
+  logic [639:0] phy_tx_data;
+  logic [15:0] phy_tx_valid;
+  logic [15:0] phy_tx_ready;
+  logic [15:0] phy_tx_idle;
+  logic [47:0] phy_rate;
+  logic [31:0] cfg_in_data;
+  logic cfg_in_first;
+  logic cfg_in_last;
+  logic cfg_in_valid;
+  logic cfg_in_ready;
+  logic [31:0] cfg_out_data;
+  logic cfg_out_first;
+  logic cfg_out_last;
+  logic cfg_out_valid;
+  logic cfg_out_ready;
+  logic scan_en;
+  logic [20:0] scan_in;
+  logic [20:0] scan_out;
+
+  rtmr_core dut (
+    .core_clk(core_clk),
+    .cfg_clk(cfg_clk),
+    .core_rst_n(core_rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .phy_rx_data(phy_rx_data),
+    .phy_rx_valid(phy_rx_valid),
+    .phy_rx_idle(phy_rx_idle),
+    .phy_tx_data(phy_tx_data),
+    .phy_tx_valid(phy_tx_valid),
+    .phy_tx_ready(phy_tx_ready),
+    .phy_tx_idle(phy_tx_idle),
+    .phy_rate(phy_rate),
+    .cfg_in_data(cfg_in_data),
+    .cfg_in_first(cfg_in_first),
+    .cfg_in_last(cfg_in_last),
+    .cfg_in_valid(cfg_in_valid),
+    .cfg_in_ready(cfg_in_ready),
+    .cfg_out_data(cfg_out_data),
+    .cfg_out_first(cfg_out_first),
+    .cfg_out_last(cfg_out_last),
+    .cfg_out_valid(cfg_out_valid),
+    .cfg_out_ready(cfg_out_ready),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run options
+  string test;
+  real period_ns;
+  int eco;
+  int unsigned seed;
+  longint cycle_limit;
+
+  // Error reporting
+  int errors;
+  int reported;
+  int debug;
+  int debug_lane;
+
+  function automatic void fail(string message);
+    errors++;
+    if (reported < 30) begin
+      $display("MISMATCH %s cycle %0d: %s", test, cyc, message);
+    end
+    reported++;
+  endfunction
+
+  // Clocks
+  real core_high;
+  real core_low;
+
+  initial begin
+    core_clk = 1'b0;
+    cfg_clk = 1'b0;
+  end
+
+  initial begin
+    #1;
+    forever begin
+      #(core_low) core_clk = 1'b1;
+      #(core_high) core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #1.3;
+    forever begin
+      #2.0 cfg_clk = ~cfg_clk;
+    end
+  end
+
+  // Models and stimulus
+  rx_lane rx [LANES];
+  train_lane trn [LANES];
+  phy_source source [LANES];
+  phy_sink sink [LANES];
+  hypothesis hyps [LANES][$];
+  bit lane_failed [LANES];
+
+  longint cyc;
+  emit_t rx_now [LANES];
+  bit rx_now_valid [LANES];
+  emit_t rx_prev [LANES];
+  bit rx_prev_valid [LANES];
+  bit rx_on [LANES];
+  longint rx_on_changed [LANES];
+  logic [2:0] trn_rate_seen [LANES];
+  int trn_changes_seen [LANES];
+  bit rate_check [LANES];
+
+  // Histories for answers that may come from any cycle of a window
+  byte fill_lo [LANES][];
+  byte fill_hi [LANES][];
+  bit idle_hist [LANES][];
+
+  // Stimulus driven in this cycle
+  logic [15:0] ready_now;
+
+  // Core reset bookkeeping
+  longint core_reset_lo [$];
+  longint core_reset_hi [$];
+
+  // Latency
+  int worst_latency;
+
+  // The build's crossbar reach, read from XBAR_REACH
+  int reach;
+  bit reach_known;
+
+  function automatic int cycle_index();
+    return int'(cyc % HISTORY);
+  endfunction
+
+  // Core domain: every cycle, read the outputs, drive the inputs, step the models
+  always @(negedge core_clk) begin
+    core_cycle();
+  end
+
+  function automatic void core_cycle();
+    bit valid;
+    logic [39:0] data;
+    bit idle;
+    logic [15:0] rx_valid;
+    logic [639:0] rx_data;
+    logic [15:0] rx_idle;
+    logic [15:0] tx_valid_seen;
+    logic [639:0] tx_data_seen;
+    logic [15:0] tx_idle_seen;
+    logic [47:0] rate_seen;
+
+    core_rst_n = core_rst_drive;
+    tx_valid_seen = phy_tx_valid;
+    tx_data_seen = phy_tx_data;
+    tx_idle_seen = phy_tx_idle;
+    rate_seen = phy_rate;
+
+    for (int l = 0; l < LANES; l++) begin
+      source[l].next(valid, data, idle);
+      rx_valid[l] = valid;
+      rx_data[40 * l +: 40] = data;
+      rx_idle[l] = idle;
+      ready_now[l] = sink[l].next();
+    end
+    phy_rx_valid = rx_valid;
+    phy_rx_data = rx_data;
+    phy_rx_idle = rx_idle;
+    phy_tx_ready = ready_now;
+
+    for (int l = 0; l < LANES; l++) begin
+      idle_hist[l][cycle_index()] = rx_idle[l];
+      trn[l].step(rx_idle[l], cyc);
+      if (rx_valid[l]) begin
+        rx[l].receive(rx_data[40 * l +: 40], cyc);
+      end
+      if (rx[l].lock_event) begin
+        if (debug >= 1) $display("cycle %0d lane %0d receive model gains lock", cyc, l);
+        rx[l].lock_event = 0;
+        trn[l].lock_change(1, cyc);
+      end
+      if (rx[l].loss_event) begin
+        rx[l].loss_event = 0;
+        trn[l].lock_change(0, cyc);
+      end
+      follow_training(l);
+      rx_now_valid[l] = rx[l].take(cyc, rx_now[l]);
+      if (rx[l].out.size() > 0 && longint'(rx[l].out[0].cycle) < cyc) begin
+        fail($sformatf("lane %0d receive model lost a word", l));
+        void'(rx[l].out.pop_front());
+      end
+    end
+
+    for (int l = 0; l < LANES; l++) begin
+      transmit_cycle(l, ready_now[l], tx_valid_seen[l], tx_data_seen[40 * l +: 40], tx_idle_seen[l]);
+      check_rate(l, rate_seen[3 * l +: 3]);
+      if (monitor_on[l] && tx_valid_seen[l]) begin
+        monitor_word(l, tx_data_seen[40 * l +: 40]);
+      end
+    end
+
+    for (int l = 0; l < LANES; l++) begin
+      rx_prev[l] = rx_now[l];
+      rx_prev_valid[l] = rx_now_valid[l] && rx_on[l];
+    end
+    if (debug && cyc % 200 == 0) begin
+      string line;
+      line = "";
+      for (int l = 0; l < LANES; l++) line = {line, $sformatf(" %0d", hyps[l].size())};
+      $display("cycle %0d hypotheses%s", cyc, line);
+    end
+    if (cyc >= cycle_limit) begin
+      $display("MISMATCH %s: watchdog at cycle %0d", test, cyc);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    cyc++;
+  endfunction
+
+  // A rate change of the training model reaches the transmit lane too
+  function automatic void follow_training(int l);
+    tx_change_t change;
+    while (trn_changes_seen[l] < trn[l].changes.size()) begin
+      trn_change_t entry;
+      entry = trn[l].changes[trn_changes_seen[l]];
+      trn_changes_seen[l]++;
+      if (entry.value[7:5] != trn_rate_seen[l]) begin
+        trn_rate_seen[l] = entry.value[7:5];
+        change = '0;
+        change.kind = CH_RATE;
+        change.value = 32'(entry.value[7:5]);
+        change.lo = entry.lo;
+        change.hi = entry.hi + 2;
+        add_change(l, change);
+      end
+    end
+  endfunction
+
+  function automatic void add_change(int l, tx_change_t change);
+    foreach (hyps[l][i]) begin
+      hyps[l][i].pending.push_back(change);
+    end
+  endfunction
+
+  // Apply changes whose window has come, splitting where the cycle is open
+  function automatic void expand(hypothesis h, ref hypothesis out [$]);
+    hypothesis taken;
+    if (h.pending.size() == 0 || longint'(h.pending[0].lo) > cyc) begin
+      out.push_back(h);
+      return;
+    end
+    if (longint'(h.pending[0].hi) <= cyc) begin
+      h.apply(h.pending.pop_front(), cyc);
+      expand(h, out);
+      return;
+    end
+    taken = h.copy();
+    taken.apply(taken.pending.pop_front(), cyc);
+    out.push_back(h);
+    expand(taken, out);
+  endfunction
+
+  function automatic bit idle_expected(hypothesis h, int l, output bit value);
+    int source_lane;
+    int index;
+    value = 1'b1;
+    if (cyc < h.quiet_idle_until || cyc < 16) begin
+      return 0;
+    end
+    if (!h.model.enabled || !h.select_on) begin
+      return 1;
+    end
+    source_lane = h.select_lane;
+    if (cyc < rx_on_changed[source_lane] + 14) begin
+      return 0;
+    end
+    if (!rx_on[source_lane] || !h.alive[source_lane]) begin
+      return 1;
+    end
+    index = int'((cyc - 8) % HISTORY);
+    value = idle_hist[source_lane][index];
+    return 1;
+  endfunction
+
+  function automatic void transmit_cycle(int l, bit ready, bit valid_seen, logic [39:0] data_seen, bit idle_seen);
+    hypothesis kept [$];
+    hypothesis grown [$];
+    hypothesis merged [$];
+    bit idle_value;
+    int low;
+    int high;
+
+    if (debug >= 4 && l == debug_lane) begin
+      foreach (hyps[l][i]) begin
+        $display("  cycle %0d lane %0d hyp %0d en %0d rate %0d q %0d nb %0d bits %h phase %0d ins %0d win %0d fill %0d pend %0d req %0d out %0d/%h", cyc, l, i,
+                 hyps[l][i].model.enabled, hyps[l][i].model.rate, hyps[l][i].model.queue_count, hyps[l][i].model.nb, hyps[l][i].model.bits[119:0],
+                 hyps[l][i].model.phase, hyps[l][i].model.ins, hyps[l][i].model.win_count, hyps[l][i].model.fill, hyps[l][i].pending.size(), hyps[l][i].model.req,
+                 hyps[l][i].model.out_valid, hyps[l][i].model.out_data);
+        $display("    since %0d above %0d below %0d near %0d h0 %h del %0d skew %0d h1 %h rot %0d pair %0d wr %0d fetch %0d", hyps[l][i].model.since,
+                 hyps[l][i].model.above, hyps[l][i].model.below, hyps[l][i].model.near_empty, hyps[l][i].model.win[0].data.word,
+                 hyps[l][i].model.win[0].del, hyps[l][i].model.win[0].skew, hyps[l][i].model.win[1].data.word, hyps[l][i].model.rot, hyps[l][i].model.pair,
+                 hyps[l][i].model.wr_cnt, hyps[l][i].model.fetch_cnt);
+      end
+    end
+    if (debug >= 3 && l == debug_lane && valid_seen) begin
+      $display("cycle %0d lane %0d tx %h model %h fill %0d hyps %0d", cyc, l, data_seen, hyps[l][0].model.out_data, hyps[l][0].model.fill, hyps[l].size());
+    end
+    foreach (hyps[l][i]) begin
+      hypothesis h;
+      bit match;
+      h = hyps[l][i];
+      match = h.model.out_valid == valid_seen && h.model.out_data == data_seen;
+      if (idle_expected(h, l, idle_value) && idle_value != idle_seen) begin
+        match = 0;
+      end
+      if (match) begin
+        kept.push_back(h);
+      end
+    end
+    if (kept.size() == 0) begin
+      hypothesis h;
+      h = hyps[l][0];
+      if (!lane_failed[l]) begin
+        void'(idle_expected(h, l, idle_value));
+        fail($sformatf("lane %0d transmit: expected valid %0d data %h idle %0d, seen valid %0d data %h idle %0d (%0d hypotheses)",
+                       l, h.model.out_valid, h.model.out_data, idle_value, valid_seen, data_seen, idle_seen, hyps[l].size()));
+        lane_failed[l] = 1;
+      end
+      kept.push_back(h);
+    end
+
+    foreach (kept[i]) begin
+      expand(kept[i], grown);
+    end
+
+    foreach (grown[i]) begin
+      hypothesis h;
+      bit word_valid;
+      xword_t word;
+      int source_lane;
+      h = grown[i];
+      word = '0;
+      word_valid = 0;
+      if (h.select_on_prev) begin
+        source_lane = h.select_lane_prev;
+        if (rx_prev_valid[source_lane] && h.alive_prev[source_lane]) begin
+          word_valid = 1;
+          word = rx_prev[source_lane].data;
+        end
+      end
+      h.model.step(word_valid, word, ready, cyc);
+      h.select_on_prev = h.select_on;
+      h.select_lane_prev = h.select_lane;
+      h.alive_prev = h.alive;
+    end
+
+    foreach (grown[i]) begin
+      bit found;
+      found = 0;
+      foreach (merged[j]) begin
+        if (merged[j].same(grown[i])) begin
+          merged[j].model.absorb(grown[i].model);
+          found = 1;
+          break;
+        end
+      end
+      if (!found) begin
+        if (merged.size() < MAX_HYPOTHESES) begin
+          merged.push_back(grown[i]);
+        end else begin
+          fail($sformatf("lane %0d: more than %0d open hypotheses", l, MAX_HYPOTHESES));
+        end
+      end
+    end
+    hyps[l] = merged;
+
+    low = 127;
+    high = 0;
+    foreach (merged[i]) begin
+      if (merged[i].model.fill < low) low = merged[i].model.fill;
+      if (merged[i].model.fill > high) high = merged[i].model.fill;
+      if (merged[i].model.worst_latency > worst_latency && latency_lanes[l]) begin
+        worst_latency = merged[i].model.worst_latency;
+      end
+    end
+    fill_lo[l][cycle_index()] = byte'(low);
+    fill_hi[l][cycle_index()] = byte'(high);
+    if (l == watch_lane) begin
+      longint count_low;
+      longint count_high;
+      event_expected(l, watch_event, count_low, count_high);
+      watch_lo[cycle_index()] = count_low;
+      watch_hi[cycle_index()] = count_high;
+    end
+  endfunction
+
+  bit [15:0] latency_lanes;
+
+  // phy_rate follows the training state
+  function automatic void check_rate(int l, logic [2:0] seen);
+    bit ok;
+    if (!rate_check[l]) begin
+      return;
+    end
+    if (!trn[l].enabled) begin
+      if (seen != 3'd0 && cyc > rx_on_changed[l] + 8) begin
+        fail($sformatf("lane %0d phy_rate %0d while disabled", l, seen));
+      end
+      return;
+    end
+    ok = 0;
+    if (seen == trn[l].rate && cyc > longint'(trn[l].since_hi) + 3) begin
+      ok = 1;
+    end
+    if (cyc <= longint'(trn[l].since_hi) + 3) begin
+      ok = 1;
+    end
+    if (!ok) begin
+      fail($sformatf("lane %0d phy_rate %0d, expected %0d", l, seen, trn[l].rate));
+    end
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Configuration bridge
+
+  class cfg_packet;
+    logic [31:0] words [$];
+    bit firsts [$];
+    bit lasts [$];
+    bit answer_expected;
+    logic [3:0] op;
+    logic [7:0] tag;
+    logic [15:0] addr;
+    int status_mask;
+    bit data_check;
+    logic [31:0] expect_data;
+    logic [31:0] reset_data;
+    bit dynamic;
+    bit done;
+    int status;
+    logic [31:0] data;
+    longint accept_cycle;
+    longint answer_cycle;
+    logic [31:0] wdata;
+    int change_id;
+  endclass
+
+  cfg_packet send_queue [$];
+  cfg_packet answer_queue [$];
+  cfg_packet sending;
+  int send_index;
+  int out_ready_per_thousand;
+  rng cfg_random;
+  logic [7:0] next_tag;
+  bit cfg_rst_hist [4];
+  bit answer_open;
+  cfg_packet answer_current;
+  logic [31:0] held_data;
+  logic held_first;
+  logic held_last;
+  bit held_valid;
+  logic cfg_rst_drive;
+  logic core_rst_drive;
+  bit hold_after_header;
+  bit header_held;
+
+  always @(negedge cfg_clk) begin
+    cfg_cycle();
+  end
+
+  function automatic void cfg_cycle();
+    bit ready_seen;
+    bit out_valid_seen;
+    logic [31:0] out_data_seen;
+    bit out_first_seen;
+    bit out_last_seen;
+    bit reset_recent;
+    bit out_ready_now;
+
+    cfg_rst_n = cfg_rst_drive;
+    ready_seen = cfg_in_ready;
+    out_valid_seen = cfg_out_valid;
+    out_data_seen = cfg_out_data;
+    out_first_seen = cfg_out_first;
+    out_last_seen = cfg_out_last;
+
+    // Ready and answers stay low through reset and one cycle after
+    reset_recent = !cfg_rst_hist[0] || !cfg_rst_hist[1];
+    if (!cfg_rst_n) begin
+      answer_queue.delete();
+      answer_open = 0;
+      sending = null;
+    end
+    if (reset_recent && ready_seen) begin
+      fail("cfg_in_ready is 1 during or right after cfg_rst_n");
+    end
+    if (reset_recent && out_valid_seen) begin
+      fail("cfg_out_valid is 1 during or right after cfg_rst_n");
+    end
+    cfg_rst_hist[1] = cfg_rst_hist[0];
+    cfg_rst_hist[0] = cfg_rst_n;
+
+    // A held answer word must stay until taken
+    if (held_valid && !reset_recent && cfg_rst_n) begin
+      if (!out_valid_seen || out_data_seen != held_data || out_first_seen != held_first || out_last_seen != held_last) begin
+        fail("answer word changed or dropped before it was taken");
+      end
+    end
+
+    // Request words
+    if (sending == null && send_queue.size() > 0) begin
+      sending = send_queue.pop_front();
+      send_index = 0;
+    end
+    if (sending != null && hold_after_header && send_index == 1) begin
+      header_held = 1;
+    end
+    if (sending != null && cfg_rst_n && !(hold_after_header && send_index == 1)) begin
+      cfg_in_valid = 1'b1;
+      cfg_in_data = sending.words[send_index];
+      cfg_in_first = sending.firsts[send_index];
+      cfg_in_last = sending.lasts[send_index];
+      if (ready_seen) begin
+        if (send_index == 0) begin
+          sending.accept_cycle = cyc;
+          if (sending.answer_expected) begin
+            answer_queue.push_back(sending);
+          end
+          expect_read(sending);
+        end
+        send_index++;
+        if (send_index == sending.words.size()) begin
+          if (sending.op == 4'h2 && sending.answer_expected && sending.status_mask == 1) begin
+            write_accepted(sending);
+          end
+          sending = null;
+        end
+      end
+    end else begin
+      cfg_in_valid = 1'b0;
+      cfg_in_data = 32'h0;
+      cfg_in_first = 1'b0;
+      cfg_in_last = 1'b0;
+    end
+
+    // Answer words
+    out_ready_now = (out_ready_per_thousand >= 1000) || cfg_random.chance(out_ready_per_thousand);
+    cfg_out_ready = out_ready_now;
+    held_valid = out_valid_seen && !out_ready_now;
+    held_data = out_data_seen;
+    held_first = out_first_seen;
+    held_last = out_last_seen;
+    if (out_valid_seen && out_ready_now && cfg_rst_n && !reset_recent) begin
+      take_answer(out_data_seen, out_first_seen, out_last_seen);
+    end
+  endfunction
+
+  function automatic void take_answer(logic [31:0] word, bit first, bit last);
+    cfg_packet p;
+    if (!answer_open) begin
+      if (!first) begin
+        fail($sformatf("answer word %h without first", word));
+        return;
+      end
+      if (answer_queue.size() == 0) begin
+        fail($sformatf("answer %h with no request waiting", word));
+        return;
+      end
+      p = answer_queue.pop_front();
+      p.status = int'(word[27:24]);
+      p.answer_cycle = cyc;
+      if (word[31:28] != p.op || word[23:16] != p.tag || word[15:0] != p.addr) begin
+        fail($sformatf("answer header %h for request op %h tag %h addr %h", word, p.op, p.tag, p.addr));
+      end
+      if (p.status == 2 && p.status_mask[0] && reset_overlaps(p.accept_cycle, cyc)) begin
+        p.done = 1;
+        if (!last) begin
+          fail($sformatf("answer for %h with status 2 is not a single word", p.addr));
+        end
+        return;
+      end
+      if (!p.status_mask[p.status]) begin
+        fail($sformatf("answer status %0d for op %h addr %h (allowed mask %b)", p.status, p.op, p.addr, p.status_mask));
+      end
+      if (p.op == 4'h1 && p.status == 0) begin
+        if (last) begin
+          fail($sformatf("read answer for %h has no data word", p.addr));
+          p.done = 1;
+          return;
+        end
+        answer_current = p;
+        answer_open = 1;
+        return;
+      end
+      if (!last) begin
+        fail($sformatf("answer for %h with status %0d is not a single word", p.addr, p.status));
+      end
+      if (p.op == 4'h2 && p.change_id != 0) begin
+        write_answered(p);
+      end
+      p.done = 1;
+    end else begin
+      p = answer_current;
+      answer_open = 0;
+      if (first || !last) begin
+        fail($sformatf("read data word of %h has first %0d last %0d", p.addr, first, last));
+      end
+      p.data = word;
+      p.answer_cycle = cyc;
+      check_read(p);
+      p.done = 1;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Register model
+
+  logic [31:0] scratch;
+  logic [4:0] xbar_sel [LANES];
+  logic [8:0] lane_ctrl [LANES];
+  logic [19:0] snw_window [LANES];
+  logic [31:0] triple_value [LANES];
+  logic [31:0] triple_mask [LANES];
+  longint max_fill_clear_lo [LANES];
+  longint max_fill_clear_hi [LANES];
+  logic [31:0] event_base [LANES][16];
+  bit event_based [LANES][16];
+  logic [31:0] trace_seen [256];
+
+  localparam logic [8:0] LANE_CTRL_RESET = 9'h080;
+
+  function automatic void registers_reset();
+    scratch = 32'h0;
+    for (int l = 0; l < LANES; l++) begin
+      xbar_sel[l] = 5'h0;
+      lane_ctrl[l] = LANE_CTRL_RESET;
+      snw_window[l] = 20'd1100;
+      triple_value[l] = 32'hFFFF_FFFF;
+      triple_mask[l] = 32'hFFFF_FFFF;
+    end
+  endfunction
+
+  // 0 unmapped, 1 read-write or read-only register, 2 event, 3 trace
+  function automatic int addr_kind(logic [15:0] addr);
+    if (addr == 16'h0000 || addr == 16'h0001 || addr == 16'h0003 || addr == 16'h0004) return 1;
+    if (addr >= 16'h0010 && addr <= 16'h001F) return 1;
+    if (addr >= 16'h1000 && addr <= 16'h1FFF && addr[7:0] < 8'd6) return 1;
+    if (addr >= 16'h2000 && addr <= 16'h20FF) return 2;
+    if (addr >= 16'h3000 && addr <= 16'h30FF) return 3;
+    return 0;
+  endfunction
+
+  // Value of a register that only writes change, or 0 for a dynamic one
+  function automatic bit static_value(logic [15:0] addr, output logic [31:0] value, output logic [31:0] reset_value);
+    int l;
+    value = 32'h0;
+    reset_value = 32'h0;
+    if (addr == 16'h0000) begin
+      value = 32'h5254_4D52;
+      reset_value = value;
+      return 1;
+    end
+    if (addr == 16'h0001) begin
+      value = scratch;
+      return 1;
+    end
+    if (addr == 16'h0003) begin
+      value = reach;
+      reset_value = value;
+      return reach_known;
+    end
+    if (addr >= 16'h0010 && addr <= 16'h001F) begin
+      value = {27'b0, xbar_sel[addr[3:0]]};
+      return 1;
+    end
+    if (addr >= 16'h1000 && addr <= 16'h1FFF) begin
+      l = int'(addr[11:8]);
+      case (addr[7:0])
+        8'd0: begin
+          value = {23'b0, lane_ctrl[l]};
+          reset_value = {23'b0, LANE_CTRL_RESET};
+          return 1;
+        end
+        8'd2: begin
+          value = {12'b0, snw_window[l]};
+          reset_value = 32'd1100;
+          return 1;
+        end
+        8'd3: begin
+          value = triple_value[l];
+          reset_value = 32'hFFFF_FFFF;
+          return 1;
+        end
+        8'd4: begin
+          value = triple_mask[l];
+          reset_value = 32'hFFFF_FFFF;
+          return 1;
+        end
+        default: return 0;
+      endcase
+    end
+    return 0;
+  endfunction
+
+  function automatic bit reset_overlaps(longint lo, longint hi);
+    foreach (core_reset_lo[i]) begin
+      if (core_reset_lo[i] <= hi + 8 && core_reset_hi[i] + 8 >= lo) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // A training state value that the lane may have held inside a window
+  function automatic bit state_possible(int l, logic [7:0] seen, longint lo, longint hi);
+    int n;
+    n = trn[l].changes.size();
+    if (n == 0) begin
+      return seen == 8'h00;
+    end
+    for (int i = 0; i < n; i++) begin
+      longint start_lo;
+      longint next_hi;
+      start_lo = longint'(trn[l].changes[i].lo);
+      next_hi = (i + 1 < n) ? longint'(trn[l].changes[i + 1].hi) : hi + 100;
+      if (start_lo <= hi + 4 && next_hi + 4 >= lo && seen == trn[l].changes[i].value) begin
+        return 1;
+      end
+      if (i + 1 < n && longint'(trn[l].changes[i + 1].lo) <= hi + 4 && next_hi + 4 >= lo) begin
+        if (mixes(seen, trn[l].changes[i].value, trn[l].changes[i + 1].value)) begin
+          return 1;
+        end
+      end
+    end
+    if (longint'(trn[l].changes[0].hi) + 4 >= lo && seen == 8'h00) begin
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit mixes(logic [7:0] seen, logic [7:0] earlier, logic [7:0] later);
+    return (seen[7:5] == earlier[7:5] || seen[7:5] == later[7:5]) && (seen[4] == earlier[4] || seen[4] == later[4]) && (seen[3:0] == earlier[3:0] || seen[3:0] == later[3:0]);
+  endfunction
+
+  function automatic void check_read(cfg_packet p);
+    int l;
+    int low;
+    int high;
+    longint lo;
+    longint hi;
+    bit reset_near;
+    lo = p.accept_cycle;
+    hi = p.answer_cycle;
+    reset_near = reset_overlaps(lo, hi);
+    if (p.data_check) begin
+      if (p.data != p.expect_data && !(reset_near && p.data == p.reset_data)) begin
+        fail($sformatf("read %h gave %h, expected %h", p.addr, p.data, p.expect_data));
+      end
+      return;
+    end
+    if (addr_kind(p.addr) == 2) begin
+      int e;
+      longint low;
+      longint high;
+      longint counted;
+      l = int'(p.addr[7:4]);
+      e = int'(p.addr[3:0]);
+      if (l == watch_lane && e == watch_event && event_based[l][e] && !reset_near) begin
+        watch_range(lo - 800, hi, low, high);
+        counted = longint'(p.data - event_base[l][e]);
+        if (counted < low - event_off_hi[l][e] || counted > high - event_off_lo[l][e]) begin
+          fail($sformatf("EVENT lane %0d event %0d read %0d under traffic, expected %0d to %0d", l, e, counted, low - event_off_hi[l][e], high - event_off_lo[l][e]));
+        end
+      end
+      return;
+    end
+    if (!p.dynamic) begin
+      return;
+    end
+    if (p.addr == 16'h0004) begin
+      if (p.data[31:9] != 0) begin
+        fail($sformatf("TRACE_STATUS %h has unused bits set", p.data));
+      end
+      return;
+    end
+    if (p.addr >= 16'h1000 && p.addr <= 16'h1FFF) begin
+      l = int'(p.addr[11:8]);
+      if (p.addr[7:0] == 8'd1) begin
+        if (p.data[31:16] != 0) begin
+          fail($sformatf("LANE_STATUS %h has unused bits set", p.data));
+        end
+        if (!reset_near && !state_possible(l, p.data[7:0], lo, hi)) begin
+          fail($sformatf("LANE_STATUS of lane %0d: training state %h not held in cycles %0d to %0d", l, p.data[7:0], lo, hi));
+        end
+        if (!reset_near && !idle_possible(l, p.data[8], lo, hi)) begin
+          fail($sformatf("LANE_STATUS of lane %0d: receive idle %0d not seen in cycles %0d to %0d", l, p.data[8], lo, hi));
+        end
+        fill_range(l, lo - 6, hi, low, high);
+        if (!reset_near && (int'(p.data[15:9]) < low || int'(p.data[15:9]) > high)) begin
+          fail($sformatf("LANE_STATUS of lane %0d: fill %0d outside %0d to %0d", l, p.data[15:9], low, high));
+        end
+        return;
+      end
+      if (p.addr[7:0] == 8'd5) begin
+        if (p.data[31:7] != 0) begin
+          fail($sformatf("EB_MAX_FILL %h has unused bits set", p.data));
+        end
+        fill_range(l, max_fill_clear_hi[l], lo - 6, low, high);
+        if (!reset_near && int'(p.data[6:0]) < high) begin
+          fail($sformatf("EB_MAX_FILL of lane %0d is %0d, below the fill %0d seen since it was cleared", l, p.data[6:0], high));
+        end
+        fill_range(l, max_fill_clear_lo[l] - 6, hi, low, high);
+        if (!reset_near && int'(p.data[6:0]) > high) begin
+          fail($sformatf("EB_MAX_FILL of lane %0d is %0d, above any fill %0d since it was cleared", l, p.data[6:0], high));
+        end
+      end
+    end
+  endfunction
+
+  function automatic bit idle_possible(int l, bit seen, longint lo, longint hi);
+    for (longint c = lo - 8; c <= hi; c++) begin
+      int index;
+      index = int'(c % HISTORY);
+      if (c >= 0 && c < cyc && idle_hist[l][index] == seen) begin
+        return 1;
+      end
+    end
+    return !rx_on[l] && seen;
+  endfunction
+
+  function automatic void fill_range(int l, longint lo, longint hi, output int low, output int high);
+    low = 127;
+    high = 0;
+    if (lo < 0) lo = 0;
+    if (hi >= cyc) hi = cyc - 1;
+    if (hi - lo >= HISTORY) lo = hi - HISTORY + 1;
+    for (longint c = lo; c <= hi; c++) begin
+      int index;
+      index = int'(c % HISTORY);
+      if (int'(fill_lo[l][index]) < low) low = int'(fill_lo[l][index]);
+      if (int'(fill_hi[l][index]) > high) high = int'(fill_hi[l][index]);
+    end
+    if (low > high) begin
+      low = 0;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Configuration accesses
+
+  function automatic cfg_packet make_request(logic [3:0] op, logic [15:0] addr, logic [31:0] wdata);
+    cfg_packet p;
+    logic [31:0] value;
+    logic [31:0] reset_value;
+    int kind;
+    p = new();
+    p.op = op;
+    p.tag = next_tag;
+    next_tag++;
+    p.addr = addr;
+    p.answer_expected = 1;
+    p.words.push_back({op, 4'h0, p.tag, addr});
+    p.firsts.push_back(1'b1);
+    p.lasts.push_back(op != 4'h2);
+    if (op == 4'h2) begin
+      p.words.push_back(wdata);
+      p.firsts.push_back(1'b0);
+      p.lasts.push_back(1'b1);
+    end
+    kind = addr_kind(addr);
+    p.status_mask = (kind == 0) ? (1 << 3) : (1 << 0);
+    p.wdata = wdata;
+    return p;
+  endfunction
+
+  // Expected read data, taken in request order when the header is accepted
+  function automatic void expect_read(cfg_packet p);
+    logic [31:0] value;
+    logic [31:0] reset_value;
+    if (p.op == 4'h1 && p.answer_expected && addr_kind(p.addr) == 1) begin
+      if (static_value(p.addr, value, reset_value)) begin
+        p.data_check = 1;
+        p.expect_data = value;
+        p.reset_data = reset_value;
+      end else begin
+        p.dynamic = 1;
+      end
+    end
+  endfunction
+
+  // A packet as given, with the status its answer must carry (-1: none)
+  task automatic send_raw(logic [31:0] words [$], bit firsts [$], bit lasts [$], int status);
+    cfg_packet p;
+    p = new();
+    p.words = words;
+    p.firsts = firsts;
+    p.lasts = lasts;
+    p.op = words[0][31:28];
+    p.tag = words[0][23:16];
+    p.addr = words[0][15:0];
+    p.answer_expected = status >= 0;
+    p.status_mask = (status >= 0) ? (1 << status) : 0;
+    send_queue.push_back(p);
+  endtask
+
+  logic [15:0] unmapped [14] = '{16'h0002, 16'h0005, 16'h000F, 16'h0020, 16'h0FFF, 16'h1006, 16'h10FF, 16'h1F3F,
+                                 16'h2100, 16'h2FFF, 16'h3100, 16'h4000, 16'h8000, 16'hFFFF};
+
+  task automatic wait_done(cfg_packet p);
+    while (!p.done) begin
+      @(negedge cfg_clk);
+    end
+  endtask
+
+  task automatic cfg_write(logic [15:0] addr, logic [31:0] wdata);
+    cfg_packet p;
+    logic [31:0] value;
+    p = make_request(4'h2, addr, wdata);
+    send_queue.push_back(p);
+    wait_done(p);
+  endtask
+
+  task automatic cfg_read(logic [15:0] addr, output logic [31:0] data);
+    cfg_packet p;
+    p = make_request(4'h1, addr, 32'h0);
+    send_queue.push_back(p);
+    wait_done(p);
+    data = p.data;
+  endtask
+
+  task automatic cfg_drain();
+    while (send_queue.size() > 0 || sending != null || answer_queue.size() > 0 || answer_open) begin
+      @(negedge cfg_clk);
+    end
+  endtask
+
+  // The model side of a write: register values and the changes the lanes
+  // will see, at some cycle between acceptance and the answer
+  int change_count;
+  bit [15:0] disable_pending;
+
+  function automatic void write_accepted(cfg_packet p);
+    tx_change_t change;
+    int l;
+    logic [15:0] addr;
+    logic [31:0] wdata;
+    longint lo;
+    addr = p.addr;
+    wdata = p.wdata;
+    lo = cyc;
+    change_count++;
+    p.change_id = change_count;
+    if (addr == 16'h0001) begin
+      scratch = wdata;
+    end
+    if (addr >= 16'h0010 && addr <= 16'h001F) begin
+      l = int'(addr[3:0]);
+      xbar_sel[l] = wdata[4:0];
+      change = '0;
+      change.kind = CH_SELECT;
+      change.id = 16'(change_count);
+      change.value = {27'b0, wdata[4] && (int'(wdata[3:0]) < reach), 4'((4 * (l / 4) + int'(wdata[3:0])) % 16)};
+      change.lo = lo;
+      change.hi = lo + 2000;
+      add_change(l, change);
+    end
+    if (addr >= 16'h1000 && addr <= 16'h1FFF) begin
+      l = int'(addr[11:8]);
+      case (addr[7:0])
+        8'd0: lane_written(l, wdata[8:0], lo);
+        8'd2: begin
+          snw_window[l] = wdata[19:0];
+          trn[l].window = int'(wdata[19:0]);
+        end
+        8'd3: begin
+          triple_value[l] = wdata;
+          foreach (hyps[l][i]) hyps[l][i].model.triple_value = wdata;
+        end
+        8'd4: begin
+          triple_mask[l] = wdata;
+          foreach (hyps[l][i]) hyps[l][i].model.triple_mask = wdata;
+        end
+        8'd5: begin
+          max_fill_clear_lo[l] = lo;
+          max_fill_clear_hi[l] = lo + 2000;
+        end
+        default: ;
+      endcase
+    end
+  endfunction
+
+  function automatic void write_answered(cfg_packet p);
+    longint hi;
+    int l;
+    hi = cyc + 3;
+    for (int t = 0; t < LANES; t++) begin
+      foreach (hyps[t][i]) begin
+        foreach (hyps[t][i].pending[j]) begin
+          if (int'(hyps[t][i].pending[j].id) == p.change_id && longint'(hyps[t][i].pending[j].hi) > hi) begin
+            hyps[t][i].pending[j].hi = hi;
+          end
+        end
+      end
+    end
+    if (p.addr >= 16'h1000 && p.addr <= 16'h1FFF) begin
+      l = int'(p.addr[11:8]);
+      if (p.addr[7:0] == 8'd5) begin
+        max_fill_clear_hi[l] = hi;
+      end
+      if (p.addr[7:0] == 8'd0) begin
+        rx_on_changed[l] = hi;
+        if (disable_pending[l]) begin
+          disable_pending[l] = 0;
+          rx_on[l] = 0;
+          rx[l].enabled = 0;
+          rx[l].restart(3'd0);
+        end
+        trn[l].settle(hi);
+        foreach (hyps[l][i]) begin
+          foreach (hyps[l][i].pending[j]) begin
+            if (longint'(hyps[l][i].pending[j].hi) > hi + 9) begin
+              hyps[l][i].pending[j].hi = hi + 9;
+            end
+          end
+        end
+      end
+    end
+  endfunction
+
+  // LANE_CTRL: settings change only while the lane is disabled or at its enable
+  function automatic void lane_written(int l, logic [8:0] value, longint lo);
+    tx_change_t change;
+    bit was_on;
+    bit now_on;
+    was_on = lane_ctrl[l][8];
+    now_on = value[8];
+    lane_ctrl[l] = value;
+    trn[l].sata = value[0];
+    trn[l].force_rate = value[1];
+    trn[l].force_value = value[4:2];
+    trn[l].max_rate = value[7:5];
+    foreach (hyps[l][i]) begin
+      hyps[l][i].model.sata = value[0];
+      hyps[l][i].model.eco = (eco != 0);
+    end
+    if (was_on == now_on) begin
+      return;
+    end
+    change = '0;
+    change.kind = CH_ENABLE;
+    change.id = 16'(change_count);
+    change.value = 32'(now_on);
+    change.lo = lo;
+    change.hi = lo + 2000;
+    add_change(l, change);
+    trn[l].set_enable(now_on, lo, lo + 2000);
+    rx_on_changed[l] = lo + 2000;
+    if (now_on) begin
+      rx_on[l] = 1;
+      rx[l].enabled = 1;
+      rx[l].restart(value[1] ? value[4:2] : 3'd0);
+    end else begin
+      disable_pending[l] = 1;
+      trn_rate_seen[l] = 3'd0;
+    end
+    for (int t = 0; t < LANES; t++) begin
+      change = '0;
+      change.kind = CH_SOURCE;
+      change.id = 16'(change_count);
+      change.value = {24'b0, 4'(l), 3'b0, now_on};
+      change.lo = lo;
+      change.hi = lo + 2000;
+      add_change(t, change);
+    end
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Events
+
+  function automatic void event_expected(int l, int e, output longint low, output longint high);
+    low = 0;
+    high = 0;
+    if (e == EV_TX_DWORD || e == EV_TX_INSERT || e == EV_TX_DELETE || e == EV_TX_OVERFLOW || e == EV_TX_UNDERRUN) begin
+      low = 64'h7FFF_FFFF_FFFF;
+      high = 0;
+      foreach (hyps[l][i]) begin
+        if (hyps[l][i].model.count_lo[e] < low) low = hyps[l][i].model.count_lo[e];
+        if (hyps[l][i].model.count_hi[e] > high) high = hyps[l][i].model.count_hi[e];
+      end
+    end else if (e == EV_OOB_COMINIT || e == EV_OOB_COMWAKE || e == EV_OOB_COMSAS) begin
+      low = trn[l].events[e];
+      high = low;
+    end else if (e == EV_TRN_CHANGE) begin
+      low = trn[l].events[e];
+      high = low + trn[l].optional_changes;
+    end else begin
+      low = rx[l].events[e];
+      high = low;
+    end
+    low -= event_slack[l][e];
+    high += event_slack[l][e];
+  endfunction
+
+  longint event_slack [LANES][16];
+  longint event_off_lo [LANES][16];
+  longint event_off_hi [LANES][16];
+
+  // One transmit counter followed cycle by cycle, for reads that meet flushes
+  int watch_lane;
+  int watch_event;
+  longint watch_lo [];
+  longint watch_hi [];
+
+  function automatic void watch_range(longint lo, longint hi, output longint low, output longint high);
+    int index;
+    if (lo < 0) lo = 0;
+    if (hi >= cyc) hi = cyc - 1;
+    index = int'(lo % HISTORY);
+    low = watch_lo[index];
+    index = int'(hi % HISTORY);
+    high = watch_hi[index];
+  endfunction
+
+  // A counter written under traffic: the count from then on is what the
+  // small counter still held at the write plus what came after
+  task automatic event_write(int l, int e, logic [31:0] value);
+    cfg_packet p;
+    longint low;
+    longint high;
+    p = make_request(4'h2, 16'h2000 + 16'(16 * l + e), value);
+    send_queue.push_back(p);
+    wait_done(p);
+    watch_range(p.accept_cycle - 800, p.answer_cycle, low, high);
+    event_base[l][e] = value;
+    event_off_lo[l][e] = low;
+    event_off_hi[l][e] = high;
+    event_based[l][e] = 1;
+  endtask
+
+  // Read the counters before traffic so that the checks need not clear them
+  task automatic events_baseline(logic [15:0] lanes, logic [15:0] events);
+    logic [31:0] value;
+    for (int l = 0; l < LANES; l++) begin
+      for (int e = 0; e < 16; e++) begin
+        if (lanes[l] && events[e]) begin
+          cfg_read(16'h2000 + 16'(16 * l + e), value);
+          event_base[l][e] = value;
+          event_based[l][e] = 1;
+          event_expected(l, e, event_off_lo[l][e], event_off_hi[l][e]);
+        end
+      end
+    end
+  endtask
+
+  // Compare the counters after traffic has stopped and a flush round has passed
+  task automatic events_check(logic [15:0] lanes, logic [15:0] events);
+    logic [31:0] value;
+    longint low;
+    longint high;
+    longint counted;
+    repeat (900) @(negedge core_clk);
+    for (int l = 0; l < LANES; l++) begin
+      for (int e = 0; e < 16; e++) begin
+        if (lanes[l] && events[e] && event_based[l][e]) begin
+          cfg_read(16'h2000 + 16'(16 * l + e), value);
+          event_expected(l, e, low, high);
+          low -= event_off_hi[l][e];
+          high -= event_off_lo[l][e];
+          counted = longint'(value - event_base[l][e]);
+          if (counted < low || counted > high) begin
+            fail($sformatf("EVENT lane %0d event %0d counted %0d, expected %0d to %0d", l, e, counted, low, high));
+          end
+        end
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------
+  // Lane control
+
+  function automatic void stop_lane_traffic(int l);
+    source[l].running = 0;
+    sink[l].set(0);
+  endfunction
+
+  // Enable a lane with no traffic, so that every hypothesis comes to the same state
+  task automatic lane_start(int l, logic [8:0] settings);
+    stop_lane_traffic(l);
+    source[l].flush();
+    cfg_write(16'h1000 + 16'(l * 256), {23'b0, 1'b1, settings[7:0]});
+  endtask
+
+  task automatic lane_stop(int l);
+    cfg_write(16'h1000 + 16'(l * 256), {23'b0, 1'b0, lane_ctrl[l][7:0]});
+  endtask
+
+  task automatic select(int t, int s);
+    cfg_write(16'h0010 + 16'(t), {27'b0, 1'b1, 4'(s)});
+  endtask
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(negedge core_clk);
+  endtask
+
+  // Settings word of LANE_CTRL without ENABLE
+  function automatic logic [8:0] forced(logic [2:0] rate, bit sata_mode);
+    return {1'b0, 3'd4, rate, 1'b1, sata_mode};
+  endfunction
+
+  task automatic core_reset(int cycles);
+    @(posedge core_clk);
+    core_rst_drive = 1'b0;
+    @(negedge core_clk);
+    core_reset_lo.push_back(cyc);
+    apply_core_reset(cyc, cyc + 8);
+    repeat (cycles) @(posedge core_clk);
+    core_rst_drive = 1'b1;
+    @(negedge core_clk);
+    core_reset_hi.push_back(cyc);
+  endtask
+
+  task automatic cfg_reset(int cycles);
+    @(posedge cfg_clk);
+    cfg_rst_drive = 1'b0;
+    repeat (cycles) @(posedge cfg_clk);
+    cfg_rst_drive = 1'b1;
+    @(negedge cfg_clk);
+  endtask
+
+  function automatic void apply_core_reset(longint lo, longint hi);
+    tx_change_t change;
+    registers_reset();
+    for (int l = 0; l < LANES; l++) begin
+      change = '0;
+      change.kind = CH_ENABLE;
+      change.value = 0;
+      change.lo = lo;
+      change.hi = hi;
+      add_change(l, change);
+      change.kind = CH_SELECT;
+      change.value = 0;
+      add_change(l, change);
+      rx_on[l] = 0;
+      rx_on_changed[l] = hi;
+      rx[l].enabled = 0;
+      trn[l].set_enable(0, lo, hi);
+      trn[l].changes.delete();
+      trn_changes_seen[l] = 0;
+      trn_rate_seen[l] = 3'd0;
+      foreach (hyps[l][i]) begin
+        hyps[l][i].model.triple_value = 32'hFFFF_FFFF;
+        hyps[l][i].model.triple_mask = 32'hFFFF_FFFF;
+        hyps[l][i].model.sata = 0;
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Start-up
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
+    if (!$value$plusargs("eco=%d", eco)) eco = 0;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("debug=%d", debug)) debug = 0;
+    if (!$value$plusargs("debug_lane=%d", debug_lane)) debug_lane = 0;
+    core_high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    core_low = period_ns - core_high;
+    if (!$value$plusargs("cycles=%d", cycle_limit)) cycle_limit = 60000;
+    errors = 0;
+    reported = 0;
+    cyc = 0;
+    worst_latency = -1;
+    reach = 16;
+    reach_known = 0;
+    latency_lanes = '0;
+    watch_lane = -1;
+    watch_event = EV_TX_DWORD;
+    watch_lo = new[HISTORY];
+    watch_hi = new[HISTORY];
+    hold_after_header = 0;
+    header_held = 0;
+    next_tag = 8'h01;
+    change_count = 0;
+    disable_pending = '0;
+    out_ready_per_thousand = 1000;
+    cfg_random = new(seed * 7 + 3);
+    answer_open = 0;
+    sending = null;
+    for (int i = 0; i < 4; i++) cfg_rst_hist[i] = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      hypothesis h;
+      rx[l] = new(l);
+      trn[l] = new(l);
+      source[l] = new(l, seed * 1000 + 17 * l + 1);
+      sink[l] = new(seed * 2000 + 31 * l + 5);
+      h = new();
+      h.model.trace_latency = (debug >= 2) && (l == debug_lane);
+      h.alive = '1;
+      h.alive_prev = '1;
+      hyps[l].push_back(h);
+      lane_failed[l] = 0;
+      rate_check[l] = 1;
+      rx_on[l] = 0;
+      rx_on_changed[l] = 0;
+      trn_rate_seen[l] = 3'd0;
+      trn_changes_seen[l] = 0;
+      rx_now_valid[l] = 0;
+      rx_prev_valid[l] = 0;
+      fill_lo[l] = new[HISTORY];
+      fill_hi[l] = new[HISTORY];
+      idle_hist[l] = new[HISTORY];
+      target_rate[l] = -1;
+      negotiating[l] = 0;
+      rate_followed[l] = 3'd0;
+      rate_moved[l] = 0;
+      monitor_on[l] = 0;
+      max_fill_clear_lo[l] = 0;
+      max_fill_clear_hi[l] = 0;
+      for (int e = 0; e < 16; e++) begin
+        event_slack[l][e] = 0;
+        event_off_lo[l][e] = 0;
+        event_off_hi[l][e] = 0;
+        event_based[l][e] = 0;
+      end
+    end
+    registers_reset();
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    core_rst_drive = 1'b0;
+    cfg_rst_drive = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    phy_rx_data = '0;
+    phy_rx_valid = '0;
+    phy_rx_idle = '1;
+    phy_tx_ready = '0;
+    cfg_in_data = '0;
+    cfg_in_first = 1'b0;
+    cfg_in_last = 1'b0;
+    cfg_in_valid = 1'b0;
+    cfg_out_ready = 1'b0;
+    core_reset_lo.push_back(0);
+
+    repeat (8) @(negedge cfg_clk);
+    @(posedge core_clk);
+    core_rst_drive = 1'b1;
+    @(negedge core_clk);
+    core_reset_hi.push_back(cyc);
+    @(posedge cfg_clk);
+    cfg_rst_drive = 1'b1;
+    repeat (4) @(negedge cfg_clk);
+
+    if (table_faults() != 0) begin
+      fail("8b/10b tables disagree with the code groups of the specification");
+    end
+    trace_restart();
+    begin
+      logic [31:0] value;
+      cfg_read(16'h0003, value);
+      reach = int'(value);
+      if (reach < 8 || reach > 16) begin
+        fail($sformatf("XBAR_REACH is %0d, outside 8 to 16", reach));
+        reach = 16;
+      end
+      reach_known = 1;
+    end
+    run_test();
+
+    cfg_drain();
+    wait_cycles(20);
+    if (worst_latency >= 0 && latency_lanes != 0) begin
+      $display("FIGURE rx_to_tx_cycles %0d", worst_latency);
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d mismatches", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  // ---------------------------------------------------------------
+  // Trace checking
+
+  int trace_next;
+  int trace_matched [LANES];
+  longint origin_lo;
+  longint origin_hi;
+
+  function automatic void trace_restart();
+    trace_next = 0;
+    origin_lo = -64'sd1000000000;
+    origin_hi = 64'sd1000000000;
+    for (int l = 0; l < LANES; l++) begin
+      trace_matched[l] = 0;
+    end
+  endfunction
+
+  // One entry against the change it stands for: the counter origin must fit
+  function automatic void trace_time(int l, logic [31:0] entry, trn_change_t change);
+    longint stamp;
+    longint low;
+    longint high;
+    stamp = longint'(entry[31:12]);
+    low = longint'(change.lo) - stamp - 1;
+    high = longint'(change.hi) - stamp + 1;
+    if (low > origin_lo) origin_lo = low;
+    if (high < origin_hi) origin_hi = high;
+    if (origin_lo > origin_hi) begin
+      fail($sformatf("trace entry %h of lane %0d: timestamp %0d does not fit cycles %0d to %0d with the earlier entries", entry, l, stamp, change.lo, change.hi));
+      origin_lo = low;
+      origin_hi = high;
+    end
+  endfunction
+
+  // Read the new trace entries and match them, lane by lane, to the model
+  task automatic trace_check(bit allow_loss, output logic [31:0] entries [$]);
+    logic [31:0] status;
+    logic [31:0] entry;
+    int index;
+    int count;
+    entries.delete();
+    cfg_read(16'h0004, status);
+    index = int'(status[7:0]);
+    count = (index - trace_next + 256) % 256;
+    for (int k = 0; k < count; k++) begin
+      cfg_read(16'h3000 + 16'((trace_next + k) % 256), entry);
+      entries.push_back(entry);
+      trace_seen[(trace_next + k) % 256] = entry;
+    end
+    trace_next = index;
+    for (int l = 0; l < LANES; l++) begin
+      int i;
+      int n;
+      logic [7:0] earlier;
+      n = trn[l].changes.size();
+      i = trace_matched[l];
+      earlier = (i > 0) ? trn[l].changes[i - 1].value : 8'h00;
+      foreach (entries[k]) begin
+        bit placed;
+        if (int'(entries[k][11:8]) != l) begin
+          continue;
+        end
+        placed = 0;
+        while (!placed) begin
+          if (i < n && entries[k][7:0] == trn[l].changes[i].value) begin
+            trace_time(l, entries[k], trn[l].changes[i]);
+            earlier = trn[l].changes[i].value;
+            i++;
+            placed = 1;
+          end else if (i < n && mixes(entries[k][7:0], earlier, trn[l].changes[i].value)) begin
+            // a field that settled a cycle before the others
+            placed = 1;
+          end else if (i < n && trn[l].changes[i].optional) begin
+            // replaced while it waited for the trace
+            earlier = trn[l].changes[i].value;
+            i++;
+          end else if (allow_loss) begin
+            int j;
+            j = i;
+            while (j < n && entries[k][7:0] != trn[l].changes[j].value) j++;
+            if (j < n) begin
+              earlier = trn[l].changes[j].value;
+              i = j + 1;
+            end else begin
+              fail($sformatf("trace entry %h of lane %0d matches no change of the lane", entries[k], l));
+            end
+            placed = 1;
+          end else begin
+            fail($sformatf("trace entry %h of lane %0d, expected state %h", entries[k], l, (i < n) ? trn[l].changes[i].value : 8'hxx));
+            placed = 1;
+          end
+        end
+      end
+      while (i < n && trn[l].changes[i].optional) begin
+        i++;
+      end
+      if (i < n && !allow_loss) begin
+        fail($sformatf("lane %0d: trace lacks state %h and %0d more", l, trn[l].changes[i].value, n - i - 1));
+        i = n;
+      end
+      if (allow_loss) begin
+        i = n;
+      end
+      trace_matched[l] = i;
+    end
+  endtask
+
+  // ---------------------------------------------------------------
+  // Independent checks of the transmitted stream at 8b/10b
+
+  bit monitor_on [LANES];
+  logic monitor_rd [LANES];
+  int monitor_since [LANES];
+  int monitor_run [LANES];
+  int monitor_longest [LANES];
+
+  function automatic void monitor_start(int l);
+    monitor_on[l] = 1;
+    monitor_rd[l] = 1'b0;
+    monitor_since[l] = -1;
+    monitor_run[l] = 0;
+    monitor_longest[l] = 0;
+  endfunction
+
+  function automatic void monitor_word(int l, logic [39:0] data);
+    logic [31:0] dword;
+    logic [3:0] ctl;
+    logic [7:0] value;
+    logic control;
+    logic [1:0] number;
+    int status;
+    bit skew;
+    bit align;
+    int limit;
+    for (int i = 0; i < 4; i++) begin
+      status = decode_char(data[10 * i +: 10], monitor_rd[l], value, control);
+      if (status != 0) begin
+        fail($sformatf("lane %0d sent character %b with %s", l, data[10 * i +: 10], (status == 1) ? "the wrong disparity" : "no valid code"));
+        monitor_on[l] = 0;
+        return;
+      end
+      dword[8 * i +: 8] = value;
+      ctl[i] = control;
+    end
+    align = is_align(dword, ctl, number);
+    skew = align || is_notify(dword, ctl);
+    limit = lane_ctrl[l][0] ? 256 : 2048;
+    if (skew) begin
+      if (monitor_since[l] > monitor_longest[l]) monitor_longest[l] = monitor_since[l];
+      if (monitor_since[l] > limit) begin
+        fail($sformatf("lane %0d sent %0d dwords between clock skew primitives", l, monitor_since[l]));
+      end
+      monitor_since[l] = 0;
+    end else if (monitor_since[l] >= 0) begin
+      monitor_since[l]++;
+    end
+    if (lane_ctrl[l][0]) begin
+      if (align) begin
+        monitor_run[l]++;
+      end else begin
+        if (monitor_run[l] % 2 != 0) begin
+          fail($sformatf("lane %0d sent a run of %0d SATA ALIGNs", l, monitor_run[l]));
+        end
+        monitor_run[l] = 0;
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Traffic
+
+  function automatic void source_mode(int l, logic [2:0] rate, bit sata_mode);
+    source[l].packets = (rate == 3'd4);
+    source[l].sata = sata_mode;
+    source[l].idle_default = 1'b0;
+  endfunction
+
+  // Start requests, then the far end's words a little later
+  task automatic run_lane(int l, longint rx_step, longint rx_per, int sink_mode, longint tx_step, longint tx_per, int density);
+    sink[l].set(sink_mode, tx_step, tx_per, density);
+    source[l].flush();
+    source[l].set_rate(rx_step, rx_per);
+    source[l].running = 1;
+  endtask
+
+  // Enable lanes quietly, wait until their transmit halves settle
+  task automatic start_lanes(logic [15:0] lanes, logic [2:0] rate, bit sata_mode);
+    for (int l = 0; l < LANES; l++) begin
+      if (lanes[l]) begin
+        source_mode(l, rate, sata_mode);
+        lane_start(l, forced(rate, sata_mode));
+      end
+    end
+    wait_cycles(40);
+  endtask
+
+  task automatic stop_all();
+    for (int l = 0; l < LANES; l++) begin
+      stop_lane_traffic(l);
+    end
+  endtask
+
+  // ---------------------------------------------------------------
+  // Runs
+
+  task automatic run_test();
+    case (test)
+      "workload": test_workload();
+      "latency24g": test_latency();
+      "rotation": test_rotation();
+      "offsets": test_offsets();
+      "oob": test_oob();
+      "errors": test_errors();
+      "lanes": test_lanes();
+      "ready": test_ready();
+      "trace": test_trace();
+      "cfg": test_cfg();
+      "resets": test_resets();
+      "xbar": test_xbar();
+      default: begin
+        fail($sformatf("unknown test %s", test));
+      end
+    endcase
+  endtask
+
+  // All lanes at one dword a cycle, each to the transmit lane beside it
+  task automatic test_workload();
+    logic [31:0] value;
+    longint taken;
+    int rates [4];
+    rates = '{3, 2, 1, 0};
+    cfg_read(16'h0000, value);
+    events_baseline(16'hFFFF, 16'h0E01);
+    for (int l = 0; l < LANES; l++) begin
+      select(l, (l % 4) ^ 1);
+      source[l].skew_every = 500;
+      source[l].triple_every = 300;
+      source_mode(l, 3'(rates[l / 4]), 1'b0);
+      lane_start(l, forced(3'(rates[l / 4]), 1'b0));
+    end
+    wait_cycles(40);
+    for (int l = 0; l < LANES; l++) begin
+      run_lane(l, 1, 1, 1, 1, 1, 0);
+    end
+    wait_cycles(600);
+    taken = 0;
+    for (int i = 0; i < 2000; i++) begin
+      @(negedge core_clk);
+      taken += $countones(phy_tx_valid);
+    end
+    $display("FIGURE tx_dwords_per_kcycle %0d", taken * 1000 / 2000);
+    stop_all();
+    events_check(16'hFFFF, 16'h0E01);
+  endtask
+
+  // 22.5 Gbaud, buffer at its set point, far end 100 ppm fast, and a gap
+  // in its clock skew primitives that forces insertions
+  task automatic test_latency();
+    logic [15:0] measured;
+    logic [15:0] sources;
+    measured = 16'b1000_0100_0010_0001;
+    sources = 16'b0100_1000_0100_0010;
+    latency_lanes = measured;
+    events_baseline(measured, 16'h3E01);
+    for (int l = 0; l < LANES; l++) begin
+      if (measured[l]) begin
+        select(l, (l % 4 == 3) ? 2 : (l % 4) + 1);
+      end
+    end
+    start_lanes(measured | sources, 3'd4, 1'b0);
+    for (int l = 0; l < LANES; l++) begin
+      if (measured[l]) begin
+        sink[l].set(2, 225, 440, 0);
+      end
+    end
+    wait_cycles(10);
+    for (int l = 0; l < LANES; l++) begin
+      if (sources[l]) begin
+        source[l].flush();
+        source[l].skew_every = 2400;
+        source[l].skew_next = 40 + 8 * l;
+        source[l].other_prim_per_thousand = 30;
+        source[l].set_rate(2250225, 4400000);
+        source[l].running = 1;
+      end
+    end
+    wait_cycles(9000);
+    stop_all();
+    events_check(measured, 16'h3E01);
+  endtask
+
+  // Clock skew management: SAS rotation, SATA pairs, 22.5 Gbaud packets
+  task automatic test_rotation();
+    logic [15:0] sas;
+    logic [15:0] sata;
+    logic [15:0] fast;
+    sas = 16'b0000_0000_0011_0011;
+    sata = 16'b0000_1100_1100_0000;
+    fast = 16'b0011_0000_0000_0000;
+    events_baseline(16'hFFFF, 16'h0E11);
+    for (int l = 0; l < LANES; l++) begin
+      select(l, l % 4);
+      cfg_write(16'h1003 + 16'(256 * l), 32'h2233_44BC);
+      cfg_write(16'h1004 + 16'(256 * l), 32'hFFFF_00FF);
+      source[l].triple_dword = 32'h2233_44BC;
+      source[l].triple_every = 97;
+    end
+    start_lanes(sas, 3'd3, 1'b0);
+    start_lanes(sata, 3'd2, 1'b1);
+    start_lanes(fast, 3'd4, 1'b0);
+    start_lanes(16'b1100_0000_0000_0000, 3'd1, 1'b0);
+    for (int l = 0; l < LANES; l++) begin
+      source[l].skew_every = 3000;
+    end
+    source[6].skew_every = 400;
+    source[7].skew_every = 90;
+    source[10].skew_every = 300;
+    source[11].skew_every = 100;
+    source[14].skew_every = 600;
+    source[15].skew_every = 4000;
+    for (int l = 0; l < LANES; l++) begin
+      if (!fast[l]) begin
+        monitor_start(l);
+      end
+    end
+    for (int l = 0; l < LANES; l++) begin
+      if (fast[l]) begin
+        run_lane(l, 51, 100, 2, 51, 100, 0);
+      end else if (l == 7 || l == 11 || l == 1) begin
+        run_lane(l, 1, 1, 2, 997, 1000, 0);
+      end else begin
+        run_lane(l, 1, 1, 1, 1, 1, 0);
+      end
+    end
+    wait_cycles(5500);
+    stop_all();
+    events_check(16'hFFFF, 16'h0E11);
+  endtask
+
+  // Far end slower by 5000 ppm and faster by 200 ppm, with the least
+  // density of deletable primitives that the specification allows
+  task automatic test_offsets();
+    int worst [LANES];
+    int low;
+    int high;
+    events_baseline(16'hFFFF, 16'h1E01);
+    for (int l = 0; l < LANES; l++) begin
+      select(l, l % 4);
+      source[l].triple_every = 0;
+      source[l].other_prim_per_thousand = 0;
+      source[l].use_notify = 0;
+    end
+
+    // slow far ends send dense triple sequences, which the rev B rule holds insertions for
+    for (int l = 3; l < LANES; l += 4) begin
+      cfg_write(16'h1003 + 16'(256 * l), 32'h5A5A_3CBC);
+      cfg_write(16'h1004 + 16'(256 * l), 32'hFFFF_FFFF);
+      source[l].triple_dword = 32'h5A5A_3CBC;
+      source[l].triple_every = 9;
+    end
+    start_lanes(16'b0000_0000_1111_1111, 3'd3, 1'b0);
+    start_lanes(16'b0000_1111_0000_0000, 3'd2, 1'b1);
+    start_lanes(16'b1111_0000_0000_0000, 3'd4, 1'b0);
+    for (int l = 0; l < 8; l++) begin
+      source[l].skew_every = 1008;
+      source[l].use_notify = l % 2;
+    end
+    for (int l = 8; l < 12; l++) begin
+      source[l].skew_every = 112;
+    end
+    for (int l = 12; l < 16; l++) begin
+      source[l].skew_every = 1008;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      bit slow;
+      slow = (l % 4) == 3;
+      if (l >= 12) begin
+        if (slow) run_lane(l, 50 * 995, 100000, 2, 1, 2, 0);
+        else run_lane(l, 50 * 10002, 10000000, 2, 1, 2, 0);
+      end else begin
+        if (slow) run_lane(l, 995, 1000, 1, 1, 1, 0);
+        else run_lane(l, 1, 1, 2, 4999, 5000, 0);
+      end
+    end
+    for (int k = 0; k < 120; k++) begin
+      logic [31:0] status;
+      cfg_read(16'h1001 + 16'(256 * (k % 16)), status);
+      wait_cycles(100);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      fill_range(l, cyc - 14000, cyc - 1, low, high);
+      worst[l] = high;
+      if (high > 16) begin
+        fail($sformatf("lane %0d fill reached %0d", l, high));
+      end
+    end
+    $display("offsets: highest fill by lane %p", worst);
+    stop_all();
+    events_check(16'hFFFF, 16'h1E01);
+    for (int l = 0; l < LANES; l++) begin
+      longint low_count;
+      longint high_count;
+      event_expected(l, EV_TX_OVERFLOW, low_count, high_count);
+      if (high_count != 0) begin
+        fail($sformatf("lane %0d overflowed", l));
+      end
+    end
+  endtask
+
+  // OOB and speed negotiation; the PHY follows phy_rate and locks at a target
+  int target_rate [LANES];
+  bit negotiating [LANES];
+  logic [2:0] rate_followed [LANES];
+  longint rate_moved [LANES];
+
+  always @(negedge core_clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (negotiating[l]) begin
+        logic [2:0] rate;
+        rate = phy_rate[3 * l +: 3];
+        if (rate != rate_followed[l]) begin
+          if (debug >= 1) $display("cycle %0d lane %0d phy_rate %0d, model state %h", cyc, l, rate, trn[l].value());
+          rate_followed[l] = rate;
+          rate_moved[l] = cyc;
+          source[l].running = 0;
+          source[l].idle_default = 1'b1;
+        end
+        if (cyc == rate_moved[l] + 12 && int'(rate) == target_rate[l] && trn[l].state == ST_NEGOTIATE) begin
+          if (debug >= 1) $display("cycle %0d lane %0d line starts at rate %0d", cyc, l, rate);
+          rx[l].restart(rate);
+          source[l].idle_cycles.delete();
+          source[l].idle_value.delete();
+          source_mode(l, rate, lane_ctrl[l][0]);
+          source[l].flush();
+          source[l].skew_next = 3;
+          source[l].skew_every = 20;
+          source[l].set_rate(1, 2);
+          source[l].running = 1;
+        end
+      end
+    end
+  end
+
+  task automatic test_oob();
+    logic [31:0] value;
+    logic [31:0] entries [$];
+    int sas_lanes [6];
+    int sas_targets [6];
+    int sata_lanes [3];
+    int sata_targets [3];
+    sas_lanes = '{0, 4, 8, 12, 1, 5};
+    sas_targets = '{4, 3, 2, 1, 0, -1};
+    sata_lanes = '{2, 6, 13};
+    sata_targets = '{2, 1, -1};
+    events_baseline(16'b0011_0001_0111_0111, 16'h81C0);
+    for (int i = 0; i < 6; i++) begin
+      int l;
+      l = sas_lanes[i];
+      target_rate[l] = sas_targets[i];
+      cfg_write(16'h1002 + 16'(256 * l), 32'd200);
+      cfg_write(16'h1000 + 16'(256 * l), {23'b0, 1'b1, (i == 3) ? 3'd3 : 3'd4, 3'd0, 1'b0, 1'b0});
+    end
+    for (int i = 0; i < 3; i++) begin
+      int l;
+      l = sata_lanes[i];
+      target_rate[l] = sata_targets[i];
+      cfg_write(16'h1002 + 16'(256 * l), 32'd200);
+      cfg_write(16'h1000 + 16'(256 * l), {23'b0, 1'b1, 3'd4, 3'd0, 1'b0, 1'b1});
+    end
+    wait_cycles(30);
+    for (int i = 0; i < 6; i++) begin
+      source[sas_lanes[i]].oob(40, 250);
+      source[sas_lanes[i]].oob(40, 700);
+      negotiating[sas_lanes[i]] = 1;
+    end
+    for (int i = 0; i < 3; i++) begin
+      source[sata_lanes[i]].oob(40, 250);
+      source[sata_lanes[i]].oob(30, 100);
+      negotiating[sata_lanes[i]] = 1;
+    end
+    wait_cycles(6000);
+    for (int l = 0; l < LANES; l++) begin
+      negotiating[l] = 0;
+    end
+    stop_all();
+    wait_cycles(20);
+    for (int i = 0; i < 6; i++) begin
+      cfg_read(16'h1001 + 16'(256 * sas_lanes[i]), value);
+    end
+    for (int i = 0; i < 3; i++) begin
+      cfg_read(16'h1001 + 16'(256 * sata_lanes[i]), value);
+    end
+    trace_check(0, entries);
+    events_check(16'b0011_0001_0111_0111, 16'h81C0);
+  endtask
+
+  // Receive errors: codes, disparity, headers, loss of lock
+  task automatic test_errors();
+    logic [31:0] value;
+    logic [15:0] lanes;
+    lanes = 16'b0110_0011_0011_0011;
+    events_baseline(lanes, 16'hC03F);
+    // transmit lanes that would see unknown dwords take no source
+    select(0, 1);
+    select(1, 0);
+    select(8, 0);
+    for (int l = 0; l < LANES; l++) begin
+      source[l].skew_every = 24;
+    end
+    start_lanes(16'b0000_0011_0011_0011, 3'd3, 1'b0);
+    start_lanes(16'b0110_0000_0000_0000, 3'd4, 1'b0);
+    for (int l = 0; l < LANES; l++) begin
+      if (lanes[l]) begin
+        run_lane(l, 1, 2, 1, 1, 2, 0);
+      end
+    end
+    source[13].prefix(1, 40'h1);
+    wait_cycles(400);
+    source[0].inject(ERR_DISPARITY, 3, 5, 0);
+    source[1].inject(ERR_DISPARITY, 4, 3, 0);
+    event_slack[1][EV_RX_DWORD] = 1;
+    source[4].inject(ERR_CODE, 3, 20, 0);
+    source[5].inject(ERR_CODE, 4, 2, 0);
+    source[8].inject(ERR_DISPARITY, 6, 30, 0);
+    source[9].inject(ERR_CODE, 2, 1, 0);
+    source[13].inject(ERR_HEADER, 3, 8, 0);
+    source[14].inject(ERR_HEADER, 4, 2, 0);
+    event_slack[5][EV_RX_DWORD] = 1;
+    event_slack[14][EV_RX_DWORD] = 4;
+    event_slack[13][EV_RX_DWORD] = 8;
+    wait_cycles(1500);
+    for (int l = 0; l < LANES; l++) begin
+      if (lanes[l]) begin
+        cfg_read(16'h1001 + 16'(256 * l), value);
+      end
+    end
+    stop_all();
+    events_check(lanes, 16'hC03F);
+  endtask
+
+  // Disable a lane under traffic, enable it again, reset with lanes disabled
+  task automatic test_lanes();
+    events_baseline(16'b1000_0001_0010_0100, 16'h8E01);
+    for (int l = 0; l < LANES; l++) begin
+      select(l, l % 4);
+      source[l].skew_every = 300;
+    end
+    select(6, 1);
+    start_lanes(16'h00FF, 3'd3, 1'b0);
+    start_lanes(16'hFF00, 3'd1, 1'b0);
+    for (int l = 0; l < LANES; l++) begin
+      run_lane(l, 1, 1, 1, 1, 1, 0);
+    end
+    wait_cycles(400);
+
+    // lane 5 and lane 10 go down in mid-traffic; transmit lane 6 keeps selecting 5
+    event_slack[5][EV_RX_DWORD] = 40;
+    event_slack[5][EV_TX_DWORD] = 40;
+    event_slack[5][EV_TX_INSERT] = 40;
+    event_slack[5][EV_TX_UNDERRUN] = 40;
+    event_slack[5][EV_TRN_CHANGE] = 2;
+    lane_stop(5);
+    lane_stop(10);
+    wait_cycles(300);
+
+    // back up from a quiet start; nothing from before may come out
+    stop_lane_traffic(5);
+    stop_lane_traffic(10);
+    source_mode(5, 3'd3, 1'b0);
+    lane_start(5, forced(3'd3, 1'b0));
+    lane_start(10, forced(3'd1, 1'b0));
+    wait_cycles(40);
+    run_lane(5, 1, 1, 1, 1, 1, 0);
+    run_lane(10, 1, 1, 1, 1, 1, 0);
+    wait_cycles(400);
+    stop_all();
+    events_check(16'b1000_0001_0010_0100, 16'h8E01);
+
+    // all lanes down, a core reset, then traffic again
+    stop_all();
+    wait_cycles(30);
+    for (int l = 0; l < LANES; l++) begin
+      lane_stop(l);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      sink[l].set(1);
+    end
+    wait_cycles(20);
+    core_reset(6);
+    wait_cycles(20);
+    trace_restart();
+    for (int l = 0; l < LANES; l++) begin
+      event_based[l] = '{default: 0};
+    end
+    events_baseline(16'b0100_0010_0001_1000, 16'h0E01);
+    for (int l = 0; l < LANES; l++) begin
+      select(l, 3 - (l % 4));
+    end
+    start_lanes(16'hFFFF, 3'd2, 1'b0);
+    for (int l = 0; l < LANES; l++) begin
+      run_lane(l, 1, 1, 1, 1, 1, 0);
+    end
+    wait_cycles(500);
+    stop_all();
+    events_check(16'b0100_0010_0001_1000, 16'h0E01);
+  endtask
+
+  // Random and bursty requests
+  task automatic test_ready();
+    events_baseline(16'hFFFF, 16'h3E01);
+    for (int l = 0; l < LANES; l++) begin
+      select(l, (l + 1) % 4);
+      source[l].skew_every = 150;
+    end
+    start_lanes(16'h0F0F, 3'd3, 1'b0);
+    start_lanes(16'h00F0, 3'd0, 1'b1);
+    start_lanes(16'hF000, 3'd4, 1'b0);
+    for (int l = 0; l < LANES; l++) begin
+      int mode;
+      mode = (l % 2 == 0) ? 3 : 4;
+      if (l >= 12) begin
+        run_lane(l, 45, 100, mode, 1, 1, 520);
+      end else begin
+        run_lane(l, 45, 100, mode, 1, 1, 480);
+      end
+    end
+    wait_cycles(4000);
+    stop_all();
+    events_check(16'hFFFF, 16'h3E01);
+  endtask
+
+  // Training trace: 16 changes in one cycle, a replaced entry, reads
+  // meeting writes, and an event read meeting a flush
+  task automatic test_trace();
+    logic [31:0] value;
+    logic [31:0] entries [$];
+    logic [31:0] old [16];
+    cfg_packet reads [$];
+    longint stamp;
+    for (int l = 0; l < LANES; l++) begin
+      cfg_write(16'h1002 + 16'(256 * l), 32'h000F_FFFF);
+      cfg_write(16'h1000 + 16'(256 * l), {23'b0, 1'b1, 3'd4, 3'd0, 1'b0, 1'b0});
+    end
+    wait_cycles(20);
+    for (int l = 0; l < LANES; l++) begin
+      source[l].oob(40, 300);
+    end
+    wait_cycles(2100);
+    trace_check(0, entries);
+    if (entries.size() != 16) begin
+      fail($sformatf("%0d trace entries for 16 lanes", entries.size()));
+    end else begin
+      foreach (entries[k]) begin
+        if (int'(entries[k][11:8]) != k || entries[k][31:12] != entries[0][31:12]) begin
+          fail($sformatf("trace entry %0d is %h, expected lane %0d at the time of entry 0", k, entries[k], k));
+        end
+      end
+    end
+
+    // the next 16 places, read before, during and after the writes
+    for (int k = 0; k < 16; k++) begin
+      cfg_read(16'h3010 + 16'(k), old[k]);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      source[l].oob(40, 700);
+    end
+    wait_cycles(2500);
+    for (int k = 0; k < 40; k++) begin
+      cfg_packet p;
+      p = make_request(4'h1, 16'h3010 + 16'(k % 16), 32'h0);
+      reads.push_back(p);
+      send_queue.push_back(p);
+    end
+    cfg_drain();
+    cfg_read(16'h0004, value);
+    if (!value[8]) begin
+      fail("TRACE_STATUS overflow not set after entries were replaced");
+    end
+    trace_check(1, entries);
+    foreach (reads[k]) begin
+      int place;
+      bit ok;
+      place = 16 + k % 16;
+      ok = reads[k].data == old[k % 16] || reads[k].data == trace_seen[place];
+      if (!ok) begin
+        fail($sformatf("TRACE[%0d] read %h, neither the old %h nor the new %h", place, reads[k].data, old[k % 16], trace_seen[place]));
+      end
+    end
+    cfg_write(16'h0004, {23'b0, 1'b1, value[7:0]});
+    cfg_read(16'h0004, value);
+    if (value[8]) begin
+      fail("TRACE_STATUS overflow not cleared by writing 1");
+    end
+
+    // counter reads and a write while the lane counts every cycle
+    select(3, 3);
+    lane_stop(3);
+    start_lanes(16'h0008, 3'd3, 1'b0);
+    events_baseline(16'h0008, 16'h0200);
+    watch_lane = 3;
+    run_lane(3, 0, 1, 1, 1, 1, 0);
+    wait_cycles(900);
+    for (int k = 0; k < 12; k++) begin
+      cfg_read(16'h2039, value);
+      wait_cycles(37 * k);
+    end
+    event_write(3, EV_TX_DWORD, 32'h0001_0000);
+    wait_cycles(700);
+    for (int k = 0; k < 4; k++) begin
+      cfg_read(16'h2039, value);
+    end
+    stop_all();
+    events_check(16'h0008, 16'h0200);
+  endtask
+
+  // Configuration stream: registers, framing faults, backpressure, cfg reset
+  task automatic test_cfg();
+    logic [31:0] value;
+    cfg_packet p;
+    cfg_read(16'h0000, value);
+    cfg_read(16'h0003, value);
+    cfg_write(16'h0001, 32'hA5C3_0F12);
+    cfg_read(16'h0001, value);
+    cfg_write(16'h0013, 32'hFFFF_FFEA);
+    cfg_read(16'h0013, value);
+    cfg_write(16'h1300, 32'hFFFF_FE5D);
+    cfg_read(16'h1300, value);
+    cfg_write(16'h1300, 32'h0000_0080);
+    cfg_write(16'h1702, 32'hFFFF_FFFF);
+    cfg_read(16'h1702, value);
+    cfg_write(16'h1F03, 32'h1234_5678);
+    cfg_write(16'h1F04, 32'h8765_4321);
+    cfg_read(16'h1F03, value);
+    cfg_read(16'h1F04, value);
+    cfg_write(16'h1A05, 32'h0);
+    cfg_read(16'h1A05, value);
+    cfg_read(16'h1A01, value);
+    cfg_read(16'h0004, value);
+    foreach (unmapped[i]) begin
+      cfg_read(unmapped[i], value);
+    end
+    cfg_write(16'h0002, 32'h1);
+    cfg_write(16'h10FF, 32'h1);
+    cfg_write(16'h4000, 32'h1);
+    cfg_read(16'h1000, value);
+
+    // framing faults, each answered in order
+    send_raw('{32'h0000_0001}, '{1}, '{1}, 1);
+    send_raw('{32'h3000_0001}, '{1}, '{1}, 1);
+    send_raw('{32'h1300_0001}, '{1}, '{1}, 1);
+    send_raw('{32'h1000_0001, 32'h0}, '{1, 0}, '{0, 1}, 1);
+    send_raw('{32'h2000_0001}, '{1}, '{1}, 1);
+    send_raw('{32'h2000_0001, 32'h5, 32'h6}, '{1, 0, 0}, '{0, 0, 1}, 1);
+    send_raw('{32'h2000_0001}, '{1}, '{0}, 1);
+    send_raw('{32'h1000_0000}, '{1}, '{1}, 0);
+    send_raw('{32'hDEAD_BEEF, 32'h1000_0000}, '{0, 0}, '{0, 1}, -1);
+    send_raw('{32'h1000_0003}, '{1}, '{1}, 0);
+    send_raw('{32'h2001_0001, 32'h77}, '{1, 0}, '{0, 0}, 1);
+    send_raw('{32'h1002_0000}, '{1}, '{1}, 0);
+    cfg_drain();
+    cfg_read(16'h0001, value);
+
+    // answers under backpressure
+    out_ready_per_thousand = 300;
+    for (int k = 0; k < 24; k++) begin
+      p = make_request(4'h1, (k % 3 == 0) ? 16'h0001 : ((k % 3 == 1) ? 16'h0000 : 16'h0013), 32'h0);
+      send_queue.push_back(p);
+    end
+    p = make_request(4'h2, 16'h0001, 32'h0BAD_F00D);
+    send_queue.push_back(p);
+    p = make_request(4'h1, 16'h0001, 32'h0);
+    send_queue.push_back(p);
+    cfg_drain();
+    out_ready_per_thousand = 1000;
+
+    // cfg reset in mid-packet: the leftover word is discarded, the next access works
+    p = make_request(4'h2, 16'h0001, 32'h1111_2222);
+    p.answer_expected = 0;
+    hold_after_header = 1;
+    send_queue.push_back(p);
+    while (!header_held) @(negedge cfg_clk);
+    cfg_reset(3);
+    hold_after_header = 0;
+    header_held = 0;
+    send_raw('{32'h1111_2222}, '{0}, '{1}, -1);
+    cfg_read(16'h0001, value);
+    if (value != 32'h0BAD_F00D) begin
+      fail($sformatf("SCRATCH %h after a cut write, expected %h", value, 32'h0BAD_F00D));
+    end
+
+    // a read waiting for its answer when the reset comes is never answered
+    p = make_request(4'h1, 16'h0000, 32'h0);
+    send_queue.push_back(p);
+    while (p.accept_cycle == 0) @(negedge cfg_clk);
+    cfg_reset(2);
+    p = make_request(4'h1, 16'h0000, 32'h0);
+    send_queue.push_back(p);
+    wait_done(p);
+    cfg_read(16'h0001, value);
+  endtask
+
+  // Each reset alone under traffic
+  task automatic test_resets();
+    logic [31:0] value;
+    cfg_packet p;
+    cfg_packet stream [$];
+    cfg_write(16'h0001, 32'h600D_CAFE);
+    for (int l = 0; l < LANES; l++) begin
+      select(l, (l % 4 + 2) % 4);
+      source[l].skew_every = 200;
+    end
+    start_lanes(16'hFFFF, 3'd3, 1'b0);
+    for (int l = 0; l < LANES; l++) begin
+      run_lane(l, 1, 1, 1, 1, 1, 0);
+    end
+    wait_cycles(300);
+
+    // cfg reset alone: traffic goes on, checked cycle by cycle
+    p = make_request(4'h2, 16'h0001, 32'h7777_0000);
+    p.answer_expected = 0;
+    hold_after_header = 1;
+    send_queue.push_back(p);
+    while (!header_held) @(negedge cfg_clk);
+    cfg_reset(4);
+    hold_after_header = 0;
+    header_held = 0;
+    cfg_read(16'h0001, value);
+    wait_cycles(200);
+
+    // core reset alone, with reads streaming across it
+    for (int l = 0; l < LANES; l++) begin
+      source[l].running = 0;
+    end
+    wait_cycles(12);
+    for (int k = 0; k < 30; k++) begin
+      p = make_request(4'h1, (k % 2 == 0) ? 16'h0001 : 16'h0012, 32'h0);
+      p.status_mask = 5;
+      stream.push_back(p);
+      send_queue.push_back(p);
+    end
+    wait_cycles(150);
+    core_reset(10);
+    p = make_request(4'h1, 16'h0001, 32'h0);
+    p.status_mask = 5;
+    send_queue.push_front(p);
+    cfg_drain();
+    trace_restart();
+    cfg_read(16'h0001, value);
+    if (value != 32'h0) begin
+      fail($sformatf("SCRATCH %h after core reset", value));
+    end
+    cfg_read(16'h1000, value);
+
+    // back to traffic after the reset
+    events_baseline(16'b1000_0100_0010_0001, 16'h0E01);
+    for (int l = 0; l < LANES; l++) begin
+      select(l, l % 4);
+    end
+    start_lanes(16'hFFFF, 3'd2, 1'b0);
+    for (int l = 0; l < LANES; l++) begin
+      run_lane(l, 1, 1, 1, 1, 1, 0);
+    end
+    wait_cycles(400);
+    stop_all();
+    events_check(16'b1000_0100_0010_0001, 16'h0E01);
+  endtask
+
+  // Crossbar selects changed under traffic, a lane without a source
+  task automatic test_xbar();
+    logic [31:0] value;
+    events_baseline(16'hFFFF, 16'h0E01);
+    for (int l = 0; l < LANES; l++) begin
+      select(l, l % 4);
+      source[l].skew_every = 250;
+    end
+    cfg_write(16'h0017, 32'h0000_0003);
+    start_lanes(16'hFFFF, 3'd3, 1'b0);
+    for (int l = 0; l < LANES; l++) begin
+      run_lane(l, 1, 1, 1, 1, 1, 0);
+    end
+    wait_cycles(300);
+    for (int k = 0; k < 10; k++) begin
+      select(k % 16, (k * 7 + 3) % 16);
+      wait_cycles(60);
+      select((k * 5 + 2) % 16, (k * 11 + 9) % 16);
+      cfg_read(16'h0010 + 16'(k % 16), value);
+      wait_cycles(90);
+    end
+    cfg_write(16'h001B, 32'h0000_000F);
+    wait_cycles(200);
+    select(11, 14);
+    wait_cycles(300);
+    stop_all();
+    events_check(16'hFFFF, 16'h0E01);
+  endtask
+endmodule

@@ -1,0 +1,535 @@
+// Stimulus and checks of the top-level testbench
+package rtmr_tb_pkg;
+  import rtmr_line_pkg::*;
+  import rtmr_tx_model_pkg::*;
+
+  // Xoshiro128** as described in "A High-Throughput DSP-Free PRNG for FPGA
+  // based on Xoshiro128** and Integer Chaotic Mixing", section 2.1
+  class rng;
+    logic [31:0] s [4];
+
+    function new(int unsigned seed);
+      logic [31:0] z;
+      z = seed;
+      for (int i = 0; i < 4; i++) begin
+        z = z + 32'h9E37_79B9;
+        s[i] = (z ^ (z >> 16)) * 32'h85EB_CA6B;
+        s[i] = (s[i] ^ (s[i] >> 13)) * 32'hC2B2_AE35;
+        s[i] = s[i] ^ (s[i] >> 16);
+      end
+      if (s[0] == 0 && s[1] == 0 && s[2] == 0 && s[3] == 0) begin
+        s[0] = 32'h1;
+      end
+    endfunction
+
+    function logic [31:0] rotl(logic [31:0] x, int k);
+      return (x << k) | (x >> (32 - k));
+    endfunction
+
+    function logic [31:0] next();
+      logic [31:0] result;
+      logic [31:0] t;
+      result = rotl(s[1] * 32'd5, 7) * 32'd9;
+      t = s[1] << 9;
+      s[2] ^= s[0];
+      s[3] ^= s[1];
+      s[1] ^= s[2];
+      s[0] ^= s[3];
+      s[2] ^= t;
+      s[3] = rotl(s[3], 11);
+      return result;
+    endfunction
+
+    function int below(int n);
+      if (n <= 1) return 0;
+      return int'(next() % 32'(n));
+    endfunction
+
+    function bit chance(int per_thousand);
+      return below(1000) < per_thousand;
+    endfunction
+  endclass
+
+  // A dword to send and the error to put into it
+  typedef struct packed {
+    logic [31:0] dword;
+    logic [3:0] ctl;
+    logic [1:0] error;
+    logic [1:0] error_byte;
+  } item_t;
+
+  localparam logic [1:0] ERR_NONE = 2'd0;
+  localparam logic [1:0] ERR_CODE = 2'd1;
+  localparam logic [1:0] ERR_DISPARITY = 2'd2;
+  localparam logic [1:0] ERR_HEADER = 2'd3;
+
+  // The far end of one receive lane: dword content, line coding and word timing
+  class phy_source;
+    rng random;
+    int lane;
+    bit packets;
+
+    // Content
+    bit auto_fill;
+    bit sata;
+    int skew_every;
+    int skew_next;
+    bit use_notify;
+    int triple_every;
+    int triple_next;
+    logic [31:0] triple_dword;
+    int other_prim_per_thousand;
+    int anum;
+    item_t items [$];
+
+    // Line coding
+    logic rd;
+    logic [1023:0] bits;
+    int nbits;
+
+    // Word timing: a word in each cycle in which the accumulator passes the denominator
+    bit running;
+    longint step;
+    longint denominator;
+    longint accumulator;
+    int burst_per_thousand;
+
+    // Idle control: segments of (value, cycles); after them idle follows idle_default
+    bit idle_value [$];
+    int idle_cycles [$];
+    bit idle_default;
+
+    longint words_sent;
+
+    // Errors put into the next data dwords or packets
+    logic [1:0] inject_kind;
+    int inject_left;
+    int inject_spacing;
+    int inject_next;
+
+    function new(int lane_number, int unsigned seed);
+      lane = lane_number;
+      random = new(seed);
+      packets = 0;
+      auto_fill = 1;
+      sata = 0;
+      skew_every = 200;
+      skew_next = 0;
+      use_notify = 1;
+      triple_every = 0;
+      triple_next = 0;
+      triple_dword = 32'h1234_56BC;
+      other_prim_per_thousand = 20;
+      anum = 0;
+      rd = 1'b0;
+      bits = '0;
+      nbits = 0;
+      running = 0;
+      step = 1;
+      denominator = 1;
+      accumulator = 0;
+      burst_per_thousand = 0;
+      idle_default = 1;
+      words_sent = 0;
+      inject_kind = ERR_NONE;
+      inject_left = 0;
+      inject_spacing = 1;
+      inject_next = 0;
+    endfunction
+
+    function void inject(logic [1:0] kind, int count, int spacing, int first);
+      inject_kind = kind;
+      inject_left = count;
+      inject_spacing = spacing;
+      inject_next = first;
+    endfunction
+
+    // A data dword, with an error in it when one is due
+    function item_t data_item();
+      item_t item;
+      item = make(data_dword(), 4'b0000);
+      if (inject_left > 0) begin
+        if (inject_next <= 0) begin
+          inject_left--;
+          inject_next = inject_spacing;
+          item.error = inject_kind;
+          item.error_byte = 2'd1;
+          if (inject_kind == ERR_DISPARITY) begin
+            // D0.0 has a different code group for each disparity
+            item.dword[15:8] = 8'h00;
+          end
+        end
+        inject_next--;
+      end
+      return item;
+    endfunction
+
+    // Words in step of every denominator cycles
+    function void set_rate(longint numerator, longint per);
+      step = numerator;
+      denominator = per;
+      accumulator = 0;
+    endfunction
+
+    function void flush();
+      items.delete();
+      bits = '0;
+      nbits = 0;
+      rd = 1'b0;
+      skew_next = skew_every;
+      triple_next = triple_every;
+    endfunction
+
+    function logic [31:0] data_dword();
+      logic [31:0] value;
+      value = random.next();
+      return value;
+    endfunction
+
+    function item_t make(logic [31:0] dword, logic [3:0] ctl);
+      item_t item;
+      item = '0;
+      item.dword = dword;
+      item.ctl = ctl;
+      return item;
+    endfunction
+
+    function logic [31:0] other_primitive();
+      logic [31:0] value;
+      value = random.next();
+      value[15:8] = 8'h40 + 8'(random.below(32));
+      value[7:0] = K28_5;
+      return value;
+    endfunction
+
+    // Fill the item queue by the content rules
+    function void refill();
+      if (packets) begin
+        refill_packet();
+        return;
+      end
+      if (skew_every > 0 && skew_next <= 0) begin
+        skew_next = skew_every;
+        if (sata) begin
+          items.push_back(make(ALIGN_DWORD[0], CTL_PRIM));
+          items.push_back(make(ALIGN_DWORD[0], CTL_PRIM));
+        end else if (use_notify && random.chance(300)) begin
+          logic [31:0] notify;
+          notify = random.next();
+          notify[15:0] = {NOTIFY_BYTE1, K28_5};
+          items.push_back(make(notify, CTL_PRIM));
+        end else begin
+          items.push_back(make(ALIGN_DWORD[anum], CTL_PRIM));
+          anum = (anum + 1) % 4;
+        end
+        return;
+      end
+      if (triple_every > 0 && triple_next <= 0) begin
+        triple_next = triple_every;
+        for (int i = 0; i < 3; i++) begin
+          items.push_back(make(triple_dword, CTL_PRIM));
+        end
+        skew_next -= 3;
+        return;
+      end
+      if (random.chance(other_prim_per_thousand)) begin
+        items.push_back(make(other_primitive(), CTL_PRIM));
+      end else begin
+        items.push_back(data_item());
+      end
+      skew_next--;
+      triple_next--;
+    endfunction
+
+    // At 128b/150b the content comes as packets of four
+    function void refill_packet();
+      if (skew_every > 0 && skew_next <= 0) begin
+        skew_next = skew_every;
+        for (int i = 0; i < 4; i++) begin
+          items.push_back(make(ALIGN_DWORD[anum], CTL_PRIM));
+        end
+        anum = (anum + 1) % 4;
+        return;
+      end
+      if (triple_every > 0 && triple_next <= 0) begin
+        triple_next = triple_every;
+        items.push_back(make(triple_dword, CTL_PRIM));
+        items.push_back(make(triple_dword, CTL_PRIM));
+        items.push_back(make(triple_dword, CTL_PRIM));
+        items.push_back(make(other_primitive(), CTL_PRIM));
+        skew_next -= 4;
+        return;
+      end
+      if (random.chance(other_prim_per_thousand)) begin
+        for (int i = 0; i < 4; i++) begin
+          items.push_back(make(other_primitive(), CTL_PRIM));
+        end
+      end else begin
+        items.push_back(data_item());
+        for (int i = 0; i < 3; i++) begin
+          items.push_back(make(data_dword(), 4'b0000));
+        end
+      end
+      skew_next -= 4;
+      triple_next -= 4;
+    endfunction
+
+    function void append(logic [151:0] chunk, int width);
+      bits[nbits +: 152] = chunk;
+      nbits += width;
+    endfunction
+
+    // Encode items until a word's worth of bits waits
+    function void encode_more();
+      while (nbits < 40) begin
+        if (items.size() < 4 && auto_fill) begin
+          refill();
+        end
+        if (packets) begin
+          logic [151:0] packet;
+          item_t group [4];
+          bit control;
+          if (items.size() < 4) begin
+            return;
+          end
+          for (int i = 0; i < 4; i++) begin
+            group[i] = items.pop_front();
+          end
+          control = group[0].ctl != 4'b0000;
+          packet = '0;
+          packet[1:0] = control ? HDR_CTRL : HDR_DATA;
+          if (group[0].error == ERR_HEADER) begin
+            packet[1:0] = random.chance(500) ? 2'b00 : 2'b11;
+          end
+          for (int i = 0; i < 4; i++) begin
+            packet[2 + 32 * i +: 32] = group[i].dword;
+          end
+          packet[130 +: 20] = 20'(random.next());
+          append(packet, 150);
+        end else begin
+          item_t item;
+          logic [39:0] word;
+          logic rd_next;
+          if (items.size() == 0) begin
+            return;
+          end
+          item = items.pop_front();
+          for (int i = 0; i < 4; i++) begin
+            logic [9:0] code;
+            code = encode_char(item.dword[8 * i +: 8], item.ctl[i], rd, rd_next);
+            if (item.error == ERR_CODE && item.error_byte == 2'(i)) begin
+              code = invalid_char(rd);
+              rd_next = rd;
+            end
+            if (item.error == ERR_DISPARITY && item.error_byte == 2'(i)) begin
+              // the code group of the other disparity; the line then goes on
+              // from where its bits leave the disparity, so that only this
+              // character is wrong whichever way a receiver recovers
+              code = encode_char(item.dword[8 * i +: 8], item.ctl[i], !rd, rd_next);
+            end
+            word[10 * i +: 10] = code;
+            rd = rd_next;
+          end
+          append({112'b0, word}, 40);
+        end
+      end
+    endfunction
+
+    // Leading bits that shift the dword or packet boundary
+    function void prefix(int count, logic [39:0] pattern);
+      bits[nbits +: 40] = pattern;
+      nbits += count;
+    endfunction
+
+    // Idle and word for this cycle
+    function void next(output bit valid, output logic [39:0] data, output bit idle);
+      valid = 0;
+      data = '0;
+      if (idle_cycles.size() > 0) begin
+        idle = idle_value[0];
+        idle_cycles[0]--;
+        if (idle_cycles[0] == 0) begin
+          void'(idle_cycles.pop_front());
+          void'(idle_value.pop_front());
+        end
+        return;
+      end
+      idle = idle_default;
+      if (!running) begin
+        return;
+      end
+      accumulator += step;
+      if (accumulator < denominator) begin
+        return;
+      end
+      accumulator -= denominator;
+      if (burst_per_thousand > 0 && random.chance(burst_per_thousand)) begin
+        accumulator += denominator;
+        return;
+      end
+      encode_more();
+      if (nbits < 40) begin
+        return;
+      end
+      valid = 1;
+      data = bits[39:0];
+      bits = bits >> 40;
+      nbits -= 40;
+      words_sent++;
+    endfunction
+
+    // An OOB signal: five bursts with four gaps of the given length
+    function void oob(int burst, int gap);
+      for (int i = 0; i < 5; i++) begin
+        idle_value.push_back(1'b0);
+        idle_cycles.push_back(burst);
+        idle_value.push_back(1'b1);
+        idle_cycles.push_back((i == 4) ? 60 : gap);
+      end
+    endfunction
+  endclass
+
+  // Transmit requests of one lane
+  class phy_sink;
+    rng random;
+    int mode;
+    longint step;
+    longint denominator;
+    longint accumulator;
+    int per_thousand;
+    int burst_left;
+
+    function new(int unsigned seed);
+      random = new(seed);
+      mode = 0;
+      step = 1;
+      denominator = 1;
+      accumulator = 0;
+      per_thousand = 500;
+      burst_left = 0;
+    endfunction
+
+    // 0 none, 1 every cycle, 2 step in denominator, 3 random, 4 bursts
+    function void set(int new_mode, longint numerator = 1, longint per = 1, int density = 500);
+      mode = new_mode;
+      step = numerator;
+      denominator = per;
+      accumulator = 0;
+      per_thousand = density;
+      burst_left = 0;
+    endfunction
+
+    function bit next();
+      case (mode)
+        1: return 1;
+        2: begin
+          accumulator += step;
+          if (accumulator >= denominator) begin
+            accumulator -= denominator;
+            return 1;
+          end
+          return 0;
+        end
+        3: return random.chance(per_thousand);
+        4: begin
+          if (burst_left == 0) begin
+            burst_left = 1 + random.below(12);
+            burst_left = random.chance(per_thousand) ? burst_left : -burst_left;
+          end
+          if (burst_left > 0) begin
+            burst_left--;
+            return 1;
+          end
+          burst_left++;
+          return 0;
+        end
+        default: return 0;
+      endcase
+    endfunction
+  endclass
+
+  // An uncertain change of what one transmit lane sees
+  typedef struct packed {
+    logic [2:0] kind;
+    logic [15:0] id;
+    logic [31:0] value;
+    logic [63:0] lo;
+    logic [63:0] hi;
+  } tx_change_t;
+
+  localparam logic [2:0] CH_SELECT = 3'd1;
+  localparam logic [2:0] CH_ENABLE = 3'd2;
+  localparam logic [2:0] CH_RATE = 3'd3;
+  localparam logic [2:0] CH_MODE = 3'd4;
+  localparam logic [2:0] CH_SOURCE = 3'd5;
+
+  // One hypothesis: the lane model and what its lane sees
+  class hypothesis;
+    tx_lane model;
+    bit select_on;
+    int select_lane;
+    bit select_on_prev;
+    int select_lane_prev;
+    logic [15:0] alive;
+    logic [15:0] alive_prev;
+    tx_change_t pending [$];
+    longint quiet_idle_until;
+
+    function new();
+      model = new();
+      select_on = 0;
+      select_lane = 0;
+      select_on_prev = 0;
+      select_lane_prev = 0;
+      alive = '0;
+      alive_prev = '0;
+      quiet_idle_until = 0;
+    endfunction
+
+    function hypothesis copy();
+      hypothesis other = new this;
+      other.model = model.copy();
+      other.pending = pending;
+      return other;
+    endfunction
+
+    function void apply(tx_change_t change, longint cycle);
+      case (change.kind)
+        CH_SELECT: begin
+          select_on = change.value[4];
+          select_lane = int'(change.value[3:0]);
+        end
+        CH_ENABLE: begin
+          model.enabled = change.value[0];
+          if (!change.value[0]) begin
+            model.clear();
+            model.rate = 3'd0;
+          end
+        end
+        CH_RATE: model.rate = change.value[2:0];
+        CH_MODE: begin
+          model.sata = change.value[0];
+        end
+        CH_SOURCE: alive[change.value[7:4]] = change.value[0];
+        default: ;
+      endcase
+      quiet_idle_until = cycle + 12;
+    endfunction
+
+    function bit same(hypothesis other);
+      bit equal;
+      equal = select_on == other.select_on && select_lane == other.select_lane;
+      equal = equal && select_on_prev == other.select_on_prev && select_lane_prev == other.select_lane_prev;
+      equal = equal && alive == other.alive && alive_prev == other.alive_prev;
+      equal = equal && pending.size() == other.pending.size();
+      if (!equal) begin
+        return 0;
+      end
+      for (int i = 0; i < pending.size(); i++) begin
+        if (pending[i] != other.pending[i]) equal = 0;
+      end
+      return equal && model.same_state(other.model);
+    endfunction
+  endclass
+
+endpackage
