@@ -52,8 +52,6 @@ module tx_encode
   logic [3:0][40:0] entry;
   logic [1:0]  queue_count;
   logic        queue_empty;
-  logic        room_one;
-  logic        room_two;
   logic        pack_pop;
   logic        queue_pop;
   logic [1:0]  queue_left;
@@ -65,19 +63,20 @@ module tx_encode
   assign took_buffered = queue_pop & entry[0][40];
   assign entry[3] = EMPTY_ENTRY;
 
-  // Room for a decision is kept for both limits, so a rate change takes
-  // effect at once.
-  assign queue_room = packet ? room_one : room_two;
-
+  // Room for the next decision
+  // The limit follows the rate of this cycle, because a rate change resets
+  // the queue and this flop with it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_count <= 2'd0;
-      room_one <= 1'b1;
-      room_two <= 1'b1;
+      queue_room <= 1'b1;
     end else begin
       queue_count <= queue_left + {1'b0, deliver};
-      room_one <= deliver ? (queue_left == 2'd0) : (queue_left <= 2'd1);
-      room_two <= deliver ? (queue_left <= 2'd1) : (queue_left <= 2'd2);
+      if (packet) begin
+        queue_room <= deliver ? (queue_left == 2'd0) : (queue_left <= 2'd1);
+      end else begin
+        queue_room <= deliver ? (queue_left <= 2'd1) : (queue_left <= 2'd2);
+      end
     end
   end
 

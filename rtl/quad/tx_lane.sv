@@ -38,10 +38,30 @@ module tx_lane
   logic        event_dword;
   logic        event_underrun;
 
+  // Rate copy and transmit reset
+  // A change of rate resets every other register of the transmit half at
+  // the end of the cycle in which the change is seen, so nothing framed for
+  // one rate is sent at the other. The copy resets to the training logic's
+  // reset rate, so a plain reset adds no second one.
+  logic [2:0] lane_rate;
+  logic       rate_steady;
+  logic       tx_rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_rate <= RATE_1G5;
+    end else begin
+      lane_rate <= rate;
+    end
+  end
+
+  assign rate_steady = rate == lane_rate;
+  assign tx_rst_n = rst_n & rate_steady;
+
   tx_elastic u_elastic (
     .clk(clk),
-    .rst_n(rst_n),
-    .packet(rate[2]),
+    .rst_n(tx_rst_n),
+    .packet(lane_rate[2]),
     .cfg_sata(cfg_sata),
     .cfg_triple_value(cfg_triple_value),
     .cfg_triple_mask(cfg_triple_mask),
@@ -79,8 +99,8 @@ module tx_lane
 
   tx_encode u_encode (
     .clk(clk),
-    .rst_n(rst_n),
-    .packet(rate[2]),
+    .rst_n(tx_rst_n),
+    .packet(lane_rate[2]),
     .deliver(deliver),
     .deliver_insert(deliver_insert),
     .pass_word(pass_word),
@@ -100,7 +120,7 @@ module tx_lane
   logic [1:0] idle_delay;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!tx_rst_n) begin
       idle_delay <= 2'b11;
       phy_tx_idle <= 1'b1;
     end else begin

@@ -387,16 +387,19 @@ module tx_lane_tb;
   int          packet_insert_left;
   logic        stream_bits [$];
 
-  task automatic reset_checker();
+  // The lane's registered rate, which sets its mode, and the transmit reset
+  // that a change of rate causes
+  logic [2:0]  lane_rate = RATE_1G5;
+  logic        transmit_reset;
+  int          rate_changes;
+  logic        first_packet_due;
+  int          first_packets;
+
+  // Everything the lane holds is dropped at a transmit reset.
+  task automatic restart_stream();
     expected.delete();
     delivered.delete();
     stream_bits.delete();
-    for (int i = 0; i < 4; i++) begin
-      history_valid[i] = 1'b0;
-      history_ready[i] = 1'b0;
-      history_reset[i] = 1'b1;
-      history_idle[i] = 1'b1;
-    end
     deliver_seen = 1'b0;
     line_positive = 1'b0;
     run_length = 0;
@@ -409,11 +412,21 @@ module tx_lane_tb;
     pair_owed = 0;
     packet_phase_model = 0;
     packet_insert_left = 0;
+    packer_bits = 0;
+    packer_phase = 0;
+  endtask
+
+  task automatic reset_checker();
+    restart_stream();
+    for (int i = 0; i < 4; i++) begin
+      history_valid[i] = 1'b0;
+      history_ready[i] = 1'b0;
+      history_reset[i] = 1'b1;
+      history_idle[i] = 1'b1;
+    end
     triple_left = 0;
     sata_gap = 0;
     packet_index = 4;
-    packer_bits = 0;
-    packer_phase = 0;
   endtask
 
   // Compare one delivered dword with the source and the insertion rules.
@@ -421,7 +434,7 @@ module tx_lane_tb;
     int limit = cfg_sata ? SATA_INTERVAL : SAS_INTERVAL;
     if (inserted) begin
       inserted_total++;
-      if (rate[2]) begin
+      if (lane_rate[2]) begin
         if (packet_insert_left == 0) begin
           if (packet_phase_model != 0) fail("inserted packet starts off phase 0");
           if (fill_history[1] >= EB_SET_POINT && since < limit - 16) fail("inserted packet without BELOW or DUE");
@@ -440,7 +453,7 @@ module tx_lane_tb;
       end
     end else begin
       if (packet_insert_left != 0) fail("inserted packet cut short");
-      if (cfg_sata && !rate[2] && pair_owed != 0) fail("SATA pair split by a passed dword");
+      if (cfg_sata && !lane_rate[2] && pair_owed != 0) fail("SATA pair split by a passed dword");
       forever begin
         if (expected.size() == 0) begin
           fail($sformatf("passed dword %h that was never written", word));
@@ -461,7 +474,7 @@ module tx_lane_tb;
     end
     since = is_skew(word) ? 0 : since + 1;
     if (since > worst_since) worst_since = since;
-    if (since > limit - 16 + (rate[2] ? 3 : 0)) fail($sformatf("%0d dwords without a skew primitive", since));
+    if (since > limit - 16 + (lane_rate[2] ? 3 : 0)) fail($sformatf("%0d dwords without a skew primitive", since));
     packet_phase_model = (packet_phase_model + 1) % 4;
     delivered.push_back(word);
     checks++;
@@ -491,6 +504,17 @@ module tx_lane_tb;
       end
       for (int b = 130; b < 150; b++) begin
         if (stream_bits[b]) fail("FEC field not zero");
+      end
+      if (first_packet_due) begin
+        if (header != HDR_CTRL) fail("first packet after the rate change is not a control packet");
+        for (int d = 0; d < 4; d++) begin
+          for (int b = 0; b < 32; b++) begin
+            dword[b] = stream_bits[2 + 32 * d + b];
+          end
+          if (dword != ALIGN0) fail($sformatf("first packet after the rate change holds %h", dword));
+        end
+        first_packet_due = 1'b0;
+        first_packets++;
       end
       for (int b = 0; b < 150; b++) begin
         void'(stream_bits.pop_front());
@@ -561,8 +585,8 @@ module tx_lane_tb;
       end
 
       // Queue bound, and the packer's pop rule against a count of its bits
-      if (dut.u_encode.queue_count > (rate[2] ? 2'd2 : 2'd3)) fail("transmit queue above its bound");
-      if (rate[2]) begin
+      if (dut.u_encode.queue_count > (lane_rate[2] ? 2'd2 : 2'd3)) fail("transmit queue above its bound");
+      if (lane_rate[2]) begin
         logic pop_due;
         pop_due = packer_bits < 64 && dut.u_encode.queue_count != 2'd0;
         if (dut.u_encode.pack_pop != pop_due) fail("packer pop does not follow nb < 64");
@@ -592,7 +616,7 @@ module tx_lane_tb;
       // PHY words
       if (phy_tx_valid) begin
         words_out++;
-        if (rate[2]) begin
+        if (lane_rate[2]) begin
           // An underrun word carries only the bits the buffer held, then zeros.
           for (int b = 0; b < 40; b++) begin
             if (!events[EVT_TX_UNDERRUN] || b < bits_at_request) begin
@@ -624,10 +648,13 @@ module tx_lane_tb;
     underrun_strobes += events[EVT_TX_UNDERRUN];
     overflow_strobes += events[EVT_TX_OVERFLOW];
 
+    // A reset of the transmit half ends this cycle when the reset pin is
+    // asserted or the rate differs from the lane's copy.
+    transmit_reset = !rst_n || rate != lane_rate;
     bits_at_request = 2 * dut.u_encode.bit_pairs;
-    deliver_seen = rst_n && dut.deliver;
+    deliver_seen = !transmit_reset && dut.deliver;
     deliver_seen_word = dut.u_encode.deliver_word[35:0];
-    written_prev = rst_n && dut.u_sram.write_enable;
+    written_prev = !transmit_reset && dut.u_sram.write_enable;
     for (int i = 3; i > 0; i--) begin
       history_word[i] = history_word[i - 1];
       history_valid[i] = history_valid[i - 1];
@@ -638,23 +665,37 @@ module tx_lane_tb;
     history_word[0] = xbar_word;
     history_valid[0] = xbar_valid;
     history_ready[0] = phy_tx_ready;
-    history_reset[0] = !rst_n;
+    history_reset[0] = transmit_reset;
     history_idle[0] = xbar_word[W_IDLE];
     fill_history[1] = fill_history[0];
-    fill_history[0] = int'(fill);
+    fill_history[0] = transmit_reset ? 0 : int'(fill);
+
+    // Change of rate
+    // Words presented in this cycle still belong to the old stream, and
+    // nothing from before it is sent after it.
+    if (rst_n && transmit_reset) begin
+      restart_stream();
+      clear_counts();
+      rate_changes++;
+      first_packet_due = rate[2];
+    end
+    lane_rate = rst_n ? rate : RATE_1G5;
   end
 
   // Scenario runner
-  // The mode changes once the reset has taken hold.
-  task automatic apply_reset(int length, logic [2:0] lane_rate, logic sata);
+  // The training logic drives rate 0 during a reset, as the lane does, and
+  // the new rate comes with the release. A rate other than 0 therefore
+  // resets the transmit half once more in the first cycle after the release.
+  task automatic apply_reset(int length, logic [2:0] new_rate, logic sata);
     @(negedge clk);
     rst_n = 1'b0;
     @(negedge clk);
-    rate = lane_rate;
+    rate = RATE_1G5;
     cfg_sata = sata;
     repeat (length - 1) @(negedge clk);
     reset_checker();
     rst_n = 1'b1;
+    rate = new_rate;
   endtask
 
   task automatic clear_counts();
@@ -697,9 +738,9 @@ module tx_lane_tb;
     expected.delete();
     if (delete_strobes != deleted_model) fail($sformatf("TX_DELETE %0d, deleted %0d", delete_strobes, deleted_model));
     if (insert_strobes != inserted_total) fail("TX_INSERT count");
-    if (!rate[2] && dword_strobes != words_out) fail("TX_DWORD count");
+    if (!lane_rate[2] && dword_strobes != words_out) fail("TX_DWORD count");
     // Up to 170 bits wait in the packer and up to 149 in the unpacker.
-    if (rate[2] && (dword_strobes < dwords_unpacked || dword_strobes > dwords_unpacked + 10)) begin
+    if (lane_rate[2] && (dword_strobes < dwords_unpacked || dword_strobes > dwords_unpacked + 10)) begin
       fail($sformatf("TX_DWORD %0d against %0d unpacked", dword_strobes, dwords_unpacked));
     end
   endtask
@@ -710,11 +751,11 @@ module tx_lane_tb;
              worst_since, max_fill, errors);
   endtask
 
-  task automatic scenario(string name, logic [2:0] lane_rate, logic sata, source_t source, valid_t valid, int percent,
+  task automatic scenario(string name, logic [2:0] new_rate, logic sata, source_t source, valid_t valid, int percent,
                           request_t request, int request_chance, int cycles);
     source_kind = SRC_NONE;
     request_kind = REQ_NONE;
-    apply_reset(3, lane_rate, sata);
+    apply_reset(3, new_rate, sata);
     clear_counts();
     source_kind = source;
     valid_kind = valid;
@@ -724,6 +765,31 @@ module tx_lane_tb;
     repeat (cycles) @(negedge clk);
     settle();
     report(name);
+  endtask
+
+  // Changes the rate with a request in every cycle around the change. With
+  // steps of 2 the rate returns to its old value in the next cycle, which is
+  // a second change. The requests of the cycle before the first change up to
+  // the last change go unanswered, and the next one is answered.
+  task automatic change_rate(logic [2:0] new_rate, int steps);
+    logic [2:0] old_rate;
+    old_rate = rate;
+    request_kind = REQ_EVERY;
+    repeat (8) @(negedge clk);
+    packet_index = 4;
+    rate = new_rate;
+    if (!phy_tx_valid) fail("request two cycles before the change not answered");
+    if (steps == 2) begin
+      @(negedge clk);
+      rate = old_rate;
+    end
+    for (int k = 0; k < steps + 1; k++) begin
+      @(negedge clk);
+      if (phy_tx_valid) fail($sformatf("request %0d cycles before the last change answered", steps - k));
+    end
+    @(negedge clk);
+    if (!phy_tx_valid) fail("request in the cycle after the change not answered");
+    request_kind = REQ_RANDOM;
   endtask
 
   initial begin
@@ -778,14 +844,66 @@ module tx_lane_tb;
     request_percent = 30;
     repeat (500) @(negedge clk);
     request_kind = REQ_EVERY;
-    apply_reset(4, 3'd3, 1'b0);
+    apply_reset(4, RATE_1G5, 1'b0);
     clear_counts();
     repeat (2) @(negedge clk);
     if (!phy_tx_valid) fail("request in the first cycle after reset not answered");
     request_kind = REQ_RANDOM;
     repeat (2000) @(negedge clk);
+
+    // Released at a rate other than 0, the first cycle is a change of rate.
+    request_kind = REQ_EVERY;
+    apply_reset(4, 3'd3, 1'b0);
+    clear_counts();
+    @(negedge clk);
+    @(negedge clk);
+    if (phy_tx_valid) fail("request in the first cycle after reset answered at a new rate");
+    @(negedge clk);
+    if (!phy_tx_valid) fail("request in the second cycle after reset not answered");
+    request_kind = REQ_RANDOM;
+    repeat (2000) @(negedge clk);
     settle();
     report("reset");
+
+    // Rate change in mid-traffic: 12 Gbaud to 22.5 Gbaud and back
+    apply_reset(3, 3'd3, 1'b0);
+    clear_counts();
+    source_kind = SRC_SAS_MIX;
+    valid_kind = VALID_RANDOM;
+    valid_percent = 30;
+    request_kind = REQ_RANDOM;
+    request_percent = 30;
+    repeat (1500) @(negedge clk);
+    rate_changes = 0;
+    first_packets = 0;
+    change_rate(3'd4, 1);
+    source_kind = SRC_PACKETS;
+    valid_kind = VALID_GEARBOX;
+    request_kind = REQ_GEARBOX;
+    repeat (3000) @(negedge clk);
+    if (first_packet_due) fail("no packet seen after the change to 22.5 Gbaud");
+    report("to_22g5");
+    change_rate(3'd3, 1);
+    source_kind = SRC_SAS_MIX;
+    valid_kind = VALID_RANDOM;
+    request_kind = REQ_RANDOM;
+    repeat (1500) @(negedge clk);
+    report("to_12g");
+
+    // Two changes in consecutive cycles, and one between 8b/10b rates
+    change_rate(3'd4, 2);
+    repeat (1000) @(negedge clk);
+    change_rate(3'd2, 1);
+    repeat (1500) @(negedge clk);
+    change_rate(3'd4, 1);
+    source_kind = SRC_PACKETS;
+    valid_kind = VALID_GEARBOX;
+    request_kind = REQ_GEARBOX;
+    repeat (3000) @(negedge clk);
+    settle();
+    report("rate_change");
+    if (rate_changes != 6) fail($sformatf("%0d changes of rate seen, expected 6", rate_changes));
+    if (first_packets != 2) fail($sformatf("%0d first packets checked at 22.5 Gbaud, expected 2", first_packets));
 
     $display("%0d checks", checks);
     if (errors == 0) begin
