@@ -1,0 +1,663 @@
+Elastic buffer models
+=====================
+
+The transmit elastic buffer passes the far end's dwords in order, deletes
+ALIGN and NOTIFY primitives and inserts ALIGNs, so that the lane matches the
+far end's clock and keeps the clock skew interval. A slip in these rules
+misorders primitives, so we model-checked them in Murphi before the RTL of
+``tx_elastic`` is trusted. The rules are those of the Lane core interface,
+section "Transmit lane", in SAS mode, in SATA mode and at 22.5 Gbaud, with
+and without the rev B rule.
+
+There are two models in ``model/murphi``. ``eb_messages.m`` treats the buffer
+as a queue of messages and checks the rules and the rate argument of section
+"Fill bound". ``eb_pipeline.m`` follows the registers of the specification
+cycle by cycle and checks that the prefetch and decision pipeline keeps the
+same promises. ``make model`` runs both in every configuration listed under
+Results and fails if any run reports something other than what it expects.
+
+Running the models
+------------------
+
+``make model`` needs the ``rumur`` package and a C compiler. Each run takes
+the model file, sets the switches at its top with ``sed``, translates it with
+rumur, compiles it with ``cc -O2 -mcx16`` and runs it on four threads, with a
+limit of five minutes. Everything goes to ``build/model/RUN``, with the log
+(``log.txt``) holding any counterexample in full. The target prints one line a
+run and keeps the table in ``build/model/summary.txt``.
+
+A run expects either a pass, or the exact error that it is there to show. The
+runs of the second kind are the counterexamples below and one seeded fault
+for every check, so each check has been seen to fail. The state count of a
+failing run varies a little from one run to the next, because the threads
+race to the first error.
+
+The message model
+-----------------
+
+The buffer is a queue of classed words, oldest first, and the decision sees
+its first four words as the head window. The fill flags are exact. Each step
+is one message:
+
+* ``write``: the far end writes a word (data, a deletable ALIGN or NOTIFY, or
+  part of a triple primitive sequence);
+* ``decide``: the lane takes one decision of section "Decision", which is a
+  pass, an insertion or a deletion;
+* ``gain`` and ``lose``: the far end's clock gains or loses one word.
+
+Time is counted in output slots. A pass or an insertion fills one slot and
+gives the far end one slot to write in, and a deletion fills none. A message
+that the state does not expect is an error: a write into a full buffer, a pop
+from an empty one, a word popped out of order, a run of ``LIMIT`` dwords
+without a skew primitive (the interval expires), a lone SATA ALIGN, a dword
+whose packet start disagrees with the packet phase, an output slot inside a
+packet that finds no word, an insertion inside a triple sequence under rev B,
+and a forced insertion while the far end keeps the density. Rumur's deadlock
+check and a liveness property (the output sequence number keeps coming back
+to 0) cover deadlock.
+
+The pipeline model
+------------------
+
+One step is one ``core_clk`` cycle. Its inputs are ``phy_tx_ready``, the
+crossbar word with its valid, and the far end's offset. It holds the registers
+below and nothing that the specification does not name, except the monitor's
+sequence number and the far end's own state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - registers
+     - as in the model
+   * - input register, class bits
+     - the word of cycle *w*, class bits computed in *w*, ``tpos`` from the
+       previous written word
+   * - ``wr_cnt``, ``fetch_cnt``
+     - counters modulo twice the depth, SRAM address modulo the depth
+   * - SRAM
+     - one entry an address, left undefined once it has been read
+   * - ``fill``, ``ABOVE``, ``BELOW``, ``NEAR_EMPTY``
+     - ``fill`` exact, the flags from ``fill`` of the cycle before
+   * - ``pend`` and the read data
+     - a read in cycle *c* returns its word in *c* + 1
+   * - window, ``win_count``
+     - up to four words, ``h0`` first
+   * - ``since``, ``DUE``, ``EXPIRE``, ``DEL_OK``
+     - ``since`` registered, the three flags exact in the cycle that uses
+       them
+   * - ``rot``, ``pair``, ``ins``, ``phase``
+     - as specified, ``rot`` frozen in runs that do not need it
+   * - queue and its room flag
+     - a count of four, the room flag registered from the next count
+   * - ``req``
+     - ``phy_tx_ready`` of the cycle before
+
+Only the stalls that the specification states are modelled: a read is issued
+when ``wr_cnt`` differs from ``fetch_cnt`` and ``win_count + pend`` < 4, its
+word joins the window at the end of the next cycle behind the words that
+stay, a decision is taken only while the queue holds at most two dwords, and
+the write drops a word when ``fill`` is at the depth. There is no bypass from
+the SRAM output or from the write to the read. At 22.5 Gbaud the packer is
+replaced by a pull of at most one dword a cycle, the same input as ``req``.
+
+Besides the message model's checks, the pipeline model checks ownership (a
+write lands only on an address whose word has been read, and never on the
+address read in the same cycle), data (a read finds a written word, which the
+undefined entries enforce), that the window and the queue never overflow, that
+``fill`` always equals ``win_count``, ``pend`` and the unread words together,
+that the room flag matches the queue, and, where a run asks for it, that a
+request never finds the queue empty.
+
+Far end and PHY
+---------------
+
+The far end stays within a jitter of *J* words of the PHY's requests (2 in the
+message model, 1 in the pipeline model). A faster far end gains one word in
+each lap of the write counter, that is once in 12 to 24 words. A slower one
+loses a word after every four requests. With ``HOLD`` it waits while the
+buffer is full, which stands in for a far end that happens to be slower just
+then, so that forced insertions can be reached without an overflow ending the
+run first.
+
+Its supply of deletable words is one of three. ``DENSE`` keeps the minimum
+density of section "Fill bound", scaled: the starts of two deletable units (a
+dword, a SATA pair or a control packet of four) are at most ``LIMIT`` / 2
+less the deletion margin apart. ``ANY`` puts no bound on them, and ``NONE``
+sends none. The far end sends SATA ALIGNs in pairs, triple sequences whole,
+and at 22.5 Gbaud packets of four: data, four ALIGN or NOTIFY, or a run of one
+triple primitive over three packets. Triples are sent only in rev B runs,
+because without rev B no rule reads ``tpos``.
+
+The PHY asks for at most two words in any three cycles, unless a run says
+otherwise. That is more than any line rate needs: 22.5 Gbaud takes 0.545
+dwords a cycle and 12 Gbaud at 8b/10b takes 0.27.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - quantity
+     - specification
+     - message model
+     - pipeline model
+   * - depth (SAS, SATA, 22.5 Gbaud)
+     - 64
+     - 6, 7, 11
+     - 9, 10, 12
+   * - set point
+     - 8
+     - 2, 2, 4
+     - 4
+   * - ``NEAR_EMPTY``
+     - fill <= 2
+     - 0, 0, 2
+     - 1, 1, 2
+   * - window, queue
+     - 4, 4
+     - head of the buffer, none
+     - 4, 4
+   * - ``LIMIT``
+     - 2,048 SAS, 256 SATA
+     - 10, 16, 64
+     - 10, 16, 64
+   * - ``DUE`` margin
+     - 16
+     - 3, 3, 16
+     - 3, 3, 16
+   * - ``DEL_OK`` margin
+     - 16
+     - 1, 2, 16
+     - 1, 2, 16
+   * - deletable unit at most every
+     - 1,008 dwords, 112 for SATA pairs
+     - 4, 6, 16 dwords
+     - 4, 6, 16 dwords
+   * - far end jitter
+     - not stated
+     - 2 words
+     - 1 word
+
+The specification uses one margin of 16 for ``DUE`` and ``DEL_OK``. Scaled
+down, one number cannot serve both, so the models take two. The claim of
+section "Fill bound" that no deletion is undone by a forced insertion needs
+the ``DUE`` margin to be at most twice the ``DEL_OK`` margin plus 2: a word
+is deleted at ``since`` below ``LIMIT`` / 2 less the ``DEL_OK`` margin, the
+next deletable word follows within as many words, so the last word before it
+is decided at ``since`` of at most ``LIMIT`` less twice that margin less 3.
+In SAS mode a ``DUE`` margin of 4 passes and 5 gives a forced insertion. With
+16 and 16 the specification is far inside this. The SAS ``LIMIT`` of 10 is
+the smallest that leaves room for a triple sequence between two deletable
+words.
+
+At 22.5 Gbaud the ``DUE`` margin has to cover the packet under way (3
+dwords), two packets deferred by rev B (8) and the dword that would expire,
+because ``EXPIRE`` is only looked at on packet starts and ``since`` steps over
+it. The pipeline and message models confirm that 12 is the least that keeps
+the interval with rev B and 4 without it, so the specification's 16 leaves 4
+dwords. We kept 16 and took ``LIMIT`` = 64, which asks the far end for a
+deletable packet in every four.
+
+The pipeline's set point is 4 because a word needs three cycles from the
+input register to the window. At one dword a cycle the fill holds the unread
+word, the read in flight and at least one word in the window, and a stale
+``BELOW`` adds one more. With a set point of 2 the fill that keeps the window
+supplied at full rate would already count as ``ABOVE``.
+
+The depths are the smallest at which the runs with the minimum density and a
+faster far end do not overflow. One entry less overflows. In the message
+model the fill stays within the set point plus 4 (SAS), 5 (SATA) and 7
+(22.5 Gbaud), and in the pipeline model plus 5, 6 and 8. The rest is jitter,
+the offset, the queue and the staleness of the flags. Scaled back, the
+bound is a small fraction of the 64 entries.
+
+These are the smallest sizes at which the requests collide: the write comes
+round to the address read one lap earlier, the window fills and stops the
+prefetch, the queue fills and stops the decision, and at 22.5 Gbaud a
+deletion empties a full window.
+
+Results
+-------
+
+``make model`` took 19 minutes on four threads. Times are wall-clock seconds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 18 10 8
+
+   * - run
+     - setting
+     - result
+     - states
+     - s
+   * - ``msg_sas``
+     - SAS, dense, faster
+     - pass
+     - 9,689
+     - 0
+   * - ``msg_sas_revb``
+     - SAS rev B, dense, faster
+     - pass
+     - 17,925
+     - 0
+   * - ``msg_sas_slow``
+     - SAS rev B, any supply, slower
+     - pass
+     - 87,447
+     - 1
+   * - ``msg_sas_due``
+     - SAS rev B, any supply, hold, forced insertions and deferrals reached
+     - pass
+     - 229,167
+     - 2
+   * - ``msg_sas_sparse``
+     - SAS, any supply, faster
+     - overflow, expected
+     - 15,075
+     - 0
+   * - ``msg_sata``
+     - SATA, dense, faster
+     - pass
+     - 16,775
+     - 0
+   * - ``msg_sata_slow``
+     - SATA, any supply, slower
+     - pass
+     - 58,313
+     - 0
+   * - ``msg_sata_due``
+     - SATA, any supply, hold, forced insertions reached
+     - pass
+     - 43,851
+     - 1
+   * - ``msg_sata_sparse``
+     - SATA, any supply, faster
+     - overflow, expected
+     - 31,532
+     - 0
+   * - ``msg_pkt``
+     - 22.5 Gbaud, dense, faster
+     - pass
+     - 26,403
+     - 0
+   * - ``msg_pkt_revb``
+     - 22.5 Gbaud rev B, dense, faster
+     - pass
+     - 49,059
+     - 1
+   * - ``msg_pkt_slow``
+     - 22.5 Gbaud rev B, any supply, slower
+     - packet runs dry, finding 2
+     - 9,309
+     - 0
+   * - ``msg_pkt_slow_near3``
+     - as above, ``NEAR_EMPTY`` at fill <= 3
+     - pass
+     - 297,135
+     - 1
+   * - ``msg_pkt_due``
+     - 22.5 Gbaud rev B, any supply, hold, both covers reached
+     - pass
+     - 104,129
+     - 1
+   * - ``msg_pkt_sparse``
+     - 22.5 Gbaud, any supply, faster
+     - overflow, expected
+     - 18,670
+     - 0
+   * - ``pipe_sas``
+     - SAS, dense, faster
+     - pass
+     - 1,983,025
+     - 101
+   * - ``pipe_sas_revb``
+     - SAS rev B, dense, faster, one request in three cycles
+     - pass
+     - 1,362,630
+     - 77
+   * - ``pipe_sas_slow``
+     - SAS rev B, no supply, slower
+     - pass
+     - 1,527,544
+     - 67
+   * - ``pipe_sas_due``
+     - SAS rev B, no supply, hold, both covers reached
+     - pass
+     - 1,760,946
+     - 83
+   * - ``pipe_sas_underrun``
+     - SAS, dense, one request in three cycles, underrun checked
+     - pass
+     - 701,287
+     - 39
+   * - ``pipe_sas_two_thirds``
+     - SAS, dense, two requests in three cycles, underrun checked
+     - underrun, finding 4
+     - 89,870
+     - 0
+   * - ``pipe_sas_full_rate``
+     - SAS, dense, a request every cycle, underrun checked
+     - underrun, finding 4
+     - 34,720
+     - 0
+   * - ``pipe_sata``
+     - SATA, dense, faster, underrun checked
+     - pass
+     - 1,754,079
+     - 88
+   * - ``pipe_sata_slow``
+     - SATA, no supply, slower
+     - pass
+     - 165,064
+     - 6
+   * - ``pipe_sata_due``
+     - SATA, no supply, hold, forced insertions reached
+     - pass
+     - 41,145
+     - 2
+   * - ``pipe_pkt``
+     - 22.5 Gbaud as specified, dense, faster
+     - overflow, finding 1
+     - 154,927
+     - 1
+   * - ``pipe_pkt_window_only``
+     - five-word window without the rule 3 change
+     - overflow, finding 1
+     - 398,639
+     - 3
+   * - ``pipe_pkt_rule_only``
+     - the rule 3 change without the fifth window slot
+     - overflow, finding 1
+     - 432,248
+     - 3
+   * - ``pipe_pkt_fix``
+     - 22.5 Gbaud with the fix, ``rot`` modelled
+     - pass
+     - 1,642,270
+     - 72
+   * - ``pipe_pkt_fix_revb``
+     - with the fix, rev B, dense, faster
+     - pass
+     - 769,231
+     - 33
+   * - ``pipe_pkt_fix_slow``
+     - with the fix, rev B, no supply, slower
+     - pass
+     - 1,214,345
+     - 40
+   * - ``pipe_pkt_fix_due``
+     - with the fix, rev B, no supply, hold, both covers reached
+     - pass
+     - 262,175
+     - 10
+   * - ``pipe_pkt_fix_empty``
+     - the plan's variant of rule 3
+     - pass
+     - 418,518
+     - 20
+   * - ``pipe_pkt_fix_above``
+     - the fix with ``ABOVE`` raised by 3
+     - pass
+     - 326,175
+     - 16
+   * - ``pipe_pkt_fix_half_rate``
+     - with the fix, one pull in two cycles, empty queue checked
+     - pass
+     - 216,096
+     - 10
+   * - ``pipe_pkt_fix_queue``
+     - with the fix, two pulls in three cycles, empty queue checked
+     - queue empty, finding 5
+     - 187,074
+     - 2
+   * - ``pipe_pkt_drop``
+     - with the fix, any supply, words dropped as specified
+     - framing lost, finding 3
+     - 480,935
+     - 5
+
+Every check was seen to fail once on a seeded fault: a window that takes the
+read data ahead of the words that stay (order), a read one address ahead
+(data), no full check (a read and a write on one address, and without that
+check a write over an unread word), no ``DUE`` (interval), a SATA deletion of
+one ALIGN (pair), an inserted packet of three (framing), a decision that
+ignores the room flag (queue), a room flag at three (room invariant), a read
+that ignores ``pend`` (window), a fill that counts a pair deletion as one
+(fill invariant), ``DEL_OK`` always true (forced insertion), a rev B rule that
+forgets ``tpos`` 3 (triple), a decision that stops on a full buffer (liveness)
+and a far end that cannot write into an empty buffer (deadlock). The longest,
+the liveness one, takes about 190 seconds.
+
+Findings
+--------
+
+1. At 22.5 Gbaud the fill never falls
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This confirms the first open problem of the Lane core plan (section "Open
+problems"), and shows that each of its two causes alone is enough. A
+deletion needs ``win_count`` = 4 at a phase-0 decision. After a pop the
+window gets its fourth word back only three cycles later, so at the decision
+rate of 22.5 Gbaud (one every one or two cycles) it holds three words with the
+fourth one in flight, and the deletable packet is passed. When the window
+does hold exactly four words, the deletion leaves it empty with no read in
+flight, and in the next cycle rule 3 starts an inserted packet, which undoes
+the deletion. Either way nothing is deleted in net, and a faster far end fills
+the buffer. From ``pipe_pkt`` (``^`` marks a packet start, ``p`` a read in
+flight, ``A`` and ``B`` the flags):
+
+.. code-block:: text
+
+   cycle  req  fill  flags  window        pend  queue  phase  decision
+      58    r     6  A      ^S S S        p     3      0      (queue full)
+      59    .     7  A      ^S S S S      .     2      0      delete 4
+      60    .     3  A      -             .     2      0      insert (rule 3)
+     ...
+     124    r     8  A      ^S S          p     3      0      (queue full)
+     125    r     9  A      ^S S S        p     2      0      pass, three words only
+     126    .     9  A      S S S         .     2      1      pass
+     ...
+     149    r    12  A      D D ^S S      .     2      2      word dropped
+
+``pipe_pkt_window_only`` shows that a fifth window slot alone does not help:
+it still deletes from a window of exactly four now and then, and the next
+decision inserts a packet. ``pipe_pkt_rule_only`` shows the same for the
+rule 3 change alone, since the window is then seldom full at a deletion.
+
+Proposed fix, checked by ``pipe_pkt_fix`` and its rev B, slower and forced
+runs. At 22.5 Gbaud:
+
+* the window holds up to five words and a read is issued when
+  ``win_count + pend`` < 5; ``h4`` is a prefetch slot that no rule reads;
+* rule 5 deletes when ``win_count`` >= 4 (instead of = 4);
+* rule 3 starts an inserted packet on an empty window only when ``BELOW`` or
+  ``DUE`` holds, and otherwise delivers nothing.
+
+The plan's alternative for rule 3, an insertion on an empty window only when
+no word is on its way (``wr_cnt`` = ``fetch_cnt`` and no ``pend``), passes the
+same run (``pipe_pkt_fix_empty``), and so does ``ABOVE`` raised by three at
+22.5 Gbaud (``pipe_pkt_fix_above``). Without that last change the fill still
+rests up to four dwords above the set point under a faster far end, because a
+deletion from a fill of 9 to 11 ends below 8 and ``BELOW`` inserts a packet.
+The bound holds either way, but a latency run with a positive offset sees up
+to four dwords (about 7 cycles) more dwell than at the set point.
+
+2. Rev B at 22.5 Gbaud can start a packet it cannot finish
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With rev B, an insertion asked for by ``BELOW`` is deferred when ``h0.tpos``
+is 2 or 3, unless ``NEAR_EMPTY`` holds. At a fill of 3 the lane therefore
+passes a packet start with only three dwords buffered, and once a phase has
+begun rule 2 must pass the rest of the packet. A far end that lags by two
+words leaves the fourth slot empty. From ``msg_pkt_slow``, just after the far
+end has lost a slot:
+
+.. code-block:: text
+
+   fill  phase  buffer (tpos, ^ packet start)  decision
+      3      0  ^2 3 1                          BELOW, h0.tpos 2: deferred, pass
+      2      1  3 1                             pass
+      1      2  1                               pass
+      0      3  -                               slot without a word
+
+In the lane this is a decision that delivers nothing in mid-packet, and the
+packer underruns if its bit buffer runs out meanwhile. Proposed fix: at
+22.5 Gbaud take ``NEAR_EMPTY`` as a fill of at most 3, so that a deferral
+needs the whole packet in the buffer. ``msg_pkt_slow_near3`` passes with it.
+
+3. An overflow at 22.5 Gbaud breaks the packet framing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The write side drops a single dword when the buffer is full. At 22.5 Gbaud
+this shifts every later dword against the packet phase, so every later packet
+gets the wrong header and a mix of two packets. ``pipe_pkt_drop`` reaches it
+with a far end below the density: the dword delivered at phase 0 in cycle 100
+is not the first one of its packet. It happens only outside the documented
+limit, but the specification should say what follows. Proposed fix: at
+22.5 Gbaud a full buffer drops the dword and every following dword up to the
+next packet start, each with ``TX_OVERFLOW``. This fix is not model-checked.
+
+4. Underrun at 8b/10b above the line rates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A deletion takes a decision cycle and delivers nothing. At one request a
+cycle no spare decision cycle exists, so the dword is missing from the queue
+for good, and the next time the queue runs down a request finds it empty.
+``pipe_sas_full_rate`` does it 16 cycles after reset: the stale ``BELOW``
+lets the start-up insertions overshoot the set point by one, ``ABOVE`` then
+deletes two deletable words in a row, and the next request finds the queue
+empty.
+
+.. code-block:: text
+
+   cycle  req  fill  flags  window    queue  decision
+       8    .     4  B      D D D     2      insert (BELOW of cycle 7)
+       9    .     5  -      D D D     3      (queue full)
+      13    r     5  A      D S       2      pass
+      14    r     5  A      S S       2      delete 1
+      15    r     5  A      S D       1      delete 1
+      16    r     5  A      D D       0      underrun
+
+At two requests in three cycles, three deletable words in a row do the same
+(``pipe_sas_two_thirds``). At one request in three cycles, which covers every
+8b/10b line rate, no underrun is reachable (``pipe_sas_underrun``), nor in
+SATA mode at two in three (``pipe_sata``). This is no fault at line rates,
+but the testbench's workload at one dword a cycle will see ``TX_UNDERRUN`` and
+ALIGN(0) whenever the fill sits above the set point and a deletable dword
+arrives. In SATA mode such an ALIGN(0) is a lone ALIGN.
+
+5. At 22.5 Gbaud the queue can run empty after a deletion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the fix, a deletion is followed by up to two decisions that deliver
+nothing while the window refills. At two pulls in three cycles the packer can
+then find the queue empty (``pipe_pkt_fix_queue``, cycle 77). At one pull in
+two cycles it never does (``pipe_pkt_fix_half_rate``). The line needs 0.545
+dwords a cycle, between the two, and the packer's bit buffer is not in the
+model. In the scaled model the deletion takes the fill from 5 to 1, which is
+harsher than from 9 to 5, so this is a case for the testbench rather than a
+fault.
+
+6. Below the density the buffer overflows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As section "Fill bound" states, a far end that sends fewer deletable words
+than the minimum density supplies no net deletion, and a faster far end
+overflows the buffer (``msg_sas_sparse``, ``msg_sata_sparse``,
+``msg_pkt_sparse``). In ``msg_sas_sparse`` the far end sends only data and
+gains its lap word, the interval forces an ALIGN in at ``since`` = 7 with six
+words in the buffer, and the next word finds it full. With a slower far end no supply is
+needed (the ``slow`` runs), as the section says.
+
+What we had to decide
+---------------------
+
+* The decision that starts an inserted packet delivers its first ALIGN and
+  sets ``ins`` to 3. ``rot`` advances after the fourth dword, so all four
+  carry one number.
+* The density is measured between the starts of deletable units: a dword in
+  SAS mode, a pair in SATA mode and a control packet of four at 22.5 Gbaud.
+* ``tpos`` restarts at 1 after 3, also for the same dword.
+* A read in cycle *c* takes the SRAM word as it stands at the edge that ends
+  *c*. A read and a write on one address in one cycle would be undefined, so
+  the model treats it as an error. It never happens with the full check as
+  specified.
+* The room flag is a register loaded from the next queue count, so the
+  decision reads no compare of its own.
+* The SATA far end sends no NOTIFY, since SATA has none. The specification
+  counts NOTIFY as ``skew`` in every mode, so a NOTIFY would reset ``since``
+  in SATA mode without an ALIGN pair. We suggest setting ``skew`` only for
+  ALIGN in SATA mode.
+* A faster far end gains one word a lap of the write counter, far more than
+  +200 ppm, to reach the bound in few steps. The deletion supply stays 1.5 to
+  3.3 times that gain, around the 2.4 of section "Fill bound".
+
+What the models leave out
+-------------------------
+
+* The real sizes: 64 entries, ``LIMIT`` of 2,048 and 256, margins of 16 in
+  SAS and SATA mode.
+* Dword values. Words carry only their class (data, deletable, ``tpos``,
+  packet start) and a sequence number. ``TRIPLE_VALUE`` and ``TRIPLE_MASK``
+  are replaced by the far end's choice of class.
+* ``rot``, except in ``pipe_pkt_fix``. No rule reads it, so it only multiplies
+  the states by four.
+* The 8b/10b encoder, the 128b/150b packer and its bit buffer, and the PHY
+  gearboxes. An underrun is reported when a request finds the queue empty.
+* Resets, lane disable, rate changes and register accesses.
+* Triple primitives in SATA mode and broken triples.
+* Jitter beyond one word (pipeline) or two (messages), and request rates
+  above two in three cycles except in the runs that name them.
+* Latency.
+
+Cases for the testbench
+-----------------------
+
+Each counterexample is a case. The cases of findings 1 to 3 expect the
+specification as it is today and change with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - case
+     - setup
+     - expected
+   * - packet deletion rhythm
+     - 22.5 Gbaud, far end 200 ppm fast, one all-ALIGN control packet in
+       every second to fourth packet, PHY at its line rate
+     - as specified: no net deletion and ``TX_OVERFLOW`` after about 0.4 ms.
+       With the fix: fill bounded, deletions counted by ``TX_DELETE``
+   * - deletion from a full window
+     - as above, with a PHY pause of three cycles just before a deletable
+       packet reaches the head
+     - as specified: ``TX_DELETE`` of four followed at once by
+       ``TX_INSERT`` of four. With the fix: no insertion
+   * - rev B deferral at fill 3
+     - 22.5 Gbaud, rev B, far end slightly slow, a run of one triple primitive
+       over three packets, the far end late by two dwords at a packet start
+       with fill 3
+     - as specified: a decision that delivers nothing in mid-packet, and
+       ``TX_UNDERRUN`` if the packer runs dry. With ``NEAR_EMPTY`` at fill 3:
+       an insertion instead
+   * - overflow in packet mode
+     - 22.5 Gbaud, far end fast with no deletable packets
+     - ``TX_OVERFLOW``, then check whether later packets keep their framing
+   * - full-rate underrun
+     - 8b/10b SAS, a request every cycle from reset, deletable dwords from the
+       far end
+     - ``TX_UNDERRUN`` and ALIGN(0) after the first deletion above the set
+       point, nothing lost or reordered
+   * - two in three underrun
+     - as above at two requests in three cycles, three deletable dwords in a
+       row
+     - ``TX_UNDERRUN`` once the queue is drained
+   * - queue after a packet deletion
+     - 22.5 Gbaud with the fix, a deletable packet at the head at fill 9
+     - no ``TX_UNDERRUN`` from the packer
+   * - sparse far end
+     - each mode, far end fast, deletable words below the density
+     - ``TX_OVERFLOW``, with the interval and pairs kept

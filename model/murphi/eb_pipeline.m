@@ -1,0 +1,591 @@
+-- Transmit elastic buffer, prefetch and decision pipeline cycle by cycle
+
+-- Run switches, rewritten by the make fragment for each run
+const
+  MODE: 0;
+  REV_B: false;
+  SUPPLY: 2;
+  OFFSET: 1;
+  REQUEST_SPAN: 3;
+  REQUEST_MAX: 2;
+  CHECK_UNDERRUN: false;
+  ROTATION: false;
+  PACKET_FIX: false;
+  HOLD: false;
+  COVER_DUE: false;
+
+-- Modes and scaled sizes
+const
+  SAS: 0;
+  SATA: 1;
+  PKT: 2;
+
+  NONE: 0;
+  ANY: 1;
+  DENSE: 2;
+  DENSITY: SUPPLY = DENSE;
+
+  DEPTH: (MODE = PKT) ? 12 : ((MODE = SATA) ? 10 : 9);
+  SET_POINT: 4;
+  NEAR: (MODE = PKT) ? 2 : 1;
+  WINDOW: 4;
+  CAPACITY: (MODE = PKT & PACKET_FIX) ? 5 : 4;
+  QUEUE: 4;
+  LIMIT: (MODE = SAS) ? 10 : ((MODE = SATA) ? 16 : 64);
+  DUE_MARGIN: (MODE = PKT) ? 16 : 3;
+  DEL_MARGIN: (MODE = SAS) ? 1 : ((MODE = SATA) ? 2 : 16);
+  SPACING: (MODE = PKT) ? (LIMIT / 2 - DEL_MARGIN) / 4 : LIMIT / 2 - DEL_MARGIN;
+  JITTER: 1;
+  SLOW_GAP: 4;
+  COUNT: 2 * DEPTH;
+
+type
+  Count: 0..COUNT-1;
+  Address: 0..DEPTH-1;
+
+  Word: record
+    skew: boolean;
+    tpos: 0..3;
+    pstart: boolean;
+    seq: Count;
+  end;
+
+  Kind: enum { DATA_WORD, SKEW_WORD, TRIPLE_WORD };
+
+  Action: enum { DO_PASS, DO_INSERT, DO_DELETE, DO_NOTHING };
+
+var
+  -- write side
+  in_valid: boolean;
+  in_kind: Kind;
+  in_pstart: boolean;
+  last_tpos: 0..3;
+  sram: array [Address] of Word;
+  wr_cnt: Count;
+  fill: 0..DEPTH;
+  above: boolean;
+  below: boolean;
+  near_empty: boolean;
+
+  -- head window
+  fetch_cnt: Count;
+  pend: boolean;
+  rd_data: Word;
+  window: array [0..CAPACITY-1] of Word;
+  win_count: 0..CAPACITY;
+
+  -- interval and decision state
+  since: 0..LIMIT-1;
+  rot: 0..3;
+  pair: boolean;
+  ins: 0..3;
+  phase: 0..3;
+
+  -- transmit queue
+  queue: 0..QUEUE;
+  room: boolean;
+  req: boolean;
+
+  -- PHY and far end
+  recent: array [1..REQUEST_SPAN-1] of boolean;
+  lead: -JITTER..JITTER;
+  offset_taken: boolean;
+  skip_count: 0..SLOW_GAP;
+  gap: 0..SPACING-1;
+  source_pair: boolean;
+  source_triple: 0..2;
+  source_pos: 0..3;
+  source_kind: Kind;
+
+  -- output monitor
+  out_seq: Count;
+  odd_align: boolean;
+  open_triple: boolean;
+
+-- Interval flags, exact in the cycle that uses them
+function due(): boolean; begin return since >= LIMIT - DUE_MARGIN; end;
+function expire(): boolean; begin return since >= LIMIT - 1; end;
+function del_ok(): boolean; begin return since < LIMIT / 2 - DEL_MARGIN; end;
+
+function rev_b_defers(): boolean;
+begin
+  return REV_B & (window[0].tpos = 2 | window[0].tpos = 3) & !near_empty & !expire();
+end;
+
+function all_skew(n: 1..WINDOW): boolean;
+begin
+  for i: 0..WINDOW-1 do
+    if i < n & !window[i].skew then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+-- Decision rules, first match wins
+function decide(): Action;
+begin
+  if MODE = SAS then
+    if win_count = 0 then
+      return DO_INSERT;
+    end;
+    if below | (due() & !window[0].skew) then
+      if rev_b_defers() then
+        return DO_PASS;
+      end;
+      return DO_INSERT;
+    end;
+    if above & window[0].skew & del_ok() then
+      return DO_DELETE;
+    end;
+    return DO_PASS;
+  end;
+
+  if MODE = SATA then
+    if pair | win_count = 0 then
+      return DO_INSERT;
+    end;
+    if below | (due() & !window[0].skew) then
+      return DO_INSERT;
+    end;
+    if above & win_count >= 2 & del_ok() then
+      if all_skew(2) then
+        return DO_DELETE;
+      end;
+    end;
+    return DO_PASS;
+  end;
+
+  if ins > 0 then
+    return DO_INSERT;
+  end;
+  if phase > 0 then
+    if win_count > 0 then
+      return DO_PASS;
+    end;
+    return DO_NOTHING;
+  end;
+  if win_count = 0 then
+    if PACKET_FIX & !below & !due() then
+      return DO_NOTHING;
+    end;
+    return DO_INSERT;
+  end;
+  if below | (due() & !window[0].skew) then
+    if rev_b_defers() then
+      return DO_PASS;
+    end;
+    return DO_INSERT;
+  end;
+  if above & win_count >= WINDOW & window[0].pstart & del_ok() then
+    if all_skew(WINDOW) then
+      return DO_DELETE;
+    end;
+  end;
+  return DO_PASS;
+end;
+
+-- An insertion that neither the fill nor an empty window asked for
+function forced_insertion(): boolean;
+begin
+  if MODE = SATA then
+    return !pair & win_count > 0 & !below;
+  end;
+  if MODE = PKT then
+    return ins = 0 & win_count > 0 & !below;
+  end;
+  return win_count > 0 & !below;
+end;
+
+function deletion_size(): 1..WINDOW;
+begin
+  if MODE = SAS then
+    return 1;
+  end;
+  if MODE = SATA then
+    return 2;
+  end;
+  return WINDOW;
+end;
+
+procedure advance_rotation();
+begin
+  if ROTATION then
+    rot := (rot + 1) % 4;
+  end;
+end;
+
+-- Output monitor for every delivered dword
+procedure deliver(skew: boolean; pstart: boolean);
+begin
+  if skew then
+    since := 0;
+  else
+    assert since < LIMIT - 1 "interval of LIMIT dwords without a skew primitive";
+    since := since + 1;
+  end;
+
+  if MODE = SATA then
+    if skew then
+      odd_align := !odd_align;
+    else
+      assert !odd_align "ALIGN not in a pair";
+    end;
+  end;
+
+  if MODE = PKT then
+    assert pstart = (phase = 0) "packet framing lost";
+    phase := (phase + 1) % 4;
+  end;
+end;
+
+procedure check_popped(word: Word);
+begin
+  assert word.seq = out_seq "word popped out of order";
+  out_seq := (out_seq + 1) % COUNT;
+end;
+
+-- The PHY asks for at most REQUEST_MAX words in any REQUEST_SPAN cycles
+function recent_requests(): 0..REQUEST_SPAN;
+var
+  n: 0..REQUEST_SPAN;
+begin
+  n := 0;
+  for i: 1..REQUEST_SPAN-1 do
+    if recent[i] then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- The far end stays within JITTER words of the PHY requests, apart from its
+-- clock offset. A faster far end may gain one word while the write counter
+-- stands at 0. A slower one loses a word after every SLOW_GAP requests and
+-- sends nothing until it has.
+function skip_owed(): boolean;
+begin
+  return OFFSET < 0 & skip_count = SLOW_GAP;
+end;
+
+function skipping(): boolean;
+begin
+  return skip_owed() & lead < JITTER;
+end;
+
+function held(): boolean;
+begin
+  return HOLD & fill + (in_valid ? 1 : 0) >= DEPTH;
+end;
+
+function lead_after(ready: boolean; send: boolean; offset: boolean): -JITTER-2..JITTER+2;
+var
+  next: -JITTER-2..JITTER+2;
+begin
+  next := lead;
+  if send then
+    next := next + 1;
+  end;
+  if ready then
+    next := next - 1;
+  end;
+  if offset then
+    next := next - 1;
+  end;
+  if skipping() then
+    next := next + 1;
+  end;
+  return next;
+end;
+
+-- Words the far end may send next. An open pair, triple or packet fixes the
+-- next word, and the density leaves room for a triple only if the deletable
+-- word owed after it still comes in time.
+function allowed(kind: Kind): boolean;
+begin
+  if source_triple > 0 then
+    return kind = TRIPLE_WORD;
+  end;
+  if source_pair then
+    return kind = SKEW_WORD;
+  end;
+  if MODE = PKT & source_pos > 0 then
+    return kind = source_kind;
+  end;
+  if kind = TRIPLE_WORD & (!REV_B | MODE = SATA) then
+    return false;
+  end;
+  if kind = SKEW_WORD & SUPPLY = NONE then
+    return false;
+  end;
+
+  if !DENSITY | kind = SKEW_WORD then
+    return true;
+  end;
+  if kind = TRIPLE_WORD then
+    return gap + 3 <= SPACING - 1;
+  end;
+  return gap < SPACING - 1;
+end;
+
+startstate "reset"
+begin
+  in_valid := false;
+  undefine in_kind;
+  undefine in_pstart;
+  last_tpos := 0;
+  undefine sram;
+  wr_cnt := 0;
+  fill := 0;
+  above := false;
+  below := true;
+  near_empty := true;
+
+  fetch_cnt := 0;
+  pend := false;
+  undefine rd_data;
+  undefine window;
+  win_count := 0;
+
+  since := 0;
+  rot := 0;
+  pair := false;
+  ins := 0;
+  phase := 0;
+
+  queue := 0;
+  room := true;
+  req := false;
+
+  for i: 1..REQUEST_SPAN-1 do
+    recent[i] := false;
+  end;
+  lead := 0;
+  offset_taken := false;
+  skip_count := 0;
+  gap := 0;
+  source_pair := false;
+  source_triple := 0;
+  source_pos := 0;
+  source_kind := DATA_WORD;
+
+  out_seq := 0;
+  odd_align := false;
+  open_triple := false;
+end;
+
+-- One core_clk cycle. The inputs are phy_tx_ready, the crossbar word and a
+-- word gained by a faster far end. With HOLD the far end waits while the
+-- buffer is full, standing in for one that happens to be slower just then.
+ruleset ready: boolean; send: boolean; kind: Kind; offset: boolean do
+  rule "cycle"
+    (send | kind = DATA_WORD)
+    & (!send | (allowed(kind) & !skip_owed()))
+    & (!send | !held())
+    & (!ready | recent_requests() < REQUEST_MAX)
+    & (!offset | (OFFSET > 0 & wr_cnt = 0 & !offset_taken))
+    & (lead_after(ready, send, offset) >= -JITTER | held())
+    & lead_after(ready, send, offset) <= JITTER
+  ==>
+  var
+    action: Action;
+    pops: 0..WINDOW;
+    delivered: boolean;
+    read: boolean;
+    read_address: Address;
+    written: boolean;
+    word: Word;
+    next_window: array [0..CAPACITY-1] of Word;
+    next_count: 0..CAPACITY+1;
+    next_lead: -JITTER..JITTER;
+  begin
+    next_lead := lead_after(ready, send, offset) < -JITTER ? -JITTER : lead_after(ready, send, offset);
+    if skipping() then
+      skip_count := 0;
+    end;
+    lead := next_lead;
+
+    -- decision
+    action := DO_NOTHING;
+    if room then
+      action := decide();
+    end;
+    pops := 0;
+    delivered := false;
+
+    cover "forced insertion" !COVER_DUE | (action = DO_INSERT & forced_insertion());
+    cover "rev B deferral" !COVER_DUE | !REV_B | (action = DO_PASS & phase = 0 & (below | (due() & !window[0].skew)));
+
+    switch action
+    case DO_PASS:
+      check_popped(window[0]);
+      deliver(window[0].skew, window[0].pstart);
+      open_triple := window[0].tpos = 1 | window[0].tpos = 2;
+      pops := 1;
+      delivered := true;
+
+    case DO_DELETE:
+      pops := deletion_size();
+      for i: 0..WINDOW-1 do
+        if i < pops then
+          check_popped(window[i]);
+        end;
+      end;
+
+    case DO_INSERT:
+      if DENSITY & forced_insertion() then
+        error "forced insertion although the far end keeps the density";
+      end;
+      if REV_B & ins = 0 & open_triple & !near_empty & !expire() then
+        error "insertion inside a triple primitive sequence";
+      end;
+      delivered := true;
+      if MODE = SATA then
+        deliver(true, false);
+        pair := !pair;
+      elsif MODE = PKT then
+        deliver(true, ins = 0);
+        if ins = 0 then
+          ins := 3;
+        else
+          ins := ins - 1;
+          if ins = 0 then
+            advance_rotation();
+          end;
+        end;
+      else
+        deliver(true, false);
+        advance_rotation();
+      end;
+
+    case DO_NOTHING:
+    end;
+
+    -- transmit queue
+    if req & queue = 0 & CHECK_UNDERRUN then
+      error "request found the transmit queue empty";
+    end;
+    if req & queue > 0 then
+      queue := queue - 1;
+    end;
+    if delivered then
+      assert queue < QUEUE "transmit queue overflow";
+      queue := queue + 1;
+    end;
+    room := queue <= 2;
+
+    -- prefetch read, data in the next cycle
+    read := wr_cnt != fetch_cnt & win_count + (pend ? 1 : 0) < CAPACITY;
+    read_address := fetch_cnt % DEPTH;
+
+    -- window keeps the words that stay and takes the read data behind them
+    undefine next_window;
+    for i: 0..CAPACITY-1 do
+      if i >= pops & i < win_count then
+        next_window[i - pops] := window[i];
+      end;
+    end;
+    next_count := win_count - pops;
+    if pend then
+      assert next_count < CAPACITY "head window overflow";
+      next_window[next_count] := rd_data;
+      next_count := next_count + 1;
+    end;
+    window := next_window;
+    win_count := next_count;
+
+    if read then
+      assert !isundefined(sram[read_address].seq) "read of an address never written";
+      rd_data := sram[read_address];
+      undefine sram[read_address];
+      fetch_cnt := (fetch_cnt + 1) % COUNT;
+      pend := true;
+    else
+      undefine rd_data;
+      pend := false;
+    end;
+
+    -- write side
+    written := false;
+    if in_valid then
+      assert fill < DEPTH "buffer overflow, word dropped";
+      assert !read | wr_cnt % DEPTH != read_address "read and write on one address";
+      assert isundefined(sram[wr_cnt % DEPTH].seq) "write over a word not yet read";
+      word.skew := in_kind = SKEW_WORD;
+      word.pstart := in_pstart;
+      if in_kind != TRIPLE_WORD then
+        word.tpos := 0;
+      elsif last_tpos = 1 | last_tpos = 2 then
+        word.tpos := last_tpos + 1;
+      else
+        word.tpos := 1;
+      end;
+      word.seq := wr_cnt;
+      sram[wr_cnt % DEPTH] := word;
+      wr_cnt := (wr_cnt + 1) % COUNT;
+      last_tpos := word.tpos;
+      written := true;
+    end;
+
+    -- fill flags from this cycle's fill, used in the next
+    above := fill > SET_POINT;
+    below := fill < SET_POINT;
+    near_empty := fill <= NEAR;
+    fill := fill + (written ? 1 : 0) - pops;
+
+    -- inputs for the next cycle
+    req := ready;
+    for i: 1..REQUEST_SPAN-1 do
+      if i = REQUEST_SPAN-1 then
+        recent[i] := ready;
+      else
+        recent[i] := recent[i + 1];
+      end;
+    end;
+    if OFFSET < 0 & ready & skip_count < SLOW_GAP then
+      skip_count := skip_count + 1;
+    end;
+    if offset then
+      offset_taken := true;
+    elsif wr_cnt != 0 then
+      offset_taken := false;
+    end;
+
+    in_valid := send;
+    if send then
+      in_kind := kind;
+      in_pstart := MODE = PKT & source_pos = 0;
+      if DENSITY & (MODE != PKT | source_pos = 0) then
+        if kind = SKEW_WORD & !source_pair then
+          gap := 0;
+        else
+          gap := gap + 1;
+        end;
+      end;
+      if MODE = SATA then
+        source_pair := kind = SKEW_WORD & !source_pair;
+      end;
+      if kind = TRIPLE_WORD then
+        source_triple := (source_triple = 0) ? 2 : source_triple - 1;
+      end;
+      if MODE = PKT then
+        if source_pos = 0 then
+          source_kind := kind;
+        end;
+        source_pos := (source_pos + 1) % 4;
+      end;
+    else
+      undefine in_kind;
+      undefine in_pstart;
+    end;
+  end;
+end;
+
+-- Registers that must agree
+invariant "fill counts the window, the read in flight and the unread words"
+  fill = win_count + (pend ? 1 : 0) + (wr_cnt - fetch_cnt + COUNT) % COUNT;
+
+invariant "room flag matches the queue"
+  room = (queue <= 2);
+
+liveness "words keep leaving" out_seq = 0;
