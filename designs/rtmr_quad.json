@@ -56,7 +56,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency24g",
+      "+test=rotation",
+      "+test=offsets",
+      "+test=oob",
+      "+test=errors",
+      "+test=lanes",
+      "+test=ready",
+      "+test=trace",
+      "+test=cfg",
+      "+test=resets",
+      "+test=xbar"
     ]
   },
   "spec": "doc/interface.rst",

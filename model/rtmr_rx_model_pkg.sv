@@ -288,7 +288,7 @@ package rtmr_rx_model_pkg;
           for (int i = 0; i < 32; i++) begin
             dword[i] = stream_bit(boundary + 2 + 32 * k + i);
           end
-          emit(bit_cycle(last) + 5, dword, packet_control ? CTL_PRIM : 4'b0000, packet_error, k == 0, bit_cycle(last), packet_error);
+          emit(bit_cycle(last) + 4, dword, packet_control ? CTL_PRIM : 4'b0000, packet_error, k == 0, bit_cycle(last), packet_error);
           stage++;
           if (stage == 5) begin
             stage = 0;

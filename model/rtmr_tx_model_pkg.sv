@@ -28,6 +28,7 @@ package rtmr_tx_model_pkg;
     logic [1:0] phase;
     logic [31:0] arrive;
     logic from_line;
+    logic buffered;
   } queued_t;
 
   // Last bit of a packed dword, for the latency figure
@@ -38,6 +39,8 @@ package rtmr_tx_model_pkg;
 
   localparam int DEPTH = 64;
   localparam int SET_POINT = 8;
+  localparam int HIGH_POINT = 11;
+  localparam int WINDOW = 5;
   localparam int PACKER_BITS = 256;
 
   class tx_lane;
@@ -46,6 +49,7 @@ package rtmr_tx_model_pkg;
     bit sata;
     bit eco;
     logic [2:0] rate;
+    logic [2:0] rate_seen;
     logic [31:0] triple_value;
     logic [31:0] triple_mask;
 
@@ -57,13 +61,14 @@ package rtmr_tx_model_pkg;
     int unsigned fetch_cnt;
     int fill;
     bit above;
+    bit high;
     bit below;
     bit near_empty;
     logic [31:0] last_dword;
     logic [1:0] last_tpos;
 
     // Head window
-    entry_t win [4];
+    entry_t win [WINDOW];
     int win_count;
     bit pend;
     entry_t pend_entry;
@@ -89,6 +94,7 @@ package rtmr_tx_model_pkg;
     // Output register
     bit out_valid;
     logic [39:0] out_data;
+    bit out_underrun;
 
     // Event counts as ranges, so that merged hypotheses keep both ends
     longint count_lo [16];
@@ -128,6 +134,7 @@ package rtmr_tx_model_pkg;
       fetch_cnt = 0;
       fill = 0;
       above = 0;
+      high = 0;
       below = 1;
       near_empty = 1;
       last_dword = '0;
@@ -135,8 +142,10 @@ package rtmr_tx_model_pkg;
       win_count = 0;
       pend = 0;
       pend_entry = '0;
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < WINDOW; i++) begin
         win[i] = '0;
+      end
+      for (int i = 0; i < 4; i++) begin
         queue[i] = '0;
       end
       since = 0;
@@ -154,6 +163,8 @@ package rtmr_tx_model_pkg;
       marks.delete();
       out_valid = 0;
       out_data = '0;
+      out_underrun = 0;
+      rate_seen = 3'd0;
     endfunction
 
     function void count(int event_id, int amount = 1);
@@ -204,6 +215,7 @@ package rtmr_tx_model_pkg;
       item.ctl = entry.data.word[35:32];
       item.arrive = entry.data.arrive;
       item.from_line = entry.data.from_line;
+      item.buffered = 1'b1;
       return item;
     endfunction
 
@@ -244,6 +256,14 @@ package rtmr_tx_model_pkg;
         return;
       end
 
+      // A new rate resets the whole transmit half at the end of this cycle,
+      // so this cycle's request and crossbar word are lost as well
+      if (rate != rate_seen) begin
+        clear();
+        rate_seen = rate;
+        return;
+      end
+
       // Write side
       write = 0;
       if (in_valid) begin
@@ -255,7 +275,7 @@ package rtmr_tx_model_pkg;
       end
 
       // Prefetch read
-      fetch_now = (wr_cnt != fetch_cnt) && (win_count + int'(pend) < 4);
+      fetch_now = (wr_cnt != fetch_cnt) && (win_count + int'(pend) < WINDOW);
       read_entry = '0;
       if (fetch_now) begin
         read_entry = mem[fetch_cnt % DEPTH];
@@ -269,7 +289,7 @@ package rtmr_tx_model_pkg;
       end
 
       // Decision
-      decide = queue_count <= 2;
+      decide = queue_count <= ((rate == 3'd4) ? 1 : 2);
       deliver = 0;
       item = '0;
       pops = 0;
@@ -278,7 +298,7 @@ package rtmr_tx_model_pkg;
       due = since >= limit - 16;
       expire = since >= limit - 1;
       del_ok = since < limit / 2 - 16;
-      hold_for_triple = eco && (h0.tpos == 2'd2 || h0.tpos == 2'd3) && !near_empty && !expire;
+      hold_for_triple = eco && win_count > 0 && (h0.tpos == 2'd2 || h0.tpos == 2'd3) && !near_empty && !expire;
       if (decide) begin
         if (rate == 3'd4) begin
           if (ins > 0) begin
@@ -292,14 +312,16 @@ package rtmr_tx_model_pkg;
               item = passed(h0);
               pops = 1;
             end
-          end else if (win_count == 0 || ((below || (due && !h0.skew)) && !hold_for_triple)) begin
+          end else if ((below || (due && (win_count == 0 || !h0.skew))) && !hold_for_triple) begin
             deliver = 1;
             item = inserted(rot);
             ins_anum = rot;
             ins = 3;
             rot = (rot + 1) % 4;
             count(EV_TX_INSERT);
-          end else if (above && win_count == 4 && h0.pstart && win[0].del && win[1].del && win[2].del && win[3].del && del_ok) begin
+          end else if (win_count == 0) begin
+            deliver = 0;
+          end else if (high && win_count >= 4 && h0.pstart && win[0].del && win[1].del && win[2].del && win[3].del && del_ok) begin
             pops = 4;
             count(EV_TX_DELETE, 4);
           end else begin
@@ -358,8 +380,8 @@ package rtmr_tx_model_pkg;
       end
 
       // Window: pops leave the front, the read data join behind
-      for (int i = 0; i < 4; i++) begin
-        if (i + pops < 4) begin
+      for (int i = 0; i < WINDOW; i++) begin
+        if (i + pops < WINDOW) begin
           win[i] = win[i + pops];
         end
       end
@@ -377,23 +399,28 @@ package rtmr_tx_model_pkg;
         wr_cnt++;
       end
 
-      // Fill flags come from this cycle's fill
+      // Fill flags come from this cycle's fill. The fill drops on deletions
+      // here and when the encoder takes a buffered dword below.
       fill_now = fill;
       above = fill_now > SET_POINT;
+      high = fill_now > HIGH_POINT;
       below = fill_now < SET_POINT;
       near_empty = fill_now <= 2;
-      fill = fill_now + int'(write) - pops;
+      fill = fill_now + int'(write) - (deliver ? 0 : pops);
 
       // Encoder or packer, then the delivered dword joins the queue
       out_valid = 0;
       out_data = '0;
+      out_underrun = 0;
       if (rate != 3'd4) begin
         if (req) begin
           if (queue_count > 0) begin
             head = queue[0];
             pop_queue();
+            fill -= int'(head.buffered);
           end else begin
             head = inserted(0);
+            out_underrun = 1;
             count(EV_TX_UNDERRUN);
           end
           out_data = encode_dword(head.dword, head.ctl, rd);
@@ -417,6 +444,7 @@ package rtmr_tx_model_pkg;
             bits = '0;
             sent_bits += nb;
             nb = 0;
+            out_underrun = 1;
             count(EV_TX_UNDERRUN);
           end
           while (marks.size() > 0 && longint'(marks[0].last_bit) < sent_bits) begin
@@ -424,9 +452,10 @@ package rtmr_tx_model_pkg;
             void'(marks.pop_front());
           end
         end
-        if (nb_now < 120 && queue_count > 0) begin
+        if (nb_now < 64 && queue_count > 0) begin
           head = queue[0];
           pop_queue();
+          fill -= int'(head.buffered);
           if (head.phase == 2'd0) begin
             chunk = {18'b0, head.dword, (head.ctl != 4'd0) ? HDR_CTRL : HDR_DATA};
             chunk_bits = 34;
@@ -471,11 +500,11 @@ package rtmr_tx_model_pkg;
     function bit same_state(tx_lane other);
       bit same;
       int span;
-      same = enabled == other.enabled && sata == other.sata && eco == other.eco && rate == other.rate;
+      same = enabled == other.enabled && sata == other.sata && eco == other.eco && rate == other.rate && rate_seen == other.rate_seen;
       same = same && triple_value == other.triple_value && triple_mask == other.triple_mask;
       same = same && in_valid == other.in_valid && (!in_valid || in_word == other.in_word);
       same = same && wr_cnt == other.wr_cnt && fetch_cnt == other.fetch_cnt && fill == other.fill;
-      same = same && above == other.above && below == other.below && near_empty == other.near_empty;
+      same = same && above == other.above && high == other.high && below == other.below && near_empty == other.near_empty;
       same = same && last_dword == other.last_dword && last_tpos == other.last_tpos;
       same = same && win_count == other.win_count && pend == other.pend;
       same = same && since == other.since && rot == other.rot && pair == other.pair && phase == other.phase;
@@ -486,8 +515,10 @@ package rtmr_tx_model_pkg;
       if (!same) begin
         return 0;
       end
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < WINDOW; i++) begin
         if (i < win_count && win[i] != other.win[i]) same = 0;
+      end
+      for (int i = 0; i < 4; i++) begin
         if (i < queue_count && queue[i] != other.queue[i]) same = 0;
       end
       span = int'(wr_cnt - fetch_cnt);

@@ -216,7 +216,7 @@ module rtmr_core_tb;
       transmit_cycle(l, ready_now[l], tx_valid_seen[l], tx_data_seen[40 * l +: 40], tx_idle_seen[l]);
       check_rate(l, rate_seen[3 * l +: 3]);
       if (monitor_on[l] && tx_valid_seen[l]) begin
-        monitor_word(l, tx_data_seen[40 * l +: 40]);
+        monitor_word(l, tx_data_seen[40 * l +: 40], underrun_seen[l]);
       end
     end
 
@@ -338,6 +338,7 @@ module rtmr_core_tb;
         kept.push_back(h);
       end
     end
+    underrun_seen[l] = (kept.size() > 0) ? kept[0].model.out_underrun : 1'b0;
     if (kept.size() == 0) begin
       hypothesis h;
       h = hyps[l][0];
@@ -1514,6 +1515,7 @@ module rtmr_core_tb;
   // Independent checks of the transmitted stream at 8b/10b
 
   bit monitor_on [LANES];
+  bit underrun_seen [LANES];
   logic monitor_rd [LANES];
   int monitor_since [LANES];
   int monitor_run [LANES];
@@ -1527,7 +1529,9 @@ module rtmr_core_tb;
     monitor_longest[l] = 0;
   endfunction
 
-  function automatic void monitor_word(int l, logic [39:0] data);
+  // An underrun answer is a lone ALIGN(0) by the specification, so it is
+  // left out of the SATA pair count
+  function automatic void monitor_word(int l, logic [39:0] data, bit underrun);
     logic [31:0] dword;
     logic [3:0] ctl;
     logic [7:0] value;
@@ -1559,7 +1563,7 @@ module rtmr_core_tb;
     end else if (monitor_since[l] >= 0) begin
       monitor_since[l]++;
     end
-    if (lane_ctrl[l][0]) begin
+    if (lane_ctrl[l][0] && !underrun) begin
       if (align) begin
         monitor_run[l]++;
       end else begin
