@@ -140,7 +140,7 @@ $(BUILD_DIR)/%/3_place.odb: $(BUILD_DIR)/%/place.stamp
 	@python3 scripts/count_cells.py --def $(@D)/3_place.def --top $* --max-slvt 32 > $(@D)/3_place.count.txt
 	@cat $(@D)/3_place.count.txt
 
-# Views of the placed partition
+# Views of the partition
 # One session a corner, so that no view takes another corner's delays. The
 # constraints lose their driving cells, which the timing model would else
 # count into every arc.
@@ -148,13 +148,16 @@ VIEW_CORNERS := ss tt ff
 view_libs_ss := $(call kit_libs,LVT,SS) $(call kit_libs,SLVT,SS)
 view_libs_tt := $(call kit_libs,LVT,TT) $(call kit_libs,SLVT,TT)
 view_libs_ff := $(call kit_libs,LVT,FF) $(call kit_libs,SLVT,FF)
-$(QUAD)/views.stamp: $(QUAD)/3_place.odb FORCE
-	$(call content_stamp,$< flow/load.tcl flow/views.tcl $(rtmr_quad_SDC_FILES),$(pnr_env))
+# The top is built on the routed partition's views; QUAD_VIEW_STAGE=3_place
+# gives placed ones for a first look at the top.
+QUAD_VIEW_STAGE ?= 6_final
+$(QUAD)/views.stamp: $(QUAD)/$(QUAD_VIEW_STAGE).odb FORCE
+	$(call content_stamp,$< flow/load.tcl flow/views.tcl $(rtmr_quad_SDC_FILES),$(pnr_env) $(QUAD_VIEW_STAGE))
 $(QUAD)/views.sdc: $(QUAD)/views.stamp
 	grep -v '^set_driving_cell' $(rtmr_quad_SDC) > $@
 $(QUAD)/rtmr_quad_%.lib: $(QUAD)/views.sdc
 	@echo "views of rtmr_quad at $*"
-	@env $(stage_env) SDC_FILE=$< VIEW_CORNER=$* LIB_FILES='$(view_libs_$*) $(rtmr_quad_MACRO_LIBS)' \
+	@env $(stage_env) SDC_FILE=$< VIEW_CORNER=$* VIEW_STAGE=$(QUAD_VIEW_STAGE) LIB_FILES='$(view_libs_$*) $(rtmr_quad_MACRO_LIBS)' \
 	    $(call run_pnr,flow/views.tcl,views_$*)
 $(QUAD)/rtmr_quad.lef: $(QUAD)/rtmr_quad_ss.lib
 

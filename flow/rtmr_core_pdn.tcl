@@ -27,8 +27,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions
-# Their supply pins are their M6 straps, which the M7 straps cross.
-define_pdn_grid -name partition -macro -cells rtmr_quad -voltage_domains CORE
+# Their supply pins are their M6 straps, which the M7 straps cross. The top's
+# M5 straps stop 1 um short of a partition, because its signal pins stand
+# 96 nm apart on M5 along the north edge and the wires that leave them need
+# that strip.
+define_pdn_grid -name partition -macro -cells rtmr_quad -voltage_domains CORE -halo 1.0
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs
