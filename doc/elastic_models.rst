@@ -76,13 +76,13 @@ sequence number and the far end's own state.
    * - ``wr_cnt``, ``fetch_cnt``
      - counters modulo twice the depth, SRAM address modulo the depth
    * - SRAM
-     - one entry an address, left undefined once it has been read
+     - one word an address, left undefined once it has been read
    * - ``fill``, ``ABOVE``, ``BELOW``, ``NEAR_EMPTY``
      - ``fill`` exact, the flags from ``fill`` of the cycle before
    * - ``pend`` and the read data
      - a read in cycle *c* returns its word in *c* + 1
    * - window, ``win_count``
-     - up to four words, ``h0`` first
+     - up to four words, ``h0`` first, five with the fix of finding 1
    * - ``since``, ``DUE``, ``EXPIRE``, ``DEL_OK``
      - ``since`` registered, the three flags exact in the cycle that uses
        them
@@ -188,18 +188,18 @@ the ``DUE`` margin to be at most twice the ``DEL_OK`` margin plus 2: a word
 is deleted at ``since`` below ``LIMIT`` / 2 less the ``DEL_OK`` margin, the
 next deletable word follows within as many words, so the last word before it
 is decided at ``since`` of at most ``LIMIT`` less twice that margin less 3.
-In SAS mode a ``DUE`` margin of 4 passes and 5 gives a forced insertion. With
-16 and 16 the specification is far inside this. The SAS ``LIMIT`` of 10 is
+In SAS mode a ``DUE`` margin of 4 passes and 5 gives a forced insertion
+(``msg_sas_late_due``). With 16 and 16 the specification is far inside this. The SAS ``LIMIT`` of 10 is
 the smallest that leaves room for a triple sequence between two deletable
 words.
 
 At 22.5 Gbaud the ``DUE`` margin has to cover the packet under way (3
 dwords), two packets deferred by rev B (8) and the dword that would expire,
 because ``EXPIRE`` is only looked at on packet starts and ``since`` steps over
-it. The pipeline and message models confirm that 12 is the least that keeps
-the interval with rev B and 4 without it, so the specification's 16 leaves 4
-dwords. We kept 16 and took ``LIMIT`` = 64, which asks the far end for a
-deletable packet in every four.
+it. With the models 12 is the least that keeps the interval with rev B and 4
+without it (``pipe_pkt_fix_due_margin`` shows 11 failing), so the
+specification's 16 leaves 4 dwords. We kept 16 and took ``LIMIT`` = 64,
+which asks the far end for a deletable packet in every four.
 
 The pipeline's set point is 4 because a word needs three cycles from the
 input register to the window. At one dword a cycle the fill holds the unread
@@ -210,8 +210,9 @@ supplied at full rate would already count as ``ABOVE``.
 The depths are the smallest at which the runs with the minimum density and a
 faster far end do not overflow. One entry less overflows. In the message
 model the fill stays within the set point plus 4 (SAS), 5 (SATA) and 7
-(22.5 Gbaud), and in the pipeline model plus 5, 6 and 8. The rest is jitter,
-the offset, the queue and the staleness of the flags. Scaled back, the
+(22.5 Gbaud), and in the pipeline model plus 5, 6 and 8. The excess comes
+from the jitter, the offset, the queue, the stale flags and, at 22.5 Gbaud,
+the four-dword steps. None of these grows with the depth, so at full size the
 bound is a small fraction of the 64 entries.
 
 These are the smallest sizes at which the requests collide: the write comes
@@ -257,6 +258,11 @@ Results
      - SAS, any supply, faster
      - overflow, expected
      - 15,075
+     - 0
+   * - ``msg_sas_late_due``
+     - SAS, dense, faster, ``DUE`` margin 5
+     - forced insertion, expected
+     - 821
      - 0
    * - ``msg_sata``
      - SATA, dense, faster
@@ -339,7 +345,7 @@ Results
      - 89,870
      - 0
    * - ``pipe_sas_full_rate``
-     - SAS, dense, a request every cycle, underrun checked
+     - SAS, dense, up to a request every cycle, underrun checked
      - underrun, finding 4
      - 34,720
      - 0
@@ -393,6 +399,11 @@ Results
      - pass
      - 262,175
      - 10
+   * - ``pipe_pkt_fix_due_margin``
+     - as ``pipe_pkt_fix_due`` with a ``DUE`` margin of 11
+     - interval expires, expected
+     - 25,675
+     - 0
    * - ``pipe_pkt_fix_empty``
      - the plan's variant of rule 3
      - pass
@@ -429,7 +440,7 @@ that ignores ``pend`` (window), a fill that counts a pair deletion as one
 (fill invariant), ``DEL_OK`` always true (forced insertion), a rev B rule that
 forgets ``tpos`` 3 (triple), a decision that stops on a full buffer (liveness)
 and a far end that cannot write into an empty buffer (deadlock). The longest,
-the liveness one, takes about 190 seconds.
+the liveness one, takes about 220 seconds.
 
 Findings
 --------
@@ -478,7 +489,7 @@ runs. At 22.5 Gbaud:
 
 The plan's alternative for rule 3, an insertion on an empty window only when
 no word is on its way (``wr_cnt`` = ``fetch_cnt`` and no ``pend``), passes the
-same run (``pipe_pkt_fix_empty``), and so does ``ABOVE`` raised by three at
+dense run (``pipe_pkt_fix_empty``), and so does ``ABOVE`` raised by three at
 22.5 Gbaud (``pipe_pkt_fix_above``). Without that last change the fill still
 rests up to four dwords above the set point under a faster far end, because a
 deletion from a fill of 9 to 11 ends below 8 and ``BELOW`` inserts a packet.
@@ -486,7 +497,7 @@ The bound holds either way, but a latency run with a positive offset sees up
 to four dwords (about 7 cycles) more dwell than at the set point.
 
 2. Rev B at 22.5 Gbaud can start a packet it cannot finish
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With rev B, an insertion asked for by ``BELOW`` is deferred when ``h0.tpos``
 is 2 or 3, unless ``NEAR_EMPTY`` holds. At a fill of 3 the lane therefore
@@ -569,8 +580,9 @@ than the minimum density supplies no net deletion, and a faster far end
 overflows the buffer (``msg_sas_sparse``, ``msg_sata_sparse``,
 ``msg_pkt_sparse``). In ``msg_sas_sparse`` the far end sends only data and
 gains its lap word, the interval forces an ALIGN in at ``since`` = 7 with six
-words in the buffer, and the next word finds it full. With a slower far end no supply is
-needed (the ``slow`` runs), as the section says.
+words in the buffer, and the next word finds it full. With a slower far end
+no supply is needed, as the section says (the ``slow`` runs, which in the
+pipeline model send no deletable word at all).
 
 What we had to decide
 ---------------------

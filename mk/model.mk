@@ -39,6 +39,11 @@ msg_sas_sparse_model := eb_messages
 msg_sas_sparse_set := MODE=0 SUPPLY=1 OFFSET=1
 msg_sas_sparse_expect := buffer overflow, word dropped
 
+model_runs += msg_sas_late_due
+msg_sas_late_due_model := eb_messages
+msg_sas_late_due_set := MODE=0 SUPPLY=2 OFFSET=1 DUE_MARGIN=5
+msg_sas_late_due_expect := forced insertion although the far end keeps the density
+
 model_runs += msg_sata
 msg_sata_model := eb_messages
 msg_sata_set := MODE=1 SUPPLY=2 OFFSET=1
@@ -176,6 +181,11 @@ model_runs += pipe_pkt_fix_due
 pipe_pkt_fix_due_model := eb_pipeline
 pipe_pkt_fix_due_set := MODE=2 PACKET_FIX=true REV_B=true SUPPLY=0 OFFSET=0 HOLD=true COVER_DUE=true
 pipe_pkt_fix_due_expect := pass
+
+model_runs += pipe_pkt_fix_due_margin
+pipe_pkt_fix_due_margin_model := eb_pipeline
+pipe_pkt_fix_due_margin_set := MODE=2 PACKET_FIX=true REV_B=true SUPPLY=0 OFFSET=0 HOLD=true DUE_MARGIN=11
+pipe_pkt_fix_due_margin_expect := interval of LIMIT dwords without a skew primitive
 
 model_runs += pipe_pkt_fix_empty
 pipe_pkt_fix_empty_model := eb_pipeline
