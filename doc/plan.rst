@@ -107,8 +107,9 @@ Receive, per lane:
 #. Output register beside the north pins, which is also the crossbar's source
    register.
 
-A dword reaches ``xbar_rx_word`` 4 cycles after its last bit at 8b/10b and 5 at
-128b/150b (Lane core interface, section "Receive latency").
+A dword reaches ``xbar_rx_word`` 4 cycles after its last bit at both line
+codes, later only when an earlier dword of the same packet still waits
+(Lane core interface, section "Receive latency").
 
 The crossbar is one registered stage in the top. The four partitions' output
 registers drive a broadcast of the 16 receive words with their valids
@@ -151,8 +152,8 @@ in the buffer, the queue and the packer drains at that rate.
      - rule in the Lane core interface
      - cycles
    * - last bit in, dword on ``xbar_rx_word``
-     - "Receive latency", *t* + 5
-     - 5
+     - "Receive latency", *t* + 4
+     - 4
    * - crossbar select register, dword on ``xbar_tx_word``
      - one stage
      - 1
@@ -177,7 +178,7 @@ in the buffer, the queue and the packer drains at that rate.
      - 1
    * - total at the set point
      -
-     - 34.9
+     - 33.9
 
 The window's three cycles (a word is in the window at *w* + 3 at the
 earliest) do not add, because at fill 8 the word is not fetched until it is
@@ -197,13 +198,16 @@ Two cases go beyond it:
   below). At a fill of 11 the total is about 40.
 
 The ``latency24g`` run prints the worst dword as ``FIGURE rx_to_tx_cycles``.
-It has not run yet. If the figure must include forced insertions, the pipeline
-is about 6 cycles too long. The cheapest cuts are a packer threshold of 80
-bits instead of 120, which saves about 2 cycles if the packer still has 40
-bits at each request (the ``ready`` run would show it), and a decision only
-with at most one dword in the queue, which saves about 1.8. Neither closes the
-gap alone, so the limit's condition has to be settled before the transmit RTL
-is frozen.
+Its far end sends an ALIGN packet only every 2,400 dwords, so that ``DUE``
+forces insertions as the design review asks, and it gives 38 cycles (run B2
+in the run records). Away from a forced insertion the worst dword takes 30
+cycles at a fill of 9 to 11. Behind one it takes 35 to 38, at a fill of 14
+to 16, because the far end's sparse supply lets insertions follow each other
+before a deletion can undo them. Cycles saved in the pipeline do not move the
+figure, since at this rate a dword waits in the buffer for its packet's turn:
+a receive side one cycle shorter gave the same 38, and a packer threshold of
+48 bits instead of 64 let the queue run dry. The limit is therefore missed by
+two cycles with forced insertions, and the miss is listed as open.
 
 Memories
 --------

@@ -1,9 +1,11 @@
 // Decode and crossbar word of one receive lane.
 // At 8b/10b, stage C decodes the aligned dword, counts dwords with errors for
-// the lock rules and loads the output register. At 128b/150b the unpacked
-// dwords wait in a small queue that sends one a cycle, in order. The lock bit
-// rises with the first dword sent and falls in the cycle after the dword that
-// completed the error count.
+// the lock rules and loads the output register. At 128b/150b the same stage
+// sends one unpacked dword a cycle, in order. The oldest waiting dword goes
+// first, and with none waiting the new first dword goes straight from the
+// unpack registers while any other waits in a small queue. The lock bit
+// rises with the first dword sent and falls in the cycle after the dword
+// that completed the error count.
 module rx_decode (
   input  logic        clk,
   input  logic        rst_n,
@@ -98,17 +100,55 @@ module rx_decode (
   end
 
   // Primitives at 8b/10b
-  logic primitive_seen;
-  logic align_seen;
-  logic notify_seen;
+  // ALIGN and NOTIFY are matched on the code groups, in either disparity,
+  // because the decoders and a 32-bit compare in series are too long for one
+  // cycle. Both forms of a code group decode to the same byte, and an invalid
+  // code group decodes to none of these, which gives the same events as the
+  // decoded dword.
+  localparam logic [9:0] K28_5_NEGATIVE = 10'b0101111100;
+  localparam logic [9:0] K28_5_POSITIVE = 10'b1010000011;
+  localparam logic [9:0] D10_2_BOTH = 10'b1010101010;
+  localparam logic [9:0] D27_3_NEGATIVE = 10'b1100011011;
+  localparam logic [9:0] D27_3_POSITIVE = 10'b0011100100;
+  localparam logic [9:0] D07_0_NEGATIVE = 10'b1101000111;
+  localparam logic [9:0] D07_0_POSITIVE = 10'b0010111000;
+  localparam logic [9:0] D01_3_NEGATIVE = 10'b1100101110;
+  localparam logic [9:0] D01_3_POSITIVE = 10'b0011010001;
+  localparam logic [9:0] D31_3_NEGATIVE = 10'b1100110101;
+  localparam logic [9:0] D31_3_POSITIVE = 10'b0011001010;
 
-  assign primitive_seen = (control == 4'b0001) && (decoded[7:0] == K28_5);
-  assign align_seen = primitive_seen && is_align(decoded);
-  assign notify_seen = primitive_seen && (decoded[15:8] == NOTIFY_BYTE1);
+  function automatic logic code_is(input logic [9:0] code, input logic [9:0] negative, input logic [9:0] positive);
+    code_is = (code == negative) || (code == positive);
+  endfunction
+
+  logic [3:1] d27_3_at;
+  logic [3:1] d07_0_at;
+  logic [3:1] d01_3_at;
+  logic       comma_at_0;
+  logic [3:0] align_match;
+  logic       align_seen;
+  logic       notify_seen;
+
+  for (genvar i = 1; i < 4; i++) begin : g_code
+    assign d27_3_at[i] = code_is(dword_bits[10*i +: 10], D27_3_NEGATIVE, D27_3_POSITIVE);
+    assign d07_0_at[i] = code_is(dword_bits[10*i +: 10], D07_0_NEGATIVE, D07_0_POSITIVE);
+    assign d01_3_at[i] = code_is(dword_bits[10*i +: 10], D01_3_NEGATIVE, D01_3_POSITIVE);
+  end
+
+  assign comma_at_0 = code_is(dword_bits[9:0], K28_5_NEGATIVE, K28_5_POSITIVE);
+  assign align_match[0] = (dword_bits[19:10] == D10_2_BOTH) && (dword_bits[29:20] == D10_2_BOTH) && d27_3_at[3];
+  assign align_match[1] = d07_0_at[1] && d07_0_at[2] && d07_0_at[3];
+  assign align_match[2] = d01_3_at[1] && d01_3_at[2] && d01_3_at[3];
+  assign align_match[3] = d27_3_at[1] && d27_3_at[2] && d27_3_at[3];
+  assign align_seen = comma_at_0 && (align_match != 4'd0);
+  assign notify_seen = comma_at_0 && code_is(dword_bits[19:10], D31_3_NEGATIVE, D31_3_POSITIVE) && !control[2] && !control[3];
 
   // 128b/150b queue
-  // Three entries hold the backlog of up to 13 valid words in a row, far
-  // more than a PHY at 22.5 Gbaud sends (one word in about two cycles).
+  // Both new dwords are always written. With the queue empty the first one
+  // leaves at once and the read pointer skips its slot, and a dword waits
+  // only behind an older one. Three entries suffice as long as one cycle in
+  // every 16 brings no word. At 22.5 Gbaud about every other cycle brings
+  // none.
   typedef struct packed {
     logic        final_dword;
     logic        notify;
@@ -146,11 +186,13 @@ module rx_decode (
   logic [1:0]   write_pointer;
   logic [1:0]   read_pointer;
   logic [1:0]   fill;
+  logic         waiting;
   logic         dequeue;
   entry_t       head;
 
-  assign dequeue = fill != 2'd0;
-  assign head = slot[read_pointer];
+  assign waiting = fill != 2'd0;
+  assign dequeue = waiting || unpacked_valid_first;
+  assign head = waiting ? slot[read_pointer] : first_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n || restart) begin
@@ -177,7 +219,7 @@ module rx_decode (
     end
   end
 
-  // Overflow would need a run of 14 valid words.
+  // Queue overflow check
   always_ff @(posedge clk) begin
     if (rst_n && !restart) begin
       assert ({1'b0, fill} + {2'b0, unpacked_valid_first} + {2'b0, unpacked_valid_second} - {2'b0, dequeue} <= 3'd3);

@@ -662,7 +662,7 @@ module rx_lane_tb;
       if (packet_send) begin
         sent_t sent = '{default: 0};
         longint arrived = word_cycle[last_bit / 40];
-        longint leave = arrived + 5;
+        longint leave = arrived + 4;
         if (leave <= last_leave) begin
           leave = last_leave + 1;
         end

@@ -757,6 +757,8 @@ module tx_lane_tb;
     request_kind = REQ_NONE;
     apply_reset(3, new_rate, sata);
     clear_counts();
+    // At a rate other than 0 the first cycle drops its word.
+    @(negedge clk);
     source_kind = source;
     valid_kind = valid;
     valid_percent = percent;
@@ -770,25 +772,30 @@ module tx_lane_tb;
   // Changes the rate with a request in every cycle around the change. With
   // steps of 2 the rate returns to its old value in the next cycle, which is
   // a second change. The requests of the cycle before the first change up to
-  // the last change go unanswered, and the next one is answered.
-  task automatic change_rate(logic [2:0] new_rate, int steps);
+  // the last change go unanswered, and the next one is answered. The source
+  // pauses while its words would be dropped, so that at 22.5 Gbaud its
+  // packets start on the lane's packet boundaries.
+  task automatic change_rate(logic [2:0] new_rate, int steps, source_t source);
     logic [2:0] old_rate;
     old_rate = rate;
     request_kind = REQ_EVERY;
     repeat (8) @(negedge clk);
-    packet_index = 4;
     rate = new_rate;
+    source_kind = SRC_NONE;
     if (!phy_tx_valid) fail("request two cycles before the change not answered");
-    if (steps == 2) begin
+    for (int k = 1; k <= steps + 1; k++) begin
       @(negedge clk);
-      rate = old_rate;
-    end
-    for (int k = 0; k < steps + 1; k++) begin
-      @(negedge clk);
-      if (phy_tx_valid) fail($sformatf("request %0d cycles before the last change answered", steps - k));
+      if (k == 1 && steps == 2) begin
+        rate = old_rate;
+      end
+      if (k == steps) begin
+        packet_index = 4;
+        source_kind = source;
+      end
+      if (phy_tx_valid) fail($sformatf("request %0d cycles before the last change answered", steps + 1 - k));
     end
     @(negedge clk);
-    if (!phy_tx_valid) fail("request in the cycle after the change not answered");
+    if (!phy_tx_valid) fail("request in the cycle after the last change not answered");
     request_kind = REQ_RANDOM;
   endtask
 
@@ -876,28 +883,25 @@ module tx_lane_tb;
     repeat (1500) @(negedge clk);
     rate_changes = 0;
     first_packets = 0;
-    change_rate(3'd4, 1);
-    source_kind = SRC_PACKETS;
+    change_rate(3'd4, 1, SRC_PACKETS);
     valid_kind = VALID_GEARBOX;
     request_kind = REQ_GEARBOX;
     repeat (3000) @(negedge clk);
     if (first_packet_due) fail("no packet seen after the change to 22.5 Gbaud");
     report("to_22g5");
-    change_rate(3'd3, 1);
-    source_kind = SRC_SAS_MIX;
+    change_rate(3'd3, 1, SRC_SAS_MIX);
     valid_kind = VALID_RANDOM;
-    request_kind = REQ_RANDOM;
     repeat (1500) @(negedge clk);
     report("to_12g");
 
     // Two changes in consecutive cycles, and one between 8b/10b rates
-    change_rate(3'd4, 2);
+    change_rate(3'd4, 2, SRC_SAS_MIX);
     repeat (1000) @(negedge clk);
-    change_rate(3'd2, 1);
+    change_rate(3'd2, 1, SRC_SAS_MIX);
     repeat (1500) @(negedge clk);
-    change_rate(3'd4, 1);
-    source_kind = SRC_PACKETS;
-    valid_kind = VALID_GEARBOX;
+    change_rate(3'd4, 1, SRC_PACKETS);
+    valid_kind = VALID_RANDOM;
+    valid_percent = 60;
     request_kind = REQ_GEARBOX;
     repeat (3000) @(negedge clk);
     settle();
