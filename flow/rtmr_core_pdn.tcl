@@ -11,14 +11,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # under the bumps (50 um apart for each rail). The deck wants V6 cuts
 # 0.078 um apart and V8 cuts 0.114 um apart, wider than the grid generator's
 # default arrays.
+# The mesh carries the partitions' 140 mW as well as the top's own. With
+# 1.6 um straps on M8 and M9 and M7 every 10.8 um the drop was 5.6%, most of
+# it along M9 between bumps and along M7 over the partitions. M8 and M9
+# straps are therefore at their widest (2 um) with a pair every 8 um, so that
+# a bump's pad covers two straps of its rail, and M7 straps come every
+# 5.4 um. M7 carries few signals here.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
