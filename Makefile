@@ -126,14 +126,14 @@ $(BUILD_DIR)/%/3_2_global.odb: $(BUILD_DIR)/%/global.stamp
 
 # Scan chains, stitched by location
 $(BUILD_DIR)/%/stitch.stamp: $(BUILD_DIR)/%/3_2_global.odb FORCE
-	$(call content_stamp,$< flow/load.tcl flow/scan_stitch.tcl,$(pnr_env))
+	$(call content_stamp,$< flow/load.tcl flow/netlist.tcl flow/scan_stitch.tcl,$(pnr_env))
 $(BUILD_DIR)/%/3_3_stitch.odb: $(BUILD_DIR)/%/stitch.stamp
 	@echo "scan chains of $*"
 	@env $(pnr_env) $(call run_pnr,flow/scan_stitch.tcl,3_3_stitch)
 
 # Repair and detailed placement
 $(BUILD_DIR)/%/place.stamp: $(BUILD_DIR)/%/3_3_stitch.odb FORCE
-	$(call content_stamp,$< flow/load.tcl flow/place.tcl,$(pnr_env))
+	$(call content_stamp,$< flow/load.tcl flow/netlist.tcl flow/place.tcl,$(pnr_env))
 $(BUILD_DIR)/%/3_place.odb: $(BUILD_DIR)/%/place.stamp
 	@echo "repair and detailed placement of $*"
 	@env $(pnr_env) $(call run_pnr,flow/place.tcl,3_place)

@@ -2,6 +2,7 @@
 
 set stage_input $::env(RESULTS_DIR)/3_place.odb
 source flow/load.tcl
+source flow/netlist.tcl
 
 # Corners
 # Hold binds at the fast corner, so both corners are timed from here on.
@@ -72,15 +73,6 @@ clock_tree_synthesis \
     -max_skew 30 \
     -sink_clustering_size 18
 
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
-
 # SRAM clock buffers
 # Each SRAM gets a BUFx12f of its own beside its clock pins, fed straight
 # from its lane's clock gate. Its two pins load 50 fF, several leaves'
@@ -104,7 +96,7 @@ proc leaf_parent {inst} {
             set best_distance $distance
         }
     }
-    set leaf [driver_of [[$best findITerm CLK] getNet]]
+    set leaf [net_driver [[$best findITerm CLK] getNet]]
     return [[$leaf findITerm A] getNet]
 }
 
@@ -188,15 +180,7 @@ report_cts -out_file $results/4_cts.tree.txt
 report_clock_skew > $results/4_cts.clock.txt
 report_clock_latency -scenes slow >> $results/4_cts.clock.txt
 report_clock_latency -scenes fast >> $results/4_cts.clock.txt
-report_tns > $results/4_cts.timing.txt
-report_wns >> $results/4_cts.timing.txt
-report_worst_slack -max >> $results/4_cts.timing.txt
-report_worst_slack -min >> $results/4_cts.timing.txt
-report_checks -path_delay max -group_path_count 10 -format end >> $results/4_cts.timing.txt
-report_checks -path_delay min -group_path_count 10 -format end >> $results/4_cts.timing.txt
-report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} >> $results/4_cts.timing.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/4_cts.electrical.txt
-report_design_area > $results/4_cts.area.txt
+stage_reports 4_cts
 
 write_db $results/4_cts.odb
 write_def $results/4_cts.def

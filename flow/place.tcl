@@ -2,6 +2,7 @@
 
 set stage_input $::env(RESULTS_DIR)/3_3_stitch.odb
 source flow/load.tcl
+source flow/netlist.tcl
 
 # Every port that switches gets its own buffer beside its pin.
 buffer_ports
@@ -22,13 +23,7 @@ global_connect
 
 # Reports
 estimate_parasitics -placement
-report_tns > $results/3_place.timing.txt
-report_wns >> $results/3_place.timing.txt
-report_worst_slack -max >> $results/3_place.timing.txt
-report_checks -path_delay max -group_path_count 10 -format end >> $results/3_place.timing.txt
-report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} >> $results/3_place.timing.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/3_place.electrical.txt
-report_design_area > $results/3_place.area.txt
+stage_reports 3_place
 check_routability -report_file $results/3_place.congestion.rpt > $results/3_place.congestion.txt
 
 write_db $results/3_place.odb

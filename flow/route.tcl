@@ -3,6 +3,7 @@
 set stage_input $::env(RESULTS_DIR)/4_cts.odb
 set ::clock_tree_built 1
 source flow/load.tcl
+source flow/netlist.tcl
 
 # Corners
 foreach lib $::env(FAST_LIB_FILES) {
@@ -45,13 +46,7 @@ check_placement -verbose
 global_route -end_incremental
 
 estimate_parasitics -global_routing
-report_tns > $results/5_1_grt.timing.txt
-report_wns >> $results/5_1_grt.timing.txt
-report_worst_slack -max >> $results/5_1_grt.timing.txt
-report_worst_slack -min >> $results/5_1_grt.timing.txt
-report_checks -path_delay max -group_path_count 10 -format end >> $results/5_1_grt.timing.txt
-report_checks -path_delay min -group_path_count 10 -format end >> $results/5_1_grt.timing.txt
-report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} >> $results/5_1_grt.timing.txt
+stage_reports 5_1_grt
 
 # Antennas
 # The kit has no diode cell, so violations get metal bridges only.
@@ -75,14 +70,6 @@ write_def $results/5_route.def
 # The database and the DEF are written first, because extraction drops the
 # router's patches.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
-report_tns > $results/5_route.timing.txt
-report_wns >> $results/5_route.timing.txt
-report_worst_slack -max >> $results/5_route.timing.txt
-report_worst_slack -min >> $results/5_route.timing.txt
-report_checks -path_delay max -group_path_count 10 -format end >> $results/5_route.timing.txt
-report_checks -path_delay min -group_path_count 10 -format end >> $results/5_route.timing.txt
-report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} >> $results/5_route.timing.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/5_route.electrical.txt
+stage_reports 5_route
 report_clock_skew > $results/5_route.clock.txt
-report_design_area > $results/5_route.area.txt
 report_wire_length -summary > $results/5_route.wire.txt

@@ -2,6 +2,7 @@
 
 set stage_input $::env(RESULTS_DIR)/3_2_global.odb
 source flow/load.tcl
+source flow/netlist.tcl
 
 set block [ord::get_db_block]
 set band_height [ord::microns_to_dbu 5.0]
@@ -12,41 +13,7 @@ proc is_scan_flop {inst} {
 
 # Driver of an input pin's net, as an instance, or "" at a port or an open net
 proc driver_of {iterm} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        return ""
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
-
-# Clock port that reaches a flop, through buffers, inverters and clock gates
-proc clock_root {flop} {
-    set iterm [$flop findITerm CLK]
-    while {1} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            return ""
-        }
-        foreach port [$net getBTerms] {
-            return [$port getName]
-        }
-        set driver [driver_of $iterm]
-        if {$driver eq ""} {
-            return ""
-        }
-        set iterm [$driver findITerm CLK]
-        if {$iterm eq "NULL"} {
-            set iterm [$driver findITerm A]
-        }
-        if {$iterm eq "NULL"} {
-            return ""
-        }
-    }
+    net_driver [$iterm getNet]
 }
 
 # Flops in the logic cone in front of a flop's D pin, three gates deep

@@ -9,6 +9,7 @@ foreach lib $::env(LIB_FILES) {
 read_db $results/$stage.odb
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/netlist.tcl
 
 # One PASS or FAIL line a check; the script exits 1 if any fails.
 set block [ord::get_db_block]
@@ -126,34 +127,6 @@ foreach net {VDD VSS} {
 # clock; together they hold every scan flop of the level once, and the chains
 # of a clock differ by at most two flops (a synchronizer's two stages travel
 # together).
-proc clock_root {flop} {
-    set iterm [$flop findITerm CLK]
-    while {1} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            return ""
-        }
-        foreach port [$net getBTerms] {
-            return [$port getName]
-        }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver [$candidate getInst]
-            }
-        }
-        if {$driver eq ""} {
-            return ""
-        }
-        set iterm [$driver findITerm CLK]
-        if {$iterm eq "NULL"} {
-            set iterm [$driver findITerm A]
-        }
-        if {$iterm eq "NULL"} {
-            return ""
-        }
-    }
-}
 # Scan inputs and ports that a net reaches, through the buffers and
 # inverter pairs of repair
 proc scan_loads {net} {
