@@ -303,7 +303,10 @@ apply the data path's reset. When the lane is enabled again (a write seen in
 cycle *n*), its data path leaves reset at the end of *n* + 3 and the first
 request answered is the one made in *n* + 3. It starts from its reset state:
 no dword lock, an empty elastic buffer, training state ``WAIT_OOB``. Nothing
-from before the disable is ever sent.
+from before the disable is ever sent. A lane enabled with ``FORCE_RATE`` set
+and a ``FORCE_RATE_VALUE`` other than 0 takes that rate in *n* + 4, which is a
+change of rate for its transmit half, so the requests made in *n* + 3 and
+*n* + 4 are not answered and the first answered is the one made in *n* + 5.
 
 Events
 ------
@@ -772,6 +775,12 @@ running.
 * ``cfg_clk`` reset: the packet handler drops any partial packet and pending
   answer and holds ``cfg_in_ready`` at 0. An access already sent to the
   ``core_clk`` domain is completed there but not answered.
+
+At power-up the registers hold any value. The outputs of a domain are
+undefined until its reset has been asserted for 8 cycles of its clock, and
+from then on they take the values given here. The core needs fewer cycles
+(the synchronizer clears at once, and the reset tree to the lanes has three
+register stages), so 8 leaves room for the tree to grow.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``cfg_in_ready`` is 0 during a ``cfg_clk`` reset, and the lanes are disabled

@@ -8,10 +8,12 @@ module rtmr_quad_tb;
   localparam logic [39:0] ALIGN0_CODED = {10'h0E4, 10'h2AA, 10'h2AA, 10'h17C};
   localparam logic [39:0] IDLE_WORD = 40'h40_0000_0000;
 
-  // LANE_CTRL values: MAX_RATE 4, and for RUN and STOP FORCE_RATE at rate 3
+  // LANE_CTRL values: MAX_RATE 4, and for RUN and STOP FORCE_RATE at rate 3,
+  // for RUN_RATE0 at rate 0
   localparam logic [31:0] CTRL_RESET = 32'h0000_0080;
   localparam logic [31:0] CTRL_RUN = 32'h0000_018E;
   localparam logic [31:0] CTRL_STOP = 32'h0000_008E;
+  localparam logic [31:0] CTRL_RUN_RATE0 = 32'h0000_0182;
 
   localparam int FOREVER = 32'h7FFF_FFFF;
 
@@ -134,6 +136,8 @@ module rtmr_quad_tb;
   int received[4] = '{0, 0, 0, 0};
   int first_answer[4] = '{-1, -1, -1, -1};
   logic [3:0] watch_first = '0;
+  int rate_from[4] = '{-1, -1, -1, -1};
+  logic [3:0] watch_rate = '0;
 
   always @(negedge core_clk) begin
     for (int l = 0; l < 4; l++) begin
@@ -154,6 +158,10 @@ module rtmr_quad_tb;
       if (watch_first[l] && phy_tx_valid[l] === 1'b1) begin
         first_answer[l] = cycle;
         watch_first[l] = 1'b0;
+      end
+      if (watch_rate[l] && phy_rate[3*l +: 3] !== 3'd0) begin
+        rate_from[l] = cycle;
+        watch_rate[l] = 1'b0;
       end
     end
   end
@@ -179,15 +187,30 @@ module rtmr_quad_tb;
     xbar_tx_word <= {4{8'h10, 32'(cycle)}};
   end
 
-  // Enable a lane and check that the first request it answers is the one
-  // made three cycles after the write
-  task automatic enable_lane(input int lane);
+  // Enable a lane and check its first answer. At rate 0 the first request
+  // answered is the one made three cycles after the write. A forced rate other
+  // than 0 is a change of rate: the lane leaves reset at rate 0 and shows the
+  // forced rate one cycle later, and that cycle and the one before lose their
+  // requests to the reset of the transmit half.
+  task automatic enable_lane(input int lane, input logic [31:0] control);
     watch_first[lane] = 1'b1;
-    write_reg(lane, 0, CTRL_RUN);
+    watch_rate[lane] = 1'b1;
+    rate_from[lane] = -1;
+    write_reg(lane, 0, control);
     off_until[lane] = issued + 4;
     idle(8);
-    check(first_answer[lane] == issued + 5,
-          $sformatf("lane %0d first answer in cycle %0d, expected %0d", lane, first_answer[lane], issued + 5));
+    if (control[1] && control[4:2] != 3'd0) begin
+      check(rate_from[lane] == issued + 4,
+            $sformatf("lane %0d forced rate from cycle %0d, expected %0d", lane, rate_from[lane], issued + 4));
+      check(first_answer[lane] == rate_from[lane] + 3,
+            $sformatf("lane %0d first answer in cycle %0d, expected %0d after the rate change in %0d",
+                      lane, first_answer[lane], rate_from[lane] + 3, rate_from[lane]));
+    end else begin
+      check(rate_from[lane] == -1, $sformatf("lane %0d left rate 0 in cycle %0d", lane, rate_from[lane]));
+      check(first_answer[lane] == issued + 5,
+            $sformatf("lane %0d first answer in cycle %0d, expected %0d", lane, first_answer[lane], issued + 5));
+    end
+    watch_rate[lane] = 1'b0;
   endtask
 
   // Disable a lane, then check the last answer and the stopped clock
@@ -256,7 +279,7 @@ module rtmr_quad_tb;
 
     // Enable every lane
     for (int l = 0; l < 4; l++) begin
-      enable_lane(l);
+      enable_lane(l, CTRL_RUN);
     end
     idle(100);
     for (int l = 0; l < 4; l++) begin
@@ -277,7 +300,7 @@ module rtmr_quad_tb;
     idle(4);
 
     // Enable it again
-    enable_lane(1);
+    enable_lane(1, CTRL_RUN);
     idle(40);
 
     // Reset with lanes 0 and 1 disabled and 2 and 3 running
@@ -308,9 +331,9 @@ module rtmr_quad_tb;
       check(gated_edges[l] == base[l], $sformatf("lane %0d clock runs after the reset", l));
     end
 
-    // Lane 0 runs again
+    // Lane 0 runs again, at rate 0
     earlier = received;
-    enable_lane(0);
+    enable_lane(0, CTRL_RUN_RATE0);
     idle(40);
     check(received[0] > earlier[0] && answers[0] > 0, "lane 0 idle after enable");
 
