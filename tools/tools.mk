@@ -13,3 +13,4 @@ run_pnr = $(pnr) $(1) > $(@D)/$(2).log 2>&1 || { tail -n 30 $(@D)/$(2).log; exit
 # and hints of synthesis
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 run_equiv = tools/equiv.sh $(1)
+-include tools/sim.mk
