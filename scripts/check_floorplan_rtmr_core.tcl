@@ -86,27 +86,29 @@ if {$legalized} {
 
 # PHY ports
 # Each PHY port lies on the south edge straight below the partition pin that
-# it feeds or that drives it. Buffers may stand between them once placed, so
-# the pin is found through at most one buffer.
+# it feeds or that drives it. Port buffers and the hold buffers of repair may
+# stand between them, so the pin is found through up to four buffers.
 proc partition_pin {net} {
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] eq "rtmr_quad"} {
-            return $iterm
-        }
-    }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
-        foreach other [$inst getITerms] {
-            if {[$other getNet] ne "NULL" && [$other getNet] ne $net && [[$other getMTerm] getSigType] eq "SIGNAL"} {
-                foreach far [[$other getNet] getITerms] {
-                    if {[[[$far getInst] getMaster] getName] eq "rtmr_quad"} {
-                        return $far
+    set nets [list $net]
+    for {set depth 0} {$depth <= 4 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {$master eq "rtmr_quad"} {
+                    return $iterm
+                }
+                if {![string match BUF* $master] && ![string match HB* $master]} continue
+                foreach other [$inst getITerms] {
+                    set far [$other getNet]
+                    if {$far ne "NULL" && $far ne $net && [[$other getMTerm] getSigType] eq "SIGNAL"} {
+                        lappend next $far
                     }
                 }
             }
         }
+        set nets $next
     }
     return ""
 }

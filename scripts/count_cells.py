@@ -38,7 +38,7 @@ def main():
     source.add_argument("--netlist", help="flat Verilog netlist")
     source.add_argument("--def", dest="def_file", help="placed DEF")
     parser.add_argument("--top", required=True, help="top module")
-    parser.add_argument("--max-slvt", type=float, help="largest SLVT share of the logic cells, in percent")
+    parser.add_argument("--max-slvt", type=float, help="largest SLVT share of the logic cells, in percent; taps and fill count in neither part")
     args = parser.parse_args()
 
     cells = netlist_cells(args.netlist, args.top) if args.netlist else def_cells(args.def_file)
@@ -50,10 +50,11 @@ def main():
             kinds["macro " + master] += 1
             continue
         base = match.group(1)
-        flavours[VT_NAMES[match.group(2)]] += 1
         if base.startswith(("TAPCELL", "FILLER", "DECAP")):
             kinds["physical"] += 1
-        elif base.startswith(("DFF", "SDF", "ICG")):
+            continue
+        flavours[VT_NAMES[match.group(2)]] += 1
+        if base.startswith(("DFF", "SDF", "ICG")):
             kinds["sequential"] += 1
         elif base.startswith(("BUF", "HB")):
             kinds["buffer"] += 1
@@ -68,7 +69,7 @@ def main():
     print("cells %d" % logic_cells)
     for kind in sorted(kinds):
         print("  %-28s %8d" % (kind, kinds[kind]))
-    kit_cells = sum(flavours.values()) - kinds["physical"]
+    kit_cells = sum(flavours.values())
     slvt = flavours["SLVT"]
     for flavour in sorted(flavours):
         print("  %-28s %8d" % (flavour, flavours[flavour]))

@@ -1,0 +1,204 @@
+# The project's own checks: scan shift, four-state simulation, flat timing and
+# the targets that sign-off does not measure. Each prints one PASS or FAIL line
+# an item and fails when an item fails or cannot be judged.
+
+OWN_STAGE ?= 6_final
+OWN := $(BUILD_DIR)/own/$(OWN_STAGE)
+OWN_BAD := $(BUILD_DIR)/own/bad
+OWN_TIMEOUT ?= 3600
+OWN_STA ?= $(own_sta)
+VERILATOR ?= verilator
+YOSYS ?= yosys
+
+# Input files, each checked before its stamp is written, so that a missing
+# one fails by name.
+define own_stamp
+	@mkdir -p $(@D)
+	@for file in $(1); do test -f $$file || { echo "FAIL $(notdir $(basename $@)): missing $$file"; exit 1; }; done
+	$(call content_stamp,$(1),$(2))
+endef
+
+# Netlist and parasitics of each level, written from its layout by the router
+$(OWN)/%.views.stamp: FORCE
+	$(call own_stamp,$(BUILD_DIR)/$*/$(OWN_STAGE).odb scripts/own_views.tcl,$(OWN_STAGE) $(PNR_VERSION))
+$(OWN)/%.v $(OWN)/%.spef: $(OWN)/%.views.stamp
+	@echo "netlist and parasitics of $* at $(OWN_STAGE)"
+	@env LEVEL=$* STAGE=$(OWN_STAGE) RESULTS_DIR=$(BUILD_DIR)/$* NETLIST_FILE=$(OWN)/$*.v SPEF_FILE=$(OWN)/$*.spef \
+	    LIB_FILES='$(view_libs_ss) $($*_MACRO_LIBS)' $(own_pnr) scripts/own_views.tcl > $(OWN)/$*.views.log 2>&1 \
+	    || { tail -n 20 $(OWN)/$*.views.log; echo "FAIL $*: no netlist and parasitics from $(BUILD_DIR)/$*/$(OWN_STAGE).odb"; exit 1; }
+
+# Scan shift
+# The kit's combinational models with flops from the kit's Liberty and the
+# project's models of the SRAMs and the clock gate.
+OWN_SEQ_LIBS := $(filter %_SEQ_LVT_SS_nldm_220123.lib %_SEQ_SLVT_SS_nldm_220123.lib,$(view_libs_ss))
+scan_shift = python3 scripts/scan_shift.py --platform $(PLATFORM_DIR) $(addprefix --seq-lib ,$(OWN_SEQ_LIBS)) \
+    --model sim/ICGx1_ASAP7_75t_L.v --model sim/fakeregfile_64x64.v --verilator $(VERILATOR) --yosys $(YOSYS) \
+    --jobs $(NUM_CORES) --timeout $(OWN_TIMEOUT)
+
+.PHONY: own-scan own-scan-quad own-scan-core
+own-scan: own-scan-quad own-scan-core
+own-scan-quad: $(OWN)/rtmr_quad.v
+	@echo "scan shift of rtmr_quad at $(OWN_STAGE)"
+	@$(scan_shift) --level rtmr_quad --netlist $(OWN)/rtmr_quad.v --chains 4 --work $(OWN)/scan_rtmr_quad
+own-scan-core: $(OWN)/rtmr_core.v $(OWN)/rtmr_quad.v
+	@echo "scan shift of rtmr_core with its partitions at $(OWN_STAGE)"
+	@$(scan_shift) --level rtmr_core --netlist $(OWN)/rtmr_core.v --netlist $(OWN)/rtmr_quad.v --chains 21 \
+	    --model sim/fakeram7_256x32.v --work $(OWN)/scan_rtmr_core
+
+# Four-state simulation of the RTL top
+four_state = python3 scripts/four_state.py --simulator '$(run_four_state)' --model sim/fakeram7_256x32.v \
+    --model sim/fakeregfile_64x64.v --model sim/ICGx1_ASAP7_75t_L.v --timeout $(OWN_TIMEOUT)
+
+.PHONY: own-four-state
+own-four-state:
+	@echo "four-state simulation of rtmr_core after reset"
+	@$(four_state) --work $(BUILD_DIR)/own/four_state
+
+# Flat timing
+# One session a corner and mode. A session keeps its log and exit status,
+# and the targets below judge the logs, so timing and skew share the
+# sessions. The log of a session that crashed or ran out of time is dated
+# back, so that the next call runs it again.
+OWN_SKEW_LIMIT ?= 30
+OWN_SESSIONS := ss_func ss_shift ff_func ff_shift
+own_timing_files = $(OWN)/rtmr_core.v $(OWN)/rtmr_quad.v $(OWN)/rtmr_core.spef $(OWN)/rtmr_quad.spef \
+    scripts/flat_timing.tcl constraints/rtmr_core_func.sdc constraints/rtmr_core_shift.sdc \
+    constraints/rtmr_core_common.sdc $(SIGNOFF_SDC_DIR)/sdc.tcl
+own_parasitics = $(if $(filter 5_route 6_final,$(OWN_STAGE)),extracted from the routed layouts,estimated from the placement)
+flat_timing = env STAGE=$(OWN_STAGE) CORE_NETLIST=$(OWN)/rtmr_core.v QUAD_NETLIST=$(OWN)/rtmr_quad.v \
+    CORE_SPEF=$(OWN)/rtmr_core.spef QUAD_SPEF=$(OWN)/rtmr_quad.spef PARASITICS='$(own_parasitics)' \
+    SKEW_LIMIT=$(OWN_SKEW_LIMIT) timeout $(OWN_TIMEOUT) $(OWN_STA) scripts/flat_timing.tcl
+own_timing_libs = $(view_libs_$(1)) $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeram7_256x32.lib
+
+$(OWN)/timing.stamp: $(OWN)/rtmr_core.v $(OWN)/rtmr_quad.v FORCE
+	$(call own_stamp,$(own_timing_files),$(OWN_SKEW_LIMIT) $(own_parasitics))
+$(OWN)/timing_%.log: $(OWN)/timing.stamp
+	@echo "flat timing at $(subst _, in ,$*) mode"
+	@corner=$(word 1,$(subst _, ,$*)); mode=$(word 2,$(subst _, ,$*)); \
+	env CORNER=$$corner MODE=$$mode SDC_FILE=constraints/rtmr_core_$$mode.sdc \
+	    LIB_FILES="$(call own_timing_libs,$(word 1,$(subst _, ,$*)))" REPORT_FILE=$(OWN)/timing_$*.rpt \
+	    $(flat_timing) > $@.running 2>&1; \
+	status=$$?; echo "EXIT $$status" >> $@.running; mv $@.running $@; \
+	if [ $$status -gt 1 ]; then touch -d @0 $@; fi
+
+# Lines of one kind from the sessions' logs. A log must close with the
+# session's verdict and an exit status of 0 or 1, else it did not finish.
+# $(1) lists the logs, $(2) the items taken.
+define session_lines
+	@status=0; \
+	for log in $(1); do \
+	    grep -E '^(PASS|FAIL|INFO) ($(2))_' $$log; \
+	    if ! grep -q '^TIMING ' $$log || ! grep -qE '^EXIT [01]$$' $$log; then \
+	        echo "FAIL $$(basename $$log .log): the session did not finish: $$(grep -m1 -E 'Error|FAIL|EXIT' $$log)"; status=1; \
+	    fi; \
+	    if grep -qE '^FAIL ($(2))_' $$log; then status=1; fi; \
+	    if ! grep -qE '^(PASS|FAIL) ($(2))_' $$log; then echo "FAIL $$(basename $$log .log): none of its items judged"; status=1; fi; \
+	done; \
+	exit $$status
+endef
+
+.PHONY: own-timing own-skew
+own-timing: $(foreach session,$(OWN_SESSIONS),$(OWN)/timing_$(session).log)
+	$(call session_lines,$^,annotated|constrained|setup|hold|flat_timing)
+own-skew: $(OWN)/timing_ss_func.log $(OWN)/timing_ff_func.log
+	$(call session_lines,$^,clock_tree|clocked_registers|insertion|sram_clock|port_skew)
+
+# Cells, SLVT and SRAMs over all levels
+.PHONY: own-cells
+own-cells:
+	@echo "placed cells of all levels at $(OWN_STAGE)"
+	@python3 scripts/own_cells.py --quad-def $(QUAD)/$(OWN_STAGE).def --core-def $(CORE)/$(OWN_STAGE).def
+
+# Partition utilization
+own_utilization = python3 scripts/utilization.py $(addprefix --lef ,$(TECH_LEF) $(SC_LEFS) $(rtmr_quad_MACRO_LEFS))
+
+.PHONY: own-utilization
+own-utilization:
+	@echo "utilization of rtmr_quad at $(OWN_STAGE)"
+	@$(own_utilization) --def $(QUAD)/$(OWN_STAGE).def
+
+# Channels between the partitions
+# The top's floorplan check already measures them, so it runs here on the
+# judged stage. The database is taken as it stands and never rebuilt.
+.PHONY: own-channels
+own-channels:
+	@$(MAKE) --no-print-directory check-floorplan-core CHECK_STAGE=$(OWN_STAGE) -o $(CORE)/$(OWN_STAGE).odb
+
+# All checks
+# Every check runs even when one before it fails.
+OWN_CHECKS := own-scan-quad own-scan-core own-four-state own-timing own-skew own-cells own-utilization own-channels
+
+.PHONY: own-checks
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "OWN CHECKS PASS"
+
+# Bad inputs
+# Each check is fed a broken copy of its input and must fail on the item
+# that the break concerns. $(1) names the case, $(2) is the command, $(3)
+# lists the items that must fail and $(4) says what is broken.
+define expect_failure
+	@mkdir -p $(OWN_BAD)
+	@$(2) > $(OWN_BAD)/$(1).log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "FAIL bad_$(1): the check passed on $(4)"; exit 1; fi; \
+	for item in $(3); do \
+	    line=$$(grep -m1 -E "^FAIL $$item" $(OWN_BAD)/$(1).log); \
+	    if [ -z "$$line" ]; then \
+	        echo "FAIL bad_$(1): no failure of $$item on $(4); it failed on: $$(grep -m1 '^FAIL' $(OWN_BAD)/$(1).log)"; exit 1; \
+	    fi; \
+	    echo "PASS bad_$(1): $(4) gives $$line"; \
+	done
+endef
+
+# A flop of the partition whose scan enable is tied low
+$(OWN_BAD)/rtmr_quad_scan_enable.v: $(OWN)/rtmr_quad.v
+	@mkdir -p $(@D)
+	awk -v tie="1'b0" '!done && /^ SDFH/ { flop = 1 } flop && !done && /\.SE\(/ { sub(/\.SE\([^)]*\)/, ".SE(" tie ")"); done = 1 } { print }' $< > $@
+
+# Partition cells all turned SLVT
+$(OWN_BAD)/rtmr_quad_slvt.def: FORCE
+	@mkdir -p $(@D)
+	@test -f $(QUAD)/$(OWN_STAGE).def || { echo "FAIL bad_cells: missing $(QUAD)/$(OWN_STAGE).def"; exit 1; }
+	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(QUAD)/$(OWN_STAGE).def > $@
+
+# Partition rows a quarter longer than the floorplan's
+$(OWN_BAD)/rtmr_quad_rows.def: FORCE
+	@mkdir -p $(@D)
+	@test -f $(QUAD)/$(OWN_STAGE).def || { echo "FAIL bad_utilization: missing $(QUAD)/$(OWN_STAGE).def"; exit 1; }
+	awk '/^ROW / { $$8 = int($$8 * 1.25) } { print }' $(QUAD)/$(OWN_STAGE).def > $@
+
+# A clock period of 300 ps, and the clock cells of u_quad_0 taking three
+# times their delay
+$(OWN_BAD)/rtmr_core_func_late.sdc: constraints/rtmr_core_func.sdc FORCE
+	@mkdir -p $(@D)
+	sed 's/-period 909 /-period 300 /' $< > $@
+	printf '%s\n' \
+	    'set_timing_derate -clock -cell_delay -early 3.0 [get_cells u_quad_0/*]' \
+	    'set_timing_derate -clock -cell_delay -late 3.0 [get_cells u_quad_0/*]' >> $@
+
+.PHONY: own-checks-bad own-bad-scan own-bad-four-state own-bad-timing own-bad-cells own-bad-utilization
+own-checks-bad:
+	@failed=""; \
+	for check in own-bad-scan own-bad-four-state own-bad-timing own-bad-cells own-bad-utilization; do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "OWN BAD INPUTS FAIL:$$failed"; exit 1; fi; \
+	echo "OWN BAD INPUTS PASS: every check failed on its broken input"
+
+own-bad-scan: $(OWN_BAD)/rtmr_quad_scan_enable.v
+	$(call expect_failure,scan,$(scan_shift) --level rtmr_quad --netlist $< --chains 4 --work $(OWN_BAD)/scan,chain_,a partition netlist with one scan enable tied low)
+
+own-bad-four-state:
+	$(call expect_failure,four_state,$(four_state) --work $(OWN_BAD)/four_state no_core_reset,reset_,a run in which core_rst_n is never asserted)
+
+own-bad-timing: $(OWN_BAD)/rtmr_core_func_late.sdc $(OWN)/timing.stamp
+	$(call expect_failure,timing,env CORNER=ss MODE=func SDC_FILE=$< LIB_FILES="$(call own_timing_libs,ss)" \
+	    REPORT_FILE=$(OWN_BAD)/timing.rpt $(flat_timing),setup_ss_func port_skew_,a 300 ps clock and u_quad_0's clock cells three times slower)
+
+own-bad-cells: $(OWN_BAD)/rtmr_quad_slvt.def
+	$(call expect_failure,cells,python3 scripts/own_cells.py --quad-def $< --core-def $(CORE)/$(OWN_STAGE).def,slvt_rtmr_quad,a partition DEF whose LVT cells are all SLVT)
+
+own-bad-utilization: $(OWN_BAD)/rtmr_quad_rows.def
+	$(call expect_failure,utilization,$(own_utilization) --def $<,utilization:.[0-9],a partition DEF with rows a quarter longer)
