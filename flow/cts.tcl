@@ -14,33 +14,6 @@ define_scene fast -liberty $::env(FAST_LIB_FILES)
 
 set block [ord::get_db_block]
 
-# SRAMs on the 2.16 um grid
-# The floorplan stacks the upper SRAM pair one macro height (28 um) above the
-# lower one, off the 2.16 um grid where rows and M4 tracks meet, so the
-# router finds no way into its M4 pins (DRT-0073). Such a macro moves up onto
-# the grid, 80 nm, which also leaves more than the 72 nm that the wide M4 of
-# two macros needs between them. The grid is then built again around it.
-set macro_grid [ord::microns_to_dbu 2.16]
-set moved {}
-foreach inst [$block getInsts] {
-    if {![string match fakeregfile* [[$inst getMaster] getName]]} continue
-    lassign [$inst getLocation] x y
-    set snapped [expr {$macro_grid * int(ceil(double($y) / $macro_grid))}]
-    if {$snapped == $y} continue
-    $inst setPlacementStatus PLACED
-    place_macro -macro_name [$inst getName] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $snapped]] \
-        -orientation [$inst getOrient] \
-        -exact
-    lappend moved [$inst getName]
-}
-if {[llength $moved]} {
-    puts "SRAMs moved onto the 2.16 um grid: $moved"
-    source flow/$::env(LEVEL)_pdn.tcl
-    pdngen -ripup
-    pdngen
-}
-
 # SRAM clock pins
 # The tree builder would give the SRAMs a macro tree of their own, clocked
 # well apart from the registers that talk to them. Their pins come off the

@@ -5,22 +5,36 @@ set site_width 0.054
 set row_height 0.27
 
 # Outline
-# The core holds the synthesized cells and the four SRAMs at 52% utilization,
-# and is 0.935 times as high as it is wide (86 by 92 um in the plan), which
-# leaves bands of about 15 um south and north of the SRAM column for the port
-# registers. The margin of 1.08 um (4 rows) keeps the rows off the pins.
-set design_area 0.0
+# Utilization is the standard cells over the core that the SRAM column and
+# its 2 um halo leave. Scan flops, taps, repair and the clock tree grow the
+# synthesized cells by about 20% up to routing (20.5% in the first routed
+# run), so the core leaves room for that growth at 52%. It is 0.935 times as
+# high as it is wide (86 by 92 um in the plan), which leaves bands of about
+# 15 um south and north of the SRAM column for the port registers. The margin
+# of 1.08 um (4 rows) keeps the rows off the pins.
+set growth 1.205
+set cell_area 0.0
+set column_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set design_area [expr {$design_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set width [ord::dbu_to_microns [$master getWidth]]
+    set height [ord::dbu_to_microns [$master getHeight]]
+    if {[$master isBlock]} {
+        set sram_width $width
+        set column_area [expr {$column_area + $width * $height}]
+    } else {
+        set cell_area [expr {$cell_area + $width * $height}]
+    }
 }
-set core_area [expr {$design_area / 0.52}]
+set column_area [expr {($column_area / (2 * $sram_width) + 4.0) * (2 * $sram_width + 4.0)}]
+set planned_area [expr {$cell_area * $growth}]
+set core_area [expr {$column_area + $planned_area / 0.52}]
 set core_width [expr {$site_width * round(sqrt($core_area / 0.935) / $site_width)}]
 set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
 set margin 1.08
 set area_report [open $results/2_floorplan.area.txt w]
-puts $area_report "design_area_um2 $design_area"
-puts $area_report "core_area_um2 [expr {$core_width * $core_height}]"
+puts $area_report "planned_cell_area_um2 $planned_area"
+puts $area_report "free_core_area_um2 [expr {$core_width * $core_height - $column_area}]"
 close $area_report
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
@@ -31,8 +45,11 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # The four buffers stand back to back at the centre, two high. The west pair
 # (lanes 0 and 1) keeps R0, so that its pins on the macro's west edge face the
 # west lanes, and the east pair is mirrored (MY) to face the east lanes. Lanes
-# 0 and 3 take the lower row. The column sits on a 2.16 um grid in y, where
-# both the rows (0.27 um) and the M4 tracks of the macro pins (0.048 um) meet.
+# 0 and 3 take the lower row. Both rows sit on a 2.16 um grid in y, where
+# both the rows (0.27 um) and the M4 tracks of the macro pins (0.048 um) meet,
+# or the router finds no way into the M4 pins (DRT-0073). The upper row
+# therefore stands 80 nm above the lower one's top edge, which also leaves
+# more than the 72 nm that the wide M4 of two macros needs between them.
 set centre_x [expr {$margin + $core_width / 2}]
 set centre_y [expr {$margin + $core_height / 2}]
 set macro_grid 2.16
@@ -44,10 +61,11 @@ foreach inst [$block getInsts] {
     set height [ord::dbu_to_microns [$master getHeight]]
     set west [expr {$site_width * round(($centre_x - $width) / $site_width)}]
     set bottom [expr {$macro_grid * round(($centre_y - $height) / $macro_grid)}]
+    set upper [expr {$macro_grid * ceil(($bottom + $height) / $macro_grid)}]
     switch $lane {
         0 { set location [list $west $bottom]; set orientation R0 }
-        1 { set location [list $west [expr {$bottom + $height}]]; set orientation R0 }
-        2 { set location [list [expr {$west + $width}] [expr {$bottom + $height}]]; set orientation MY }
+        1 { set location [list $west $upper]; set orientation R0 }
+        2 { set location [list [expr {$west + $width}] $upper]; set orientation MY }
         3 { set location [list [expr {$west + $width}] $bottom]; set orientation MY }
     }
     place_macro -macro_name [$inst getName] -location $location -orientation $orientation -exact

@@ -11,7 +11,7 @@ finish_env = $(route_env) FLOW_HOME=$(FLOW_HOME) GDS_FILES='$($(LEVEL)_GDS_FILES
 
 # Clock tree and repair
 $(BUILD_DIR)/%/cts.stamp: $(BUILD_DIR)/%/3_place.odb FORCE
-	$(call content_stamp,$< flow/load.tcl flow/netlist.tcl flow/cts.tcl flow/$*_pdn.tcl $($*_SDC_FILES),$(route_env) $(PNR_VERSION))
+	$(call content_stamp,$< flow/load.tcl flow/netlist.tcl flow/cts.tcl $($*_SDC_FILES),$(route_env) $(PNR_VERSION))
 $(BUILD_DIR)/%/4_cts.odb: $(BUILD_DIR)/%/cts.stamp
 	@echo "clock tree of $*"
 	@env $(route_env) $(call run_pnr,flow/cts.tcl,4_cts)

@@ -1,14 +1,16 @@
 # Partition: utilization, SRAM column, keep-outs and PHY pin order
 
 # Utilization
-# The floorplan sizes the core so that the synthesized cells and the SRAMs
-# fill 52% of it, and records their area. Taps, scan and repair come on top
-# and are only reported.
+# The floorplan sizes the core so that the synthesized cells, grown for scan,
+# taps, repair and the tree, fill 52% of the core that the SRAM column leaves,
+# and records both areas. The placed and routed figure is the project's own
+# utilization check.
 set area_report [open $results/2_floorplan.area.txt]
-set floorplan_area [lindex [gets $area_report] 1]
+set planned_area [lindex [gets $area_report] 1]
+set free_area [lindex [gets $area_report] 1]
 close $area_report
-set utilization [expr {100.0 * $floorplan_area / $core_area}]
-verdict utilization [expr {abs($utilization - 52.0) <= 0.5}] [format "%.2f%% of the core at the floorplan, against 52%%" $utilization]
+set utilization [expr {100.0 * $planned_area / $free_area}]
+verdict utilization [expr {abs($utilization - 52.0) <= 0.5}] [format "%.2f%% planned at the floorplan, against 52%%" $utilization]
 set placed_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
