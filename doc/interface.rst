@@ -833,8 +833,8 @@ buffered dwords that the encoder took from the transmit queue before cycle
 stands ahead of a new word in the lane, and the set point of 8 entries holds
 the whole transmit path at 8 dwords. The loop reads four flags of the fill,
 each computed from ``fill`` of the cycle before: ``ABOVE`` (``fill`` > 8),
-``HIGH`` (``fill`` > 11), ``BELOW`` (``fill`` < 8) and ``NEAR_EMPTY``
-(``fill`` <= 2). They reset to 0, 0, 1 and 1.
+``HIGH`` (``fill`` > 9), ``BELOW`` (``fill`` < 8, and ``fill`` < 6 at
+22.5 Gbaud) and ``NEAR_EMPTY`` (``fill`` <= 2). They reset to 0, 0, 1 and 1.
 
 Head window
 ~~~~~~~~~~~
@@ -905,10 +905,12 @@ packet still owed.
 #. Otherwise pass ``h0``.
 
 Packets move the fill in steps of four, so at 22.5 Gbaud the fill is held
-between 8 and 11: an inserted packet starts below 8 and a deletion needs more
-than 11. An empty window at a packet boundary waits for the SRAM instead of
-inserting, because with the fill at or above the set point the words are
-already on their way.
+in a band of four around the set point, from 6 to 9: an inserted packet starts
+below 6 and a deletion needs more than 9. A band from 8 to 11 would keep the
+fill above the set point, and a dword behind a forced insertion would then
+wait about 38 cycles, more than the latency limit of 36. An empty window at a
+packet boundary waits for the SRAM instead of inserting, because with the
+fill at 6 or more the words are already on their way.
 
 The rev B rule is the ECO; rev A has it off.
 

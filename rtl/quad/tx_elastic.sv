@@ -438,9 +438,10 @@ module tx_elastic
       end else begin
         fill <= fill_stay;
       end
+      // Packets of four keep the fill from 6 to 9 at 22.5 Gbaud.
       above <= fill > 7'(EB_SET_POINT);
-      high <= fill > 7'd11;
-      below <= fill < 7'(EB_SET_POINT);
+      high <= fill > 7'(EB_PACKET_HIGH);
+      below <= packet ? (fill < 7'(EB_PACKET_LOW)) : (fill < 7'(EB_SET_POINT));
       if (max_fill_clear) begin
         max_fill <= 7'd0;
       end else if (fill > max_fill) begin
