@@ -24,13 +24,17 @@ the model file, sets the switches at its top with ``sed``, translates it with
 rumur, compiles it with ``cc -O2 -mcx16`` and runs it on four threads, with a
 limit of five minutes. Everything goes to ``build/model/RUN``, with the log
 (``log.txt``) holding any counterexample in full. The target prints one line a
-run and keeps the table in ``build/model/summary.txt``.
+run and keeps the table in ``build/model/summary.txt``. A run stops before
+rumur when one of its switches or edits matches nothing in the model, because
+it would otherwise run the unchanged model and could pass for the wrong
+reason.
 
 A run expects either a pass, or the exact error that it is there to show. The
 runs of the second kind are the counterexamples below and one seeded fault
 for every check, so each check has been seen to fail. The state count of a
 failing run varies a little from one run to the next, because the threads
-race to the first error.
+race to the first error. ``bad_full`` runs on one thread, because two of its
+checks can fire and the race would otherwise pick either.
 
 The message model
 -----------------
@@ -77,8 +81,9 @@ sequence number and the far end's own state.
      - counters modulo twice the depth, SRAM address modulo the depth
    * - SRAM
      - one word an address, left undefined once it has been read
-   * - ``fill``, ``ABOVE``, ``BELOW``, ``NEAR_EMPTY``
-     - ``fill`` exact, the flags from ``fill`` of the cycle before
+   * - ``fill``, ``ABOVE``, ``HIGH``, ``BELOW``, ``NEAR_EMPTY``
+     - ``fill`` exact but without the transmit queue, the flags from ``fill``
+       of the cycle before
    * - ``pend`` and the read data
      - a read in cycle *c* returns its word in *c* + 1
    * - window, ``win_count``
@@ -150,8 +155,12 @@ Sizes
      - 9, 10, 12
    * - set point
      - 8
-     - 2, 2, 4
-     - 4
+     - 2, 2, 6
+     - 4, 4, 6
+   * - band at 22.5 Gbaud
+     - 6 to 9
+     - 4 to 7
+     - 4 to 7
    * - ``NEAR_EMPTY``
      - fill <= 2
      - 0, 0, 2
@@ -207,10 +216,33 @@ word, the read in flight and at least one word in the window, and a stale
 ``BELOW`` adds one more. With a set point of 2 the fill that keeps the window
 supplied at full rate would already count as ``ABOVE``.
 
+At 22.5 Gbaud the specification holds the fill in a band of four, from 6 to
+9. The lane inserts a packet below the band (``BELOW``) and deletes one above
+it (``HIGH``). A deletion takes out four dwords, so from above the band it
+lands inside, and no inserted packet follows to undo it. The models keep the
+band's place around the set point, from the set point less 2 to the set
+point plus 1. With the set point of 4 that band would start at 2, and two
+things then happen that full size never sees:
+
+* Every packet start outside ``BELOW`` is passed, so the lower edge must hold
+  a whole packet. At full size 6 does. At 2 the lane starts a packet with two
+  dwords in the buffer and a late far end leaves a slot of it empty
+  (``msg_pkt_set_point_4``, and the queue runs empty in
+  ``pipe_pkt_set_point_4``).
+* ``BELOW`` would lie inside ``NEAR_EMPTY`` (fill <= 2), so rev B could never
+  defer an insertion that ``BELOW`` asks for. At full size it defers at a fill
+  of 3 to 5.
+
+So at 22.5 Gbaud both models take a set point of 6, the least that puts the
+lower edge at one packet and still leaves a fill of 3 between ``NEAR_EMPTY``
+and the band. The depths did not have to grow. The runs of finding 1 model
+the rules as first written, without a band and without the fix, and keep the
+set point of 4.
+
 The depths are the smallest at which the runs with the minimum density and a
 faster far end do not overflow. One entry less overflows. In the message
-model the fill stays within the set point plus 4 (SAS), 5 (SATA) and 7
-(22.5 Gbaud), and in the pipeline model plus 5, 6 and 8. The excess comes
+model the fill stays within the set point plus 4 (SAS), 5 (SATA) and 5
+(22.5 Gbaud), and in the pipeline model plus 5, 6 and 6. The excess comes
 from the jitter, the offset, the queue, the stale flags and, at 22.5 Gbaud,
 the four-dword steps. None of these grows with the depth, so at full size the
 bound is a small fraction of the 64 entries.
@@ -223,7 +255,9 @@ deletion empties a full window.
 Results
 -------
 
-``make model`` took 19 minutes on four threads. Times are wall-clock seconds.
+``make model`` took 11 minutes on four threads. Times are wall-clock seconds.
+Every ``msg_pkt`` run and every 22.5 Gbaud pipeline run with the fix uses the
+specification's band, scaled to 4 to 7.
 
 .. list-table::
    :header-rows: 1
@@ -248,21 +282,21 @@ Results
      - SAS rev B, any supply, slower
      - pass
      - 87,447
-     - 1
+     - 0
    * - ``msg_sas_due``
      - SAS rev B, any supply, hold, forced insertions and deferrals reached
      - pass
      - 229,167
-     - 2
+     - 1
    * - ``msg_sas_sparse``
      - SAS, any supply, faster
      - overflow, expected
-     - 15,075
+     - 13,310
      - 0
    * - ``msg_sas_late_due``
      - SAS, dense, faster, ``DUE`` margin 5
      - forced insertion, expected
-     - 821
+     - 1,441
      - 0
    * - ``msg_sata``
      - SATA, dense, faster
@@ -273,162 +307,261 @@ Results
      - SATA, any supply, slower
      - pass
      - 58,313
-     - 0
+     - 1
    * - ``msg_sata_due``
      - SATA, any supply, hold, forced insertions reached
      - pass
      - 43,851
-     - 1
+     - 0
    * - ``msg_sata_sparse``
      - SATA, any supply, faster
      - overflow, expected
-     - 31,532
+     - 14,206
      - 0
    * - ``msg_pkt``
      - 22.5 Gbaud, dense, faster
      - pass
-     - 26,403
-     - 0
+     - 26,345
+     - 1
    * - ``msg_pkt_revb``
      - 22.5 Gbaud rev B, dense, faster
      - pass
-     - 49,059
-     - 1
+     - 48,828
+     - 0
    * - ``msg_pkt_slow``
      - 22.5 Gbaud rev B, any supply, slower
      - packet runs dry, finding 2
-     - 9,309
+     - 1,101
      - 0
    * - ``msg_pkt_slow_near3``
      - as above, ``NEAR_EMPTY`` at fill <= 3
      - pass
-     - 297,135
+     - 299,469
      - 1
    * - ``msg_pkt_due``
      - 22.5 Gbaud rev B, any supply, hold, both covers reached
      - pass
-     - 104,129
+     - 103,471
      - 1
    * - ``msg_pkt_sparse``
      - 22.5 Gbaud, any supply, faster
      - overflow, expected
-     - 18,670
+     - 23,059
+     - 0
+   * - ``msg_pkt_set_point_4``
+     - 22.5 Gbaud, dense, faster, set point 4
+     - packet runs dry, expected
+     - 42
      - 0
    * - ``pipe_sas``
      - SAS, dense, faster
      - pass
      - 1,983,025
-     - 101
+     - 62
    * - ``pipe_sas_revb``
      - SAS rev B, dense, faster, one request in three cycles
      - pass
      - 1,362,630
-     - 77
+     - 44
    * - ``pipe_sas_slow``
      - SAS rev B, no supply, slower
      - pass
      - 1,527,544
-     - 67
+     - 39
    * - ``pipe_sas_due``
      - SAS rev B, no supply, hold, both covers reached
      - pass
      - 1,760,946
-     - 83
+     - 49
    * - ``pipe_sas_underrun``
      - SAS, dense, one request in three cycles, underrun checked
      - pass
      - 701,287
-     - 39
+     - 21
    * - ``pipe_sas_two_thirds``
      - SAS, dense, two requests in three cycles, underrun checked
      - underrun, finding 4
-     - 89,870
+     - 95,384
      - 0
    * - ``pipe_sas_full_rate``
      - SAS, dense, up to a request every cycle, underrun checked
      - underrun, finding 4
-     - 34,720
+     - 21,666
      - 0
    * - ``pipe_sata``
      - SATA, dense, faster, underrun checked
      - pass
      - 1,754,079
-     - 88
+     - 52
    * - ``pipe_sata_slow``
      - SATA, no supply, slower
      - pass
      - 165,064
-     - 6
+     - 3
    * - ``pipe_sata_due``
      - SATA, no supply, hold, forced insertions reached
      - pass
      - 41,145
-     - 2
-   * - ``pipe_pkt``
-     - 22.5 Gbaud as specified, dense, faster
-     - overflow, finding 1
-     - 154,927
      - 1
+   * - ``pipe_pkt``
+     - 22.5 Gbaud as first written, dense, faster
+     - overflow, finding 1
+     - 146,351
+     - 0
    * - ``pipe_pkt_window_only``
      - five-word window without the rule 3 change
      - overflow, finding 1
-     - 398,639
-     - 3
+     - 291,228
+     - 2
    * - ``pipe_pkt_rule_only``
      - the rule 3 change without the fifth window slot
      - overflow, finding 1
-     - 432,248
-     - 3
+     - 292,909
+     - 2
    * - ``pipe_pkt_fix``
-     - 22.5 Gbaud with the fix, ``rot`` modelled
+     - 22.5 Gbaud as specified, ``rot`` modelled
      - pass
-     - 1,642,270
-     - 72
+     - 1,301,448
+     - 35
    * - ``pipe_pkt_fix_revb``
      - with the fix, rev B, dense, faster
      - pass
-     - 769,231
-     - 33
+     - 583,307
+     - 15
    * - ``pipe_pkt_fix_slow``
      - with the fix, rev B, no supply, slower
      - pass
-     - 1,214,345
-     - 40
+     - 1,148,981
+     - 26
    * - ``pipe_pkt_fix_due``
      - with the fix, rev B, no supply, hold, both covers reached
      - pass
-     - 262,175
-     - 10
+     - 259,594
+     - 7
    * - ``pipe_pkt_fix_due_margin``
      - as ``pipe_pkt_fix_due`` with a ``DUE`` margin of 11
      - interval expires, expected
-     - 25,675
+     - 31,360
      - 0
    * - ``pipe_pkt_fix_empty``
      - the plan's variant of rule 3
      - pass
-     - 418,518
-     - 20
-   * - ``pipe_pkt_fix_above``
-     - the fix with ``ABOVE`` raised by 3
+     - 327,089
+     - 9
+   * - ``pipe_pkt_fix_old_band``
+     - with the fix, the earlier band of 8 to 11 scaled to 6 to 9, depth 14
      - pass
-     - 326,175
-     - 16
+     - 518,973
+     - 15
    * - ``pipe_pkt_fix_half_rate``
      - with the fix, one pull in two cycles, empty queue checked
      - pass
-     - 216,096
-     - 10
+     - 159,179
+     - 4
    * - ``pipe_pkt_fix_queue``
      - with the fix, two pulls in three cycles, empty queue checked
-     - queue empty, finding 5
-     - 187,074
-     - 2
+     - pass
+     - 326,175
+     - 9
+   * - ``pipe_pkt_set_point_4``
+     - with the fix, set point 4, two pulls in three cycles, empty queue checked
+     - queue empty, expected
+     - 158,738
+     - 1
    * - ``pipe_pkt_drop``
      - with the fix, any supply, words dropped as specified
      - framing lost, finding 3
-     - 480,935
+     - 462,517
+     - 3
+   * - ``bad_pop``
+     - window takes the read data ahead of the words that stay
+     - order error, expected
+     - 670
+     - 0
+   * - ``bad_read_address``
+     - read one address ahead
+     - data error, expected
+     - 73
+     - 0
+   * - ``bad_full``
+     - no full check, one thread
+     - read and write on one address, expected
+     - 403,217
+     - 9
+   * - ``bad_overwrite``
+     - no full check and no check of one address
+     - write over an unread word, expected
+     - 383,175
+     - 2
+   * - ``bad_due``
+     - no ``DUE``
+     - interval expires, expected
+     - 3,296
+     - 0
+   * - ``bad_pair``
+     - SATA deletion of one ALIGN
+     - lone ALIGN, expected
+     - 13,441
+     - 0
+   * - ``bad_packet``
+     - inserted packet of three
+     - framing lost, expected
+     - 237
+     - 0
+   * - ``bad_queue``
+     - decision ignores the room flag
+     - queue overflow, expected
+     - 617
+     - 0
+   * - ``bad_room``
+     - room flag at three
+     - room invariant, expected
+     - 73
+     - 0
+   * - ``bad_window``
+     - read ignores ``pend``
+     - window overflow, expected
+     - 4,668
+     - 0
+   * - ``bad_fill``
+     - pair deletion counted as one
+     - fill invariant, expected
+     - 5,379
+     - 0
+   * - ``bad_del_ok``
+     - ``DEL_OK`` always true
+     - forced insertion, expected
+     - 490,145
+     - 2
+   * - ``bad_rev_b``
+     - rev B forgets ``tpos`` 3
+     - insertion inside a triple, expected
+     - 2,625
+     - 0
+   * - ``bad_stuck``
+     - decision stops on a full buffer
+     - liveness, expected
+     - 1,964,988
+     - 133
+   * - ``bad_source``
+     - far end cannot write into an empty buffer
+     - deadlock, expected
      - 5
+     - 0
+
+With the band, every passing 22.5 Gbaud run keeps the order of the words and
+the packet framing, and none loses a word with the minimum density and a
+faster far end (``msg_pkt``, ``msg_pkt_revb``, ``pipe_pkt_fix``,
+``pipe_pkt_fix_revb``). The fill stays within 4 entries above the band in
+the message model and 5 in the pipeline model, at the depths of 11 and 12
+that served before, so the bound moves down with the band. Rumur finds no
+deadlock, and the liveness property holds in every passing run. Where the
+runs check the queue, it never runs empty at one pull in two cycles or two in
+three (finding 5). The interval holds with rev B and no supply
+(``pipe_pkt_fix_due``). We also ran the ``DUE`` margin again with the band:
+12 still passes with rev B and 11 fails, 4 passes without rev B and 3 fails.
+Finding 2 stands, because at full size ``BELOW`` now holds up to a fill of 5
+and rev B still defers at a fill of 3 (``msg_pkt_slow``).
 
 Every check was seen to fail once on a seeded fault: a window that takes the
 read data ahead of the words that stay (order), a read one address ahead
@@ -440,7 +573,7 @@ that ignores ``pend`` (window), a fill that counts a pair deletion as one
 (fill invariant), ``DEL_OK`` always true (forced insertion), a rev B rule that
 forgets ``tpos`` 3 (triple), a decision that stops on a full buffer (liveness)
 and a far end that cannot write into an empty buffer (deadlock). The longest,
-the liveness one, takes about 220 seconds.
+the liveness one, takes about 130 seconds.
 
 Findings
 --------
@@ -489,12 +622,17 @@ runs. At 22.5 Gbaud:
 
 The plan's alternative for rule 3, an insertion on an empty window only when
 no word is on its way (``wr_cnt`` = ``fetch_cnt`` and no ``pend``), passes the
-dense run (``pipe_pkt_fix_empty``), and so does ``ABOVE`` raised by three at
-22.5 Gbaud (``pipe_pkt_fix_above``). Without that last change the fill still
-rests up to four dwords above the set point under a faster far end, because a
-deletion from a fill of 9 to 11 ends below 8 and ``BELOW`` inserts a packet.
-The bound holds either way, but a latency run with a positive offset sees up
-to four dwords (about 7 cycles) more dwell than at the set point.
+dense run (``pipe_pkt_fix_empty``).
+
+The fix alone still lets the fill rest up to four dwords above the set point
+under a faster far end, because a deletion from a fill of 9 to 11 ends below
+8 and ``BELOW`` inserts a packet. The specification took the fix together
+with a band of four at 22.5 Gbaud, first from 8 to 11 and now from 6 to 9,
+since a dword behind a forced insertion at the top of the first band waits
+longer than the latency limit. The runs with the fix use the band from 6 to 9
+(section "Sizes"). ``pipe_pkt_fix_old_band`` shows that the band from 8 to
+11 holds the fill as well, two entries higher. The models do not measure
+latency.
 
 2. Rev B at 22.5 Gbaud can start a packet it cannot finish
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -525,8 +663,8 @@ needs the whole packet in the buffer. ``msg_pkt_slow_near3`` passes with it.
 The write side drops a single dword when the buffer is full. At 22.5 Gbaud
 this shifts every later dword against the packet phase, so every later packet
 gets the wrong header and a mix of two packets. ``pipe_pkt_drop`` reaches it
-with a far end below the density: the dword delivered at phase 0 in cycle 100
-is not the first one of its packet. It happens only outside the documented
+with a far end below the density: a dword delivered at phase 0 is not the
+first one of its packet. It happens only outside the documented
 limit, but the specification should say what follows. Proposed fix: at
 22.5 Gbaud a full buffer drops the dword and every following dword up to the
 next packet start, each with ``TX_OVERFLOW``. This fix is not model-checked.
@@ -560,17 +698,20 @@ but the testbench's workload at one dword a cycle will see ``TX_UNDERRUN`` and
 ALIGN(0) whenever the fill sits above the set point and a deletable dword
 arrives. In SATA mode such an ALIGN(0) is a lone ALIGN.
 
-5. At 22.5 Gbaud the queue can run empty after a deletion
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+5. Without the band the queue can run empty after a deletion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the fix, a deletion is followed by up to two decisions that deliver
-nothing while the window refills. At two pulls in three cycles the packer can
-then find the queue empty (``pipe_pkt_fix_queue``, cycle 77). At one pull in
-two cycles it never does (``pipe_pkt_fix_half_rate``). The line needs 0.545
-dwords a cycle, between the two, and the packer's bit buffer is not in the
-model. In the scaled model the deletion takes the fill from 5 to 1, which is
-harsher than from 9 to 5, so this is a case for the testbench rather than a
-fault.
+A deletion at 22.5 Gbaud is followed by up to two decisions that deliver
+nothing while the window refills. With the fix but no band the scaled
+deletion took the fill from 5 to 1, and at two pulls in three cycles the
+packer then found the queue empty (cycle 77 of ``pipe_pkt_fix_queue`` in its
+first form). With the band a deletion leaves at least 4 (6 at full size), and
+the queue no longer runs empty at two pulls in three cycles
+(``pipe_pkt_fix_queue``) nor at one in two (``pipe_pkt_fix_half_rate``). The
+line needs 0.545 dwords a cycle, between the two. A band whose lower edge is
+below one packet brings the fault back (``pipe_pkt_set_point_4``). The
+packer's bit buffer is not in the model, so the case stays with the
+testbench.
 
 6. Below the density the buffer overflows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -623,6 +764,10 @@ What the models leave out
 * Triple primitives in SATA mode and broken triples.
 * Jitter beyond one word (pipeline) or two (messages), and request rates
   above two in three cycles except in the runs that name them.
+* The transmit queue in ``fill``. The specification's ``fill`` also counts
+  the buffered dwords waiting in the queue, up to three (two at 22.5 Gbaud),
+  while the models' fill ends at the window, so their flags see that many
+  dwords less.
 * Latency.
 
 Cases for the testbench
@@ -668,7 +813,7 @@ specification as it is today and change with it.
        row
      - ``TX_UNDERRUN`` once the queue is drained
    * - queue after a packet deletion
-     - 22.5 Gbaud with the fix, a deletable packet at the head at fill 9
+     - 22.5 Gbaud, a deletable packet at the head at fill 10
      - no ``TX_UNDERRUN`` from the packer
    * - sparse far end
      - each mode, far end fast, deletable words below the density

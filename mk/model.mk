@@ -94,6 +94,13 @@ msg_pkt_sparse_model := eb_messages
 msg_pkt_sparse_set := MODE=2 SUPPLY=1 OFFSET=1
 msg_pkt_sparse_expect := buffer overflow, word dropped
 
+# The band's lower edge below a packet passes a packet start that the buffer
+# cannot finish, which the full-size band never does
+model_runs += msg_pkt_set_point_4
+msg_pkt_set_point_4_model := eb_messages
+msg_pkt_set_point_4_set := MODE=2 SUPPLY=2 OFFSET=1 SET_POINT=4
+msg_pkt_set_point_4_expect := output slot inside a packet found no word
+
 # Pipeline model, at most two requests in three cycles unless set
 model_runs += pipe_sas
 pipe_sas_model := eb_pipeline
@@ -193,11 +200,10 @@ pipe_pkt_fix_empty_set := MODE=2 PACKET_FIX=true SUPPLY=2 OFFSET=1
 pipe_pkt_fix_empty_edit := -e 's@    if PACKET_FIX & !below & !due() then@    if PACKET_FIX \& (wr_cnt != fetch_cnt | pend) then@'
 pipe_pkt_fix_empty_expect := pass
 
-model_runs += pipe_pkt_fix_above
-pipe_pkt_fix_above_model := eb_pipeline
-pipe_pkt_fix_above_set := MODE=2 PACKET_FIX=true SUPPLY=2 OFFSET=1
-pipe_pkt_fix_above_edit := -e 's@    above := fill > SET_POINT;@    above := fill > SET_POINT + 3;@'
-pipe_pkt_fix_above_expect := pass
+model_runs += pipe_pkt_fix_old_band
+pipe_pkt_fix_old_band_model := eb_pipeline
+pipe_pkt_fix_old_band_set := MODE=2 PACKET_FIX=true SUPPLY=2 OFFSET=1 PACKET_LOW=6 PACKET_HIGH=9 DEPTH=14
+pipe_pkt_fix_old_band_expect := pass
 
 model_runs += pipe_pkt_fix_half_rate
 pipe_pkt_fix_half_rate_model := eb_pipeline
@@ -207,7 +213,12 @@ pipe_pkt_fix_half_rate_expect := pass
 model_runs += pipe_pkt_fix_queue
 pipe_pkt_fix_queue_model := eb_pipeline
 pipe_pkt_fix_queue_set := MODE=2 PACKET_FIX=true SUPPLY=2 OFFSET=1 CHECK_UNDERRUN=true
-pipe_pkt_fix_queue_expect := request found the transmit queue empty
+pipe_pkt_fix_queue_expect := pass
+
+model_runs += pipe_pkt_set_point_4
+pipe_pkt_set_point_4_model := eb_pipeline
+pipe_pkt_set_point_4_set := MODE=2 PACKET_FIX=true SUPPLY=2 OFFSET=1 CHECK_UNDERRUN=true SET_POINT=4
+pipe_pkt_set_point_4_expect := request found the transmit queue empty
 
 model_runs += pipe_pkt_drop
 pipe_pkt_drop_model := eb_pipeline
@@ -228,8 +239,11 @@ bad_read_address_set := MODE=0 SUPPLY=2 OFFSET=1
 bad_read_address_edit := -e 's@read_address := fetch_cnt % DEPTH;@read_address := (fetch_cnt + 1) % DEPTH;@'
 bad_read_address_expect := read of an address never written
 
+# Two checks can fire here, and with several threads the race decides which
+# comes first, so this run takes one thread
 model_runs += bad_full
 bad_full_model := eb_pipeline
+bad_full_threads := 1
 bad_full_set := MODE=2 SUPPLY=2 OFFSET=1
 bad_full_edit := -e 's@assert fill < DEPTH "buffer overflow, word dropped";@@' -e 's@^  fill: 0..DEPTH;@  fill: 0..COUNT;@'
 bad_full_expect := read and write on one address
@@ -311,8 +325,19 @@ model_switches = $(foreach s,$(1),-e 's@^  $(firstword $(subst =, ,$(s))): .*;$$
 
 $(MODEL_BUILD)/%/result: $(MODEL_DIR)/eb_messages.m $(MODEL_DIR)/eb_pipeline.m mk/model.mk
 	@mkdir -p $(@D)
-	@sed $(call model_switches,$($*_set)) $($*_edit) $(MODEL_DIR)/$($*_model).m > $(@D)/$*.m
-	@rumur --quiet --colour off --threads $(MODEL_THREADS) --output $(@D)/$*.c $(@D)/$*.m
+	@sed $(call model_switches,$($*_set)) $(MODEL_DIR)/$($*_model).m > $(@D)/plain.m
+	@sed -e '' $($*_edit) $(@D)/plain.m > $(@D)/$*.m
+# A switch or an edit that matches nothing would leave the run on the
+# unchanged model, so the run stops instead
+	@for switch in $($*_set); do \
+	  grep -qxF "  $${switch%%=*}: $${switch#*=};" $(@D)/plain.m || { echo "$*: switch $$switch matches no constant" >&2; exit 1; }; \
+	done
+	@set -- $($*_edit); \
+	while [ $$# -gt 1 ]; do \
+	  sed -e "$$2" $(@D)/plain.m | cmp -s - $(@D)/plain.m && { echo "$*: edit $$2 matches nothing" >&2; exit 1; }; \
+	  shift 2; \
+	done
+	@rumur --quiet --colour off --threads $(or $($*_threads),$(MODEL_THREADS)) --output $(@D)/$*.c $(@D)/$*.m
 	@cc -O2 -mcx16 -o $(@D)/$* $(@D)/$*.c -lpthread
 	@start=$$(date +%s); \
 	timeout $(MODEL_TIMEOUT) $(@D)/$* > $(@D)/log.txt 2>&1; \

@@ -39,7 +39,8 @@ package rtmr_tx_model_pkg;
 
   localparam int DEPTH = 64;
   localparam int SET_POINT = 8;
-  localparam int HIGH_POINT = 11;
+  localparam int PACKET_LOW = 6;
+  localparam int PACKET_HIGH = 9;
   localparam int WINDOW = 5;
   localparam int PACKER_BITS = 256;
 
@@ -104,6 +105,7 @@ package rtmr_tx_model_pkg;
     int worst_latency;
     int latency_samples;
     bit trace_latency;
+    int forced_inserts;
 
     function new();
       enabled = 0;
@@ -313,6 +315,7 @@ package rtmr_tx_model_pkg;
               pops = 1;
             end
           end else if ((below || (due && (win_count == 0 || !h0.skew))) && !hold_for_triple) begin
+            if (!below) forced_inserts++;
             deliver = 1;
             item = inserted(rot);
             ins_anum = rot;
@@ -403,8 +406,8 @@ package rtmr_tx_model_pkg;
       // here and when the encoder takes a buffered dword below.
       fill_now = fill;
       above = fill_now > SET_POINT;
-      high = fill_now > HIGH_POINT;
-      below = fill_now < SET_POINT;
+      high = fill_now > PACKET_HIGH;
+      below = fill_now < ((rate == 3'd4) ? PACKET_LOW : SET_POINT);
       near_empty = fill_now <= 2;
       fill = fill_now + int'(write) - (deliver ? 0 : pops);
 
@@ -537,6 +540,9 @@ package rtmr_tx_model_pkg;
       end
       if (other.worst_latency > worst_latency) begin
         worst_latency = other.worst_latency;
+      end
+      if (other.forced_inserts < forced_inserts) begin
+        forced_inserts = other.forced_inserts;
       end
     endfunction
 

@@ -21,7 +21,10 @@ const
   DENSITY: SUPPLY = DENSE;
 
   DEPTH: (MODE = PKT) ? 11 : ((MODE = SATA) ? 7 : 6);
-  SET_POINT: (MODE = PKT) ? 4 : 2;
+  -- At 22.5 Gbaud the band's lower edge must hold one packet, as at full size
+  SET_POINT: (MODE = PKT) ? 6 : 2;
+  PACKET_LOW: SET_POINT - 2;
+  PACKET_HIGH: SET_POINT + 1;
   NEAR: (MODE = PKT) ? 2 : 0;
   WINDOW: 4;
   LIMIT: (MODE = SAS) ? 10 : ((MODE = SATA) ? 16 : 64);
@@ -75,7 +78,8 @@ var
 
 -- Flags, exact at this level
 function above(): boolean; begin return count > SET_POINT; end;
-function below(): boolean; begin return count < SET_POINT; end;
+function high(): boolean; begin return count > PACKET_HIGH; end;
+function below(): boolean; begin return count < ((MODE = PKT) ? PACKET_LOW : SET_POINT); end;
 function near_empty(): boolean; begin return count <= NEAR; end;
 function due(): boolean; begin return since >= LIMIT - DUE_MARGIN; end;
 function expire(): boolean; begin return since >= LIMIT - 1; end;
@@ -148,7 +152,7 @@ begin
     end;
     return DO_INSERT;
   end;
-  if above() & count >= WINDOW & buffer[0].pstart & del_ok() then
+  if high() & count >= WINDOW & buffer[0].pstart & del_ok() then
     if all_skew(WINDOW) then
       return DO_DELETE;
     end;

@@ -26,7 +26,10 @@ const
   DENSITY: SUPPLY = DENSE;
 
   DEPTH: (MODE = PKT) ? 12 : ((MODE = SATA) ? 10 : 9);
-  SET_POINT: 4;
+  -- At 22.5 Gbaud the band's lower edge must hold one packet, as at full size
+  SET_POINT: (MODE = PKT & PACKET_FIX) ? 6 : 4;
+  PACKET_LOW: PACKET_FIX ? SET_POINT - 2 : SET_POINT;
+  PACKET_HIGH: PACKET_FIX ? SET_POINT + 1 : SET_POINT;
   NEAR: (MODE = PKT) ? 2 : 1;
   WINDOW: 4;
   CAPACITY: (MODE = PKT & PACKET_FIX) ? 5 : 4;
@@ -64,6 +67,7 @@ var
   wr_cnt: Count;
   fill: 0..DEPTH;
   above: boolean;
+  high: boolean;
   below: boolean;
   near_empty: boolean;
 
@@ -177,7 +181,7 @@ begin
     end;
     return DO_INSERT;
   end;
-  if above & win_count >= WINDOW & window[0].pstart & del_ok() then
+  if high & win_count >= WINDOW & window[0].pstart & del_ok() then
     if all_skew(WINDOW) then
       return DO_DELETE;
     end;
@@ -338,6 +342,7 @@ begin
   wr_cnt := 0;
   fill := 0;
   above := false;
+  high := false;
   below := true;
   near_empty := true;
 
@@ -528,8 +533,13 @@ ruleset ready: boolean; send: boolean; kind: Kind; offset: boolean do
     end;
 
     -- fill flags from this cycle's fill, used in the next
-    above := fill > SET_POINT;
-    below := fill < SET_POINT;
+    if MODE = PKT then
+      high := fill > PACKET_HIGH;
+      below := fill < PACKET_LOW;
+    else
+      above := fill > SET_POINT;
+      below := fill < SET_POINT;
+    end;
     near_empty := fill <= NEAR;
     fill := fill + (written ? 1 : 0) - pops;
 
