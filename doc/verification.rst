@@ -69,7 +69,7 @@ disparity from the locking K28.5, counts code and disparity errors and drops
 lock at four. At 128b/150b it tests candidate headers, locks after eight
 valid ones and sends the four dwords of every packet from then on. Each
 dword is put on the crossbar in the cycle that "Receive latency" gives:
-*t* + 4 at 8b/10b, and max(*t_k* + 5, *e_(k-1)* + 1) at 128b/150b. The model
+*t* + 4 at 8b/10b, and max(*t_k* + 4, *e_(k-1)* + 1) at 128b/150b. The model
 carries, with every dword, the cycle in which its last bit arrived.
 
 Crossbar. A word on a lane's ``xbar_rx_word`` in cycle *x* reaches the
@@ -78,14 +78,20 @@ the plan has it. ``XBAR_SEL`` maps a transmit lane to
 ``(4 * (i / 4) + s) mod 16``, with no source when the enable bit is 0 or
 ``s`` is not below ``XBAR_REACH``. The bench reads ``XBAR_REACH`` at the start
 of every run (it must lie between 8 and 16) and works with the build's value,
-so the parameter is never overridden.
+so the parameter is never overridden. The design is built with reach 8, so
+a select of 8 or more leaves the transmit lane without a source.
 
 Transmit lane. This is the specification's "Transmit lane" section written
-out: input register, class bits, the 64-entry buffer, the fill flags from the
-fill of the cycle before, the prefetch window, the decision rules for SAS,
-SATA and 22.5 Gbaud, the queue of four, the 8b/10b encoder with its running
-disparity and the 128b/150b packer. The rev B rule of the ECO is in the
-model and is turned on with ``+eco=1``. Rev A never runs with it.
+out: input register, class bits, the 64-entry buffer, the four fill flags
+from the fill of the cycle before, the five-word prefetch window, the
+decision rules for SAS, SATA and 22.5 Gbaud, the queue of four, the 8b/10b
+encoder with its running disparity and the 128b/150b packer. The fill counts
+the SRAM, the window and the queue. It drops on a deletion and when the
+encoder or packer takes a dword that came from the buffer, never on an
+inserted ALIGN. The model keeps its own copy of the rate and resets the whole
+lane when the two differ, as "Speed negotiation tracking" asks. The rev B rule
+of the ECO is in the model and is turned on with ``+eco=1``. Rev A never runs
+with it.
 
 Training. OOB bursts and gaps are classed as in "OOB detection", and the
 states move as in "Speed negotiation tracking". Because the specification
@@ -109,7 +115,11 @@ A register write crosses from ``cfg_clk`` to ``core_clk``, so the bench knows
 only that it took effect between the cycle the packet was accepted and a few
 cycles after the answer. For a write that changes what a transmit lane does
 (an enable, a select, a rate), the model keeps one hypothesis for each cycle
-in which the change may have happened. Every cycle, each hypothesis must
+in which the change may have happened. An enable or a disable is applied in
+cycle *n* + 3 of "Lane enable" (*n* being the unknown cycle in which the
+partition sees the write), which gives exactly the stated answers: a request
+made in *n* + 1 is answered after a disable, and the first request answered
+after an enable is the one made in *n* + 3. Every cycle, each hypothesis must
 agree with what the lane presents, or it is dropped, and hypotheses that
 reach the same state are merged. A select changed under traffic therefore
 still checks every word to the cycle. When no hypothesis is left, the lane
@@ -148,16 +158,27 @@ Where the specification leaves a choice, the model takes the reading below.
    * - transmit ``phase``
      - It counts every delivered dword at every rate, and the packer frames
        each dword by the phase it was delivered at.
+   * - rate change of the transmit half
+     - The transmit input register is reset with the rest, so a crossbar word
+       that arrives in cycle *c* is lost, and no transmit event is raised in
+       *c*, since its requests are not answered.
+   * - rev B exception on an empty window
+     - At 22.5 Gbaud it applies only when the window holds ``h0``, because
+       there is no dword to pass instead.
+   * - SATA ALIGN pairs
+     - An answer given from an empty queue is a lone ALIGN(0) by the
+       specification. The pair check of the ``rotation`` run leaves such
+       answers out.
    * - trace timestamp
-     - Only its consistency between entries is checked, since the origin of
-       the free-running count is not given.
+     - Only its consistency between entries is checked. The origin (0 in the
+       third cycle after ``core_rst_n`` rises) is not checked yet.
    * - answer words
      - An offered answer word stays on ``cfg_out_*`` until it is taken.
 
 Runs
 ----
 
-Each run is a ``+test=NAME`` entry. All together they take about 15 seconds
+Each run is a ``+test=NAME`` entry. All together they take about 20 seconds
 in Verilator. The review findings are those of the design review (R1 to R13)
 and of its second round.
 
@@ -185,7 +206,7 @@ and of its second round.
        inserted and deleted, 22.5 Gbaud lanes, and triple sequences. An
        independent monitor decodes the transmitted stream and checks the
        distance between clock skew primitives and that SATA ALIGNs come in
-       pairs.
+       pairs, underrun answers aside.
      - R8
    * - offsets
      - Far ends 5,000 ppm slow and 200 ppm fast, with one deletable primitive
@@ -251,7 +272,7 @@ Every run also checks, in every cycle: ``phy_tx_data`` is zero when
 ``phy_tx_valid`` is 0, ``phy_tx_idle`` follows the selected lane's
 ``phy_rx_idle`` 8 cycles later or is 1 without a source, ``phy_rate`` matches
 the training state, ``cfg_in_ready`` and ``cfg_out_valid`` are 0 during
-``cfg_rst_n`` and one cycle after, and every answer has its header, status and
+``cfg_rst_n`` and two cycles after, and every answer has its header, status and
 words in order.
 
 Findings R6, R7 and R11 to R13 and the top-level IR drop with partition power
@@ -265,3 +286,31 @@ Not checked
 value in functional mode and are not compared. The status bits of the
 crossbar word are not visible at the ports, apart from idle through
 ``phy_tx_idle``.
+
+Unit benches
+------------
+
+Six smaller benches in ``tests/unit`` test one unit each from the
+specification: the receive lane (``rx_lane_tb``), the transmit lane
+(``tx_lane_tb``), the event counters (``counters_tb``), the training trace
+(``trace_tb``), the partition's register bus, lane enable and reset
+(``rtmr_quad_tb``) and the configuration path through the top
+(``cfg_path_tb``). ``make unit`` builds and runs all of them with assertions
+on, and ``make unit-NAME`` runs one. A bench passes when it ends normally with
+its own PASS line and prints no failure line. The six take about 70 seconds
+with 4 build threads, nearly all of it spent building. In ``rtmr_quad_tb`` a
+lane enabled with a forced rate other than 0 leaves reset at rate 0 in cycle
+*n* + 3 of "Lane enable" and shows the forced rate in *n* + 4, which is a
+change of rate, so the first request answered is the one made in *n* + 5.
+
+Coverage and mutants
+--------------------
+
+Sign-off measures line and branch coverage of the RTL over the twelve runs
+and plants mutants in it, at both levels. In the full sign-off runs at commit
+9716537 (runs S1 and S2) lines and branches were 100% at both levels, with
+three points left out by reason in the configurations (states that no input
+reaches). All mutants and 95% of the control mutants were caught; the one
+survivor inverts the gearbox's ``active`` flag as the condition of the good
+header count, which changes the count only while no lock is sought. CI runs
+coverage and mutants with the bench at both levels.

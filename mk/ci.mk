@@ -1,5 +1,5 @@
-# Function checks of CI: the lock, the design descriptions and the bench at
-# both levels, each sign-off run in a folder of its own
+# Function checks of CI: the lock, the design descriptions, the bench, coverage
+# and mutants at both levels, each sign-off run in a folder of its own
 
 .PHONY: ci-function ci-function-quad ci-function-core
 ci-function: ci-function-quad ci-function-core
@@ -8,4 +8,4 @@ ci-function-quad:
 ci-function-core:
 	signoff run signoff/rtmr_core.toml --only $(CI_FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/ci_rtmr_core
 
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants

@@ -57,3 +57,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops are swapped in after the floorplan and stitched into four chains after global placement; the RTL ties scan_out low."
+
+[[allow]]
+what = "unread_input"
+names = ["xbar_tx_word[36]", "xbar_tx_word[37]", "xbar_tx_word[76]", "xbar_tx_word[77]", "xbar_tx_word[116]", "xbar_tx_word[117]", "xbar_tx_word[156]", "xbar_tx_word[157]"]
+reason = "A transmit lane takes the dword, ctl, idle and packet start of its crossbar word; lock and code error describe the source lane's receiver and have no use on the transmit side."
+
+# Coverage
+# Each of these lines is out of reach by construction, so it is excluded
+# rather than left to lower the figures.
+[[coverage.exclude]]
+module = "rx_oob"
+text = ["default: begin"]
+reason = "The training state only ever takes the six codes WAIT_OOB to LINKED, so codes 6 to 15 are never entered."
+
+[[coverage.exclude]]
+module = "lane_regs"
+text = ["default: read_value = 32'd0;"]
+reason = "The top forwards only lane registers 0 to 5 and answers the rest with status 3, so no other index reaches the partition."
+
+[[coverage.exclude]]
+module = "tx_elastic"
+text = ["since <= (since == 12'd4095) ? since : since + 12'd1;"]
+reason = "DUE forces a clock skew primitive before since passes LIMIT, at most 2,048, so the saturation at 4,095 is never reached."

@@ -121,6 +121,11 @@ module rtmr_core_tb;
   bit lane_failed [LANES];
 
   longint cyc;
+
+  // Outputs are undefined until a reset has been asserted for this many
+  // cycles of its clock ("Resets" in the specification).
+  localparam int RESET_SETTLE = 8;
+  int cfg_cycles;
   emit_t rx_now [LANES];
   bit rx_now_valid [LANES];
   emit_t rx_prev [LANES];
@@ -334,6 +339,9 @@ module rtmr_core_tb;
       if (idle_expected(h, l, idle_value) && idle_value != idle_seen) begin
         match = 0;
       end
+      if (cyc < RESET_SETTLE) begin
+        match = 1;
+      end
       if (match) begin
         kept.push_back(h);
       end
@@ -421,7 +429,7 @@ module rtmr_core_tb;
   // phy_rate follows the training state
   function automatic void check_rate(int l, logic [2:0] seen);
     bit ok;
-    if (!rate_check[l]) begin
+    if (!rate_check[l] || cyc < RESET_SETTLE) begin
       return;
     end
     if (!trn[l].enabled) begin
@@ -465,6 +473,8 @@ module rtmr_core_tb;
     longint answer_cycle;
     logic [31:0] wdata;
     int change_id;
+    bit unchecked;
+    bit strict_status;
   endclass
 
   cfg_packet send_queue [$];
@@ -508,6 +518,11 @@ module rtmr_core_tb;
 
     // Ready and answers stay low through reset and one cycle after
     reset_recent = !cfg_rst_hist[0] || !cfg_rst_hist[1];
+    if (cfg_cycles < RESET_SETTLE) begin
+      ready_seen = 1'b0;
+      out_valid_seen = 1'b0;
+    end
+    cfg_cycles++;
     if (!cfg_rst_n) begin
       answer_queue.delete();
       answer_open = 0;
@@ -594,7 +609,7 @@ module rtmr_core_tb;
       if (word[31:28] != p.op || word[23:16] != p.tag || word[15:0] != p.addr) begin
         fail($sformatf("answer header %h for request op %h tag %h addr %h", word, p.op, p.tag, p.addr));
       end
-      if (p.status == 2 && p.status_mask[0] && reset_overlaps(p.accept_cycle, cyc)) begin
+      if (p.status == 2 && p.status_mask[0] && !p.strict_status && reset_overlaps(p.accept_cycle, cyc)) begin
         p.done = 1;
         if (!last) begin
           fail($sformatf("answer for %h with status 2 is not a single word", p.addr));
@@ -789,7 +804,7 @@ module rtmr_core_tb;
       e = int'(p.addr[3:0]);
       if (l == watch_lane && e == watch_event && event_based[l][e] && !reset_near) begin
         watch_range(lo - 800, hi, low, high);
-        counted = longint'(p.data - event_base[l][e]);
+        counted = longint'(32'(p.data - event_base[l][e]));
         if (counted < low - event_off_hi[l][e] || counted > high - event_off_lo[l][e]) begin
           fail($sformatf("EVENT lane %0d event %0d read %0d under traffic, expected %0d to %0d", l, e, counted, low - event_off_hi[l][e], high - event_off_lo[l][e]));
         end
@@ -899,7 +914,7 @@ module rtmr_core_tb;
   function automatic void expect_read(cfg_packet p);
     logic [31:0] value;
     logic [31:0] reset_value;
-    if (p.op == 4'h1 && p.answer_expected && addr_kind(p.addr) == 1) begin
+    if (p.op == 4'h1 && p.answer_expected && !p.unchecked && addr_kind(p.addr) == 1) begin
       if (static_value(p.addr, value, reset_value)) begin
         p.data_check = 1;
         p.expect_data = value;
@@ -1188,7 +1203,7 @@ module rtmr_core_tb;
           event_expected(l, e, low, high);
           low -= event_off_hi[l][e];
           high -= event_off_lo[l][e];
-          counted = longint'(value - event_base[l][e]);
+          counted = longint'(32'(value - event_base[l][e]));
           if (counted < low || counted > high) begin
             fail($sformatf("EVENT lane %0d event %0d counted %0d, expected %0d to %0d", l, e, counted, low, high));
           end
@@ -1230,12 +1245,20 @@ module rtmr_core_tb;
   endfunction
 
   task automatic core_reset(int cycles);
+    core_reset_begin();
+    repeat (cycles) @(posedge core_clk);
+    core_reset_end();
+  endtask
+
+  task automatic core_reset_begin();
     @(posedge core_clk);
     core_rst_drive = 1'b0;
     @(negedge core_clk);
     core_reset_lo.push_back(cyc);
     apply_core_reset(cyc, cyc + 8);
-    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic core_reset_end();
     core_rst_drive = 1'b1;
     @(negedge core_clk);
     core_reset_hi.push_back(cyc);
@@ -1525,12 +1548,14 @@ module rtmr_core_tb;
     monitor_on[l] = 1;
     monitor_rd[l] = 1'b0;
     monitor_since[l] = -1;
-    monitor_run[l] = 0;
+    monitor_run[l] = -1;
     monitor_longest[l] = 0;
   endfunction
 
   // An underrun answer is a lone ALIGN(0) by the specification, so it is
-  // left out of the SATA pair count
+  // left out of the SATA pair count. The count starts at the first other
+  // dword, because the receiver locks on the second ALIGN of the far end's
+  // first pair and sends that ALIGN alone.
   function automatic void monitor_word(int l, logic [39:0] data, bit underrun);
     logic [31:0] dword;
     logic [3:0] ctl;
@@ -1565,9 +1590,11 @@ module rtmr_core_tb;
     end
     if (lane_ctrl[l][0] && !underrun) begin
       if (align) begin
-        monitor_run[l]++;
+        if (monitor_run[l] >= 0) begin
+          monitor_run[l]++;
+        end
       end else begin
-        if (monitor_run[l] % 2 != 0) begin
+        if (monitor_run[l] > 0 && monitor_run[l] % 2 != 0) begin
           fail($sformatf("lane %0d sent a run of %0d SATA ALIGNs", l, monitor_run[l]));
         end
         monitor_run[l] = 0;
@@ -1685,16 +1712,31 @@ module rtmr_core_tb;
     wait_cycles(10);
     for (int l = 0; l < LANES; l++) begin
       if (sources[l]) begin
+        // The far end keeps the fill bound's density, an ALIGN packet in
+        // every 1,000 dwords, except for one gap of 2,200 dwords below, so
+        // that DUE forces one insertion in each measured lane once the fill
+        // has settled in its band.
         source[l].flush();
-        source[l].skew_every = 2400;
-        source[l].skew_next = 40 + 8 * l;
+        source[l].skew_every = 1000;
+        source[l].skew_next = 200 + 8 * l;
         source[l].other_prim_per_thousand = 30;
         source[l].set_rate(2250225, 4400000);
         source[l].running = 1;
       end
     end
-    wait_cycles(9000);
+    wait_cycles(2500);
+    for (int l = 0; l < LANES; l++) begin
+      if (sources[l]) begin
+        source[l].skew_next = 2200 + 8 * l;
+      end
+    end
+    wait_cycles(6500);
     stop_all();
+    for (int l = 0; l < LANES; l++) begin
+      if (measured[l] && hyps[l][0].model.forced_inserts == 0) begin
+        fail($sformatf("lane %0d saw no forced insertion", l));
+      end
+    end
     events_check(measured, 16'h3E01);
   endtask
 
@@ -1744,6 +1786,38 @@ module rtmr_core_tb;
     wait_cycles(5500);
     stop_all();
     events_check(16'hFFFF, 16'h0E11);
+
+    // every lane in SATA mode and then at 22.5 Gbaud, with a far end 1%
+    // fast and dense clock skew primitives, so that every lane deletes
+    // ALIGN pairs and whole packets
+    for (int half = 0; half < 2; half++) begin
+      for (int l = 0; l < LANES; l++) begin
+        monitor_on[l] = 0;
+      end
+      for (int l = 0; l < LANES; l++) begin
+        lane_stop(l);
+        select(l, (l + 1) % 4);
+        source[l].skew_every = (half == 0) ? 100 : 40;
+        source[l].triple_every = 0;
+      end
+      events_baseline(16'hFFFF, 16'h0E01);
+      if (half == 0) begin
+        start_lanes(16'hFFFF, 3'd2, 1'b1);
+      end else begin
+        start_lanes(16'hFFFF, 3'd4, 1'b0);
+      end
+      for (int l = 0; l < LANES; l++) begin
+        if (half == 0) begin
+          monitor_start(l);
+          run_lane(l, 1, 1, 2, 99, 100, 0);
+        end else begin
+          run_lane(l, 101, 200, 2, 1, 2, 0);
+        end
+      end
+      wait_cycles(3000);
+      stop_all();
+      events_check(16'hFFFF, 16'h0E01);
+    end
   endtask
 
   // Far end slower by 5000 ppm and faster by 200 ppm, with the least
@@ -1794,6 +1868,11 @@ module rtmr_core_tb;
     for (int k = 0; k < 120; k++) begin
       logic [31:0] status;
       cfg_read(16'h1001 + 16'(256 * (k % 16)), status);
+      if (k % 2 == 0) begin
+        cfg_write(16'h1005 + 16'(256 * ((k / 2 + 8) % 16)), 32'h0);
+      end else begin
+        cfg_read(16'h1005 + 16'(256 * ((k / 2) % 16)), status);
+      end
       wait_cycles(100);
     end
     for (int l = 0; l < LANES; l++) begin
@@ -1861,7 +1940,7 @@ module rtmr_core_tb;
     sas_targets = '{4, 3, 2, 1, 0, -1};
     sata_lanes = '{2, 6, 13};
     sata_targets = '{2, 1, -1};
-    events_baseline(16'b0011_0001_0111_0111, 16'h81C0);
+    events_baseline(16'b0011_0001_0111_0111, 16'h81C8);
     for (int i = 0; i < 6; i++) begin
       int l;
       l = sas_lanes[i];
@@ -1887,7 +1966,12 @@ module rtmr_core_tb;
       source[sata_lanes[i]].oob(30, 100);
       negotiating[sata_lanes[i]] = 1;
     end
-    wait_cycles(6000);
+    wait_cycles(4500);
+
+    // linked lanes lose lock and go back to WAIT_OOB
+    source[0].inject(ERR_HEADER, 4, 2, 0);
+    source[4].inject(ERR_CODE, 4, 2, 0);
+    wait_cycles(1500);
     for (int l = 0; l < LANES; l++) begin
       negotiating[l] = 0;
     end
@@ -1900,51 +1984,115 @@ module rtmr_core_tb;
       cfg_read(16'h1001 + 16'(256 * sata_lanes[i]), value);
     end
     trace_check(0, entries);
-    events_check(16'b0011_0001_0111_0111, 16'h81C0);
+    events_check(16'b0011_0001_0111_0111, 16'h81C8);
+
+    // every lane steps down through its rates without lock and falls back
+    // to WAIT_OOB, once as SAS and once as SATA
+    events_baseline(16'hFFFF, 16'h81C0);
+    for (int round = 0; round < 2; round++) begin
+      for (int l = 0; l < LANES; l++) begin
+        source[l].idle_default = 1'b1;
+        send_queue.push_back(make_request(4'h2, 16'h1000 + 16'(256 * l), {23'b0, 1'b0, lane_ctrl[l][7:0]}));
+        send_queue.push_back(make_request(4'h2, 16'h1002 + 16'(256 * l), 32'd30));
+        send_queue.push_back(make_request(4'h2, 16'h1000 + 16'(256 * l), {23'b0, 1'b1, 3'd4, 3'd0, 1'b0, 1'((l + round) % 2)}));
+      end
+      cfg_drain();
+      wait_cycles(30);
+      for (int l = 0; l < LANES; l++) begin
+        source[l].oob(40, 250);
+        if ((l + round) % 2 == 0) begin
+          source[l].oob(40, 700);
+        end else begin
+          source[l].oob(30, 100);
+        end
+      end
+      wait_cycles(5400);
+      trace_check(0, entries);
+    end
+    events_check(16'hFFFF, 16'h81C0);
   endtask
 
-  // Receive errors: codes, disparity, headers, loss of lock
+  // Receive errors on every lane at both codings: codes, disparity and
+  // headers below the limit, the clear after 16 good dwords or packets, and
+  // loss of lock
   task automatic test_errors();
+    errors_phase(16'h00FF);
+    errors_phase(16'hFF00);
+  endtask
+
+  task automatic errors_inject(logic [15:0] coded, logic [1:0] kind, int count, int spacing);
+    for (int l = 0; l < LANES; l++) begin
+      source[l].inject(coded[l] ? kind : ERR_HEADER, count, spacing, 0);
+    end
+  endtask
+
+  task automatic errors_phase(logic [15:0] coded);
     logic [31:0] value;
-    logic [15:0] lanes;
-    lanes = 16'b0110_0011_0011_0011;
-    events_baseline(lanes, 16'hC03F);
-    // transmit lanes that would see unknown dwords take no source
-    select(0, 1);
-    select(1, 0);
-    select(8, 0);
+    stop_all();
     for (int l = 0; l < LANES; l++) begin
+      lane_stop(l);
       source[l].skew_every = 24;
+      source[l].other_prim_per_thousand = 20;
+      source[l].odd_per_thousand = 10;
     end
-    start_lanes(16'b0000_0011_0011_0011, 3'd3, 1'b0);
-    start_lanes(16'b0110_0000_0000_0000, 3'd4, 1'b0);
+    events_baseline(16'hFFFF, 16'hC03F);
+    start_lanes(coded, 3'd3, 1'b0);
+    start_lanes(~coded, 3'd4, 1'b0);
     for (int l = 0; l < LANES; l++) begin
-      if (lanes[l]) begin
-        run_lane(l, 1, 2, 1, 1, 2, 0);
+      run_lane(l, 1, coded[l] ? 1 : 2, 1, 1, 2, 0);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      if (!coded[l]) begin
+        source[l].prefix(1 + (7 * l) % 39, 40'h1);
       end
     end
-    source[13].prefix(1, 40'h1);
-    wait_cycles(400);
-    source[0].inject(ERR_DISPARITY, 3, 5, 0);
-    source[1].inject(ERR_DISPARITY, 4, 3, 0);
-    event_slack[1][EV_RX_DWORD] = 1;
-    source[4].inject(ERR_CODE, 3, 20, 0);
-    source[5].inject(ERR_CODE, 4, 2, 0);
-    source[8].inject(ERR_DISPARITY, 6, 30, 0);
-    source[9].inject(ERR_CODE, 2, 1, 0);
-    source[13].inject(ERR_HEADER, 3, 8, 0);
-    source[14].inject(ERR_HEADER, 4, 2, 0);
-    event_slack[5][EV_RX_DWORD] = 1;
-    event_slack[14][EV_RX_DWORD] = 4;
-    event_slack[13][EV_RX_DWORD] = 8;
-    wait_cycles(1500);
+    wait_cycles(800);
+
+    // errors below the limit
+    errors_inject(coded, ERR_DISPARITY, 3, 5);
+    wait_cycles(300);
+    errors_inject(coded, ERR_CODE, 3, 7);
+    wait_cycles(300);
+
+    // with nothing but data, errors 16 good dwords or packets apart never
+    // lose lock and errors 15 apart do
     for (int l = 0; l < LANES; l++) begin
-      if (lanes[l]) begin
-        cfg_read(16'h1001 + 16'(256 * l), value);
-      end
+      source[l].skew_every = 0;
+      source[l].other_prim_per_thousand = 0;
+      source[l].odd_per_thousand = 0;
+    end
+    wait_cycles(100);
+    for (int l = 0; l < LANES; l++) begin
+      source[l].inject(coded[l] ? ((l % 2) ? ERR_CODE : ERR_DISPARITY) : ERR_HEADER, 5, 17, 0);
+    end
+    wait_cycles(700);
+    for (int l = 0; l < LANES; l++) begin
+      source[l].inject(coded[l] ? ((l % 2) ? ERR_DISPARITY : ERR_CODE) : ERR_HEADER, 4, 16, 0);
+    end
+    wait_cycles(600);
+
+    // lock again on dense commas, then lose it with the next word in flight
+    for (int l = 0; l < LANES; l++) begin
+      source[l].skew_every = coded[l] ? 2 : 24;
+      source[l].odd_per_thousand = 10;
+    end
+    wait_cycles(200);
+    errors_inject(coded, ERR_CODE, 4, 1);
+    wait_cycles(300);
+    errors_inject(coded, ERR_DISPARITY, 4, 2);
+    wait_cycles(300);
+    errors_inject(coded, ERR_CODE, 4, 3);
+    wait_cycles(300);
+    errors_inject(coded, ERR_DISPARITY, 4, 5);
+    wait_cycles(300);
+    for (int l = 0; l < LANES; l++) begin
+      cfg_read(16'h1001 + 16'(256 * l), value);
     end
     stop_all();
-    events_check(lanes, 16'hC03F);
+    events_check(16'hFFFF, 16'hC03F);
+    for (int l = 0; l < LANES; l++) begin
+      source[l].odd_per_thousand = 0;
+    end
   endtask
 
   // Disable a lane under traffic, enable it again, reset with lanes disabled
@@ -2016,7 +2164,7 @@ module rtmr_core_tb;
 
   // Random and bursty requests
   task automatic test_ready();
-    events_baseline(16'hFFFF, 16'h3E01);
+    events_baseline(16'hFFFF, 16'h3E31);
     for (int l = 0; l < LANES; l++) begin
       select(l, (l + 1) % 4);
       source[l].skew_every = 150;
@@ -2035,7 +2183,7 @@ module rtmr_core_tb;
     end
     wait_cycles(4000);
     stop_all();
-    events_check(16'hFFFF, 16'h3E01);
+    events_check(16'hFFFF, 16'h3E31);
   endtask
 
   // Training trace: 16 changes in one cycle, a replaced entry, reads
@@ -2044,6 +2192,7 @@ module rtmr_core_tb;
     logic [31:0] value;
     logic [31:0] entries [$];
     logic [31:0] old [16];
+    logic [31:0] status_after;
     cfg_packet reads [$];
     longint stamp;
     for (int l = 0; l < LANES; l++) begin
@@ -2100,6 +2249,12 @@ module rtmr_core_tb;
     if (value[8]) begin
       fail("TRACE_STATUS overflow not cleared by writing 1");
     end
+    cfg_write(16'h0004, {23'b0, 1'b0, value[7:0] + 8'd7});
+    trace_next = int'(value[7:0] + 8'd7);
+    cfg_read(16'h0004, status_after);
+    if (status_after[8:0] != {1'b0, value[7:0] + 8'd7}) begin
+      fail($sformatf("TRACE_STATUS %h after writing index %h", status_after, value[7:0] + 8'd7));
+    end
 
     // counter reads and a write while the lane counts every cycle
     select(3, 3);
@@ -2126,6 +2281,15 @@ module rtmr_core_tb;
   task automatic test_cfg();
     logic [31:0] value;
     cfg_packet p;
+
+    // reset values of every lane's registers and every select
+    for (int l = 0; l < LANES; l++) begin
+      for (int r = 0; r < 6; r++) begin
+        send_queue.push_back(make_request(4'h1, 16'h1000 + 16'(256 * l + r), 32'h0));
+      end
+      send_queue.push_back(make_request(4'h1, 16'h0010 + 16'(l), 32'h0));
+    end
+    cfg_drain();
     cfg_read(16'h0000, value);
     cfg_read(16'h0003, value);
     cfg_write(16'h0001, 32'hA5C3_0F12);
@@ -2148,6 +2312,31 @@ module rtmr_core_tb;
     foreach (unmapped[i]) begin
       cfg_read(unmapped[i], value);
     end
+    cfg_write(16'h0000, 32'h1);
+    cfg_write(16'h0003, 32'h1);
+    cfg_write(16'h1A01, 32'hFFFF_FFFF);
+    cfg_write(16'h3005, 32'h1);
+    cfg_read(16'h0000, value);
+    cfg_read(16'h0003, value);
+    for (int k = 0; k < 2; k++) begin
+      for (int l = 0; l < LANES; l++) begin
+        logic [31:0] pattern;
+        pattern = 32'h9C3A_65B1 ^ (32'h1357_9BDF * 32'(l + 1));
+        if (k == 1) pattern = ~pattern;
+        send_queue.push_back(make_request(4'h2, 16'h1000 + 16'(256 * l), {23'b0, 1'b0, pattern[7:0]}));
+        send_queue.push_back(make_request(4'h1, 16'h1000 + 16'(256 * l), 32'h0));
+        send_queue.push_back(make_request(4'h2, 16'h1002 + 16'(256 * l), ~pattern));
+        send_queue.push_back(make_request(4'h1, 16'h1002 + 16'(256 * l), 32'h0));
+        send_queue.push_back(make_request(4'h2, 16'h1003 + 16'(256 * l), pattern));
+        send_queue.push_back(make_request(4'h1, 16'h1003 + 16'(256 * l), 32'h0));
+        send_queue.push_back(make_request(4'h2, 16'h1004 + 16'(256 * l), {pattern[15:0], pattern[31:16]}));
+        send_queue.push_back(make_request(4'h2, 16'h1005 + 16'(256 * l), pattern));
+        for (int r = 0; r < 6; r++) begin
+          send_queue.push_back(make_request(4'h1, 16'h1000 + 16'(256 * l + r), 32'h0));
+        end
+      end
+      cfg_drain();
+    end
     cfg_write(16'h0002, 32'h1);
     cfg_write(16'h10FF, 32'h1);
     cfg_write(16'h4000, 32'h1);
@@ -2166,6 +2355,8 @@ module rtmr_core_tb;
     send_raw('{32'h1000_0003}, '{1}, '{1}, 0);
     send_raw('{32'h2001_0001, 32'h77}, '{1, 0}, '{0, 0}, 1);
     send_raw('{32'h1002_0000}, '{1}, '{1}, 0);
+    send_raw('{32'h2000_0001}, '{1}, '{0}, 1);
+    cfg_write(16'h0001, 32'h3C3C_5A5A);
     cfg_drain();
     cfg_read(16'h0001, value);
 
@@ -2205,6 +2396,40 @@ module rtmr_core_tb;
     p = make_request(4'h1, 16'h0000, 32'h0);
     send_queue.push_back(p);
     wait_done(p);
+    cfg_read(16'h0001, value);
+
+    // a cfg reset at each point of a write's trip to the core domain: the
+    // write is done or dropped, it is answered only if the answer went out
+    // before the reset, and the next access works
+    for (int k = 0; k < 20; k++) begin
+      cfg_packet check;
+      logic [15:0] addr;
+      logic [31:0] previous;
+      logic [31:0] wdata;
+      addr = (k < 10) ? 16'h0001 : 16'h1F02;
+      previous = (k < 10) ? scratch : {12'b0, snw_window[15]};
+      wdata = (k < 10) ? 32'h5000_0000 + 32'(k) : 32'h0000_3000 + 32'(k);
+      p = make_request(4'h2, addr, wdata);
+      send_queue.push_back(p);
+      while (sending != null || send_queue.size() > 0) @(negedge cfg_clk);
+      repeat (k % 10) @(negedge cfg_clk);
+      cfg_reset(2);
+      check = make_request(4'h1, addr, 32'h0);
+      check.unchecked = 1;
+      send_queue.push_back(check);
+      wait_done(check);
+      if (check.data != previous && check.data != wdata) begin
+        fail($sformatf("register %h is %h after a write cut short by cfg_rst_n, expected %h or %h", addr, check.data, previous, wdata));
+      end
+      if (p.done && check.data != wdata) begin
+        fail($sformatf("register %h is %h after an answered write of %h", addr, check.data, wdata));
+      end
+      if (k < 10) begin
+        scratch = check.data;
+      end else begin
+        snw_window[15] = check.data[19:0];
+      end
+    end
     cfg_read(16'h0001, value);
   endtask
 
@@ -2260,6 +2485,27 @@ module rtmr_core_tb;
     end
     cfg_read(16'h1000, value);
 
+    // an access that arrives in a long core reset gets status 2 once it has
+    // waited 15 cfg_clk cycles, one that arrives in a short reset is done
+    core_reset_begin();
+    wait_cycles(30);
+    p = make_request(4'h1, 16'h0000, 32'h0);
+    p.status_mask = 1 << 2;
+    send_queue.push_back(p);
+    wait_cycles(130);
+    core_reset_end();
+    wait_done(p);
+    wait_cycles(40);
+    core_reset_begin();
+    wait_cycles(20);
+    p = make_request(4'h2, 16'h0001, 32'h0D0E_0F10);
+    p.strict_status = 1;
+    send_queue.push_back(p);
+    wait_cycles(20);
+    core_reset_end();
+    wait_done(p);
+    cfg_read(16'h0001, value);
+
     // back to traffic after the reset
     events_baseline(16'b1000_0100_0010_0001, 16'h0E01);
     for (int l = 0; l < LANES; l++) begin
@@ -2288,6 +2534,13 @@ module rtmr_core_tb;
       run_lane(l, 1, 1, 1, 1, 1, 0);
     end
     wait_cycles(300);
+    for (int s = 0; s < 8; s++) begin
+      for (int t = 0; t < LANES; t++) begin
+        send_queue.push_back(make_request(4'h2, 16'h0010 + 16'(t), {27'b0, 1'b1, 4'((s + t) % 8)}));
+      end
+      cfg_drain();
+      wait_cycles(100);
+    end
     for (int k = 0; k < 10; k++) begin
       select(k % 16, (k * 7 + 3) % 16);
       wait_cycles(60);
@@ -2295,6 +2548,10 @@ module rtmr_core_tb;
       cfg_read(16'h0010 + 16'(k % 16), value);
       wait_cycles(90);
     end
+    // partition 3 reaches into partition 0
+    select(13, 5);
+    select(14, 7);
+    wait_cycles(150);
     cfg_write(16'h001B, 32'h0000_000F);
     wait_cycles(200);
     select(11, 14);

@@ -79,6 +79,7 @@ package rtmr_tb_pkg;
     int triple_next;
     logic [31:0] triple_dword;
     int other_prim_per_thousand;
+    int odd_per_thousand;
     int anum;
     item_t items [$];
 
@@ -106,6 +107,7 @@ package rtmr_tb_pkg;
     int inject_left;
     int inject_spacing;
     int inject_next;
+    int injected;
 
     function new(int lane_number, int unsigned seed);
       lane = lane_number;
@@ -120,6 +122,7 @@ package rtmr_tb_pkg;
       triple_next = 0;
       triple_dword = 32'h1234_56BC;
       other_prim_per_thousand = 20;
+      odd_per_thousand = 0;
       anum = 0;
       rd = 1'b0;
       bits = '0;
@@ -135,6 +138,7 @@ package rtmr_tb_pkg;
       inject_left = 0;
       inject_spacing = 1;
       inject_next = 0;
+      injected = 0;
     endfunction
 
     function void inject(logic [1:0] kind, int count, int spacing, int first);
@@ -144,7 +148,8 @@ package rtmr_tb_pkg;
       inject_next = first;
     endfunction
 
-    // A data dword, with an error in it when one is due
+    // A data dword, with an error in it when one is due; the errored
+    // character moves on by one place with every error
     function item_t data_item();
       item_t item;
       item = make(data_dword(), 4'b0000);
@@ -153,10 +158,11 @@ package rtmr_tb_pkg;
           inject_left--;
           inject_next = inject_spacing;
           item.error = inject_kind;
-          item.error_byte = 2'd1;
+          item.error_byte = 2'(injected + 1);
+          injected++;
           if (inject_kind == ERR_DISPARITY) begin
             // D0.0 has a different code group for each disparity
-            item.dword[15:8] = 8'h00;
+            item.dword[8 * item.error_byte +: 8] = 8'h00;
           end
         end
         inject_next--;
@@ -192,6 +198,18 @@ package rtmr_tb_pkg;
       item.dword = dword;
       item.ctl = ctl;
       return item;
+    endfunction
+
+    // K28.5 D31.3 with a K28.3 in byte 2 or 3: a control dword that is
+    // neither a primitive nor a NOTIFY
+    function item_t odd_control();
+      logic [31:0] value;
+      int place;
+      value = random.next();
+      place = 2 + random.below(2);
+      value[15:0] = {NOTIFY_BYTE1, K28_5};
+      value[8 * place +: 8] = 8'h7C;
+      return make(value, CTL_PRIM | (4'b0001 << place));
     endfunction
 
     function logic [31:0] other_primitive();
@@ -234,6 +252,8 @@ package rtmr_tb_pkg;
       end
       if (random.chance(other_prim_per_thousand)) begin
         items.push_back(make(other_primitive(), CTL_PRIM));
+      end else if (odd_per_thousand > 0 && random.chance(odd_per_thousand)) begin
+        items.push_back(odd_control());
       end else begin
         items.push_back(data_item());
       end
@@ -245,6 +265,15 @@ package rtmr_tb_pkg;
     function void refill_packet();
       if (skew_every > 0 && skew_next <= 0) begin
         skew_next = skew_every;
+        if (use_notify && random.chance(300)) begin
+          for (int i = 0; i < 4; i++) begin
+            logic [31:0] notify;
+            notify = random.next();
+            notify[15:0] = {NOTIFY_BYTE1, K28_5};
+            items.push_back(make(notify, CTL_PRIM));
+          end
+          return;
+        end
         for (int i = 0; i < 4; i++) begin
           items.push_back(make(ALIGN_DWORD[anum], CTL_PRIM));
         end
