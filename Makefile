@@ -176,11 +176,14 @@ floorplan-core: $(CORE)/2_floorplan.odb
 place-core: $(CORE)/3_place.odb
 
 # Pictures of the placed levels
+# Microns a pixel, so that each picture comes out 1,000 to 1,500 pixels wide
+rtmr_quad_PICTURE_RESOLUTION := 0.15
+rtmr_core_PICTURE_RESOLUTION := 0.3
 .PHONY: pictures
 pictures: runs/rtmr_quad_placed.png runs/rtmr_core_placed.png
 runs/%_placed.png: $(BUILD_DIR)/%/3_place.odb flow/picture.tcl
 	@echo "picture of $*"
-	@QT_QPA_PLATFORM=offscreen LEVEL=$* TECH_LEF=$(TECH_LEF) CELL_LEFS='$(SC_LEFS) $($*_MACRO_LEFS)' \
+	@QT_QPA_PLATFORM=offscreen RESOLUTION=$($*_PICTURE_RESOLUTION) LEVEL=$* TECH_LEF=$(TECH_LEF) CELL_LEFS='$(SC_LEFS) $($*_MACRO_LEFS)' \
 	    DEF_FILE=$(BUILD_DIR)/$*/3_place.def IMAGE=$@ openroad -no_init -exit flow/picture.tcl > $(BUILD_DIR)/$*/picture.log 2>&1
 
 # Checks

@@ -86,7 +86,7 @@ buffer.
      - high
      - The specification derives the deletion supply and shows that the fill
        stays bounded (Lane core interface, section "Fill bound"). At 22.5 Gbaud
-       the bound does not hold yet, see below.
+       the first rules did not hold it, see below.
      - ``offsets`` (+200 ppm with the minimum density of deletable
        primitives), and the Murphi models with an offset
    * - R9
@@ -148,9 +148,10 @@ buffer.
        sections "Crossbar word", "Decision" and "Transmit queue and
        encoder"). An inserted packet costs four dwords, about 7.3 cycles,
        against the 36-cycle limit.
-     - ``latency24g`` measures the worst dword. The plan derives about 35
-       cycles at the set point and about 42 behind an inserted packet. Not
-       run yet.
+     - ``latency24g`` measures the worst dword with a forced insertion in
+       every measured lane: 30 cycles against 36 (the plan's section
+       "Latency at 22.5 Gbaud"). ``offsets`` and ``ready`` check every
+       packet's framing on lanes 12 to 15.
    * - S2
      - The word answering ``phy_tx_ready`` appeared two cycles after the
        request, where the plan promised one, so a PHY built to the plan would
@@ -179,13 +180,21 @@ buffer.
        would pass on the top's cells alone.
      - medium
      - None needed in the project. The sign-off command adds each hardened
-       block's own run power at the top by default. This is to be confirmed
-       at the first full sign-off of the top.
-     - the top's sign-off run, not run yet
+       block's own run power at the top (34.9 mW a partition), which the
+       first full sign-off of the top confirmed. That run read a drop of
+       5.6% and led to a denser M7 to M9 mesh.
+     - the top's sign-off run (``ir``), recorded in runs/ as R3
 
-Deriving the plan's latency table brought up two faults in the 22.5 Gbaud
-rules that no review has settled yet. A whole-packet deletion always empties
-the head window, so the next decision inserts a packet and the fill never
-falls, and the fill rests between 8 and 11 instead of at 8. The plan describes
-both under "Open problems". Their fix changes the specification, so it gets
-the same review and new rows here.
+Deriving the plan's latency table brought up two faults in the first
+22.5 Gbaud rules: a whole-packet deletion always emptied the head window, so
+the next decision inserted a packet and the fill never fell, and the fill
+rested between 8 and 11 instead of at 8. The Murphi pipeline model showed
+both, and the specification was changed as the plan's section "Fill rules at
+22.5 Gbaud" describes. The ``offsets`` run covers the change.
+
+The first bench runs then showed that a band of 8 to 11 keeps the fill above
+the set point, so a dword behind a forced insertion waited up to 38 cycles.
+The band was moved to 6 to 9, around the set point, and the Murphi models
+were run again with it (Elastic buffer models, section "Results"); the
+``latency24g``, ``offsets`` and ``ready`` runs cover it. This change was
+checked by the models and the bench, not by a second reading of the plan.

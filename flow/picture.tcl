@@ -1,4 +1,4 @@
-# Layout picture of a placed level, from its DEF
+# Layout picture of a level, from its DEF
 
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
@@ -7,7 +7,7 @@ foreach lef $::env(CELL_LEFS) {
 read_def $::env(DEF_FILE)
 
 # Cells and macros, without the supply grid and the pins' layers above M4
-save_image -resolution 0.1 \
+save_image -resolution $::env(RESOLUTION) \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Layers/M5 false} \

@@ -35,7 +35,7 @@ $(BUILD_DIR)/%/6_final.def $(BUILD_DIR)/%/6_final.v $(BUILD_DIR)/%/6_final.gds: 
 # Pictures of the routed levels
 runs/%_routed.png: $(BUILD_DIR)/%/6_final.odb flow/picture.tcl
 	@echo "picture of routed $*"
-	@QT_QPA_PLATFORM=offscreen LEVEL=$* TECH_LEF=$(TECH_LEF) CELL_LEFS='$(SC_LEFS) $($*_MACRO_LEFS)' \
+	@QT_QPA_PLATFORM=offscreen RESOLUTION=$($*_PICTURE_RESOLUTION) LEVEL=$* TECH_LEF=$(TECH_LEF) CELL_LEFS='$(SC_LEFS) $($*_MACRO_LEFS)' \
 	    DEF_FILE=$(BUILD_DIR)/$*/6_final.def IMAGE=$@ openroad -no_init -exit flow/picture.tcl > $(BUILD_DIR)/$*/picture_routed.log 2>&1
 
 .PHONY: cts-quad route-quad finish-quad cts-core route-core finish-core gds

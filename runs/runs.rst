@@ -1,10 +1,13 @@
 Runs
 ====
 
-Each row is a run that decided something. Slack is setup at SS with ideal
-clocks, 5% derates and 27 ps uncertainty, read after placement. No level has
-a clock tree or routing yet, so hold, overflow and DRC columns are not
-measured; the overflow column gives the router's congestion estimate.
+Each row is a run that decided something. Slack is setup (WNS) and hold at
+SS and FF with 5% derates and 27 ps and 8 ps uncertainty: after placement
+with ideal clocks (P rows, hold not measured there), after routing from the
+flow's own reports (R rows), and from the sign-off command (S rows). The
+overflow column gives the global router's overflow, or its congestion
+estimate at placement. Records of each group are in placement.rst,
+routing.rst, signoff.rst and bench.rst.
 
 .. list-table::
    :header-rows: 1
@@ -53,6 +56,83 @@ measured; the overflow column gives the router's congestion estimate.
      - not run
      - 43,610 with the partitions
      - 29,334 placed
+   * - R1
+     - 0980bc1
+     - rtmr_quad
+     - routed
+     - +90.4
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 5,487 (60%)
+     - 30,903 placed
+   * - R2
+     - 0980bc1
+     - rtmr_core
+     - routed, first
+     - +60.6
+     - 0
+     - +8.4
+     - 0
+     - 101
+     - not read
+     - 29,182 placed
+   * - R3
+     - d348140
+     - rtmr_core
+     - routed, denser mesh
+     - +71.2
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - not read
+     - 29,182 placed
+   * - R4
+     - 9716537
+     - rtmr_quad
+     - routed, outline at 52%
+     - +84.3
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 4,600 standard cells (51.9%)
+     - 32,886 with tree and hold buffers
+   * - R5
+     - 9716537
+     - rtmr_core
+     - routed
+     - +68.1
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - die 452.7 x 150.9 um
+     - 36,809 with tree and hold buffers
+   * - S1
+     - 9716537
+     - rtmr_quad
+     - sign-off, full
+     - +86.8
+     - 0
+     - +8.9
+     - 0
+     - 0 (router), DRC pass
+     - 4,552 cell area
+     - 28,959 synthesized
+   * - S2
+     - 9716537
+     - rtmr_core
+     - sign-off, full
+     - +81.2
+     - 0
+     - +6.8
+     - 0
+     - 0 (router), 6 DRC markers
+     - 4,674 cell area
+     - 24,522 synthesized
    * - B1
      - b7c90be
      - bench
@@ -64,3 +144,25 @@ measured; the overflow column gives the router's congestion estimate.
      -
      -
      - 10 of 12 pass
+   * - B2
+     - b77faf6
+     - bench
+     - 12 runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - 12 of 12 pass, latency 38
+   * - B3
+     - 4b6db57
+     - bench
+     - 12 runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - 12 of 12 pass, latency 30
