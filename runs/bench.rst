@@ -41,7 +41,7 @@ shorter and a packer threshold of 48 bits were tried in copies of the RTL:
 the first gave the same 38 and the second ran the queue dry.
 
 Bench at the 6-to-9 band (B3, commit 4b6db57)
-==========================================
+=============================================
 
 With the fill band of 6 to 9 at 22.5 Gbaud, the old ``latency24g`` far end
 still gave 38 on one lane. The run's far end now keeps the fill bound's
