@@ -21,7 +21,42 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# M6 straps clear of the SRAM edges
+# The SRAM grid's M5 straps end at the macros' top and bottom edges. Where an
+# edge falls inside an M6 strap, the M5-M6 vias are clipped to the overlap
+# and leave a 1 nm notch in M6 (M6.AUX.3). The M6 pairs (0.672 um across,
+# every 5.4 um) are therefore shifted in row steps until both edges of every
+# SRAM lie at least 0.3 um from them.
+set core_bottom [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMin]]
+set sram_edges {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_256x32"} continue
+    set box [$inst getBBox]
+    lappend sram_edges [expr {[ord::dbu_to_microns [$box yMin]] - $core_bottom}]
+    lappend sram_edges [expr {[ord::dbu_to_microns [$box yMax]] - $core_bottom}]
+}
+set m6_offset ""
+for {set step 0} {$step < 20} {incr step} {
+    set candidate [expr {fmod(0.513 + 0.27 * $step, 5.4)}]
+    set clear 1
+    foreach edge $sram_edges {
+        set within [expr {fmod($edge - $candidate + 54.0, 5.4)}]
+        # the pair spans 0.144 um below the offset to 0.528 um above it
+        if {$within < 0.828 || $within > 4.956} {
+            set clear 0
+        }
+    }
+    if {$clear} {
+        set m6_offset $candidate
+        break
+    }
+}
+if {$m6_offset eq ""} {
+    error "no M6 strap offset leaves the SRAM edges clear"
+}
+puts "M6 straps at offset $m6_offset um"
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 2.0
