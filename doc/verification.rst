@@ -27,9 +27,11 @@ edge, so a value read in cycle *n* is the one the design presents in cycle
      - One a lane. A source builds a dword stream (data, ALIGN and NOTIFY at a
        set spacing, triple primitive sequences, other primitives), codes it
        with 8b/10b or packs it into 128b/150b packets, and hands out 40-bit
-       words in the cycles its rate accumulator picks. It also plays OOB
-       bursts and gaps on ``phy_rx_idle`` and puts code, disparity and header
-       errors into chosen dwords.
+       words in the cycles its rate accumulator picks. At 22.5 Gbaud its clock
+       skew packets hold four ALIGNs or four NOTIFYs. It also plays OOB
+       bursts and gaps on ``phy_rx_idle``, can start its stream at a bit
+       offset, and puts code, disparity and header errors into chosen dwords,
+       moving the bad character on by one place with every error.
    * - PHY sinks
      - One a lane. They raise ``phy_tx_ready`` every cycle, at a fixed rate
        (which gives a ppm offset against the source), at random, or in
@@ -147,9 +149,9 @@ Where the specification leaves a choice, the model takes the reading below.
      - The dword that brings the count to four is still sent. The search
        starts again with the next valid word.
    * - invalid header before lock
-     - The next candidate header is 151 bits later. Streams start on a packet
-       boundary, except on one lane of the errors run whose dword count is
-       checked with slack.
+     - The next candidate header is 151 bits later. In the ``errors`` run
+       every 128b/150b stream starts 1 to 39 bits off its packet boundary,
+       and the dword count is still exact.
    * - rate of a training state
      - The rate is 0 after reset and changes only on the moves listed. A move
        that changes several fields of ``trn_state`` may show as one change or
@@ -167,8 +169,10 @@ Where the specification leaves a choice, the model takes the reading below.
        there is no dword to pass instead.
    * - SATA ALIGN pairs
      - An answer given from an empty queue is a lone ALIGN(0) by the
-       specification. The pair check of the ``rotation`` run leaves such
-       answers out.
+       specification, and the receiver locks on the second ALIGN of the far
+       end's first pair and sends it alone. The pair check of the
+       ``rotation`` run leaves underrun answers out and starts at the first
+       dword that is not an ALIGN.
    * - trace timestamp
      - Only its consistency between entries is checked. The origin (0 in the
        third cycle after ``core_rst_n`` rises) is not checked yet.
@@ -178,9 +182,9 @@ Where the specification leaves a choice, the model takes the reading below.
 Runs
 ----
 
-Each run is a ``+test=NAME`` entry. All together they take about 20 seconds
-in Verilator. The review findings are those of the design review (R1 to R13)
-and of its second round.
+Each run is a ``+test=NAME`` entry. All together they take about 10 seconds
+in Verilator, one after the other. The review findings are those of the
+design review (R1 to R13) and of its second round.
 
 .. list-table::
    :header-rows: 1
@@ -206,13 +210,16 @@ and of its second round.
        inserted and deleted, 22.5 Gbaud lanes, and triple sequences. An
        independent monitor decodes the transmitted stream and checks the
        distance between clock skew primitives and that SATA ALIGNs come in
-       pairs, underrun answers aside.
+       pairs, underrun answers aside. Then every lane runs in SATA mode and
+       then at 22.5 Gbaud with the far end 1% fast and dense clock skew
+       primitives, so that every lane deletes ALIGN pairs and whole packets.
      - R8
    * - offsets
      - Far ends 5,000 ppm slow and 200 ppm fast, with one deletable primitive
        in 1,008 dwords (SAS), a pair in 112 (SATA) and a control packet in
        1,008 (22.5 Gbaud). The fill stays bounded, nothing overflows, and
-       ``LANE_STATUS`` is read throughout. The slow far ends also send dense
+       ``LANE_STATUS`` is read throughout, while ``EB_MAX_FILL`` of every
+       lane is cleared and read back. The slow far ends also send dense
        triple primitive sequences, so with ``+eco=1`` the rev B rule holds
        insertions here (about 50 times in this run).
      - R8
@@ -220,12 +227,21 @@ and of its second round.
      - COMINIT, COMSAS and COMWAKE on nine lanes with a short ``SNW_WINDOW``.
        The PHY follows ``phy_rate`` and offers lock at one rate, so lanes link
        at 22.5, 12, 6, 3 and 1.5 Gbaud, and one SAS and one SATA lane fall
-       back to ``WAIT_OOB``. Trace, status and OOB counters are checked.
+       back to ``WAIT_OOB``. Two linked lanes then lose lock and must return
+       to ``WAIT_OOB``. Last, every lane is offered no lock after COMSAS and
+       then after COMWAKE, with a window of 30 cycles, and must step down to
+       rate 0 and fall back. Trace, status, OOB and loss-of-lock counters are
+       checked.
      - R5
    * - errors
-     - Invalid codes, disparity errors and invalid headers, some spaced to
-       stay below the error limit and some to lose lock and lock again, and
-       a 128b/150b lane that must slip to its boundary. The event counters
+     - Two halves, lanes 0 to 7 at 8b/10b and 8 to 15 at 22.5 Gbaud, then
+       the other way round, so every lane meets every error at both codings.
+       Invalid codes, disparity errors and invalid headers come three at a
+       time below the limit. Then, with data only, five errors 16 good dwords
+       or packets apart must never lose lock and four errors 15 apart must.
+       Four more losses follow at other spacings, with dense commas so that
+       the next word is in flight when lock goes. Every 128b/150b stream
+       starts off its packet boundary and must slip to it. The event counters
        must match.
      - counted events
    * - lanes
@@ -239,7 +255,8 @@ and of its second round.
    * - ready
      - Random and bursty ``phy_tx_ready`` at 8b/10b (SAS and SATA) and at
        22.5 Gbaud. Each request must be answered exactly once, in cycle
-       *n* + 2.
+       *n* + 2. The received ALIGN and NOTIFY counts are checked at both
+       codings.
      - R2, ``phy_tx_ready`` *n* + 2 timing
    * - trace
      - All 16 lanes leave ``WAIT_OOB`` in one cycle: 16 entries with one
@@ -250,22 +267,32 @@ and of its second round.
        counter that moves every cycle.
      - R4
    * - cfg
-     - Every register, unused bits, unmapped addresses (status 3),
-       malformed headers, wrong word counts, cut packets, stray words without
-       ``first``, answers under backpressure, and ``cfg_rst_n`` in
-       mid-packet followed by leftover words without ``first`` and a good
-       access as soon as the handler takes words again.
+     - The reset value of every lane register and select, then every lane
+       register of every lane written with two complementary patterns and
+       read back, unused bits, unmapped addresses (status 3), malformed
+       headers, wrong word counts, packets cut by a single word and by a
+       write header, stray words without ``first``, answers under
+       backpressure, and ``cfg_rst_n`` in mid-packet followed by leftover
+       words without ``first`` and a good access as soon as the handler
+       takes words again. Last, ``cfg_rst_n`` meets a write at each point of
+       its trip to the ``core_clk`` domain: the write must be done or
+       dropped, answered only if the answer went out before the reset, and
+       the next access must work.
      - R9, first-word flag after cfg reset
    * - resets
      - ``cfg_rst_n`` alone under traffic (the transmit compare runs through
        it), then ``core_rst_n`` alone under traffic with reads streaming
        across it (each answer correct or status 2) and an access in the first
-       cycle after the reset ends, then traffic again.
+       cycle after the reset ends. An access that arrives 30 cycles into a
+       reset of 160 cycles must get status 2, and a write that arrives 20
+       cycles into a reset of 40 cycles must be done with status 0. Then
+       traffic again.
      - R10, R9
    * - xbar
-     - Selects changed under traffic, across partitions and back, a transmit
-       lane with no source, and read-back of ``XBAR_SEL``. No word may be
-       torn, lost or repeated.
+     - Every transmit lane takes each of its eight sources in turn, then
+       selects are changed under traffic, across partitions and back, a
+       transmit lane has no source, and ``XBAR_SEL`` is read back. No word
+       may be torn, lost or repeated.
      - crossbar
 
 Every run also checks, in every cycle: ``phy_tx_data`` is zero when
@@ -285,7 +312,9 @@ Not checked
 ``scan_out`` and ``cfg_out_data`` while ``cfg_out_valid`` is 0 have no defined
 value in functional mode and are not compared. The status bits of the
 crossbar word are not visible at the ports, apart from idle through
-``phy_tx_idle``.
+``phy_tx_idle``. The specification gives no rate for a ``MAX_RATE`` of 5 to
+7, so the bench writes such values only to disabled lanes, and the design's
+choice (it takes them as 4) is not checked.
 
 Unit benches
 ------------
@@ -306,11 +335,47 @@ change of rate, so the first request answered is the one made in *n* + 5.
 Coverage and mutants
 --------------------
 
-Sign-off measures line and branch coverage of the RTL over the twelve runs
-and plants mutants in it, at both levels. In the full sign-off runs at commit
-9716537 (runs S1 and S2) lines and branches were 100% at both levels, with
-three points left out by reason in the configurations (states that no input
-reaches). All mutants and 95% of the control mutants were caught; the one
-survivor inverts the gearbox's ``active`` flag as the condition of the good
-header count, which changes the count only while no lock is sought. CI runs
-coverage and mutants with the bench at both levels.
+Sign-off measures line and branch coverage of the RTL over all twelve runs,
+and draws 30 mutants over all modules and 20 more in control logic, at both
+levels. The partition's figures count its four copies as one, and its draw
+mutates all four at once. The bars are 90% of lines and branches, 85% of the
+first draw and 70% of the second. The figures below come from
+``signoff run signoff/NAME.toml --only coverage`` and ``--only mutants``, for
+``NAME`` = ``rtmr_core`` and ``rtmr_quad``, on the RTL of commit ``bde8672``
+with the bench described here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - level
+     - lines
+     - branches
+     - mutants, all
+     - mutants, control
+   * - ``rtmr_core``
+     - 1,276 of 1,276
+     - 647 of 647
+     - 30 of 30
+     - 20 of 20
+   * - ``rtmr_quad``
+     - 897 of 897
+     - 465 of 465
+     - 30 of 30
+     - 19 of 20
+
+Six points of the top, four of them in the partition's modules, are
+excluded in the sign-off configurations, each with its reason: the fourth
+code of the two handshake states of ``cfg_bridge``, the default arm of the
+training state machine, the read of lane registers 6 to 63, which the top
+never forwards, and the saturation of ``since`` at 4,095, which DUE never
+lets it reach.
+
+Every mutant that outlived an earlier bench was answered from the
+specification, which is why the ``errors``, ``oob``, ``rotation``, ``cfg``,
+``resets`` and ``xbar`` runs now work every lane and every register. The
+mutants draw single instances, so a feature tried on a few lanes leaves the
+others open. The one survivor of the partition's draw inverts the write
+enable of the register that holds the last written dword for the ``tpos``
+class bits. Those bits are stored for the rev B rule and read by nothing in
+rev A, so the fault changes no port and no rev A test can catch it.
