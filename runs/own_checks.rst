@@ -1,25 +1,25 @@
-Own checks on the routed levels (commit 9716537)
+Own checks on the routed levels (commit 8f676d3)
 ================================================
 
 ``make own-checks`` ran on the routed partition and top (6_final) of the
-layouts built at commit 9716537, with each level's parasitics extracted by
-the router. All checks passed but the total cell count.
+layouts built from the frozen RTL (commit 9716537) with the top's grid of
+commit 8f676d3, with each level's parasitics extracted by the router. All
+checks passed but the total cell count. A first run on the top before its
+M6 straps moved gave the same verdicts (setup +69.0 ps, 168,353 cells).
 
 .. code-block:: text
 
    PASS chain_cover: 5176 of 5176 scan flops in the chains, 0 twice
-   PASS chain_0: 1294 flops traced, true; the pattern came out after 1294 cycles, true
    PASS chain_cover: 25477 of 25477 scan flops in the chains, 0 twice
    PASS disabled_reset_phy_tx_valid: 0 unknown bit samples in 256 core_clk cycles
-   PASS setup_ss_func: worst slack 69.0 ps, total negative 0.0 ps, worst endpoint phy_tx_valid[10]
-   PASS hold_ss_func: worst slack 28.9 ps, total negative 0.0 ps
-   PASS setup_ff_func: worst slack 178.0 ps, total negative 0.0 ps, worst endpoint phy_rate[27]
-   PASS hold_ff_func: worst slack 10.8 ps, total negative 0.0 ps
-   PASS port_skew_ports_core_clk_ss: 1408 registers, arrival 268.8 to 285.8 ps, skew 17.0 ps, farthest 9.9 ps from the mean of 278.7 ps (at most 30)
-   PASS port_skew_boundary_core_clk_ss: 5953 registers, arrival 266.3 to 291.3 ps, skew 25.1 ps, farthest 15.9 ps from the mean of 275.5 ps (at most 30)
-   INFO insertion_core_clk_ss: 25282 registers, arrival 266.3 to 291.3 ps, mean 277.1 ps, skew 25.1 ps
-   PASS slvt_total: 1118 of 168353 cells SLVT, 0.7% (at most 32%)
-   FAIL cells_total: 4 x 32886 + 36809 = 168353 placed cells, +50.3% from about 112000 (within 15%)
+   PASS setup_ss_func: worst slack 72.3 ps, total negative 0.0 ps, worst endpoint phy_tx_data[244]
+   PASS hold_ss_func: worst slack 28.6 ps, total negative 0.0 ps
+   PASS setup_ff_func: worst slack 172.8 ps, total negative 0.0 ps, worst endpoint phy_tx_data[185]
+   PASS hold_ff_func: worst slack 11.1 ps, total negative 0.0 ps
+   PASS port_skew_ports_core_clk_ss: 1408 registers, arrival 266.5 to 282.3 ps, skew 15.8 ps, farthest 10.0 ps from the mean of 276.5 ps (at most 30)
+   PASS port_skew_boundary_core_clk_ss: 5953 registers, arrival 263.3 to 285.1 ps, skew 21.8 ps, farthest 12.4 ps from the mean of 272.7 ps (at most 30)
+   PASS slvt_total: 2062 of 168745 cells SLVT, 1.2% (at most 32%)
+   FAIL cells_total: 4 x 32886 + 37201 = 168745 placed cells, +50.7% from about 112000 (within 15%)
    PASS macros: 16 fakeregfile_64x64 (4 a partition) and 2 fakeram7_256x32, against 16 and 2
    PASS utilization: 51.9% = 4600.5 um2 of standard cells (fill aside, taps in) over 8859.1 um2
    PASS channel_1: channel of 8.37 um west of u_quad_1, against 8 to 12 um
@@ -31,8 +31,7 @@ unknown control output after both resets, with all lanes enabled, and with
 all lanes disabled followed by a ``core_rst_n`` pulse. Flat timing reads the
 top's and the four partitions' netlists with their own extracted parasitics,
 both modes, at SS and FF, and the skew figures take every register of the
-hierarchy. Its hold at SS (28.9 ps) is better than the partition's own
-sign-off figure (8.9 ps at FF) because the worst hold endpoints sit at FF.
+hierarchy. Hold binds at FF (11.1 ps).
 
 The cell count misses. Every flop maps to a scan flop that has only an
 inverted output, so the netlist carries about one inverter a flop, and the

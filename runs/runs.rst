@@ -7,7 +7,7 @@ with ideal clocks (P rows, hold not measured there), after routing from the
 flow's own reports (R rows), and from the sign-off command (S rows). The
 overflow column gives the global router's overflow, or its congestion
 estimate at placement. Records of each group are in placement.rst,
-routing.rst, signoff.rst and bench.rst.
+routing.rst, signoff.rst, own_checks.rst and bench.rst.
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +132,17 @@ routing.rst, signoff.rst and bench.rst.
      - 0
      - 0 (router), 6 DRC markers
      - 4,674 cell area
+     - 24,522 synthesized
+   * - S3
+     - 8f676d3
+     - rtmr_core
+     - sign-off, full, M6 straps moved
+     - +87.0
+     - 0
+     - +4.0
+     - 0
+     - 0 (router), 0 DRC markers
+     - 4,759 cell area
      - 24,522 synthesized
    * - B1
      - b7c90be

@@ -1,19 +1,19 @@
 name,figure,value
 rtmr_core,bench_rx_to_tx_cycles,30
 rtmr_core,bench_tx_dwords_per_kcycle,16000
-rtmr_core,cell_area_um2,4674.41
+rtmr_core,cell_area_um2,4759.48
 rtmr_core,core_area_um2,66967.9
 rtmr_core,die_area_um2,68331.4
 rtmr_core,excepted_endpoints,372
 rtmr_core,exceptions,8
-rtmr_core,hold_slack_ns,0.00678
+rtmr_core,hold_slack_ns,0.00401
 rtmr_core,max_delays_ns,0.909
 rtmr_core,period_ns,0.909
-rtmr_core,power_mw,160.46
-rtmr_core,setup_slack_ns,0.081223
+rtmr_core,power_mw,160.611
+rtmr_core,setup_slack_ns,0.087002
 rtmr_core,synth_cells,24522
 rtmr_core,timed_endpoints,23826
-rtmr_core,wire_length_um,360907
+rtmr_core,wire_length_um,364353
 rtmr_quad,bench_rx_to_tx_cycles,30
 rtmr_quad,bench_tx_dwords_per_kcycle,16000
 rtmr_quad,cell_area_um2,4551.76

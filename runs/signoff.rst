@@ -49,3 +49,27 @@ The fix is to keep the SRAM edges clear of the M6 strap pairs (the straps
 repeat every 5.4 um and the SRAMs stand on a 2.16 um grid), which has not
 been made yet. The deck ran on 132 of the die's 660 windows, so other
 windows were not checked. The miss stands in signoff/pending.
+
+S3: rtmr_core with the M6 straps moved (commit 8f676d3)
+-------------------------------------------------------
+
+The top's grid now shifts its M6 pairs in row steps until every SRAM edge
+lies at least 0.3 um from them (offset 2.673 um instead of 0.513 um). The
+top was routed again (no router violations) and the sign-off command ran in
+full once more:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   FAIL  drc          3 of 4 items passed
+         fail pending/*: nothing fails under the pending row rtmr_core:drc: remove the row
+   figures: ... power_mw=160.61 setup_slack_ns=0.087002 hold_slack_ns=0.00401
+   SIGNOFF FAIL rtmr_core (not signed off): 28 passed; failed: drc
+
+The deck found no marker. The only failing item was the pending row that had
+listed the six markers, which the command asks to remove, and it was
+removed. Every other check passed: setup 87.0 ps, hold 4.0 ps, static drop
+1.73%, coverage 100%, all mutants caught. The command has not been run again
+since the row went, so no SIGNOFF PASS of the top has been printed yet.
