@@ -202,9 +202,9 @@ still above its band after the lanes start. Two earlier settings missed the
 limit. With the band at 8 to 11 and a far end that sent an ALIGN packet only
 every 2,400 dwords, below the fill bound's density, insertions followed each
 other before a deletion could undo them, the fill reached 14 to 16 and the
-worst dword took 38 cycles (run B2). The 6-to-9 band alone brought most
-lanes of that run to 31 but left one at 38, because that far end lies outside
-the conditions that the specification asks for. Cycles saved in the pipeline
+worst dword took 38 cycles (run B2). A trial run of the 6-to-9 band with that far end, not recorded in the run
+records, still reached 38 on one lane, because that far end lies outside the
+conditions that the specification asks for. Cycles saved in the pipeline
 did not move the figure, since at this rate a dword waits in the buffer for
 its packet's turn.
 

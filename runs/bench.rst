@@ -44,7 +44,7 @@ Bench at the 6-to-9 band (B3, commit 4b6db57)
 =============================================
 
 With the fill band of 6 to 9 at 22.5 Gbaud, the old ``latency24g`` far end
-still gave 38 on one lane. The run's far end now keeps the fill bound's
+still gave 38 on one lane in a trial run that is not recorded here. The run's far end now keeps the fill bound's
 density (an ALIGN packet every 1,000 dwords, 100 ppm fast) except for one gap
 of 2,200 dwords, which makes ``DUE`` force an insertion in each measured
 lane, and the run fails when a lane sees none. A copy of the bench without

@@ -45,8 +45,9 @@ violations, all within 0.2 um of the partitions' north edges:
 The partition's 514 north pins stand 96 nm apart on M5, and the top's M5
 supply straps ran right up to the partition's edge, so wires leaving a pin had
 no room to turn. A halo of 1 um on the partitions' macro grid stops the top's
-M5 straps short of the edge. The next route had no violations, and setup at
-the top was +60.6 ps.
+M5 straps short of the edge. The first route had +60.6 ps of setup and
++8.4 ps of hold; the next one had no violations, +71.2 ps of setup and
++3.8 ps of hold (flow reports, both at commit 0980bc1).
 
 R3: first full sign-off of both levels (commits 0980bc1 and d348140)
 --------------------------------------------------------------------
@@ -87,8 +88,8 @@ constraints, crossings and equivalence. These failed:
    * - rtmr_core
      - mutants
      - ``all: 83.333 % (at least 85)``, ``control: 65 % (at least 70)``
-     - The bench gained checks for the surviving mutants (see the bench
-       record).
+     - The bench gained checks for the surviving mutants (Verification,
+       section "Coverage and mutants").
    * - rtmr_core
      - levels
      - the partition's run said FAIL

@@ -79,9 +79,9 @@ routing.rst, signoff.rst, own_checks.rst and bench.rst.
      - not read
      - 29,182 placed
    * - R3
-     - d348140
+     - 0980bc1
      - rtmr_core
-     - routed, denser mesh
+     - routed, M5 halo on partitions
      - +71.2
      - 0
      - +3.8
