@@ -44,7 +44,10 @@ read_rtl {*}$rtl_options {*}$::env(RTL_FILES)
 
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FILE)
 
-synthesize -stages $results/1_synth.stages
+# High effort: at the partition 3.9% fewer cells and 11 ps more setup slack
+# on the transmit loop after placement than the default effort, with the
+# same registers (runs/cells.rst).
+synthesize -stages $results/1_synth.stages -effort high
 
 report_results > $results/1_synth.results.txt
 report_cell_usage > $results/1_synth.cells.txt
