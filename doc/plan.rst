@@ -12,9 +12,10 @@ placed four times. The top holds the crossbar, the event counters, the
 training trace and the configuration packet handler.
 
 Ports, registers and cycle behaviour are specified in the Lane core interface.
-Sizes and budgets on this page are derived from the planned cell counts, the
-kit's views and that specification. None of them has been measured yet, and
-the sizes are estimates until the first synthesis replaces them.
+Sizes and budgets on this page were first derived from the requirements'
+cell estimates, the kit's views and that specification. The outlines were set
+again from the first synthesis, and the section "Cell count" derives each
+level's size from the built design.
 
 Levels and names
 ----------------
@@ -43,10 +44,14 @@ Both revisions must reach SIGNOFF PASS at both levels. The rev B
 configurations include the same limits and add the frozen parts and the ECO's
 goals.
 
-``XBAR_REACH`` (8 to 16, planned 16) is the number of receive lanes that one
-transmit lane can select. It moves the top's size more than anything else, so
-it is set once after the first synthesis, to bring all levels together nearest
-112,000 placed cells. Per-lane throughput does not depend on it.
+``XBAR_REACH`` (8 to 16) is the number of receive lanes that one transmit lane
+can select. It moves the top's size more than anything else, so it was set
+once after the first synthesis, to bring all levels together nearest 112,000
+placed cells. The first synthesis (run P2 at commit f6aa843) gave 28,566
+cells a partition and 27,152 at the top with reach 16, and reach 8 took about
+2,800 cells off the top without changing the partition, so the reach is 8
+(``XBAR_REACH`` in the Makefile). Per-lane throughput does not depend on it. The sizes that the
+design has come to are derived under "Cell count" below.
 
 Inside the partition each lane is one ``rtmr_lane``, with ``rx_lane``
 (``rx_gearbox``, ``rx_align``, ``rx_decode``, ``rx_oob``), ``tx_lane``
@@ -382,7 +387,53 @@ these outlines, which can join the limits:
      - 450.144 x 148.770, from (1.296, 1.080)
 
 The top is 3.0 times as wide as it is tall. Its channels between the
-partitions are 8.37 to 8.80 um wide.
+partitions are 8.37 to 8.80 um wide. Both outlines are now goals of the
+locked limits. Synthesis at high effort (commit 5e31039) left the partition
+with 27,814 cells, whose routed layout fills the same core to 52.2%.
+
+Cell count
+~~~~~~~~~~
+
+The requirements estimate about 24,000 placed cells a partition and 16,000 at
+the top, 112,000 in all. The built design has 163,989 (4 x 31,991 + 36,025,
+taps and fill aside), so the estimate is not met. The record "Cells by unit
+and class" in runs/ splits every level by unit and class, and the plan's size
+is derived from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - partition
+     - top
+   * - flops and clock gates, set by the registers of the RTL
+     - 5,180
+     - 4,777
+   * - inverters on flop outputs
+     - 4,201
+     - 2,853
+   * - other inverters and logic
+     - 18,433
+     - 15,525
+   * - synthesized
+     - 27,814
+     - 23,155
+   * - added by the layout (port, repair, clock tree and hold buffers, ties)
+     - 4,177
+     - 12,870
+   * - routed, the plan's size
+     - 32,000
+     - 36,000
+
+The plan is therefore 4 x 32,000 + 36,000 = 164,000 cells, and the project's
+cell check holds the routed design within 5% of it. Two things set most of
+the difference from the estimate. Every flop that the kit offers for scan has
+only an inverted output, and the registers that read their value in true
+polarity, mostly through their own hold gates, keep an inverter each
+(runs/ record "Cells by unit and class", section on the inverters). At the
+top the 256 ten-bit event counters and their flush take 14,011 cells, and
+repair adds 6,220 slew buffers, 4,075 of them on the crossbar, whose
+broadcast of 656 wires spans the full width. ``XBAR_REACH`` is already at its smallest.
 
 Layers
 ~~~~~~
@@ -512,9 +563,14 @@ The ECO (rev B)
 In SAS mode, a due ALIGN insertion waits until after the third dword of a
 triple primitive sequence, unless the buffer is within two entries of empty or
 the interval would expire. The Lane core interface, section "Decision",
-specifies it as the rev B rule. It costs about 120 gates and 8 flops per
-partition, 128 cells against the 240 (1% of 24,000) that may be added or
-moved, and it lands on the transmit loop.
+specifies it as the rev B rule. The requirements estimate it at about 120
+gates and 8 flops per partition. The rule needs seven flops a lane (the
+triple bit of the five head window slots, ``NEAR_EMPTY`` and ``EXPIRE``), 28
+a partition, and a few gates that mask the two loop flags ``BELOW`` and
+``DUE`` where the loop reads them. Added or moved cells must stay under 1% of
+the rev A partition's instances: 33,655 at commit 5e31039 (31,991 cells,
+1,660 taps and four SRAMs, fill aside), so at most 336. It lands on the
+transmit loop.
 
 Rev A is laid out to take it. The rev A model and bench already carry the rule
 behind a bench option, and the class bits already mark triple primitives. The

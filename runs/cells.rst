@@ -1,0 +1,304 @@
+Cells by unit and class (commit 5e31039)
+========================================
+
+The lane core comes to about 164,000 routed cells where the target is
+112,000, so we split every level's cells by the RTL unit they serve and by
+class. ``make cell-breakdown`` runs ``scripts/cell_breakdown.py`` on the
+synthesized, placed and routed netlists of both levels and writes a text
+table and a CSV of each into ``build/cells/``. On all six netlists its totals
+equal those of ``scripts/count_cells.py``.
+
+The netlists are those in the build folders after commit 5e31039, which
+moved synthesis to high effort. Both synthesis logs read "the build of effort
+3 goal balanced stands". The files read, by the first digits of their
+sha256:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``1_synth.v``
+     - ``3_place.v``
+     - ``6_final.v``
+   * - rtmr_quad
+     - ddfe29869495
+     - 2694325fbd8e
+     - 331023f859ab
+   * - rtmr_core
+     - 86b953b5da0d
+     - e4881df104ba
+     - a3d4968048df
+
+Flops, clock gates and macros carry their RTL instance path in their names,
+which gives their unit. The SRAM of a transmit lane counts to ``tx_elastic``,
+because that unit drives every one of its pins. Synthesis flattens the
+combinational cells, so the script follows each of them forward to the first
+flops, clock gates, macro pins and output ports that it reaches, and gives it
+the unit that most of these belong to. The rest is the logic of
+``rtmr_lane``, ``rx_lane``, ``tx_lane`` and ``rtmr_quad`` themselves, or of
+``rtmr_core`` at the top, and output ports belong to it. In
+the synthesized partition 1,210 combinational cells reach more than one unit
+and take the majority's. At the top the four partitions form a unit of their
+own, so the top's cells that mostly feed partition pins count there. The
+crossbar's 656 output inverters are among them. Taps and fill have no unit.
+
+The classes are flops, clock gates (``icg``), inverters on a flop's QN
+(``qn_inv``, also through a hold or repair buffer), other inverters, other
+logic, port buffers, repair buffers and inverters, clock tree buffers (any
+buffer on a clock net), hold buffers, tie cells, physical cells and macros.
+``cells`` is the sum of the classes before it and is the figure that
+``count_cells.py`` prints.
+
+Partition
+---------
+
+.. code-block:: text
+
+   rtmr_quad 1_synth.v
+   unit        flops  icg  qn_inv   inv  logic  port_buf  repair  clock  hold  tie  cells  physical  macro
+   rx_align      608    0     490   242   2668         0       0      0     0    0   4008         0      0
+   rx_gearbox    308    0     110    67   1329         0       0      0     0    0   1814         0      0
+   rx_decode     708    0     696   590   3430         0       0      0     0    0   5424         0      0
+   rx_oob        240    0     175   116    736         0       0      0     0    1   1268         0      0
+   tx_elastic   1476    0    1151   265   2814         0       0      0     0    1   5707         0      4
+   tx_encode    1180    0    1206   370   4651         0       0      0     0    0   7407         0      0
+   lane_regs     372    0      48   206    411         0       0      0     0    0   1037         0      0
+   rest          284    4     325    26    510         0       0      0     0    0   1149         0      0
+   total        5176    4    4201  1882  16549         0       0      0     0    2  27814         0      4
+
+   rtmr_quad 3_place.v
+   unit        flops  icg  qn_inv   inv  logic  port_buf  repair  clock  hold  tie  cells  physical  macro
+   rx_align      608    0     467   240   2663         0     159      0     0    0   4137         0      0
+   rx_gearbox    308    0     127    67   1328         0      63      0     0    0   1893         0      0
+   rx_decode     708    0     695   588   3428         0     116      0     0    0   5535         0      0
+   rx_oob        240    0     176   115    737         0      31      0     0    4   1303         0      0
+   tx_elastic   1476    0    1125   253   2822       152     277      0     0  316   6421         0      4
+   tx_encode    1180    0    1200   368   4653         6     193      0     0    0   7600         0      0
+   lane_regs     372    0      48   205    411         0      40      0     0    0   1076         0      0
+   rest          284    4     321    27    490       698      18      0     0    0   1842         0      0
+   no unit         0    0       0     0      0         0       0      0     0    0      0      1660      0
+   total        5176    4    4159  1863  16532       856     897      0     0  320  29807      1660      4
+
+Top
+---
+
+.. code-block:: text
+
+   rtmr_core 1_synth.v
+   unit            flops  icg  qn_inv   inv  logic  port_buf  repair  clock  hold  tie  cells  physical  macro
+   xbar              736    0      84   103   3028         0       0      0     0    0   3951         0      0
+   event_counters   2732    0    1005  1578   8696         0       0      0     0    0  14011         0      1
+   train_trace       573    0     577   105   1000         0       0      0     0    0   2255         0      1
+   cfg_packet        136    0     169    14    172         0       0      0     0    0    491         0      0
+   cfg_bridge        153    0      97     7    176         0       0      0     0    0    433         0      0
+   reg_master        438    0     254    33    604         0       0      0     0    0   1329         0      0
+   reset_sync          4    0       2     0      0         0       0      0     0    1      7         0      0
+   partitions          0    0     664     0      0         0       0      0     0    0    664         0      4
+   rest                5    0       1     0      7         0       0      0     0    1     14         0      0
+   total            4777    0    2853  1840  13683         0       0      0     0    2  23155         0      6
+
+   rtmr_core 3_place.v
+   unit            flops  icg  qn_inv   inv  logic  port_buf  repair  clock  hold  tie  cells  physical  macro
+   xbar              736    0      84    93   3028         1    1722      0     0    0   5664         0      0
+   event_counters   2732    0    1005  1581   8723         0     366      0     0    0  14407         0      1
+   train_trace       573    0     577   105   1000         0     492      0     0    0   2747         0      1
+   cfg_packet        136    0     169    14    172        36      13      0     0    0    540         0      0
+   cfg_bridge        153    0      97     7    175         1      11      0     0    0    444         0      0
+   reg_master        438    0     254    33    604         3     293      0     0    0   1625         0      0
+   reset_sync          4    0       2     0      0         2       0      0     0    3     11         0      0
+   partitions          0    0     664     0      0       692      83      0     0    0   1439         0      4
+   rest                5    0       1     0      2       777      33      0     0    0    818         0      0
+   no unit             0    0       0     0      0         0       0      0     0    0      0      4074      0
+   total            4777    0    2853  1833  13704      1512    3013      0     0    3  27695      4074      6
+
+Totals by stage
+---------------
+
+Class totals of each level after synthesis, placement and routing. The
+routed tables are in ``build/cells/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and netlist
+     - flops and gates
+     - qn_inv
+     - inv
+     - logic
+     - port, repair, clock, hold
+     - tie
+     - cells
+   * - rtmr_quad, synthesized
+     - 5,180
+     - 4,201
+     - 1,882
+     - 16,549
+     - 0
+     - 2
+     - 27,814
+   * - rtmr_quad, placed
+     - 5,180
+     - 4,159
+     - 1,863
+     - 16,532
+     - 1,753
+     - 320
+     - 29,807
+   * - rtmr_quad, routed
+     - 5,180
+     - 4,159
+     - 1,862
+     - 16,530
+     - 3,940
+     - 320
+     - 31,991
+   * - rtmr_core, synthesized
+     - 4,777
+     - 2,853
+     - 1,840
+     - 13,683
+     - 0
+     - 2
+     - 23,155
+   * - rtmr_core, placed
+     - 4,777
+     - 2,853
+     - 1,833
+     - 13,704
+     - 4,525
+     - 3
+     - 27,695
+   * - rtmr_core, routed
+     - 4,777
+     - 2,853
+     - 1,833
+     - 13,705
+     - 12,854
+     - 3
+     - 36,025
+
+Over all levels the routed design has 4 x 31,991 + 36,025 = 163,989 cells.
+
+What dominates
+--------------
+
+In the partition the flops and the inverters on their QN are a third of the
+synthesized cells (5,176 and 4,201 of 27,814). Every flop of the kit that we
+may use has only an inverted output, so nearly every flop read in true
+polarity brings its own inverter. The transmit half is the larger one:
+``tx_encode`` (7,407) and ``tx_elastic`` (5,707) hold 47% of the partition,
+and ``rx_decode`` (5,424) is next.
+
+At the top the event counters take 14,011 of 23,155 synthesized cells (61%).
+Their 256 ten-bit counters alone are 2,560 flops, and each carries an
+incrementer, a saturation test and a clear. The crossbar is 3,951 cells, plus
+the 656 inverters on its output flops that count under the partitions.
+
+Layout adds 4,177 cells to the partition and 12,870 to the top. The
+partition takes 1,853 hold buffers, 852 of them in ``tx_elastic``, and 704
+of all of them sit between the input ports ``xbar_tx_word`` and
+``phy_rx_data`` and their first flops. Repair also gives every tied SRAM pin
+its own tie cell, 256 on the write masks and 60 on unused data bits. At the
+top, repair adds 8,733 buffers, 6,220 of them for slew (``load_slewN``),
+4,075 on the crossbar and 1,813 in the event counters. Another 1,409 hold
+buffers sit in chains on the top's PHY outputs (``phy_tx_*`` and
+``phy_rate``), between the partition pins and the ports.
+
+Attempt on the inverters behind the flops
+-----------------------------------------
+
+The largest class that the function does not set is the inverter on a flop's
+QN. We looked for its cause in the partition's default-effort netlist of the
+frozen RTL (commit 9716537), where 4,008 of the 5,176 flops drive one. Of
+these, 2,721 feed the flop's own next-state logic: the AND-OR gates (AO32 and
+AO332, 2,342 readers) that hold a register's value while its enable is off
+read the true value. 1,285 more feed other logic, and 305 drive output ports,
+which need the true value. Synthesis maps the logic against the registers'
+true values and only then gives each register the kit's scan-capable flop,
+which has QN alone, so the inverter stays wherever the reader wants Q.
+
+We tried synthesis settings that keep every register's value and polarity,
+each on the same RTL and judged by the partition's synthesized count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - cells
+     - inverters
+     - flops with an inverter on QN
+   * - default effort (rev A until commit 5e31039)
+     - 28,959
+     - 6,366
+     - 4,008
+   * - netlist read back with its logic rebuilt around the mapped flops
+     - 30,395
+     - 6,896
+     - 4,031
+   * - without the same-polarity rule
+     - 28,959
+     - 6,366
+     - 4,008
+   * - area goal, or more logic forms
+     - 28,959
+     - 6,366
+     - 4,008
+   * - aggressive optimization
+     - 28,292
+     - 6,575
+     - 3,922
+   * - high effort
+     - 27,814
+     - 6,083
+     - 4,201
+
+Mapping the flops first and building the logic around them again gave more
+cells, not fewer, and no setting absorbed the inverters. The inversion could
+only go into the hold gates if every register with an enable read its
+complement in its own feedback, which takes an inverter on the data side
+instead, or if registers with an enable were clock gated, which the project
+does not infer (clock gates stand behind a wrapper).
+
+High effort was the one setting that saved cells, so it was judged at
+placement before it was adopted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition after placement
+     - default effort
+     - high effort
+   * - placed cells
+     - 30,950
+     - 29,807
+   * - worst setup slack at SS (flow estimate)
+     - +114.6 ps
+     - +126.2 ps
+   * - worst transmit loop path (``fill`` of ``tx_elastic``)
+     - +122.7 ps
+     - +134.1 ps
+   * - worst hold slack
+     - +29.2 ps
+     - +27.6 ps
+   * - equivalence at the stitched netlist
+     - proved
+     - proved
+   * - scan chains
+     - 4 x 1,294, balanced
+     - 4 x 1,294, balanced
+
+At the top high effort gave 23,068 synthesized cells against 24,522 and
+27,879 placed cells against 29,136 (that trial placed the top on the placed
+partition's views). It was adopted in commit 5e31039, and both levels were
+built again to GDS and signed off from it (runs/signoff.rst). Over all levels
+it saves 4,747 routed cells against the rev A layouts of commit 8f676d3
+(168,745 to 163,989, 2.8%).
+
+Not done
+--------
+
+The DEFs were not read, since the routed netlists carry the taps and fill
+(no decap cell was placed). The partition's rows do not split by lane. No
+attempt was made on the top's slew buffers or the partition's tie cells,
+which the layout adds: the first follow from the broadcast bus's length and
+fanout, and the second come one for each tied SRAM pin.
