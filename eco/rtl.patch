@@ -1,0 +1,106 @@
+--- a/rtl/quad/tx_elastic.sv
++++ b/rtl/quad/tx_elastic.sv
+@@ -45,7 +45,9 @@
+   localparam int C_TPOS = 46;
+   localparam int C_PARITY = 48;
+ 
++  // The triple bit leads, so the other fields keep their bit numbers.
+   typedef struct packed {
++    logic triple;
+     logic pstart;
+     logic skew;
+     logic del;
+@@ -193,6 +195,7 @@
+   assign arriving.skew = sram_read_data[C_SKEW];
+   assign arriving.del = sram_read_data[C_DEL];
+   assign arriving.align = sram_read_data[C_ALIGN];
++  assign arriving.triple = sram_read_data[C_TPOS + 1];
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+@@ -241,15 +244,29 @@
+   logic [1:0]  phase;
+   logic        sata_rules;
+   logic        sas_rules;
++  logic        near_empty;
++  logic        expire_sas;
++  logic        triple_hold;
++  (* keep *) logic below_loop;
++  (* keep *) logic due_sas_loop;
+ 
+   assign window_empty = window_count[0];
+   assign window_pair = |window_count[5:2];
+   assign window_four = window_count[5] | window_count[4];
+-  assign due = cfg_sata ? due_sata : due_sas;
++  assign due = cfg_sata ? due_sata : due_sas_loop;
+   assign del_ok = cfg_sata ? del_ok_sata : del_ok_sas;
+   assign sata_rules = cfg_sata & ~packet;
+   assign sas_rules = ~cfg_sata & ~packet;
+ 
++  // Rev B: a BELOW or DUE insertion in SAS mode waits while the head is the
++  // second or third dword of a triple primitive sequence, unless the buffer
++  // is near empty or the interval expires. The two flags are masked where
++  // the loop reads them, and the masked nets are kept, so that the change
++  // stays at these two points of the layout.
++  assign triple_hold = ~window_empty & window[0].triple & ~near_empty & ~expire_sas;
++  assign below_loop = below & ~(triple_hold & ~cfg_sata);
++  assign due_sas_loop = due_sas & ~triple_hold;
++
+   // Decision
+   // BELOW never holds with ABOVE or HIGH, nor DUE with DEL_OK, so each
+   // mode's insert and delete terms are disjoint without a priority chain.
+@@ -270,13 +287,13 @@
+   logic take_delete_four;
+   logic pop_one;
+ 
+-  assign sas_insert = window_empty | below | (due & ~window[0].skew);
++  assign sas_insert = window_empty | below_loop | (due & ~window[0].skew);
+   assign sas_delete = ~window_empty & above & window[0].del & del_ok;
+ 
+-  assign sata_insert = pair | window_empty | below | (due & ~window[0].align);
++  assign sata_insert = pair | window_empty | below_loop | (due & ~window[0].align);
+   assign sata_delete = ~pair & above & window_pair & window[0].align & window[1].align & del_ok;
+ 
+-  assign packet_insert = (owed != 2'd0) | ((phase == 2'd0) & (below | (due & (window_empty | ~window[0].skew))));
++  assign packet_insert = (owed != 2'd0) | ((phase == 2'd0) & (below_loop | (due & (window_empty | ~window[0].skew))));
+   assign packet_delete = (owed == 2'd0) & (phase == 2'd0) & high & window_four & window[0].pstart
+                          & window[0].del & window[1].del & window[2].del & window[3].del & del_ok;
+ 
+@@ -427,6 +444,7 @@
+       above <= 1'b0;
+       high <= 1'b0;
+       below <= 1'b1;
++      near_empty <= 1'b1;
+       max_fill <= 7'd0;
+     end else begin
+       if (take_delete_one) begin
+@@ -442,6 +460,7 @@
+       above <= fill > 7'(EB_SET_POINT);
+       high <= fill > 7'(EB_PACKET_HIGH);
+       below <= packet ? (fill < 7'(EB_PACKET_LOW)) : (fill < 7'(EB_SET_POINT));
++      near_empty <= fill <= 7'd2;
+       if (max_fill_clear) begin
+         max_fill <= 7'd0;
+       end else if (fill > max_fill) begin
+@@ -466,11 +485,13 @@
+       since <= 12'd0;
+       due_sas <= 1'b0;
+       due_sata <= 1'b0;
++      expire_sas <= 1'b0;
+       del_ok_sas <= 1'b1;
+       del_ok_sata <= 1'b1;
+     end else if (skew_delivered) begin
+       since <= 12'd0;
+       due_sas <= 1'b0;
++      expire_sas <= 1'b0;
+       due_sata <= 1'b0;
+       del_ok_sas <= 1'b1;
+       del_ok_sata <= 1'b1;
+@@ -478,6 +499,7 @@
+       since <= (since == 12'd4095) ? since : since + 12'd1;
+       due_sas <= since >= 12'(SAS_INTERVAL - 17);
+       due_sata <= since >= 12'(SATA_INTERVAL - 17);
++      expire_sas <= since >= 12'(SAS_INTERVAL - 2);
+       del_ok_sas <= since < 12'(SAS_INTERVAL / 2 - 17);
+       del_ok_sata <= since < 12'(SATA_INTERVAL / 2 - 17);
+     end

@@ -1,0 +1,23 @@
+# GDS of the rev B top: rev A's DEF streamed with the rev B partition
+
+# The top's database is not read, so nothing of it can change. KLayout
+# merges the cells' and the partition's layouts into the copied DEF as in the
+# final stage, with the LEFs named relative to the DEF's folder.
+set results $::env(RESULTS_DIR)
+set lyt $results/rtmr_core.lyt
+exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
+    --template $::env(PLATFORM_DIR)/KLayout/asap7.lyt \
+    --output $lyt \
+    --lef-files $::env(TECH_LEF) {*}$::env(CELL_LEFS) \
+    --reference-dir $results
+set ::env(GDS_ALLOW_EMPTY) {fake.*}
+exec klayout -zz \
+    -rd design_name=$::env(TOP) \
+    -rd in_def=$results/6_final.def \
+    -rd in_files=$::env(GDS_FILES) \
+    -rd seal_file= \
+    -rd out_file=$results/6_final.gds \
+    -rd tech_file=$lyt \
+    -rd layer_map= \
+    -r $::env(FLOW_HOME)/util/def2stream.py \
+    > $results/6_final.gds.log 2>@1
