@@ -1,8 +1,8 @@
 Chip integration notes
 ======================
 
-The lane core ``rtmr_core`` is one hard block, planned at about 402 by 134 um
-(an estimate from the planned cell counts, see the Lane core plan). Its
+The lane core ``rtmr_core`` is one hard block of 452.736 by 150.930 um (the
+Lane core plan, section "Final outlines"). Its
 signals use M1 to M7, and M8 and M9 carry its power mesh, so no chip signal
 can cross it. The PHY lanes connect on its south edge and the configuration
 stream, clocks, resets and scan on its north edge. Ports and their behaviour
@@ -22,23 +22,22 @@ lanes.
 
    * - instance
      - lanes
-     - lower left corner (um), estimate
+     - lower left corner (um)
    * - ``u_quad_0``
      - 0 to 3
-     - (4.32, 3.24)
+     - (1.296, 4.320)
    * - ``u_quad_1``
      - 4 to 7
-     - (104.62, 3.24)
+     - (114.912, 4.320)
    * - ``u_quad_2``
      - 8 to 11
-     - (204.92, 3.24)
+     - (228.528, 4.320)
    * - ``u_quad_3``
      - 12 to 15
-     - (305.22, 3.24)
+     - (342.144, 4.320)
 
-The copies are 100.3 um apart, which is one partition outline (about
-92.2 um) plus one channel of 8.1 um. The positions move with the partition's outline,
-which the first synthesis sets.
+The copies are 113.616 um apart, one partition outline of 106.110 um and a
+gap of 7.506 um between outlines (routed top of commit 5e31039).
 
 PHY pin order
 -------------
@@ -69,8 +68,19 @@ partition's south edge, in this order from west to east (``l`` is the lane,
    * - 86 to 88
      - ``phy_rate[3*l]`` to ``phy_rate[3*l+2]``
 
-Pins are spread evenly over the lane's quarter, about 0.26 um apart at the
-planned outline. The top's PHY ports lie on its south edge directly under the
+Pins are spread evenly over the lane's quarter on M5 tracks, about 0.29 um
+apart. The file ``doc/rtmr_quad_pin_order.txt`` lists the partition's 352
+PHY pins from west to east, one a line, with the partition's lane (0 to 3),
+the pin, its layer and the x of its centre in um from the partition's west
+edge. Lane 0, for example, runs from ``phy_rx_data[0]`` at 1.212 um to
+``phy_rate[2]`` at 26.700 um. In the copy ``u_quad_N`` the partition's lane
+``l`` is the chip's lane 4N + l, and a pin such as ``phy_rx_data[k]`` serves
+the top's ``phy_rx_data[160*N+k]``.
+
+``scripts/pin_order.py`` writes the list from the routed partition's DEF.
+``make handoff`` writes it again from each revision's layout and fails if it
+differs from the committed file, and the partition's sign-off compares the
+two as well. The top's PHY ports lie on its south edge directly under the
 partition pins they serve, so the chip sees the same order, lane 0 at the
 west. The configuration ports, ``core_clk``, ``cfg_clk``, the resets and the
 scan ports are grouped at the centre of the north edge. Their order is not
@@ -107,52 +117,122 @@ is 2.0 mW for each of the 16 64x64 SRAMs and 1.5 mW for each of the two
 Hand-off views
 --------------
 
+``make handoff`` builds the views of both revisions into
+``build/handoff/revA/`` and ``build/handoff/revB/`` (``make handoff-revA``
+and ``make handoff-revB`` build one). Rev A comes from the routed partition
+and top. Rev B comes from the partition after the ECO and from the rev A top
+database around it, whose GDS is streamed again with the rev B partition
+(``make eco-quad eco-core``). Each folder holds the files below and their
+SHA-256 sums in ``sha256sums.txt``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 30 52
+   :widths: 16 42 42
 
    * - view
-     - levels and corners
-     - where it is built
+     - files
+     - notes
    * - GDS
-     - partition, top
-     - not built yet
+     - ``rtmr_quad.gds``, ``rtmr_core.gds``
+     - The top's GDS contains the partition's. The SRAM models have no
+       layout and stay black boxes.
    * - LEF abstract
-     - partition for the top, top for the chip
-     - the partition's by ``make views-quad`` into ``build/rtmr_quad/``, from
-       the placed partition, the top's not built yet
+     - ``rtmr_quad.lef``
+     - The partition as the top places it.
    * - Liberty
-     - partition and top, SS, TT and FF
-     - the partition's by ``make views-quad`` into ``build/rtmr_quad/``
-       (``rtmr_quad_ss.lib`` and so on), from the placed partition, the top's
-       not built yet
+     - ``rtmr_quad_ss.lib``, ``rtmr_quad_tt.lib``, ``rtmr_quad_ff.lib``
+     - The partition's timing models, written from its routed layout with
+       extracted wires. Their paths through the SRAMs rest on typical-only
+       models and are estimates.
    * - netlist
-     - partition, top, routed
-     - not built yet
+     - ``rtmr_quad.v``, ``rtmr_core.v``
+     - Written from the final layouts without fill and tap cells. The top
+       instantiates ``rtmr_quad`` four times.
    * - SPEF
-     - partition, top, routed
-     - not built yet
+     - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - Extracted from the routed layouts with the kit's rules and its via
+       resistances. The kit has one set of extraction rules, so the three
+       corners hold the same extraction.
    * - SDC
-     - top, func and shift
-     - written by hand in ``constraints/`` (``rtmr_core_func.sdc`` and
-       ``rtmr_core_shift.sdc``, with ``rtmr_core_common.sdc``)
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Plain SDC, see below.
+   * - pin order
+     - ``rtmr_quad_pin_order.txt``
+     - Equal to ``doc/rtmr_quad_pin_order.txt``.
 
-The Makefile currently stops at placement and the partition's views. Routing,
-the GDS merge, the routed netlists and SPEF, and the top's views have no
-target yet. They will be written into each level's build folder beside the
-placed views. The partition's views are taken from a placed database and
-through the SRAMs' typical-only models, so the figures in them are
-estimates.
+The committed constraints in ``constraints/`` place the port delays against
+the mean clock arrival of the built tree, through procedures that the sign-off
+tool installs and an integrator's timer does not have. The hand-off SDC holds
+what they resolve to on the final layout. OpenSTA reads the committed
+constraints on the hand-off netlist and SPEF and writes them out with
+``write_sdc``. Each port delay then names the register clock pin nearest the
+mean arrival as its ``-reference_pin``, so the budget follows the clock tree
+at every corner. The exceptions keep their values, and their reasons stay in
+the committed files. Each written SDC is read back alone in a fresh session on
+the same netlist and SPEF, and the build fails if that session reports an
+error or a warning while reading, or if its worst slacks, its count of
+unconstrained endpoints or the sum of all endpoint slacks differ from those of
+the committed constraints.
+
+Note that OpenSTA, with the kit's stock Liberty, leaves the registers behind
+the lane clock gates unclocked in the partition's shift mode (about 5,400
+endpoints). The clock gate's ``CLK`` to ``GCLK`` arc is conditional on
+``ENA | SE`` and only has a falling transition, so with ``scan_en`` held at 1
+no rising clock edge passes. The router's timer and the sign-off timing time
+those registers. The top's SDC, timed with the partition's Liberty model, is
+not affected.
+
+Only the partition has a LEF abstract and Liberty models. The top's own are
+not built.
 
 ECO hand-off
 ------------
 
-Both revisions ship. Rev B applies one functional ECO to the routed rev A
-partition, as a script on its database, with the RTL and test changes as
-patches in ``eco/``. The partition's outline, pins, supply pins and clock pin
-stay as they are, and the top and its clock tree are frozen, so rev B brings
-a new partition GDS, netlist, SPEF and Liberty, a top GDS merged with them,
-and the top's Liberty again. The LEF views and the pin order do not change.
-Rev B is signed off by separate configurations (``rtmr_quad_eco`` and
-``rtmr_core_eco``) with the same limits as rev A. The ECO script is not
-written yet.
+Both revisions ship. Rev B applies one functional ECO, the rev B rule of the
+Lane core interface (section "Decision"), to the routed rev A partition.
+``make eco`` builds it from rev A in these steps:
+
+#. Every patch in ``eco/`` is applied to a copy of the sources in
+   ``build/eco/src`` (``eco/rtl.patch`` for the RTL, ``eco/bench.patch`` for
+   the bench). The rev A sources stay as they are, so make still rebuilds the
+   rev A databases.
+#. The patched partition is synthesized with the rev A script and settings.
+#. ``scripts/eco_patch.py`` compares that netlist with the routed rev A
+   netlist. Registers pair by name. The rule adds seven registers a lane and
+   masks the loop flags ``BELOW`` and ``DUE`` in two kept nets
+   (``below_loop``, ``due_sas_loop``). The fan-in cones of the new registers
+   and of the kept nets are copied, reusing every rev A net that a solver
+   proves equal, and the loop's readers of the two flags move to the kept
+   nets.
+#. ``flow/eco.tcl`` applies the patch to the routed rev A database. The new
+   cells are placed with every rev A cell locked, each new flop goes on the
+   clock leaf of its lane's elastic buffer and into a scan chain of its lane,
+   the changed nets are routed again, hold is mended on the new paths only,
+   and the partition is filled, written and streamed again. Its views are
+   written as rev A's.
+#. The top keeps rev A's layout. ``flow/eco_top.tcl`` reads the routed rev A
+   top with the rev B partition's abstract and writes it again unchanged, and
+   its GDS is merged again with the rev B partition's.
+
+The ECO changed the partition as follows (``build/rtmr_quad_eco/eco.txt``,
+from commit 05bf10c on the rev A partition of commit 5e31039):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rev B against rev A
+   * - cells added (28 flops, 170 gates, 3 hold buffers)
+     - 201, against at most 336 (1% of 33,655)
+   * - cells removed, resized, moved
+     - 0, 0, 0
+   * - nets routed again (285 with changed pins)
+     - 525
+   * - transmit loop setup slack at SS (flow's timer)
+     - +126.3 ps before, +106.5 ps after
+
+The partition's outline, pins, pin order, supply pins, clock pin and clock
+tree do not change, so the LEF view and the pin order are rev A's. Rev B
+brings a new partition GDS, netlist, SPEF and Liberty views, and a top GDS
+merged with them. Rev B is signed off by its own configurations
+(``rtmr_quad_eco`` and ``rtmr_core_eco``) with the same limits as rev A.
