@@ -104,3 +104,20 @@ eco-synth: $(QUAD_ECO)/1_synth.v
 eco-quad: $(QUAD_ECO)/6_final.odb $(QUAD_ECO_VIEWS)
 eco-core: eco-quad $(CORE_ECO)/6_final.gds
 eco: eco-quad eco-core
+
+# Transmit loop of both revisions
+# Worst setup paths into tx_elastic at SS, from each routed partition's
+# netlist and the parasitics of its views, for the closure note on the loop.
+LOOP := $(BUILD_DIR)/loop
+loop_libs = $(view_libs_ss) $(rtmr_quad_MACRO_LIBS)
+$(LOOP)/revA.rpt: $(QUAD)/6_final.v $(QUAD)/rtmr_quad.spef scripts/loop_paths.tcl
+$(LOOP)/revB.rpt: $(QUAD_ECO)/6_final.v $(QUAD_ECO)/rtmr_quad.spef scripts/loop_paths.tcl
+$(LOOP)/revA.rpt $(LOOP)/revB.rpt:
+	@mkdir -p $(@D)
+	@env NETLIST=$(word 1,$^) SPEF=$(word 2,$^) SDC_FILE=$(rtmr_quad_SDC) LIB_FILES='$(loop_libs)' REPORT_FILE=$@ \
+	    sta -no_splash -exit scripts/loop_paths.tcl > $(@:.rpt=.log) 2>&1 || { tail -n 5 $(@:.rpt=.log); exit 1; }
+	@grep -q '^loop_slack_ps' $(@:.rpt=.log) || { echo "FAIL loop_paths: no slack in $(@:.rpt=.log)"; exit 1; }
+	@echo "$(notdir $(basename $@)): $$(grep '^loop_slack_ps' $(@:.rpt=.log))"
+
+.PHONY: loop-paths
+loop-paths: $(LOOP)/revA.rpt $(LOOP)/revB.rpt

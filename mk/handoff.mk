@@ -127,7 +127,7 @@ $(eval $(call handoff_revision,revB,$(HANDOFF_QUAD_ECO),$(HANDOFF_CORE_ECO),$(HA
 handoff: handoff-revA handoff-revB
 
 # The partition's sign-off compares the built pin order with the committed one.
-signoff-quad: $(HANDOFF)/revA/rtmr_quad_pin_order.txt
+signoff-rtmr_quad: $(HANDOFF)/revA/rtmr_quad_pin_order.txt
 
 # Bumps
 # The feed points in the top's sign-off configuration follow from the bump

@@ -1,21 +1,29 @@
-# Full sign-off: every level from its RTL to GDS, the sign-off command at
-# each level, then the project's own checks. It runs outside CI. Every part
-# runs even when one before it fails, and the target fails if any did.
+# Full sign-off: both revisions of every level from their sources to GDS, the
+# sign-off command on each configuration, then the project's own checks on
+# each revision. It runs outside CI. Every part runs even when one before it
+# fails, and the target fails if any did.
 
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 SIGNOFF_RECORD ?=
+SIGNOFF_CONFIGS := rtmr_quad rtmr_core rtmr_quad_eco rtmr_core_eco
 
-.PHONY: signoff signoff-quad signoff-core
+.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 signoff:
 	@failed=""; \
-	$(MAKE) signoff-quad || failed="$$failed rtmr_quad"; \
-	$(MAKE) signoff-core || failed="$$failed rtmr_core"; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    $(MAKE) signoff-$$config || failed="$$failed $$config"; \
+	done; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
+	$(MAKE) own-checks-eco || failed="$$failed own-checks-eco"; \
+	$(MAKE) check-bumps || failed="$$failed check-bumps"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every level and check passed"
+	echo "signoff: every configuration and check passed"
 
-signoff-quad: $(QUAD)/6_final.gds $(QUAD_VIEWS)
-	signoff run signoff/rtmr_quad.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/rtmr_quad
+# What each configuration reads
+signoff-rtmr_quad: $(QUAD)/6_final.gds $(QUAD_VIEWS)
+signoff-rtmr_core: $(CORE)/6_final.gds
+signoff-rtmr_quad_eco: $(QUAD_ECO)/6_final.gds $(QUAD_ECO_VIEWS) $(ECO)/src.applied
+signoff-rtmr_core_eco: $(CORE_ECO)/6_final.gds
 
-signoff-core: $(CORE)/6_final.gds
-	signoff run signoff/rtmr_core.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/rtmr_core
+$(addprefix signoff-,$(SIGNOFF_CONFIGS)):
+	signoff run signoff/$(patsubst signoff-%,%,$@).toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$(patsubst signoff-%,%,$@)

@@ -1,0 +1,99 @@
+Transmit loop closure
+=====================
+
+The insert/delete decision of ``tx_elastic`` is a loop of one cycle: the
+decision of cycle *c* sets the head window, the fill, the interval and
+rotation state and the next read pointer that the decision of cycle *c* + 1
+reads. A slip of one cycle would misorder primitives, so the loop cannot be
+pipelined. The requirements put it near two thirds of the 909 ps period
+before wire, and the plan asks rev A to close it after routing with at least
+60 ps of setup slack at SS, because the ECO adds a gate level to it.
+
+How it was closed
+-----------------
+
+The RTL takes every late signal out of the loop's first half.
+
+- The loop reads flops only. ``ABOVE``, ``HIGH``, ``BELOW`` and ``NEAR_EMPTY``
+  are compared from the fill of the cycle before, and ``DUE``, ``EXPIRE`` and
+  ``DEL_OK`` are computed one delivered dword ahead, so each is one register
+  bit when the decision reads it.
+- The insert and delete terms of each mode are disjoint by construction
+  (``BELOW`` never holds with ``ABOVE``, nor ``DUE`` with ``DEL_OK``), so they
+  need no priority chain. A pass and a one-word deletion both pop one word,
+  so the pop does not wait for the deletion terms.
+- Each window slot has a candidate for each pop amount, built from flops
+  only (the word behind it, or the word arriving from the SRAM), and the pop
+  of one word, the latest signal, selects last.
+- The dwords themselves do not enter the loop. They wait in a ring of five
+  words with a one-hot head, the loop moves only four class bits a slot, and
+  the inserted ALIGN and its parity bits are ready before the decision, so the
+  coder picks one of two words late.
+
+Placement keeps the loop short without a fence. Global placement is timing
+driven at a target density of 0.65, and the loop's registers and gates
+gather beside their lane's SRAM read pins. The clock tree stage checks that
+every lane keeps a leaf among the loop's registers with room for the ECO's
+flops, so rev B adds no clock buffer.
+
+Slack
+-----
+
+``make loop-paths`` times the routed partition of each revision at SS with
+the parasitics of its views, and reports the worst paths that end in a
+register of ``tx_elastic`` (``build/loop/revA.rpt`` and ``revB.rpt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - worst loop path
+     - setup slack at SS
+   * - rev A (commit 5e31039)
+     - ``u_encode.queue_count[1]`` to ``u_elastic.fill[6]``, lane 1
+     - +126.4 ps
+   * - rev B (ECO of commit 05bf10c)
+     - ``u_oob.rate[0]`` to ``u_elastic.since[7]``, lane 1
+     - +107.3 ps
+
+Rev A's worst loop path is the fill update. The queue count gives the
+number of buffered dwords that the coder takes, which a chain of full adders
+subtracts from the fill before the fill is compared and stored:
+
+.. code-block:: text
+
+   189.4 ^ u_lane_1.u_tx.u_encode.queue_count[1]$_DFF_P_/CLK
+   274.3 ^ u_lane_1.u_tx.u_encode.queue_count[1]$_DFF_P_/QN
+   483.9 ^ _31134_/CON (FAx1_ASAP7_75t_L)
+   708.5 v _31169_/SN (FAx1_ASAP7_75t_SL)
+   910.5 v u_lane_1.u_tx.u_elastic.fill[6]$_DFF_P_/D
+   126.4   slack (MET)
+
+In rev B the masked flags ``below_loop`` and ``due_sas_loop`` add a gate to
+every insertion, and the worst loop path ends in the interval count. It starts
+at the receiver's rate, which the transmit half compares with its registered
+copy: a change resets the transmit half at the end of the cycle in which it is
+seen (Lane core interface, section "Speed negotiation tracking"), so the
+compare meets the decision in the reset term of ``since``:
+
+.. code-block:: text
+
+   189.8 ^ u_lane_1.u_rx.u_oob.rate[0]$_DFF_P_/CLK
+   474.0 v remap2287/Y (OR4x2_ASAP7_75t_L)
+   727.8 ^ _48952_/Y (AO21x1_ASAP7_75t_L)
+   922.1 ^ u_lane_1.u_tx.u_elastic.since[7]$_DFFE_PP_/D
+   107.3   slack (MET)
+
+The same path had +130.4 ps in rev A, so the ECO cost it 23 ps, within the
+60 ps that rev A kept for it.
+
+What limits it now
+------------------
+
+Two paths set the loop: the fill update through the adder chain, and the
+rate compare that resets the transmit half, which meets the decision in the
+synchronous reset of the loop's registers. The rate is static while a lane
+carries traffic, but the timer cannot know that, and the project takes no
+exception for it. A further gain would come from a fill kept one cycle ahead,
+so that the adder chain leaves the loop, or from a transmit reset taken one
+cycle after the rate changes, which the specification would have to allow.
