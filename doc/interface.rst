@@ -371,6 +371,19 @@ counters at the top.
      - ``TRN_CHANGE``
      - change of the training state
 
+``RX_ALIGN`` and ``RX_NOTIFY`` recognize a primitive by its characters, and a
+code error in the dword does not stop the count. At 8b/10b a dword is an
+ALIGN when its four code groups are those of one of the ALIGNs in
+"Primitives", and a NOTIFY when its first two code groups are K28.5 and D31.3
+and neither of the last two is a control code group. Both disparity forms of
+a code group match. So an ALIGN(1) whose K28.5 arrives in the wrong disparity
+raises ``RX_ALIGN`` and ``RX_DISP_ERR`` for the same dword, and a NOTIFY with
+an invalid code group in its third or fourth character raises ``RX_NOTIFY``
+and ``RX_CODE_ERR``, while an invalid code group anywhere in an ALIGN leaves
+no ALIGN to count. At 128b/150b every ALIGN and NOTIFY dword of a control
+packet counts. A packet with an invalid header carries no primitive, because
+its dwords go to the crossbar with ``ctl`` = 0.
+
 Training state
 --------------
 
@@ -715,6 +728,9 @@ Lane registers (``r``):
      - RW
      - [6:0] highest fill since last written, any write clears it
 
+A ``FORCE_RATE_VALUE`` or ``MAX_RATE`` of 5 to 7 reads back as written and
+works as 4 (22.5 Gbaud), so ``phy_rate`` never carries 5 to 7.
+
 On the register bus, the top sends an access for lane ``l`` to partition
 ``l / 4`` with ``reg_req_addr`` = ``{l % 4, r[5:0]}``. The partition answers
 with ``reg_rsp_valid`` exactly 2 cycles after ``reg_req_valid``, for reads and
@@ -967,3 +983,14 @@ The latency of a dword is the number of cycles from the cycle in which its
 last bit arrives on ``phy_rx_data`` to the cycle in which its last bit is
 presented on ``phy_tx_data``. The requirement is at most 36 cycles at
 22.5 Gbaud with the buffer at its set point. The plan derives the figure.
+
+The bound of 36 cycles assumes that the far end sends deletable dwords as
+densely as "Fill bound" asks, a control packet of ALIGNs or NOTIFYs in every
+1,008 dwords, because that is what holds the fill in its band of 6 to 9.
+The SAS clock skew management rule asks only for one ALIGN or NOTIFY in every
+2,048 dwords ("Serial Attached SCSI - 4 (SAS-4)", clock skew management; the
+section number was not found in the sources at hand). A far end 100 ppm fast
+that keeps only to that rule lets forced insertions follow each other while
+the fill is above the band, and a dword can then take longer than 36 cycles.
+For example, with one ALIGN packet in every 2,040 dwords two of four lanes
+ran at a fill of 15 and 16, and their worst dword took 38 cycles.

@@ -182,7 +182,7 @@ Where the specification leaves a choice, the model takes the reading below.
 Runs
 ----
 
-Each run is a ``+test=NAME`` entry. All together they take about 10 seconds
+Each run is a ``+test=NAME`` entry. All together they take about 11 seconds
 in Verilator, one after the other. The review findings are those of the
 design review (R1 to R13) and of its second round.
 
@@ -230,19 +230,25 @@ design review (R1 to R13) and of its second round.
        back to ``WAIT_OOB``. Two linked lanes then lose lock and must return
        to ``WAIT_OOB``. Last, every lane is offered no lock after COMSAS and
        then after COMWAKE, with a window of 30 cycles, and must step down to
-       rate 0 and fall back. Trace, status, OOB and loss-of-lock counters are
+       rate 0 and fall back. In these rounds ``MAX_RATE`` runs from 4 to 7
+       over the lanes, and every lane must start at 22.5 Gbaud as SAS and at
+       6 Gbaud as SATA. Trace, status, OOB and loss-of-lock counters are
        checked.
      - R5
    * - errors
      - Two halves, lanes 0 to 7 at 8b/10b and 8 to 15 at 22.5 Gbaud, then
        the other way round, so every lane meets every error at both codings.
        Invalid codes, disparity errors and invalid headers come three at a
-       time below the limit. Then, with data only, five errors 16 good dwords
-       or packets apart must never lose lock and four errors 15 apart must.
-       Four more losses follow at other spacings, with dense commas so that
-       the next word is in flight when lock goes. Every 128b/150b stream
-       starts off its packet boundary and must slip to it. The event counters
-       must match.
+       time below the limit. Then each lane gets four disparity errors (on
+       K28.5, on D31.3 or on an ALIGN's last character) and four invalid codes
+       (on a NOTIFY's free bytes or inside an ALIGN) in ALIGNs and NOTIFYs
+       taken in turn, and invalid headers in three control packets, which
+       checks the counting rule of ``RX_ALIGN`` and ``RX_NOTIFY``. Then, with
+       data only, five errors 16 good dwords or packets apart must never lose
+       lock and four errors 15 apart must. Four more losses follow at other
+       spacings, with dense commas so that the next word is in flight when
+       lock goes. Every 128b/150b stream starts off its packet boundary and
+       must slip to it. The event counters must match.
      - counted events
    * - lanes
      - Two lanes disabled under traffic while a third transmit lane still
@@ -256,7 +262,8 @@ design review (R1 to R13) and of its second round.
      - Random and bursty ``phy_tx_ready`` at 8b/10b (SAS and SATA) and at
        22.5 Gbaud. Each request must be answered exactly once, in cycle
        *n* + 2. The received ALIGN and NOTIFY counts are checked at both
-       codings.
+       codings. Two of the 22.5 Gbaud lanes are set up with a
+       ``FORCE_RATE_VALUE`` of 5 and 7, which must work as 4.
      - R2, ``phy_tx_ready`` *n* + 2 timing
    * - trace
      - All 16 lanes leave ``WAIT_OOB`` in one cycle: 16 entries with one
@@ -312,9 +319,9 @@ Not checked
 ``scan_out`` and ``cfg_out_data`` while ``cfg_out_valid`` is 0 have no defined
 value in functional mode and are not compared. The status bits of the
 crossbar word are not visible at the ports, apart from idle through
-``phy_tx_idle``. The specification gives no rate for a ``MAX_RATE`` of 5 to
-7, so the bench writes such values only to disabled lanes, and the design's
-choice (it takes them as 4) is not checked.
+``phy_tx_idle``. The class bits that the transmit lane stores with each word
+are not visible either, and ``tpos`` is read by nothing in rev A (see the
+survivor below).
 
 Unit benches
 ------------
@@ -340,9 +347,9 @@ and draws 30 mutants over all modules and 20 more in control logic, at both
 levels. The partition's figures count its four copies as one, and its draw
 mutates all four at once. The bars are 90% of lines and branches, 85% of the
 first draw and 70% of the second. The figures below come from
-``signoff run signoff/NAME.toml --only coverage`` and ``--only mutants``, for
-``NAME`` = ``rtmr_core`` and ``rtmr_quad``, on the RTL of commit ``bde8672``
-with the bench described here.
+``signoff run signoff/NAME.toml --only design,bench,coverage,mutants``, for
+``NAME`` = ``rtmr_core`` and ``rtmr_quad``, on the RTL of commit ``9716537``
+with the bench described here (bench record B4).
 
 .. list-table::
    :header-rows: 1
@@ -378,4 +385,9 @@ mutants draw single instances, so a feature tried on a few lanes leaves the
 others open. The one survivor of the partition's draw inverts the write
 enable of the register that holds the last written dword for the ``tpos``
 class bits. Those bits are stored for the rev B rule and read by nothing in
-rev A, so the fault changes no port and no rev A test can catch it.
+rev A, so the fault changes no port. A check of the class field of every
+buffer write against the model's ``classify`` catches it in the ``rotation``
+and ``offsets`` runs, where triple sequences arrive one dword a cycle, but it
+has to read the SRAM write port inside the design, which sign-off does not
+let the bench do. The mutant therefore stays a survivor of rev A, within the
+bar.

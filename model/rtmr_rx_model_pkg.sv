@@ -22,6 +22,11 @@ package rtmr_rx_model_pkg;
   // up to all 16 lanes wait for the trace in turn
   localparam int TRACE_REPLACE_CYCLES = 18;
 
+  // Rate codes 5 to 7 in LANE_CTRL run the lane at 22.5 Gbaud
+  function automatic logic [2:0] line_rate(logic [2:0] code);
+    return (code > 3'd4) ? 3'd4 : code;
+  endfunction
+
   class rx_lane;
     int lane;
     bit enabled;
@@ -70,7 +75,7 @@ package rtmr_rx_model_pkg;
 
     // Start the lock search again from nothing
     function void restart(logic [2:0] new_rate);
-      rate = new_rate;
+      rate = line_rate(new_rate);
       out.delete();
       last_emit = -1;
       prev = '0;
@@ -127,10 +132,14 @@ package rtmr_rx_model_pkg;
       item.unknown = unknown;
       out.push_back(item);
       events[EV_RX_DWORD]++;
-      if (!unknown && !code_error && is_align(dword, ctl, number)) begin
+
+      // A code error does not stop these counts. An invalid character
+      // decodes as data 8'h00, which spoils an ALIGN but not the two free
+      // bytes of a NOTIFY, and a packet with a bad header has ctl 0.
+      if (is_align(dword, ctl, number)) begin
         events[EV_RX_ALIGN]++;
       end
-      if (!unknown && !code_error && is_notify(dword, ctl)) begin
+      if (is_notify(dword, ctl)) begin
         events[EV_RX_NOTIFY]++;
       end
     endfunction
@@ -442,7 +451,7 @@ package rtmr_rx_model_pkg;
       enabled = on;
       reset_state();
       if (on && force_rate) begin
-        move(ST_NEGOTIATE, force_value, 0, lo, hi + 4);
+        move(ST_NEGOTIATE, line_rate(force_value), 0, lo, hi + 4);
       end
     endfunction
 
@@ -507,7 +516,7 @@ package rtmr_rx_model_pkg;
       if (follow_pending) begin
         follow_pending = 0;
         if (state == ST_COMSAS) begin
-          move(ST_NEGOTIATE, max_rate, lock, since_lo + 1, since_hi + 1);
+          move(ST_NEGOTIATE, line_rate(max_rate), lock, since_lo + 1, since_hi + 1);
         end else if (state == ST_COMWAKE) begin
           move(ST_NEGOTIATE, (max_rate < 3'd2) ? max_rate : 3'd2, lock, since_lo + 1, since_hi + 1);
         end

@@ -44,10 +44,11 @@ Bench at the 6-to-9 band (B3, commit 4b6db57)
 =============================================
 
 With the fill band of 6 to 9 at 22.5 Gbaud, the old ``latency24g`` far end
-still gave 38 on one lane in a trial run that is not recorded here. The run's far end now keeps the fill bound's
-density (an ALIGN packet every 1,000 dwords, 100 ppm fast) except for one gap
-of 2,200 dwords, which makes ``DUE`` force an insertion in each measured
-lane, and the run fails when a lane sees none. A copy of the bench without
+still gave 38 on one lane in a trial run, recorded under B4 below. The run's
+far end now keeps the fill bound's density (an ALIGN packet every 1,000
+dwords, 100 ppm fast) except for one gap of 2,200 dwords, which makes ``DUE``
+force an insertion in each measured lane, and the run fails when a lane sees
+none. A copy of the bench without
 the gap failed on that check in all four measured lanes, as it should.
 
 .. code-block:: text
@@ -57,5 +58,108 @@ the gap failed on that check in all four measured lanes, as it should.
    the other ten runs: BENCH PASS
 
 The worst dword now arrives while the fill is still at 10 and 11 after the
-lanes start. Not run here: the old far end at the new band beyond the one
-trial above.
+lanes start.
+
+Bench B4: received primitives with errors, rate codes 5 to 7 (RTL at commit 9716537)
+=====================================================================================
+
+The specification left two behaviours open, and the RTL and the model had
+taken different sides on the first. The RTL counts ``RX_ALIGN`` and
+``RX_NOTIFY`` from the code groups in either disparity, so a primitive with a
+disparity error is counted, while the model counted no dword with a code
+error. The RTL also takes a ``MAX_RATE`` or ``FORCE_RATE_VALUE`` of 5 to 7 as
+4. No run sent such a primitive or wrote such a code to an enabled lane, so
+neither was seen. "Events" and the lane registers of the interface
+specification now state the RTL's behaviour, and the model follows it. The
+``errors`` run puts disparity errors and invalid codes into ALIGNs and
+NOTIFYs and invalid headers into control packets, the ``oob`` run sets
+``MAX_RATE`` 4 to 7 in its step-down rounds, and the ``ready`` run starts two
+22.5 Gbaud lanes with ``FORCE_RATE_VALUE`` 5 and 7.
+
+Each new check was run once against a copy of the model with its rule
+broken, and failed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - model copy
+     - run
+     - result
+   * - ALIGN and NOTIFY counted only without a code error
+     - errors
+     - BENCH FAIL, 30 lines, the first ``EVENT lane 0 event 4 counted 536,
+       expected 534 to 534`` and ``event 5 counted 249, expected 245 to 245``
+   * - ``MAX_RATE`` 5 to 7 used as written
+     - oob
+     - BENCH FAIL, ``lane 2 phy_rate 4, expected 5``
+   * - ``FORCE_RATE_VALUE`` 5 to 7 used as written
+     - ready
+     - BENCH FAIL, ``lane 14 phy_rate 4, expected 5``
+
+Both levels were then run with
+``signoff run signoff/NAME.toml --only design,bench,coverage,mutants``:
+
+.. code-block:: text
+
+   rtmr_quad: PASS design 14 of 14, bench 15 of 15, coverage 6 of 6, mutants 2 of 2
+              lines 897 of 897, branches 465 of 465
+              mutants 30 of 30, control 19 of 20 (survivor 101)
+   rtmr_core: PASS design 14 of 14, bench 16 of 16, coverage 8 of 8, mutants 2 of 2
+              lines 1,276 of 1,276, branches 647 of 647
+              mutants 30 of 30 (2 more proved equivalent), control 20 of 20
+   both:      bench_tx_dwords_per_kcycle 16000, bench_rx_to_tx_cycles 30
+              rtl_simulation_s 11.5 (rtmr_quad), 10.4 (rtmr_core)
+
+The partition's control survivor 101 (``buffer_write`` inverted as the
+enable of ``last_dword`` in lane 3) still stands. A copy of the bench that
+compares the class field of every SRAM write (bits 40 to 47, ``tpos``
+included) with the model's ``classify`` on all 16 lanes passed all twelve
+runs on the RTL, with about 130,000 checked writes in ``rotation`` and
+260,000 in ``offsets``. With the mutant applied by hand to a copy of
+``tx_elastic`` (in every lane) it failed both runs, the first line being
+``lane 0 buffer write class 01000001 differs from the model``, because
+back-to-back triple primitives were then written with ``tpos`` 1, 1, 1. Its
+probe reads the SRAM write port through ``dut``, which the design check
+refuses in a bench (``bench/inside``), so the check was not kept and the
+survivor is open.
+
+Latency with a sparse far end at the 6-to-9 band
+------------------------------------------------
+
+The far end of B2, one ALIGN packet in every 2,400 dwords, was run again
+against the RTL at commit 9716537 in a scratch copy of the bench. The
+conditions were those of B2: lanes 0, 5, 10 and 15 measured at 22.5 Gbaud,
+their sinks at 225 requests in 440 cycles, far ends 100 ppm fast (2,250,225
+words in 4,400,000 cycles) with 3% other primitives, the first packet 40 +
+8 *l* dwords in, and 9,000 cycles of traffic. The copy took the density from
+a plusarg, and each density was run with seeds 1 to 3, which gave the same
+worst figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - ALIGN packet every
+     - worst dword
+     - lanes above 36 cycles (seed 1)
+   * - 2,400 dwords
+     - 38 cycles
+     - lane 10, fill 15 when it left
+   * - 2,040 dwords
+     - 38 cycles
+     - lanes 5 and 15, fill 16 and 15
+   * - 1,500 dwords
+     - 30 cycles
+     - none
+   * - 1,000 dwords
+     - 30 cycles
+     - none
+
+At 2,400 dwords, and also at 2,040, which the SAS clock skew management rule
+allows, forced insertions follow each other while the fill stands above the
+band, as in B2. The committed ``latency24g`` run keeps the fill bound's
+density but for one gap and gives 30. The interface specification now states
+the density that the bound of 36 cycles assumes ("Latency"). Not run: SATA
+and 8b/10b rates at a sparse far end, which the latency requirement does not
+cover.

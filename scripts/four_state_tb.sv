@@ -11,33 +11,14 @@ module four_state_tb;
   localparam logic [31:0] LANE_ENABLED = 32'h0000_0180;
   localparam logic [31:0] LANE_DISABLED = 32'h0000_0080;
 
-  logic         core_clk = 1'b0;
-  logic         cfg_clk = 1'b0;
-  logic         core_rst_n;
-  logic         cfg_rst_n;
-  logic [639:0] phy_rx_data;
-  logic [15:0]  phy_rx_valid;
-  logic [15:0]  phy_rx_idle;
-  logic [639:0] phy_tx_data;
-  logic [15:0]  phy_tx_valid;
-  logic [15:0]  phy_tx_ready;
-  logic [15:0]  phy_tx_idle;
-  logic [47:0]  phy_rate;
-  logic [31:0]  cfg_in_data;
-  logic         cfg_in_first;
-  logic         cfg_in_last;
-  logic         cfg_in_valid;
-  logic         cfg_in_ready;
-  logic [31:0]  cfg_out_data;
-  logic         cfg_out_first;
-  logic         cfg_out_last;
-  logic         cfg_out_valid;
-  logic         cfg_out_ready;
-  logic         scan_en;
-  logic [20:0]  scan_in;
-  logic [20:0]  scan_out;
+  `include "tb/rtmr_core_ports.svh"
 
   rtmr_core dut (.*);
+
+  initial begin
+    core_clk = 1'b0;
+    cfg_clk = 1'b0;
+  end
 
   always #(CORE_HALF_PS) core_clk = ~core_clk;
   always #(CFG_HALF_PS) cfg_clk = ~cfg_clk;

@@ -13,31 +13,7 @@ module rtmr_core_tb;
   localparam int MAX_HYPOTHESES = 96;
 
   // Ports of the design
-  logic core_clk;
-  logic cfg_clk;
-  logic core_rst_n;
-  logic cfg_rst_n;
-  logic [639:0] phy_rx_data;
-  logic [15:0] phy_rx_valid;
-  logic [15:0] phy_rx_idle;
-  logic [639:0] phy_tx_data;
-  logic [15:0] phy_tx_valid;
-  logic [15:0] phy_tx_ready;
-  logic [15:0] phy_tx_idle;
-  logic [47:0] phy_rate;
-  logic [31:0] cfg_in_data;
-  logic cfg_in_first;
-  logic cfg_in_last;
-  logic cfg_in_valid;
-  logic cfg_in_ready;
-  logic [31:0] cfg_out_data;
-  logic cfg_out_first;
-  logic cfg_out_last;
-  logic cfg_out_valid;
-  logic cfg_out_ready;
-  logic scan_en;
-  logic [20:0] scan_in;
-  logic [20:0] scan_out;
+  `include "tb/rtmr_core_ports.svh"
 
   rtmr_core dut (
     .core_clk(core_clk),
@@ -1606,7 +1582,7 @@ module rtmr_core_tb;
   // Traffic
 
   function automatic void source_mode(int l, logic [2:0] rate, bit sata_mode);
-    source[l].packets = (rate == 3'd4);
+    source[l].packets = (line_rate(rate) == 3'd4);
     source[l].sata = sata_mode;
     source[l].idle_default = 1'b0;
   endfunction
@@ -1987,14 +1963,14 @@ module rtmr_core_tb;
     events_check(16'b0011_0001_0111_0111, 16'h81C8);
 
     // every lane steps down through its rates without lock and falls back
-    // to WAIT_OOB, once as SAS and once as SATA
+    // to WAIT_OOB, once as SAS and once as SATA, with MAX_RATE 4 to 7
     events_baseline(16'hFFFF, 16'h81C0);
     for (int round = 0; round < 2; round++) begin
       for (int l = 0; l < LANES; l++) begin
         source[l].idle_default = 1'b1;
         send_queue.push_back(make_request(4'h2, 16'h1000 + 16'(256 * l), {23'b0, 1'b0, lane_ctrl[l][7:0]}));
         send_queue.push_back(make_request(4'h2, 16'h1002 + 16'(256 * l), 32'd30));
-        send_queue.push_back(make_request(4'h2, 16'h1000 + 16'(256 * l), {23'b0, 1'b1, 3'd4, 3'd0, 1'b0, 1'((l + round) % 2)}));
+        send_queue.push_back(make_request(4'h2, 16'h1000 + 16'(256 * l), {23'b0, 1'b1, 3'(4 + (l / 2) % 4), 3'd0, 1'b0, 1'((l + round) % 2)}));
       end
       cfg_drain();
       wait_cycles(30);
@@ -2053,6 +2029,19 @@ module rtmr_core_tb;
     wait_cycles(300);
     errors_inject(coded, ERR_CODE, 3, 7);
     wait_cycles(300);
+
+    // errors in ALIGNs and NOTIFYs, which count as received primitives
+    // unless the error spoils the primitive itself
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (coded[l]) begin
+          source[l].inject_skew((kind == 0) ? ERR_DISPARITY : ERR_CODE, 4);
+        end else begin
+          source[l].inject_skew(ERR_HEADER, 3);
+        end
+      end
+      wait_cycles(500);
+    end
 
     // with nothing but data, errors 16 good dwords or packets apart never
     // lose lock and errors 15 apart do
@@ -2171,7 +2160,9 @@ module rtmr_core_tb;
     end
     start_lanes(16'h0F0F, 3'd3, 1'b0);
     start_lanes(16'h00F0, 3'd0, 1'b1);
-    start_lanes(16'hF000, 3'd4, 1'b0);
+    start_lanes(16'h3000, 3'd4, 1'b0);
+    start_lanes(16'h4000, 3'd5, 1'b0);
+    start_lanes(16'h8000, 3'd7, 1'b0);
     for (int l = 0; l < LANES; l++) begin
       int mode;
       mode = (l % 2 == 0) ? 3 : 4;

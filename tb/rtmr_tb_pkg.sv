@@ -109,6 +109,10 @@ package rtmr_tb_pkg;
     int inject_next;
     int injected;
 
+    // Errors put into the next clock skew primitives
+    logic [1:0] skew_error_kind;
+    int skew_error_left;
+
     function new(int lane_number, int unsigned seed);
       lane = lane_number;
       random = new(seed);
@@ -139,6 +143,8 @@ package rtmr_tb_pkg;
       inject_spacing = 1;
       inject_next = 0;
       injected = 0;
+      skew_error_kind = ERR_NONE;
+      skew_error_left = 0;
     endfunction
 
     function void inject(logic [1:0] kind, int count, int spacing, int first);
@@ -146,6 +152,45 @@ package rtmr_tb_pkg;
       inject_left = count;
       inject_spacing = spacing;
       inject_next = first;
+    endfunction
+
+    function void inject_skew(logic [1:0] kind, int count);
+      skew_error_kind = kind;
+      skew_error_left = count;
+    endfunction
+
+    // While errors are due, ALIGN and NOTIFY take turns, so that each kind
+    // meets each error
+    function bit notify_next();
+      if (skew_error_left > 0) begin
+        return skew_error_left % 2 == 0;
+      end
+      return use_notify && random.chance(300);
+    endfunction
+
+    // A clock skew primitive, with an error in it when one is due. A
+    // disparity error goes on K28.5, on the D31.3 of a NOTIFY or on the last
+    // character of an ALIGN, whose code groups differ between the two
+    // disparities. A code error goes on a free byte of a NOTIFY or into an
+    // ALIGN.
+    function item_t skew_item(logic [31:0] dword);
+      item_t item;
+      bit notify;
+      bit first_place;
+      item = make(dword, CTL_PRIM);
+      if (skew_error_left == 0) begin
+        return item;
+      end
+      skew_error_left--;
+      notify = dword[15:8] == NOTIFY_BYTE1;
+      first_place = (skew_error_left / 2) % 2 == 0;
+      item.error = skew_error_kind;
+      if (skew_error_kind == ERR_DISPARITY) begin
+        item.error_byte = first_place ? 2'd0 : (notify ? 2'd1 : 2'd3);
+      end else if (skew_error_kind == ERR_CODE) begin
+        item.error_byte = notify ? (first_place ? 2'd2 : 2'd3) : (first_place ? 2'd1 : 2'd2);
+      end
+      return item;
     endfunction
 
     // A data dword, with an error in it when one is due; the errored
@@ -231,13 +276,13 @@ package rtmr_tb_pkg;
         if (sata) begin
           items.push_back(make(ALIGN_DWORD[0], CTL_PRIM));
           items.push_back(make(ALIGN_DWORD[0], CTL_PRIM));
-        end else if (use_notify && random.chance(300)) begin
+        end else if (notify_next()) begin
           logic [31:0] notify;
           notify = random.next();
           notify[15:0] = {NOTIFY_BYTE1, K28_5};
-          items.push_back(make(notify, CTL_PRIM));
+          items.push_back(skew_item(notify));
         end else begin
-          items.push_back(make(ALIGN_DWORD[anum], CTL_PRIM));
+          items.push_back(skew_item(ALIGN_DWORD[anum]));
           anum = (anum + 1) % 4;
         end
         return;
@@ -265,17 +310,19 @@ package rtmr_tb_pkg;
     function void refill_packet();
       if (skew_every > 0 && skew_next <= 0) begin
         skew_next = skew_every;
-        if (use_notify && random.chance(300)) begin
+
+        // An error in the first dword of a packet corrupts its header
+        if (notify_next()) begin
           for (int i = 0; i < 4; i++) begin
             logic [31:0] notify;
             notify = random.next();
             notify[15:0] = {NOTIFY_BYTE1, K28_5};
-            items.push_back(make(notify, CTL_PRIM));
+            items.push_back((i == 0) ? skew_item(notify) : make(notify, CTL_PRIM));
           end
           return;
         end
         for (int i = 0; i < 4; i++) begin
-          items.push_back(make(ALIGN_DWORD[anum], CTL_PRIM));
+          items.push_back((i == 0) ? skew_item(ALIGN_DWORD[anum]) : make(ALIGN_DWORD[anum], CTL_PRIM));
         end
         anum = (anum + 1) % 4;
         return;

@@ -1,0 +1,26 @@
+// Signals on the ports of rtmr_core, for the benches of the top
+logic         core_clk;
+logic         cfg_clk;
+logic         core_rst_n;
+logic         cfg_rst_n;
+logic [639:0] phy_rx_data;
+logic [15:0]  phy_rx_valid;
+logic [15:0]  phy_rx_idle;
+logic [639:0] phy_tx_data;
+logic [15:0]  phy_tx_valid;
+logic [15:0]  phy_tx_ready;
+logic [15:0]  phy_tx_idle;
+logic [47:0]  phy_rate;
+logic [31:0]  cfg_in_data;
+logic         cfg_in_first;
+logic         cfg_in_last;
+logic         cfg_in_valid;
+logic         cfg_in_ready;
+logic [31:0]  cfg_out_data;
+logic         cfg_out_first;
+logic         cfg_out_last;
+logic         cfg_out_valid;
+logic         cfg_out_ready;
+logic         scan_en;
+logic [20:0]  scan_in;
+logic [20:0]  scan_out;
