@@ -494,7 +494,8 @@ beginning with the one whose first character is that second K28.5.
 
 Each of the four characters is decoded with the usual 8b/10b tables. A
 character that is not a valid code group sets ``code error`` and raises
-``RX_CODE_ERR`` once for the dword. A valid code group of the wrong running
+``RX_CODE_ERR`` once for the dword, and is delivered as the data byte 0x00
+with its ``ctl`` flag clear. A valid code group of the wrong running
 disparity raises ``RX_DISP_ERR`` and sets ``code error`` too. Running
 disparity starts from the disparity of the locking K28.5. An error counter
 counts dwords with ``code error``; 16 consecutive good dwords clear it, and a
