@@ -5,7 +5,8 @@ Each row below is a fault that a review showed with a concrete failing case,
 worked step by step through the plan or the specification. R1 to R13 come from
 the first review, made before any design work by engineers who had no part in
 the plan and read only the requirements and the plan. S1 to S5 come from the
-second review. The runs named in the last column are the testbench's, unless
+second review, and T1 to T4 from a reading of the landed design after RTL
+freeze. The runs named in the last column are the testbench's, unless
 a row names sign-off, the floorplan check or the Murphi models of the elastic
 buffer.
 
@@ -184,6 +185,44 @@ buffer.
        first full sign-off of the top confirmed. That run read a drop of
        5.6% and led to a denser M7 to M9 mesh.
      - the top's sign-off run (``ir``), recorded in runs/ as R3
+   * - T1
+     - An ALIGN received with a disparity error was counted in ``RX_ALIGN``
+       by the RTL and not by the reference model. The specification said
+       neither, and no run sent one, so the two could differ unseen.
+     - low
+     - The specification settles it as the RTL does: a primitive is known
+       by its characters in either disparity, so a disparity error does not
+       stop the count, and an invalid code group in an ALIGN does (Lane core
+       interface, section "Events"). The model follows.
+     - ``errors``, which now sends ALIGNs and NOTIFYs with code and
+       disparity errors
+   * - T2
+     - ``MAX_RATE`` and ``FORCE_RATE_VALUE`` of 5 to 7 had no stated
+       meaning: a lane given 7 could train at any rate the RTL chose.
+     - low
+     - They read back as written and act as 4 (22.5 Gbaud), as the RTL
+       does.
+     - ``oob`` (``MAX_RATE`` 4 to 7), ``ready`` (``FORCE_RATE_VALUE`` 5
+       and 7)
+   * - T3
+     - The 36-cycle latency bound holds only if the far end deletes often
+       enough to keep the fill near the set point. A far end with an ALIGN
+       packet every 2,400 dwords, or every 2,040, gave 38 cycles on some
+       lanes at 22.5 Gbaud, with the fill at 15 or 16.
+     - medium
+     - The specification states the far end's density that the bound
+       assumes: one control packet in every 1,008 dwords, the same supply
+       that the fill bound needs (Lane core interface, section "Latency").
+     - ``latency24g``, and the trial recorded in runs/ as B4
+   * - T4
+     - The ECO's allowance of 1% was counted against the estimate of 24,000
+       cells a partition (240 cells), while the routed partition holds
+       33,655 instances besides fill.
+     - low
+     - The allowance is counted against the rev A partition's instances:
+       336 cells. The ECO adds 201 and moves none.
+     - the rev B sign-off's ``frozen`` and ``goals``, and the own check
+       ``eco_size``
 
 Deriving the plan's latency table brought up two faults in the first
 22.5 Gbaud rules: a whole-packet deletion always emptied the head window, so
