@@ -86,11 +86,12 @@ if {$legalized} {
 
 # PHY ports
 # Each PHY port lies on the south edge straight below the partition pin that
-# it feeds or that drives it. Port buffers and the hold buffers of repair may
-# stand between them, so the pin is found through up to four buffers.
+# it feeds or that drives it. Port buffers and chains of hold buffers may
+# stand between them, so the pin is found through up to sixteen buffers.
 proc partition_pin {net} {
     set nets [list $net]
-    for {set depth 0} {$depth <= 4 && [llength $nets]} {incr depth} {
+    set seen [list $net]
+    for {set depth 0} {$depth <= 16 && [llength $nets]} {incr depth} {
         set next {}
         foreach net $nets {
             foreach iterm [$net getITerms] {
@@ -102,8 +103,9 @@ proc partition_pin {net} {
                 if {![string match BUF* $master] && ![string match HB* $master]} continue
                 foreach other [$inst getITerms] {
                     set far [$other getNet]
-                    if {$far ne "NULL" && $far ne $net && [[$other getMTerm] getSigType] eq "SIGNAL"} {
+                    if {$far ne "NULL" && $far ni $seen && [[$other getMTerm] getSigType] eq "SIGNAL"} {
                         lappend next $far
+                        lappend seen $far
                     }
                 }
             }
