@@ -17,7 +17,7 @@ rx_lane_tb_FILES := rtl/common/rtmr_pkg.sv rtl/quad/dec_8b10b.sv rtl/quad/rx_gea
 rx_lane_tb_PASS := ^PASS rx_lane_tb:
 
 tx_lane_tb_FILES := rtl/common/rtmr_pkg.sv rtl/quad/enc_8b10b.sv rtl/quad/tx_elastic.sv rtl/quad/tx_encode.sv \
-    rtl/quad/tx_lane.sv rtl/common/sram_2p_64x64.sv sim/fakeregfile_64x64.v
+    rtl/quad/tx_lane.sv rtl/common/sram_2p_64x64.sv sim/sram_watch_pkg.sv sim/fakeregfile_64x64.v
 tx_lane_tb_PASS := ^PASS$$
 
 counters_tb_FILES := rtl/core/event_counters.sv rtl/common/sram_1p_256x32.sv sim/fakeram7_256x32.v
@@ -26,11 +26,11 @@ counters_tb_PASS := ^PASS counters_tb$$
 trace_tb_FILES := rtl/core/train_trace.sv rtl/common/sram_1p_256x32.sv sim/fakeram7_256x32.v
 trace_tb_PASS := ^PASS trace_tb$$
 
-rtmr_quad_tb_FILES = $(rtmr_quad_RTL) sim/fakeregfile_64x64.v sim/ICGx1_ASAP7_75t_L.v
+rtmr_quad_tb_FILES = $(rtmr_quad_RTL) sim/sram_watch_pkg.sv sim/fakeregfile_64x64.v sim/ICGx1_ASAP7_75t_L.v
 rtmr_quad_tb_DEPS := designs/rtmr_quad.json
 rtmr_quad_tb_PASS := ^BENCH PASS$$
 
-cfg_path_tb_FILES = $(rtmr_core_RTL) sim/fakeram7_256x32.v sim/fakeregfile_64x64.v sim/ICGx1_ASAP7_75t_L.v
+cfg_path_tb_FILES = $(rtmr_core_RTL) sim/fakeram7_256x32.v sim/sram_watch_pkg.sv sim/fakeregfile_64x64.v sim/ICGx1_ASAP7_75t_L.v
 cfg_path_tb_DEPS := designs/rtmr_core.json
 cfg_path_tb_PASS := ^PASS cfg_path_tb$$
 

@@ -12,11 +12,21 @@ module fakeregfile_64x64 (
 );
 
   reg [63:0] memory [0:63];
+  reg [63:0] written;
+  integer watch_number;
+
+  // Every write is also reported to sram_watch_pkg, where the testbench
+  // checks the stored class bits, which no port of the design shows.
+  initial begin
+    watch_number = sram_watch_pkg::enroll($sformatf("%m"));
+  end
 
   // Write, bit by bit under the mask
   always @(posedge wclk) begin
     if (wen_in) begin
-      memory[waddr_in] <= (wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in);
+      written = (wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in);
+      memory[waddr_in] <= written;
+      sram_watch_pkg::note_write(watch_number, waddr_in, written);
     end
   end
 

@@ -193,6 +193,8 @@ module rtmr_core_tb;
       end
     end
 
+    check_buffer_writes();
+
     for (int l = 0; l < LANES; l++) begin
       transmit_cycle(l, ready_now[l], tx_valid_seen[l], tx_data_seen[40 * l +: 40], tx_idle_seen[l]);
       check_rate(l, rate_seen[3 * l +: 3]);
@@ -1577,6 +1579,99 @@ module rtmr_core_tb;
       end
     end
   endfunction
+
+  // ---------------------------------------------------------------
+  // Class bits of every buffer write
+
+  // The class bits of a buffer word reach no port in rev A, so the register
+  // file models report their writes through sram_watch_pkg. A write at the
+  // rising edge after cycle c comes from the model step of cycle c, so in
+  // cycle c + 1, before the models step again, some hypothesis of the lane
+  // must have just written the same entry at the same address.
+  int buffer_lane [$];
+  longint buffer_checked [LANES] = '{default: 0};
+  bit buffer_model_wrote [LANES] = '{default: 0};
+
+  initial begin
+    sram_watch_pkg::watching = 1'b1;
+  end
+
+  function automatic int lane_of_path(string path);
+    int quad;
+    int lane;
+    quad = -1;
+    lane = -1;
+    for (int i = 0; i + 8 <= path.len(); i++) begin
+      if (path.substr(i, i + 6) == "u_quad_") quad = path.getc(i + 7) - "0";
+      if (path.substr(i, i + 6) == "u_lane_") lane = path.getc(i + 7) - "0";
+    end
+    if (quad < 0 || quad > 3 || lane < 0 || lane > 3) begin
+      return -1;
+    end
+    return 4 * quad + lane;
+  endfunction
+
+  function automatic logic [7:0] class_bits(entry_t entry);
+    return {entry.tpos, entry.del, entry.skew, entry.anum, entry.align, entry.prim};
+  endfunction
+
+  function automatic void check_buffer_writes();
+    sram_watch_pkg::write_t write;
+    int l;
+    bit found;
+    while (buffer_lane.size() < sram_watch_pkg::instances.size()) begin
+      l = lane_of_path(sram_watch_pkg::instances[buffer_lane.size()]);
+      if (l < 0) begin
+        fail($sformatf("register file %s belongs to no lane", sram_watch_pkg::instances[buffer_lane.size()]));
+      end
+      buffer_lane.push_back(l);
+    end
+    for (int t = 0; t < LANES; t++) begin
+      if (hyps[t][0].model.wr_cnt != 0) buffer_model_wrote[t] = 1;
+    end
+    while (sram_watch_pkg::writes.size() > 0) begin
+      write = sram_watch_pkg::writes.pop_front();
+      l = buffer_lane[write.instance_number];
+      if (cyc < RESET_SETTLE || l < 0 || lane_failed[l]) begin
+        continue;
+      end
+      found = 0;
+      foreach (hyps[l][i]) begin
+        tx_lane model;
+        entry_t entry;
+        model = hyps[l][i].model;
+        entry = model.mem[write.address];
+        if (model.wr_cnt % DEPTH == (32'(write.address) + 1) % DEPTH && class_bits(entry) == write.data[47:40]
+            && entry.data.word[35:0] == write.data[35:0] && entry.pstart == write.data[39]) begin
+          found = 1;
+        end
+      end
+      buffer_checked[l]++;
+      if (!found) begin
+        entry_t entry;
+        entry = hyps[l][0].model.mem[write.address];
+        fail($sformatf("lane %0d buffer write %h at %0d, class bits %b, expected word %h class bits %b", l,
+                       write.data[39:0], write.address, write.data[47:40], {entry.pstart, 3'b0, entry.data.word[35:0]},
+                       class_bits(entry)));
+      end
+    end
+  endfunction
+
+  // A lane whose model buffered words must have had its writes checked,
+  // or the reports never arrived.
+  final begin
+    bit missing;
+    missing = 0;
+    for (int l = 0; l < LANES; l++) begin
+      if (buffer_model_wrote[l] && buffer_checked[l] == 0) begin
+        $display("MISMATCH %s: lane %0d buffered words, but no write of its register file was reported", test, l);
+        missing = 1;
+      end
+    end
+    if (missing) begin
+      $display("BENCH FAIL");
+    end
+  end
 
   // ---------------------------------------------------------------
   // Traffic

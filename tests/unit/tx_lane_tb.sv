@@ -600,11 +600,11 @@ module tx_lane_tb;
         end
       end
 
-      // Deletions need the fill above the set point, or above 11 for packets
+      // Deletions need the fill above the set point, or above the band for packets
       if ((dut.u_elastic.take_delete_one || dut.u_elastic.take_delete_two) && fill_history[0] <= EB_SET_POINT) begin
         fail("deletion without ABOVE");
       end
-      if (dut.u_elastic.take_delete_four && fill_history[0] <= 11) fail("packet deletion without HIGH");
+      if (dut.u_elastic.take_delete_four && fill_history[0] <= EB_PACKET_HIGH) fail("packet deletion without HIGH");
 
       // Deliveries, classified by the insertion strobe of the next cycle
       if (deliver_seen) begin
