@@ -1,0 +1,95 @@
+{
+  "top": "rtmr_quad",
+  "files": [
+    "build/eco/src/rtl/common/rtmr_pkg.sv",
+    "build/eco/src/rtl/common/clock_gate.sv",
+    "build/eco/src/rtl/common/sram_2p_64x64.sv",
+    "build/eco/src/rtl/quad/dec_8b10b.sv",
+    "build/eco/src/rtl/quad/enc_8b10b.sv",
+    "build/eco/src/rtl/quad/rx_gearbox.sv",
+    "build/eco/src/rtl/quad/rx_align.sv",
+    "build/eco/src/rtl/quad/rx_decode.sv",
+    "build/eco/src/rtl/quad/rx_oob.sv",
+    "build/eco/src/rtl/quad/rx_lane.sv",
+    "build/eco/src/rtl/quad/tx_elastic.sv",
+    "build/eco/src/rtl/quad/tx_encode.sv",
+    "build/eco/src/rtl/quad/tx_lane.sv",
+    "build/eco/src/rtl/quad/lane_regs.sv",
+    "build/eco/src/rtl/quad/rtmr_lane.sv",
+    "build/eco/src/rtl/quad/rtmr_quad.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rtmr_core_tb",
+    "files": [
+      "build/eco/src/rtl/common/reset_sync.sv",
+      "build/eco/src/rtl/common/sync_2ff.sv",
+      "build/eco/src/rtl/common/sram_1p_256x32.sv",
+      "build/eco/src/rtl/core/cfg_bridge.sv",
+      "build/eco/src/rtl/core/cfg_packet.sv",
+      "build/eco/src/rtl/core/event_counters.sv",
+      "build/eco/src/rtl/core/reg_master.sv",
+      "build/eco/src/rtl/core/train_trace.sv",
+      "build/eco/src/rtl/core/xbar.sv",
+      "build/eco/src/rtl/core/rtmr_core.sv",
+      "sim/fakeram7_256x32.v",
+      "model/rtmr_line_pkg.sv",
+      "model/rtmr_tx_model_pkg.sv",
+      "model/rtmr_rx_model_pkg.sv",
+      "build/eco/src/tb/rtmr_tb_pkg.sv",
+      "build/eco/src/tb/rtmr_core_tb.sv"
+    ],
+    "instance": "dut.u_quad_0",
+    "inc": [
+      "build/eco/src/tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +eco=1",
+      "+test=latency24g +eco=1",
+      "+test=rotation +eco=1",
+      "+test=offsets +eco=1",
+      "+test=oob +eco=1",
+      "+test=errors +eco=1",
+      "+test=lanes+eco_defer +eco=1",
+      "+test=ready+eco_near_empty +eco=1",
+      "+test=trace+eco_sata +eco=1",
+      "+test=cfg+eco_expire +eco=1",
+      "+test=resets+eco_packet +eco=1",
+      "+test=xbar +eco=1"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/rtmr_tx_model_pkg.sv",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/rtmr_quad_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
