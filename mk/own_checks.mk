@@ -1,14 +1,25 @@
-# The project's own checks: scan shift, four-state simulation, flat timing and
-# the targets that sign-off does not measure. Each prints one PASS or FAIL line
-# an item and fails when an item fails or cannot be judged.
+# The project's own checks: scan shift, four-state simulation, flat timing,
+# the targets that sign-off does not measure, and the ECO's size and clock
+# leaves. Each prints one PASS or FAIL line an item and fails when an item
+# fails or cannot be judged.
 
 OWN_STAGE ?= 6_final
-OWN := $(BUILD_DIR)/own/$(OWN_STAGE)
 OWN_BAD := $(BUILD_DIR)/own/bad
 OWN_TIMEOUT ?= 3600
 OWN_STA ?= $(own_sta)
 VERILATOR ?= verilator
 YOSYS ?= yosys
+
+# Revision
+# Rev A is judged in the flow's level folders. make own-checks-eco runs the
+# same rules on rev B by pointing these at the ECO's folders, with results
+# under a prefix of their own.
+OWN_QUAD_DIR ?= $(QUAD)
+OWN_CORE_DIR ?= $(CORE)
+OWN_RTL_ROOT ?= .
+OWN_PREFIX ?=
+OWN := $(BUILD_DIR)/own/$(OWN_PREFIX)$(OWN_STAGE)
+own_level_dir = $(if $(filter rtmr_quad,$(1)),$(OWN_QUAD_DIR),$(OWN_CORE_DIR))
 
 # Input files, each checked before its stamp is written, so that a missing
 # one fails by name.
@@ -20,20 +31,20 @@ endef
 
 # Netlist and parasitics of each level, written from its layout by the router
 $(OWN)/%.views.stamp: FORCE
-	$(call own_stamp,$(BUILD_DIR)/$*/$(OWN_STAGE).odb scripts/own_views.tcl,$(OWN_STAGE) $(PNR_VERSION))
+	$(call own_stamp,$(call own_level_dir,$*)/$(OWN_STAGE).odb scripts/own_views.tcl,$(OWN_STAGE) $(PNR_VERSION))
 $(OWN)/%.v $(OWN)/%.spef: $(OWN)/%.views.stamp
-	@echo "netlist and parasitics of $* at $(OWN_STAGE)"
-	@env LEVEL=$* STAGE=$(OWN_STAGE) RESULTS_DIR=$(BUILD_DIR)/$* NETLIST_FILE=$(OWN)/$*.v SPEF_FILE=$(OWN)/$*.spef \
+	@echo "netlist and parasitics of $* at $(OWN_STAGE) from $(call own_level_dir,$*)"
+	@env LEVEL=$* STAGE=$(OWN_STAGE) RESULTS_DIR=$(call own_level_dir,$*) NETLIST_FILE=$(OWN)/$*.v SPEF_FILE=$(OWN)/$*.spef \
 	    LIB_FILES='$(view_libs_ss) $($*_MACRO_LIBS)' $(own_pnr) scripts/own_views.tcl > $(OWN)/$*.views.log 2>&1 \
-	    || { tail -n 20 $(OWN)/$*.views.log; echo "FAIL $*: no netlist and parasitics from $(BUILD_DIR)/$*/$(OWN_STAGE).odb"; exit 1; }
+	    || { tail -n 20 $(OWN)/$*.views.log; echo "FAIL $*: no netlist and parasitics from $(call own_level_dir,$*)/$(OWN_STAGE).odb"; exit 1; }
 
 # Scan shift
 # The kit's combinational models with flops from the kit's Liberty and the
 # project's models of the SRAMs and the clock gate.
 OWN_SEQ_LIBS := $(filter %_SEQ_LVT_SS_nldm_220123.lib %_SEQ_SLVT_SS_nldm_220123.lib,$(view_libs_ss))
 scan_shift = python3 scripts/scan_shift.py --platform $(PLATFORM_DIR) $(addprefix --seq-lib ,$(OWN_SEQ_LIBS)) \
-    --model sim/ICGx1_ASAP7_75t_L.v --model sim/fakeregfile_64x64.v --verilator $(VERILATOR) --yosys $(YOSYS) \
-    --jobs $(NUM_CORES) --timeout $(OWN_TIMEOUT)
+    --model sim/ICGx1_ASAP7_75t_L.v --model sim/sram_watch_pkg.sv --model sim/fakeregfile_64x64.v \
+    --verilator $(VERILATOR) --yosys $(YOSYS) --jobs $(NUM_CORES) --timeout $(OWN_TIMEOUT)
 
 .PHONY: own-scan own-scan-quad own-scan-core
 own-scan: own-scan-quad own-scan-core
@@ -46,13 +57,22 @@ own-scan-core: $(OWN)/rtmr_core.v $(OWN)/rtmr_quad.v
 	    --model sim/fakeram7_256x32.v --work $(OWN)/scan_rtmr_core
 
 # Four-state simulation of the RTL top
-four_state = python3 scripts/four_state.py --simulator '$(run_four_state)' --model sim/fakeram7_256x32.v \
-    --model sim/fakeregfile_64x64.v --model sim/ICGx1_ASAP7_75t_L.v --timeout $(OWN_TIMEOUT)
+# The RTL list is the top's, taken from the revision's source folder.
+OWN_FOUR_STATE := $(BUILD_DIR)/own/$(OWN_PREFIX)four_state
+four_state = python3 scripts/four_state.py --simulator '$(run_four_state)' --design $(OWN_FOUR_STATE).json \
+    --model sim/fakeram7_256x32.v --model sim/sram_watch_pkg.sv --model sim/fakeregfile_64x64.v --model sim/ICGx1_ASAP7_75t_L.v \
+    --timeout $(OWN_TIMEOUT)
+
+$(OWN_FOUR_STATE).json: designs/rtmr_core.json FORCE
+	@mkdir -p $(@D)
+	@python3 -c 'import json, os, sys; design = json.load(open(sys.argv[2])); \
+	    design["files"] = [os.path.normpath(os.path.join(sys.argv[1], name)) for name in design["files"]]; \
+	    json.dump(design, sys.stdout, indent=2)' $(OWN_RTL_ROOT) $< > $@
 
 .PHONY: own-four-state
-own-four-state:
-	@echo "four-state simulation of rtmr_core after reset"
-	@$(four_state) --work $(BUILD_DIR)/own/four_state
+own-four-state: $(OWN_FOUR_STATE).json
+	@echo "four-state simulation of rtmr_core after reset, RTL from $(OWN_RTL_ROOT)"
+	@$(four_state) --work $(OWN_FOUR_STATE)
 
 # Flat timing
 # One session a corner and mode. A session keeps its log and exit status,
@@ -107,7 +127,7 @@ own-skew: $(OWN)/timing_ss_func.log $(OWN)/timing_ff_func.log
 .PHONY: own-cells
 own-cells:
 	@echo "placed cells of all levels at $(OWN_STAGE)"
-	@python3 scripts/own_cells.py --quad-def $(QUAD)/$(OWN_STAGE).def --core-def $(CORE)/$(OWN_STAGE).def
+	@python3 scripts/own_cells.py --quad-def $(OWN_QUAD_DIR)/$(OWN_STAGE).def --core-def $(OWN_CORE_DIR)/$(OWN_STAGE).def
 
 # Partition utilization
 own_utilization = python3 scripts/utilization.py $(addprefix --lef ,$(TECH_LEF) $(SC_LEFS) $(rtmr_quad_MACRO_LEFS))
@@ -115,7 +135,7 @@ own_utilization = python3 scripts/utilization.py $(addprefix --lef ,$(TECH_LEF) 
 .PHONY: own-utilization
 own-utilization:
 	@echo "utilization of rtmr_quad at $(OWN_STAGE)"
-	@$(own_utilization) --def $(QUAD)/$(OWN_STAGE).def
+	@$(own_utilization) --def $(OWN_QUAD_DIR)/$(OWN_STAGE).def
 
 # Channels between the partitions
 # The top's floorplan check already measures them, so it runs here on the
@@ -124,16 +144,55 @@ own-utilization:
 own-channels:
 	@$(MAKE) --no-print-directory check-floorplan-core CHECK_STAGE=$(OWN_STAGE) -o $(CORE)/$(OWN_STAGE).odb
 
-# All checks
-# Every check runs even when one before it fails.
-OWN_CHECKS := own-scan-quad own-scan-core own-four-state own-timing own-skew own-cells own-utilization own-channels
+# Rev B
+# The folders are those of the ECO's make fragment, whose top stays rev A's
+# database. The ECO's size and the clock nets of its new flops are judged
+# from the two partition DEFs.
+OWN_ECO_QUAD_DIR ?= $(or $(QUAD_ECO),$(BUILD_DIR)/rtmr_quad_eco)
+OWN_ECO_CORE_DIR ?= $(or $(ECO_CORE_BASE),$(CORE))
+OWN_ECO_RTL_ROOT ?= $(or $(ECO_SRC),$(BUILD_DIR)/eco/src)
+OWN_ECO_BEFORE ?= $(or $(ECO_BASE),$(QUAD))/$(OWN_STAGE).def
+OWN_ECO_AFTER ?= $(OWN_ECO_QUAD_DIR)/$(OWN_STAGE).def
+OWN_ECO_LIMIT ?= 1
+eco_size = python3 scripts/eco_size.py --limit-pct $(OWN_ECO_LIMIT)
+eco_clock = python3 scripts/eco_clock.py $(addprefix --lef ,$(SC_LEFS) $(rtmr_quad_MACRO_LEFS))
 
-.PHONY: own-checks
-own-checks:
+.PHONY: own-eco-size own-eco-clock
+own-eco-size:
+	@echo "cells added and moved by the ECO, $(OWN_ECO_AFTER) against $(OWN_ECO_BEFORE)"
+	@$(eco_size) --before $(OWN_ECO_BEFORE) --after $(OWN_ECO_AFTER)
+own-eco-clock:
+	@echo "clock nets of the clocked cells added by the ECO, $(OWN_ECO_AFTER) against $(OWN_ECO_BEFORE)"
+	@$(eco_clock) --before $(OWN_ECO_BEFORE) --after $(OWN_ECO_AFTER)
+
+# Check sets
+# Every check runs even when one before it fails. $(1) lists the checks,
+# $(2) gives the variables of the revision and $(3) names the set.
+define run_checks
 	@failed=""; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
-	echo "OWN CHECKS PASS"
+	for check in $(1); do $(MAKE) --no-print-directory $$check $(2) || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "$(3) FAIL:$$failed"; exit 1; fi; \
+	echo "$(3) PASS"
+endef
+
+OWN_CHECKS := own-scan-quad own-scan-core own-four-state own-timing own-skew own-cells own-utilization own-channels
+OWN_CHECKS_ECO := own-scan-quad own-scan-core own-four-state own-timing own-skew own-cells own-utilization own-eco-size \
+    own-eco-clock
+own_eco = OWN_PREFIX=eco_ OWN_QUAD_DIR=$(OWN_ECO_QUAD_DIR) OWN_CORE_DIR=$(OWN_ECO_CORE_DIR) OWN_RTL_ROOT=$(OWN_ECO_RTL_ROOT)
+
+.PHONY: own-checks own-checks-eco
+own-checks:
+	$(call run_checks,$(OWN_CHECKS),,OWN CHECKS)
+own-checks-eco:
+	$(call run_checks,$(OWN_CHECKS_ECO),$(own_eco),OWN CHECKS REV B)
+
+# Faults
+# Some faults of the sign-off configurations edit a built database in place
+# with a script of tests/faults/, through this target.
+.PHONY: own-fault-edit
+own-fault-edit:
+	@test -f "$(FAULT_DATABASE)" -a -f "$(FAULT_SCRIPT)" || { echo "FAIL fault: missing database '$(FAULT_DATABASE)' or script '$(FAULT_SCRIPT)'"; exit 1; }
+	@env DATABASE=$(FAULT_DATABASE) $(own_pnr) $(FAULT_SCRIPT)
 
 # Bad inputs
 # Each check is fed a broken copy of its input and must fail on the item
@@ -152,22 +211,44 @@ define expect_failure
 	done
 endef
 
-# A flop of the partition whose scan enable is tied low
-$(OWN_BAD)/rtmr_quad_scan_enable.v: $(OWN)/rtmr_quad.v
+# A flop whose scan enable is tied low, the first of the level
+$(OWN_BAD)/%_scan_enable.v: $(OWN)/%.v
 	@mkdir -p $(@D)
 	awk -v tie="1'b0" '!done && /^ SDFH/ { flop = 1 } flop && !done && /\.SE\(/ { sub(/\.SE\([^)]*\)/, ".SE(" tie ")"); done = 1 } { print }' $< > $@
 
+# Broken copies of the partition DEF, rev A's unless OWN_BAD_DEF names
+# another. $(1) names the case and $(2) is the edit, which reads the DEF and
+# prints the broken copy.
+OWN_BAD_DEF ?= $(QUAD)/$(OWN_STAGE).def
+define bad_quad_def
+	@mkdir -p $(@D)
+	@test -f $(OWN_BAD_DEF) || { echo "FAIL bad_$(1): missing $(OWN_BAD_DEF)"; exit 1; }
+	$(2) $(OWN_BAD_DEF) > $@
+endef
+
 # Partition cells all turned SLVT
 $(OWN_BAD)/rtmr_quad_slvt.def: FORCE
-	@mkdir -p $(@D)
-	@test -f $(QUAD)/$(OWN_STAGE).def || { echo "FAIL bad_cells: missing $(QUAD)/$(OWN_STAGE).def"; exit 1; }
-	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(QUAD)/$(OWN_STAGE).def > $@
+	$(call bad_quad_def,cells,sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /')
 
 # Partition rows a quarter longer than the floorplan's
 $(OWN_BAD)/rtmr_quad_rows.def: FORCE
-	@mkdir -p $(@D)
-	@test -f $(QUAD)/$(OWN_STAGE).def || { echo "FAIL bad_utilization: missing $(QUAD)/$(OWN_STAGE).def"; exit 1; }
-	awk '/^ROW / { $$8 = int($$8 * 1.25) } { print }' $(QUAD)/$(OWN_STAGE).def > $@
+	$(call bad_quad_def,utilization,awk '/^ROW / { $$8 = int($$8 * 1.25) } { print }')
+
+# Every 50th cell of the partition one site further east, 2% of them
+own_move_cells = awk '/^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+    inside && / PLACED / && $$3 !~ /^(FILLER|DECAP|TAPCELL)/ && ++count % 50 == 0 { \
+    for (i = 1; i < NF; i++) if ($$i == "PLACED") $$(i + 2) += 54 } { print }'
+$(OWN_BAD)/rtmr_quad_moved.def: FORCE
+	$(call bad_quad_def,eco_size,$(own_move_cells))
+
+# The partition's first scan flop and its clock net renamed, so that the
+# flop looks added on a clock net of its own
+own_new_clock_net = awk 'BEGIN { while ((getline line < ARGV[1]) > 0) { split(line, word); \
+    if (flop == "" && word[3] ~ /^SDFH/) flop = word[2]; if (word[1] == "-") net = word[2]; \
+    if (flop != "" && index(line, "( " flop " CLK )")) { clock = net; break } } } \
+    { for (i = 1; i <= NF; i++) if ($$i == flop || $$i == clock) $$i = $$i "_eco" } { print }'
+$(OWN_BAD)/rtmr_quad_clock_net.def: FORCE
+	$(call bad_quad_def,eco_clock,$(own_new_clock_net))
 
 # A clock period of 300 ps, and the clock cells of u_quad_0 taking three
 # times their delay
@@ -178,19 +259,17 @@ $(OWN_BAD)/rtmr_core_func_late.sdc: constraints/rtmr_core_func.sdc FORCE
 	    'set_timing_derate -clock -cell_delay -early 3.0 [get_cells u_quad_0/*]' \
 	    'set_timing_derate -clock -cell_delay -late 3.0 [get_cells u_quad_0/*]' >> $@
 
-.PHONY: own-checks-bad own-bad-scan own-bad-four-state own-bad-timing own-bad-cells own-bad-utilization
+OWN_BAD_CHECKS := own-bad-scan own-bad-four-state own-bad-timing own-bad-cells own-bad-utilization own-bad-eco-size \
+    own-bad-eco-clock
+
+.PHONY: own-checks-bad $(OWN_BAD_CHECKS)
 own-checks-bad:
-	@failed=""; \
-	for check in own-bad-scan own-bad-four-state own-bad-timing own-bad-cells own-bad-utilization; do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "OWN BAD INPUTS FAIL:$$failed"; exit 1; fi; \
-	echo "OWN BAD INPUTS PASS: every check failed on its broken input"
+	$(call run_checks,$(OWN_BAD_CHECKS),,OWN BAD INPUTS)
 
 own-bad-scan: $(OWN_BAD)/rtmr_quad_scan_enable.v
 	$(call expect_failure,scan,$(scan_shift) --level rtmr_quad --netlist $< --chains 4 --work $(OWN_BAD)/scan,chain_,a partition netlist with one scan enable tied low)
 
-own-bad-four-state:
+own-bad-four-state: $(OWN_FOUR_STATE).json
 	$(call expect_failure,four_state,$(four_state) --work $(OWN_BAD)/four_state no_core_reset,reset_,a run in which core_rst_n is never asserted)
 
 own-bad-timing: $(OWN_BAD)/rtmr_core_func_late.sdc $(OWN)/timing.stamp
@@ -202,3 +281,9 @@ own-bad-cells: $(OWN_BAD)/rtmr_quad_slvt.def
 
 own-bad-utilization: $(OWN_BAD)/rtmr_quad_rows.def
 	$(call expect_failure,utilization,$(own_utilization) --def $<,utilization:.[0-9],a partition DEF with rows a quarter longer)
+
+own-bad-eco-size: $(OWN_BAD)/rtmr_quad_moved.def
+	$(call expect_failure,eco_size,$(eco_size) --before $(QUAD)/$(OWN_STAGE).def --after $<,eco_size,a partition DEF with every 50th cell moved one site)
+
+own-bad-eco-clock: $(OWN_BAD)/rtmr_quad_clock_net.def
+	$(call expect_failure,eco_clock,$(eco_clock) --before $(QUAD)/$(OWN_STAGE).def --after $<,clock_leaf_,a partition DEF whose first scan flop is new and on a new clock net)
