@@ -157,7 +157,17 @@ OWN_ECO_LIMIT ?= 1
 eco_size = python3 scripts/eco_size.py --limit-pct $(OWN_ECO_LIMIT)
 eco_clock = python3 scripts/eco_clock.py $(addprefix --lef ,$(SC_LEFS) $(rtmr_quad_MACRO_LEFS))
 
-.PHONY: own-eco-size own-eco-clock
+# The rev B top is rev A's layout read again with the rev B partition, so
+# its DEF and netlist must equal rev A's but for comments.
+OWN_ECO_TOP_BEFORE ?= $(or $(ECO_CORE_BASE),$(CORE))
+OWN_ECO_TOP_AFTER ?= $(or $(CORE_ECO),$(BUILD_DIR)/rtmr_core_eco)
+eco_top_frozen = python3 scripts/same_layout.py --item eco_top_frozen
+
+.PHONY: own-eco-size own-eco-clock own-eco-top-frozen
+own-eco-top-frozen:
+	@echo "rev B top against rev A's, $(OWN_ECO_TOP_AFTER) against $(OWN_ECO_TOP_BEFORE)"
+	@$(eco_top_frozen) --pair $(OWN_ECO_TOP_BEFORE)/6_final.def $(OWN_ECO_TOP_AFTER)/6_final.def \
+	    --pair $(OWN_ECO_TOP_BEFORE)/6_final.v $(OWN_ECO_TOP_AFTER)/6_final.v
 own-eco-size:
 	@echo "cells added and moved by the ECO, $(OWN_ECO_AFTER) against $(OWN_ECO_BEFORE)"
 	@$(eco_size) --before $(OWN_ECO_BEFORE) --after $(OWN_ECO_AFTER)
@@ -177,7 +187,7 @@ endef
 
 OWN_CHECKS := own-scan-quad own-scan-core own-four-state own-timing own-skew own-cells own-utilization own-channels
 OWN_CHECKS_ECO := own-scan-quad own-scan-core own-four-state own-timing own-skew own-cells own-utilization own-eco-size \
-    own-eco-clock
+    own-eco-clock own-eco-top-frozen
 own_eco = OWN_PREFIX=eco_ OWN_QUAD_DIR=$(OWN_ECO_QUAD_DIR) OWN_CORE_DIR=$(OWN_ECO_CORE_DIR) OWN_RTL_ROOT=$(OWN_ECO_RTL_ROOT)
 
 .PHONY: own-checks own-checks-eco
@@ -260,7 +270,7 @@ $(OWN_BAD)/rtmr_core_func_late.sdc: constraints/rtmr_core_func.sdc FORCE
 	    'set_timing_derate -clock -cell_delay -late 3.0 [get_cells u_quad_0/*]' >> $@
 
 OWN_BAD_CHECKS := own-bad-scan own-bad-four-state own-bad-timing own-bad-cells own-bad-utilization own-bad-eco-size \
-    own-bad-eco-clock
+    own-bad-eco-clock own-bad-eco-top-frozen
 
 .PHONY: own-checks-bad $(OWN_BAD_CHECKS)
 own-checks-bad:
@@ -287,3 +297,8 @@ own-bad-eco-size: $(OWN_BAD)/rtmr_quad_moved.def
 
 own-bad-eco-clock: $(OWN_BAD)/rtmr_quad_clock_net.def
 	$(call expect_failure,eco_clock,$(eco_clock) --before $(QUAD)/$(OWN_STAGE).def --after $<,clock_leaf_,a partition DEF whose first scan flop is new and on a new clock net)
+$(OWN_BAD)/rtmr_core_moved.def: $(CORE)/$(OWN_STAGE).def
+	@mkdir -p $(@D)
+	sed '0,/\(- u_quad_1 rtmr_quad + FIXED ( [0-9]*\)/s//\14/' $< > $@
+own-bad-eco-top-frozen: $(OWN_BAD)/rtmr_core_moved.def
+	$(call expect_failure,eco_top_frozen,$(eco_top_frozen) --pair $(CORE)/$(OWN_STAGE).def $<,eco_top_frozen,a top DEF with u_quad_1 moved)
