@@ -1,5 +1,5 @@
 # Quad-lane partition: sign-off configuration
-include = "signoff/rtmr_quad.limits.toml"
+include = ["signoff/rtmr_quad.limits.toml", "signoff/rtmr_quad_common.toml"]
 design = "designs/rtmr_quad.json"
 
 [vars]
@@ -11,72 +11,43 @@ synth = "build/rtmr_quad/1_synth.v"
 def = "build/rtmr_quad/$stage.def"
 gds = "build/rtmr_quad/6_final.gds"
 
-# The kit's model of the register file has the wrong ports.
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["sim/fakeregfile_64x64.v"]
+# PHY pin order of the south edge, as handed to chip integration. make
+# writes the built one from the routed partition with scripts/pin_order.py.
+[[rebuilt]]
+committed = "doc/rtmr_quad_pin_order.txt"
+built = "build/handoff/revA/rtmr_quad_pin_order.txt"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/rtmr_quad_func.sdc"]
+# ---------------------------------------------------------------------------
+# Faults of the project's own checks
+# Each is planted in a copy of the project and its build. A damaged file that
+# the own checks derive from a database is first made current by make, so
+# that the check reads the damage and not a fresh copy.
+[[fault]]
+name = "scan_enable_tied_quad"
+build = "make build/own/bad/rtmr_quad_scan_enable.v && cp build/own/bad/rtmr_quad_scan_enable.v build/own/6_final/rtmr_quad.v"
+command = "make own-scan-quad"
+says = "FAIL chain_"
+needs = ["build/rtmr_quad/6_final.odb", "build/own/6_final/rtmr_quad.v"]
 
-[[mode]]
-name = "shift"
-sdc = ["constraints/rtmr_quad_shift.sdc"]
+[[fault]]
+name = "cells_slvt"
+build = "make build/own/bad/rtmr_quad_slvt.def && cp build/own/bad/rtmr_quad_slvt.def build/rtmr_quad/6_final.def"
+command = "make own-cells"
+says = "FAIL slvt_rtmr_quad"
+needs = ["build/rtmr_quad/6_final.def", "build/rtmr_core/6_final.def"]
 
-# Port budgets, derived from the top's in the partition's functional SDC:
-# 40 ps tighter than the top's 590 ps on the PHY side, half the cycle on the
-# north side, half the shift cycle in shift mode.
-[[timing.port]]
-name = "phy_*"
-modes = ["func"]
-input_ns = [0.0, 0.630]
-output_ns = [0.0, 0.630]
+[[fault]]
+name = "rows_longer"
+build = "make build/own/bad/rtmr_quad_rows.def && cp build/own/bad/rtmr_quad_rows.def build/rtmr_quad/6_final.def"
+command = "make own-utilization"
+says = "FAIL utilization"
+needs = ["build/rtmr_quad/6_final.def"]
 
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 0.455]
-output_ns = [0.0, 0.455]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-
-# Every input meets a port buffer of the top, every output one such buffer's
-# input and a short wire.
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 2
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "Scan flops are swapped in after the floorplan and stitched into four chains after global placement; the RTL ties scan_out low."
-
-[[allow]]
-what = "unread_input"
-names = ["xbar_tx_word[36]", "xbar_tx_word[37]", "xbar_tx_word[76]", "xbar_tx_word[77]", "xbar_tx_word[116]", "xbar_tx_word[117]", "xbar_tx_word[156]", "xbar_tx_word[157]"]
-reason = "A transmit lane takes the dword, ctl, idle and packet start of its crossbar word; lock and code error describe the source lane's receiver and have no use on the transmit side."
-
-# Coverage
-# Each of these lines is out of reach by construction, so it is excluded
-# rather than left to lower the figures.
-[[coverage.exclude]]
-module = "rx_oob"
-text = ["default: begin"]
-reason = "The training state only ever takes the six codes WAIT_OOB to LINKED, so codes 6 to 15 are never entered."
-
-[[coverage.exclude]]
-module = "lane_regs"
-text = ["default: read_value = 32'd0;"]
-reason = "The top forwards only lane registers 0 to 5 and answers the rest with status 3, so no other index reaches the partition."
-
-[[coverage.exclude]]
-module = "tx_elastic"
-text = ["since <= (since == 12'd4095) ? since : since + 12'd1;"]
-reason = "DUE forces a clock skew primitive before since passes LIMIT, at most 2,048, so the saturation at 4,095 is never reached."
+# The fill stage adds and moves no cell, so the ECO size check holds the
+# filled DEF against the routed one. The fault moves 2% of the cells.
+[[fault]]
+name = "eco_cells_moved"
+build = "make build/own/bad/rtmr_quad_moved.def && cp build/own/bad/rtmr_quad_moved.def build/rtmr_quad/6_final.def"
+command = "make own-eco-size OWN_ECO_BEFORE=build/rtmr_quad/5_route.def OWN_ECO_AFTER=build/rtmr_quad/6_final.def"
+says = "FAIL eco_size"
+needs = ["build/rtmr_quad/5_route.def", "build/rtmr_quad/6_final.def"]
