@@ -320,8 +320,8 @@ Not checked
 value in functional mode and are not compared. The status bits of the
 crossbar word are not visible at the ports, apart from idle through
 ``phy_tx_idle``. The class bits that the transmit lane stores with each word
-are not visible either, and ``tpos`` is read by nothing in rev A (see the
-survivor below).
+are not visible either, and ``tpos`` is read by nothing in rev A. They are
+checked at the register file models instead (see the survivor below).
 
 Unit benches
 ------------
@@ -382,12 +382,128 @@ Every mutant that outlived an earlier bench was answered from the
 specification, which is why the ``errors``, ``oob``, ``rotation``, ``cfg``,
 ``resets`` and ``xbar`` runs now work every lane and every register. The
 mutants draw single instances, so a feature tried on a few lanes leaves the
-others open. The one survivor of the partition's draw inverts the write
-enable of the register that holds the last written dword for the ``tpos``
-class bits. Those bits are stored for the rev B rule and read by nothing in
-rev A, so the fault changes no port. A check of the class field of every
-buffer write against the model's ``classify`` catches it in the ``rotation``
-and ``offsets`` runs, where triple sequences arrive one dword a cycle, but it
-has to read the SRAM write port inside the design, which sign-off does not
-let the bench do. The mutant therefore stays a survivor of rev A, within the
-bar.
+others open. The last survivor of the partition's draw (mutant 101)
+inverted the write enable of the register that holds the last written dword
+for the ``tpos`` class bits. Those bits are stored for the rev B rule and read
+by nothing in rev A, so the fault changes only the words in the SRAM and no
+port. The bench therefore checks the class bits where they are stored. The
+project's model of the register file reports every write to the package
+``sram_watch_pkg`` (``sim/``), and the bench finds the lane from ``u_quad_N``
+and ``u_lane_N`` in the model's instance path. In the cycle after the write,
+some open hypothesis of that lane must have just written the same entry at
+the same address: the dword, ``ctl``, the packet start and bits 40 to 47 as
+the model's ``classify`` gives them for the word at its transmit input. The
+bench still never reaches into the design. A run also fails when a lane's
+model buffered words and no write of that lane was reported. The check
+covers about 132,000 writes in ``rotation`` and 264,000 in ``offsets``,
+where triple sequences arrive one dword a cycle, and it catches mutant 101
+there (bench record B5).
+
+Rev B
+-----
+
+Rev B is tested by the same bench and model, with the model's rev B rule
+turned on by ``+eco=1`` in every run. Its RTL change and the bench's
+additions are the patches ``eco/rtl.patch`` and ``eco/bench.patch``, which
+make applies in name order to a copy of ``rtl/`` and ``tb/`` in
+``build/eco/src``. The bench patch adds five directed runs in a file of their
+own, ``tb/rtmr_eco_runs.svh``, which the bench includes at its end, and it lets
+``+test`` name several runs joined by ``+``, run one after the other.
+Sign-off takes at most twelve runs, so each directed run follows a short
+rev A run in the same entry (``+test=lanes+eco_defer +eco=1``). The
+descriptions ``designs/rtmr_quad_eco.json`` and ``designs/rtmr_core_eco.json``
+list all twelve rev A runs in this way.
+
+Before every decision of a watched lane, the bench reads the model's flags
+and window. When ``BELOW`` or ``DUE`` asks for an insertion while ``h0.tpos``
+is 2 or 3, it notes which case of the rule applies: a deferral, the
+``NEAR_EMPTY`` or ``EXPIRE`` exception, or SATA mode, where the rule does not
+apply. After the decision it checks the model's insertion count against that
+case and counts the case. A directed run fails when one of its counts is 0 on
+any of its lanes, so each run shows that its case happened, in all four
+partitions. Because every transmitted dword is compared with the model, a
+design without the rule fails as soon as one insertion is deferred.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 58 28
+
+   * - run
+     - set-up
+     - counts required, and seen per lane
+   * - eco_defer
+     - SAS at 12 and 3 Gbaud. Four far ends are 1% slow and send a triple
+       sequence in every 7 dwords, so ``BELOW`` asks. Four keep pace, send no
+       clock skew primitive and a triple in every 5 dwords, so ``DUE`` asks
+       once an interval. Each interval moves that pattern by two dwords, so
+       the head is inside a triple at least once in three intervals. The
+       distance between clock skew primitives is checked on the line.
+     - ``BELOW`` deferrals (8), ``DUE`` deferrals (1)
+   * - eco_near_empty
+     - 22.5 Gbaud, every packet made of the triple primitive, two other
+       primitives and the triple primitive again, so every packet start is
+       the second dword of a triple. The far end runs at 60% of the line
+       rate, and deferrals drain the buffer until ``NEAR_EMPTY`` holds.
+     - ``BELOW`` deferrals (358), ``NEAR_EMPTY`` insertions (65)
+   * - eco_expire
+     - The same packets at the line rate with no clock skew primitive, so
+       ``DUE`` is deferred at every packet start until ``EXPIRE`` holds.
+     - ``DUE`` deferrals (8), ``EXPIRE`` insertions (2, each at ``since``
+       = 2,048)
+   * - eco_sata
+     - 6 Gbaud, one kind of far end (1% slow, a triple in every 7 dwords,
+       ALIGN pairs every 112) for four SATA lanes and four SAS lanes.
+     - SATA insertions at ``h0.tpos`` 2 or 3 (14), SAS deferrals (7)
+   * - eco_packet
+     - 22.5 Gbaud with whole triple sequences over three control packets.
+       Four far ends are 2% slow with such runs at random among data packets
+       (``BELOW``). Four keep pace with the triple primitive alone and no
+       clock skew primitive (``DUE``). Their packet starts see ``tpos`` 1, 2
+       and 3 in turn, and each interval of 508 packets moves that by one.
+     - ``BELOW`` deferrals (9 to 22), ``DUE`` deferrals (4)
+
+Neither exception can be reached at 8b/10b. A lane passes the first dword of
+a triple only while ``BELOW`` is clear, at a fill of 8 or more, and the other
+two reach the head in the next two decisions, when the fill is still well
+above 2. ``DUE`` waits for those two dwords at most, so ``since`` is at most
+2,034 at the insertion. With whole triple sequences at 22.5 Gbaud ``DUE``
+waits for the packet under way and two deferred packets at most, and
+``since`` stays at or below 2,043, so ``EXPIRE`` needs the packets above, in
+which every packet start continues a triple. Even with them, ``NEAR_EMPTY``
+needs a far end well below the line rate, because one cycle before a packet
+start the queue still holds the end of the packet before, and that counts in
+the fill.
+
+On the rev A RTL with the same bench, each of the five entries with a
+directed run fails, and so does ``offsets``, where the rule holds insertions
+too. The SATA lanes of ``eco_sata`` show no difference between the
+revisions. They fail when the rule is also applied in SATA mode (a trial
+change of the RTL that drops ``cfg_sata`` from the mask of ``BELOW``).
+
+The figures below come from the function checks of sign-off
+(``--only design,bench,coverage,mutants``) with the limits and exclusions of
+the rev B configurations, on commit ``0890053`` with both patches applied.
+The bench was that of the commit, without the class-bit check above. The
+twelve entries take about 20 seconds in Verilator, and every entry passes.
+Mutant 101 of the partition's draw, which changes no port in rev A, is caught
+by ``lanes+eco_defer``, since rev B reads ``tpos``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - level
+     - lines
+     - branches
+     - mutants, all
+     - mutants, control
+   * - ``rtmr_core``
+     - 1,281 of 1,281
+     - 647 of 647
+     - 30 of 30
+     - 20 of 20
+   * - ``rtmr_quad``
+     - 902 of 902
+     - 465 of 465
+     - 30 of 30
+     - 20 of 20

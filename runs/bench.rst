@@ -163,3 +163,114 @@ density but for one gap and gives 30. The interface specification now states
 the density that the bound of 36 cycles assumes ("Latency"). Not run: SATA
 and 8b/10b rates at a sparse far end, which the latency requirement does not
 cover.
+
+Bench B5: class bits checked at the register file models (RTL at commit 9716537)
+=================================================================================
+
+Survivor 101 of the partition's control draw inverts ``buffer_write`` as the
+enable of ``last_dword`` in ``tx_elastic`` (line 162). The register then
+loads in the cycles without a write instead, so back-to-back triple
+primitives are stored with ``tpos`` 1, 1, 1 rather than 1, 2, 3. Rev A reads
+``tpos`` nowhere, so only the SRAM contents differ, and the probe of B4 read
+the SRAM write port through ``dut``, which the bench may not do.
+
+We now take the writes from the project's model of the register file. At
+time 0 each instance enrolls its path (``%m``) in ``sim/sram_watch_pkg.sv``,
+and every write is reported there with its address and the stored word. The
+model stores exactly what it stored before. The bench turns the reports on,
+maps each instance to its lane by ``u_quad_N`` and ``u_lane_N`` in the path,
+and in the cycle after a write requires some open hypothesis of that lane to
+have just written the same entry at the same address: the dword, ``ctl``,
+the packet start and the class bits 40 to 47, which come from the model's
+``classify`` of the word at its transmit input. A run fails at its end when a
+lane's model buffered words and no write of that lane was reported. The
+package is listed before the model wherever the model is compiled: the
+``[[macro]]`` model list of the four sign-off configurations, the unit
+benches, and the scan shift and four-state checks.
+
+Writes checked per run, counted in a copy of the bench that prints the total
+at its end:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - run
+     - buffer writes checked
+   * - rotation
+     - 132,418
+   * - offsets
+     - 263,881
+   * - xbar
+     - 123,463
+   * - workload, latency24g, lanes, ready, resets
+     - 39,670, 19,520, 23,586, 27,714, 12,621
+   * - oob, errors, trace, cfg
+     - none, since no transmit lane is fed
+
+Each failure path was tried once:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - copy
+     - run
+     - result
+   * - ``tx_elastic`` with mutant 101 in every lane
+     - rotation
+     - BENCH FAIL, 1,139 mismatches, the first ``lane 0 buffer write
+       01223344bc at 1, class bits 01000001, expected word 01223344bc class
+       bits 10000001``
+   * - the same
+     - offsets
+     - BENCH FAIL, 8,567 mismatches
+   * - register file model without the report
+     - workload
+     - BENCH FAIL, ``lane 0 buffered words, but no write of its register
+       file was reported``, and the same for the other 15 lanes
+   * - four-state check with the old model list (no package)
+     - own
+     - FOUR_STATE FAIL, the simulator stops on the unknown package
+
+Sign-off, ``signoff run signoff/rtmr_quad.toml --only design,bench,mutants``
+and ``--only gatesim``, and ``signoff run signoff/rtmr_core.toml --only
+design,bench,gatesim``. The partition's netlists name the register files
+``\u_u_lane_N.u_tx.u_sram.u_macro``, which the lane lookup reads as well:
+
+.. code-block:: text
+
+   rtmr_quad: PASS design 14 of 14, bench 15 of 15, mutants 2 of 2
+              mutants 30 of 30, control 20 of 20
+              101,control,caught,test=rotation,"rtl/quad/tx_elastic.sv:162: ..."
+   rtmr_quad: PASS gatesim 24 of 24
+   rtmr_core: PASS design 14 of 14, bench 16 of 16, gatesim 24 of 24
+   both:      bench_tx_dwords_per_kcycle 16000, bench_rx_to_tx_cycles 30
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - B4
+     - B5
+   * - ``rtmr_quad`` control mutants
+     - 19 of 20 (101 survives)
+     - 20 of 20
+   * - ``rtmr_quad`` mutants, all
+     - 30 of 30
+     - 30 of 30
+   * - ``rtl_simulation_s``, ``rtmr_quad`` and ``rtmr_core``
+     - 11.5 and 10.4
+     - 14.2 and 12.3
+
+The simulation times come from runs that shared the machine with other work,
+so their rise is not all the check's. The scan shift of both levels on the
+netlists of ``6_final`` and the four-state check passed with the new model
+lists. ``make unit`` passed five of its six benches. ``tx_lane_tb`` fails with
+four ``packet deletion without HIGH`` errors in its ``packets`` case, with the
+committed model too, because it still asks for a fill above 11 before a packet
+deletion where the 6-to-9 band sets ``HIGH`` above 9. The rev B partition's
+bench (``signoff/rtmr_quad_eco.toml --only bench``, every run with ``+eco=1``)
+passed 15 of 15. Not run here: coverage, and the other checks of the two ECO
+configurations.

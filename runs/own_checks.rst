@@ -45,3 +45,86 @@ The channel check has no bad case of its own, since it reuses the floorplan
 check. The timer used for flat timing is the router's, because OpenSTA left the
 shift-mode registers behind the lane clock gates unclocked (see
 tools/README.rst).
+
+Checks on rev B
+---------------
+
+``make own-checks-eco`` runs the scan shift of the partition and of the top
+with its four partitions, the four-state simulation, flat timing (SS and FF,
+both modes, with the skew figures), the cell and SLVT count and the
+partition's utilization on rev B. The rules are those of rev A, pointed at
+other folders. The partition is the ECO's database in ``build/rtmr_quad_eco``,
+the top is rev A's database (the ECO leaves it as it is), and the four-state
+run reads the RTL copy in ``build/eco/src`` that has the patches of ``eco/``
+applied. Results go to ``build/own/eco_6_final`` and
+``build/own/eco_four_state``.
+
+Two checks compare the rev B partition DEF with rev A's, cell by cell name.
+Fill is left out on both sides, because the ECO removes and refills it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - passes when
+   * - ``eco_size``
+     - the cells added plus the cells moved (another origin or orientation)
+       are at most 1% of rev A's instances, fill aside. Removed and resized
+       cells are listed but not counted.
+   * - ``clock_leaf_<cell>``
+     - the new clocked cell's clock pin is on a net that rev A already had,
+       that carried register clock pins there, and that is driven by the same
+       buffer, inverter or clock gate as in rev A
+
+The clock check fails when no clocked cell is new, since it then has nothing
+to judge. The ECO adds seven flops to each lane, 28 in the partition, and
+each gets an item of its own.
+
+In ``make own-checks-bad`` the size check is fed a rev A DEF with every 50th
+cell moved one site, and the clock check one whose first scan flop and its
+clock net are renamed, so that the flop looks new and sits on a new net.
+
+Planted faults
+--------------
+
+Both sign-off configurations plant one fault for each own check in a copy of
+the project, run the check there and expect its failing line:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - check
+     - fault
+     - expected line
+   * - ``own-scan-quad``, ``own-scan-core``
+     - the first scan flop's enable tied low in the level's layout netlist
+     - ``FAIL chain_``
+   * - ``own-four-state``
+     - the lane clock gate shut during the partition reset
+       (``tests/faults/lane_gate_closed_in_reset.patch``)
+     - ``FAIL reset_phy_tx_idle``
+   * - ``own-timing`` (SS, func)
+     - the partition's extracted wires four times as resistive and
+       capacitive
+     - ``FAIL setup_ss_func``
+   * - ``own-skew``
+     - the same on the partition's clock nets alone
+     - ``FAIL port_skew_boundary``
+   * - ``own-cells``
+     - every LVT cell of the partition turned SLVT
+     - ``FAIL slvt_rtmr_quad``
+   * - ``own-utilization``
+     - the partition's rows a quarter longer
+     - ``FAIL utilization``
+   * - ``own-channels``
+     - ``u_quad_1`` moved 4 um east in the top's database
+     - ``FAIL channel_1``
+   * - ``own-eco-size``
+     - 2% of the cells moved one site, held against the routed DEF, since
+       rev A's fill stage moves no cell
+     - ``FAIL eco_size``
+
+The clock leaf check has no planted fault at rev A, because no pair of rev A
+stages has a new flop, and its clean run would fail for want of one.
