@@ -128,6 +128,7 @@ handoff: handoff-revA handoff-revB
 
 # The partition's sign-off compares the built pin order with the committed one.
 signoff-rtmr_quad: $(HANDOFF)/revA/rtmr_quad_pin_order.txt
+signoff-rtmr_quad_eco: $(HANDOFF)/revB/rtmr_quad_pin_order.txt
 
 # Bumps
 # The feed points in the top's sign-off configuration follow from the bump

@@ -1,30 +1,30 @@
 name,figure,value
 rtmr_core,bench_rx_to_tx_cycles,30
 rtmr_core,bench_tx_dwords_per_kcycle,16000
-rtmr_core,cell_area_um2,4759.48
-rtmr_core,core_area_um2,66967.9
-rtmr_core,die_area_um2,68331.4
+rtmr_core,cell_area_um2,4619.73
+rtmr_core,core_area_um2,66028
+rtmr_core,die_area_um2,67381.1
 rtmr_core,excepted_endpoints,372
 rtmr_core,exceptions,8
-rtmr_core,hold_slack_ns,0.00401
+rtmr_core,hold_slack_ns,0.006579
 rtmr_core,max_delays_ns,0.909
 rtmr_core,period_ns,0.909
-rtmr_core,power_mw,160.611
-rtmr_core,setup_slack_ns,0.087002
-rtmr_core,synth_cells,24522
+rtmr_core,power_mw,159.862
+rtmr_core,setup_slack_ns,0.0632
+rtmr_core,synth_cells,23155
 rtmr_core,timed_endpoints,23826
-rtmr_core,wire_length_um,364353
+rtmr_core,wire_length_um,352687
 rtmr_quad,bench_rx_to_tx_cycles,30
 rtmr_quad,bench_tx_dwords_per_kcycle,16000
-rtmr_quad,cell_area_um2,4551.76
-rtmr_quad,core_area_um2,10103.9
-rtmr_quad,die_area_um2,10543.1
+rtmr_quad,cell_area_um2,4487.29
+rtmr_quad,core_area_um2,9926.05
+rtmr_quad,die_area_um2,10361.3
 rtmr_quad,excepted_endpoints,0
 rtmr_quad,exceptions,2
-rtmr_quad,hold_slack_ns,0.008942
+rtmr_quad,hold_slack_ns,0.00839
 rtmr_quad,period_ns,0.909
-rtmr_quad,power_mw,34.888
-rtmr_quad,setup_slack_ns,0.086848
-rtmr_quad,synth_cells,28959
+rtmr_quad,power_mw,34.7312
+rtmr_quad,setup_slack_ns,0.088147
+rtmr_quad,synth_cells,27814
 rtmr_quad,timed_endpoints,22170
-rtmr_quad,wire_length_um,152040
+rtmr_quad,wire_length_um,150843
