@@ -5,10 +5,10 @@ Each row below is a fault that a review showed with a concrete failing case,
 worked step by step through the plan or the specification. R1 to R13 come from
 the first review, made before any design work by engineers who had no part in
 the plan and read only the requirements and the plan. S1 to S5 come from the
-second review, and T1 to T4 from a reading of the landed design after RTL
-freeze. The runs named in the last column are the testbench's, unless
-a row names sign-off, the floorplan check or the Murphi models of the elastic
-buffer.
+second review, T1 to T4 from a reading of the landed design after RTL freeze,
+and T5 to T7 from writing the rev B runs. The runs named in the last column
+are the testbench's, unless a row names sign-off, the floorplan check or the
+Murphi models of the elastic buffer.
 
 .. list-table::
    :header-rows: 1
@@ -223,6 +223,35 @@ buffer.
        336 cells. The ECO adds 201 and moves none.
      - the rev B sign-off's ``frozen`` and ``goals``, and the own check
        ``eco_size``
+   * - T5
+     - At 22.5 Gbaud the packer pops a dword only while it holds fewer than
+       64 bits, and a PHY request takes 40 bits in the same cycle. Requests
+       in two consecutive cycles that start with 64 to 79 bits leave the
+       second short, and zero padding is sent inside a packet. A request
+       pattern of 51 in 100 cycles underran twice in 200 cycles.
+     - high
+     - Not fixed in release 1.0. The specification, the model and the RTL
+       agree on the rule, so it needs a change of all three (the packer
+       keeping enough bits for two requests) and a full rebuild, which came
+       after the release run had started.
+     - none yet; the rev A runs use request patterns that do not meet it
+       (runs/eco.rst)
+   * - T6
+     - With the rev B rule at 22.5 Gbaud, ``EXPIRE`` is read only at packet
+       starts and ``since`` moves by four, so packet starts inside triples
+       can put the insertion at ``since`` 2,047 to 2,050, up to two dwords
+       past the 2,048-dword interval.
+     - medium
+     - Not fixed in release 1.0. A fix would take ``EXPIRE`` four dwords
+       earlier at 22.5 Gbaud.
+     - ``resets+eco_packet`` reaches 2,048 exactly; no run reaches 2,050
+   * - T7
+     - A SATA lane forced to rate 4 (22.5 Gbaud, which SATA does not use)
+       has no stated behaviour: the RTL never applies the rev B rule there,
+       the model applies it with the SATA interval.
+     - low
+     - Not settled in release 1.0; no run sets that combination.
+     - none
 
 Deriving the plan's latency table brought up two faults in the first
 22.5 Gbaud rules: a whole-packet deletion always emptied the head window, so

@@ -73,3 +73,29 @@ listed the six markers, which the command asks to remove, and it was
 removed. Every other check passed: setup 87.0 ps, hold 4.0 ps, static drop
 1.73%, coverage 100%, all mutants caught. The command has not been run again
 since the row went, so no SIGNOFF PASS of the top has been printed yet.
+
+S4 and S5: both levels after synthesis at high effort (commit 5e31039)
+----------------------------------------------------------------------
+
+Synthesis moved to high effort (runs/cells.rst), so both levels were built
+again from the frozen RTL to GDS and the command ran in full on each, the
+partition first:
+
+.. code-block:: text
+
+   SIGNOFF PASS rtmr_quad: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: synth_cells=27814 ... setup_slack_ns=0.088147 hold_slack_ns=0.00839 power_mw=34.731
+   SIGNOFF PASS rtmr_core: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: synth_cells=23155 ... setup_slack_ns=0.0632 hold_slack_ns=0.006579 power_mw=159.86
+
+Both levels printed SIGNOFF PASS, the top for the first time. The partition
+has 88.1 ps of setup and 8.4 ps of hold, static drop 0.77%, and every mutant
+but one control mutant caught (95%). The top has 63.2 ps of setup and 6.6 ps
+of hold, and its static drop rose to 1.95% against its 2%. Setup at the top
+fell from 87.0 ps (S3) because the worst paths are now the PHY outputs behind
+longer hold buffer chains. Both runs read the bench as it stood in the
+working tree, with the checks of the settled counting and rate rules being
+added, so the bench is judged by S6 to S9.
+Both runs recorded their figures in runs/signoff.csv. After the runs the
+top's bump list was found to miss nine VDD feed points under the pads at
+x = 425 um, which the generated list (scripts/bumps.py) adds.
