@@ -582,21 +582,4 @@ puts $report [format "transmit loop setup slack at SS: %.1f ps before (%s), %.1f
 close $report
 
 # GDS
-# As in the final stage of rev A
-set lyt $results/rtmr_quad.lyt
-exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
-    --template $::env(PLATFORM_DIR)/KLayout/asap7.lyt \
-    --output $lyt \
-    --lef-files $::env(TECH_LEF) {*}$::env(CELL_LEFS) \
-    --reference-dir $results
-set ::env(GDS_ALLOW_EMPTY) {fake.*}
-exec klayout -zz \
-    -rd design_name=$::env(TOP) \
-    -rd in_def=$results/6_final.def \
-    -rd in_files=$::env(GDS_FILES) \
-    -rd seal_file= \
-    -rd out_file=$results/6_final.gds \
-    -rd tech_file=$lyt \
-    -rd layer_map= \
-    -r $::env(FLOW_HOME)/util/def2stream.py \
-    > $results/6_final.gds.log 2>@1
+source flow/eco_stream.tcl

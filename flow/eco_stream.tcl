@@ -1,10 +1,9 @@
-# GDS of the rev B top: rev A's DEF streamed with the rev B partition
-
-# The top's database is not read, so nothing of it can change. KLayout
-# merges the cells' and the partition's layouts into the copied DEF as in the
-# final stage, with the LEFs named relative to the DEF's folder.
+# GDS of a rev B level: its DEF merged with the layouts of the cells and
+# macros, as in rev A's final stage. The rev B top's database is not read,
+# so nothing of it can change. The LEFs are named relative to the DEF's
+# folder.
 set results $::env(RESULTS_DIR)
-set lyt $results/rtmr_core.lyt
+set lyt $results/$::env(TOP).lyt
 exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
     --template $::env(PLATFORM_DIR)/KLayout/asap7.lyt \
     --output $lyt \
