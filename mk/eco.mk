@@ -52,7 +52,7 @@ $(QUAD_ECO)/1_synth.v: $(QUAD_ECO)/synth.stamp
 # placed, routed and filled on the rev A database.
 ECO_START := $(ECO_BASE)/6_final
 $(QUAD_ECO)/eco.stamp: $(QUAD_ECO)/1_synth.v $(call eco_base_target,$(ECO_BASE),6_final.odb) FORCE
-	$(call content_stamp,$< $(ECO_START).odb $(ECO_START).v flow/load.tcl flow/netlist.tcl flow/eco.tcl flow/eco_stream.tcl scripts/eco_patch.py $(rtmr_quad_SDC_FILES) $(rtmr_quad_GDS_FILES),$(finish_env) $(PNR_VERSION))
+	$(call content_stamp,$< $(ECO_START).odb $(ECO_START).v flow/load.tcl flow/netlist.tcl flow/eco.tcl flow/eco_stream.tcl scripts/eco_patch.py scripts/scan_shift.py $(rtmr_quad_SDC_FILES) $(rtmr_quad_GDS_FILES),$(finish_env) $(PNR_VERSION))
 $(QUAD_ECO)/eco_patch.txt: $(QUAD_ECO)/eco.stamp
 	@echo "netlist patch of rtmr_quad rev B"
 	@python3 scripts/eco_patch.py --old $(ECO_START).v --new $(QUAD_ECO)/1_synth.v --top rtmr_quad \

@@ -3,13 +3,16 @@
 
 import argparse
 import gzip
+import os
 import random
 import re
 import subprocess
 import sys
 from collections import defaultdict
 
-TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_?]+|\d+|[(){}\[\]:;,.=#]")
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from scan_shift import TOKEN, Failure, instance_head, name_of, strip_comments  # noqa: E402
+
 REGISTER = re.compile(r"^(DFF|SDF)")
 SCAN_FLOP = re.compile(r"^SDFH")
 PASS_CELL = re.compile(r"^(BUF|HB)")
@@ -20,10 +23,6 @@ INVERTER = re.compile(r"^INV")
 KEPT_SUFFIX = "_loop"
 
 
-class Failure(Exception):
-    pass
-
-
 class Netlist:
     def __init__(self):
         self.masters = {}
@@ -31,15 +30,6 @@ class Netlist:
         self.ports = {}
         self.driver = {}
         self.loads = defaultdict(list)
-
-
-def strip_comments(text):
-    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
-    return re.sub(r"//[^\n]*", " ", text)
-
-
-def name_of(token):
-    return token[1:] if token.startswith("\\") else token
 
 
 def expression(tokens, position, widths):
@@ -147,20 +137,7 @@ def read_netlist(path, top, directions):
 
 
 def read_instance(netlist, statement, widths, directions, path):
-    master = name_of(statement[0])
-    position = 1
-    if statement[position] == "#":
-        depth = 0
-        while True:
-            position += 1
-            if statement[position] == "(":
-                depth += 1
-            elif statement[position] == ")":
-                depth -= 1
-                if depth == 0:
-                    position += 1
-                    break
-    name = name_of(statement[position])
+    master, name, position = instance_head(statement)
     if master not in directions:
         raise Failure("%s: no LEF view of %s (instance %s)" % (path, master, name))
     pins = {}

@@ -133,7 +133,8 @@ def parse_netlist(paths):
     return modules
 
 
-def parse_instance(module, statement, path):
+def instance_head(statement):
+    """Master and name of an instance statement, and the position after the name."""
     master = name_of(statement[0])
     position = 1
     if statement[position] == "#":
@@ -147,7 +148,11 @@ def parse_instance(module, statement, path):
                 if depth == 0:
                     position += 1
                     break
-    name = name_of(statement[position])
+    return master, name_of(statement[position]), position
+
+
+def parse_instance(module, statement, path):
+    master, name, position = instance_head(statement)
     if statement[position + 1] != "(":
         raise Failure("%s: cannot read the statement %s" % (path, " ".join(statement[:6])))
     position += 2
