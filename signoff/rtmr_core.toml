@@ -57,3 +57,12 @@ build = "make own-fault-edit FAULT_SCRIPT=tests/faults/move_partition.tcl FAULT_
 command = "make own-channels"
 says = "FAIL channel_1"
 needs = ["build/rtmr_core/6_final.odb", "build/rtmr_quad/rtmr_quad_ss.lib"]
+
+# The cell count reads both levels' DEFs, so its fault, a partition all in
+# SLVT, is planted where both exist.
+[[fault]]
+name = "cells_slvt"
+build = "make build/own/bad/rtmr_quad_slvt.def && cp build/own/bad/rtmr_quad_slvt.def build/rtmr_quad/6_final.def"
+command = "make own-cells"
+says = "FAIL slvt_rtmr_quad"
+needs = ["build/rtmr_quad/6_final.def", "build/rtmr_core/6_final.def"]

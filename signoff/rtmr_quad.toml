@@ -30,13 +30,6 @@ says = "FAIL chain_"
 needs = ["build/rtmr_quad/6_final.odb", "build/own/6_final/rtmr_quad.v"]
 
 [[fault]]
-name = "cells_slvt"
-build = "make build/own/bad/rtmr_quad_slvt.def && cp build/own/bad/rtmr_quad_slvt.def build/rtmr_quad/6_final.def"
-command = "make own-cells"
-says = "FAIL slvt_rtmr_quad"
-needs = ["build/rtmr_quad/6_final.def", "build/rtmr_core/6_final.def"]
-
-[[fault]]
 name = "rows_longer"
 build = "make build/own/bad/rtmr_quad_rows.def && cp build/own/bad/rtmr_quad_rows.def build/rtmr_quad/6_final.def"
 command = "make own-utilization"
