@@ -582,4 +582,4 @@ puts $report [format "transmit loop setup slack at SS: %.1f ps before (%s), %.1f
 close $report
 
 # GDS
-source flow/eco_stream.tcl
+source flow/stream.tcl

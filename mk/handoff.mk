@@ -98,7 +98,7 @@ $(HANDOFF)/$(1)/rtmr_core_%.sdc: $(HANDOFF)/$(1)/rtmr_core.v $(HANDOFF)/$(1)/rtm
 # PHY pin order
 # The order written from the routed partition must equal the committed one,
 # which the integration notes name.
-$(HANDOFF)/$(1)/rtmr_quad_pin_order.txt: $(2)/6_final.def scripts/pin_order.py
+$(HANDOFF)/$(1)/rtmr_quad_pin_order.txt: $(2)/6_final.def scripts/pin_order.py scripts/def_reader.py
 	@mkdir -p $$(@D)
 	python3 scripts/pin_order.py --def $$< > $$@.next
 	@mv $$@.next $$@
@@ -141,8 +141,8 @@ check-bumps:
 	@mkdir -p $(HANDOFF_WORK)
 	@test -f $(HANDOFF_CORE)/$(BUMP_STAGE).def || { echo "FAIL bumps: missing $(HANDOFF_CORE)/$(BUMP_STAGE).def"; exit 1; }
 	@python3 scripts/bumps.py --def $(HANDOFF_CORE)/$(BUMP_STAGE).def --output $(HANDOFF_WORK)/rtmr_core_bumps.toml \
-	    --check signoff/rtmr_core.toml \
-	    || { echo "FAIL bumps: signoff/rtmr_core.toml differs from $(HANDOFF_WORK)/rtmr_core_bumps.toml"; exit 1; }
+	    --check signoff/rtmr_core_common.toml \
+	    || { echo "FAIL bumps: signoff/rtmr_core_common.toml differs from $(HANDOFF_WORK)/rtmr_core_bumps.toml"; exit 1; }
 
 # Bad inputs
 # Each check above must fail on a broken copy of its input: a rev A SDC

@@ -2,9 +2,13 @@
 """Feed points of the top's supply bumps on its M9 straps, for the sign-off's IR analysis."""
 
 import argparse
+import os
 import re
 import sys
 import tomllib
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from def_reader import Unreadable, section_lines  # noqa: E402
 
 # Bump plan
 # Each rail has a bump every 50 um in both directions, VDD's first at
@@ -20,42 +24,25 @@ LAYER = "M9"
 
 def read_def(path):
     """The die box and the M9 straps of each supply net, in um: {net: [(x, width, bottom, top)]}."""
-    units = None
-    die = None
+    try:
+        units, die, lines = section_lines(path, "SPECIALNETS")
+    except Unreadable as problem:
+        sys.exit(f"bumps: {problem}")
     straps = {}
     net = None
-    in_special = False
     shape = re.compile(r"(?:ROUTED|NEW) " + LAYER + r" (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\*|-?\d+) (\*|-?\d+) \)")
-    with open(path) as text:
-        for line in text:
-            if units is None:
-                match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
-                if match:
-                    units = int(match.group(1))
-            if die is None:
-                match = re.match(r"\s*DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
-                if match:
-                    die = [int(value) for value in match.groups()]
-            if re.match(r"\s*SPECIALNETS \d+", line):
-                in_special = True
-                continue
-            if not in_special:
-                continue
-            if re.match(r"\s*END SPECIALNETS", line):
-                break
-            match = re.match(r"\s*- (\S+)", line)
-            if match:
-                net = match.group(1)
-            match = shape.search(line)
-            if match and net in FIRST:
-                width, x1, y1 = (int(value) for value in match.groups()[:3])
-                x2 = x1 if match.group(4) == "*" else int(match.group(4))
-                y2 = y1 if match.group(5) == "*" else int(match.group(5))
-                if x1 != x2:
-                    sys.exit(f"bumps: {net} has an {LAYER} strap that is not vertical at y {y1 / units}")
-                straps.setdefault(net, []).append((x1 / units, width / units, min(y1, y2) / units, max(y1, y2) / units))
-    if units is None or die is None:
-        sys.exit(f"bumps: {path} has no units or die area")
+    for line in lines:
+        match = re.match(r"\s*- (\S+)", line)
+        if match:
+            net = match.group(1)
+        match = shape.search(line)
+        if match and net in FIRST:
+            width, x1, y1 = (int(value) for value in match.groups()[:3])
+            x2 = x1 if match.group(4) == "*" else int(match.group(4))
+            y2 = y1 if match.group(5) == "*" else int(match.group(5))
+            if x1 != x2:
+                sys.exit(f"bumps: {net} has an {LAYER} strap that is not vertical at y {y1 / units}")
+            straps.setdefault(net, []).append((x1 / units, width / units, min(y1, y2) / units, max(y1, y2) / units))
     for net in FIRST:
         if net not in straps:
             sys.exit(f"bumps: {path} has no {LAYER} straps on {net}")

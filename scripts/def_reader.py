@@ -1,4 +1,6 @@
-"""Components and nets of a DEF, and pins of the LEF masters, for the ECO checks."""
+"""Components and nets of a DEF, and pins of the LEF masters, for the ECO checks;
+the units, die and one section of a DEF, line by line, for the bump and pin
+order scripts."""
 
 import re
 
@@ -77,3 +79,38 @@ def read_pins(paths):
     if not pins:
         raise Unreadable("no macros in %s" % " ".join(paths))
     return pins
+
+
+def section_lines(path, keyword):
+    """Database units, die box in those units and the lines of one section, read line by line."""
+    units = None
+    die = None
+    lines = []
+    inside = False
+    try:
+        text = open(path)
+    except OSError as problem:
+        raise Unreadable(str(problem))
+    with text:
+        for line in text:
+            if units is None:
+                match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+                if match:
+                    units = int(match.group(1))
+            if die is None:
+                match = re.match(r"\s*DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+                if match:
+                    die = tuple(int(value) for value in match.groups())
+            if re.match(r"\s*%s \d+" % keyword, line):
+                inside = True
+                continue
+            if not inside:
+                continue
+            if re.match(r"\s*END %s" % keyword, line):
+                break
+            lines.append(line)
+    if units is None or die is None:
+        raise Unreadable("%s has no units or die area" % path)
+    if not inside:
+        raise Unreadable("%s has no %s section" % (path, keyword))
+    return units, die, lines

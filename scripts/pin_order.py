@@ -2,56 +2,45 @@
 """Pin order of the partition's south edge, read from a DEF."""
 
 import argparse
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from def_reader import Unreadable, section_lines  # noqa: E402
 
 
 def read_def(path):
     """The die's lower left corner, its database units and each pin's box in those units."""
-    units = None
-    die = None
+    try:
+        units, die, lines = section_lines(path, "PINS")
+    except Unreadable as problem:
+        sys.exit(f"pin_order: {problem}")
     pins = {}
     name = None
     layer_box = None
-    in_pins = False
-    with open(path) as text:
-        for line in text:
-            if units is None:
-                match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
-                if match:
-                    units = int(match.group(1))
-            if die is None:
-                match = re.match(r"\s*DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
-                if match:
-                    die = tuple(int(value) for value in match.groups())
-            if re.match(r"\s*PINS \d+", line):
-                in_pins = True
-                continue
-            if not in_pins:
-                continue
-            if re.match(r"\s*END PINS", line):
-                break
-            match = re.match(r"\s*- (\S+)", line)
-            if match:
-                name = match.group(1)
-                layer_box = None
-            match = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
-            if match:
-                layer_box = (match.group(1),) + tuple(int(value) for value in match.groups()[1:])
-            match = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", line)
-            if match and name is not None and layer_box is not None:
-                x, y = int(match.group(1)), int(match.group(2))
-                layer, left, bottom, right, top = layer_box
-                orientation = match.group(3)
-                if orientation == "N":
-                    box = (x + left, y + bottom, x + right, y + top)
-                elif orientation == "S":
-                    box = (x - right, y - top, x - left, y - bottom)
-                else:
-                    sys.exit(f"pin_order: {name} has orientation {orientation}, which this script does not read")
-                pins[name] = (layer, box)
-    if units is None or die is None or not pins:
-        sys.exit(f"pin_order: {path} has no units, die area or pins")
+    for line in lines:
+        match = re.match(r"\s*- (\S+)", line)
+        if match:
+            name = match.group(1)
+            layer_box = None
+        match = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+        if match:
+            layer_box = (match.group(1),) + tuple(int(value) for value in match.groups()[1:])
+        match = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", line)
+        if match and name is not None and layer_box is not None:
+            x, y = int(match.group(1)), int(match.group(2))
+            layer, left, bottom, right, top = layer_box
+            orientation = match.group(3)
+            if orientation == "N":
+                box = (x + left, y + bottom, x + right, y + top)
+            elif orientation == "S":
+                box = (x - right, y - top, x - left, y - bottom)
+            else:
+                sys.exit(f"pin_order: {name} has orientation {orientation}, which this script does not read")
+            pins[name] = (layer, box)
+    if not pins:
+        sys.exit(f"pin_order: {path} has no pins")
     return units, die, pins
 
 

@@ -1,7 +1,9 @@
-# GDS of a rev B level: its DEF merged with the layouts of the cells and
-# macros, as in rev A's final stage. The rev B top's database is not read,
-# so nothing of it can change. The LEFs are named relative to the DEF's
-# folder.
+# GDS of a level: its final DEF merged with the layouts of the cells and
+# macros by KLayout, with the platform's layer map. Used by the final stage
+# of rev A and by both rev B stages; no database is read, so the rev B top
+# cannot change here. The technology file names the LEFs relative to the
+# DEF's folder, or the GDS loses its vias. The SRAM model has no layout and
+# stays a black box.
 set results $::env(RESULTS_DIR)
 set lyt $results/$::env(TOP).lyt
 exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
