@@ -144,6 +144,39 @@ routing.rst, signoff.rst, own_checks.rst and bench.rst.
      - 0 (router), 0 DRC markers
      - 4,759 cell area
      - 24,522 synthesized
+   * - S4
+     - 5e31039
+     - rtmr_quad
+     - sign-off, full, synthesis at high effort
+     - +88.1
+     - 0
+     - +8.4
+     - 0
+     - 0 (router), DRC pass
+     - 4,487 cell area
+     - 27,814 synthesized, 31,991 routed
+   * - S5
+     - 5e31039
+     - rtmr_core
+     - sign-off, full, synthesis at high effort
+     - +63.2
+     - 0
+     - +6.6
+     - 0
+     - 0 (router), DRC pass
+     - 4,620 cell area
+     - 23,155 synthesized, 36,025 routed
+   * - E2
+     - 05bf10c
+     - rtmr_quad rev B
+     - ECO on the routed partition, partial sign-off
+     - +88.5
+     - 0
+     - +8.4
+     - 0
+     - 0 (router)
+     - outline unchanged
+     - 201 added, 0 moved
    * - B1
      - b7c90be
      - bench
