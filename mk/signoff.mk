@@ -8,16 +8,21 @@ SIGNOFF_RECORD ?=
 SIGNOFF_CONFIGS := rtmr_quad rtmr_core rtmr_quad_eco rtmr_core_eco
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_CONFIGS))
+# A configuration whose failures are all on the pending list ends SIGNOFF OPEN
+# and exits 0, so the verdict is read from its report.
 signoff:
-	@failed=""; \
+	@failed=""; open=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	    $(MAKE) signoff-$$config || failed="$$failed $$config"; \
+	    if ! $(MAKE) signoff-$$config; then failed="$$failed $$config"; \
+	    elif ! grep -q '"verdict": "PASS"' $(SIGNOFF_OUT)/$$config/report.json; then open="$$open $$config"; fi; \
 	done; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	$(MAKE) own-checks-eco || failed="$$failed own-checks-eco"; \
 	$(MAKE) check-bumps || failed="$$failed check-bumps"; \
+	if [ -n "$$open" ]; then echo "signoff: not signed off, open:$$open"; fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every configuration and check passed"
+	if [ -n "$$open" ]; then exit 0; fi; \
+	echo "signoff: every configuration printed SIGNOFF PASS and every own check passed"
 
 # What each configuration reads
 signoff-rtmr_quad: $(QUAD)/6_final.gds $(QUAD_VIEWS)
