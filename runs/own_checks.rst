@@ -128,3 +128,64 @@ the project, run the check there and expect its failing line:
 
 The clock leaf check has no planted fault at rev A, because no pair of rev A
 stages has a new flop, and its clean run would fail for want of one.
+
+Final run of both revisions (commit 2976a49)
+--------------------------------------------
+
+The own checks of both revisions and the bump check ran as part of the
+final ``make signoff`` (S6 to S9 in runs/signoff.rst), on the layouts that
+it had just built, and all passed:
+
+.. code-block:: text
+
+   rev A
+   PASS chain_cover: 5176 of 5176 scan flops in the chains, 0 twice
+   PASS chain_cover: 25477 of 25477 scan flops in the chains, 0 twice
+   PASS setup_ss_func: worst slack 33.5 ps, total negative 0.0 ps, worst endpoint phy_tx_data[477]
+   PASS hold_ff_func: worst slack 8.5 ps, total negative 0.0 ps, worst endpoint u_quad_0/u_lane_0.u_rx.u_align.dword_bits[39]$_DFF_P_/SI
+   PASS port_skew_boundary_core_clk_ss: 5953 registers, arrival 259.0 to 290.3 ps, skew 31.3 ps, farthest 20.8 ps from the mean of 269.6 ps (at most 30)
+   PASS cells_total: 4 x 31991 + 36025 = 163989 placed cells, -0.0% from the plan's 164000 (within 5%)
+   INFO cells_estimate: 163989 placed cells, +46.4% from the requirements' estimate of about 112000, not met
+   PASS utilization: 52.2% = 4535.7 um2 of standard cells (fill aside, taps in) over 8681.2 um2, ...
+   PASS channel_1: channel of 8.48 um west of u_quad_1, against 8 to 12 um
+   OWN CHECKS PASS
+   rev B
+   PASS chain_cover: 5204 of 5204 scan flops in the chains, 0 twice
+   PASS setup_ss_func: worst slack 34.2 ps, total negative 0.0 ps, worst endpoint phy_tx_data[477]
+   PASS hold_ff_func: worst slack 8.4 ps, total negative 0.0 ps, worst endpoint u_quad_3/u_lane_0.u_rx.u_align.dword_bits[39]$_DFF_P_/SI
+   PASS cells_total: 4 x 32192 + 36025 = 164793 placed cells, +0.5% from the plan's 164000 (within 5%)
+   PASS utilization: 52.6% = 4562.4 um2 of standard cells (fill aside, taps in) over 8681.2 um2, ...
+   PASS eco_size: 201 added + 0 moved = 201 cells, 0.60% of the 33655 instances of rtmr_quad ..., at most 1% = 336
+   PASS eco_top_frozen: build/rtmr_core_eco/6_final.def equals build/rtmr_core/6_final.def, 1457107 lines or statements besides comments
+   PASS eco_top_frozen: build/rtmr_core_eco/6_final.v equals build/rtmr_core/6_final.v, 625696 lines or statements besides comments
+   OWN CHECKS REV B PASS
+   PASS bumps_VDD: 144 feed points as generated
+   PASS bumps_VSS: 84 feed points as generated
+
+Flat setup (+33.5 ps) is 30 ps below the top's own figure (+63.2 ps in S7).
+Both worst paths end at ``phy_tx_data[477]``, a PHY output of lane 11 that
+``u_quad_2`` drives through the top's output and hold buffers. In the flat
+report the launching flop's clock arrives at 292.9 ps, while the output
+budget is counted from the clock of a port register in ``u_quad_1``
+(``u_lane_3.u_tx.u_encode.stream[1]``, 251.7 ps), so the flat check pays the
+41 ps between those two leaves in full. How the command's top run places
+that reference was not read.
+
+.. code-block:: text
+
+   292.9 ^ u_quad_2/u_lane_3.u_tx.u_encode.phy_tx_data[37]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   360.5 ^ u_quad_2/u_lane_3.u_tx.u_encode.phy_tx_data[37]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+   514.8 v phy_tx_data[477] (out)
+  1160.7 ^ u_quad_1/u_lane_3.u_tx.u_encode.stream[1]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+  -590.0  548.2   output external delay
+          33.5   slack (MET)
+
+Hold binds inside the
+partitions at FF (8.5 ps). The ECO moves flat setup by +0.7 ps and hold by
+-0.1 ps. Every new flop sits on an existing clock leaf (28 items, each as
+in runs/eco.rst).
+
+Before this run, ``make check-bumps`` compared the generated feed points
+with signoff/rtmr_core.toml, which had no ``[power]`` table since the
+configurations were split, and so failed. It now reads
+signoff/rtmr_core_common.toml (commit 36cf3c8), which holds the list.

@@ -177,6 +177,61 @@ routing.rst, signoff.rst, own_checks.rst and bench.rst.
      - 0 (router)
      - outline unchanged
      - 201 added, 0 moved
+   * - S6
+     - 2976a49
+     - rtmr_quad
+     - final sign-off, SIGNOFF PASS
+     - +88.1
+     - 0
+     - +8.4
+     - 0
+     - 0 (router), DRC pass
+     - 4,487 cell area
+     - 27,814 synthesized, 31,991 routed
+   * - S7
+     - 2976a49
+     - rtmr_core
+     - final sign-off, SIGNOFF PASS
+     - +63.2
+     - 0
+     - +6.6
+     - 0
+     - 0 (router), DRC pass
+     - 4,620 cell area
+     - 23,155 synthesized, 36,025 routed
+   * - S8
+     - 2976a49
+     - rtmr_quad rev B
+     - final sign-off, SIGNOFF PASS
+     - +88.5
+     - 0
+     - +8.4
+     - 0
+     - 0 (router), DRC pass
+     - 4,514 cell area
+     - 201 added, 0 moved, 32,192 routed
+   * - S9
+     - 2976a49
+     - rtmr_core rev B
+     - final sign-off, SIGNOFF OPEN (two tool rows)
+     - +63.1
+     - 0
+     - +6.5
+     - 0
+     - 0 (router), DRC pass
+     - 4,620 cell area
+     - 36,025 routed, unchanged
+   * - F1
+     - 36cf3c8
+     - rtmr_core rev B
+     - frozen check alone, retried
+     -
+     -
+     -
+     -
+     -
+     -
+     - 0 added, removed, resized (netlist start)
    * - B1
      - b7c90be
      - bench

@@ -99,3 +99,136 @@ added, so the bench is judged by S6 to S9.
 Both runs recorded their figures in runs/signoff.csv. After the runs the
 top's bump list was found to miss nine VDD feed points under the pads at
 x = 425 um, which the generated list (scripts/bumps.py) adds.
+
+F1: the frozen check of the rev B top with the current command (commit 36cf3c8)
+-------------------------------------------------------------------------------
+
+The command's notes for version 1.6d ask for every ``tool:`` row to be tried
+again. Both levels were rebuilt in the working folder from the files that
+became commit 36cf3c8, before its pending rows were reworded (the same DEFs
+and netlists as S6 and S7), the ECO was applied, and the frozen check of
+``rtmr_core_eco`` ran alone, first as committed, then from a scratch copy of
+the configuration (not committed) whose start is the rev A top's netlist:
+
+.. code-block:: text
+
+   signoff run signoff/rtmr_core_eco.toml --only frozen
+   OPEN  frozen       0 of 1 items passed, 12 s
+         error run: frozen.start is the final layout itself [open: tool: ...]
+
+   start = "$base/6_final.v", keep = ["ports", "netlist", "clock_tree"]
+   PASS  frozen       3 of 3 items passed, 51 s
+         pass ports: 0 changes
+         pass netlist: 0 changes
+         pass clock_tree: 0 changes
+   figures: cells_added=0 cells_removed=0 cells_resized=0
+
+The rev B top's DEF is byte for byte the rev A top's, which the command
+still refuses as a start. A netlist start runs the check, but a netlist shows
+no placement, pins, outline or wiring, and gives neither ``cells_moved`` nor
+``nets_rerouted``, so the configuration keeps the layout start that the ECO
+asks for, and both ``tool:`` rows stay in signoff/pending with this retry
+written into their reasons. ``make own-eco-top-frozen`` stands in, as before.
+
+S6 to S9: the final run of both revisions (commit 2976a49)
+----------------------------------------------------------
+
+One ``make signoff NUM_CORES=8 SIGNOFF_RECORD=--record`` ran in a fresh clone
+of commit 2976a49 with an empty build folder. It built both levels of rev A
+from RTL to GDS with the partition's views, applied the ECO and wrote rev B,
+ran the command on the four configurations in turn, then the own checks of
+both revisions and the bump check. The clone stood beside a copy of the
+locked limits, so the lock check compared them. The verdict lines:
+
+.. code-block:: text
+
+   S6 SIGNOFF PASS rtmr_quad: 30 passed; not applicable: frozen, antenna, levels, record
+   S7 SIGNOFF PASS rtmr_core: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   S8 SIGNOFF PASS rtmr_quad_eco: 31 passed; not applicable: antenna, levels, record
+   S9 SIGNOFF OPEN rtmr_core_eco (not signed off): 29 passed; open: frozen, goals; not applicable: antenna, rebuilt, record
+
+S9's open items are the two ``tool:`` rows of signoff/pending (F1):
+
+.. code-block:: text
+
+   OPEN  frozen       0 of 1 items passed, 16 s
+           error run: frozen.start is the final layout itself [open: tool: ...]
+   OPEN  goals        3 of 7 items passed, 0 s
+           error eco_cells_added_moved: this run measured no figure cells_added; ...
+           error cells_removed: this run measured no figure cells_removed; ...
+           error cells_resized: this run measured no figure cells_resized; ...
+           error eco_nets_rerouted: this run measured no figure nets_rerouted; ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - S6 rtmr_quad
+     - S7 rtmr_core
+     - S8 rtmr_quad_eco
+     - S9 rtmr_core_eco
+   * - setup slack at SS (ps)
+     - +88.1
+     - +63.2
+     - +88.5
+     - +63.1
+   * - hold slack at FF (ps)
+     - +8.4
+     - +6.6
+     - +8.4
+     - +6.5
+   * - static IR drop
+     - 0.77%
+     - 1.95%
+     - 0.77%
+     - 1.95%
+   * - power (mW)
+     - 34.73
+     - 159.86
+     - 34.77
+     - 160.00
+   * - placed cells of the level
+     - 31,991
+     - 36,025
+     - 32,192
+     - 36,025
+   * - die area (um2)
+     - 10,361
+     - 67,381
+     - 10,361
+     - 67,381
+   * - mutants and control mutants caught
+     - 100%, 100%
+     - 100%, 100%
+     - 100%, 100%
+     - 100%, 100%
+   * - ECO figures
+     -
+     -
+     - 201 added, 0 moved, removed or resized, 530 nets rerouted
+     - not measured (F1)
+
+Every other check passed on all four, DRC and LVS included, and the faults
+of each configuration were caught. The bench gives 16,000 transmit dwords per
+1,000 cycles and 30 cycles of latency in both revisions, and the control
+mutant that rev A could not catch before the bench checked the class bits is
+now caught. Rev B leaves the top's figures where they were, to within 0.1 ps
+of setup and hold and 0.14 mW of power, the partitions' own power. The
+command counts 530 nets routed again in rev B, five more than the ECO
+stage's own count (525); which five was not looked into.
+
+The run took 1 hour 44 minutes. Its last line was "signoff: every
+configuration and check passed", because SIGNOFF OPEN exits 0; since commit
+8e01400 ``make signoff`` reads each verdict from the report and names the
+open configurations. The figures of all four went into runs/signoff.csv.
+The own checks of the same run are in runs/own_checks.rst.
+
+R1: the release bars (commit 2976a49)
+-------------------------------------
+
+After the final run, ``signoff run --release`` ran on the same build, one
+configuration at a time, each into a folder of its own:
+
+.. code-block:: text
+
+   SIGNOFF PASS rtmr_quad: 31 passed; not applicable: frozen, antenna, levels
