@@ -231,9 +231,16 @@ Murphi models of the elastic buffer.
        pattern of 51 in 100 cycles underran twice in 200 cycles.
      - high
      - Not fixed in release 1.0. The specification, the model and the RTL
-       agree on the rule, so it needs a change of all three (the packer
-       keeping enough bits for two requests) and a full rebuild, which came
-       after the release run had started.
+       agree on the rule, so it needs a change of all three and a full
+       rebuild of both revisions. ``model/packer_underrun.py`` runs the
+       rule on the bits alone with the queue never empty. Requests spread
+       evenly at exactly 225 in 440 cycles never underrun, but 51 in 100,
+       23 in 45, 52 in 101 and 113 in 220 do at every phase. Popping below
+       80 bits instead of 64 removed every underrun there and in every
+       pattern without three requests in a row, repeating (up to 12
+       cycles) or random, and needs a buffer of 130 bits instead of 114.
+       The fix is that rule, with the specification stating that the PHY
+       never requests in three consecutive cycles at 22.5 Gbaud.
      - none yet; the rev A runs use request patterns that do not meet it
        (runs/eco.rst)
    * - T6
