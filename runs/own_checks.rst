@@ -164,12 +164,14 @@ it had just built, and all passed:
 
 Flat setup (+33.5 ps) is 30 ps below the top's own figure (+63.2 ps in S7).
 Both worst paths end at ``phy_tx_data[477]``, a PHY output of lane 11 that
-``u_quad_2`` drives through the top's output and hold buffers. In the flat
-report the launching flop's clock arrives at 292.9 ps, while the output
-budget is counted from the clock of a port register in ``u_quad_1``
-(``u_lane_3.u_tx.u_encode.stream[1]``, 251.7 ps), so the flat check pays the
-41 ps between those two leaves in full. How the command's top run places
-that reference was not read.
+``u_quad_2`` drives through the top's output and hold buffers, and the data
+arrives at the port at nearly the same time in both (514.8 ps flat, 518.1 ps
+through the partition's timing view). They differ in the clock that the
+output budget is counted from. Flat timing takes the register
+``u_lane_3.u_tx.u_encode.stream[1]`` of ``u_quad_1`` (251.7 ps), while the
+command's constraints for the top (its effective SDC at SS) take
+``u_counters.g_group[1].value[6]`` of the top (289.3 ps). The flat figure is
+the stricter of the two, and both pass.
 
 .. code-block:: text
 
@@ -179,6 +181,12 @@ that reference was not read.
   1160.7 ^ u_quad_1/u_lane_3.u_tx.u_encode.stream[1]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
   -590.0  548.2   output external delay
           33.5   slack (MET)
+
+   command, rtmr_core, func, SS (ns)
+   0.3994 v u_quad_2/phy_tx_data[157] (rtmr_quad)
+   0.5181 v phy_tx_data[477] (out)
+   1.1983 ^ u_counters.g_group[1].value[6]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+   0.0632   slack (MET)
 
 Hold binds inside the
 partitions at FF (8.5 ps). The ECO moves flat setup by +0.7 ps and hold by
