@@ -223,6 +223,42 @@ configuration and check passed", because SIGNOFF OPEN exits 0; since commit
 open configurations. The figures of all four went into runs/signoff.csv.
 The own checks of the same run are in runs/own_checks.rst.
 
+H1: the hand-off views (commit 2976a49)
+---------------------------------------
+
+``make handoff`` ran on the build of the final run and wrote both revisions'
+views into ``build/handoff/revA`` and ``revB``, each with a
+``sha256sums.txt``:
+
+.. code-block:: text
+
+   rtmr_quad.gds rtmr_core.gds rtmr_quad.lef
+   rtmr_quad_ss.lib rtmr_quad_tt.lib rtmr_quad_ff.lib
+   rtmr_quad.v rtmr_core.v
+   rtmr_quad_ss.spef rtmr_quad_tt.spef rtmr_quad_ff.spef
+   rtmr_core_ss.spef rtmr_core_tt.spef rtmr_core_ff.spef
+   rtmr_quad_func.sdc rtmr_quad_shift.sdc rtmr_core_func.sdc rtmr_core_shift.sdc
+   rtmr_quad_pin_order.txt
+
+Each hand-off SDC was read back alone by the timer on its level's netlist
+and SPEF at SS, and gave the same figures as the committed constraints. The
+pin order written from each revision's routed partition equals the
+committed doc/rtmr_quad_pin_order.txt:
+
+.. code-block:: text
+
+   PASS pin_order_revA: build/handoff/revA/rtmr_quad_pin_order.txt equals doc/rtmr_quad_pin_order.txt
+   PASS sdc_rtmr_quad_func: read back alone, TIMING unconstrained 0 worst_max 88.1 timed_max 11085 ...
+   PASS sdc_rtmr_core_func: read back alone, TIMING unconstrained 0 worst_max 60.8 timed_max 11913 ...
+   PASS pin_order_revB: build/handoff/revB/rtmr_quad_pin_order.txt equals doc/rtmr_quad_pin_order.txt
+   PASS sdc_rtmr_quad_func: read back alone, TIMING unconstrained 0 worst_max 88.6 timed_max 11141 ...
+   PASS sdc_rtmr_core_func: read back alone, TIMING unconstrained 0 worst_max 60.7 timed_max 11913 ...
+
+The read-back's worst slack is the timer's own on the netlist and SPEF
+alone, so it differs slightly from the command's (S7: +63.2 ps). In shift
+mode the partition's read-back leaves 5,404 endpoints unconstrained in rev A
+and 5,432 in rev B, the same counts as with the committed constraints.
+
 R1: the release bars (commit 2976a49)
 -------------------------------------
 
