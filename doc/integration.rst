@@ -227,12 +227,22 @@ from commit 05bf10c on the rev A partition of commit 5e31039):
    * - cells removed, resized, moved
      - 0, 0, 0
    * - nets routed again (285 with changed pins)
-     - 525
+     - 525 (the sign-off command counts 530 in run S8)
    * - transmit loop setup slack at SS (flow's timer)
      - +126.3 ps before, +106.5 ps after
+   * - transmit loop setup slack at SS (``make loop-paths``, extracted)
+     - +126.4 ps before, +107.3 ps after
+   * - partition setup and hold at sign-off (runs S6 and S8)
+     - setup +88.1 ps before, +88.5 ps after; hold +8.4 ps both
+   * - top setup and hold at sign-off (runs S7 and S9)
+     - setup +63.2 ps before, +63.1 ps after; hold +6.6 ps before, +6.5 ps
+       after
 
 The partition's outline, pins, pin order, supply pins, clock pin and clock
 tree do not change, so the LEF view and the pin order are rev A's. Rev B
 brings a new partition GDS, netlist, SPEF and Liberty views, and a top GDS
 merged with them. Rev B is signed off by its own configurations
-(``rtmr_quad_eco`` and ``rtmr_core_eco``) with the same limits as rev A.
+(``rtmr_quad_eco`` and ``rtmr_core_eco``) with the same limits as rev A. The
+partition's printed SIGNOFF PASS. The top's printed SIGNOFF OPEN, because the
+command does not run its frozen check on a top that equals its start, and an
+own check (``make own-eco-top-frozen``) shows its DEF and netlist unchanged.
