@@ -6,7 +6,8 @@ SS and FF with 5% derates and 27 ps and 8 ps uncertainty: after placement
 with ideal clocks (P rows, hold not measured there), after routing from the
 flow's own reports (R rows), and from the sign-off command (S rows). The
 overflow column gives the global router's overflow, or its congestion
-estimate at placement. Records of each group are in placement.rst,
+estimate at placement. F1 is the frozen check of the rev B top tried
+again and V1 the release bars. Records of each group are in placement.rst,
 routing.rst, signoff.rst, own_checks.rst and bench.rst.
 
 .. list-table::
@@ -232,6 +233,17 @@ routing.rst, signoff.rst, own_checks.rst and bench.rst.
      -
      -
      - 0 added, removed, resized (netlist start)
+   * - V1
+     - 2976a49
+     - all four
+     - release bars, three SIGNOFF PASS, rev B top FAIL on its two tool rows
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - B1
      - b7c90be
      - bench

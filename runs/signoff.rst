@@ -259,7 +259,7 @@ alone, so it differs slightly from the command's (S7: +63.2 ps). In shift
 mode the partition's read-back leaves 5,404 endpoints unconstrained in rev A
 and 5,432 in rev B, the same counts as with the committed constraints.
 
-R1: the release bars (commit 2976a49)
+V1: the release bars (commit 2976a49)
 -------------------------------------
 
 After the final run, ``signoff run --release`` ran on the same build, one
@@ -268,3 +268,21 @@ configuration at a time, each into a folder of its own:
 .. code-block:: text
 
    SIGNOFF PASS rtmr_quad: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS rtmr_core: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS rtmr_quad_eco: 32 passed; not applicable: antenna, levels
+   SIGNOFF FAIL rtmr_core_eco (not signed off): 30 passed; failed: frozen, goals; not applicable: antenna, rebuilt
+
+Three configurations pass the release bars. The record check, which a
+sign-off run with ``--record`` leaves out, ran here and found every figure
+within its bound of runs/signoff.csv. The rev B top fails on exactly the two
+items that stand as ``tool:`` rows in signoff/pending (F1, S9), since a
+release run counts an open item as a failure:
+
+.. code-block:: text
+
+   frozen: error run: frozen.start is the final layout itself
+   ERROR goals        3 of 7 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+
+The four runs took 92 minutes, one after another. The release bar therefore
+stays open for ``rtmr_core_eco`` until the command can judge a frozen top.
