@@ -233,7 +233,8 @@ Murphi models of the elastic buffer.
      - Not fixed in release 1.0. The specification, the model and the RTL
        agree on the rule, so it needs a change of all three and a full
        rebuild of both revisions. ``model/packer_underrun.py`` runs the
-       rule on the bits alone with the queue never empty. Requests spread
+       rule on the bits alone with the queue never empty (its output at
+       commit 63e1d9e, 20,000 cycles a pattern). Requests spread
        evenly at exactly 225 in 440 cycles never underrun, but 51 in 100,
        23 in 45, 52 in 101 and 113 in 220 do at every phase. Popping below
        80 bits instead of 64 removed every underrun there and in every

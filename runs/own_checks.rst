@@ -143,7 +143,11 @@ it had just built, and all passed:
    PASS chain_cover: 25477 of 25477 scan flops in the chains, 0 twice
    PASS setup_ss_func: worst slack 33.5 ps, total negative 0.0 ps, worst endpoint phy_tx_data[477]
    PASS hold_ff_func: worst slack 8.5 ps, total negative 0.0 ps, worst endpoint u_quad_0/u_lane_0.u_rx.u_align.dword_bits[39]$_DFF_P_/SI
+   PASS port_skew_ports_core_clk_ss: 1408 registers, arrival 261.6 to 290.5 ps, skew 28.8 ps, farthest 14.6 ps from the mean of 276.3 ps (at most 30)
    PASS port_skew_boundary_core_clk_ss: 5953 registers, arrival 259.0 to 290.3 ps, skew 31.3 ps, farthest 20.8 ps from the mean of 269.6 ps (at most 30)
+   PASS port_skew_boundary_core_clk_ff: 5953 registers, arrival 154.6 to 184.2 ps, skew 29.6 ps, farthest 21.3 ps from the mean of 162.9 ps (at most 30)
+   PASS slvt_rtmr_quad: 48 of 31991 cells SLVT, 0.2% (at most 32%)
+   PASS slvt_rtmr_core: 2106 of 36025 cells SLVT, 5.8% (at most 32%)
    PASS cells_total: 4 x 31991 + 36025 = 163989 placed cells, -0.0% from the plan's 164000 (within 5%)
    INFO cells_estimate: 163989 placed cells, +46.4% from the requirements' estimate of about 112000, not met
    PASS utilization: 52.2% = 4535.7 um2 of standard cells (fill aside, taps in) over 8681.2 um2, ...
@@ -153,6 +157,9 @@ it had just built, and all passed:
    PASS chain_cover: 5204 of 5204 scan flops in the chains, 0 twice
    PASS setup_ss_func: worst slack 34.2 ps, total negative 0.0 ps, worst endpoint phy_tx_data[477]
    PASS hold_ff_func: worst slack 8.4 ps, total negative 0.0 ps, worst endpoint u_quad_3/u_lane_0.u_rx.u_align.dword_bits[39]$_DFF_P_/SI
+   PASS port_skew_ports_core_clk_ss: 1408 registers, arrival 261.7 to 290.5 ps, skew 28.9 ps, farthest 14.7 ps from the mean of 276.4 ps (at most 30)
+   PASS port_skew_boundary_core_clk_ff: 5953 registers, arrival 154.6 to 184.3 ps, skew 29.6 ps, farthest 21.4 ps from the mean of 162.9 ps (at most 30)
+   PASS slvt_rtmr_quad: 48 of 32192 cells SLVT, 0.1% (at most 32%)
    PASS cells_total: 4 x 32192 + 36025 = 164793 placed cells, +0.5% from the plan's 164000 (within 5%)
    PASS utilization: 52.6% = 4562.4 um2 of standard cells (fill aside, taps in) over 8681.2 um2, ...
    PASS eco_size: 201 added + 0 moved = 201 cells, 0.60% of the 33655 instances of rtmr_quad ..., at most 1% = 336

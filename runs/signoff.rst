@@ -213,7 +213,8 @@ of each configuration were caught. The bench gives 16,000 transmit dwords per
 1,000 cycles and 30 cycles of latency in both revisions, and the control
 mutant that rev A could not catch before the bench checked the class bits is
 now caught. Rev B leaves the top's figures where they were, to within 0.1 ps
-of setup and hold and 0.14 mW of power, the partitions' own power. The
+of setup and hold. Its power rises by 0.14 mW, four times the partition's
+own rise of 0.035 mW. The
 command counts 530 nets routed again in rev B, five more than the ECO
 stage's own count (525); which five was not looked into.
 
