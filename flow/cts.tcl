@@ -5,12 +5,7 @@ source flow/load.tcl
 source flow/netlist.tcl
 
 # Corners
-# Hold binds at the fast corner, so both corners are timed from here on.
-foreach lib $::env(FAST_LIB_FILES) {
-    read_liberty $lib
-}
-define_scene slow -liberty $::env(LIB_FILES)
-define_scene fast -liberty $::env(FAST_LIB_FILES)
+load_fast_corner
 
 set block [ord::get_db_block]
 

@@ -9,11 +9,7 @@ set block [ord::get_db_block]
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # Corners
-foreach lib $::env(FAST_LIB_FILES) {
-    read_liberty $lib
-}
-define_scene slow -liberty $::env(LIB_FILES)
-define_scene fast -liberty $::env(FAST_LIB_FILES)
+load_fast_corner
 
 # Worst setup slack at SS of the paths into the transmit loop's registers
 proc loop_slack {} {
@@ -525,13 +521,7 @@ report_checks -path_delay max -through [get_pins -of_objects [get_cells eco*]] -
 report_checks -path_delay min -through [get_pins -of_objects [get_cells eco*]] -format end -group_path_count 10
 
 # Fill
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_placement -verbose
-
-write_db $results/6_final.odb
-write_def $results/6_final.def
-write_verilog $results/6_final.v
+write_filled_layout
 
 # Figures
 # Cells against the rev A database by name, master and place, and nets by

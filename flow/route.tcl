@@ -6,11 +6,7 @@ source flow/load.tcl
 source flow/netlist.tcl
 
 # Corners
-foreach lib $::env(FAST_LIB_FILES) {
-    read_liberty $lib
-}
-define_scene slow -liberty $::env(LIB_FILES)
-define_scene fast -liberty $::env(FAST_LIB_FILES)
+load_fast_corner
 
 # Layer adjustments
 # M2 holds the cells' supply rails and every way into their M1 pins, so the
