@@ -151,15 +151,26 @@ view_libs_ff := $(call kit_libs,LVT,FF) $(call kit_libs,SLVT,FF)
 # The top is built on the routed partition's views; QUAD_VIEW_STAGE=3_place
 # gives placed ones for a first look at the top.
 QUAD_VIEW_STAGE ?= 6_final
-$(QUAD)/views.stamp: $(QUAD)/$(QUAD_VIEW_STAGE).odb FORCE
-	$(call content_stamp,$< flow/load.tcl flow/views.tcl $(rtmr_quad_SDC_FILES),$(pnr_env) $(QUAD_VIEW_STAGE))
-$(QUAD)/views.sdc: $(QUAD)/views.stamp
-	grep -v '^set_driving_cell' $(rtmr_quad_SDC) > $@
-$(QUAD)/rtmr_quad_%.lib: $(QUAD)/views.sdc
-	@echo "views of rtmr_quad at $*"
-	@env $(stage_env) SDC_FILE=$< VIEW_CORNER=$* VIEW_STAGE=$(QUAD_VIEW_STAGE) LIB_FILES='$(view_libs_$*) $(rtmr_quad_MACRO_LIBS)' \
-	    $(call run_pnr,flow/views.tcl,views_$*)
-$(QUAD)/rtmr_quad.lef: $(QUAD)/rtmr_quad_ss.lib
+
+# Rules of one partition's views, rev A's here and rev B's in mk/eco.mk. $(1)
+# is the partition's folder and $(2) the stage. The view constraints are
+# checked for driving cells left in the files that they source.
+define partition_views
+$(1)/views.stamp: $(1)/$(2).odb FORCE
+	$$(call content_stamp,$$< flow/load.tcl flow/views.tcl $$(rtmr_quad_SDC_FILES),$$(pnr_env) $(2))
+$(1)/views.sdc: $(1)/views.stamp
+	grep -v '^set_driving_cell' $$(rtmr_quad_SDC) > $$@.next
+	@if grep -n set_driving_cell $$@.next $$(filter-out $$(rtmr_quad_SDC),$$(rtmr_quad_SDC_FILES)); then \
+	    echo "FAIL views: a driving cell is left in the view constraints"; exit 1; fi
+	@mv -f $$@.next $$@
+$(1)/rtmr_quad_%.lib: $(1)/views.sdc
+	@echo "views of rtmr_quad at $$* from $(1)/$(2)"
+	@env $$(stage_env) SDC_FILE=$$< VIEW_CORNER=$$* VIEW_STAGE=$(2) LIB_FILES='$$(view_libs_$$*) $$(rtmr_quad_MACRO_LIBS)' \
+	    $$(call run_pnr,flow/views.tcl,views_$$*)
+$(1)/rtmr_quad.lef $(1)/rtmr_quad.spef: $(1)/rtmr_quad_ss.lib
+	@test -f $$@
+endef
+$(eval $(call partition_views,$(QUAD),$(QUAD_VIEW_STAGE)))
 
 # The top starts from the partition's views.
 QUAD_VIEWS := $(addprefix $(QUAD)/rtmr_quad_,$(addsuffix .lib,$(VIEW_CORNERS))) $(QUAD)/rtmr_quad.lef

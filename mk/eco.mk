@@ -67,17 +67,8 @@ $(QUAD_ECO)/6_final.odb: $(QUAD_ECO)/eco_patch.txt
 $(QUAD_ECO)/6_final.def $(QUAD_ECO)/6_final.v $(QUAD_ECO)/6_final.gds $(QUAD_ECO)/eco.txt: $(QUAD_ECO)/6_final.odb
 	@test -f $@
 
-# Views of the rev B partition, as rev A's: one session a corner
-$(QUAD_ECO)/views.stamp: $(QUAD_ECO)/6_final.odb FORCE
-	$(call content_stamp,$< flow/load.tcl flow/views.tcl $(rtmr_quad_SDC_FILES),$(pnr_env) 6_final)
-$(QUAD_ECO)/views.sdc: $(QUAD_ECO)/views.stamp
-	grep -v '^set_driving_cell' $(rtmr_quad_SDC) > $@
-$(QUAD_ECO)/rtmr_quad_%.lib: $(QUAD_ECO)/views.sdc
-	@echo "views of rtmr_quad rev B at $*"
-	@env $(stage_env) SDC_FILE=$< VIEW_CORNER=$* VIEW_STAGE=6_final LIB_FILES='$(view_libs_$*) $(rtmr_quad_MACRO_LIBS)' \
-	    $(call run_pnr,flow/views.tcl,views_$*)
-$(QUAD_ECO)/rtmr_quad.lef $(QUAD_ECO)/rtmr_quad.spef: $(QUAD_ECO)/rtmr_quad_ss.lib
-	@test -f $@
+# Views of the rev B partition, as rev A's
+$(eval $(call partition_views,$(QUAD_ECO),6_final))
 QUAD_ECO_VIEWS := $(addprefix $(QUAD_ECO)/rtmr_quad_,$(addsuffix .lib,$(VIEW_CORNERS))) $(QUAD_ECO)/rtmr_quad.lef $(QUAD_ECO)/rtmr_quad.spef
 
 # Rev B top
