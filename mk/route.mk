@@ -3,22 +3,25 @@
 # The stages time the fast corner beside the slow one, and the last one
 # streams the GDS with the kit's cell layouts and, at the top, the
 # partition's own GDS.
-route_env = $(pnr_env) FAST_LIB_FILES='$(view_libs_ff) $(subst _ss.lib,_ff.lib,$($(LEVEL)_MACRO_LIBS))'
+fast_macro_libs = $(subst _ss.lib,_ff.lib,$($(1)_MACRO_LIBS))
+route_env = $(pnr_env) FAST_LIB_FILES='$(view_libs_ff) $(call fast_macro_libs,$(LEVEL))'
 KIT_GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 rtmr_quad_GDS_FILES := $(KIT_GDS_FILES)
 rtmr_core_GDS_FILES := $(KIT_GDS_FILES) $(QUAD)/6_final.gds
 finish_env = $(route_env) FLOW_HOME=$(FLOW_HOME) GDS_FILES='$($(LEVEL)_GDS_FILES)'
 
 # Clock tree and repair
+# Both stages read the macros' views at both corners, the partition's at the
+# top among them, so a new view of either corner runs them again.
 $(BUILD_DIR)/%/cts.stamp: $(BUILD_DIR)/%/3_place.odb FORCE
-	$(call content_stamp,$< flow/load.tcl flow/netlist.tcl flow/cts.tcl $($*_SDC_FILES),$(route_env) $(PNR_VERSION))
+	$(call content_stamp,$< flow/load.tcl flow/netlist.tcl flow/cts.tcl $($*_SDC_FILES) $($*_MACRO_LIBS) $(call fast_macro_libs,$*),$(route_env) $(PNR_VERSION))
 $(BUILD_DIR)/%/4_cts.odb: $(BUILD_DIR)/%/cts.stamp
 	@echo "clock tree of $*"
 	@env $(route_env) $(call run_pnr,flow/cts.tcl,4_cts)
 
 # Global and detailed routing
 $(BUILD_DIR)/%/route.stamp: $(BUILD_DIR)/%/4_cts.odb FORCE
-	$(call content_stamp,$< flow/load.tcl flow/netlist.tcl flow/route.tcl $($*_SDC_FILES),$(route_env) $(PNR_VERSION))
+	$(call content_stamp,$< flow/load.tcl flow/netlist.tcl flow/route.tcl $($*_SDC_FILES) $($*_MACRO_LIBS) $(call fast_macro_libs,$*),$(route_env) $(PNR_VERSION))
 $(BUILD_DIR)/%/5_route.odb: $(BUILD_DIR)/%/route.stamp
 	@echo "routing of $*"
 	@env $(route_env) $(call run_pnr,flow/route.tcl,5_route)
