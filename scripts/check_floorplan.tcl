@@ -36,6 +36,13 @@ set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 # Cells are on their rows only from detailed placement on.
 set legalized [expr {$stage eq "3_place"}]
 
+# Area of every instance, macros and taps included
+set placed_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
 # Outline, macros, keep-outs and pins of the level
 source scripts/check_floorplan_$level.tcl
 

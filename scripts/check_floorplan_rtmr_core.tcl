@@ -4,11 +4,6 @@
 # About three times as wide as high.
 set aspect [expr {double([$die dx]) / [$die dy]}]
 verdict outline [expr {$aspect >= 2.5 && $aspect <= 3.5}] [format "die %.1f by %.1f um, %.2f times as wide as high" [um [$die dx]] [um [$die dy]] $aspect]
-set placed_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-}
 puts [format "CHECK utilization at %s: %.2f%% with partitions, SRAMs and taps" $stage [expr {100.0 * $placed_area / $core_area}]]
 
 # Partitions

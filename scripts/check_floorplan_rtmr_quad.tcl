@@ -11,11 +11,6 @@ set free_area [lindex [gets $area_report] 1]
 close $area_report
 set utilization [expr {100.0 * $planned_area / $free_area}]
 verdict utilization [expr {abs($utilization - 52.0) <= 0.5}] [format "%.2f%% planned at the floorplan, against 52%%" $utilization]
-set placed_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-}
 puts [format "CHECK utilization at %s: %.2f%% with taps, scan and repair" $stage [expr {100.0 * $placed_area / $core_area}]]
 
 # SRAM column
