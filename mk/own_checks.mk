@@ -198,7 +198,7 @@ own-checks-eco:
 
 # Faults
 # Some faults of the sign-off configurations edit a built database in place
-# with a script of tests/faults/, through this target.
+# with a script of tests/cases/, through this target.
 .PHONY: own-fault-edit
 own-fault-edit:
 	@test -f "$(FAULT_DATABASE)" -a -f "$(FAULT_SCRIPT)" || { echo "FAIL fault: missing database '$(FAULT_DATABASE)' or script '$(FAULT_SCRIPT)'"; exit 1; }

@@ -30,7 +30,7 @@ says = "FAIL chain_"
 needs = ["build/rtmr_quad/6_final.odb", "build/rtmr_core/6_final.odb", "build/own/6_final/rtmr_quad.v", "build/own/6_final/rtmr_core.v"]
 
 [[fault]]
-patch = "tests/faults/lane_gate_closed_in_reset.patch"
+patch = "tests/cases/lane_gate_closed_in_reset.patch"
 command = "make own-four-state"
 says = "FAIL reset_phy_tx_idle"
 
@@ -38,7 +38,7 @@ says = "FAIL reset_phy_tx_idle"
 # which its timing view does not show
 [[fault]]
 name = "partition_wires_heavy"
-build = "make build/own/6_final/rtmr_quad.spef && awk -v FACTOR=4 -f tests/faults/scale_parasitics.awk build/own/6_final/rtmr_quad.spef > build/own/6_final/heavy.spef && mv build/own/6_final/heavy.spef build/own/6_final/rtmr_quad.spef"
+build = "make build/own/6_final/rtmr_quad.spef && awk -v FACTOR=4 -f tests/cases/scale_parasitics.awk build/own/6_final/rtmr_quad.spef > build/own/6_final/heavy.spef && mv build/own/6_final/heavy.spef build/own/6_final/rtmr_quad.spef"
 command = "make own-timing OWN_SESSIONS=ss_func"
 says = "FAIL setup_ss_func"
 needs = ["build/rtmr_quad/6_final.odb", "build/rtmr_core/6_final.odb", "build/own/6_final/*.v", "build/own/6_final/*.spef"]
@@ -46,14 +46,14 @@ needs = ["build/rtmr_quad/6_final.odb", "build/rtmr_core/6_final.odb", "build/ow
 # The same on the partition's clock nets alone, so its registers arrive late
 [[fault]]
 name = "partition_clock_slow"
-build = "make build/own/6_final/rtmr_quad.spef && awk -v FACTOR=4 -v NETS=^clknet_ -f tests/faults/scale_parasitics.awk build/own/6_final/rtmr_quad.spef > build/own/6_final/heavy.spef && mv build/own/6_final/heavy.spef build/own/6_final/rtmr_quad.spef"
+build = "make build/own/6_final/rtmr_quad.spef && awk -v FACTOR=4 -v NETS=^clknet_ -f tests/cases/scale_parasitics.awk build/own/6_final/rtmr_quad.spef > build/own/6_final/heavy.spef && mv build/own/6_final/heavy.spef build/own/6_final/rtmr_quad.spef"
 command = "make own-skew"
 says = "FAIL port_skew_boundary"
 needs = ["build/rtmr_quad/6_final.odb", "build/rtmr_core/6_final.odb", "build/own/6_final/*.v", "build/own/6_final/*.spef"]
 
 [[fault]]
 name = "channel_wide"
-build = "make own-fault-edit FAULT_SCRIPT=tests/faults/move_partition.tcl FAULT_DATABASE=build/rtmr_core/6_final.odb"
+build = "make own-fault-edit FAULT_SCRIPT=tests/cases/move_partition.tcl FAULT_DATABASE=build/rtmr_core/6_final.odb"
 command = "make own-channels"
 says = "FAIL channel_1"
 needs = ["build/rtmr_core/6_final.odb", "build/rtmr_quad/rtmr_quad_ss.lib"]
