@@ -43,6 +43,7 @@ package rtmr_tx_model_pkg;
   localparam int PACKET_HIGH = 9;
   localparam int WINDOW = 5;
   localparam int PACKER_BITS = 256;
+  localparam int POP_BITS = 96;
 
   class tx_lane;
     // Settings as the lane sees them
@@ -59,6 +60,8 @@ package rtmr_tx_model_pkg;
     xword_t in_word;
     entry_t mem [DEPTH];
     int unsigned wr_cnt;
+    int unsigned commit_cnt;
+    int packet_words;
     int unsigned fetch_cnt;
     int fill;
     bit above;
@@ -133,6 +136,8 @@ package rtmr_tx_model_pkg;
       in_valid = 0;
       in_word = '0;
       wr_cnt = 0;
+      commit_cnt = 0;
+      packet_words = 0;
       fetch_cnt = 0;
       fill = 0;
       above = 0;
@@ -236,6 +241,11 @@ package rtmr_tx_model_pkg;
     // holds what the lane presents in the next cycle.
     function void step(bit xbar_valid, xword_t xbar_word, bit ready, longint cycle);
       bit write;
+      bit abandon;
+      bit in_lock;
+      bit in_pstart;
+      int unsigned write_at;
+      int unsigned fetch_limit;
       bit fetch_now;
       entry_t read_entry;
       bit decide;
@@ -266,18 +276,33 @@ package rtmr_tx_model_pkg;
         return;
       end
 
-      // Write side
+      // Write side. At 22.5 Gbaud only whole packets are kept: words are
+      // taken from a packet start on, a packet is read only once its fourth
+      // word is written, and a short one is written over.
       write = 0;
-      if (in_valid) begin
-        if (fill == DEPTH) begin
-          count(EV_TX_OVERFLOW);
-        end else begin
-          write = 1;
+      abandon = 0;
+      in_lock = in_word.word[36];
+      in_pstart = in_word.word[39];
+      write_at = wr_cnt;
+      if (in_valid && fill == DEPTH) begin
+        count(EV_TX_OVERFLOW);
+      end
+      if (rate == 3'd4) begin
+        if (packet_words > 0 && (!in_lock || (in_valid && (in_pstart || fill == DEPTH)))) begin
+          abandon = 1;
         end
+        write = in_valid && fill < DEPTH && in_lock && (in_pstart || packet_words > 0);
+        if (in_pstart) begin
+          write_at = commit_cnt;
+        end
+        fetch_limit = commit_cnt;
+      end else begin
+        write = in_valid && fill < DEPTH;
+        fetch_limit = wr_cnt;
       end
 
       // Prefetch read
-      fetch_now = (wr_cnt != fetch_cnt) && (win_count + int'(pend) < WINDOW);
+      fetch_now = (fetch_limit != fetch_cnt) && (win_count + int'(pend) < WINDOW);
       read_entry = '0;
       if (fetch_now) begin
         read_entry = mem[fetch_cnt % DEPTH];
@@ -285,7 +310,7 @@ package rtmr_tx_model_pkg;
       if (write) begin
         entry_t entry;
         entry = classify(in_word);
-        mem[wr_cnt % DEPTH] = entry;
+        mem[write_at % DEPTH] = entry;
         last_dword = in_word.word[31:0];
         last_tpos = entry.tpos;
       end
@@ -298,9 +323,11 @@ package rtmr_tx_model_pkg;
       h0 = win[0];
       limit = sata ? 256 : 2048;
       due = since >= limit - 16;
-      expire = since >= limit - 1;
+      // At 22.5 Gbaud since moves by four between packet starts, so the
+      // rev B rule's EXPIRE comes four dwords early there.
+      expire = since >= limit - ((rate == 3'd4) ? 5 : 1);
       del_ok = since < limit / 2 - 16;
-      hold_for_triple = eco && win_count > 0 && (h0.tpos == 2'd2 || h0.tpos == 2'd3) && !near_empty && !expire;
+      hold_for_triple = eco && !sata && win_count > 0 && (h0.tpos == 2'd2 || h0.tpos == 2'd3) && !near_empty && !expire;
       if (decide) begin
         if (rate == 3'd4) begin
           if (ins > 0) begin
@@ -398,17 +425,25 @@ package rtmr_tx_model_pkg;
       if (fetch_now) begin
         fetch_cnt++;
       end
+      fill_now = fill;
       if (write) begin
-        wr_cnt++;
+        if (rate == 3'd4 && !in_pstart && packet_words == 3) begin
+          commit_cnt = write_at + 1;
+        end
+        packet_words = (rate != 3'd4) ? 0 : (in_pstart ? 1 : (packet_words + 1) % 4);
+        wr_cnt = write_at + 1;
+      end else if (abandon) begin
+        fill_now -= packet_words;
+        wr_cnt = commit_cnt;
+        packet_words = 0;
       end
 
       // Fill flags come from this cycle's fill. The fill drops on deletions
       // here and when the encoder takes a buffered dword below.
-      fill_now = fill;
-      above = fill_now > SET_POINT;
-      high = fill_now > PACKET_HIGH;
-      below = fill_now < ((rate == 3'd4) ? PACKET_LOW : SET_POINT);
-      near_empty = fill_now <= 2;
+      above = fill > SET_POINT;
+      high = fill > PACKET_HIGH;
+      below = fill < ((rate == 3'd4) ? PACKET_LOW : SET_POINT);
+      near_empty = fill <= 2;
       fill = fill_now + int'(write) - (deliver ? 0 : pops);
 
       // Encoder or packer, then the delivered dword joins the queue
@@ -438,15 +473,12 @@ package rtmr_tx_model_pkg;
         nb_now = nb;
         if (req) begin
           out_valid = 1;
-          out_data = bits[39:0];
           if (nb >= 40) begin
+            out_data = bits[39:0];
             bits = bits >> 40;
             nb -= 40;
             sent_bits += 40;
           end else begin
-            bits = '0;
-            sent_bits += nb;
-            nb = 0;
             out_underrun = 1;
             count(EV_TX_UNDERRUN);
           end
@@ -455,7 +487,7 @@ package rtmr_tx_model_pkg;
             void'(marks.pop_front());
           end
         end
-        if (nb_now < 64 && queue_count > 0) begin
+        if (nb_now < POP_BITS && queue_count > 0) begin
           head = queue[0];
           pop_queue();
           fill -= int'(head.buffered);
@@ -506,7 +538,7 @@ package rtmr_tx_model_pkg;
       same = enabled == other.enabled && sata == other.sata && eco == other.eco && rate == other.rate && rate_seen == other.rate_seen;
       same = same && triple_value == other.triple_value && triple_mask == other.triple_mask;
       same = same && in_valid == other.in_valid && (!in_valid || in_word == other.in_word);
-      same = same && wr_cnt == other.wr_cnt && fetch_cnt == other.fetch_cnt && fill == other.fill;
+      same = same && wr_cnt == other.wr_cnt && commit_cnt == other.commit_cnt && packet_words == other.packet_words && fetch_cnt == other.fetch_cnt && fill == other.fill;
       same = same && above == other.above && high == other.high && below == other.below && near_empty == other.near_empty;
       same = same && last_dword == other.last_dword && last_tpos == other.last_tpos;
       same = same && win_count == other.win_count && pend == other.pend;

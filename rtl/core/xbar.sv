@@ -40,13 +40,18 @@ module xbar #(
       logic                  valid;
       logic [39:0]           word_q;
       logic                  valid_q;
+      logic                  changed;
 
       // XBAR_SEL: [4] enable, [3:0] source offset
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           select <= 5'd0;
-        end else if (sel_write & (sel_lane == 4'(LANE))) begin
-          select <= sel_wdata;
+          changed <= 1'b0;
+        end else begin
+          changed <= sel_write & (sel_lane == 4'(LANE));
+          if (sel_write & (sel_lane == 4'(LANE))) begin
+            select <= sel_wdata;
+          end
         end
       end
 
@@ -65,12 +70,14 @@ module xbar #(
       end
 
       // Select register
+      // The first word after a select write goes down without lock, so the
+      // transmit lane drops any packet that the old source left short.
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           word_q <= NO_SOURCE;
           valid_q <= 1'b0;
         end else begin
-          word_q <= word | (hit == '0 ? NO_SOURCE : 40'd0);
+          word_q <= (word | (hit == '0 ? NO_SOURCE : 40'd0)) & ~(40'(changed) << W_LOCK);
           valid_q <= valid;
         end
       end

@@ -56,16 +56,19 @@ module tx_elastic
   logic        in_valid;
   logic [35:0] in_word;
   logic        in_pstart;
+  logic        in_lock;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
       in_word <= 36'd0;
       in_pstart <= 1'b0;
+      in_lock <= 1'b0;
     end else begin
       in_valid <= xbar_valid;
       in_word <= xbar_word[35:0];
       in_pstart <= xbar_word[W_PSTART];
+      in_lock <= xbar_word[W_LOCK];
     end
   end
 
@@ -131,13 +134,33 @@ module tx_elastic
 
   // Buffer write
   // The counters run modulo 128 so that a full buffer (64 apart) differs
-  // from an empty one.
+  // from an empty one. At 22.5 Gbaud only whole packets are kept. Words are
+  // taken from a packet start on, and the read side sees a packet only once
+  // its fourth word is written. A packet left short by an early packet
+  // start, a source without lock or a word dropped on overflow is written
+  // over, and its words leave the fill.
   logic       buffer_write;
+  logic       buffer_full;
   logic [6:0] write_count;
+  logic [6:0] commit_count;
+  logic [6:0] fetch_limit;
+  logic [1:0] packet_words;
+  logic       packet_open;
+  logic       packet_take;
+  logic       packet_abandon;
+  logic [6:0] abandoned;
+  logic [6:0] write_base;
 
-  assign buffer_write = in_valid & ~fill[6];
+  assign buffer_full = fill[6];
+  assign packet_open = packet_words != 2'd0;
+  assign packet_take = in_lock & (in_pstart | packet_open);
+  assign buffer_write = in_valid & ~buffer_full & (~packet | packet_take);
+  assign packet_abandon = packet & packet_open & (~in_lock | (in_valid & (in_pstart | buffer_full)));
+  assign abandoned = packet_abandon ? {5'd0, packet_words} : 7'd0;
+  assign fetch_limit = packet ? commit_count : write_count;
   assign sram_write_enable = buffer_write;
-  assign sram_write_address = write_count[5:0];
+  assign write_base = (packet & in_pstart) ? commit_count : write_count;
+  assign sram_write_address = write_base[5:0];
 
   always_comb begin
     sram_write_data = 64'd0;
@@ -155,16 +178,28 @@ module tx_elastic
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_count <= 7'd0;
+      commit_count <= 7'd0;
+      packet_words <= 2'd0;
       last_dword <= 32'd0;
       last_tpos <= 2'd0;
       event_overflow <= 1'b0;
     end else begin
       if (buffer_write) begin
-        write_count <= write_count + 7'd1;
+        write_count <= write_base + 7'd1;
         last_dword <= in_dword;
         last_tpos <= in_tpos;
+      end else if (packet_abandon) begin
+        write_count <= commit_count;
       end
-      event_overflow <= in_valid & fill[6];
+      if (packet && buffer_write) begin
+        packet_words <= in_pstart ? 2'd1 : packet_words + 2'd1;
+      end else if (packet_abandon) begin
+        packet_words <= 2'd0;
+      end
+      if (packet && buffer_write && !in_pstart && packet_words == 2'd3) begin
+        commit_count <= write_count + 7'd1;
+      end
+      event_overflow <= in_valid & buffer_full;
     end
   end
 
@@ -185,7 +220,7 @@ module tx_elastic
   class_t      arriving;
 
   assign window_open = ~window_count[5] & ~(window_count[4] & pending);
-  assign fetch = (write_count != fetch_count) & window_open;
+  assign fetch = (fetch_limit != fetch_count) & window_open;
   assign sram_read_enable = fetch;
   assign sram_read_address = fetch_count[5:0];
 
@@ -416,7 +451,7 @@ module tx_elastic
   logic [6:0] fill_two;
   logic [6:0] fill_four;
 
-  assign fill_stay = fill + {6'd0, buffer_write} - {6'd0, took_buffered};
+  assign fill_stay = fill + {6'd0, buffer_write} - {6'd0, took_buffered} - abandoned;
   assign fill_one = fill_stay - 7'd1;
   assign fill_two = fill_stay - 7'd2;
   assign fill_four = fill_stay - 7'd4;

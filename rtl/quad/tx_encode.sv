@@ -130,26 +130,33 @@ module tx_encode
   // 128b/150b packer
   // The bit buffer keeps the oldest bit highest, at bit_pairs * 2 - 1, so an
   // append is a fixed shift and only the 40-bit output window moves. Every
-  // length is even, so the buffer is counted in bit pairs. It holds at most
-  // 62 + 52 bits. The two compares on the count are kept as flops beside it,
-  // because the pop fans out to the whole queue.
-  logic [113:0] stream;
-  logic [5:0]   bit_pairs;
-  logic [5:0]   bit_pairs_next;
+  // length is even, so the buffer is counted in bit pairs. A dword is popped
+  // while fewer than POP_PAIRS pairs are held, so the buffer holds at most
+  // POP_PAIRS - 1 + 26 pairs. The two compares on the count are kept as
+  // flops beside it, because the pop fans out to the whole queue.
+  // With fewer than 40 bits a request is answered with zeros and the bits
+  // stay, so a lane that starts never cuts its first packet.
+  localparam int POP_PAIRS = 48;
+  localparam int STREAM_BITS = 2 * (POP_PAIRS - 1 + 26);
+  localparam int WINDOW_BITS = STREAM_BITS + 40;
+
+  logic [STREAM_BITS-1:0] stream;
+  logic [6:0]   bit_pairs;
+  logic [6:0]   bit_pairs_next;
   logic         pack_room;
   logic         pack_word_full;
   logic [1:0]   pack_phase;
   logic         pack_take;
-  logic [5:0]   stay_pairs;
-  logic [5:0]   append_pairs;
+  logic [6:0]   stay_pairs;
+  logic [6:0]   append_pairs;
   logic [31:0]  pack_dword;
   logic [31:0]  reversed_dword;
   logic [1:0]   header;
-  logic [6:0][165:0] window_stage;
+  logic [7:0][WINDOW_BITS-1:0] window_stage;
   logic [39:0]       pack_word;
 
   assign pack_pop = pack_room & ~queue_empty;
-  assign pack_take = packet & request;
+  assign pack_take = packet & request & pack_word_full;
   assign pack_dword = entry[0][31:0];
   assign header = (entry[0][35:32] != 4'd0) ? HDR_CTRL : HDR_DATA;
 
@@ -159,21 +166,13 @@ module tx_encode
     end
   end
 
-  always_comb begin
-    if (!pack_take) begin
-      stay_pairs = bit_pairs;
-    end else if (pack_word_full) begin
-      stay_pairs = bit_pairs - 6'd20;
-    end else begin
-      stay_pairs = 6'd0;
-    end
-  end
+  assign stay_pairs = pack_take ? bit_pairs - 7'd20 : bit_pairs;
 
   always_comb begin
     case (pack_phase)
-      2'd0: append_pairs = 6'd17;
-      2'd3: append_pairs = 6'd26;
-      default: append_pairs = 6'd16;
+      2'd0: append_pairs = 7'd17;
+      2'd3: append_pairs = 7'd26;
+      default: append_pairs = 7'd16;
     endcase
   end
 
@@ -182,19 +181,19 @@ module tx_encode
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stream <= '0;
-      bit_pairs <= 6'd0;
+      bit_pairs <= 7'd0;
       pack_room <= 1'b1;
       pack_word_full <= 1'b0;
       pack_phase <= 2'd0;
     end else if (packet) begin
       bit_pairs <= bit_pairs_next;
-      pack_room <= bit_pairs_next < 6'd32;
-      pack_word_full <= bit_pairs_next >= 6'd20;
+      pack_room <= bit_pairs_next < 7'(POP_PAIRS);
+      pack_word_full <= bit_pairs_next >= 7'd20;
       if (pack_pop) begin
         case (pack_phase)
-          2'd0: stream <= {stream[79:0], header[0], header[1], reversed_dword};
-          2'd3: stream <= {stream[61:0], reversed_dword, 20'd0};
-          default: stream <= {stream[81:0], reversed_dword};
+          2'd0: stream <= {stream[STREAM_BITS-35:0], header[0], header[1], reversed_dword};
+          2'd3: stream <= {stream[STREAM_BITS-53:0], reversed_dword, 20'd0};
+          default: stream <= {stream[STREAM_BITS-33:0], reversed_dword};
         endcase
         pack_phase <= pack_phase + 2'd1;
       end
@@ -202,12 +201,11 @@ module tx_encode
   end
 
   // Output window
-  // The largest step goes first, so each stage keeps only the bits that the
-  // smaller steps can still reach. With fewer than 40 bits the zeros below
-  // the buffer fill the word.
-  assign window_stage[6] = {12'd0, stream, 40'd0};
+  // The largest step goes first, and the zeros below the buffer are never
+  // reached, since a word is taken only with 40 bits or more.
+  assign window_stage[7] = {stream, 40'd0};
 
-  for (genvar s = 0; s < 6; s++) begin : g_window
+  for (genvar s = 0; s < 7; s++) begin : g_window
     assign window_stage[s] = bit_pairs[s] ? (window_stage[s + 1] >> (2 << s)) : window_stage[s + 1];
   end
 
@@ -229,7 +227,7 @@ module tx_encode
       if (!request) begin
         phy_tx_data <= '0;
       end else if (packet) begin
-        phy_tx_data <= pack_word;
+        phy_tx_data <= pack_word_full ? pack_word : 40'd0;
       end else begin
         phy_tx_data <= code_word;
       end
