@@ -102,6 +102,9 @@ package rtmr_tb_pkg;
 
     longint words_sent;
 
+    // Packets handed to the line at 128b/150b, in order: {control, dwords}
+    logic [128:0] packet_log [$];
+
     // Errors put into the next data dwords or packets
     logic [1:0] inject_kind;
     int inject_left;
@@ -382,6 +385,7 @@ package rtmr_tb_pkg;
           end
           packet[130 +: 20] = 20'(random.next());
           append(packet, 150);
+          packet_log.push_back({control && group[0].error != ERR_HEADER, packet[129:2]});
         end else begin
           item_t item;
           logic [39:0] word;
@@ -475,6 +479,19 @@ package rtmr_tb_pkg;
     int per_thousand;
     int burst_left;
 
+    // The request rule at 22.5 Gbaud: slot k falls in cycle
+    // ceil((phase + 440 k) / 225), and its request in that cycle or the
+    // next, in order and one a cycle
+    bit keeps_rule;
+    int phase;
+    longint slot;
+    longint clock;
+    longint next_request;
+    longint last_request;
+    bit pattern [$];
+    int pattern_requests;
+    bit pattern_repeats;
+
     function new(int unsigned seed);
       random = new(seed);
       mode = 0;
@@ -483,9 +500,13 @@ package rtmr_tb_pkg;
       accumulator = 0;
       per_thousand = 500;
       burst_left = 0;
+      keeps_rule = 1;
+      phase = 0;
     endfunction
 
-    // 0 none, 1 every cycle, 2 step in denominator, 3 random, 4 bursts
+    // 0 none, 1 every cycle, 2 step in denominator, 3 random, 4 bursts,
+    // 5 the 22.5 Gbaud rule with random deferrals (density per thousand),
+    // 6 the rule with the densest bunching, 7 the loaded pattern, then mode 5
     function void set(int new_mode, longint numerator = 1, longint per = 1, int density = 500);
       mode = new_mode;
       step = numerator;
@@ -493,9 +514,100 @@ package rtmr_tb_pkg;
       accumulator = 0;
       per_thousand = density;
       burst_left = 0;
+      clock = 0;
+      slot = 0;
+      last_request = -2;
+      keeps_rule = mode == 0 || mode >= 5 || (mode == 2 && numerator * 440 == per * 225);
+      if (mode == 5 || mode == 6) begin
+        phase = random.below(440);
+        plan_next();
+      end
+      if (mode == 7) begin
+        next_request = -1;
+      end
+    endfunction
+
+    function longint slot_cycle(longint k);
+      return (longint'(phase) + 440 * k + 224) / 225;
+    endfunction
+
+    // Request cycle of the next slot. The dense choice defers a slot when
+    // its request cannot follow the one before, so that the next slot's
+    // request can; requests then come in pairs, and in threes where two
+    // slots fall in consecutive cycles.
+    function void plan_next();
+      longint start;
+      bit defer;
+      start = slot_cycle(slot);
+      if (mode == 6) begin
+        defer = last_request + 1 < start;
+      end else begin
+        defer = random.chance(per_thousand);
+      end
+      next_request = start + longint'(defer);
+      if (next_request <= last_request) begin
+        next_request = last_request + 1;
+      end
+      if (next_request < clock) begin
+        next_request = clock;
+      end
+      last_request = next_request;
+      slot++;
+    endfunction
+
+    // A pattern of one character a cycle ('1' a request, '0' none; '#'
+    // starts a comment). It must keep the rule for some phase. A pattern of
+    // whole periods (225 requests in every 440 cycles) repeats, any other is
+    // followed by the rule with random deferrals.
+    function string load(string path);
+      int file;
+      int character;
+      bit comment;
+      longint low;
+      longint high;
+      int count;
+      file = $fopen(path, "r");
+      if (file == 0) begin
+        return $sformatf("cannot open %s", path);
+      end
+      pattern.delete();
+      comment = 0;
+      character = $fgetc(file);
+      while (character >= 0) begin
+        if (character == "#") comment = 1;
+        if (character == 8'h0A) comment = 0;
+        if (!comment && (character == "0" || character == "1")) begin
+          pattern.push_back(character == "1");
+        end
+        character = $fgetc(file);
+      end
+      $fclose(file);
+
+      // Each request j bounds the phase: slot j in its cycle or the one before
+      low = 0;
+      high = 439;
+      count = 0;
+      foreach (pattern[c]) begin
+        if (pattern[c]) begin
+          if (225 * (longint'(c) - 2) - 440 * count + 1 > low) low = 225 * (longint'(c) - 2) - 440 * count + 1;
+          if (225 * longint'(c) - 440 * count < high) high = 225 * longint'(c) - 440 * count;
+          count++;
+        end
+      end
+      if (225 * (longint'(pattern.size()) - 2) - 440 * count + 1 > low) begin
+        low = 225 * (longint'(pattern.size()) - 2) - 440 * count + 1;
+      end
+      if (low > high || count == 0) begin
+        return $sformatf("%s keeps no phase of the 22.5 Gbaud request rule", path);
+      end
+      phase = int'(low);
+      pattern_requests = count;
+      pattern_repeats = pattern.size() % 440 == 0 && longint'(count) * 440 == longint'(pattern.size()) * 225;
+      return "";
     endfunction
 
     function bit next();
+      bit hit;
       case (mode)
         1: return 1;
         2: begin
@@ -518,6 +630,38 @@ package rtmr_tb_pkg;
           end
           burst_left++;
           return 0;
+        end
+        5, 6: begin
+          hit = clock == next_request;
+          clock++;
+          if (hit) plan_next();
+          return hit;
+        end
+        7: begin
+          if (next_request < 0) begin
+            longint length;
+            int place;
+            length = pattern.size();
+            place = int'(clock % length);
+            hit = pattern[place];
+            if (hit) last_request = clock;
+            clock++;
+            if (clock == length && !pattern_repeats) begin
+              mode = 5;
+              slot = pattern_requests;
+              plan_next();
+              mode = 7;
+            end
+            return hit;
+          end
+          hit = clock == next_request;
+          clock++;
+          if (hit) begin
+            mode = 5;
+            plan_next();
+            mode = 7;
+          end
+          return hit;
         end
         default: return 0;
       endcase
