@@ -65,21 +65,23 @@
     "inc": [
       "build/eco/src/tb"
     ],
-    "data": [],
+    "data": [
+      "tests/cases/requests_pairs_r14.txt"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload +eco=1",
       "+test=latency24g +eco=1",
       "+test=rotation +eco=1",
       "+test=offsets +eco=1",
-      "+test=oob +eco=1",
+      "+test=oob+sata24g +eco=1",
       "+test=errors +eco=1",
-      "+test=lanes+eco_defer +eco=1",
-      "+test=ready+eco_near_empty +eco=1",
-      "+test=trace+eco_sata +eco=1",
-      "+test=cfg+eco_expire +eco=1",
-      "+test=resets+eco_packet +eco=1",
-      "+test=xbar +eco=1"
+      "+test=lanes+delete24g+eco_defer +eco=1",
+      "+test=ready+dense24g+eco_near_empty +eco=1 +requests=tests/cases/requests_pairs_r14.txt",
+      "+test=trace+switch24g+eco_sata +eco=1",
+      "+test=cfg+enable24g+eco_expire +eco=1",
+      "+test=resets+source24g+eco_packet +eco=1",
+      "+test=xbar+overflow24g +eco=1"
     ]
   },
   "spec": "doc/interface.rst",

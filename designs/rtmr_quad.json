@@ -53,21 +53,23 @@
     ],
     "instance": "dut.u_quad_0",
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/requests_pairs_r14.txt"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=latency24g",
       "+test=rotation",
       "+test=offsets",
-      "+test=oob",
+      "+test=oob+sata24g",
       "+test=errors",
-      "+test=lanes",
-      "+test=ready",
-      "+test=trace",
-      "+test=cfg",
-      "+test=resets",
-      "+test=xbar"
+      "+test=lanes+delete24g",
+      "+test=ready+dense24g +requests=tests/cases/requests_pairs_r14.txt",
+      "+test=trace+switch24g",
+      "+test=cfg+enable24g",
+      "+test=resets+source24g",
+      "+test=xbar+overflow24g"
     ]
   },
   "spec": "doc/interface.rst",

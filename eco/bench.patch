@@ -1,17 +1,20 @@
 --- a/tb/rtmr_core_tb.sv
 +++ b/tb/rtmr_core_tb.sv
-@@ -1389,7 +1389,7 @@
+@@ -1959,6 +1959,11 @@
+       "source24g": test_source24g();
+       "overflow24g": test_overflow24g();
+       "sata24g": test_sata24g();
++      "eco_defer": test_eco_defer();
++      "eco_near_empty": test_eco_near_empty();
++      "eco_expire": test_eco_expire();
++      "eco_sata": test_eco_sata();
++      "eco_packet": test_eco_packet();
+       default: begin
+         fail($sformatf("unknown test %s", test));
        end
-       reach_known = 1;
-     end
--    run_test();
-+    run_tests();
- 
-     cfg_drain();
-     wait_cycles(20);
-@@ -2645,4 +2645,7 @@
-     stop_all();
-     events_check(16'hFFFF, 16'h0E01);
+@@ -3176,4 +3181,7 @@
+     require_count(lanes, EV_TX_DELETE, "packet deleted");
+     require_stream(lanes);
    endtask
 +
 +`include "rtmr_eco_runs.svh"
@@ -19,39 +22,8 @@
  endmodule
 --- /dev/null
 +++ b/tb/rtmr_eco_runs.svh
-@@ -0,0 +1,430 @@
+@@ -0,0 +1,416 @@
 +// Rev B runs of the top-level testbench, included in rtmr_core_tb
-+
-+  // ---------------------------------------------------------------
-+  // Run list
-+  // +test may name several runs joined by '+', which run one after the
-+  // other, because sign-off takes at most twelve runs.
-+
-+  task automatic run_tests();
-+    string whole;
-+    string names [$];
-+    int start;
-+    whole = test;
-+    start = 0;
-+    for (int i = 0; i <= whole.len(); i++) begin
-+      if (i == whole.len() || whole[i] == "+") begin
-+        names.push_back(whole.substr(start, i - 1));
-+        start = i + 1;
-+      end
-+    end
-+    foreach (names[i]) begin
-+      test = names[i];
-+      case (test)
-+        "eco_defer": test_eco_defer();
-+        "eco_near_empty": test_eco_near_empty();
-+        "eco_expire": test_eco_expire();
-+        "eco_sata": test_eco_sata();
-+        "eco_packet": test_eco_packet();
-+        default: run_test();
-+      endcase
-+    end
-+    test = whole;
-+  endtask
 +
 +  // ---------------------------------------------------------------
 +  // Rev B watch
@@ -98,6 +70,7 @@
 +
 +  function automatic eco_ask_t eco_classify(tx_lane m);
 +    int limit;
++    int expire_at;
 +    bit due;
 +    bit asked;
 +    if (!m.enabled || !m.eco || m.rate != m.rate_seen) return ASK_NONE;
@@ -105,9 +78,15 @@
 +    if (m.queue_count > ((m.rate == 3'd4) ? 1 : 2)) return ASK_NONE;
 +    limit = m.sata ? 256 : 2048;
 +    due = m.since >= limit - 16;
++    expire_at = limit - 1;
 +    if (m.rate == 3'd4) begin
 +      if (m.ins > 0 || m.phase > 0) return ASK_NONE;
 +      asked = m.below || (due && !m.win[0].skew);
++
++      // At 22.5 Gbaud since moves by four between packet starts, so EXPIRE
++      // comes four dwords early. The SATA bit turns the rule off there.
++      expire_at = limit - 5;
++      if (m.sata) return asked ? ASK_SATA : ASK_NONE;
 +    end else if (m.sata) begin
 +      if (m.pair) return ASK_NONE;
 +      asked = m.below || (due && !m.win[0].align);
@@ -117,7 +96,7 @@
 +    end
 +    if (!asked) return ASK_NONE;
 +    if (m.near_empty) return ASK_NEAR_EMPTY;
-+    if (m.since >= limit - 1) return ASK_EXPIRE;
++    if (m.since >= expire_at) return ASK_EXPIRE;
 +    return m.below ? ASK_BELOW : ASK_DUE;
 +  endfunction
 +
@@ -372,7 +351,9 @@
 +
 +  // 22.5 Gbaud, far end at the same rate with no clock skew primitive, every
 +  // packet start inside a triple: DUE is deferred packet by packet until
-+  // EXPIRE lets the insertion through
++  // EXPIRE lets the insertion through. The PHY keeps the request rule, so
++  // the stream check measures the interval on the line, and the insertion
++  // must come at since 2,046 at the latest.
 +  task automatic test_eco_expire();
 +    logic [15:0] lanes;
 +    lanes = 16'b0001_0010_0100_1000;
@@ -382,14 +363,22 @@
 +    for (int l = 0; l < LANES; l++) begin
 +      if (lanes[l]) begin
 +        eco_feed[l] = FEED_SPLIT;
-+        run_lane(l, 1, 2, 2, 1, 2, 0);
++        run_lane(l, 225, 440, 2, 225, 440, 0);
 +      end
 +    end
 +    wait_cycles(8600);
 +    eco_require(lanes, eco_deferred_due, "DUE insertions deferred");
 +    eco_require(lanes, eco_expire_inserts, "EXPIRE insertions");
 +    for (int l = 0; l < LANES; l++) begin
-+      if (lanes[l]) $display("%s: lane %0d inserted at since %0d", test, l, eco_expire_since[l]);
++      if (lanes[l]) begin
++        $display("%s: lane %0d inserted at since %0d, %0d dwords apart on the line", test, l, eco_expire_since[l], stream_longest_gap[l]);
++        if (eco_expire_since[l] > 2046) begin
++          fail($sformatf("lane %0d: EXPIRE insertion at since %0d", l, eco_expire_since[l]));
++        end
++        if (stream_longest_gap[l] > 2046 || stream_longest_gap[l] < 0) begin
++          fail($sformatf("lane %0d: clock skew dwords %0d apart on the line", l, stream_longest_gap[l]));
++        end
++      end
 +    end
 +    eco_end(lanes);
 +  endtask

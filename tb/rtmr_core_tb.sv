@@ -201,6 +201,7 @@ module rtmr_core_tb;
       if (monitor_on[l] && tx_valid_seen[l]) begin
         monitor_word(l, tx_data_seen[40 * l +: 40], underrun_seen[l]);
       end
+      stream_cycle(l, rate_seen[3 * l +: 3], tx_valid_seen[l], tx_data_seen[40 * l +: 40]);
     end
 
     for (int l = 0; l < LANES; l++) begin
@@ -978,6 +979,7 @@ module rtmr_core_tb;
       change.lo = lo;
       change.hi = lo + 2000;
       add_change(l, change);
+      stream_select(l);
     end
     if (addr >= 16'h1000 && addr <= 16'h1FFF) begin
       l = int'(addr[11:8]);
@@ -1339,6 +1341,8 @@ module rtmr_core_tb;
       rate_followed[l] = 3'd0;
       rate_moved[l] = 0;
       monitor_on[l] = 0;
+      stream_rate[l] = 3'd0;
+      stream_armed[l] = 0;
       max_fill_clear_lo[l] = 0;
       max_fill_clear_hi[l] = 0;
       for (int e = 0; e < 16; e++) begin
@@ -1389,7 +1393,7 @@ module rtmr_core_tb;
       end
       reach_known = 1;
     end
-    run_test();
+    run_tests();
 
     cfg_drain();
     wait_cycles(20);
@@ -1581,6 +1585,207 @@ module rtmr_core_tb;
   endfunction
 
   // ---------------------------------------------------------------
+  // Independent check of the transmitted stream at 22.5 Gbaud
+
+  // The check reads phy_tx_data and the far ends' own packets, never the
+  // model. It runs on a lane at phy_rate 4 whose sink keeps the request rule,
+  // and starts again whenever phy_rate comes to 4, which covers a reset, an
+  // enable and a change of rate. The first answer that is not all zeros
+  // starts the first packet at its bit 0.
+  typedef struct {
+    int lane;
+    int next;
+  } stream_source_t;
+
+  localparam int STREAM_MARGIN = 8;
+
+  bit stream_armed [LANES];
+  bit stream_started [LANES];
+  bit stream_failed [LANES];
+  int stream_settle [LANES];
+  logic [2:0] stream_rate [LANES];
+  logic [189:0] stream_bits [LANES];
+  int stream_count [LANES];
+  stream_source_t stream_sources [LANES][$];
+  longint stream_packets [LANES];
+  longint stream_inserted [LANES];
+  longint stream_missing [LANES];
+  int stream_gap [LANES];
+  int stream_longest_gap [LANES];
+  bit [15:0] stream_seen;
+
+  function automatic void stream_clear_counts();
+    stream_seen = '0;
+    for (int l = 0; l < LANES; l++) begin
+      stream_packets[l] = 0;
+      stream_inserted[l] = 0;
+      stream_missing[l] = 0;
+      stream_longest_gap[l] = -1;
+    end
+  endfunction
+
+  function automatic int source_of(int l);
+    if (!xbar_sel[l][4] || int'(xbar_sel[l][3:0]) >= reach) begin
+      return -1;
+    end
+    return (4 * (l / 4) + int'(xbar_sel[l][3:0])) % 16;
+  endfunction
+
+  // A source may have sent a few packets that are still on their way
+  function automatic void stream_add_source(int l, int source_lane);
+    stream_source_t entry;
+    if (source_lane < 0) begin
+      return;
+    end
+    entry.lane = source_lane;
+    entry.next = source[source_lane].packet_log.size() - STREAM_MARGIN;
+    if (entry.next < 0) entry.next = 0;
+    stream_sources[l].push_back(entry);
+  endfunction
+
+  function automatic void stream_restart(int l);
+    stream_armed[l] = 1;
+    stream_started[l] = 0;
+    stream_failed[l] = 0;
+    stream_settle[l] = 3;
+    stream_bits[l] = '0;
+    stream_count[l] = 0;
+    stream_gap[l] = -1;
+    stream_sources[l].delete();
+    stream_add_source(l, source_of(l));
+  endfunction
+
+  // A new select adds a source. The old one stays until a packet of the new one is seen.
+  function automatic void stream_select(int l);
+    stream_add_source(l, source_of(l));
+  endfunction
+
+  function automatic void stream_fail(int l, string message);
+    fail($sformatf("lane %0d stream: %s", l, message));
+    stream_failed[l] = 1;
+  endfunction
+
+  function automatic void stream_cycle(int l, logic [2:0] rate, bit valid, logic [39:0] data);
+    logic [2:0] rate_before;
+    rate_before = stream_rate[l];
+    stream_rate[l] = rate;
+    if (rate != 3'd4 || cyc < RESET_SETTLE) begin
+      stream_armed[l] = 0;
+      return;
+    end
+    if (rate_before != 3'd4) begin
+      stream_restart(l);
+    end
+    if (!sink[l].keeps_rule) begin
+      stream_armed[l] = 0;
+    end
+    if (!stream_armed[l] || stream_failed[l]) begin
+      return;
+    end
+
+    // Answers to requests made before the rate came are not looked at
+    if (stream_settle[l] > 0) begin
+      stream_settle[l]--;
+      return;
+    end
+    if (!valid) begin
+      return;
+    end
+    if (!stream_started[l]) begin
+      if (data == '0) begin
+        return;
+      end
+      stream_started[l] = 1;
+    end else if (data == '0) begin
+      stream_fail(l, $sformatf("all-zero answer inside the stream, after packet %0d", stream_packets[l]));
+      return;
+    end
+    stream_seen[l] = 1;
+    stream_bits[l][stream_count[l] +: 40] = data;
+    stream_count[l] += 40;
+    if (stream_count[l] >= 150) begin
+      stream_packet(l, stream_bits[l][149:0]);
+      stream_bits[l] = stream_bits[l] >> 150;
+      stream_count[l] -= 150;
+    end
+  endfunction
+
+  function automatic bit inserted_packet(logic [127:0] dwords);
+    logic [1:0] number;
+    if (!is_align(dwords[31:0], CTL_PRIM, number)) begin
+      return 0;
+    end
+    return dwords == {4{dwords[31:0]}};
+  endfunction
+
+  function automatic void stream_packet(int l, logic [149:0] packet);
+    logic [1:0] header;
+    logic [127:0] dwords;
+    bit control;
+    logic [1:0] number;
+    header = packet[1:0];
+    dwords = packet[129:2];
+    if (header != HDR_DATA && header != HDR_CTRL) begin
+      stream_fail(l, $sformatf("packet %0d has header %b (dwords %h)", stream_packets[l], header, dwords));
+      return;
+    end
+    if (packet[149:130] != '0) begin
+      stream_fail(l, $sformatf("packet %0d has FEC bits %h, not zeros", stream_packets[l], packet[149:130]));
+      return;
+    end
+    control = header == HDR_CTRL;
+    stream_packets[l]++;
+
+    // Distance between clock skew dwords
+    for (int i = 0; i < 4; i++) begin
+      if (control && (is_align(dwords[32 * i +: 32], CTL_PRIM, number) || is_notify(dwords[32 * i +: 32], CTL_PRIM))) begin
+        if (stream_gap[l] > stream_longest_gap[l]) stream_longest_gap[l] = stream_gap[l];
+        stream_gap[l] = 0;
+      end else if (stream_gap[l] >= 0) begin
+        stream_gap[l]++;
+      end
+    end
+
+    // An ALIGN packet may be inserted or the source's own, and is not
+    // matched, because a later packet of the source passes over it anyway
+    if (control && inserted_packet(dwords)) begin
+      stream_inserted[l]++;
+      return;
+    end
+
+    // Otherwise the next packets of the source, some perhaps left out
+    foreach (stream_sources[l][i]) begin
+      int source_lane;
+      source_lane = stream_sources[l][i].lane;
+      for (int k = stream_sources[l][i].next; k < source[source_lane].packet_log.size(); k++) begin
+        if (source[source_lane].packet_log[k] == {control, dwords}) begin
+          stream_missing[l] += k - stream_sources[l][i].next;
+          stream_sources[l][i].next = k + 1;
+          for (int j = 0; j < i; j++) begin
+            void'(stream_sources[l].pop_front());
+          end
+          return;
+        end
+      end
+    end
+    if (stream_sources[l].size() == 0) begin
+      stream_fail(l, $sformatf("packet %0d (header %b, dwords %h) without a source is not an ALIGN packet", stream_packets[l], header, dwords));
+    end else begin
+      stream_fail(l, $sformatf("packet %0d (header %b, dwords %h) is no later packet of source lane %0d nor an inserted ALIGN packet",
+                               stream_packets[l], header, dwords, stream_sources[l][$].lane));
+    end
+  endfunction
+
+  function automatic void stream_report();
+    for (int l = 0; l < LANES; l++) begin
+      if (stream_seen[l]) begin
+        $display("%s: lane %0d stream of %0d packets, %0d ALIGN packets, %0d source packets passed over, clock skew dwords at most %0d apart",
+                 test, l, stream_packets[l], stream_inserted[l], stream_missing[l], stream_longest_gap[l]);
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------
   // Class bits of every buffer write
 
   // The class bits of a buffer word reach no port in rev A, so the register
@@ -1710,6 +1915,29 @@ module rtmr_core_tb;
   // ---------------------------------------------------------------
   // Runs
 
+  // +test may name several runs joined by '+', which run one after the
+  // other, because sign-off takes at most twelve runs
+  task automatic run_tests();
+    string whole;
+    string names [$];
+    int start;
+    whole = test;
+    start = 0;
+    for (int i = 0; i <= whole.len(); i++) begin
+      if (i == whole.len() || whole[i] == "+") begin
+        names.push_back(whole.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    foreach (names[i]) begin
+      test = names[i];
+      stream_clear_counts();
+      run_test();
+      stream_report();
+    end
+    test = whole;
+  endtask
+
   task automatic run_test();
     case (test)
       "workload": test_workload();
@@ -1724,6 +1952,13 @@ module rtmr_core_tb;
       "cfg": test_cfg();
       "resets": test_resets();
       "xbar": test_xbar();
+      "delete24g": test_delete24g();
+      "dense24g": test_dense24g();
+      "switch24g": test_switch24g();
+      "enable24g": test_enable24g();
+      "source24g": test_source24g();
+      "overflow24g": test_overflow24g();
+      "sata24g": test_sata24g();
       default: begin
         fail($sformatf("unknown test %s", test));
       end
@@ -2644,5 +2879,301 @@ module rtmr_core_tb;
     wait_cycles(300);
     stop_all();
     events_check(16'hFFFF, 16'h0E01);
+  endtask
+  // ---------------------------------------------------------------
+  // Directed runs at 22.5 Gbaud, each with the stream check
+
+  // A far end's word rate at 22.5 Gbaud, in words per cycle, with an offset
+  // in parts per ten thousand
+  localparam longint WORDS_STEP = 225;
+  localparam longint WORDS_PER = 440;
+
+  task automatic stream_far_end(int l, int offset, int sink_mode);
+    run_lane(l, WORDS_STEP * (10000 + offset), WORDS_PER * 10000, sink_mode, WORDS_STEP, WORDS_PER, 500);
+  endtask
+
+  // Every lane quiet, the chosen ones disabled, their far ends back to plain packets
+  task automatic fresh_lanes(logic [15:0] lanes);
+    stop_all();
+    wait_cycles(30);
+    for (int l = 0; l < LANES; l++) begin
+      monitor_on[l] = 0;
+      if (lanes[l]) begin
+        if (lane_ctrl[l][8]) lane_stop(l);
+        source[l].items.delete();
+        source[l].inject_left = 0;
+        source[l].skew_error_left = 0;
+        source[l].burst_per_thousand = 0;
+        source[l].odd_per_thousand = 0;
+        source[l].idle_cycles.delete();
+        source[l].idle_value.delete();
+        source[l].triple_every = 0;
+        source[l].skew_every = 200;
+        source[l].use_notify = 1;
+        source[l].other_prim_per_thousand = 20;
+      end
+    end
+    wait_cycles(10);
+  endtask
+
+  task automatic enable_forced(int l, logic [2:0] rate, bit sata_mode);
+    logic [8:0] settings;
+    settings = forced(rate, sata_mode);
+    cfg_write(16'h1000 + 16'(l * 256), {23'b0, 1'b1, settings[7:0]});
+  endtask
+
+  function automatic longint model_count(int l, int e);
+    return hyps[l][0].model.count_hi[e];
+  endfunction
+
+  function automatic void require_count(logic [15:0] lanes, int e, string what);
+    for (int l = 0; l < LANES; l++) begin
+      if (lanes[l] && model_count(l, e) == 0) begin
+        fail($sformatf("lane %0d: no %s", l, what));
+      end
+    end
+  endfunction
+
+  function automatic void require_stream(logic [15:0] lanes);
+    for (int l = 0; l < LANES; l++) begin
+      if (lanes[l] && stream_packets[l] == 0 && !stream_failed[l]) begin
+        fail($sformatf("lane %0d: the stream check saw no packet", l));
+      end
+    end
+  endfunction
+
+  // Whole-packet deletions under the densest requests. The far end is 5%
+  // fast with a control packet in every four, and no request may find the
+  // packer short once the lanes have settled.
+  task automatic test_delete24g();
+    logic [15:0] lanes;
+    logic [31:0] at_start [LANES];
+    logic [31:0] at_end;
+    lanes = 16'b1010_0101_1010_0101;
+    fresh_lanes(lanes);
+    for (int l = 0; l < LANES; l++) begin
+      if (lanes[l]) begin
+        select(l, l % 4);
+        source[l].skew_every = 16;
+      end
+    end
+    start_lanes(lanes, 3'd4, 1'b0);
+    for (int l = 0; l < LANES; l++) begin
+      if (lanes[l]) stream_far_end(l, 500, 6);
+    end
+
+    // Underruns of the start are flushed into the counters within 768 cycles
+    wait_cycles(1500);
+    for (int l = 0; l < LANES; l++) begin
+      if (lanes[l]) cfg_read(16'h2000 + 16'(16 * l + EV_TX_UNDERRUN), at_start[l]);
+    end
+    wait_cycles(2500);
+    stop_all();
+    wait_cycles(900);
+    for (int l = 0; l < LANES; l++) begin
+      if (lanes[l]) begin
+        cfg_read(16'h2000 + 16'(16 * l + EV_TX_UNDERRUN), at_end);
+        if (at_end != at_start[l]) begin
+          fail($sformatf("lane %0d: %0d TX_UNDERRUN in the steady state", l, at_end - at_start[l]));
+        end
+      end
+    end
+    require_count(lanes, EV_TX_DELETE, "packet deleted");
+    require_stream(lanes);
+  endtask
+
+  // The densest requests over many deletions and insertions: the far ends
+  // swing between 3% fast and 3% slow. With +requests=FILE lanes 1 and 9
+  // play that request pattern instead.
+  task automatic test_dense24g();
+    logic [15:0] lanes;
+    string path;
+    string problem;
+    bit from_file;
+    lanes = 16'b0101_1010_0101_1010;
+    from_file = $value$plusargs("requests=%s", path);
+    fresh_lanes(lanes);
+    for (int l = 0; l < LANES; l++) begin
+      if (lanes[l]) begin
+        select(l, l % 4);
+        source[l].skew_every = 40;
+        if (from_file && l % 4 == 1) begin
+          problem = sink[l].load(path);
+          if (problem != "") fail(problem);
+        end
+      end
+    end
+    start_lanes(lanes, 3'd4, 1'b0);
+    for (int l = 0; l < LANES; l++) begin
+      if (lanes[l]) stream_far_end(l, 300, (from_file && l % 4 == 1) ? 7 : 6);
+    end
+    for (int k = 0; k < 6; k++) begin
+      wait_cycles(800);
+      for (int l = 0; l < LANES; l++) begin
+        if (lanes[l]) source[l].set_rate(WORDS_STEP * ((k % 2 == 0) ? 9700 : 10300), WORDS_PER * 10000);
+      end
+    end
+    stop_all();
+    require_count(lanes, EV_TX_DELETE, "packet deleted");
+    require_count(lanes, EV_TX_INSERT, "packet inserted");
+    require_stream(lanes);
+  endtask
+
+  // The framing runs below request evenly at 225 in 440 cycles, which the
+  // packer of release 1.0 meets, so that each fails on its own case alone.
+
+  // A select changed while both sources stream, so that it falls inside a packet
+  task automatic test_switch24g();
+    logic [15:0] lanes;
+    logic [15:0] switched;
+    lanes = 16'b1100_1100_0011_0011;
+    switched = 16'b1000_0100_0010_0001;
+    fresh_lanes(lanes);
+    for (int l = 0; l < LANES; l++) begin
+      if (lanes[l]) select(l, l % 4);
+    end
+    start_lanes(lanes, 3'd4, 1'b0);
+    for (int l = 0; l < LANES; l++) begin
+      if (lanes[l]) stream_far_end(l, 1, 2);
+    end
+    wait_cycles(600);
+    for (int k = 0; k < 5; k++) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (switched[l]) select(l, (k % 2 == 0) ? (l % 4) ^ 1 : l % 4);
+      end
+      wait_cycles(600);
+    end
+    stop_all();
+    require_stream(lanes);
+  endtask
+
+  // A lane enabled at forced rate 4 while the source it selects streams
+  task automatic test_enable24g();
+    logic [15:0] sources;
+    logic [15:0] lanes;
+    sources = 16'b0010_0100_1000_0001;
+    lanes = 16'b0001_1000_0100_0010;
+    fresh_lanes(sources | lanes);
+    for (int l = 0; l < LANES; l++) begin
+      if (sources[l]) select(l, l % 4);
+      if (lanes[l]) select(l, (l % 4) ^ 1);
+    end
+    start_lanes(sources, 3'd4, 1'b0);
+    for (int l = 0; l < LANES; l++) begin
+      if (sources[l]) stream_far_end(l, 1, 2);
+      if (lanes[l]) sink[l].set(2, WORDS_STEP, WORDS_PER);
+    end
+    wait_cycles(300);
+    for (int k = 0; k < 3; k++) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (lanes[l]) enable_forced(l, 3'd4, 1'b0);
+      end
+      wait_cycles(700);
+      for (int l = 0; l < LANES; l++) begin
+        if (lanes[l]) lane_stop(l);
+      end
+      wait_cycles(100);
+    end
+    stop_all();
+    require_stream(lanes);
+  endtask
+
+  // The source lane disabled while its far end streams, and enabled again.
+  // Its far end is quiet while it comes back up, because the receive model
+  // cannot tell from an uncertain enable cycle which packet the receiver
+  // locks to first.
+  task automatic test_source24g();
+    logic [15:0] sources;
+    logic [15:0] lanes;
+    sources = 16'b0001_0010_0100_1000;
+    lanes = 16'b0010_0001_1000_0100;
+    fresh_lanes(sources | lanes);
+    for (int l = 0; l < LANES; l++) begin
+      if (sources[l]) select(l, l % 4);
+      if (lanes[l]) select(l, (l % 4) ^ 1);
+    end
+    start_lanes(sources | lanes, 3'd4, 1'b0);
+    for (int l = 0; l < LANES; l++) begin
+      if (sources[l]) stream_far_end(l, 1, 2);
+      if (lanes[l]) sink[l].set(2, WORDS_STEP, WORDS_PER);
+    end
+    for (int k = 0; k < 3; k++) begin
+      wait_cycles(700);
+      for (int l = 0; l < LANES; l++) begin
+        if (sources[l]) lane_stop(l);
+      end
+      wait_cycles(100);
+      for (int l = 0; l < LANES; l++) begin
+        if (sources[l]) begin
+          source[l].running = 0;
+          enable_forced(l, 3'd4, 1'b0);
+        end
+      end
+      wait_cycles(40);
+      for (int l = 0; l < LANES; l++) begin
+        if (sources[l]) begin
+          source[l].flush();
+          source[l].running = 1;
+        end
+      end
+    end
+    wait_cycles(700);
+    stop_all();
+    require_stream(lanes);
+  endtask
+
+  // The far end 5% fast with no deletable packet, until the buffer is full
+  // and drops a dword. Then it turns 5% slow, so that one drop is all.
+  task automatic test_overflow24g();
+    logic [15:0] lanes;
+    logic [15:0] waiting;
+    lanes = 16'b0100_0010_1000_0001;
+    fresh_lanes(lanes);
+    for (int l = 0; l < LANES; l++) begin
+      if (lanes[l]) begin
+        select(l, l % 4);
+        source[l].skew_every = 0;
+      end
+    end
+    start_lanes(lanes, 3'd4, 1'b0);
+    for (int l = 0; l < LANES; l++) begin
+      if (lanes[l]) stream_far_end(l, 500, 2);
+    end
+    waiting = lanes;
+    for (int c = 0; c < 5000 && waiting != 0; c++) begin
+      wait_cycles(1);
+      for (int l = 0; l < LANES; l++) begin
+        if (waiting[l] && model_count(l, EV_TX_OVERFLOW) > 0) begin
+          source[l].set_rate(WORDS_STEP * 9500, WORDS_PER * 10000);
+          waiting[l] = 0;
+        end
+      end
+    end
+    wait_cycles(1000);
+    stop_all();
+    require_count(lanes, EV_TX_OVERFLOW, "dword dropped");
+    require_stream(lanes);
+  endtask
+
+  // A SATA lane forced to rate 4: SATA's interval and deletable class with
+  // the packet rules of 22.5 Gbaud
+  task automatic test_sata24g();
+    logic [15:0] lanes;
+    lanes = 16'b0100_0010_0001_1000;
+    fresh_lanes(lanes);
+    for (int l = 0; l < LANES; l++) begin
+      if (lanes[l]) begin
+        select(l, l % 4);
+        source[l].skew_every = 100;
+      end
+    end
+    start_lanes(lanes, 3'd4, 1'b1);
+    for (int l = 0; l < LANES; l++) begin
+      if (lanes[l]) stream_far_end(l, 100, 2);
+    end
+    wait_cycles(3000);
+    stop_all();
+    require_count(lanes, EV_TX_DELETE, "packet deleted");
+    require_stream(lanes);
   endtask
 endmodule
