@@ -274,3 +274,160 @@ deletion where the 6-to-9 band sets ``HIGH`` above 9. The rev B partition's
 bench (``signoff/rtmr_quad_eco.toml --only bench``, every run with ``+eco=1``)
 passed 15 of 15. Not run here: coverage, and the other checks of the two ECO
 configurations.
+
+Bench B6: stream check and 22.5 Gbaud directed runs (RTL of release 1.0)
+=========================================================================
+
+The bench now checks every 22.5 Gbaud transmit lane on the line itself,
+without the model's packer or decision. It joins the 40-bit answers of a lane
+into one bit stream, cuts it into 150-bit packets from the first answer that
+is not all zeros after the lane's ``phy_rate`` comes to 4 (a reset, an enable
+or a change of rate), and fails on an all-zero answer after that, an invalid
+header, FEC bits other than zero, or a packet that is neither the next
+packet, some perhaps left out, of the far end feeding the selected receive
+lane (as the far end's generator sent it, dwords and header type) nor four
+equal ALIGNs under a control header. A select written under traffic adds the
+new source, and the old one is dropped once a packet of the new one is seen.
+The check runs only while the lane's sink keeps the request rule of
+22.5 Gbaud (225 requests in 440 cycles, each in its slot's cycle or the next).
+It also measures the longest run of dwords between clock skew dwords.
+
+Two new sink modes keep that rule: random deferrals, and the densest
+bunching, in which a slot is put off whenever that lets the next request
+follow it, so that requests come in pairs and in threes around two slots one
+cycle apart. A third mode plays a pattern from a file under ``tests/cases``
+(``+requests=FILE``), which the sink checks against the rule before it plays
+it. ``tests/cases/requests_pairs_r14.txt`` holds one period with requests in
+*d* - 1, *d*, *d* + 2 and *d* + 3 at every pair of slots one cycle apart.
+
+The run list that splits ``+test`` at ``+`` moved from the rev B patch into
+the base bench, and the seven new runs were joined to existing lines:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 42
+
+   * - run
+     - set-up
+     - plusarg line (rev A, rev B adds ``+eco=1`` and its own run)
+   * - delete24g
+     - 8 lanes, far ends 5% fast with a control packet in every four, sinks
+       at the densest bunching. Any ``TX_UNDERRUN`` counted from cycle 1,500
+       of traffic to the end fails, and every lane must delete a packet.
+     - ``+test=lanes+delete24g``
+   * - dense24g
+     - 8 lanes at the densest bunching (lanes 1 and 9 play the file), far
+       ends swinging between 3% fast and 3% slow every 800 cycles, so that
+       packets are deleted and inserted on every lane
+     - ``+test=ready+dense24g +requests=tests/cases/requests_pairs_r14.txt``
+   * - switch24g
+     - 8 lanes streaming, and four of them switch their select to a
+       streaming neighbour and back, five times
+     - ``+test=trace+switch24g``
+   * - enable24g
+     - four lanes enabled with ``FORCE_RATE`` 4 while the receive lane they
+       select streams, three times each
+     - ``+test=cfg+enable24g``
+   * - source24g
+     - the receive lanes selected by four transmit lanes are disabled under
+       traffic and enabled again, three times
+     - ``+test=resets+source24g``
+   * - overflow24g
+     - far ends 5% fast with no deletable packet until the buffer drops a
+       dword, then 5% slow
+     - ``+test=xbar+overflow24g``
+   * - sata24g
+     - four SATA lanes forced to rate 4, far ends 1% fast with ALIGN and
+       NOTIFY packets
+     - ``+test=oob+sata24g``
+
+The framing runs (switch24g to sata24g) request evenly at 225 in 440, which
+the 1.0 packer meets, so that each fails on its own case and not on the
+packer. Rev B's ``eco_expire`` now requests by the rule at the line rate and
+requires the ``EXPIRE`` insertion at ``since`` 2,046 at the latest, from the
+model and on the line. Its watch takes ``EXPIRE`` at ``since`` >= 2,043 at
+22.5 Gbaud, and the SATA bit turns the rule off there.
+
+All twelve lines of ``designs/rtmr_core.json`` and of
+``designs/rtmr_core_eco.json`` were built and run in the simulator on the
+RTL of release 1.0, one line a process, as sign-off runs them. The first
+failure line of each failing run:
+
+.. code-block:: text
+
+   delete24g:   MISMATCH delete24g cycle 11454: lane 2 stream: packet 0 has FEC bits ed292, not zeros
+                MISMATCH delete24g cycle 16744: lane 0: 465 TX_UNDERRUN in the steady state
+   dense24g:    MISMATCH dense24g cycle 18837: lane 1 stream: packet 0 has FEC bits 01ed2, not zeros
+   switch24g:   MISMATCH switch24g cycle 17949: lane 0 stream: packet 88 (header 01, dwords
+                ce8b534f8d8d3438bfb1378e3e14eafc) is no later packet of source lane 1 nor an inserted ALIGN packet
+   enable24g:   MISMATCH enable24g cycle 29370: lane 6 stream: packet 4 (header 01, dwords
+                7b4a4abce020802e4119c129cedcd77b) is no later packet of source lane 7 nor an inserted ALIGN packet
+   source24g:   MISMATCH source24g cycle 9705: lane 3 stream: packet 98 has FEC bits 0001e, not zeros
+   overflow24g: MISMATCH overflow24g cycle 19732: lane 0 stream: packet 298 (header 01, dwords
+                1c78300f996516efc8f160b39d320ddf) is no later packet of source lane 0 nor an inserted ALIGN packet
+   eco_expire:  MISMATCH eco_expire cycle 38098: lane 3: EXPIRE insertion deferred
+                MISMATCH eco_expire cycle 42879: lane 3: EXPIRE insertion at since 2048
+                MISMATCH eco_expire cycle 42879: lane 3: clock skew dwords 2048 apart on the line
+
+In delete24g and dense24g the first packet already underruns: the packer holds
+66 bits when the first pair of requests comes, and the second answer carries
+26 bits and zeros (T5 and R14). delete24g counts 442 to 465 underruns per lane
+in its steady state. The switch, enable, source and overflow runs fail on
+packets that mix the end of one received packet with the start of the next,
+or on the zeros sent while a lane waits inside a packet for dwords that never
+come (R15). In enable24g one packet carries an ALIGN under a data header. The
+rev B run reaches ``since`` 2,048 (T6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - run
+     - release 1.0, stream check
+     - release 1.0, model comparison
+   * - delete24g, dense24g
+     - fail on all 8 lanes
+     - pass
+   * - switch24g
+     - fail on all 4 switched lanes
+     - pass
+   * - enable24g, source24g
+     - fail on 4 lanes (several times after each restart)
+     - pass
+   * - overflow24g
+     - fail on all 4 lanes after the drop
+     - pass
+   * - sata24g
+     - pass (408 packets a lane, packets deleted)
+     - pass
+   * - eco_expire (rev B)
+     - longest interval 2,048 dwords, fails
+     - pass, but the watch fails
+
+The model comparison passes everywhere on 1.0, since the model follows the
+same rules as the RTL. Every earlier run still passes in both revisions, with
+``FIGURE tx_dwords_per_kcycle 16000`` and ``FIGURE rx_to_tx_cycles 30``, and
+the rev B runs count what they did before. Of the earlier runs only
+``latency24g`` requests by the rule at 22.5 Gbaud, so only its four measured
+lanes come under the stream check. It flags nothing there (1,228 packets a
+lane). The other 22.5 Gbaud lanes of earlier runs request at 51 in 100, 1 in
+2 or at random, and stay unchecked. The twelve lines took about 17 s of
+simulation for rev A and 18 s for rev B.
+
+Weaknesses:
+
+* sata24g passes on 1.0. The far end sends clock skew packets every 100
+  dwords, so no SATA interval expires, and T7's rev B difference is not
+  reached (the triple class is off in this run).
+* An ALIGN packet on the line is taken as inserted and never matched, so an
+  ALIGN packet of the far end that is sent twice or out of order is not seen.
+* The source run keeps the far end quiet while the receive lane comes back,
+  because the receive model cannot follow a 128b/150b lane enabled under
+  traffic at an uncertain cycle (a trial with the far end running gave
+  buffer-write mismatches on the model side). The cut in mid-packet comes
+  from the disable alone.
+* A lane's check stops at its first fault until the next restart, so the
+  records above give the first fault of each lane only.
+* The mid-packet cases depend on where the uncertain write lands; with four
+  lanes and several writes each, every run here met at least one.
+* Not run: sign-off coverage and mutants with the new runs.
