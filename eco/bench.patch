@@ -1,6 +1,6 @@
 --- a/tb/rtmr_core_tb.sv
 +++ b/tb/rtmr_core_tb.sv
-@@ -1959,6 +1959,11 @@
+@@ -1965,6 +1965,11 @@
        "source24g": test_source24g();
        "overflow24g": test_overflow24g();
        "sata24g": test_sata24g();
@@ -12,7 +12,7 @@
        default: begin
          fail($sformatf("unknown test %s", test));
        end
-@@ -3176,4 +3181,7 @@
+@@ -3182,4 +3187,7 @@
      require_count(lanes, EV_TX_DELETE, "packet deleted");
      require_stream(lanes);
    endtask

@@ -362,7 +362,9 @@ failure line of each failing run:
                 ce8b534f8d8d3438bfb1378e3e14eafc) is no later packet of source lane 1 nor an inserted ALIGN packet
    enable24g:   MISMATCH enable24g cycle 29370: lane 6 stream: packet 4 (header 01, dwords
                 7b4a4abce020802e4119c129cedcd77b) is no later packet of source lane 7 nor an inserted ALIGN packet
-   source24g:   MISMATCH source24g cycle 9705: lane 3 stream: packet 98 has FEC bits 0001e, not zeros
+   source24g:   MISMATCH source24g cycle 9705: lane 3 stream: packet 96 has FEC bits 0001e, not zeros
+                MISMATCH source24g cycle 9965: lane 2 stream: packet 171 (header 01, dwords
+                b8635e7e9e9636984c2fb9a61a4f2536) is no later packet of source lane 3 nor an inserted ALIGN packet
    overflow24g: MISMATCH overflow24g cycle 19732: lane 0 stream: packet 298 (header 01, dwords
                 1c78300f996516efc8f160b39d320ddf) is no later packet of source lane 0 nor an inserted ALIGN packet
    eco_expire:  MISMATCH eco_expire cycle 38098: lane 3: EXPIRE insertion deferred
@@ -378,6 +380,16 @@ or on the zeros sent while a lane waits inside a packet for dwords that never
 come (R15). In enable24g one packet carries an ALIGN under a data header. The
 rev B run reaches ``since`` 2,048 (T6).
 
+Some lanes also underrun at a start from an empty buffer, with requests at
+exactly 225 in 440: the source lanes of source24g, which loop to their own
+transmit lanes and come back up with a quiet far end, fail on their first
+packets after each enable (lane 3 above), and so does lane 11 of enable24g.
+The lane then inserts ALIGN packets alone, and the packer gets one dword at a
+time while the decision waits between packets, so two requests one cycle
+apart find it short. The review's figures for 225 in 440 assumed a queue that
+is never empty. A lane that is disabled ends its stream at the write, so
+that a packet cut by the lane's own disable is not counted.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
@@ -392,7 +404,7 @@ rev B run reaches ``since`` 2,048 (T6).
      - fail on all 4 switched lanes
      - pass
    * - enable24g, source24g
-     - fail on 4 lanes (several times after each restart)
+     - fail on 4 lanes each, and on the source lanes' own loops at start
      - pass
    * - overflow24g
      - fail on all 4 lanes after the drop

@@ -1063,6 +1063,11 @@ module rtmr_core_tb;
     if (was_on == now_on) begin
       return;
     end
+
+    // The stream ends with the disable, where a packet may be cut short
+    if (!now_on) begin
+      stream_armed[l] = 0;
+    end
     change = '0;
     change.kind = CH_ENABLE;
     change.id = 16'(change_count);
@@ -1268,6 +1273,7 @@ module rtmr_core_tb;
       rx_on[l] = 0;
       rx_on_changed[l] = hi;
       rx[l].enabled = 0;
+      stream_armed[l] = 0;
       trn[l].set_enable(0, lo, hi);
       trn[l].changes.delete();
       trn_changes_seen[l] = 0;
