@@ -426,6 +426,19 @@ lane). The other 22.5 Gbaud lanes of earlier runs request at 51 in 100, 1 in
 2 or at random, and stay unchecked. The twelve lines took about 17 s of
 simulation for rev A and 18 s for rev B.
 
+Sign-off's function checks agree, with
+``signoff run signoff/rtmr_core.toml --only design,bench``:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed
+   FAIL  bench        10 of 16 items passed
+           fail run/test=lanes+delete24g, run/test=ready+dense24g,requests=requests_pairs_r14.txt,
+                run/test=trace+switch24g, run/test=cfg+enable24g, run/test=resets+source24g,
+                run/test=xbar+overflow24g (first lines as above)
+   figures: bench_tx_dwords_per_kcycle=16000 bench_rx_to_tx_cycles=30
+            rtl_simulation_s 17.34 (12.3 at B5)
+
 Weaknesses:
 
 * sata24g passes on 1.0. The far end sends clock skew packets every 100
