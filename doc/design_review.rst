@@ -6,7 +6,8 @@ worked step by step through the plan or the specification. R1 to R13 come from
 the first review, made before any design work by engineers who had no part in
 the plan and read only the requirements and the plan. S1 to S5 come from the
 second review, T1 to T4 from a reading of the landed design after RTL freeze,
-and T5 to T7 from writing the rev B runs. The runs named in the last column
+T5 to T7 from writing the rev B runs, and R14 and R15 from a reading of the
+22.5 Gbaud transmit path after release 1.0. The runs named in the last column
 are the testbench's, unless a row names sign-off, the floorplan check or the
 Murphi models of the elastic buffer.
 
@@ -230,36 +231,75 @@ Murphi models of the elastic buffer.
        second short, and zero padding is sent inside a packet. A request
        pattern of 51 in 100 cycles underran twice in 200 cycles.
      - high
-     - Not fixed in release 1.0. The specification, the model and the RTL
-       agree on the rule, so it needs a change of all three and a full
-       rebuild of both revisions. ``model/packer_underrun.py`` runs the
-       rule on the bits alone with the queue never empty (its output at
-       commit 63e1d9e, 20,000 cycles a pattern). Requests spread
-       evenly at exactly 225 in 440 cycles never underrun, but 51 in 100,
-       23 in 45, 52 in 101 and 113 in 220 do at every phase. Popping below
-       80 bits instead of 64 removed every underrun there and in every
-       pattern without three requests in a row, repeating (up to 12
-       cycles) or random, and needs a buffer of 130 bits instead of 114.
-       The fix is that rule, with the specification stating that the PHY
-       never requests in three consecutive cycles at 22.5 Gbaud.
-     - none yet; the rev A runs use request patterns that do not meet it
-       (runs/eco.rst)
+     - Fixed in release 1.1 together with R14. The specification states the
+       PHY's request rule at 22.5 Gbaud, and the packer pops below 96 bits
+       (a buffer of 146 bits, a 7-bit pair count and a seventh shifter
+       stage). A request with fewer than 40 bits is answered with zeros and
+       the bits stay, so a lane that starts no longer cuts its first packet.
+     - Murphi runs ``packer_release_1_0`` and ``packer_pop_96``;
+       ``delete24g`` and ``dense24g`` (runs/bench.rst, B6 failing on 1.0,
+       B7 passing)
    * - T6
      - With the rev B rule at 22.5 Gbaud, ``EXPIRE`` is read only at packet
        starts and ``since`` moves by four, so packet starts inside triples
        can put the insertion at ``since`` 2,047 to 2,050, up to two dwords
        past the 2,048-dword interval.
      - medium
-     - Not fixed in release 1.0. A fix would take ``EXPIRE`` four dwords
-       earlier at 22.5 Gbaud.
-     - ``resets+eco_packet`` reaches 2,048 exactly; no run reaches 2,050
+     - Fixed in release 1.1: at 22.5 Gbaud ``EXPIRE`` holds from ``since``
+       2,043, following the lane's registered rate, so the insertion comes
+       at 2,046 at the latest.
+     - ``eco_expire`` at 22.5 Gbaud (rev B), failing on 1.0 at ``since``
+       2,048 (B6) and passing in B7
    * - T7
      - A SATA lane forced to rate 4 (22.5 Gbaud, which SATA does not use)
        has no stated behaviour: the RTL never applies the rev B rule there,
        the model applies it with the SATA interval.
      - low
-     - Not settled in release 1.0; no run sets that combination.
-     - none
+     - Settled in release 1.1 as the RTL did it: the 22.5 Gbaud rules with
+       the SATA interval of 256, only ALIGNs deletable and the rev B rule
+       off. The model now turns the rev B rule off there too.
+     - ``sata24g`` in both revisions. It also passes on 1.0, because its far
+       end sends no triples, so it does not show the old difference.
+   * - R14
+     - The pop rule proposed for T5 (pop below 80 bits, no three requests
+       in a row) still underruns, because it was sized with a queue that is
+       never empty. A whole-packet deletion delivers nothing in cycle *d*,
+       and with one word left in the window the decision delivers nothing
+       again in *d* + 2. With one queued dword and 64 bits in the packer in
+       *d*, and requests in *d* - 1, *d*, *d* + 2 and *d* + 3, the request of
+       *d* + 3 finds 8 bits. A PHY whose requests cross a synchronizer can
+       also request three times in a row where two slots fall in
+       consecutive cycles.
+     - high
+     - The request rule is stated (each request in its slot or the cycle
+       after, Lane core interface, "PHY transfers"). The Murphi model
+       ``tx_packer.m`` holds the queue, the decision's deliveries,
+       deletions, insertions, the window refill and the packer's bits, and
+       searches every request sequence of that rule and every far end
+       within two dwords of its rate. It finds the underrun at 64 and 80
+       bits, at 80 bits with one more queued dword, and at 84 bits, and none
+       at 88 and 96 bits. The packer pops below 96 bits, which also passes
+       with a margin of 4 bits and with the rev B rule.
+     - Murphi runs ``packer_*`` (doc/elastic_models.rst, "Packer model");
+       ``delete24g`` and ``dense24g``
+   * - R15
+     - At 22.5 Gbaud packet framing follows whichever dword is written
+       first, since ``phase`` counts delivered dwords and every word is
+       written. A select write while the source streams, a lane enabled at
+       rate 4 while its source streams, the source disabled and enabled
+       mid-packet, or one dword dropped on overflow, misframe every later
+       packet, so primitives reach the far end as data and no packet is
+       deleted again.
+     - high
+     - Fixed on the write side in release 1.1, outside the transmit loop:
+       the buffer keeps only whole packets, a packet is read only once its
+       four words are written, and a packet left open by an early packet
+       start, a source without lock or an overflow is written over. The
+       crossbar clears the lock bit in the first word from a new source.
+       The decision is unchanged, and the loop keeps its slack
+       (doc/loop_closure.rst).
+     - ``switch24g``, ``enable24g``, ``source24g`` and ``overflow24g`` with the
+       bench's stream check (B6 failing on 1.0, B7 passing)
 
 Deriving the plan's latency table brought up two faults in the first
 22.5 Gbaud rules: a whole-packet deletion always emptied the head window, so

@@ -9,11 +9,13 @@ misorders primitives, so we model-checked them in Murphi before the RTL of
 section "Transmit lane", in SAS mode, in SATA mode and at 22.5 Gbaud, with
 and without the rev B rule.
 
-There are two models in ``model/murphi``. ``eb_messages.m`` treats the buffer
+There are three models in ``model/murphi``. ``eb_messages.m`` treats the buffer
 as a queue of messages and checks the rules and the rate argument of section
 "Fill bound". ``eb_pipeline.m`` follows the registers of the specification
 cycle by cycle and checks that the prefetch and decision pipeline keeps the
-same promises. ``make model`` runs both in every configuration listed under
+same promises. ``tx_packer.m`` follows the transmit queue and the 22.5 Gbaud
+packer with the decision's deliveries, to size the packer's pop threshold.
+``make model`` runs all three in every configuration listed under
 Results and fails if any run reports something other than what it expects.
 
 Running the models
@@ -35,6 +37,80 @@ for every check, so each check has been seen to fail. The state count of a
 failing run varies a little from one run to the next, because the threads
 race to the first error. ``bad_full`` runs on one thread, because two of its
 checks can fire and the race would otherwise pick either.
+
+Packer model
+------------
+
+At 22.5 Gbaud the PHY takes 40 bits a request while the packer adds at most
+one dword (32 to 52 bits) a cycle, so the packer must hold enough bits to
+ride out the cycles in which the decision delivers nothing: a whole-packet
+deletion, a head window that is still refilling after it, or a packet that
+is not yet in the window. ``tx_packer.m`` holds these together, cycle by
+cycle and at full size in bits. Its state is the PHY's slot phase (88 cycles
+hold 45 slots) and whether a request is owed from the last slot, the request
+register, the packer's bit pairs and packet phase, the transmit queue with a
+mark for each passed dword, the room flag, the decision's ``phase`` and owed
+insertions, the window count, the read in flight, the whole packets and the
+open packet's words in the buffer, the fill flags, and the far end's credit.
+The buffer's words are counted, not named, because only their number
+decides when the decision can deliver.
+
+Each cycle the model chooses whether the PHY defers its slot's request, as
+the rule of the Lane core interface, section "PHY transfers", allows; whether
+the far end sends a word, within two dwords of its rate of 6 in 11 cycles,
+and once in each 88 cycles one word more, which stands for its clock offset
+many times over; whether ``DUE`` forces an insertion; whether the four head
+words are deletable when ``HIGH`` allows a deletion; and, with the rev B rule,
+whether an insertion is deferred. A request that finds fewer than 40 bits
+once the first word has gone out is the error "zero padding inside a
+packet". ``MARGIN`` raises that limit by some bit pairs, to show the
+threshold's margin. The release 1.0 rule flushes the bits on an underrun,
+and its runs with ``START_CHECK`` off leave out the cut first packet that
+this gives after a start, to reach the underrun of the steady state.
+
+The model leaves out the class bits of the words, the interval count (a due
+insertion may come at any packet start, which only adds deliveries) and a
+far end that cuts packets short, which only removes words, as a slower far
+end does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - rule
+     - result
+   * - ``packer_release_1_0_start``
+     - pop below 64 bits, flush on underrun
+     - the first packet is cut after a start
+   * - ``packer_release_1_0``
+     - the same, steady state
+     - underrun
+   * - ``packer_pop_80``
+     - pop below 80 bits, the fix first proposed
+     - underrun
+   * - ``packer_pop_80_queue_2``
+     - 80 bits and one more queued dword, whole packets
+     - underrun
+   * - ``packer_pop_84``
+     - 84 bits, whole packets
+     - underrun
+   * - ``packer_pop_88``
+     - 88 bits, whole packets
+     - pass, 23.7 million states
+   * - ``packer_pop_96``
+     - 96 bits, whole packets (release 1.1)
+     - pass, 23.6 million states
+   * - ``packer_pop_96_margin``
+     - 96 bits with 4 bits of margin
+     - pass
+   * - ``packer_pop_96_revb``
+     - 96 bits with the rev B rule
+     - pass
+
+So one more queued dword does not help, since the packer, not the queue,
+limits the bits at hand, and 88 bits is the least threshold that passes.
+Release 1.1 pops below 96 bits, which passes with 4 bits to spare, keeps the
+latency within its limit and needs a buffer of 146 bits.
 
 The message model
 -----------------

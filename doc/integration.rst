@@ -99,6 +99,14 @@ with 590 ps outside the block on the PHY ports, in and out, and 1.6 ns on the
 configuration stream. The block's insertion delay is in its Liberty
 views.
 
+At 22.5 Gbaud the PHY must keep the request rule of the Lane core interface,
+section "PHY transfers": each request in its gearbox slot's cycle or the
+cycle after, in slot order and never two in one cycle, with 45 slots in
+every 88 cycles. A PHY that crosses its word clock into ``core_clk`` with one
+synchronizer keeps it. Under that rule the lane answers every request with
+packet bits from its first answered word on, and a PHY that requests more
+densely can receive zero words inside a packet (``TX_UNDERRUN``).
+
 ``core_rst_n`` and ``cfg_rst_n`` are asynchronous active-low inputs,
 synchronized inside the block.
 

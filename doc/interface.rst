@@ -214,6 +214,12 @@ The status bits 36 to 38 are driven in every cycle, with or without
 ``xbar_rx_valid``; the dword, ``ctl`` and bit 39 are meaningful only with
 ``xbar_rx_valid``.
 
+On ``xbar_tx_word`` the crossbar clears the lock bit in the first word that
+it takes from a new source. For an ``XBAR_SEL[i]`` write seen in cycle *w*,
+that is the word of transmit lane ``i`` in cycle *w* + 2. At 22.5 Gbaud the
+transmit lane then drops whatever packet the old source left open (see
+"Write side"). At 8b/10b rates the transmit lane does not read the lock bit.
+
 Line rates
 ----------
 
@@ -274,6 +280,17 @@ word, in exactly that cycle, and ``phy_tx_valid`` is 0 in every other cycle.
 ``phy_tx_data`` is all zeros while ``phy_tx_valid`` is 0. A disabled lane
 ignores requests. The PHY must request two cycles ahead of the moment its
 gearbox needs the word.
+
+At 22.5 Gbaud the gearbox takes one 40-bit word every 440/225 cycles, so its
+slots fall in the cycles ceil(*p* + *k* * 440 / 225) for a phase *p* that
+stays fixed while the lane runs. Requests cross into ``core_clk`` through a
+synchronizer, so the PHY makes each request in its slot's cycle or in the
+cycle after, in slot order and never two in one cycle. A request deferred
+onto the next slot's cycle defers that slot's request too. The PHY may
+therefore request in two consecutive cycles, and in three where two slots
+fall in consecutive cycles, and never more than 46 times in 88 consecutive
+cycles. The lane answers every request of such a pattern with packet bits from
+its first answered word on (see "Transmit queue and encoder").
 
 ``phy_tx_idle`` of transmit lane ``i`` follows the ``idle`` status bit of the
 receive lane that its crossbar select names, so that OOB bursts and gaps are
@@ -843,6 +860,23 @@ from the word in cycle *w* and stored with it:
    * - ``pstart``
      - a packet start (crossbar bit 39)
 
+At 22.5 Gbaud the buffer keeps only whole packets, so that every packet sent
+carries the four dwords of one received packet or is an inserted packet.
+``pkt_words`` counts the words written of the packet that is open (0 when
+none is). A word in the input register is written only when its lock bit is
+set and it has ``pstart`` or ``pkt_words`` > 0, so words are discarded until a
+packet start after a reset, an enable or a select change. When ``pkt_words``
+reaches 4 the packet is complete and ``commit_cnt`` takes the value of
+``wr_cnt``. An open packet is abandoned in a cycle in which the input register
+holds a word with lock 0, a valid word with ``pstart``, or a valid word that
+finds the buffer full. Its words are then written over: ``wr_cnt`` returns to
+``commit_cnt``, ``fill`` drops by ``pkt_words`` and ``pkt_words`` becomes 0. A
+word with ``pstart`` is always written at ``commit_cnt``. A word dropped on
+overflow raises ``TX_OVERFLOW``, and the rest of its packet is discarded
+because it has no packet start. So the far end sees a packet that was cut,
+or that started before the lane could take it, as missing, never as part of
+another packet.
+
 ``wr_cnt`` counts words written. ``fill`` in cycle *c* is the number of words
 written before cycle *c*, less the words deleted before cycle *c* and less the
 buffered dwords that the encoder took from the transmit queue before cycle
@@ -859,8 +893,8 @@ Head window
 The window holds up to five words, ``h0`` (oldest) to ``h4``, and
 ``win_count`` says how many. ``fetch_cnt`` counts words read from the SRAM and
 ``pend`` says that a read was issued in the cycle before. In cycle *c* a read
-of the word at ``fetch_cnt`` is issued when ``wr_cnt`` differs from
-``fetch_cnt`` and ``win_count + pend`` < 5. The fifth place lets a
+of the word at ``fetch_cnt`` is issued when ``wr_cnt`` (``commit_cnt`` at
+22.5 Gbaud) differs from ``fetch_cnt`` and ``win_count + pend`` < 5. The fifth place lets a
 whole-packet deletion at 22.5 Gbaud find four words in the window. Its data arrive in the next cycle
 and join the window at the end of that cycle, behind the words that stay. So a
 word written in cycle *w* is in the window in cycle *w* + 3 at the earliest.
@@ -873,7 +907,9 @@ Interval state
 ``LIMIT`` is 2,048 dwords in SAS mode and 256 in SATA mode.
 ``DUE`` = ``since`` >= ``LIMIT`` - 16, ``EXPIRE`` = ``since`` >= ``LIMIT`` - 1
 and ``DEL_OK`` = ``since`` < ``LIMIT`` / 2 - 16, each exact in the cycle that
-uses it. ``rot`` is the number of the next inserted ALIGN in SAS mode.
+uses it. At 22.5 Gbaud ``EXPIRE`` = ``since`` >= ``LIMIT`` - 5, because the rev B
+rule reads it only at packet starts and ``since`` moves by four between them,
+so a deferred insertion comes at ``since`` 2,046 at the latest. ``rot`` is the number of the next inserted ALIGN in SAS mode.
 
 Decision
 ~~~~~~~~
@@ -907,7 +943,7 @@ inserted pair:
    delete ``h0`` and ``h1``.
 #. Otherwise pass ``h0``.
 
-At 22.5 Gbaud (SAS only) dwords go out in packets of four, and ``phase`` counts
+At 22.5 Gbaud dwords go out in packets of four, and ``phase`` counts
 delivered dwords modulo 4. Inserted packets are four ALIGN(``rot``) dwords, and
 ``rot`` advances once a packet; ``ins`` counts the dwords of an inserted
 packet still owed.
@@ -930,6 +966,11 @@ packet boundary waits for the SRAM instead of inserting, because with the
 fill at 6 or more the words are already on their way.
 
 The rev B rule is the ECO; rev A has it off.
+
+SATA does not use 22.5 Gbaud, but a SATA lane can be forced to rate 4. It
+then runs the 22.5 Gbaud rules above with the SATA interval (``LIMIT`` 256),
+only ALIGNs deletable, and the rev B rule off, since the ECO applies in SAS
+mode only.
 
 Each delivered dword updates ``since``. ``TX_INSERT`` is raised for each
 inserted dword and ``TX_DELETE`` for each deleted dword.
@@ -968,9 +1009,12 @@ the lane sends; it starts negative. ``TX_DWORD`` is raised for each answered
 request.
 
 At 22.5 Gbaud the packer keeps a bit buffer of ``nb`` bits. In a cycle with
-``req`` it presents the lowest 40 bits in the next cycle and removes them
-(with fewer than 40 bits it pads with zeros and raises ``TX_UNDERRUN``). In a
-cycle in which ``nb`` < 64 and the queue is not empty, it pops one dword and
+``req`` it presents the lowest 40 bits in the next cycle and removes them.
+With fewer than 40 bits it presents 40 zero bits, keeps its bits and raises
+``TX_UNDERRUN``. This happens only before the first packet is ready after a
+reset, an enable or a rate change, as long as the PHY keeps the request rule
+of "PHY transfers". In a cycle in which ``nb`` < 96 and the queue is not
+empty, it pops one dword and
 appends, behind the bits that stay, the dword's packet bits: at packet phase 0
 the header then the dword (34 bits), at phase 3 the dword then 20 zero FEC
 bits (52 bits), else the dword alone. The header is that of a control packet

@@ -226,6 +226,55 @@ pipe_pkt_drop_set := MODE=2 PACKET_FIX=true SUPPLY=1 OFFSET=1
 pipe_pkt_drop_edit := $(model_drop)
 pipe_pkt_drop_expect := packet framing lost
 
+# Packer model at 22.5 Gbaud: the rules of release 1.0 and of the first
+# proposed fix, then the pop threshold of 96 bits and its neighbours. The
+# 1.0 runs leave out the cut first packet after a start, which the flush on
+# an underrun gives, so that they show the underrun of the steady state.
+model_runs += packer_release_1_0
+packer_release_1_0_model := tx_packer
+packer_release_1_0_set := POP_LIMIT=32 FLUSH=true FRAMING=false START_CHECK=false
+packer_release_1_0_expect := zero padding inside a packet
+
+model_runs += packer_release_1_0_start
+packer_release_1_0_start_model := tx_packer
+packer_release_1_0_start_set := POP_LIMIT=32 FLUSH=true FRAMING=false
+packer_release_1_0_start_expect := zero padding inside a packet
+
+model_runs += packer_pop_80
+packer_pop_80_model := tx_packer
+packer_pop_80_set := POP_LIMIT=40 FLUSH=true FRAMING=false START_CHECK=false
+packer_pop_80_expect := zero padding inside a packet
+
+model_runs += packer_pop_80_queue_2
+packer_pop_80_queue_2_model := tx_packer
+packer_pop_80_queue_2_set := POP_LIMIT=40 QUEUE_MAX=2
+packer_pop_80_queue_2_expect := zero padding inside a packet
+
+model_runs += packer_pop_84
+packer_pop_84_model := tx_packer
+packer_pop_84_set := POP_LIMIT=42
+packer_pop_84_expect := zero padding inside a packet
+
+model_runs += packer_pop_88
+packer_pop_88_model := tx_packer
+packer_pop_88_set := POP_LIMIT=44
+packer_pop_88_expect := pass
+
+model_runs += packer_pop_96
+packer_pop_96_model := tx_packer
+packer_pop_96_set := POP_LIMIT=48
+packer_pop_96_expect := pass
+
+model_runs += packer_pop_96_margin
+packer_pop_96_margin_model := tx_packer
+packer_pop_96_margin_set := POP_LIMIT=48 MARGIN=2
+packer_pop_96_margin_expect := pass
+
+model_runs += packer_pop_96_revb
+packer_pop_96_revb_model := tx_packer
+packer_pop_96_revb_set := POP_LIMIT=48 REV_B=true
+packer_pop_96_revb_expect := pass
+
 # Seeded faults, one for each check, so that every check is seen to fail
 model_runs += bad_pop
 bad_pop_model := eb_pipeline
@@ -323,7 +372,7 @@ bad_source_expect := deadlock
 # Rules
 model_switches = $(foreach s,$(1),-e 's@^  $(firstword $(subst =, ,$(s))): .*;$$@  $(firstword $(subst =, ,$(s))): $(lastword $(subst =, ,$(s)));@')
 
-$(MODEL_BUILD)/%/result: $(MODEL_DIR)/eb_messages.m $(MODEL_DIR)/eb_pipeline.m mk/model.mk
+$(MODEL_BUILD)/%/result: $(MODEL_DIR)/eb_messages.m $(MODEL_DIR)/eb_pipeline.m $(MODEL_DIR)/tx_packer.m mk/model.mk
 	@mkdir -p $(@D)
 	@sed $(call model_switches,$($*_set)) $(MODEL_DIR)/$($*_model).m > $(@D)/plain.m
 	@sed -e '' $($*_edit) $(@D)/plain.m > $(@D)/$*.m
