@@ -97,3 +97,55 @@ carries traffic, but the timer cannot know that, and the project takes no
 exception for it. A further gain would come from a fill kept one cycle ahead,
 so that the adder chain leaves the loop, or from a transmit reset taken one
 cycle after the rate changes, which the specification would have to allow.
+
+Release 1.1
+-----------
+
+Release 1.1 fixes the 22.5 Gbaud framing on the write side (Lane core design
+review, row R15), so the decision itself is unchanged. The other fix that the
+review offered, realigning in the decision, would add the head window's
+packet start bits to the insertion and deletion terms of every cycle. It was
+not built or placed, because the write-side fix adds no term to the loop.
+The write side now subtracts an abandoned packet's words in the fill update,
+and the fill is a loop register, so the loop's worst path in rev A is now the
+fill's own update (``make loop-paths`` on the routed partitions, SS):
+
+.. code-block:: text
+
+   189.5 ^ u_lane_1.u_tx.u_elastic.fill[6]$_DFF_P_/CLK
+   ...   v u_lane_1.u_tx.u_elastic.fill[5]$_DFF_P_/D
+   109.6   slack (MET)
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - release 1.0
+     - release 1.1
+   * - rev A, transmit loop at SS
+     - +126.4 ps
+     - +109.6 ps
+   * - rev B, transmit loop at SS
+     - +107.3 ps
+     - +18.8 ps
+
+Rev A keeps more than the 60 ps that the plan holds for the ECO, but the ECO
+took 91 ps of it this time, against 19 ps in release 1.0. Its worst path
+starts at the window count, passes the rev B hold term into
+``due_sas_loop`` and then two rev A cells, an AND5x1 and an INVx1 that each
+drive ten loads (114 ps and 108 ps), before it ends in the deletion count:
+
+.. code-block:: text
+
+   187.1 ^ u_lane_3.u_tx.u_elastic.window_count[0]$_DFFE_PP_/CLK
+   368.9 ^ eco_u_lane_3.u_tx.u_elastic.due_sas_loop_n/Y (INVx1_ASAP7_75t_L)
+   583.6 ^ _32051_/Y (AND5x1_ASAP7_75t_L)
+   691.6 v _32052_/Y (INVx1_ASAP7_75t_L)
+  1022.1 v u_lane_3.u_tx.u_elastic.deletes_owed[2]$_DFF_P_/D
+    18.8   slack (MET)
+
+The ECO stage adds cells and resizes none, so these two cells keep the drive
+that rev A's synthesis gave them where the loop did not yet pass through
+them. Rev B meets timing, with the least margin of any loop path in the
+design. Upsizing the two cells in each lane would be 8 resized cells, within
+the ECO's allowance, and was not tried in this release.

@@ -302,3 +302,46 @@ The DEFs were not read, since the routed netlists carry the taps and fill
 attempt was made on the top's slew buffers or the partition's tie cells,
 which the layout adds: the first follow from the broadcast bus's length and
 fanout, and the second come one for each tied SRAM pin.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the transmit lane at 22.5 Gbaud (Lane core design review,
+rows R14 and R15): the packer's buffer grows from 114 to 146 bits with a
+seventh shifter stage, the write side counts the words of the open packet and
+keeps a second write count for whole packets, and the crossbar clears the lock
+bit after a select write. Both levels were synthesized and laid out again on
+the same floorplan, and ``make cell-breakdown`` read the new netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and netlist
+     - release 1.0
+     - release 1.1
+   * - rtmr_quad, synthesized
+     - 27,814
+     - 28,797
+   * - rtmr_quad, placed
+     - 29,807
+     - 30,835
+   * - rtmr_quad, routed
+     - 31,991
+     - 33,057
+   * - rtmr_core, synthesized
+     - 23,155
+     - 22,906
+   * - rtmr_core, placed
+     - 27,695
+     - 27,377
+   * - rtmr_core, routed
+     - 36,025
+     - 35,289
+   * - all levels, routed (four partitions and the top)
+     - 163,989
+     - 167,517
+
+The partition gains 1,066 routed cells, most of them in ``tx_encode`` (8,698
+routed) and ``tx_elastic`` (7,710). The top loses 736, from the repair of
+the broadcast bus. The total stays within 5% of the plan's 164,000 and 49.6%
+above the estimate of about 112,000.
