@@ -112,6 +112,13 @@ limits the bits at hand, and 88 bits is the least threshold that passes.
 Release 1.1 pops below 96 bits, which passes with 4 bits to spare, keeps the
 latency within its limit and needs a buffer of 146 bits.
 
+The message and pipeline models keep the write side of release 1.0, which
+writes every word. The whole-packet write side of release 1.1 is left out of
+them, so ``pipe_pkt_drop`` still shows the framing loss after a dropped word
+that row R15 of the review describes, and the bench's stream check covers
+the fix. ``make model`` at commit de3ca47 gave the expected result in all 65
+runs, the longest being the packer runs at about 3 minutes on four threads.
+
 The message model
 -----------------
 
