@@ -10,7 +10,7 @@
      logic pstart;
      logic skew;
      logic del;
-@@ -228,6 +230,7 @@
+@@ -231,6 +233,7 @@
    assign arriving.skew = sram_read_data[C_SKEW];
    assign arriving.del = sram_read_data[C_DEL];
    assign arriving.align = sram_read_data[C_ALIGN];
@@ -18,7 +18,7 @@
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -276,15 +279,29 @@
+@@ -279,15 +282,29 @@
    logic [1:0]  phase;
    logic        sata_rules;
    logic        sas_rules;
@@ -49,7 +49,7 @@
    // Decision
    // BELOW never holds with ABOVE or HIGH, nor DUE with DEL_OK, so each
    // mode's insert and delete terms are disjoint without a priority chain.
-@@ -305,13 +322,13 @@
+@@ -308,13 +325,13 @@
    logic take_delete_four;
    logic pop_one;
  
@@ -66,7 +66,7 @@
    assign packet_delete = (owed == 2'd0) & (phase == 2'd0) & high & window_four & window[0].pstart
                           & window[0].del & window[1].del & window[2].del & window[3].del & del_ok;
  
-@@ -462,6 +479,7 @@
+@@ -465,6 +482,7 @@
        above <= 1'b0;
        high <= 1'b0;
        below <= 1'b1;
@@ -74,7 +74,7 @@
        max_fill <= 7'd0;
      end else begin
        if (take_delete_one) begin
-@@ -477,6 +495,7 @@
+@@ -480,6 +498,7 @@
        above <= fill > 7'(EB_SET_POINT);
        high <= fill > 7'(EB_PACKET_HIGH);
        below <= packet ? (fill < 7'(EB_PACKET_LOW)) : (fill < 7'(EB_SET_POINT));
@@ -82,7 +82,7 @@
        if (max_fill_clear) begin
          max_fill <= 7'd0;
        end else if (fill > max_fill) begin
-@@ -501,11 +520,13 @@
+@@ -504,11 +523,13 @@
        since <= 12'd0;
        due_sas <= 1'b0;
        due_sata <= 1'b0;
@@ -96,7 +96,7 @@
        due_sata <= 1'b0;
        del_ok_sas <= 1'b1;
        del_ok_sata <= 1'b1;
-@@ -513,6 +534,9 @@
+@@ -516,6 +537,9 @@
        since <= (since == 12'd4095) ? since : since + 12'd1;
        due_sas <= since >= 12'(SAS_INTERVAL - 17);
        due_sata <= since >= 12'(SATA_INTERVAL - 17);

@@ -242,6 +242,8 @@ package rtmr_tx_model_pkg;
     function void step(bit xbar_valid, xword_t xbar_word, bit ready, longint cycle);
       bit write;
       bit abandon;
+      bit full;
+      int written;
       bit in_lock;
       bit in_pstart;
       int unsigned write_at;
@@ -284,20 +286,21 @@ package rtmr_tx_model_pkg;
       in_lock = in_word.word[36];
       in_pstart = in_word.word[39];
       write_at = wr_cnt;
-      if (in_valid && fill == DEPTH) begin
+      full = (rate == 3'd4) ? (fill + packet_words >= DEPTH) : (fill == DEPTH);
+      if (in_valid && full) begin
         count(EV_TX_OVERFLOW);
       end
       if (rate == 3'd4) begin
-        if (packet_words > 0 && (!in_lock || (in_valid && (in_pstart || fill == DEPTH)))) begin
+        if (packet_words > 0 && (!in_lock || (in_valid && (in_pstart || full)))) begin
           abandon = 1;
         end
-        write = in_valid && fill < DEPTH && in_lock && (in_pstart || packet_words > 0);
+        write = in_valid && !full && in_lock && (in_pstart || packet_words > 0);
         if (in_pstart) begin
           write_at = commit_cnt;
         end
         fetch_limit = commit_cnt;
       end else begin
-        write = in_valid && fill < DEPTH;
+        write = in_valid && !full;
         fetch_limit = wr_cnt;
       end
 
@@ -426,14 +429,15 @@ package rtmr_tx_model_pkg;
         fetch_cnt++;
       end
       fill_now = fill;
+      written = (rate == 3'd4) ? 0 : int'(write);
       if (write) begin
         if (rate == 3'd4 && !in_pstart && packet_words == 3) begin
           commit_cnt = write_at + 1;
+          written = 4;
         end
         packet_words = (rate != 3'd4) ? 0 : (in_pstart ? 1 : (packet_words + 1) % 4);
         wr_cnt = write_at + 1;
       end else if (abandon) begin
-        fill_now -= packet_words;
         wr_cnt = commit_cnt;
         packet_words = 0;
       end
@@ -444,7 +448,7 @@ package rtmr_tx_model_pkg;
       high = fill > PACKET_HIGH;
       below = fill < ((rate == 3'd4) ? PACKET_LOW : SET_POINT);
       near_empty = fill <= 2;
-      fill = fill_now + int'(write) - (deliver ? 0 : pops);
+      fill = fill_now + written - (deliver ? 0 : pops);
 
       // Encoder or packer, then the delivered dword joins the queue
       out_valid = 0;

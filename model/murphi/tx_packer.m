@@ -92,7 +92,7 @@ end;
 
 function fill(): 0..FILL_MAX+WINDOW+QUEUE+4;
 begin
-  return ready + partial + win_count + (pend ? 1 : 0) + queued_passes();
+  return ready + win_count + (pend ? 1 : 0) + queued_passes();
 end;
 
 function slot(): boolean;
@@ -141,7 +141,7 @@ end;
 ruleset defer: boolean; send: boolean; gain: boolean; due: boolean; delete: boolean; hold: boolean do
   rule "cycle"
     (!defer | (slot() & !owe))
-    & (!send | fill() < FILL_MAX)
+    & (!send | fill() + partial < FILL_MAX)
     & (!send | gain | credit + ARRIVAL_STEP >= PERIOD)
     & (!gain | (send & !gained & credit + ARRIVAL_STEP < PERIOD))
     & (!due | (room & owed = 0 & phase = 0 & !below))

@@ -138,7 +138,8 @@ module tx_elastic
   // taken from a packet start on, and the read side sees a packet only once
   // its fourth word is written. A packet left short by an early packet
   // start, a source without lock or a word dropped on overflow is written
-  // over, and its words leave the fill.
+  // over. The fill counts a packet when it is complete, so the band holds
+  // only words that the read side can take.
   logic       buffer_write;
   logic       buffer_full;
   logic [6:0] write_count;
@@ -148,15 +149,17 @@ module tx_elastic
   logic       packet_open;
   logic       packet_take;
   logic       packet_abandon;
-  logic [6:0] abandoned;
+  logic       packet_commit;
+  logic [6:0] fill_written;
   logic [6:0] write_base;
 
-  assign buffer_full = fill[6];
+  assign buffer_full = packet ? (fill + {5'd0, packet_words}) >= 7'd64 : fill[6];
   assign packet_open = packet_words != 2'd0;
   assign packet_take = in_lock & (in_pstart | packet_open);
   assign buffer_write = in_valid & ~buffer_full & (~packet | packet_take);
   assign packet_abandon = packet & packet_open & (~in_lock | (in_valid & (in_pstart | buffer_full)));
-  assign abandoned = packet_abandon ? {5'd0, packet_words} : 7'd0;
+  assign packet_commit = packet & buffer_write & ~in_pstart & (packet_words == 2'd3);
+  assign fill_written = packet ? {4'd0, packet_commit, 2'd0} : {6'd0, buffer_write};
   assign fetch_limit = packet ? commit_count : write_count;
   assign sram_write_enable = buffer_write;
   assign write_base = (packet & in_pstart) ? commit_count : write_count;
@@ -196,7 +199,7 @@ module tx_elastic
       end else if (packet_abandon) begin
         packet_words <= 2'd0;
       end
-      if (packet && buffer_write && !in_pstart && packet_words == 2'd3) begin
+      if (packet_commit) begin
         commit_count <= write_count + 7'd1;
       end
       event_overflow <= in_valid & buffer_full;
@@ -451,7 +454,7 @@ module tx_elastic
   logic [6:0] fill_two;
   logic [6:0] fill_four;
 
-  assign fill_stay = fill + {6'd0, buffer_write} - {6'd0, took_buffered} - abandoned;
+  assign fill_stay = fill + fill_written - {6'd0, took_buffered};
   assign fill_one = fill_stay - 7'd1;
   assign fill_two = fill_stay - 7'd2;
   assign fill_four = fill_stay - 7'd4;
