@@ -869,8 +869,8 @@ packet start after a reset, an enable or a select change. When ``pkt_words``
 reaches 4 the packet is complete and ``commit_cnt`` takes the value of
 ``wr_cnt``. An open packet is abandoned in a cycle in which the input register
 holds a word with lock 0, a valid word with ``pstart``, or a valid word that
-finds the buffer full. Its words are then written over: ``wr_cnt`` returns to
-``commit_cnt``, ``fill`` drops by ``pkt_words`` and ``pkt_words`` becomes 0. A
+finds the buffer full (``fill`` + ``pkt_words`` = 64). Its words are then
+written over: ``wr_cnt`` returns to ``commit_cnt`` and ``pkt_words`` becomes 0. A
 word with ``pstart`` is always written at ``commit_cnt``. A word dropped on
 overflow raises ``TX_OVERFLOW``, and the rest of its packet is discarded
 because it has no packet start. So the far end sees a packet that was cut,
@@ -878,7 +878,8 @@ or that started before the lane could take it, as missing, never as part of
 another packet.
 
 ``wr_cnt`` counts words written. ``fill`` in cycle *c* is the number of words
-written before cycle *c*, less the words deleted before cycle *c* and less the
+written before cycle *c* (at 22.5 Gbaud, the words of packets completed before
+cycle *c*), less the words deleted before cycle *c* and less the
 buffered dwords that the encoder took from the transmit queue before cycle
 *c*. So ``fill`` counts the SRAM, the head window and the queue, all that
 stands ahead of a new word in the lane, and the set point of 8 entries holds
