@@ -456,3 +456,145 @@ Weaknesses:
 * The mid-packet cases depend on where the uncertain write lands; with four
   lanes and several writes each, every run here met at least one.
 * Not run: sign-off coverage and mutants with the new runs.
+
+Bench B7: release 1.1 (RTL and model at commit c7f1c78)
+========================================================
+
+Release 1.1 clears the lock bit in the first crossbar word after an
+``XBAR_SEL`` write, and at 22.5 Gbaud its write side keeps only whole
+packets. It drops an open packet when the input register holds lock 0. The
+bench fed the transmit model a word only in the cycles in which the source
+lane sent one, with every other bit zero, so on 1.1 the model dropped each
+packet at the first gap between its dwords. Ten of the twelve lines failed
+on the buffer write check, the first being ``latency24g cycle 1773: lane 0
+buffer write 01bccf4cbc at 3, class bits 00000001, expected word 0000000000``.
+
+The bench now follows the lock bit of every receive lane's crossbar word. It
+rises with the first word, holds between words, and falls in the cycle after
+the last word before a loss of lock, or in the cycle after ``phy_rate``
+moves. In a cycle without a word the model gets that bit alone. A select
+write taken in a hypothesis clears lock in the word that the model steps on
+in the next cycle, which is the first word of the new source on
+``xbar_tx_word``. A write of the value already held clears it too, as in the
+RTL. A copy of the bench without that clear failed ``switch24g`` on the
+buffer write check, ``cycle 17934: lane 0 buffer write 80c91df3d3 at 52,
+... expected word 803e14eafc``, and passed the other lines with select
+writes (``overflow24g``, ``enable24g``, ``source24g``, ``rotation``).
+
+All lines were run with ``signoff run ... --only design,bench``, each
+configuration with its own ``--out``:
+
+.. code-block:: text
+
+   rtmr_core:     PASS design 14 of 14, bench 16 of 16, rtl_simulation_s 13.6
+   rtmr_quad:     PASS design 14 of 14, bench 15 of 15, rtl_simulation_s 14.3
+   rtmr_core_eco: FAIL bench 15 of 16, rtl_simulation_s 15.8
+                  fail run/test=ready+dense24g+eco_near_empty,eco=1,requests=requests_pairs_r14.txt:
+                  MISMATCH eco_near_empty cycle 30412: lane 2: no NEAR_EMPTY insertions
+   workload:      FIGURE tx_dwords_per_kcycle 16000 BENCH PASS
+   latency24g:    FIGURE rx_to_tx_cycles 38 BENCH PASS
+   delete24g, dense24g, switch24g, enable24g, source24g, overflow24g, sata24g: BENCH PASS
+   eco_expire:    lane 3 inserted at since 2044, 2044 dwords apart on the line (all four lanes)
+
+The stream check passes on every lane it watches, and ``delete24g`` counts no
+``TX_UNDERRUN`` after cycle 1,500 of traffic on any of its eight lanes. The
+model and the RTL agree cycle for cycle in every run.
+
+The rev B runs other than ``eco_near_empty`` pass, with the figures of rev A.
+``eco_expire`` now lands the ``EXPIRE`` insertion at ``since`` 2,044 on all
+four lanes, within the limit of 2,046.
+
+``eco_near_empty`` at 22.5 Gbaud
+--------------------------------
+
+The four lanes of ``eco_near_empty`` defer 294 ``BELOW`` insertions each
+and never insert because the buffer is near empty. RTL and model agree. A
+packet now reaches the window only whole, and the fill counts the window,
+so whenever the head is a packet start the fill is at least 4. In lane 2
+the fill at a packet boundary with a non-empty window was 4 to 6 over the
+whole run, never 2 or less. The rev B exception for a near-empty buffer
+(fill of 2 or less) therefore cannot fire at 22.5 Gbaud on 1.1, and a
+deferred insertion at a triple waits for ``EXPIRE`` or an empty window. The
+run is left as it is and the case is reported as open.
+
+Latency
+-------
+
+``latency24g`` passes in the bench, which only reports the figure, but 38
+cycles is over the goal of 36 (``bench_rx_to_tx_cycles``, max 36), so the
+goals check would fail. The bench measures as before, and RTL and model
+give the same 38 on all four measured lanes. The worst dword in each lane
+comes just after the forced insertion, at cycles 7,703 to 7,901 with a fill
+of 13 to 15. On 1.0 no dword after the insertion took more than 30 cycles,
+and the fill reached 11. The worst dword after start-up takes 30 cycles on
+both releases.
+
+The fill now counts the words of the open packet, which the read side may
+not take. In lane 0, from cycle 2,000 on, the fill spent most cycles at 9
+to 11 on 1.1 and at 6 to 8 on 1.0, about three dwords higher. The lane
+passes traffic through with the fill at or above the top of the 6-to-9 band,
+not at its set point, and the forced insertion adds four dwords on top.
+The first dword of a packet also waits until the fourth is written, about
+5.5 cycles at this rate, and the packer now holds up to 32 bits more before
+it pops. Neither the bench nor the model departs from the 1.1 rule here. The
+figure follows from the rule and the band, so it is reported as open rather
+than changed in the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - run
+     - B6, release 1.0
+     - B7, release 1.1
+   * - delete24g, dense24g
+     - fail on all 8 lanes (FEC bits, 442 to 465 underruns a lane)
+     - pass, no underrun after cycle 1,500
+   * - switch24g
+     - fail on all 4 switched lanes
+     - pass
+   * - enable24g, source24g
+     - fail on 4 lanes each and on the source lanes' loops
+     - pass
+   * - overflow24g
+     - fail on all 4 lanes after the drop
+     - pass
+   * - sata24g
+     - pass
+     - pass
+   * - eco_expire (rev B)
+     - insertion at ``since`` 2,048, fails
+     - insertion at ``since`` 2,044, passes
+   * - eco_near_empty (rev B)
+     - passes its own check
+     - fails, no ``NEAR_EMPTY`` insertion on any lane
+   * - ``bench_tx_dwords_per_kcycle``
+     - 16000
+     - 16000
+   * - ``bench_rx_to_tx_cycles``
+     - 30
+     - 38, over the goal of 36
+   * - ``rtl_simulation_s``, ``rtmr_core``
+     - 17.3
+     - 13.6 (rev B 15.8)
+
+Weaknesses:
+
+* ``latency24g`` gives 38 cycles, over the goal (above).
+* ``eco_near_empty`` fails, because the near-empty exception cannot be met
+  at 22.5 Gbaud on 1.1 (above).
+* sata24g still sends clock skew packets every 100 dwords, so no SATA
+  interval expires there.
+* An ALIGN packet on the line is still taken as inserted and never matched.
+* The source run keeps the far end quiet while the receive lane comes back.
+* A lane's stream check still stops at its first fault until the next
+  restart.
+* The transmit model compares its input word only when it is valid, while
+  the lock bit of a word without valid now matters. Hypotheses that differ in
+  that bit also differ in their select, source or select write flags, so the
+  bench does not merge them, but the model alone would.
+* The lock the bench predicts falls on the receive model's loss of lock and
+  on a change of ``phy_rate``. No run was checked for a loss of lock on a
+  22.5 Gbaud source that feeds a transmit lane, so that edge may be
+  unexercised.
+* Not run: sign-off coverage, mutants and goals with the new runs.

@@ -11,6 +11,8 @@ module rtmr_core_tb;
   localparam int LANES = 16;
   localparam int HISTORY = 1 << 18;
   localparam int MAX_HYPOTHESES = 96;
+  localparam int LOCK_BIT = 36;
+  localparam longint LOCK_HELD = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // Ports of the design
   `include "tb/rtmr_core_ports.svh"
@@ -106,6 +108,16 @@ module rtmr_core_tb;
   bit rx_now_valid [LANES];
   emit_t rx_prev [LANES];
   bit rx_prev_valid [LANES];
+
+  // Lock bit of each receive lane's crossbar word. It rises with the first
+  // word, holds between words, and falls after the last word before a loss
+  // of lock or in the cycle after phy_rate moves.
+  bit rx_lock [LANES];
+  bit rx_lock_prev [LANES];
+  longint rx_lock_until [LANES];
+  logic [2:0] rx_rate_last [LANES];
+  bit rx_restart [LANES];
+
   bit rx_on [LANES];
   longint rx_on_changed [LANES];
   logic [2:0] trn_rate_seen [LANES];
@@ -183,10 +195,12 @@ module rtmr_core_tb;
       end
       if (rx[l].loss_event) begin
         rx[l].loss_event = 0;
+        rx_lock_until[l] = rx[l].last_emit;
         trn[l].lock_change(0, cyc);
       end
       follow_training(l);
       rx_now_valid[l] = rx[l].take(cyc, rx_now[l]);
+      follow_lock(l, rate_seen[3 * l +: 3]);
       if (rx[l].out.size() > 0 && longint'(rx[l].out[0].cycle) < cyc) begin
         fail($sformatf("lane %0d receive model lost a word", l));
         void'(rx[l].out.pop_front());
@@ -207,6 +221,7 @@ module rtmr_core_tb;
     for (int l = 0; l < LANES; l++) begin
       rx_prev[l] = rx_now[l];
       rx_prev_valid[l] = rx_now_valid[l] && rx_on[l];
+      rx_lock_prev[l] = rx_lock[l] && rx_on[l];
     end
     if (debug && cyc % 200 == 0) begin
       string line;
@@ -220,6 +235,27 @@ module rtmr_core_tb;
       $finish;
     end
     cyc++;
+  endfunction
+
+  function automatic void follow_lock(int l, logic [2:0] rate);
+    bit restart;
+    restart = rx_restart[l];
+    rx_restart[l] = rate != rx_rate_last[l];
+    rx_rate_last[l] = rate;
+    if (rx_now_valid[l] && rx_on[l]) begin
+      rx_lock[l] = 1;
+    end else if (restart || cyc > rx_lock_until[l]) begin
+      rx_lock[l] = 0;
+    end
+    if (cyc > rx_lock_until[l]) begin
+      rx_lock_until[l] = LOCK_HELD;
+    end
+  endfunction
+
+  function automatic void clear_lock(int l);
+    rx_lock[l] = 0;
+    rx_lock_prev[l] = 0;
+    rx_lock_until[l] = LOCK_HELD;
   endfunction
 
   // A rate change of the training model reaches the transmit lane too
@@ -352,11 +388,21 @@ module rtmr_core_tb;
       word_valid = 0;
       if (h.select_on_prev) begin
         source_lane = h.select_lane_prev;
+        if (h.alive_prev[source_lane]) begin
+          word.word[LOCK_BIT] = rx_lock_prev[source_lane];
+        end
         if (rx_prev_valid[source_lane] && h.alive_prev[source_lane]) begin
           word_valid = 1;
           word = rx_prev[source_lane].data;
         end
       end
+
+      // The select register clears lock in the first word after a write
+      if (h.select_written_prev) begin
+        word.word[LOCK_BIT] = 1'b0;
+      end
+      h.select_written_prev = h.select_written;
+      h.select_written = 0;
       h.model.step(word_valid, word, ready, cyc);
       h.select_on_prev = h.select_on;
       h.select_lane_prev = h.select_lane;
@@ -1031,6 +1077,7 @@ module rtmr_core_tb;
           rx_on[l] = 0;
           rx[l].enabled = 0;
           rx[l].restart(3'd0);
+          clear_lock(l);
         end
         trn[l].settle(hi);
         foreach (hyps[l][i]) begin
@@ -1081,6 +1128,7 @@ module rtmr_core_tb;
       rx_on[l] = 1;
       rx[l].enabled = 1;
       rx[l].restart(value[1] ? value[4:2] : 3'd0);
+      clear_lock(l);
     end else begin
       disable_pending[l] = 1;
       trn_rate_seen[l] = 3'd0;
@@ -1273,6 +1321,7 @@ module rtmr_core_tb;
       rx_on[l] = 0;
       rx_on_changed[l] = hi;
       rx[l].enabled = 0;
+      clear_lock(l);
       stream_armed[l] = 0;
       trn[l].set_enable(0, lo, hi);
       trn[l].changes.delete();
@@ -1339,6 +1388,9 @@ module rtmr_core_tb;
       trn_changes_seen[l] = 0;
       rx_now_valid[l] = 0;
       rx_prev_valid[l] = 0;
+      clear_lock(l);
+      rx_rate_last[l] = 3'd0;
+      rx_restart[l] = 0;
       fill_lo[l] = new[HISTORY];
       fill_hi[l] = new[HISTORY];
       idle_hist[l] = new[HISTORY];

@@ -690,6 +690,8 @@ package rtmr_tb_pkg;
     int select_lane;
     bit select_on_prev;
     int select_lane_prev;
+    bit select_written;
+    bit select_written_prev;
     logic [15:0] alive;
     logic [15:0] alive_prev;
     tx_change_t pending [$];
@@ -701,6 +703,8 @@ package rtmr_tb_pkg;
       select_lane = 0;
       select_on_prev = 0;
       select_lane_prev = 0;
+      select_written = 0;
+      select_written_prev = 0;
       alive = '0;
       alive_prev = '0;
       quiet_idle_until = 0;
@@ -718,6 +722,7 @@ package rtmr_tb_pkg;
         CH_SELECT: begin
           select_on = change.value[4];
           select_lane = int'(change.value[3:0]);
+          select_written = 1;
         end
         CH_ENABLE: begin
           model.enabled = change.value[0];
@@ -740,6 +745,7 @@ package rtmr_tb_pkg;
       bit equal;
       equal = select_on == other.select_on && select_lane == other.select_lane;
       equal = equal && select_on_prev == other.select_on_prev && select_lane_prev == other.select_lane_prev;
+      equal = equal && select_written == other.select_written && select_written_prev == other.select_written_prev;
       equal = equal && alive == other.alive && alive_prev == other.alive_prev;
       equal = equal && pending.size() == other.pending.size();
       if (!equal) begin
