@@ -106,15 +106,15 @@ review, row R15), so the decision itself is unchanged. The other fix that the
 review offered, realigning in the decision, would add the head window's
 packet start bits to the insertion and deletion terms of every cycle. It was
 not built or placed, because the write-side fix adds no term to the loop.
-The write side now subtracts an abandoned packet's words in the fill update,
-and the fill is a loop register, so the loop's worst path in rev A is now the
-fill's own update (``make loop-paths`` on the routed partitions, SS):
+The fill now adds a whole packet when its fourth word is written, and the
+fill is a loop register, so the loop's worst path in rev A is the fill's own
+update (``make loop-paths`` on the routed partitions, SS, at commit 632e093):
 
 .. code-block:: text
 
-   189.5 ^ u_lane_1.u_tx.u_elastic.fill[6]$_DFF_P_/CLK
-   ...   v u_lane_1.u_tx.u_elastic.fill[5]$_DFF_P_/D
-   109.6   slack (MET)
+   u_lane_1.u_tx.u_elastic.fill[6]$_DFF_P_/CLK
+   u_lane_1.u_tx.u_elastic.fill[5]$_DFF_P_/D
+   107.6   slack (MET)
 
 .. list-table::
    :header-rows: 1
@@ -124,28 +124,16 @@ fill's own update (``make loop-paths`` on the routed partitions, SS):
      - release 1.1
    * - rev A, transmit loop at SS
      - +126.4 ps
-     - +109.6 ps
+     - +107.6 ps
    * - rev B, transmit loop at SS
      - +107.3 ps
-     - +18.8 ps
+     - +86.8 ps
 
-Rev A keeps more than the 60 ps that the plan holds for the ECO, but the ECO
-took 91 ps of it this time, against 19 ps in release 1.0. Its worst path
-starts at the window count, passes the rev B hold term into
-``due_sas_loop`` and then two rev A cells, an AND5x1 and an INVx1 that each
-drive ten loads (114 ps and 108 ps), before it ends in the deletion count:
-
-.. code-block:: text
-
-   187.1 ^ u_lane_3.u_tx.u_elastic.window_count[0]$_DFFE_PP_/CLK
-   368.9 ^ eco_u_lane_3.u_tx.u_elastic.due_sas_loop_n/Y (INVx1_ASAP7_75t_L)
-   583.6 ^ _32051_/Y (AND5x1_ASAP7_75t_L)
-   691.6 v _32052_/Y (INVx1_ASAP7_75t_L)
-  1022.1 v u_lane_3.u_tx.u_elastic.deletes_owed[2]$_DFF_P_/D
-    18.8   slack (MET)
-
-The ECO stage adds cells and resizes none, so these two cells keep the drive
-that rev A's synthesis gave them where the loop did not yet pass through
-them. Rev B meets timing, with the least margin of any loop path in the
-design. Upsizing the two cells in each lane would be 8 resized cells, within
-the ECO's allowance, and was not tried in this release.
+Rev A keeps more than the 60 ps that the plan holds for the ECO, and the ECO
+took 21 ps of it (183 cells added, none moved, 491 nets routed again). An
+earlier 1.1 build, in which the fill counted every written word, gave
++109.6 ps in rev A but only +18.8 ps in rev B, because its synthesis had left
+an AND5x1 and an INVx1 with ten loads each on the path that the rev B hold
+term joins, and the ECO stage resizes no cell. The margin of rev B therefore
+depends on how synthesis happens to build the decision, and the ECO stage
+could upsize such cells within its allowance if a later build needs it.

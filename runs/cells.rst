@@ -311,7 +311,8 @@ rows R14 and R15): the packer's buffer grows from 114 to 146 bits with a
 seventh shifter stage, the write side counts the words of the open packet and
 keeps a second write count for whole packets, and the crossbar clears the lock
 bit after a select write. Both levels were synthesized and laid out again on
-the same floorplan, and ``make cell-breakdown`` read the new netlists.
+the same floorplan at commit 632e093, and ``make cell-breakdown`` read the new
+netlists.
 
 .. list-table::
    :header-rows: 1
@@ -321,27 +322,27 @@ the same floorplan, and ``make cell-breakdown`` read the new netlists.
      - release 1.1
    * - rtmr_quad, synthesized
      - 27,814
-     - 28,797
+     - 28,850
    * - rtmr_quad, placed
      - 29,807
-     - 30,835
+     - 30,873
    * - rtmr_quad, routed
      - 31,991
-     - 33,057
+     - 33,102
    * - rtmr_core, synthesized
      - 23,155
-     - 22,906
+     - 22,230
    * - rtmr_core, placed
      - 27,695
-     - 27,377
+     - 27,034
    * - rtmr_core, routed
      - 36,025
-     - 35,289
+     - 35,291
    * - all levels, routed (four partitions and the top)
      - 163,989
-     - 167,517
+     - 167,699
 
-The partition gains 1,066 routed cells, most of them in ``tx_encode`` (8,698
-routed) and ``tx_elastic`` (7,710). The top loses 736, from the repair of
-the broadcast bus. The total stays within 5% of the plan's 164,000 and 49.6%
+The partition gains 1,111 routed cells, most of them in ``tx_encode`` (8,828
+routed) and ``tx_elastic`` (7,624). The top loses 734, from the repair of
+the broadcast bus. The total stays within 5% of the plan's 164,000 and 49.7%
 above the estimate of about 112,000.
