@@ -1,6 +1,6 @@
 --- a/tb/rtmr_core_tb.sv
 +++ b/tb/rtmr_core_tb.sv
-@@ -2017,6 +2017,11 @@
+@@ -1965,6 +1965,11 @@
        "source24g": test_source24g();
        "overflow24g": test_overflow24g();
        "sata24g": test_sata24g();
@@ -12,7 +12,7 @@
        default: begin
          fail($sformatf("unknown test %s", test));
        end
-@@ -3234,4 +3239,7 @@
+@@ -3182,4 +3187,7 @@
      require_count(lanes, EV_TX_DELETE, "packet deleted");
      require_stream(lanes);
    endtask
@@ -22,7 +22,7 @@
  endmodule
 --- /dev/null
 +++ b/tb/rtmr_eco_runs.svh
-@@ -0,0 +1,437 @@
+@@ -0,0 +1,416 @@
 +// Rev B runs of the top-level testbench, included in rtmr_core_tb
 +
 +  // ---------------------------------------------------------------
@@ -327,47 +327,26 @@
 +    eco_end(below_lanes | due_lanes);
 +  endtask
 +
-+  // A far end at 60% of the line rate, with the head often the second or
-+  // third dword of a triple: deferrals drain the buffer until NEAR_EMPTY lets
-+  // the insertion through. That can only happen at 8b/10b (lanes at 12
-+  // Gbaud here), because at 22.5 Gbaud a packet start at the head brings its
-+  // whole packet into the fill, which is then at least 4. The 22.5 Gbaud
-+  // lanes (every packet start the second dword of a triple) must defer BELOW
-+  // insertions and never meet NEAR_EMPTY.
++  // 22.5 Gbaud, every packet start the second dword of a triple, and a far
++  // end at 60% of the line rate: deferrals drain the buffer until NEAR_EMPTY
++  // lets the insertion through. A far end only a few percent slow never gets
++  // there, because the queue still holds the end of the packet before.
 +  task automatic test_eco_near_empty();
 +    logic [15:0] lanes;
-+    logic [15:0] packet_lanes;
-+    lanes = 16'b0100_0010_0001_1000;
-+    packet_lanes = 16'b0010_0001_1000_0100;
-+    eco_begin(lanes | packet_lanes);
++    lanes = 16'b0010_0001_1000_0100;
++    eco_begin(lanes);
++    start_lanes(lanes, 3'd4, 1'b0);
++    eco_watch_start(lanes);
 +    for (int l = 0; l < LANES; l++) begin
 +      if (lanes[l]) begin
-+        source[l].triple_every = 2;
-+        source[l].other_prim_per_thousand = 0;
-+      end
-+    end
-+    start_lanes(lanes, 3'd3, 1'b0);
-+    start_lanes(packet_lanes, 3'd4, 1'b0);
-+    eco_watch_start(lanes | packet_lanes);
-+    for (int l = 0; l < LANES; l++) begin
-+      if (lanes[l]) begin
-+        monitor_start(l);
-+        run_lane(l, 60, 100, 1, 1, 1, 0);
-+      end
-+      if (packet_lanes[l]) begin
 +        eco_feed[l] = FEED_SPLIT;
 +        run_lane(l, 30, 100, 2, 1, 2, 0);
 +      end
 +    end
 +    wait_cycles(5000);
++    eco_require(lanes, eco_deferred_below, "BELOW insertions deferred");
 +    eco_require(lanes, eco_near_empty_inserts, "NEAR_EMPTY insertions");
-+    eco_require(packet_lanes, eco_deferred_below, "BELOW insertions deferred");
-+    for (int l = 0; l < LANES; l++) begin
-+      if (packet_lanes[l] && eco_near_empty_inserts[l] != 0) begin
-+        fail($sformatf("lane %0d: NEAR_EMPTY at a 22.5 Gbaud packet start", l));
-+      end
-+    end
-+    eco_end(lanes | packet_lanes);
++    eco_end(lanes);
 +  endtask
 +
 +  // 22.5 Gbaud, far end at the same rate with no clock skew primitive, every

@@ -598,3 +598,23 @@ Weaknesses:
   22.5 Gbaud source that feeds a transmit lane, so that edge may be
   unexercised.
 * Not run: sign-off coverage, mutants and goals with the new runs.
+
+Rev B near-empty exception in 1.1 (B8)
+======================================
+
+``eco_near_empty`` still fails on 1.1 at commit 632e093 (``MISMATCH
+eco_near_empty cycle 32159: lane 3: no NEAR_EMPTY insertions``, the same on
+lanes 4, 9 and 14 of the rev B bench), and it stays in as a listed miss. At
+22.5 Gbaud a decision at a packet start now has the whole packet in the
+buffer, so the fill is at least 4 there and the rev B rule's exception for a
+fill of 2 or less cannot apply. A trial that moved the run's NEAR_EMPTY
+lanes to 12 Gbaud (60% far end, triples every other dword) found none there
+either: with ``BELOW`` the first dword of a triple is never passed, so the
+head reaches the second dword only after the fill has climbed to the set
+point, and the deferrals that follow take it down to 5 at the least. That
+trial was not kept.
+
+So in 1.1 the exception is not reachable by any run, and its logic in the
+rev B RTL cannot be shown to act. The exception keeps the requirement's rule
+in the RTL, and the consequence for rev B's mutant score is open until a
+sign-off run shows it.
