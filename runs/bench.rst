@@ -618,3 +618,57 @@ So in 1.1 the exception is not reachable by any run, and its logic in the
 rev B RTL cannot be shown to act. The exception keeps the requirement's rule
 in the RTL, and the consequence for rev B's mutant score is open until a
 sign-off run shows it.
+
+Latency of 1.1 against the 36-cycle limit (B9)
+==============================================
+
+``latency24g`` gives 38 cycles on 1.1 (commit 632e093), against 30 on 1.0
+and the limit of 36. Copies of the 1.1 RTL and model were built with the
+bench of commit 0f57d70, each with part of the change taken back to its 1.0
+rule, and run with the lane 0 trace of the model (``+debug=2``). Each line
+below is the trace's last new worst dword:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - packer
+     - write side
+     - worst dword
+   * - 1.1
+     - 96 bits, zeros on underrun
+     - whole packets
+     - 38 at cycle 7,703, fill 11
+   * - packer at 88 or 64 bits
+     - 88 or 64 bits, zeros on underrun
+     - whole packets
+     - 38
+   * - fetch not held for whole packets
+     - 96 bits
+     - every word fetched
+     - 38
+   * - packer of 1.0
+     - 64 bits, flush on underrun
+     - whole packets
+     - 38 at cycle 7,791, fill 12
+   * - write side of 1.0
+     - 96 bits, zeros on underrun
+     - every word written
+     - 38 at cycle 7,703, fill 13
+   * - both of 1.0
+     - 64 bits, flush on underrun
+     - every word written
+     - 30 at cycle 1,825 (start-up), fill 11
+
+In every copy that differs from 1.0 the worst dword comes just after the
+run's forced ``DUE`` insertion, with the fill at 11 to 14, while 1.0 meets
+that insertion with a lower fill and its worst dword stays the start-up one.
+A dword behind a forced insertion at the top of the 6-to-9 band waits about
+13 dwords, which is 38 cycles, as the review of the band foresaw for a band
+of 8 to 11. So either change moves the point of the band at which this
+run's insertion falls, and 1.0's 30 cycles rested on where it fell. The
+requirement asks for 36 cycles with the buffer at its set point, while the
+run's figure is the worst dword of the whole run, after the forced
+insertion included. Whether the figure should be taken at the set point,
+with the forced case reported beside it, or the band and insertion rule
+changed, is not settled, and the latency target is open for 1.1.
