@@ -301,6 +301,32 @@ design review (R1 to R13) and of its second round.
        transmit lane has no source, and ``XBAR_SEL`` is read back. No word
        may be torn, lost or repeated.
      - crossbar
+   * - delete24g
+     - Far ends fast with dense ALIGN and NOTIFY packets, so that whole-packet
+       deletions come often, while the PHY requests as densely as its rule
+       at 22.5 Gbaud allows. No ``TX_UNDERRUN`` after the start.
+     - T5, R14
+   * - dense24g
+     - The PHY plays a request pattern from tests/cases with requests in
+       *d* - 1, *d*, *d* + 2 and *d* + 3 around every pair of slots one cycle
+       apart.
+     - T5, R14
+   * - switch24g, enable24g, source24g, overflow24g
+     - At 22.5 Gbaud: a select write while the source streams, a lane
+       enabled with a forced rate 4 under traffic, the source lane disabled
+       and enabled mid-packet, and one dword dropped on overflow.
+     - R15
+   * - sata24g
+     - A SATA lane forced to rate 4 with its source streaming.
+     - T7
+
+The 22.5 Gbaud runs are joined to the runs above with ``+`` on one sign-off
+line, since sign-off takes at most twelve lines. On every lane whose PHY
+keeps the request rule, the bench reassembles the 128b/150b bit stream from
+``phy_tx_data`` alone and checks that every packet is a well-formed packet of
+four dwords of one packet from the source, or an inserted packet of four
+ALIGNs under a control header, with no zeros inside the stream once it has
+started.
 
 Every run also checks, in every cycle: ``phy_tx_data`` is zero when
 ``phy_tx_valid`` is 0, ``phy_tx_idle`` follows the selected lane's
