@@ -29,8 +29,12 @@ foreach inst [$block getInsts] {
 set column_area [expr {($column_area / (2 * $sram_width) + 4.0) * (2 * $sram_width + 4.0)}]
 set planned_area [expr {$cell_area * $growth}]
 set core_area [expr {$column_area + $planned_area / 0.52}]
-set core_width [expr {$site_width * round(sqrt($core_area / 0.935) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+
+# The outline was set at RTL freeze from that formula (103.95 by 97.2 um of
+# core) and is kept since, so that the top's floorplan and the pin order stay
+# as handed over when the RTL grows. The area report shows the change.
+set core_width [expr {$site_width * 1925}]
+set core_height [expr {$row_height * 360}]
 set margin 1.08
 set area_report [open $results/2_floorplan.area.txt w]
 puts $area_report "planned_cell_area_um2 $planned_area"

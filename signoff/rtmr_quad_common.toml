@@ -50,8 +50,8 @@ reason = "Scan flops are swapped in after the floorplan and stitched into four c
 
 [[allow]]
 what = "unread_input"
-names = ["xbar_tx_word[36]", "xbar_tx_word[37]", "xbar_tx_word[76]", "xbar_tx_word[77]", "xbar_tx_word[116]", "xbar_tx_word[117]", "xbar_tx_word[156]", "xbar_tx_word[157]"]
-reason = "A transmit lane takes the dword, ctl, idle and packet start of its crossbar word; lock and code error describe the source lane's receiver and have no use on the transmit side."
+names = ["xbar_tx_word[37]", "xbar_tx_word[77]", "xbar_tx_word[117]", "xbar_tx_word[157]"]
+reason = "A transmit lane takes the dword, ctl, lock, idle and packet start of its crossbar word; the code error bit describes the source lane's receiver and has no use on the transmit side."
 
 # Coverage
 # Each of these lines is out of reach by construction, so it is excluded
