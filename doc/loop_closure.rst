@@ -106,15 +106,16 @@ review, row R15), so the decision itself is unchanged. The other fix that the
 review offered, realigning in the decision, would add the head window's
 packet start bits to the insertion and deletion terms of every cycle. It was
 not built or placed, because the write-side fix adds no term to the loop.
-The fill now adds a whole packet when its fourth word is written, and the
-fill is a loop register, so the loop's worst path in rev A is the fill's own
-update (``make loop-paths`` on the routed partitions, SS, at commit 632e093):
+The fill now adds a whole packet when its fourth word is written. The
+loop's worst path in rev A runs from the transmit queue's count, which says
+whether a passed dword leaves the fill, into the fill's own update
+(``make loop-paths`` on the routed partitions, SS, at commit 33e023b):
 
 .. code-block:: text
 
-   u_lane_1.u_tx.u_elastic.fill[6]$_DFF_P_/CLK
-   u_lane_1.u_tx.u_elastic.fill[5]$_DFF_P_/D
-   107.6   slack (MET)
+   u_lane_2.u_tx.u_encode.queue_count[1]$_DFF_P_/CLK
+   u_lane_2.u_tx.u_elastic.fill[5]$_DFF_P_/D
+   112.3   slack (MET)
 
 .. list-table::
    :header-rows: 1
@@ -124,15 +125,15 @@ update (``make loop-paths`` on the routed partitions, SS, at commit 632e093):
      - release 1.1
    * - rev A, transmit loop at SS
      - +126.4 ps
-     - +107.6 ps
+     - +112.3 ps
    * - rev B, transmit loop at SS
      - +107.3 ps
-     - +86.8 ps
+     - +100.9 ps
 
 Rev A keeps more than the 60 ps that the plan holds for the ECO, and the ECO
-took 21 ps of it (183 cells added, none moved, 491 nets routed again). An
-earlier 1.1 build, in which the fill counted every written word, gave
-+109.6 ps in rev A but only +18.8 ps in rev B, because its synthesis had left
+took 11 ps of it (183 cells added, none moved, 496 nets routed again). Two
+earlier 1.1 builds gave +107.6 and +86.8 ps, and one in which the fill
+counted every written word gave +109.6 ps in rev A but only +18.8 ps in rev B, because its synthesis had left
 an AND5x1 and an INVx1 with ten loads each on the path that the rev B hold
 term joins, and the ECO stage resizes no cell. The margin of rev B therefore
 depends on how synthesis happens to build the decision, and the ECO stage

@@ -311,7 +311,8 @@ rows R14 and R15): the packer's buffer grows from 114 to 146 bits with a
 seventh shifter stage, the write side counts the words of the open packet and
 keeps a second write count for whole packets, and the crossbar clears the lock
 bit after a select write. Both levels were synthesized and laid out again on
-the same floorplan at commit 632e093, and ``make cell-breakdown`` read the new
+the same floorplan at commit 33e023b, with the partition's outline held at its
+RTL-freeze size,, and ``make cell-breakdown`` read the new
 netlists.
 
 .. list-table::
@@ -325,24 +326,24 @@ netlists.
      - 28,850
    * - rtmr_quad, placed
      - 29,807
-     - 30,873
+     - 30,869
    * - rtmr_quad, routed
      - 31,991
-     - 33,102
+     - 32,889
    * - rtmr_core, synthesized
      - 23,155
-     - 22,230
+     - 22,735
    * - rtmr_core, placed
      - 27,695
-     - 27,034
+     - 27,258
    * - rtmr_core, routed
      - 36,025
-     - 35,291
+     - 35,495
    * - all levels, routed (four partitions and the top)
      - 163,989
-     - 167,699
+     - 167,051
 
-The partition gains 1,111 routed cells, most of them in ``tx_encode`` (8,828
-routed) and ``tx_elastic`` (7,624). The top loses 734, from the repair of
-the broadcast bus. The total stays within 5% of the plan's 164,000 and 49.7%
+The partition gains 898 routed cells, most of them in ``tx_encode`` (8,794
+routed) and ``tx_elastic`` (7,522). The top loses 530, from the repair of
+the broadcast bus. The total stays within 5% of the plan's 164,000 and 49.2%
 above the estimate of about 112,000.
