@@ -277,3 +277,69 @@ routing.rst, signoff.rst, own_checks.rst and bench.rst.
      -
      -
      - 12 of 12 pass, latency 30
+   * - L11
+     - 33e023b
+     - rtmr_quad rev A (1.1)
+     - routed, flow report
+     - +95.1
+     - 0
+     - +9.0
+     -
+     -
+     -
+     - 32,889 routed
+   * - L12
+     - 33e023b
+     - rtmr_core rev A (1.1)
+     - routed, flow report
+     - +73.5
+     - 0
+     - +7.5
+     -
+     -
+     -
+     - 35,495 routed
+   * - E11
+     - 33e023b
+     - rtmr_quad rev B (1.1)
+     - ECO stage, loop +100.9 at SS
+     -
+     -
+     -
+     -
+     -
+     -
+     - 183 added, 0 moved, 496 nets routed
+   * - B6
+     - 2b795fb
+     - bench on 1.0
+     - 16 lines, new 22.5 Gbaud runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - 10 of 16 pass, the six new lines fail
+   * - B7
+     - ba09fcb
+     - bench on 1.1
+     - 16 lines
+     -
+     -
+     -
+     -
+     -
+     -
+     - 16 of 16 pass, latency 38; rev B eco_near_empty fails
+   * - B9
+     - 0f57d70
+     - bench copies
+     - latency24g with parts of 1.1 taken back
+     -
+     -
+     -
+     -
+     -
+     -
+     - 38 unless both parts are 1.0's (30)
