@@ -287,3 +287,57 @@ release run counts an open item as a failure:
 
 The four runs took 92 minutes, one after another. The release bar therefore
 stays open for ``rtmr_core_eco`` until the command can judge a frozen top.
+
+Release 1.1 partition, first sign-off run (S10)
+===============================================
+
+The partition of release 1.1 (commit 33e023b, build of that commit in the
+working folder, not a clean checkout) was signed off alone with ``make
+signoff-rtmr_quad``, without ``--record``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        1 of 1 items passed
+   FAIL  record       11 of 16 items passed
+           fail bench_rx_to_tx_cycles: 38, recorded as 30 (within 0.6)
+           fail synth_cells: 28850, recorded as 27814 (within 556)
+   SIGNOFF FAIL rtmr_quad (not signed off): 30 passed; failed: record; not applicable: frozen, antenna, levels
+
+Every check of the design passes. ``record`` compares the figures with
+runs/signoff.csv, which still holds release 1.0's, so it fails on the five
+figures that 1.1 moves (latency, cell area, synthesized cells, timed
+endpoints and wire length). A run with ``--record`` writes the new figures
+and would not fail there. The partition's own goal list does not hold the
+latency, which the top's does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (S6)
+     - release 1.1 (S10)
+   * - setup slack, SS
+     - +88.1 ps
+     - +97.5 ps
+   * - hold slack, FF
+     - +8.4 ps
+     - +7.5 ps
+   * - IR drop
+     - 0.77%
+     - 0.77%
+   * - die area
+     - 10,543 um2
+     - 10,543 um2
+   * - power
+     - 34.73 mW
+     - 35.13 mW
+   * - mutants, control mutants
+     - 100%, 100%
+     - 100%, 100%
+   * - latency24g
+     - 30 cycles
+     - 38 cycles
