@@ -96,10 +96,10 @@ end does.
      - underrun
    * - ``packer_pop_88``
      - 88 bits, whole packets
-     - pass, 23.7 million states
+     - pass, 22.5 million states
    * - ``packer_pop_96``
      - 96 bits, whole packets (release 1.1)
-     - pass, 23.6 million states
+     - pass, 22.6 million states
    * - ``packer_pop_96_margin``
      - 96 bits with 4 bits of margin
      - pass
@@ -118,6 +118,11 @@ them, so ``pipe_pkt_drop`` still shows the framing loss after a dropped word
 that row R15 of the review describes, and the bench's stream check covers
 the fix. ``make model`` at commit de3ca47 gave the expected result in all 65
 runs, the longest being the packer runs at about 3 minutes on four threads.
+The fill then still counted the open packet's words. With the fill of
+commit 632e093, which counts completed packets, ``packer_pop_84``,
+``packer_pop_88`` and ``packer_pop_96`` were run again with the same results
+(the state counts in the table are theirs), and the margin and rev B runs
+were not.
 
 The message model
 -----------------
