@@ -341,3 +341,32 @@ latency, which the top's does.
    * - latency24g
      - 30 cycles
      - 38 cycles
+
+Release 1.1 rev B partition, first sign-off run (S11)
+=====================================================
+
+``make signoff-rtmr_quad_eco`` on the same build (commit 33e023b, working
+folder, no ``--record``):
+
+.. code-block:: text
+
+   FAIL  bench       run/test=ready+dense24g+eco_near_empty: MISMATCH eco_near_empty cycle 30412: lane 2: no NEAR_EMPTY insertions
+   ERROR coverage    the same run does not pass
+   ERROR mutants     the same run does not pass with no mutant on
+   FAIL  gatesim     the same run, synthesized and final netlists
+   FAIL  frozen      placement: 2 changes: _32215_ (removed), _32349_ (removed)
+   FAIL  record      1.0's figures
+   figures: setup_slack_ns=0.097329 hold_slack_ns=0.006312 cells_added=183 cells_moved=0 nets_rerouted=499
+
+Four of the failures are the one listed miss of record B8 (runs/bench.rst):
+the rev B near-empty exception cannot occur at 22.5 Gbaud in 1.1, and its
+run fails in every check that runs the bench, so coverage and mutants of rev
+B were not measured. The frozen check finds two rev A cells gone, the
+inverters on the QN outputs of ``below`` in lanes 1 and 2 (``_32215_`` and
+``_32349_``). The ECO moves every reader of ``below`` to ``below_loop`` in
+those lanes, and the inverters are then left without a load and dropped when
+the netlist is written, which the ECO stage's own count (0 removed) does not
+see. In 1.0 a reader stayed on each of them. This is open: the ECO stage
+must keep such a cell, or the removal must be listed with its reason.
+Timing, DRC, LVS and IR of rev B passed, with setup +97.3 ps, hold +6.3 ps
+and IR 0.77%.
