@@ -370,3 +370,29 @@ see. In 1.0 a reader stayed on each of them. This is open: the ECO stage
 must keep such a cell, or the removal must be listed with its reason.
 Timing, DRC, LVS and IR of rev B passed, with setup +97.3 ps, hold +6.3 ps
 and IR 0.77%.
+
+Release 1.1 top, sign-off run stopped before its end (S12)
+==========================================================
+
+``make signoff-rtmr_core`` on the same build (commit 33e023b) was stopped
+after every design check had reported, while the own checks' faults were
+still being planted, so ``faults`` and ``record`` did not report:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   FAIL  levels       0 of 1 items passed
+           fail rtmr_quad: build/signoff/rtmr_quad/report.json says FAIL
+   FAIL  goals        2 of 3 items passed
+           fail bench_rx_to_tx_cycles: 38 (at most 36)
+   figures: ... die_area_um2=68331 ... power_mw=161.54 ... setup_slack_ns=0.078709 hold_slack_ns=0.004754
+
+``levels`` follows the partition's verdict of S10, which failed only on
+``record``. ``goals`` fails on the latency of runs/bench.rst, record B9. All
+other checks passed: timing at every corner and mode (setup +78.7 ps, hold
++4.8 ps), DRC, LVS, IR, bench, coverage, mutants and gate-level simulation.
+An earlier top run, started while the build was being replaced, was
+discarded.
