@@ -278,8 +278,9 @@ Murphi models of the elastic buffer.
        searches every request sequence of that rule and every far end
        within two dwords of its rate. It finds the underrun at 64 and 80
        bits, at 80 bits with one more queued dword, and at 84 bits, and none
-       at 88 and 96 bits. The packer pops below 96 bits, which also passes
-       with a margin of 4 bits and with the rev B rule.
+       at 88 and 96 bits. The packer pops below 96 bits, which also passed
+       with a margin of 4 bits and with the rev B rule when the fill still
+       counted the open packet's words (commit de3ca47).
      - Murphi runs ``packer_*`` (doc/elastic_models.rst, "Packer model");
        ``delete24g`` and ``dense24g``
    * - R15
@@ -296,8 +297,8 @@ Murphi models of the elastic buffer.
        four words are written, and a packet left open by an early packet
        start, a source without lock or an overflow is written over. The
        crossbar clears the lock bit in the first word from a new source.
-       The decision is unchanged, and the loop keeps its slack
-       (doc/loop_closure.rst).
+       The decision is unchanged, and the loop keeps +112.3 ps in rev A,
+       against +126.4 ps in 1.0 (doc/loop_closure.rst).
      - ``switch24g``, ``enable24g``, ``source24g`` and ``overflow24g`` with the
        bench's stream check (B6 failing on 1.0, B7 passing)
 

@@ -131,9 +131,10 @@ whether a passed dword leaves the fill, into the fill's own update
      - +100.9 ps
 
 Rev A keeps more than the 60 ps that the plan holds for the ECO, and the ECO
-took 11 ps of it (183 cells added, none moved, 496 nets routed again). Two
-earlier 1.1 builds gave +107.6 and +86.8 ps, and one in which the fill
-counted every written word gave +109.6 ps in rev A but only +18.8 ps in rev B, because its synthesis had left
+took 11 ps of it (183 cells added, none moved, 496 nets routed again). An
+earlier 1.1 build (commit 632e093, with the partition's outline still sized
+from its cells) gave +107.6 ps in rev A and +86.8 ps in rev B, and one in
+which the fill counted every written word (commit c7f1c78) gave +109.6 ps in rev A but only +18.8 ps in rev B, because its synthesis had left
 an AND5x1 and an INVx1 with ten loads each on the path that the rev B hold
 term joins, and the ECO stage resizes no cell. The margin of rev B therefore
 depends on how synthesis happens to build the decision, and the ECO stage

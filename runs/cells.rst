@@ -344,6 +344,7 @@ netlists.
      - 167,051
 
 The partition gains 898 routed cells, most of them in ``tx_encode`` (8,794
-routed) and ``tx_elastic`` (7,522). The top loses 530, from the repair of
-the broadcast bus. The total stays within 5% of the plan's 164,000 and 49.2%
+routed) and ``tx_elastic`` (7,522). The top, whose RTL changed only in the
+crossbar's lock clear, has 530 fewer, which comes from synthesis and layout
+rather than from the change. The total stays within 5% of the plan's 164,000 and 49.2%
 above the estimate of about 112,000.

@@ -343,3 +343,36 @@ routing.rst, signoff.rst, own_checks.rst and bench.rst.
      -
      -
      - 38 unless both parts are 1.0's (30)
+   * - S10
+     - 33e023b
+     - rtmr_quad rev A (1.1)
+     - sign-off, FAIL on record only (1.0's figures)
+     - +97.5
+     - 0
+     - +7.5
+     -
+     - DRC pass
+     - 10,543 die
+     - 32,889 routed
+   * - S11
+     - 33e023b
+     - rtmr_quad rev B (1.1)
+     - sign-off, FAIL on eco_near_empty and frozen
+     - +97.3
+     - 0
+     - +6.3
+     -
+     - DRC pass
+     -
+     - 183 added, 499 nets rerouted
+   * - S12
+     - 33e023b
+     - rtmr_core rev A (1.1)
+     - sign-off stopped before faults and record; FAIL goals (latency 38), levels
+     - +78.7
+     - 0
+     - +4.8
+     -
+     - DRC pass
+     - 68,331 die
+     - 35,495 routed
