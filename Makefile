@@ -202,6 +202,7 @@ runs/%_placed.png: $(BUILD_DIR)/%/3_place.odb flow/picture.tcl
 # and the flow's settings to the floorplan and scan targets. A constraint
 # that matches nothing fails it too.
 CHECK_STAGE ?= 3_place
+PENDING_FILE ?= signoff/pending
 .PHONY: check-floorplan check-floorplan-quad check-floorplan-core
 check-floorplan: check-floorplan-quad check-floorplan-core
 check-floorplan-quad: LEVEL := rtmr_quad
@@ -211,9 +212,9 @@ check-floorplan-core: $(CORE)/$(CHECK_STAGE).odb
 check-floorplan-quad check-floorplan-core:
 	@echo "floorplan check of $(LEVEL) at $(CHECK_STAGE)"
 	@log=$(BUILD_DIR)/$(LEVEL)/check_floorplan_$(CHECK_STAGE).log; \
-	env $(pnr_env) RESULTS_DIR=$(BUILD_DIR)/$(LEVEL) STAGE=$(CHECK_STAGE) $(pnr) scripts/check_floorplan.tcl > $$log 2>&1; \
+	env $(pnr_env) RESULTS_DIR=$(BUILD_DIR)/$(LEVEL) STAGE=$(CHECK_STAGE) PENDING_FILE=$(PENDING_FILE) $(pnr) scripts/check_floorplan.tcl > $$log 2>&1; \
 	status=$$?; \
-	grep -E '^(PASS|FAIL|CHECK)' $$log; \
+	grep -E '^(PASS|OPEN|FAIL|CHECK)' $$log; \
 	if grep -E 'WARNING (STA|ORD)-[0-9]+.* not found' $$log; then echo "FAIL constraints: a name matches nothing"; status=1; fi; \
 	exit $$status
 

@@ -269,8 +269,8 @@ $(OWN_BAD)/rtmr_core_func_late.sdc: constraints/rtmr_core_func.sdc FORCE
 	    'set_timing_derate -clock -cell_delay -early 3.0 [get_cells u_quad_0/*]' \
 	    'set_timing_derate -clock -cell_delay -late 3.0 [get_cells u_quad_0/*]' >> $@
 
-OWN_BAD_CHECKS := own-bad-scan own-bad-four-state own-bad-timing own-bad-cells own-bad-utilization own-bad-eco-size \
-    own-bad-eco-clock own-bad-eco-top-frozen
+OWN_BAD_CHECKS := own-bad-scan own-bad-four-state own-bad-timing own-bad-cells own-bad-utilization own-bad-listed-miss \
+    own-bad-eco-size own-bad-eco-clock own-bad-eco-top-frozen
 
 .PHONY: own-checks-bad $(OWN_BAD_CHECKS)
 own-checks-bad:
@@ -291,6 +291,10 @@ own-bad-cells: $(OWN_BAD)/rtmr_quad_slvt.def
 
 own-bad-utilization: $(OWN_BAD)/rtmr_quad_rows.def
 	$(call expect_failure,utilization,$(own_utilization) --def $<,utilization:.[0-9],a partition DEF with rows a quarter longer)
+
+own-bad-listed-miss:
+	$(call expect_failure,listed_miss,$(MAKE) --no-print-directory check-floorplan-quad CHECK_STAGE=$(OWN_STAGE) \
+	    PENDING_FILE=tests/cases/pending_utilization_figure -o $(QUAD)/$(OWN_STAGE).odb,utilization,a pending row that quotes another utilization)
 
 own-bad-eco-size: $(OWN_BAD)/rtmr_quad_moved.def
 	$(call expect_failure,eco_size,$(eco_size) --before $(QUAD)/$(OWN_STAGE).def --after $<,eco_size,a partition DEF with every 50th cell moved one site)

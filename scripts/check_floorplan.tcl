@@ -11,17 +11,39 @@ read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/netlist.tcl
 
-# One PASS or FAIL line a check; the script exits 1 if any fails.
+# Misses listed in signoff/pending
+# A failed item whose name keys a row there is reported OPEN, not FAIL, but
+# only while the row quotes the figure measured now, so that a changed miss
+# fails until its row is written again.
+set listed {}
+set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "signoff/pending"}]
+if {[file exists $pending_file]} {
+    set stream [open $pending_file]
+    foreach line [split [read $stream] "\n"] {
+        if {[regexp {^(\S+)\s+(.*)$} $line -> key reason]} {
+            dict set listed $key $reason
+        }
+    }
+    close $stream
+}
+
+# One PASS, OPEN or FAIL line a check; the script exits 1 if any fails.
 set block [ord::get_db_block]
 set failures 0
 proc verdict {name ok text} {
-    global failures
+    global failures listed
     if {$ok} {
         puts "PASS $name: $text"
-    } else {
-        puts "FAIL $name: $text"
-        incr failures
+        return
     }
+    regexp {^[-+0-9.]+%?} $text figure
+    if {[dict exists $listed $name] && [info exists figure]
+        && [string first $figure [dict get $listed $name]] >= 0} {
+        puts "OPEN $name: $text (listed in signoff/pending)"
+        return
+    }
+    puts "FAIL $name: $text"
+    incr failures
 }
 proc um {dbu} {
     ord::dbu_to_microns $dbu
