@@ -6,8 +6,9 @@ worked step by step through the plan or the specification. R1 to R13 come from
 the first review, made before any design work by engineers who had no part in
 the plan and read only the requirements and the plan. S1 to S5 come from the
 second review, T1 to T4 from a reading of the landed design after RTL freeze,
-T5 to T7 from writing the rev B runs, and R14 and R15 from a reading of the
-22.5 Gbaud transmit path after release 1.0. The runs named in the last column
+T5 to T7 from writing the rev B runs, R14 and R15 from a reading of the
+22.5 Gbaud transmit path after release 1.0, and R16 and R17 from the bench
+runs of release 1.1. The runs named in the last column
 are the testbench's, unless a row names sign-off, the floorplan check or the
 Murphi models of the elastic buffer.
 
@@ -301,6 +302,34 @@ Murphi models of the elastic buffer.
        against +126.4 ps in 1.0 (doc/loop_closure.rst).
      - ``switch24g``, ``enable24g``, ``source24g`` and ``overflow24g`` with the
        bench's stream check (B6 failing on 1.0, B7 passing)
+   * - R16
+     - With whole packets at 22.5 Gbaud and ``BELOW`` holding back the first
+       dword of a triple at 8b/10b, ``NEAR_EMPTY`` never holds while the
+       rev B exception is asked about: the fill is 4 or more at a packet
+       start, and 3 or more when the third dword of a triple reaches
+       ``h0``. The rev B run ``eco_near_empty``, which asked for insertions
+       made under ``NEAR_EMPTY``, failed on every NEAR_EMPTY lane.
+     - low
+     - Settled in the specification for release 1.1 (Lane core interface,
+       rev B rule): the exception always defers in practice, and a buffer
+       that runs low is kept from running dry by the empty window at a
+       packet start, which inserts by rule 3. The run now asks for
+       insertions with an empty window and fails any decision that finds
+       ``NEAR_EMPTY`` with ``h0.tpos`` 2 or 3. The RTL keeps the exception
+       unchanged.
+     - ``eco_near_empty`` (rev B), failing as B8 and passing in B10
+   * - R17
+     - At 22.5 Gbaud an inserted packet is four dwords, 7.3 cycles. A dword
+       written with the buffer at its set point (at most 8 entries ahead)
+       that a forced ``DUE`` insertion then overtakes takes 38 cycles in
+       ``latency24g``, over the limit of 36. The plan's margin of four
+       cycles was sized for an insertion of one entry.
+     - medium
+     - None in release 1.1. Closing it needs about two cycles less between
+       the receive pins and the buffer, or a rule that keeps a forced
+       insertion from falling behind a full set point; either changes the
+       loop or the pipeline and is left open.
+     - ``latency24g`` (B10)
 
 Deriving the plan's latency table brought up two faults in the first
 22.5 Gbaud rules: a whole-packet deletion always emptied the head window, so

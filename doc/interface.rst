@@ -962,11 +962,25 @@ Packets move the fill in steps of four, so at 22.5 Gbaud the fill is held
 in a band of four around the set point, from 6 to 9: an inserted packet starts
 below 6 and a deletion needs more than 9. A band from 8 to 11 would keep the
 fill above the set point, and a dword behind a forced insertion would then
-wait about 38 cycles, more than the latency limit of 36. An empty window at a
+wait about 38 cycles, more than the latency limit of 36. In release 1.1 a
+forced insertion at the set point also gives 38 cycles ("Latency" below). An empty window at a
 packet boundary waits for the SRAM instead of inserting, because with the
 fill at 6 or more the words are already on their way.
 
 The rev B rule is the ECO; rev A has it off.
+
+With the rules above, ``NEAR_EMPTY`` never holds while the rev B exception
+is asked about, so the exception always defers in practice and the buffer is
+kept from running dry by the empty window instead. At 8b/10b the first dword of a triple
+passes only with ``BELOW`` clear, so the fill was 8 or more two cycles
+before. Until the third dword reaches ``h0`` at most five buffered dwords
+leave (the queue's three, then the first and second dwords of the triple),
+so ``NEAR_EMPTY`` reads a fill of 3 or more. At 22.5 Gbaud the window holds
+only whole packets, and a packet start in ``h0`` means a fill of 4 or more.
+Where the buffer runs low, deferrals pass packet after packet until the
+window is empty at a packet start, and rule 3 then starts an inserted packet
+(the empty window sets no ``h0.tpos``). The bench fails any decision that
+finds ``NEAR_EMPTY`` with ``h0.tpos`` 2 or 3.
 
 SATA does not use 22.5 Gbaud, but a SATA lane can be forced to rate 4. It
 then runs the 22.5 Gbaud rules above with the SATA interval (``LIMIT`` 256),
@@ -1040,3 +1054,12 @@ that keeps only to that rule lets forced insertions follow each other while
 the fill is above the band, and a dword can then take longer than 36 cycles.
 For example, with one ALIGN packet in every 2,040 dwords two of four lanes
 ran at a fill of 15 and 16, and their worst dword took 38 cycles.
+
+Release 1.1 does not meet the bound in one case inside those conditions. A
+dword written with at most 8 entries ahead of it, which a forced ``DUE``
+insertion then overtakes, waits for the inserted packet's four dwords as
+well, and took 38 cycles in the bench with 6 and with 8 entries ahead. At
+start-up a dword written into an empty buffer waits behind the packets
+inserted while the buffer was empty, and took 37 cycles. The bench
+prints the first as its latency figure, counting only dwords written with
+at most 8 entries ahead, and the worst of the whole run beside it.

@@ -202,7 +202,11 @@ design review (R1 to R13) and of its second round.
      - Four lanes at 22.5 Gbaud with the buffer at its set point, the far end
        100 ppm fast, and a gap in its ALIGN packets that forces whole-packet
        insertions. It prints ``FIGURE rx_to_tx_cycles`` from the model's
-       timing of every dword, which the cycle compare ties to the design.
+       timing of every dword written with at most the set point's 8
+       entries ahead, and ``FIGURE rx_to_tx_cycles_run`` over every dword;
+       the cycle compare ties the model's timing to the design. It fails a
+       measured lane with no forced insertion or with fewer than 1,000
+       dwords written at the set point.
      - R3, 24G whole-packet insertion
    * - rotation
      - SAS lanes whose far end sends few clock skew primitives, so that
@@ -469,8 +473,13 @@ design without the rule fails as soon as one insertion is deferred.
      - 22.5 Gbaud, every packet made of the triple primitive, two other
        primitives and the triple primitive again, so every packet start is
        the second dword of a triple. The far end runs at 60% of the line
-       rate, and deferrals drain the buffer until ``NEAR_EMPTY`` holds.
-     - ``BELOW`` deferrals (358), ``NEAR_EMPTY`` insertions (65)
+       rate, and deferrals drain the buffer until the window is empty at a
+       packet start. Since release 1.1, ``NEAR_EMPTY`` cannot hold there
+       (Lane core interface, rev B rule): the run asks for insertions with
+       an empty window and fails any decision that finds ``NEAR_EMPTY``
+       with ``h0.tpos`` 2 or 3.
+     - ``BELOW`` deferrals, insertions with an empty window (273 per lane,
+       run B10); 1.0's ``NEAR_EMPTY`` insertions (65)
    * - eco_expire
      - The same packets at the line rate with no clock skew primitive, so
        ``DUE`` is deferred at every packet start until ``EXPIRE`` holds.

@@ -1,6 +1,6 @@
 --- a/tb/rtmr_core_tb.sv
 +++ b/tb/rtmr_core_tb.sv
-@@ -1965,6 +1965,11 @@
+@@ -2026,6 +2026,11 @@
        "source24g": test_source24g();
        "overflow24g": test_overflow24g();
        "sata24g": test_sata24g();
@@ -12,7 +12,7 @@
        default: begin
          fail($sformatf("unknown test %s", test));
        end
-@@ -3182,4 +3187,7 @@
+@@ -3246,4 +3251,7 @@
      require_count(lanes, EV_TX_DELETE, "packet deleted");
      require_stream(lanes);
    endtask
@@ -22,7 +22,7 @@
  endmodule
 --- /dev/null
 +++ b/tb/rtmr_eco_runs.svh
-@@ -0,0 +1,416 @@
+@@ -0,0 +1,432 @@
 +// Rev B runs of the top-level testbench, included in rtmr_core_tb
 +
 +  // ---------------------------------------------------------------
@@ -36,6 +36,7 @@
 +    ASK_BELOW,
 +    ASK_DUE,
 +    ASK_NEAR_EMPTY,
++    ASK_EMPTY,
 +    ASK_EXPIRE,
 +    ASK_SATA
 +  } eco_ask_t;
@@ -46,6 +47,7 @@
 +  int eco_deferred_below [LANES];
 +  int eco_deferred_due [LANES];
 +  int eco_near_empty_inserts [LANES];
++  int eco_empty_inserts [LANES];
 +  int eco_expire_inserts [LANES];
 +  int eco_sata_inserts [LANES];
 +  int eco_expire_since [LANES];
@@ -62,6 +64,7 @@
 +      eco_deferred_below[l] = 0;
 +      eco_deferred_due[l] = 0;
 +      eco_near_empty_inserts[l] = 0;
++      eco_empty_inserts[l] = 0;
 +      eco_expire_inserts[l] = 0;
 +      eco_sata_inserts[l] = 0;
 +      eco_expire_since[l] = 0;
@@ -74,8 +77,13 @@
 +    bit due;
 +    bit asked;
 +    if (!m.enabled || !m.eco || m.rate != m.rate_seen) return ASK_NONE;
-+    if (m.win_count == 0 || m.win[0].tpos < 2'd2) return ASK_NONE;
 +    if (m.queue_count > ((m.rate == 3'd4) ? 1 : 2)) return ASK_NONE;
++
++    // A packet start with nothing in the window and the fill below the band
++    if (m.rate == 3'd4 && !m.sata && m.win_count == 0 && m.ins == 0 && m.phase == 0 && m.below) begin
++      return ASK_EMPTY;
++    end
++    if (m.win_count == 0 || m.win[0].tpos < 2'd2) return ASK_NONE;
 +    limit = m.sata ? 256 : 2048;
 +    due = m.since >= limit - 16;
 +    expire_at = limit - 1;
@@ -121,9 +129,16 @@
 +          eco_deferred_due[l]++;
 +        end
 +      end
++      // With whole packets at 22.5 Gbaud and a first triple dword that
++      // passes only with BELOW clear, the fill cannot be 2 or less while h0
++      // is the second or third dword of a triple.
 +      ASK_NEAR_EMPTY: begin
-+        if (!inserted) fail($sformatf("lane %0d: NEAR_EMPTY insertion deferred", l));
++        fail($sformatf("lane %0d: NEAR_EMPTY with h0.tpos 2 or 3", l));
 +        eco_near_empty_inserts[l]++;
++      end
++      ASK_EMPTY: begin
++        if (!inserted) fail($sformatf("lane %0d: no insertion at a packet start with an empty window", l));
++        eco_empty_inserts[l]++;
 +      end
 +      ASK_EXPIRE: begin
 +        if (!inserted) fail($sformatf("lane %0d: EXPIRE insertion deferred", l));
@@ -328,9 +343,10 @@
 +  endtask
 +
 +  // 22.5 Gbaud, every packet start the second dword of a triple, and a far
-+  // end at 60% of the line rate: deferrals drain the buffer until NEAR_EMPTY
-+  // lets the insertion through. A far end only a few percent slow never gets
-+  // there, because the queue still holds the end of the packet before.
++  // end at 60% of the line rate: deferrals pass packet after packet until
++  // the window is empty at a packet start, and the insertion goes through
++  // there. NEAR_EMPTY never holds at such a start, because the window holds
++  // only whole packets, so the watch fails if it does.
 +  task automatic test_eco_near_empty();
 +    logic [15:0] lanes;
 +    lanes = 16'b0010_0001_1000_0100;
@@ -345,7 +361,7 @@
 +    end
 +    wait_cycles(5000);
 +    eco_require(lanes, eco_deferred_below, "BELOW insertions deferred");
-+    eco_require(lanes, eco_near_empty_inserts, "NEAR_EMPTY insertions");
++    eco_require(lanes, eco_empty_inserts, "insertions with an empty window");
 +    eco_end(lanes);
 +  endtask
 +

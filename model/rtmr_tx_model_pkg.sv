@@ -19,6 +19,7 @@ package rtmr_tx_model_pkg;
     logic del;
     logic [1:0] tpos;
     logic pstart;
+    logic [7:0] ahead;
   } entry_t;
 
   // A delivered dword waiting for the encoder or packer
@@ -29,12 +30,14 @@ package rtmr_tx_model_pkg;
     logic [31:0] arrive;
     logic from_line;
     logic buffered;
+    logic [7:0] ahead;
   } queued_t;
 
   // Last bit of a packed dword, for the latency figure
   typedef struct packed {
     logic [31:0] last_bit;
     logic [31:0] arrive;
+    logic [7:0] ahead;
   } mark_t;
 
   localparam int DEPTH = 64;
@@ -104,9 +107,15 @@ package rtmr_tx_model_pkg;
     longint count_lo [16];
     longint count_hi [16];
 
-    // Latency of dwords that came from a receive line
+    // Latency of dwords that came from a receive line, over the whole run
+    // and with the buffer at its set point: a dword counts for the second
+    // figure when the buffer held at most SET_POINT entries ahead of it as
+    // it was written (ahead of its packet at 22.5 Gbaud, where a packet
+    // joins the fill when its fourth word is written).
     int worst_latency;
     int latency_samples;
+    int worst_latency_set;
+    int latency_set_samples;
     bit trace_latency;
     int forced_inserts;
 
@@ -123,6 +132,8 @@ package rtmr_tx_model_pkg;
       end
       worst_latency = -1;
       latency_samples = 0;
+      worst_latency_set = -1;
+      latency_set_samples = 0;
       clear();
     endfunction
 
@@ -223,16 +234,23 @@ package rtmr_tx_model_pkg;
       item.arrive = entry.data.arrive;
       item.from_line = entry.data.from_line;
       item.buffered = 1'b1;
+      item.ahead = entry.ahead;
       return item;
     endfunction
 
-    function void note_latency(logic [31:0] arrive, longint cycle);
+    function void note_latency(logic [31:0] arrive, logic [7:0] ahead, longint cycle);
       int latency;
       latency = int'(cycle - longint'(arrive));
       latency_samples++;
       if (latency > worst_latency) begin
         if (trace_latency) $display("latency %0d at cycle %0d (arrived %0d) fill %0d", latency, cycle, arrive, fill);
         worst_latency = latency;
+      end
+      if (int'(ahead) <= SET_POINT) begin
+        latency_set_samples++;
+        if (latency > worst_latency_set) begin
+          worst_latency_set = latency;
+        end
       end
     endfunction
 
@@ -434,6 +452,11 @@ package rtmr_tx_model_pkg;
         if (rate == 3'd4 && !in_pstart && packet_words == 3) begin
           commit_cnt = write_at + 1;
           written = 4;
+          for (int k = 0; k < 4; k++) begin
+            mem[(write_at - 32'(k)) % DEPTH].ahead = 8'(fill_now);
+          end
+        end else if (rate != 3'd4) begin
+          mem[write_at % DEPTH].ahead = 8'(fill_now);
         end
         packet_words = (rate != 3'd4) ? 0 : (in_pstart ? 1 : (packet_words + 1) % 4);
         wr_cnt = write_at + 1;
@@ -469,7 +492,7 @@ package rtmr_tx_model_pkg;
           out_valid = 1;
           count(EV_TX_DWORD);
           if (head.from_line) begin
-            note_latency(head.arrive, cycle + 1);
+            note_latency(head.arrive, head.ahead, cycle + 1);
           end
         end
       end else begin
@@ -487,7 +510,7 @@ package rtmr_tx_model_pkg;
             count(EV_TX_UNDERRUN);
           end
           while (marks.size() > 0 && longint'(marks[0].last_bit) < sent_bits) begin
-            note_latency(marks[0].arrive, cycle + 1);
+            note_latency(marks[0].arrive, marks[0].ahead, cycle + 1);
             void'(marks.pop_front());
           end
         end
@@ -509,6 +532,7 @@ package rtmr_tx_model_pkg;
             mark_t mark;
             mark.last_bit = 32'(sent_bits + longint'(nb) + ((head.phase == 2'd0) ? 33 : 31));
             mark.arrive = head.arrive;
+            mark.ahead = head.ahead;
             marks.push_back(mark);
           end
           bits = bits | ({{(PACKER_BITS-52){1'b0}}, chunk} << nb);
@@ -535,7 +559,13 @@ package rtmr_tx_model_pkg;
       queue_count--;
     endfunction
 
-    // Same state, counts aside, for merging hypotheses
+    // An entry without its latency tag, which merging leaves aside
+    function entry_t untagged(entry_t entry);
+      entry.ahead = '0;
+      return entry;
+    endfunction
+
+    // Same state, counts and latency tags aside, for merging hypotheses
     function bit same_state(tx_lane other);
       bit same;
       int span;
@@ -550,19 +580,20 @@ package rtmr_tx_model_pkg;
       same = same && ins == other.ins && ins_anum == other.ins_anum;
       same = same && queue_count == other.queue_count && req == other.req && rd == other.rd && nb == other.nb;
       same = same && out_valid == other.out_valid && out_data == other.out_data;
-      same = same && (!pend || pend_entry == other.pend_entry);
+      same = same && (!pend || untagged(pend_entry) == untagged(other.pend_entry));
       if (!same) begin
         return 0;
       end
       for (int i = 0; i < WINDOW; i++) begin
-        if (i < win_count && win[i] != other.win[i]) same = 0;
+        if (i < win_count && untagged(win[i]) != untagged(other.win[i])) same = 0;
       end
       for (int i = 0; i < 4; i++) begin
-        if (i < queue_count && queue[i] != other.queue[i]) same = 0;
+        if (i < queue_count && {queue[i].dword, queue[i].ctl, queue[i].phase, queue[i].arrive, queue[i].from_line, queue[i].buffered}
+            != {other.queue[i].dword, other.queue[i].ctl, other.queue[i].phase, other.queue[i].arrive, other.queue[i].from_line, other.queue[i].buffered}) same = 0;
       end
       span = int'(wr_cnt - fetch_cnt);
       for (int i = 0; i < span && i < DEPTH; i++) begin
-        if (mem[(fetch_cnt + 32'(i)) % DEPTH] != other.mem[(fetch_cnt + 32'(i)) % DEPTH]) same = 0;
+        if (untagged(mem[(fetch_cnt + 32'(i)) % DEPTH]) != untagged(other.mem[(fetch_cnt + 32'(i)) % DEPTH])) same = 0;
       end
       if (((bits ^ other.bits) & ((256'b1 << nb) - 256'b1)) != '0) same = 0;
       return same;
@@ -576,6 +607,9 @@ package rtmr_tx_model_pkg;
       end
       if (other.worst_latency > worst_latency) begin
         worst_latency = other.worst_latency;
+      end
+      if (other.worst_latency_set > worst_latency_set) begin
+        worst_latency_set = other.worst_latency_set;
       end
       if (other.forced_inserts < forced_inserts) begin
         forced_inserts = other.forced_inserts;

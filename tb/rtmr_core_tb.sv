@@ -138,6 +138,7 @@ module rtmr_core_tb;
 
   // Latency
   int worst_latency;
+  int worst_latency_set;
 
   // The build's crossbar reach, read from XBAR_REACH
   int reach;
@@ -436,6 +437,9 @@ module rtmr_core_tb;
       if (merged[i].model.fill > high) high = merged[i].model.fill;
       if (merged[i].model.worst_latency > worst_latency && latency_lanes[l]) begin
         worst_latency = merged[i].model.worst_latency;
+      end
+      if (merged[i].model.worst_latency_set > worst_latency_set && latency_lanes[l]) begin
+        worst_latency_set = merged[i].model.worst_latency_set;
       end
     end
     fill_lo[l][cycle_index()] = byte'(low);
@@ -1352,6 +1356,7 @@ module rtmr_core_tb;
     reported = 0;
     cyc = 0;
     worst_latency = -1;
+    worst_latency_set = -1;
     reach = 16;
     reach_known = 0;
     latency_lanes = '0;
@@ -1455,8 +1460,13 @@ module rtmr_core_tb;
 
     cfg_drain();
     wait_cycles(20);
-    if (worst_latency >= 0 && latency_lanes != 0) begin
-      $display("FIGURE rx_to_tx_cycles %0d", worst_latency);
+    // The target holds with the buffer at its set point: the first figure
+    // counts the dwords written with at most the set point's 8 entries
+    // ahead of them. The worst of the whole run, dwords written behind a
+    // fuller buffer included, is printed beside it.
+    if (worst_latency_set >= 0 && latency_lanes != 0) begin
+      $display("FIGURE rx_to_tx_cycles %0d", worst_latency_set);
+      $display("FIGURE rx_to_tx_cycles_run %0d", worst_latency);
     end
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -2099,6 +2109,9 @@ module rtmr_core_tb;
     for (int l = 0; l < LANES; l++) begin
       if (measured[l] && hyps[l][0].model.forced_inserts == 0) begin
         fail($sformatf("lane %0d saw no forced insertion", l));
+      end
+      if (measured[l] && hyps[l][0].model.latency_set_samples < 1000) begin
+        fail($sformatf("lane %0d: %0d dwords measured at the set point", l, hyps[l][0].model.latency_set_samples));
       end
     end
     events_check(measured, 16'h3E01);
