@@ -213,6 +213,14 @@ conditions that the specification asks for. Cycles saved in the pipeline
 did not move the figure, since at this rate a dword waits in the buffer for
 its packet's turn.
 
+Release 1.1 misses the limit in the case that this table leaves out: an
+inserted packet at 22.5 Gbaud is four dwords, 7.3 cycles, not one entry, so a
+dword written at the set point that a forced insertion then overtakes took
+38 cycles in ``latency24g`` (run B10; Design review, row R17). The run now
+prints the worst dword written with at most 8 entries ahead as
+``rx_to_tx_cycles`` and the worst of the whole run as
+``rx_to_tx_cycles_run``; both are 38. No fix is in release 1.1.
+
 Memories
 --------
 

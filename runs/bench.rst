@@ -672,3 +672,76 @@ run's figure is the worst dword of the whole run, after the forced
 insertion included. Whether the figure should be taken at the set point,
 with the forced case reported beside it, or the band and insertion rule
 changed, is not settled, and the latency target is open for 1.1.
+
+Bench of 1.1 at the set point, and rev B's empty-window run (B10)
+=================================================================
+
+Two sign-off runs limited to ``bench``, ``coverage`` and ``mutants``, one on
+``rtmr_core`` (rev A) and one on ``rtmr_quad_eco`` (rev B), on the sources of
+commit 9e083d3:
+
+.. code-block:: text
+
+   rtmr_core:     PASS bench 16 of 16, coverage 8 of 8 (lines and branches
+                  100%), mutants 29 of 30 caught, control 19 of 20
+   rtmr_quad_eco: bench 16 of 16 runs pass, lines and branches 100%,
+                  mutants 30 of 30, control 20 of 20; each check failed only
+                  on its pending row, which nothing failed under any more
+   both:          bench_tx_dwords_per_kcycle 16000, bench_rx_to_tx_cycles 38,
+                  bench_rx_to_tx_cycles_run 38
+
+The model now tags each dword with the entries ahead of it when it is
+written (ahead of its packet at 22.5 Gbaud, which joins the fill when its
+fourth word is written), and ``latency24g`` prints ``rx_to_tx_cycles`` over
+the dwords written with at most 8 entries ahead, the set point, and
+``rx_to_tx_cycles_run`` over every dword. Both are 38 cycles. The run fails a
+measured lane with fewer than 1,000 dwords counted at the set point; that
+check was seen to fail on a first version of the count, which took a
+decision with ``HIGH`` as leaving the set point and so counted no dword
+(``MISMATCH latency24g cycle 10708: lane 0: 0 dwords measured at the set
+point``, the same on lanes 5, 10 and 15). The lane
+traces of the model (``+debug=2``, a bench copy with the tag added to the
+trace line, not kept) give each lane's last new worst dword:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - worst dword
+     - entries ahead when written
+   * - 0
+     - 38 cycles, arrived at cycle 7,665, after the forced insertion
+     - 6
+   * - 5
+     - 38 cycles, arrived at cycle 7,753
+     - 8
+   * - 10 and 15
+     - 38 cycles, arrived at cycle 2,233
+     - 10
+   * - all four, at start-up
+     - 37 cycles, arrived at cycle 1,762
+     - 0
+
+So the case of B9 is not a fill above the band: a dword written at or
+below the set point that the forced ``DUE`` insertion overtakes waits for
+the inserted packet's four dwords, 7.3 cycles, and takes 38 cycles. The
+plan's margin of four cycles was sized for an insertion of one entry. The
+limit of 36 is missed at the set point, and the latency target stays open
+for 1.1 (design review R17, signoff/pending).
+
+``eco_near_empty`` now follows the rev B rule as the specification states it
+since B8 (Lane core interface, rev B rule): it counts 273 insertions with an
+empty window on each of its four lanes and no decision that finds
+``NEAR_EMPTY`` with ``h0.tpos`` 2 or 3. ``eco_defer``, ``eco_expire``,
+``eco_sata``, ``eco_packet`` and every other rev B run pass.
+
+Two mutants of the rev A draw survive, and no run was added for them in
+1.1; both are open:
+
+* survivor 18: ``sel_write`` inverted in the ``changed`` term of crossbar
+  slice 0, lane 2 (``rtl/core/xbar.sv``), so that slice marks its source as
+  changed in every cycle without a select write while the select address
+  names lane 2, and not on the select write itself;
+* survivor 91: ``packet_open`` stuck at 0 in ``packet_abandon`` of lane 12
+  (``rtl/quad/tx_elastic.sv``), so an open packet is not written over when
+  a new packet start or a lost lock cuts it short.

@@ -312,7 +312,7 @@ seventh shifter stage, the write side counts the words of the open packet and
 keeps a second write count for whole packets, and the crossbar clears the lock
 bit after a select write. Both levels were synthesized and laid out again on
 the same floorplan at commit 33e023b, with the partition's outline held at its
-RTL-freeze size,, and ``make cell-breakdown`` read the new
+RTL-freeze size, and ``make cell-breakdown`` read the new
 netlists.
 
 .. list-table::

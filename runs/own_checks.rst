@@ -204,3 +204,48 @@ Before this run, ``make check-bumps`` compared the generated feed points
 with signoff/rtmr_core.toml, which had no ``[power]`` table since the
 configurations were split, and so failed. It now reads
 signoff/rtmr_core_common.toml (commit 36cf3c8), which holds the list.
+
+Release 1.1, the clean run of both revisions (commit 9e083d3)
+-------------------------------------------------------------
+
+The own checks of both revisions and the bump check ran as part of the clean
+``make signoff`` of commit 9e083d3 (S13 to S16 in runs/signoff.rst), on the
+layouts that it had just built, and all passed:
+
+.. code-block:: text
+
+   rev A
+   PASS chain_cover: 5348 of 5348 scan flops in the chains, 0 twice
+   PASS chain_cover: 26181 of 26181 scan flops in the chains, 0 twice
+   PASS setup_ss_func: worst slack 79.9 ps, total negative 0.0 ps, worst endpoint phy_tx_data[198]
+   PASS hold_ff_func: worst slack 7.0 ps, total negative 0.0 ps, worst endpoint u_quad_2/u_lane_3.u_rx.rx_data[31]$_DFF_P_/D
+   PASS port_skew_ports_core_clk_ss: 1408 registers, ... skew 18.7 ps, farthest 10.5 ps from the mean of 286.3 ps (at most 30)
+   PASS port_skew_boundary_core_clk_ss: 5969 registers, ... skew 33.6 ps, farthest 17.1 ps from the mean of 290.4 ps (at most 30)
+   PASS slvt_total: 2149 of 167051 cells SLVT, 1.3% (at most 32%)
+   PASS cells_total: 4 x 32889 + 35495 = 167051 placed cells, +1.9% from the plan's 164000 (within 5%)
+   INFO cells_estimate: 167051 placed cells, +49.2% from the requirements' estimate of about 112000, not met
+   PASS utilization: 52.9% = 4685.3 um2 of standard cells (fill aside, taps in) over 8859.1 um2, ...
+   PASS channel_1: channel of 8.37 um west of u_quad_1, against 8 to 12 um
+   PASS channel_3: channel of 8.80 um west of u_quad_3, against 8 to 12 um
+   OWN CHECKS PASS
+   rev B
+   PASS chain_cover: 5376 of 5376 scan flops in the chains, 0 twice
+   PASS setup_ss_func: worst slack 78.1 ps, total negative 0.0 ps, worst endpoint phy_tx_data[198]
+   PASS hold_ff_func: worst slack 7.1 ps, total negative 0.0 ps, worst endpoint u_quad_2/u_lane_3.u_rx.rx_data[31]$_DFF_P_/D
+   PASS cells_total: 4 x 33070 + 35495 = 167775 placed cells, +2.3% from the plan's 164000 (within 5%)
+   PASS utilization: 53.2% = 4711.0 um2 of standard cells (fill aside, taps in) over 8859.1 um2, ...
+   PASS eco_size: 183 added + 0 moved = 183 cells, 0.53% of the 34565 instances of rtmr_quad ..., at most 1% = 345
+   INFO clock_leaves: 28 clocked cells new in build/rtmr_quad_eco/6_final.def against build/rtmr_quad/6_final.def
+   PASS eco_top_frozen: build/rtmr_core_eco/6_final.def equals build/rtmr_core/6_final.def, 1452619 lines or statements besides comments
+   PASS eco_top_frozen: build/rtmr_core_eco/6_final.v equals build/rtmr_core/6_final.v, 630574 lines or statements besides comments
+   OWN CHECKS REV B PASS
+   PASS bumps_VDD: 144 feed points as generated
+   PASS bumps_VSS: 84 feed points as generated
+
+The four-state runs found no unknown control output with all lanes enabled
+and with all lanes disabled, in both revisions. The routed partition's
+utilization passes (52.9% in rev A), while the floorplan check's planned
+figure, 52.81%, stays outside its half point and is listed in
+signoff/pending. After the run, ``make handoff`` on the same build wrote
+both revisions' views, each SDC read back alone, and ``make loop-paths``
+gave the transmit loop +112.3 ps in rev A and +100.9 ps in rev B.

@@ -343,6 +343,18 @@ routing.rst, signoff.rst, own_checks.rst and bench.rst.
      -
      -
      - 38 unless both parts are 1.0's (30)
+   * - B10
+     - 9e083d3
+     - bench, coverage and mutants, rev A and rev B
+     - 16 lines each
+     -
+     -
+     -
+     -
+     -
+     -
+     - 16 of 16 pass in both; latency 38 at the set point and over the run;
+       coverage 100%; mutants 29 of 30 (rev A), 30 of 30 (rev B)
    * - S10
      - 33e023b
      - rtmr_quad rev A (1.1)
@@ -376,3 +388,47 @@ routing.rst, signoff.rst, own_checks.rst and bench.rst.
      - DRC pass
      - 68,331 die
      - 35,495 routed
+   * - S13
+     - 9e083d3
+     - rtmr_quad rev A (1.1), clean make signoff
+     - sign-off, SIGNOFF PASS
+     - +97.5
+     - 0
+     - +7.5
+     -
+     - DRC pass
+     - 10,543 die
+     - 32,889 routed
+   * - S14
+     - 9e083d3
+     - rtmr_core rev A (1.1), clean make signoff
+     - sign-off, SIGNOFF OPEN on goals (latency 38, listed)
+     - +78.7
+     - 0
+     - +4.8
+     -
+     - DRC pass
+     - 68,331 die
+     - 35,495 routed
+   * - S15
+     - 9e083d3
+     - rtmr_quad rev B (1.1), clean make signoff
+     - sign-off, SIGNOFF PASS
+     - +97.3
+     - 0
+     - +6.3
+     -
+     - DRC pass
+     - 10,543 die
+     - 183 added, 2 removed, 499 nets rerouted
+   * - S16
+     - 9e083d3
+     - rtmr_core rev B (1.1), clean make signoff
+     - sign-off, SIGNOFF OPEN on frozen and goals (two tool rows, latency 38)
+     - +78.7
+     - 0
+     - +4.7
+     -
+     - DRC pass
+     - 68,331 die
+     - the rev A top, unchanged

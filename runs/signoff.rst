@@ -396,3 +396,100 @@ other checks passed: timing at every corner and mode (setup +78.7 ps, hold
 +4.8 ps), DRC, LVS, IR, bench, coverage, mutants and gate-level simulation.
 An earlier top run, started while the build was being replaced, was
 discarded.
+
+Release 1.1, the clean run of both revisions (S13 to S16)
+=========================================================
+
+One ``make signoff NUM_CORES=8 SIGNOFF_RECORD=--record`` ran in a fresh clone
+of commit 9e083d3 with an empty build folder, beside a copy of the locked
+limits, from 20:19 to OWN_END UTC. It built both levels of rev A from RTL to
+GDS with the partition's views, applied the ECO and wrote rev B, ran the
+command on the four configurations, then the own checks of both revisions
+and the bump check. It wrote runs/signoff.csv (commit f3b22a4). With
+``--record`` the ``record`` check is not applicable; a plain run counts one
+more passed check on each configuration. The verdict lines:
+
+.. code-block:: text
+
+   S13 SIGNOFF PASS rtmr_quad: 30 passed; not applicable: frozen, antenna, levels, record
+   S14 SIGNOFF OPEN rtmr_core (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, rebuilt, record
+   S15 SIGNOFF PASS rtmr_quad_eco: 31 passed; not applicable: antenna, levels, record
+   S16 SIGNOFF OPEN rtmr_core_eco (not signed off): 29 passed; open: frozen, goals; not applicable: antenna, rebuilt, record
+
+S14 and S16 are open on the latency goal, the listed miss of runs/bench.rst
+B10 (design review R17), and S16 also on its two ``tool:`` rows (F1):
+
+.. code-block:: text
+
+   S14 OPEN  goals   2 of 3 items passed
+           fail bench_rx_to_tx_cycles: 38 (at most 36) [open: 38 cycles in latency24g ...]
+   S16 OPEN  frozen  0 of 1 items passed
+           error run: frozen.start is the final layout itself [open: tool: ...]
+   S16 OPEN  goals   2 of 7 items passed
+           fail bench_rx_to_tx_cycles: 38 (at most 36) [open: the same latency24g miss ...]
+           error eco_cells_added_moved: this run measured no figure cells_added; ...
+           (and cells_removed, cells_resized, cells_moved, eco_nets_rerouted)
+
+Every other check passed in all four: timing at every corner and mode, DRC,
+LVS, IR, power, bench (16 runs), coverage, mutants, gate-level simulation,
+equivalence, the planted faults, and S15's frozen check, which now names
+the two QN inverters that the ECO leaves without a load (``_32215_`` and
+``_32349_``) with their reason. The figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rtmr_quad (S13)
+     - rtmr_core (S14)
+     - rtmr_quad_eco (S15)
+     - rtmr_core_eco (S16)
+   * - setup, SS (ps)
+     - +97.5
+     - +78.7
+     - +97.3
+     - +78.7
+   * - hold, FF (ps)
+     - +7.5
+     - +4.8
+     - +6.3
+     - +4.7
+   * - static IR drop
+     - 0.77%
+     - 1.74%
+     - 0.77%
+     - 1.74%
+   * - power (mW)
+     - 35.13
+     - 161.54
+     - 35.16
+     - 161.68
+   * - die area (um2)
+     - 10,543
+     - 68,331
+     - 10,543
+     - 68,331
+   * - lines and branches covered
+     - 100%, 100%
+     - 100%, 100%
+     - 100%, 100%
+     - 100%, 100%
+   * - mutants caught, all and control
+     - 100%, 100%
+     - 96.7%, 95% (survivors 18 and 91, B10)
+     - 100%, 100%
+     - 96.7%, 95%
+   * - ECO
+     -
+     -
+     - 183 added, 2 removed, 0 moved or resized, 499 nets routed again
+     - not measured (``tool:`` row)
+   * - latency24g (cycles), at the set point and over the run
+     - 38, 38
+     - 38, 38 (goal at most 36)
+     - 38, 38
+     - 38, 38 (goal at most 36)
+
+The figures equal those of S10 to S12 on the build of commit 33e023b, since
+no input of the layout changed after it.
+
