@@ -318,7 +318,10 @@ design review (R1 to R13) and of its second round.
    * - switch24g, enable24g, source24g, overflow24g
      - At 22.5 Gbaud: a select write while the source streams, a lane
        enabled with a forced rate 4 under traffic, the source lane disabled
-       and enabled mid-packet, and one dword dropped on overflow.
+       and enabled mid-packet, and one dword dropped on overflow. Since
+       release 1.1's mutant runs, lane 2 is among the switched lanes and
+       lane 12 among those that overflow, for survivors 18 and 91 (run
+       records, B11).
      - R15
    * - sata24g
      - A SATA lane forced to rate 4 with its source streaming.

@@ -735,8 +735,7 @@ empty window on each of its four lanes and no decision that finds
 ``NEAR_EMPTY`` with ``h0.tpos`` 2 or 3. ``eco_defer``, ``eco_expire``,
 ``eco_sata``, ``eco_packet`` and every other rev B run pass.
 
-Two mutants of the rev A draw survive, and no run was added for them in
-1.1; both are open:
+Two mutants of the rev A draw survive here; run B11 below answers both:
 
 * survivor 18: ``sel_write`` inverted in the ``changed`` term of crossbar
   slice 0, lane 2 (``rtl/core/xbar.sv``), so that slice marks its source as
@@ -745,3 +744,24 @@ Two mutants of the rev A draw survive, and no run was added for them in
 * survivor 91: ``packet_open`` stuck at 0 in ``packet_abandon`` of lane 12
   (``rtl/quad/tx_elastic.sv``), so an open packet is not written over when
   a new packet start or a lost lock cuts it short.
+
+Runs for the two survivors of B10 (B11)
+=======================================
+
+Survivor 18 acts only on crossbar lane 2 and survivor 91 only on lane 12,
+and neither lane took part in the run that works its term: ``switch24g``
+switched lanes 0, 5, 10 and 15, and ``overflow24g`` overflowed lanes 0, 7, 9
+and 14. ``switch24g`` now also switches lane 2 between receive lanes 2 and
+3, and ``overflow24g`` also overflows lane 12. Both pass on the RTL of
+release 1.1 (bench copy, seed 1). Two sign-off runs limited to checks, on
+the sources of the commit that adds them:
+
+.. code-block:: text
+
+   rtmr_core:     PASS bench 16 of 16, PASS mutants: all 30 of 30 caught
+                  (1 other proved equivalent), control 20 of 20
+   rtmr_quad_eco: PASS bench 15 of 15
+
+The layouts and the sign-off runs S13 to S16 are of commit 9e083d3, before
+these two lanes were added; the bench change touches no design input.
+

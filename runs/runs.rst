@@ -355,6 +355,17 @@ routing.rst, signoff.rst, own_checks.rst and bench.rst.
      -
      - 16 of 16 pass in both; latency 38 at the set point and over the run;
        coverage 100%; mutants 29 of 30 (rev A), 30 of 30 (rev B)
+   * - B11
+     - the commit after 5b85c16
+     - bench and mutants (rev A), bench (rev B)
+     - switch24g with lane 2, overflow24g with lane 12
+     -
+     -
+     -
+     -
+     -
+     -
+     - 16 of 16 and 15 of 15 pass; mutants 30 of 30, control 20 of 20
    * - S10
      - 33e023b
      - rtmr_quad rev A (1.1)

@@ -3093,12 +3093,14 @@ module rtmr_core_tb;
   // The framing runs below request evenly at 225 in 440 cycles, which the
   // packer of release 1.0 meets, so that each fails on its own case alone.
 
-  // A select changed while both sources stream, so that it falls inside a packet
+  // A select changed while both sources stream, so that it falls inside a
+  // packet. Lane 2 switches too, so that a select write to a lane whose
+  // index has a 2 in its low bits is among those that clear the lock.
   task automatic test_switch24g();
     logic [15:0] lanes;
     logic [15:0] switched;
-    lanes = 16'b1100_1100_0011_0011;
-    switched = 16'b1000_0100_0010_0001;
+    lanes = 16'b1100_1100_0011_1111;
+    switched = 16'b1000_0100_0010_0101;
     fresh_lanes(lanes);
     for (int l = 0; l < LANES; l++) begin
       if (lanes[l]) select(l, l % 4);
@@ -3194,11 +3196,13 @@ module rtmr_core_tb;
   endtask
 
   // The far end 5% fast with no deletable packet, until the buffer is full
-  // and drops a dword. Then it turns 5% slow, so that one drop is all.
+  // and drops a dword. Then it turns 5% slow, so that one drop is all. One
+  // lane of each partition overflows, and lane 12 beside lane 14, so that
+  // two lanes of one partition drop at once.
   task automatic test_overflow24g();
     logic [15:0] lanes;
     logic [15:0] waiting;
-    lanes = 16'b0100_0010_1000_0001;
+    lanes = 16'b0101_0010_1000_0001;
     fresh_lanes(lanes);
     for (int l = 0; l < LANES; l++) begin
       if (lanes[l]) begin
