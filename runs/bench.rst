@@ -754,7 +754,7 @@ switched lanes 0, 5, 10 and 15, and ``overflow24g`` overflowed lanes 0, 7, 9
 and 14. ``switch24g`` now also switches lane 2 between receive lanes 2 and
 3, and ``overflow24g`` also overflows lane 12. Both pass on the RTL of
 release 1.1 (bench copy, seed 1). Two sign-off runs limited to checks, on
-the sources of the commit that adds them:
+the sources of commit 22d01a5, which adds them:
 
 .. code-block:: text
 

@@ -356,7 +356,7 @@ routing.rst, signoff.rst, own_checks.rst and bench.rst.
      - 16 of 16 pass in both; latency 38 at the set point and over the run;
        coverage 100%; mutants 29 of 30 (rev A), 30 of 30 (rev B)
    * - B11
-     - the commit after 5b85c16
+     - 22d01a5
      - bench and mutants (rev A), bench (rev B)
      - switch24g with lane 2, overflow24g with lane 12
      -
@@ -443,3 +443,14 @@ routing.rst, signoff.rst, own_checks.rst and bench.rst.
      - DRC pass
      - 68,331 die
      - the rev A top, unchanged
+   * - V2
+     - 9e083d3
+     - release bars, all four configurations
+     - ``signoff run --release``
+     -
+     -
+     -
+     -
+     -
+     -
+     - PASS rtmr_quad and rtmr_quad_eco; FAIL rtmr_core (latency goal), rtmr_core_eco (latency and two tool rows)

@@ -493,3 +493,21 @@ the two QN inverters that the ECO leaves without a load (``_32215_`` and
 The figures equal those of S10 to S12 on the build of commit 33e023b, since
 no input of the layout changed after it.
 
+V2: the release bars of release 1.1 (commit 9e083d3)
+----------------------------------------------------
+
+After S13 to S16, ``signoff run --release`` ran on the same build, one
+configuration at a time, each into a folder of its own:
+
+.. code-block:: text
+
+   SIGNOFF PASS rtmr_quad: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF FAIL rtmr_core (not signed off): 30 passed; failed: goals; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS rtmr_quad_eco: 32 passed; not applicable: antenna, levels
+   SIGNOFF FAIL rtmr_core_eco (not signed off): 30 passed; failed: frozen, goals; not applicable: antenna, rebuilt
+
+``rtmr_core`` fails on the latency goal alone (38, at most 36), and
+``rtmr_core_eco`` on the same goal and on its two ``tool:`` rows, which a
+release run does not allow to stay open. ``record`` compared the figures
+with runs/signoff.csv of commit f3b22a4 and passed.
+
