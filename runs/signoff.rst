@@ -402,7 +402,7 @@ Release 1.1, the clean run of both revisions (S13 to S16)
 
 One ``make signoff NUM_CORES=8 SIGNOFF_RECORD=--record`` ran in a fresh clone
 of commit 9e083d3 with an empty build folder, beside a copy of the locked
-limits, from 20:19 to OWN_END UTC. It built both levels of rev A from RTL to
+limits, from 20:19 to 22:24 UTC (2 h 04 min). It built both levels of rev A from RTL to
 GDS with the partition's views, applied the ECO and wrote rev B, ran the
 command on the four configurations, then the own checks of both revisions
 and the bump check. It wrote runs/signoff.csv (commit f3b22a4). With
