@@ -106,11 +106,24 @@ end does.
    * - ``packer_pop_96_revb``
      - 96 bits with the rev B rule
      - pass
+   * - ``packer_after_request_52``
+     - pop while fewer than 52 bits stay after this cycle's request
+     - underrun
+   * - ``packer_after_request_56``
+     - the same at 56 bits (not taken)
+     - pass, 16.9 million states
 
 So one more queued dword does not help, since the packer, not the queue,
 limits the bits at hand, and 88 bits is the least threshold that passes.
-Release 1.1 pops below 96 bits, which passes with 4 bits to spare, keeps the
-latency within its limit and needs a buffer of 146 bits.
+Release 1.1 pops below 96 bits, which passes with 4 bits to spare and needs
+a buffer of 146 bits.
+
+With ``POP_AFTER_REQUEST`` the packer pops while fewer than the threshold
+stay after the request of the cycle, which the request register already
+tells. Then 56 bits is the least threshold that passes, with a buffer of
+106 bits. The rule was tried against the latency limit and left the
+bench's figure unchanged (run B12 in the run records), so the RTL keeps the
+rule of 96 bits.
 
 The message and pipeline models keep the write side of release 1.0, which
 writes every word. The whole-packet write side of release 1.1 is left out of
@@ -122,7 +135,9 @@ The fill then still counted the open packet's words. With the fill of
 commit 632e093, which counts completed packets, ``packer_pop_84``,
 ``packer_pop_88`` and ``packer_pop_96`` were run again with the same results
 (the state counts in the table are theirs), and the margin and rev B runs
-were not.
+were not. With the two ``POP_AFTER_REQUEST`` runs added, ``make model`` gave
+the expected result in all 67 runs, with the same state counts for the
+runs of the table that passed.
 
 The message model
 -----------------

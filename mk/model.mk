@@ -275,6 +275,18 @@ packer_pop_96_revb_model := tx_packer
 packer_pop_96_revb_set := POP_LIMIT=48 REV_B=true
 packer_pop_96_revb_expect := pass
 
+# A pop rule that reads this cycle's request, tried against the latency
+# limit and not taken (run B12 in the run records)
+model_runs += packer_after_request_52
+packer_after_request_52_model := tx_packer
+packer_after_request_52_set := POP_LIMIT=26 POP_AFTER_REQUEST=true
+packer_after_request_52_expect := zero padding inside a packet
+
+model_runs += packer_after_request_56
+packer_after_request_56_model := tx_packer
+packer_after_request_56_set := POP_LIMIT=28 POP_AFTER_REQUEST=true
+packer_after_request_56_expect := pass
+
 # Seeded faults, one for each check, so that every check is seen to fail
 model_runs += bad_pop
 bad_pop_model := eb_pipeline

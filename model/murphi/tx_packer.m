@@ -6,6 +6,7 @@
 -- Run switches, rewritten by the make fragment for each run
 const
   POP_LIMIT: 48;
+  POP_AFTER_REQUEST: false;
   QUEUE_MAX: 1;
   FLUSH: false;
   FRAMING: true;
@@ -169,7 +170,7 @@ ruleset defer: boolean; send: boolean; gain: boolean; due: boolean; delete: bool
     end;
 
     -- packer
-    pop := bits < POP_LIMIT & queue > 0;
+    pop := ((POP_AFTER_REQUEST & req) ? bits < POP_LIMIT + WORD_PAIRS : bits < POP_LIMIT) & queue > 0;
     took := pop & passed[0];
     if req then
       if bits >= WORD_PAIRS + MARGIN then
