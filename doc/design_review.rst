@@ -325,11 +325,16 @@ Murphi models of the elastic buffer.
        ``latency24g``, over the limit of 36. The plan's margin of four
        cycles was sized for an insertion of one entry.
      - medium
-     - None in release 1.1. Closing it needs about two cycles less between
-       the receive pins and the buffer, or a rule that keeps a forced
-       insertion from falling behind a full set point; either changes the
-       loop or the pipeline and is left open.
-     - ``latency24g`` (B10)
+     - None in release 1.1. A pop rule that reads the request, which
+       needs the fewest packer bits that the packer model allows, left the
+       figure at 38 (B12). Counted in line bits, the forced case takes
+       35.4 cycles with an empty packer and about 37.6 to 42 with the
+       packer's bits and the wait for a request (plan, "Latency at
+       22.5 Gbaud"). Meeting 36 needs two to five cycles out of the stage
+       plan, or an insertion that does not overtake dwords already written,
+       which delays the dwords behind it instead. Either changes the
+       architecture or the limit's reading, and is left open.
+     - ``latency24g`` (B10, B12)
 
 Deriving the plan's latency table brought up two faults in the first
 22.5 Gbaud rules: a whole-packet deletion always emptied the head window, so

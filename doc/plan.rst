@@ -221,6 +221,46 @@ prints the worst dword written with at most 8 entries ahead as
 ``rx_to_tx_cycles`` and the worst of the whole run as
 ``rx_to_tx_cycles_run``; both are 38. No fix is in release 1.1.
 
+The forced case can be bounded from below in line bits. Take the last dword
+of a packet that joins the fill with 8 entries ahead, two packets, and that
+a forced insertion then overtakes. Before its last bit leaves, the line
+carries the two packets ahead, the inserted packet and its own packet up to
+that bit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - part
+     - line bits
+     - cycles
+   * - last bit in, dword written into the buffer
+     -
+     - 6
+   * - two packets ahead and the inserted packet
+     - 450
+     - 22.0
+   * - own header and four dwords
+     - 130
+     - 6.4
+   * - output register
+     -
+     - 1
+   * - total with an empty packer
+     -
+     - 35.4
+
+The packer's bits come on top, and the 40-bit word that carries the last
+bit can wait up to two cycles for its request. The packer must keep enough
+bits to answer bunched requests, and held 46 to 100 bits (2.2 to 4.9 cycles)
+in run B12, whose rule needs the fewest that the packer model allows. So
+with the stages of this plan the forced case lies between about 37.6 and
+42 cycles. Meeting 36 there would take two to five cycles out of the
+receive pins, the crossbar, the write register and the packer together,
+which the stage plan does not leave, or an insertion that does not
+overtake dwords already written. A smaller packer alone did not move the
+figure (run B12).
+
 Memories
 --------
 

@@ -765,3 +765,49 @@ the sources of commit 22d01a5, which adds them:
 The layouts and the sign-off runs S13 to S16 are of commit 9e083d3, before
 these two lanes were added; the bench change touches no design input.
 
+
+A pop rule that reads the request (B12)
+=======================================
+
+The packer's bits are not counted in the fill, so a packer that holds fewer
+bits should bring every dword out sooner. The packer already knows in each
+cycle whether it answers a request, since ``req`` is a register, so it can
+pop while fewer than a threshold of bits stay after that request instead of
+while fewer than 96 are held before it. The packer model was given the rule
+as a switch (``POP_AFTER_REQUEST``) and searched every request sequence of
+the rule in "PHY transfers":
+
+.. code-block:: text
+
+   packer_after_request_52   zero padding inside a packet
+   packer_after_request_56   pass, 16.9 million states
+
+Runs of the model outside ``make model`` also passed 56 bits with 4 bits of
+margin (``MARGIN=2``) and with the rev B rule, and 64, 72 and 80 bits. The
+RTL and the reference model were changed to the rule at 56 bits
+(``tests/cases/packer_after_request.patch``, on the sources of commit
+d3f41d6; the buffer shrinks from 146 to 106 bits) and the bench was run on
+a copy, seed 1:
+
+.. code-block:: text
+
+   latency24g:  FIGURE rx_to_tx_cycles 38  FIGURE rx_to_tx_cycles_run 38
+   workload:    FIGURE tx_dwords_per_kcycle 16000
+   ready+dense24g (R14 requests), lanes+delete24g, trace+switch24g,
+   cfg+enable24g, resets+source24g, xbar+overflow24g, oob+sata24g,
+   rotation: BENCH PASS
+
+The figure did not move. The lane 0 trace of the model (``+debug=2``, with
+the fill, queue and packer printed each cycle, a copy not kept) shows why.
+The worst dword arrived at cycle 7,687, joined the fill with 7 entries
+ahead and was presented at cycle 7,725. The forced ``DUE`` insertion started
+at cycle 7,706, at ``since`` 2,032, while that dword's packet still waited
+in the buffer, so its packet waited 7.3 cycles more for the inserted one.
+The packer held 46 to 100 bits over those cycles, less than before, but the
+dwords that it no longer held stood in the queue and counted in the fill
+instead. How many dwords are on their way between the pins is set by the
+insertions and deletions that brought the fill into its band, not by where
+they stand, so with a smaller packer the same dwords wait in the queue
+instead. The rule is not taken, and the RTL of release 1.1 is unchanged.
+The plan's section "Latency at 22.5 Gbaud" derives the forced case that
+this run leaves at 38 cycles (design review R17).
