@@ -249,3 +249,21 @@ figure, 52.81%, stays outside its half point and is listed in
 signoff/pending. After the run, ``make handoff`` on the same build wrote
 both revisions' views, each SDC read back alone, and ``make loop-paths``
 gave the transmit loop +112.3 ps in rev A and +100.9 ps in rev B.
+
+Release 1.1, the second clean run (commit d3f41d6)
+--------------------------------------------------
+
+The own checks of both revisions and the bump check ran again in the clean
+``make signoff`` of commit d3f41d6 (S17 to S20 in runs/signoff.rst), whose
+design inputs are those of commit 9e083d3. Every line above came out the
+same, the four-state runs of both revisions included, for example:
+
+.. code-block:: text
+
+   PASS setup_ss_func: worst slack 79.9 ps, total negative 0.0 ps, worst endpoint phy_tx_data[198]
+   PASS hold_ff_func: worst slack 7.0 ps, total negative 0.0 ps, worst endpoint u_quad_2/u_lane_3.u_rx.rx_data[31]$_DFF_P_/D
+   PASS cells_total: 4 x 32889 + 35495 = 167051 placed cells, +1.9% from the plan's 164000 (within 5%)
+   OWN CHECKS PASS
+   PASS eco_size: 183 added + 0 moved = 183 cells, 0.53% of the 34565 instances of rtmr_quad ..., at most 1% = 345
+   PASS eco_top_frozen: build/rtmr_core_eco/6_final.def equals build/rtmr_core/6_final.def, 1452619 lines or statements besides comments
+   OWN CHECKS REV B PASS

@@ -454,3 +454,47 @@ routing.rst, signoff.rst, own_checks.rst and bench.rst.
      -
      -
      - PASS rtmr_quad and rtmr_quad_eco; FAIL rtmr_core (latency goal), rtmr_core_eco (latency and two tool rows)
+   * - S17
+     - d3f41d6
+     - rtmr_quad rev A (1.1), second clean make signoff
+     - sign-off, SIGNOFF PASS
+     - +97.5
+     - 0
+     - +7.5
+     -
+     - DRC pass
+     - 10,543 die
+     - 32,889 routed
+   * - S18
+     - d3f41d6
+     - rtmr_core rev A (1.1), second clean make signoff
+     - sign-off, SIGNOFF OPEN on goals (latency 38, listed); mutants 100%
+     - +78.7
+     - 0
+     - +4.8
+     -
+     - DRC pass
+     - 68,331 die
+     - 35,495 routed
+   * - S19
+     - d3f41d6
+     - rtmr_quad rev B (1.1), second clean make signoff
+     - sign-off, SIGNOFF PASS
+     - +97.3
+     - 0
+     - +6.3
+     -
+     - DRC pass
+     - 10,543 die
+     - 183 added, 2 removed, 499 nets rerouted
+   * - S20
+     - d3f41d6
+     - rtmr_core rev B (1.1), second clean make signoff
+     - sign-off, SIGNOFF OPEN on frozen and goals (two tool rows, latency 38)
+     - +78.7
+     - 0
+     - +4.7
+     -
+     - DRC pass
+     - 68,331 die
+     - the rev A top, unchanged

@@ -511,3 +511,40 @@ configuration at a time, each into a folder of its own:
 release run does not allow to stay open. ``record`` compared the figures
 with runs/signoff.csv of commit f3b22a4 and passed.
 
+Release 1.1 with the widened bench, a second clean run (S17 to S20)
+===================================================================
+
+One ``make signoff NUM_CORES=8 SIGNOFF_RECORD=--record`` ran in a fresh clone
+of commit d3f41d6 with an empty build folder, beside a copy of the locked
+limits, from 03:36 to 05:46 UTC (2 h 10 min). Its design inputs are those of
+commit 9e083d3, and its bench is that of commit 22d01a5, which gives
+``switch24g`` and ``overflow24g`` one lane more each (runs/bench.rst, B11).
+The verdict lines, with ``record`` not applicable as in S13 to S16:
+
+.. code-block:: text
+
+   S17 SIGNOFF PASS rtmr_quad: 30 passed; not applicable: frozen, antenna, levels, record
+   S18 SIGNOFF OPEN rtmr_core (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, rebuilt, record
+   S19 SIGNOFF PASS rtmr_quad_eco: 31 passed; not applicable: antenna, levels, record
+   S20 SIGNOFF OPEN rtmr_core_eco (not signed off): 29 passed; open: frozen, goals; not applicable: antenna, rebuilt, record
+
+S18 and S20 are open on the latency goal (38 cycles, at most 36; design
+review R17), and S20 also on its two ``tool:`` rows. The frozen check was
+tried again with the installed command, signoff 1.6d, and stopped as in F1:
+
+.. code-block:: text
+
+   S20 OPEN  frozen  0 of 1 items passed
+           error run: frozen.start is the final layout itself [open: tool: ...]
+
+Every figure of the S13 to S16 table came out the same (setup, hold, IR
+drop, power, die area, coverage, the ECO's counts and the bench's figures),
+and runs/signoff.csv, written again by ``--record``, is unchanged. The one
+difference is in the mutants of both tops: with the two widened runs every
+mutant of the top's draw is caught, 100% of all and of the control set, in
+S18 and S20 (96.7% and 95% in S14 and S16). The own checks of both
+revisions and the bump check passed with the figures of S13 to S16
+(runs/own_checks.rst). After the run, ``make handoff`` on the same build
+wrote both revisions' views, each SDC read back alone, and ``make
+loop-paths`` gave the transmit loop +112.3 ps in rev A and +100.9 ps in
+rev B, as on the build of S13 to S16.
