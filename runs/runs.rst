@@ -498,3 +498,14 @@ routing.rst, signoff.rst, own_checks.rst and bench.rst.
      - DRC pass
      - 68,331 die
      - the rev A top, unchanged
+   * - V3
+     - d3f41d6
+     - release bars, all four configurations
+     - ``signoff run --release``
+     -
+     -
+     -
+     -
+     -
+     -
+     - PASS rtmr_quad and rtmr_quad_eco; FAIL rtmr_core (latency goal), rtmr_core_eco (latency and two tool rows)

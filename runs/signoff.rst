@@ -548,3 +548,21 @@ revisions and the bump check passed with the figures of S13 to S16
 wrote both revisions' views, each SDC read back alone, and ``make
 loop-paths`` gave the transmit loop +112.3 ps in rev A and +100.9 ps in
 rev B, as on the build of S13 to S16.
+
+V3: the release bars on the build of S17 to S20 (commit d3f41d6)
+----------------------------------------------------------------
+
+After S17 to S20, ``signoff run --release`` ran on the same build, one
+configuration at a time, from 05:46 to 07:38 UTC:
+
+.. code-block:: text
+
+   SIGNOFF PASS rtmr_quad: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF FAIL rtmr_core (not signed off): 30 passed; failed: goals; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS rtmr_quad_eco: 32 passed; not applicable: antenna, levels
+   SIGNOFF FAIL rtmr_core_eco (not signed off): 30 passed; failed: frozen, goals; not applicable: antenna, rebuilt
+
+The verdicts are those of V2: ``rtmr_core`` fails on the latency goal alone
+(38, at most 36), and ``rtmr_core_eco`` on the same goal and on its two
+``tool:`` rows. ``record`` compared the figures with runs/signoff.csv and
+passed.
