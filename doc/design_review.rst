@@ -330,7 +330,7 @@ Murphi models of the elastic buffer.
        figure at 38 (B12). Counted in line bits, the forced case takes
        35.4 cycles with an empty packer and about 37.6 to 42 with the
        packer's bits and the wait for a request (plan, "Latency at
-       22.5 Gbaud"). Meeting 36 needs two to five cycles out of the stage
+       22.5 Gbaud"). Meeting 36 needs about two to six cycles out of the stage
        plan, or an insertion that does not overtake dwords already written,
        which delays the dwords behind it instead. Either changes the
        architecture or the limit's reading, and is left open.

@@ -255,7 +255,7 @@ bit can wait up to two cycles for its request. The packer must keep enough
 bits to answer bunched requests, and held 46 to 100 bits (2.2 to 4.9 cycles)
 in run B12, whose rule needs the fewest that the packer model allows. So
 with the stages of this plan the forced case lies between about 37.6 and
-42 cycles. Meeting 36 there would take two to five cycles out of the
+42 cycles. Meeting 36 there would take about two to six cycles out of the
 receive pins, the crossbar, the write register and the packer together,
 which the stage plan does not leave, or an insertion that does not
 overtake dwords already written. A smaller packer alone did not move the

@@ -797,17 +797,18 @@ a copy, seed 1:
    cfg+enable24g, resets+source24g, xbar+overflow24g, oob+sata24g,
    rotation: BENCH PASS
 
-The figure did not move. The lane 0 trace of the model (``+debug=2``, with
+The other bench runs (offsets, oob, errors, lanes, trace, cfg, resets and
+xbar on their own) were not run on the copy. The figure did not move. The lane 0 trace of the model (``+debug=2``, with
 the fill, queue and packer printed each cycle, a copy not kept) shows why.
 The worst dword arrived at cycle 7,687, joined the fill with 7 entries
 ahead and was presented at cycle 7,725. The forced ``DUE`` insertion started
 at cycle 7,706, at ``since`` 2,032, while that dword's packet still waited
 in the buffer, so its packet waited 7.3 cycles more for the inserted one.
-The packer held 46 to 100 bits over those cycles, less than before, but the
-dwords that it no longer held stood in the queue and counted in the fill
-instead. How many dwords are on their way between the pins is set by the
-insertions and deletions that brought the fill into its band, not by where
-they stand, so with a smaller packer the same dwords wait in the queue
-instead. The rule is not taken, and the RTL of release 1.1 is unchanged.
+The packer held 46 to 100 bits over those cycles; the 96-bit rule of 1.1
+was not traced the same way, so the two are not compared here. We read the
+trace as follows: how many dwords are on their way between the pins is set
+by the insertions and deletions that brought the fill into its band, not by
+where they stand, so with a smaller packer the same dwords wait in the
+queue instead. The rule is not taken, and the RTL of release 1.1 is unchanged.
 The plan's section "Latency at 22.5 Gbaud" derives the forced case that
 this run leaves at 38 cycles (design review R17).

@@ -516,7 +516,7 @@ Release 1.1 with the widened bench, a second clean run (S17 to S20)
 
 One ``make signoff NUM_CORES=8 SIGNOFF_RECORD=--record`` ran in a fresh clone
 of commit d3f41d6 with an empty build folder, beside a copy of the locked
-limits, from 03:36 to 05:46 UTC (2 h 10 min). Its design inputs are those of
+limits, from 03:36 to 05:43 UTC (2 h 07 min). Its design inputs are those of
 commit 9e083d3, and its bench is that of commit 22d01a5, which gives
 ``switch24g`` and ``overflow24g`` one lane more each (runs/bench.rst, B11).
 The verdict lines, with ``record`` not applicable as in S13 to S16:
@@ -553,7 +553,7 @@ V3: the release bars on the build of S17 to S20 (commit d3f41d6)
 ----------------------------------------------------------------
 
 After S17 to S20, ``signoff run --release`` ran on the same build, one
-configuration at a time, from 05:46 to 07:38 UTC:
+configuration at a time, from 05:46 to 07:30 UTC:
 
 .. code-block:: text
 
