@@ -46,7 +46,7 @@ package rtmr_tx_model_pkg;
   localparam int PACKET_HIGH = 9;
   localparam int WINDOW = 5;
   localparam int PACKER_BITS = 256;
-  localparam int POP_BITS = 96;
+  localparam int POP_BITS = 56;
 
   class tx_lane;
     // Settings as the lane sees them
@@ -497,7 +497,9 @@ package rtmr_tx_model_pkg;
         end
       end else begin
         int nb_now;
+        bit req_now;
         nb_now = nb;
+        req_now = req;
         if (req) begin
           out_valid = 1;
           if (nb >= 40) begin
@@ -514,7 +516,7 @@ package rtmr_tx_model_pkg;
             void'(marks.pop_front());
           end
         end
-        if (nb_now < POP_BITS && queue_count > 0) begin
+        if ((req_now ? nb_now < POP_BITS + 40 : nb_now < POP_BITS) && queue_count > 0) begin
           head = queue[0];
           pop_queue();
           fill -= int'(head.buffered);

@@ -131,12 +131,12 @@ module tx_encode
   // The bit buffer keeps the oldest bit highest, at bit_pairs * 2 - 1, so an
   // append is a fixed shift and only the 40-bit output window moves. Every
   // length is even, so the buffer is counted in bit pairs. A dword is popped
-  // while fewer than POP_PAIRS pairs are held, so the buffer holds at most
-  // POP_PAIRS - 1 + 26 pairs. The two compares on the count are kept as
-  // flops beside it, because the pop fans out to the whole queue.
+  // while fewer than POP_PAIRS pairs stay after this cycle's request, so the
+  // buffer holds at most POP_PAIRS - 1 + 26 pairs. The compares on the count
+  // are kept as flops beside it, because the pop fans out to the whole queue.
   // With fewer than 40 bits a request is answered with zeros and the bits
   // stay, so a lane that starts never cuts its first packet.
-  localparam int POP_PAIRS = 48;
+  localparam int POP_PAIRS = 28;
   localparam int STREAM_BITS = 2 * (POP_PAIRS - 1 + 26);
   localparam int WINDOW_BITS = STREAM_BITS + 40;
 
@@ -144,6 +144,7 @@ module tx_encode
   logic [6:0]   bit_pairs;
   logic [6:0]   bit_pairs_next;
   logic         pack_room;
+  logic         pack_room_request;
   logic         pack_word_full;
   logic [1:0]   pack_phase;
   logic         pack_take;
@@ -155,7 +156,7 @@ module tx_encode
   logic [7:0][WINDOW_BITS-1:0] window_stage;
   logic [39:0]       pack_word;
 
-  assign pack_pop = pack_room & ~queue_empty;
+  assign pack_pop = (request ? pack_room_request : pack_room) & ~queue_empty;
   assign pack_take = packet & request & pack_word_full;
   assign pack_dword = entry[0][31:0];
   assign header = (entry[0][35:32] != 4'd0) ? HDR_CTRL : HDR_DATA;
@@ -183,11 +184,13 @@ module tx_encode
       stream <= '0;
       bit_pairs <= 7'd0;
       pack_room <= 1'b1;
+      pack_room_request <= 1'b1;
       pack_word_full <= 1'b0;
       pack_phase <= 2'd0;
     end else if (packet) begin
       bit_pairs <= bit_pairs_next;
       pack_room <= bit_pairs_next < 7'(POP_PAIRS);
+      pack_room_request <= bit_pairs_next < 7'(POP_PAIRS + 20);
       pack_word_full <= bit_pairs_next >= 7'd20;
       if (pack_pop) begin
         case (pack_phase)
