@@ -18,10 +18,10 @@
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -279,15 +282,29 @@
-   logic [1:0]  phase;
-   logic        sata_rules;
+@@ -281,15 +284,29 @@
    logic        sas_rules;
+   logic        expire;
+   logic        next_plain;
 +  logic        near_empty;
 +  logic        expire_sas;
 +  logic        triple_hold;
@@ -49,7 +49,7 @@
    // Decision
    // BELOW never holds with ABOVE or HIGH, nor DUE with DEL_OK, so each
    // mode's insert and delete terms are disjoint without a priority chain.
-@@ -308,13 +325,13 @@
+@@ -310,10 +327,10 @@
    logic take_delete_four;
    logic pop_one;
  
@@ -61,12 +61,17 @@
 +  assign sata_insert = pair | window_empty | below_loop | (due & ~window[0].align);
    assign sata_delete = ~pair & above & window_pair & window[0].align & window[1].align & del_ok;
  
--  assign packet_insert = (owed != 2'd0) | ((phase == 2'd0) & (below | (due & (window_empty | ~window[0].skew))));
-+  assign packet_insert = (owed != 2'd0) | ((phase == 2'd0) & (below_loop | (due & (window_empty | ~window[0].skew))));
+   // At 22.5 Gbaud an interval insertion waits while the far end's skew
+@@ -321,7 +338,7 @@
+   // is known to be plain, at EXPIRE whenever h0 is plain. An empty window
+   // waits for the SRAM, since its next word may be that skew packet.
+   assign packet_insert = (owed != 2'd0)
+-                         | ((phase == 2'd0) & (below | (due & ~window_empty & ~window[0].skew & (expire | next_plain))));
++                         | ((phase == 2'd0) & (below_loop | (due & ~window_empty & ~window[0].skew & (expire | next_plain))));
    assign packet_delete = (owed == 2'd0) & (phase == 2'd0) & high & window_four & window[0].pstart
                           & window[0].del & window[1].del & window[2].del & window[3].del & del_ok;
  
-@@ -465,6 +482,7 @@
+@@ -496,6 +513,7 @@
        above <= 1'b0;
        high <= 1'b0;
        below <= 1'b1;
@@ -74,7 +79,7 @@
        max_fill <= 7'd0;
      end else begin
        if (take_delete_one) begin
-@@ -480,6 +498,7 @@
+@@ -511,6 +529,7 @@
        above <= fill > 7'(EB_SET_POINT);
        high <= fill > 7'(EB_PACKET_HIGH);
        below <= packet ? (fill < 7'(EB_PACKET_LOW)) : (fill < 7'(EB_SET_POINT));
@@ -82,27 +87,28 @@
        if (max_fill_clear) begin
          max_fill <= 7'd0;
        end else if (fill > max_fill) begin
-@@ -504,11 +523,13 @@
-       since <= 12'd0;
+@@ -544,6 +563,7 @@
        due_sas <= 1'b0;
        due_sata <= 1'b0;
+       expire <= 1'b0;
 +      expire_sas <= 1'b0;
        del_ok_sas <= 1'b1;
        del_ok_sata <= 1'b1;
      end else if (skew_delivered) begin
-       since <= 12'd0;
+@@ -551,6 +571,7 @@
        due_sas <= 1'b0;
-+      expire_sas <= 1'b0;
        due_sata <= 1'b0;
+       expire <= 1'b0;
++      expire_sas <= 1'b0;
        del_ok_sas <= 1'b1;
        del_ok_sata <= 1'b1;
-@@ -516,6 +537,9 @@
-       since <= (since == 12'd4095) ? since : since + 12'd1;
-       due_sas <= since >= 12'(SAS_INTERVAL - 17);
-       due_sata <= since >= 12'(SATA_INTERVAL - 17);
-+      // At 22.5 Gbaud since moves by four between packet starts, so
-+      // EXPIRE comes four dwords early to land the insertion in time.
-+      expire_sas <= since >= (packet ? 12'(SAS_INTERVAL - 6) : 12'(SAS_INTERVAL - 2));
+     end else if (plain_delivered) begin
+@@ -558,6 +579,8 @@
+       due_sas <= since >= sas_due_from;
+       due_sata <= since >= sata_due_from;
+       expire <= since >= (cfg_sata ? 12'(SATA_INTERVAL - 5) : 12'(SAS_INTERVAL - 5));
++      // At 22.5 Gbaud the rev B rule takes EXPIRE of the packet rules.
++      expire_sas <= since >= (packet ? 12'(SAS_INTERVAL - 5) : 12'(SAS_INTERVAL - 2));
        del_ok_sas <= since < 12'(SAS_INTERVAL / 2 - 17);
        del_ok_sata <= since < 12'(SATA_INTERVAL / 2 - 17);
      end

@@ -275,6 +275,7 @@ package rtmr_tx_model_pkg;
       int limit;
       bit due;
       bit expire;
+      bit next_plain;
       bit del_ok;
       entry_t h0;
       bit hold_for_triple;
@@ -343,10 +344,12 @@ package rtmr_tx_model_pkg;
       pops = 0;
       h0 = win[0];
       limit = sata ? 256 : 2048;
-      due = since >= limit - 16;
-      // At 22.5 Gbaud since moves by four between packet starts, so the
-      // rev B rule's EXPIRE comes four dwords early there.
-      expire = since >= limit - ((rate == 3'd4) ? 5 : 1);
+      // At 22.5 Gbaud since moves by four between packet starts. DUE comes
+      // two packets before the interval ends and EXPIRE one, so the insertion
+      // can wait one packet for the far end's skew packet or a triple's end.
+      due = since >= limit - ((rate == 3'd4) ? 8 : 16);
+      expire = since >= limit - ((rate == 3'd4) ? 4 : 1);
+      next_plain = win_count >= WINDOW && !win[4].skew;
       del_ok = since < limit / 2 - 16;
       hold_for_triple = eco && !sata && win_count > 0 && (h0.tpos == 2'd2 || h0.tpos == 2'd3) && !near_empty && !expire;
       if (decide) begin
@@ -362,7 +365,7 @@ package rtmr_tx_model_pkg;
               item = passed(h0);
               pops = 1;
             end
-          end else if ((below || (due && (win_count == 0 || !h0.skew))) && !hold_for_triple) begin
+          end else if ((below || (due && win_count > 0 && !h0.skew && (expire || next_plain))) && !hold_for_triple) begin
             if (!below) forced_inserts++;
             deliver = 1;
             item = inserted(rot);

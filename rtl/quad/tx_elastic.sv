@@ -279,6 +279,8 @@ module tx_elastic
   logic [1:0]  phase;
   logic        sata_rules;
   logic        sas_rules;
+  logic        expire;
+  logic        next_plain;
 
   assign window_empty = window_count[0];
   assign window_pair = |window_count[5:2];
@@ -314,7 +316,12 @@ module tx_elastic
   assign sata_insert = pair | window_empty | below | (due & ~window[0].align);
   assign sata_delete = ~pair & above & window_pair & window[0].align & window[1].align & del_ok;
 
-  assign packet_insert = (owed != 2'd0) | ((phase == 2'd0) & (below | (due & (window_empty | ~window[0].skew))));
+  // At 22.5 Gbaud an interval insertion waits while the far end's skew
+  // packet can still reach the line in time: at DUE only if the next packet
+  // is known to be plain, at EXPIRE whenever h0 is plain. An empty window
+  // waits for the SRAM, since its next word may be that skew packet.
+  assign packet_insert = (owed != 2'd0)
+                         | ((phase == 2'd0) & (below | (due & ~window_empty & ~window[0].skew & (expire | next_plain))));
   assign packet_delete = (owed == 2'd0) & (phase == 2'd0) & high & window_four & window[0].pstart
                          & window[0].del & window[1].del & window[2].del & window[3].del & del_ok;
 
@@ -446,6 +453,30 @@ module tx_elastic
     end
   end
 
+  // Next packet plain
+  // At a packet start h4 is the first word of the next packet. The flag is
+  // the next value of a full window with h4 not skew, chosen by the pops
+  // like the window itself.
+  logic stay_skew;
+  logic stay_plain;
+  logic one_plain;
+
+  assign stay_skew = (pending && window_count[4]) ? arriving.skew : window[4].skew;
+  assign stay_plain = count_stay[5] & ~stay_skew;
+  assign one_plain = count_one[5] & ~arriving.skew;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_plain <= 1'b0;
+    end else if (pop_one) begin
+      next_plain <= one_plain;
+    end else if (take_delete_two || take_delete_four) begin
+      next_plain <= 1'b0;
+    end else begin
+      next_plain <= stay_plain;
+    end
+  end
+
   // Fill and its flags
   // The fill counts the queue too, so a passed word leaves it only when the
   // coder takes it from the queue.
@@ -489,9 +520,17 @@ module tx_elastic
   end
 
   // Interval state
-  // DUE and DEL_OK are kept for both interval lengths and for the value of
-  // since after this cycle, so they are exact when read and a change of
-  // cfg_sata takes effect at once.
+  // DUE, EXPIRE and DEL_OK are kept for both interval lengths and for the
+  // value of since after this cycle, so they are exact when read and a
+  // change of cfg_sata takes effect at once. At 22.5 Gbaud since moves by
+  // four between packet starts, so DUE comes two packets before the end of
+  // the interval and EXPIRE one.
+  logic [11:0] sas_due_from;
+  logic [11:0] sata_due_from;
+
+  assign sas_due_from = packet ? 12'(SAS_INTERVAL - 9) : 12'(SAS_INTERVAL - 17);
+  assign sata_due_from = packet ? 12'(SATA_INTERVAL - 9) : 12'(SATA_INTERVAL - 17);
+
   logic [11:0] since;
   logic        skew_delivered;
   logic        plain_delivered;
@@ -504,18 +543,21 @@ module tx_elastic
       since <= 12'd0;
       due_sas <= 1'b0;
       due_sata <= 1'b0;
+      expire <= 1'b0;
       del_ok_sas <= 1'b1;
       del_ok_sata <= 1'b1;
     end else if (skew_delivered) begin
       since <= 12'd0;
       due_sas <= 1'b0;
       due_sata <= 1'b0;
+      expire <= 1'b0;
       del_ok_sas <= 1'b1;
       del_ok_sata <= 1'b1;
     end else if (plain_delivered) begin
       since <= (since == 12'd4095) ? since : since + 12'd1;
-      due_sas <= since >= 12'(SAS_INTERVAL - 17);
-      due_sata <= since >= 12'(SATA_INTERVAL - 17);
+      due_sas <= since >= sas_due_from;
+      due_sata <= since >= sata_due_from;
+      expire <= since >= (cfg_sata ? 12'(SATA_INTERVAL - 5) : 12'(SAS_INTERVAL - 5));
       del_ok_sas <= since < 12'(SAS_INTERVAL / 2 - 17);
       del_ok_sata <= since < 12'(SATA_INTERVAL / 2 - 17);
     end
