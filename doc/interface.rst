@@ -859,6 +859,9 @@ from the word in cycle *w* and stored with it:
        or 2
    * - ``pstart``
      - a packet start (crossbar bit 39)
+   * - ``rejoin``
+     - at 22.5 Gbaud, the first word written after a word without lock
+       (below)
 
 At 22.5 Gbaud the buffer keeps only whole packets, so that every packet sent
 carries the four dwords of one received packet or is an inserted packet.
@@ -876,6 +879,19 @@ overflow raises ``TX_OVERFLOW``, and the rest of its packet is discarded
 because it has no packet start. So the far end sees a packet that was cut,
 or that started before the lane could take it, as missing, never as part of
 another packet.
+
+A valid word with lock 0 at 22.5 Gbaud, such as the first word from a new
+source after a select change, also makes the write side pass over one whole
+packet more. Its packet start is not written (the word's own packet start
+counts, if it has one), and the word with ``pstart`` after it is written
+with ``rejoin`` set. At that word the decision inserts a packet, so ``since``
+starts again at the join and the new source's next skew packet comes within
+the interval (rule 3 of "Decision"). Without this, ``since`` would go on
+counting from the old source's skew dwords, an insertion would be forced
+before the new source's skew packet arrived, and that packet would then be
+deleted, once in every interval. The packet passed over makes up for the
+inserted one, so the fill ends up to six entries lower than before the
+change, never higher, and ``BELOW`` restores it.
 
 ``wr_cnt`` counts words written. ``fill`` in cycle *c* is the number of words
 written before cycle *c* (at 22.5 Gbaud, the words of packets completed before
@@ -908,9 +924,13 @@ Interval state
 ``LIMIT`` is 2,048 dwords in SAS mode and 256 in SATA mode.
 ``DUE`` = ``since`` >= ``LIMIT`` - 16, ``EXPIRE`` = ``since`` >= ``LIMIT`` - 1
 and ``DEL_OK`` = ``since`` < ``LIMIT`` / 2 - 16, each exact in the cycle that
-uses it. At 22.5 Gbaud ``EXPIRE`` = ``since`` >= ``LIMIT`` - 5, because the rev B
-rule reads it only at packet starts and ``since`` moves by four between them,
-so a deferred insertion comes at ``since`` 2,046 at the latest. ``rot`` is the number of the next inserted ALIGN in SAS mode.
+uses it. At 22.5 Gbaud the decision reads them only at packet starts, and
+``since`` moves by four between two of them, so there ``DUE`` = ``since`` >=
+``LIMIT`` - 8 and ``EXPIRE`` = ``since`` >= ``LIMIT`` - 4. The first packet start
+with ``DUE`` then has ``since`` from ``LIMIT`` - 8 to ``LIMIT`` - 5, the next one
+has ``EXPIRE``, and an insertion there starts with ``since`` at most
+``LIMIT`` - 1, so its first dword is at most the ``LIMIT``-th dword of the
+interval. ``rot`` is the number of the next inserted ALIGN in SAS mode.
 
 Decision
 ~~~~~~~~
@@ -951,21 +971,46 @@ packet still owed.
 
 #. ``ins`` > 0: insert ALIGN of the current packet.
 #. ``phase`` > 0: pass ``h0`` if ``win_count`` > 0, else deliver nothing.
-#. ``BELOW``, or ``DUE`` with ``win_count`` = 0 or ``h0`` not ``skew``: start
-   an inserted packet, with the rev B exception as in SAS mode.
+#. ``BELOW``: start an inserted packet, with the rev B exception as in SAS
+   mode. Also start one when ``h0.rejoin`` is set, without the exception;
+   the mark is cleared when the packet starts.
+#. ``DUE``, ``win_count`` > 0, ``h0`` not ``skew``, and ``EXPIRE`` or
+   ``NEXT_PLAIN``: start an inserted packet, with the rev B exception as in
+   SAS mode.
 #. ``win_count`` = 0: deliver nothing.
 #. ``HIGH``, ``win_count`` >= 4, ``h0.pstart`` and ``del`` set in ``h0`` to
    ``h3``, and ``DEL_OK``: delete ``h0`` to ``h3``.
 #. Otherwise pass ``h0``.
 
+``NEXT_PLAIN`` holds when the window holds five words and ``h4``, the first
+dword of the next packet, is not ``skew``. Like the other flags it is a
+register, computed in the cycle before from the window's next contents.
+
+Rule 4 inserts a packet for the interval only when no skew dword from the
+far end can reach the line before the interval ends, judged by the first
+dword of each packet. At ``DUE`` it inserts only when the next packet is
+already in the window and plain, since passing ``h0``'s packet and that one
+would take ``since`` past ``LIMIT`` - 1. At ``EXPIRE`` it inserts when
+``h0`` is plain. An empty window waits, with or without ``DUE``, because its
+next word may be the far end's skew packet, and with the fill at 6 or more
+the words are already on their way. So a far end that keeps the SAS
+interval and is not faster than this transmitter never causes an insertion
+for the interval: its skew packet reaches ``h0`` with ``since`` at most 2,044
+(with the interval's other 2,044 dwords passed since the last one), and is
+passed. A skew dword that is not the first of its packet is not looked at,
+so a far end whose skew packets start with another primitive can still
+cause an insertion. At 8b/10b and in release 1.1 at 22.5 Gbaud, ``DUE``
+inserts 16 dwords before the interval ends whenever ``h0`` is not a skew
+dword. With the rev B rule on, an insertion at ``DUE`` that finds ``h0.tpos``
+2 or 3 waits one packet. At the next packet start ``EXPIRE`` holds and the
+triple has ended, because a triple that crosses a packet boundary ends in
+the next packet's first two dwords.
+
 Packets move the fill in steps of four, so at 22.5 Gbaud the fill is held
 in a band of four around the set point, from 6 to 9: an inserted packet starts
 below 6 and a deletion needs more than 9. A band from 8 to 11 would keep the
-fill above the set point, and a dword behind a forced insertion would then
-wait about 38 cycles, more than the latency limit of 36. In release 1.1 a
-forced insertion at the set point also gives 38 cycles ("Latency" below). An empty window at a
-packet boundary waits for the SRAM instead of inserting, because with the
-fill at 6 or more the words are already on their way.
+fill above the set point, and a dword behind an insertion would then wait
+about 38 cycles, more than the latency limit of 36.
 
 The rev B rule is the ECO; rev A has it off.
 
@@ -1028,8 +1073,9 @@ At 22.5 Gbaud the packer keeps a bit buffer of ``nb`` bits. In a cycle with
 With fewer than 40 bits it presents 40 zero bits, keeps its bits and raises
 ``TX_UNDERRUN``. This happens only before the first packet is ready after a
 reset, an enable or a rate change, as long as the PHY keeps the request rule
-of "PHY transfers". In a cycle in which ``nb`` < 96 and the queue is not
-empty, it pops one dword and
+of "PHY transfers". In a cycle in which fewer than 56 bits stay after that
+cycle's request (``nb`` < 56 without ``req``, ``nb`` < 96 with it) and the
+queue is not empty, it pops one dword and
 appends, behind the bits that stay, the dword's packet bits: at packet phase 0
 the header then the dword (34 bits), at phase 3 the dword then 20 zero FEC
 bits (52 bits), else the dword alone. The header is that of a control packet
@@ -1042,24 +1088,88 @@ Latency
 The latency of a dword is the number of cycles from the cycle in which its
 last bit arrives on ``phy_rx_data`` to the cycle in which its last bit is
 presented on ``phy_tx_data``. The requirement is at most 36 cycles at
-22.5 Gbaud with the buffer at its set point. The plan derives the figure.
+22.5 Gbaud with the buffer at its set point. This section states which
+dwords that covers, under which far-end conditions, and a bound for every
+dword. The plan derives the bound.
 
-The bound of 36 cycles assumes that the far end sends deletable dwords as
-densely as "Fill bound" asks, a control packet of ALIGNs or NOTIFYs in every
-1,008 dwords, because that is what holds the fill in its band of 6 to 9.
-The SAS clock skew management rule asks only for one ALIGN or NOTIFY in every
-2,048 dwords ("Serial Attached SCSI - 4 (SAS-4)", clock skew management; the
-section number was not found in the sources at hand). A far end 100 ppm fast
-that keeps only to that rule lets forced insertions follow each other while
-the fill is above the band, and a dword can then take longer than 36 cycles.
-For example, with one ALIGN packet in every 2,040 dwords two of four lanes
-ran at a fill of 15 and 16, and their worst dword took 38 cycles.
+At 22.5 Gbaud, take a dword that is dword *k* (0 to 3) of a received packet
+Q. Its entries ahead *E* are the lane's fill just before Q joins it, in the
+cycle in which Q's fourth dword is written. The inserted packets that pass
+it, *P*, are those whose first dword is delivered after Q joins the fill and
+before the dword itself is delivered. After a reset, an enable, a select
+change or a rate change, the lane is in start-up until the first packet
+joins the fill with *E* of 6 or more, because until then the buffer has no
+set point. The requirement covers every dword written after start-up with
+*E* of at most 8.
 
-Release 1.1 does not meet the bound in one case inside those conditions. A
-dword written with at most 8 entries ahead of it, which a forced ``DUE``
-insertion then overtakes, waits for the inserted packet's four dwords as
-well, and took 38 cycles in the bench with 6 and with 8 entries ahead. At
-start-up a dword written into an empty buffer waits behind the packets
-inserted while the buffer was empty, and took 37 cycles. The bench
-prints the first as its latency figure, counting only dwords written with
-at most 8 entries ahead, and the worst of the whole run beside it.
+The far-end conditions are those of the SAS standard and of "Fill bound":
+
+.. list-table::
+   :header-rows: 1
+
+   * - far end against this transmitter
+     - what the far end must send
+   * - slower, or at the same rate (down to -100 ppm)
+     - an ALIGN or NOTIFY packet in every 2,048 of its dwords, at any offset
+       (SAS clock skew management)
+   * - faster (up to +100 ppm)
+     - a deletable packet in every 1,008 dwords ("Fill bound")
+
+Under these conditions no packet is inserted for the interval (rule 4 of
+"Decision"), the fill just before every packet joins it after start-up (its
+*E*) stays within the band of 6 to 9, and every dword that the requirement
+covers takes at most 36 cycles.
+
+Every dword at 22.5 Gbaud, inside the conditions or not and during
+start-up too, takes at most
+
+.. code-block:: text
+
+   bits(E) = 150 * floor(E / 4) + (E mod 4 > 0 ? 32 * (E mod 4) + 20 : 0)
+   L       = 106 + bits(E) + 150 * P + 2 + 32 * (k + 1)
+   S       = ceil(L / 40)
+   bound   = 6 + 2 * (3 - k) + 4 + ceil((S - 1) * 440 / 225)
+
+cycles, as long as the far end's 40-bit words come no further apart than
+the 22.5 Gbaud slots of "PHY transfers". The bound grows with *E* + 4 *P*:
+
+.. list-table::
+   :header-rows: 1
+
+   * - *E* + 4 *P*
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 12
+     - 16
+   * - bound (worst *k*)
+     - 30
+     - 32
+     - 34
+     - 36
+     - 36
+     - 40
+     - 42
+     - 44
+     - 52
+
+Three cases lie outside the 36 cycles:
+
+* A dword written with *E* of 9, which the band allows between a commit and
+  the deletion that follows, has a bound of 40 cycles and is not counted.
+* A start-up dword follows the same bound with its own *E* and *P*, and
+  the packets inserted while the buffer was empty pass it.
+* A far end outside the conditions, such as one whose skew packets are
+  more than 2,048 dwords apart, gets a forced insertion at ``DUE`` or
+  ``EXPIRE``. A dword written with *E* of 8 that such a packet passes has a
+  bound of 44 cycles.
+
+Inside the conditions only ``BELOW`` can insert a packet, with the far end
+slower and the fill under 6 when the dword's packet reaches ``h0``. The
+bound then gives 40 to 44 cycles for a dword written with *E* from 5 to 8, so
+for such a dword the 36 cycles rest on the bench runs and not on this
+bound.

@@ -142,124 +142,89 @@ Transmit, per lane:
 Latency at 22.5 Gbaud
 ---------------------
 
-The requirement is at most 36 cycles for the worst dword at 22.5 Gbaud with
-the buffer at its 8-entry set point, counted as in the Lane core interface,
-section "Latency". At this rate a cycle carries 22.5 / 1.1 = 20.45 line bits,
-and a 150-bit packet carries four dwords, so a dword costs 37.5 line bits
-(1.83 cycles) with its share of header and FEC. Whatever waits ahead of a dword
-in the buffer, the queue and the packer drains at that rate.
+The requirement is at most 36 cycles at 22.5 Gbaud with the buffer at its
+8-entry set point. The Lane core interface, section "Latency", states it
+for every dword written after start-up with at most 8 entries ahead (*E*),
+under the far-end conditions of the SAS interval and the fill bound, and
+gives a bound for every dword in terms of *E*, the inserted packets that
+pass it (*P*) and its place *k* in its packet. Here is where that bound
+comes from. At this rate a cycle carries 22.5 / 1.1 = 20.45 line bits, so
+the PHY takes a 40-bit word in one slot of every 440/225 = 1.96 cycles, and
+we count in whole request slots.
+
+We follow dword *k* of packet Q from its last bit at the receive pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 34 16
+   :widths: 56 22 22
 
    * - step
      - rule in the Lane core interface
      - cycles
-   * - last bit in, dword on ``xbar_rx_word``
-     - "Receive latency", *t* + 4
-     - 4
-   * - crossbar select register, dword on ``xbar_tx_word``
-     - one stage
-     - 1
-   * - transmit input register, written at the end of *w*
-     - "Write side", *w* = *a* + 1
-     - 1
-   * - dwell behind 8 entries (8 x 1.83)
-     - "Decision"
-     - 14.7
-   * - decision cycle, dword enters the queue
-     - "Decision"
-     - 1
-   * - queue, at most two dwords ahead (2 x 1.83)
-     - "Decision", queue of at most two
-     - 3.7
-   * - packer, under 120 bits ahead plus the dword's 34 bits (header
-       and dword at phase 0), at 20.45 bits a cycle
-     - "Transmit queue and encoder"
-     - 7.5
-   * - output register, presented in the cycle after the request
-     - "Transmit queue and encoder"
-     - 1
-   * - total at the set point
-     -
-     - 33.9
-
-The window's three cycles (a word is in the window at *w* + 3 at the
-earliest) do not add, because at fill 8 the word is not fetched until it is
-among the next four, about 7.3 cycles after its write. So the steady worst
-case is about 35 cycles, one under the limit.
-
-An inserted packet ahead of the dword adds four dwords, 7.3 cycles. At the
-set point only ``DUE`` can start one, because ``BELOW`` needs a fill under 6
-at this rate. ``DUE`` fires only when the far end's ALIGN and NOTIFY dwords
-are more than 2,032 apart, while the fill bound already asks the far end for
-one deletable dword in 1,008 (Lane core interface, section "Fill bound"). So
-a forced insertion comes at most once after a gap in the far end's supply,
-with the fill in its band of 6 to 9.
-
-The ``latency24g`` run prints the worst dword as ``FIGURE rx_to_tx_cycles``.
-Its far end runs 100 ppm fast and keeps the fill bound's density, except for
-one gap of 2,200 dwords that makes ``DUE`` force an insertion in each
-measured lane, and the run fails if a lane sees none. It gives 30 cycles
-(run B3 in the run records, commit 4b6db57), from a dword that arrives while the fill is
-still above its band after the lanes start. Two earlier settings missed the
-limit. With the band at 8 to 11 and a far end that sent an ALIGN packet only
-every 2,400 dwords, below the fill bound's density, insertions followed each
-other before a deletion could undo them, the fill reached 14 to 16 and the
-worst dword took 38 cycles (run B2). A trial run of the 6-to-9 band with that far end, not recorded in the run
-records, still reached 38 on one lane, because that far end lies outside the
-conditions that the specification asks for. Cycles saved in the pipeline
-did not move the figure, since at this rate a dword waits in the buffer for
-its packet's turn.
-
-Release 1.1 misses the limit in the case that this table leaves out: an
-inserted packet at 22.5 Gbaud is four dwords, 7.3 cycles, not one entry, so a
-dword written at the set point that a forced insertion then overtakes took
-38 cycles in ``latency24g`` (run B10; Design review, row R17). The run now
-prints the worst dword written with at most 8 entries ahead as
-``rx_to_tx_cycles`` and the worst of the whole run as
-``rx_to_tx_cycles_run``; both are 38. No fix is in release 1.1.
-
-The forced case can be bounded from below in line bits. Take the last dword
-of a packet that joins the fill with 8 entries ahead, two packets, and that
-a forced insertion then overtakes. Before its last bit leaves, the line
-carries the two packets ahead, the inserted packet and its own packet up to
-that bit:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 20 20
-
-   * - part
-     - line bits
-     - cycles
-   * - last bit in, dword written into the buffer
-     -
+   * - last bit in to the write of the buffer (*t* + 4 on the crossbar,
+       the select register, the transmit input register)
+     - "Receive latency", "Write side"
      - 6
-   * - two packets ahead and the inserted packet
-     - 450
-     - 22.0
-   * - own header and four dwords
-     - 130
-     - 6.4
-   * - output register
-     -
-     - 1
-   * - total with an empty packer
-     -
-     - 35.4
+   * - the rest of Q arrives: 32 (3 - *k*) bits, at most 3 - *k* receive
+       words, one every 440/225 cycles
+     - "PHY transfers"
+     - 2 (3 - *k*)
+   * - Q joins the fill in cycle *c*; the PHY words that must leave before
+       the dword's last bit does
+     - "Transmit queue and encoder"
+     - *S* slots
+   * - the *S*-th request made at or after *c*
+     - "PHY transfers"
+     - 2 + ceil((*S* - 1) 440/225)
+   * - request to presentation
+     - "PHY transfers"
+     - 2
 
-The packer's bits come on top, and the 40-bit word that carries the last
-bit can wait up to two cycles for its request. The packer must keep enough
-bits to answer bunched requests, and held 46 to 100 bits (2.2 to 4.9 cycles)
-in run B12, whose rule needs the fewest that the packer model allows. So
-with the stages of this plan the forced case lies between about 37.6 and
-42 cycles. Meeting 36 there would take about two to six cycles out of the
-receive pins, the crossbar, the write register and the packer together,
-which the stage plan does not leave, or an insertion that does not
-overtake dwords already written. A smaller packer alone did not move the
-figure (run B12).
+The line bits that must leave after cycle *c*, up to the dword's last bit,
+are at most *L* = 106 + bits(*E*) + 150 *P* + 2 + 32 (*k* + 1), and *S* =
+ceil(*L* / 40):
+
+* 106 bits in the packer, its most at the start of a cycle, since it pops a
+  dword only while fewer than 56 bits stay after the cycle's request and a
+  pop adds at most 52.
+* The *E* entries ahead of Q, which end at a packet boundary because Q
+  starts one: floor(*E* / 4) whole packets of 150 bits and the *E* mod 4
+  last dwords of one more packet with its 20 FEC bits.
+* 150 bits for each inserted packet that passes the dword. A deletion only
+  takes bits away.
+* Q's header and its dwords up to this one.
+
+The first slot at or after *c* falls by *c* + 1, and slot *j* + *m* falls at
+most ceil(*m* 440/225) cycles after slot *j*. A request comes in its slot's
+cycle or the next, so the *S*-th request made at or after *c* comes by *c* +
+2 + ceil((*S* - 1) 440/225). A request deferred from the slot before *c*
+lands in *c* and gives no later figure. This holds while the packer
+answers every request with line bits, which "Transmit queue and encoder"
+gives after the first packet of a start-up.
+
+For the last dword of a packet written with 8 entries ahead (*k* = 3, *E* =
+8, *P* = 0), *L* = 106 + 300 + 130 = 536 bits, *S* = 14 slots, and the bound
+is 6 + 0 + 4 + ceil(13 x 440/225) = 36 cycles. Every *k* gives 36 at *E* =
+8, so the set point just meets the requirement in the worst case. The
+bound takes a full packer, the latest receive words and the latest request
+slots together, and the bench's figure lies below it (runs/bench.rst).
+
+An inserted packet that passes a dword costs it 150 bits, about 7.3
+cycles, which rounds to 8 in whole slots. With *E* = 8 and *P* = 1 the
+bound is 44 cycles. This is the forced case that release 1.1 had at the set
+point: ``DUE`` fired 16 dwords before the interval's end whenever the head
+was plain, so a far end that keeps only the SAS interval, with its skew
+packet at ``since`` 2,044, got an insertion and a deletion in every
+interval (Lane core design review, rows R17 to R21). From release 1.2 the
+insertion for the interval waits for the far end's skew packet (Lane core
+interface, section "Decision", rule 4), so inside the far-end conditions
+only ``BELOW`` can insert at this rate, and ``latency24g`` fails on any
+other insertion.
+
+The smaller packer of release 1.2 (106 bits instead of 146) takes one slot
+out of the bound. The band of 6 to 9 stays: its lower edge keeps an
+inserted packet from starting before the fill is under 6, and with *E* of 9
+a dword is not counted and has a bound of 40.
 
 Memories
 --------

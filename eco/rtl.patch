@@ -1,24 +1,24 @@
 --- a/rtl/quad/tx_elastic.sv
 +++ b/rtl/quad/tx_elastic.sv
-@@ -45,7 +45,9 @@
-   localparam int C_TPOS = 46;
+@@ -46,7 +46,9 @@
    localparam int C_PARITY = 48;
+   localparam int C_REJOIN = 52;
  
 +  // The triple bit leads, so the other fields keep their bit numbers.
    typedef struct packed {
 +    logic triple;
      logic pstart;
+     logic rejoin;
      logic skew;
-     logic del;
-@@ -231,6 +233,7 @@
+@@ -248,6 +250,7 @@
    assign arriving.skew = sram_read_data[C_SKEW];
    assign arriving.del = sram_read_data[C_DEL];
    assign arriving.align = sram_read_data[C_ALIGN];
 +  assign arriving.triple = sram_read_data[C_TPOS + 1];
+   assign arriving.rejoin = sram_read_data[C_REJOIN];
  
    always_ff @(posedge clk) begin
-     if (!rst_n) begin
-@@ -281,15 +284,29 @@
+@@ -299,15 +302,29 @@
    logic        sas_rules;
    logic        expire;
    logic        next_plain;
@@ -49,9 +49,9 @@
    // Decision
    // BELOW never holds with ABOVE or HIGH, nor DUE with DEL_OK, so each
    // mode's insert and delete terms are disjoint without a priority chain.
-@@ -310,10 +327,10 @@
-   logic take_delete_four;
+@@ -329,10 +346,10 @@
    logic pop_one;
+   logic packet_start;
  
 -  assign sas_insert = window_empty | below | (due & ~window[0].skew);
 +  assign sas_insert = window_empty | below_loop | (due & ~window[0].skew);
@@ -62,16 +62,16 @@
    assign sata_delete = ~pair & above & window_pair & window[0].align & window[1].align & del_ok;
  
    // At 22.5 Gbaud an interval insertion waits while the far end's skew
-@@ -321,7 +338,7 @@
+@@ -340,7 +357,7 @@
    // is known to be plain, at EXPIRE whenever h0 is plain. An empty window
    // waits for the SRAM, since its next word may be that skew packet.
    assign packet_insert = (owed != 2'd0)
--                         | ((phase == 2'd0) & (below | (due & ~window_empty & ~window[0].skew & (expire | next_plain))));
-+                         | ((phase == 2'd0) & (below_loop | (due & ~window_empty & ~window[0].skew & (expire | next_plain))));
+-                         | ((phase == 2'd0) & (below | (~window_empty & window[0].rejoin)
++                         | ((phase == 2'd0) & (below_loop | (~window_empty & window[0].rejoin)
+                                                | (due & ~window_empty & ~window[0].skew & (expire | next_plain))));
    assign packet_delete = (owed == 2'd0) & (phase == 2'd0) & high & window_four & window[0].pstart
                           & window[0].del & window[1].del & window[2].del & window[3].del & del_ok;
- 
-@@ -496,6 +513,7 @@
+@@ -520,6 +537,7 @@
        above <= 1'b0;
        high <= 1'b0;
        below <= 1'b1;
@@ -79,7 +79,7 @@
        max_fill <= 7'd0;
      end else begin
        if (take_delete_one) begin
-@@ -511,6 +529,7 @@
+@@ -535,6 +553,7 @@
        above <= fill > 7'(EB_SET_POINT);
        high <= fill > 7'(EB_PACKET_HIGH);
        below <= packet ? (fill < 7'(EB_PACKET_LOW)) : (fill < 7'(EB_SET_POINT));
@@ -87,7 +87,7 @@
        if (max_fill_clear) begin
          max_fill <= 7'd0;
        end else if (fill > max_fill) begin
-@@ -544,6 +563,7 @@
+@@ -568,6 +587,7 @@
        due_sas <= 1'b0;
        due_sata <= 1'b0;
        expire <= 1'b0;
@@ -95,7 +95,7 @@
        del_ok_sas <= 1'b1;
        del_ok_sata <= 1'b1;
      end else if (skew_delivered) begin
-@@ -551,6 +571,7 @@
+@@ -575,6 +595,7 @@
        due_sas <= 1'b0;
        due_sata <= 1'b0;
        expire <= 1'b0;
@@ -103,7 +103,7 @@
        del_ok_sas <= 1'b1;
        del_ok_sata <= 1'b1;
      end else if (plain_delivered) begin
-@@ -558,6 +579,8 @@
+@@ -582,6 +603,8 @@
        due_sas <= since >= sas_due_from;
        due_sata <= since >= sata_due_from;
        expire <= since >= (cfg_sata ? 12'(SATA_INTERVAL - 5) : 12'(SAS_INTERVAL - 5));

@@ -19,6 +19,7 @@ package rtmr_tx_model_pkg;
     logic del;
     logic [1:0] tpos;
     logic pstart;
+    logic rejoin;
     logic [7:0] ahead;
   } entry_t;
 
@@ -65,6 +66,7 @@ package rtmr_tx_model_pkg;
     int unsigned wr_cnt;
     int unsigned commit_cnt;
     int packet_words;
+    int rejoin_starts;
     int unsigned fetch_cnt;
     int fill;
     bit above;
@@ -149,6 +151,7 @@ package rtmr_tx_model_pkg;
       wr_cnt = 0;
       commit_cnt = 0;
       packet_words = 0;
+      rejoin_starts = 0;
       fetch_cnt = 0;
       fill = 0;
       above = 0;
@@ -276,6 +279,7 @@ package rtmr_tx_model_pkg;
       bit due;
       bit expire;
       bit next_plain;
+      bit started;
       bit del_ok;
       entry_t h0;
       bit hold_for_triple;
@@ -313,7 +317,7 @@ package rtmr_tx_model_pkg;
         if (packet_words > 0 && (!in_lock || (in_valid && (in_pstart || full)))) begin
           abandon = 1;
         end
-        write = in_valid && !full && in_lock && (in_pstart || packet_words > 0);
+        write = in_valid && !full && in_lock && ((in_pstart && rejoin_starts != 2) || packet_words > 0);
         if (in_pstart) begin
           write_at = commit_cnt;
         end
@@ -332,6 +336,7 @@ package rtmr_tx_model_pkg;
       if (write) begin
         entry_t entry;
         entry = classify(in_word);
+        entry.rejoin = rate == 3'd4 && in_pstart && rejoin_starts == 1;
         mem[write_at % DEPTH] = entry;
         last_dword = in_word.word[31:0];
         last_tpos = entry.tpos;
@@ -339,6 +344,7 @@ package rtmr_tx_model_pkg;
 
       // Decision
       decide = queue_count <= ((rate == 3'd4) ? 1 : 2);
+      started = 0;
       deliver = 0;
       item = '0;
       pops = 0;
@@ -365,8 +371,10 @@ package rtmr_tx_model_pkg;
               item = passed(h0);
               pops = 1;
             end
-          end else if ((below || (due && win_count > 0 && !h0.skew && (expire || next_plain))) && !hold_for_triple) begin
-            if (!below) forced_inserts++;
+          end else if (((below || (due && win_count > 0 && !h0.skew && (expire || next_plain))) && !hold_for_triple)
+                       || (win_count > 0 && h0.rejoin)) begin
+            if (!below && !(win_count > 0 && h0.rejoin)) forced_inserts++;
+            started = 1;
             deliver = 1;
             item = inserted(rot);
             ins_anum = rot;
@@ -444,6 +452,9 @@ package rtmr_tx_model_pkg;
         win[win_count] = pend_entry;
         win_count++;
       end
+      if (started && win_count > 0) begin
+        win[0].rejoin = 0;
+      end
       pend = fetch_now;
       pend_entry = read_entry;
       if (fetch_now) begin
@@ -466,6 +477,11 @@ package rtmr_tx_model_pkg;
       end else if (abandon) begin
         wr_cnt = commit_cnt;
         packet_words = 0;
+      end
+      if (rate == 3'd4 && in_valid && !in_lock) begin
+        rejoin_starts = in_pstart ? 1 : 2;
+      end else if (rate == 3'd4 && in_valid && in_pstart && rejoin_starts != 0) begin
+        rejoin_starts--;
       end
 
       // Fill flags come from this cycle's fill. The fill drops on deletions
@@ -577,7 +593,7 @@ package rtmr_tx_model_pkg;
       same = enabled == other.enabled && sata == other.sata && eco == other.eco && rate == other.rate && rate_seen == other.rate_seen;
       same = same && triple_value == other.triple_value && triple_mask == other.triple_mask;
       same = same && in_valid == other.in_valid && (!in_valid || in_word == other.in_word);
-      same = same && wr_cnt == other.wr_cnt && commit_cnt == other.commit_cnt && packet_words == other.packet_words && fetch_cnt == other.fetch_cnt && fill == other.fill;
+      same = same && wr_cnt == other.wr_cnt && commit_cnt == other.commit_cnt && packet_words == other.packet_words && rejoin_starts == other.rejoin_starts && fetch_cnt == other.fetch_cnt && fill == other.fill;
       same = same && above == other.above && high == other.high && below == other.below && near_empty == other.near_empty;
       same = same && last_dword == other.last_dword && last_tpos == other.last_tpos;
       same = same && win_count == other.win_count && pend == other.pend;

@@ -44,9 +44,11 @@ module tx_elastic
   localparam int C_DEL = 45;
   localparam int C_TPOS = 46;
   localparam int C_PARITY = 48;
+  localparam int C_REJOIN = 52;
 
   typedef struct packed {
     logic pstart;
+    logic rejoin;
     logic skew;
     logic del;
     logic align;
@@ -140,6 +142,11 @@ module tx_elastic
   // start, a source without lock or a word dropped on overflow is written
   // over. The fill counts a packet when it is complete, so the band holds
   // only words that the read side can take.
+  // After a word without lock (a select change, or a source that lost lock)
+  // the write side also passes over the next whole packet and marks the
+  // first word of the one after it. The decision inserts a packet ahead of
+  // that word, so since starts again at the join and the far end's next skew
+  // packet comes in time. The packet passed over keeps the fill from rising.
   logic       buffer_write;
   logic       buffer_full;
   logic [6:0] write_count;
@@ -152,10 +159,13 @@ module tx_elastic
   logic       packet_commit;
   logic [6:0] fill_written;
   logic [6:0] write_base;
+  logic [1:0] rejoin_starts;
+  logic       in_rejoin;
 
   assign buffer_full = packet ? (fill + {5'd0, packet_words}) >= 7'd64 : fill[6];
   assign packet_open = packet_words != 2'd0;
-  assign packet_take = in_lock & (in_pstart | packet_open);
+  assign packet_take = in_lock & ((in_pstart & (rejoin_starts != 2'd2)) | packet_open);
+  assign in_rejoin = packet & in_pstart & (rejoin_starts == 2'd1);
   assign buffer_write = in_valid & ~buffer_full & (~packet | packet_take);
   assign packet_abandon = packet & packet_open & (~in_lock | (in_valid & (in_pstart | buffer_full)));
   assign packet_commit = packet & buffer_write & ~in_pstart & (packet_words == 2'd3);
@@ -176,6 +186,7 @@ module tx_elastic
     sram_write_data[C_DEL] = in_del;
     sram_write_data[C_TPOS +: 2] = in_tpos;
     sram_write_data[C_PARITY +: 4] = in_parity;
+    sram_write_data[C_REJOIN] = in_rejoin;
   end
 
   always_ff @(posedge clk) begin
@@ -185,6 +196,7 @@ module tx_elastic
       packet_words <= 2'd0;
       last_dword <= 32'd0;
       last_tpos <= 2'd0;
+      rejoin_starts <= 2'd0;
       event_overflow <= 1'b0;
     end else begin
       if (buffer_write) begin
@@ -201,6 +213,11 @@ module tx_elastic
       end
       if (packet_commit) begin
         commit_count <= write_count + 7'd1;
+      end
+      if (packet && in_valid && !in_lock) begin
+        rejoin_starts <= in_pstart ? 2'd1 : 2'd2;
+      end else if (packet && in_valid && in_pstart && rejoin_starts != 2'd0) begin
+        rejoin_starts <= rejoin_starts - 2'd1;
       end
       event_overflow <= in_valid & buffer_full;
     end
@@ -231,6 +248,7 @@ module tx_elastic
   assign arriving.skew = sram_read_data[C_SKEW];
   assign arriving.del = sram_read_data[C_DEL];
   assign arriving.align = sram_read_data[C_ALIGN];
+  assign arriving.rejoin = sram_read_data[C_REJOIN];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -309,6 +327,7 @@ module tx_elastic
   logic take_delete_two;
   logic take_delete_four;
   logic pop_one;
+  logic packet_start;
 
   assign sas_insert = window_empty | below | (due & ~window[0].skew);
   assign sas_delete = ~window_empty & above & window[0].del & del_ok;
@@ -321,7 +340,8 @@ module tx_elastic
   // is known to be plain, at EXPIRE whenever h0 is plain. An empty window
   // waits for the SRAM, since its next word may be that skew packet.
   assign packet_insert = (owed != 2'd0)
-                         | ((phase == 2'd0) & (below | (due & ~window_empty & ~window[0].skew & (expire | next_plain))));
+                         | ((phase == 2'd0) & (below | (~window_empty & window[0].rejoin)
+                                               | (due & ~window_empty & ~window[0].skew & (expire | next_plain))));
   assign packet_delete = (owed == 2'd0) & (phase == 2'd0) & high & window_four & window[0].pstart
                          & window[0].del & window[1].del & window[2].del & window[3].del & del_ok;
 
@@ -335,6 +355,7 @@ module tx_elastic
   assign take_pass = pop_one & ~(sas_rules & sas_delete);
   assign take_delete_two = queue_room & sata_rules & sata_delete;
   assign take_delete_four = queue_room & packet & packet_delete;
+  assign packet_start = take_insert & (owed == 2'd0);
 
   // Delivered dword
   logic [31:0] align_dword;
@@ -420,6 +441,9 @@ module tx_elastic
         window[k] <= after[3];
       end else begin
         window[k] <= after[0];
+        if (k == 0 && packet_start) begin
+          window[k].rejoin <= 1'b0;
+        end
       end
     end
   end
@@ -564,10 +588,6 @@ module tx_elastic
   end
 
   // Rotation, pairs and packets
-  logic packet_start;
-
-  assign packet_start = take_insert & (owed == 2'd0);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rot <= 2'd0;
