@@ -7,8 +7,13 @@ the first review, made before any design work by engineers who had no part in
 the plan and read only the requirements and the plan. S1 to S5 come from the
 second review, T1 to T4 from a reading of the landed design after RTL freeze,
 T5 to T7 from writing the rev B runs, R14 and R15 from a reading of the
-22.5 Gbaud transmit path after release 1.0, and R16 and R17 from the bench
-runs of release 1.1. The runs named in the last column
+22.5 Gbaud transmit path after release 1.0, R16 and R17 from the bench
+runs of release 1.1, and R18 to R21 from a reading of the latency
+requirement at 22.5 Gbaud after release 1.1. U1 to U4 come from a reading
+of the release 1.2 insertion rule by a reviewer who had no part in it,
+given the rule's text and the documents but not the RTL. The rule's first
+RTL had been committed before that reading, and the fix of U1 followed
+it. The runs named in the last column
 are the testbench's, unless a row names sign-off, the floorplan check or the
 Murphi models of the elastic buffer.
 
@@ -48,8 +53,10 @@ Murphi models of the elastic buffer.
      - medium
      - The crossbar source register was dropped, the partition's output
        register serving instead, and the transmit input register writes the
-       SRAM directly. S1 reopens the margin.
-     - ``latency24g``
+       SRAM directly. S1 reopens the margin. R19 moves the forced insertion
+       out of the far-end conditions of the figure.
+     - ``latency24g`` (far ends inside the conditions), and
+       ``latency24g_gap`` for a forced insertion at the set point
    * - R4
      - The training trace had 16 writers and one write a cycle, so a wide
        port's lanes changing state in one cycle lost entries or stamped them
@@ -333,8 +340,97 @@ Murphi models of the elastic buffer.
        22.5 Gbaud"). Meeting 36 needs about two to six cycles out of the stage
        plan, or an insertion that does not overtake dwords already written,
        which delays the dwords behind it instead. Either changes the
-       architecture or the limit's reading, and is left open.
-     - ``latency24g`` (B10, B12)
+       architecture or the limit's reading, and is left open. Release 1.2
+       settles it through R18 to R21.
+     - ``latency24g`` (B10, B12), then as R19
+   * - R18
+     - A reading that held only dwords no inserted packet overtakes to
+       36 cycles removed the failing case after it failed. A forced packet
+       inserted directly ahead of a packet written with 8 entries ahead
+       passes it with at most 5 entries ahead, and its line bits give
+       35.4 cycles with an empty packer and 38 in the bench.
+     - high
+     - Reading not taken. The figure counts every dword written with at most
+       8 entries ahead. Only dwords written during start-up leave the count,
+       because the buffer has no set point yet (Lane core interface,
+       section "Latency").
+     - ``latency24g``, which prints the figure over that count
+   * - R19
+     - A far end that keeps only the SAS interval, one ALIGN packet in
+       2,048 dwords, got a forced ``DUE`` insertion at ``since`` 2,032 and a
+       deletion of its own packet 12 dwords later in every interval, so
+       about 12 dwords in each took 37.6 cycles or more with the fill at its
+       set point. The specification also placed the forced case inside its
+       conditions, which at the fill bound's density it is not.
+     - high
+     - At 22.5 Gbaud ``DUE`` comes two packets and ``EXPIRE`` one packet
+       before the interval ends, and a packet is inserted for the interval
+       only when the next packet is known to be plain or at ``EXPIRE``
+       (rule 4, with ``NEXT_PLAIN`` a register). The specification states
+       the far-end conditions. 8b/10b rates keep their rule. Rev B keeps
+       one packet of room to defer.
+     - ``latency24g`` with the SAS-interval far end at 0 and -100 ppm, which
+       fails on release 1.1 (runs/bench.rst); ``latency24g_gap`` outside
+       the conditions; the Murphi pipeline model with the new rule (Elastic
+       buffer models); the rev B runs
+   * - R20
+     - A count by entries ahead cannot judge the fill rules alone. Dwords
+       written with 9 to 12 ahead after start-up were in no asserted
+       category, and a band of 8 to 11 would only move dwords out of the
+       count.
+     - high
+     - The bench asserts every dword against the bound that the
+       specification gives from its entries ahead, the inserted packets that
+       pass it and its place in its packet, and checks that the entries ahead
+       stay within 6 to 9 at every packet commit after start-up.
+     - ``latency24g``, each new check shown failing once on a bad input
+   * - R21
+     - The forced case had no derived bound. 150 inserted bits move a
+       dword's last bit by 7 or 8 cycles, not 7.3, and the 1.1 packer holds
+       up to 146 bits, so the plan's method gives 44.5 cycles.
+     - low
+     - The plan derives the bound in whole request slots with the packer as
+       built (106 bits from release 1.2): 44 cycles for a dword written with
+       8 ahead that one inserted packet passes.
+     - ``latency24g_gap``, which asserts the bound
+   * - U1
+     - A select change leaves ``since`` counting from the old source's skew
+       dwords. With a new source that keeps only the interval at 0 ppm,
+       rule 4 inserts before the new source's skew packet arrives, that
+       packet then arrives with ``HIGH`` and ``DEL_OK`` and is deleted, and
+       this repeats in every interval, after which the fill stays above its
+       band.
+     - high
+     - A word without lock at 22.5 Gbaud (the crossbar clears lock in the
+       first word from a new source) makes the write side pass over one
+       more whole packet and mark the next one, and the decision inserts a
+       packet at the mark. ``since`` then starts at the join, and the fill
+       ends lower, never higher.
+     - ``switch24g`` and ``source24g`` with the bench's stream check; the
+       select-change case with a SAS-interval source is listed as not yet
+       run in runs/bench.rst
+   * - U2
+     - The rule looks only at the first dword of a packet, so a far end
+       whose skew dword is not the first of its packet still gets an
+       insertion for the interval.
+     - low
+     - Stated in the far-end conditions (Lane core interface, section
+       "Latency"). SAS sends ALIGN and NOTIFY packets that start with one.
+     - none
+   * - U3
+     - Rev B has one packet start to defer to instead of three, so a second
+       triple in the packet passed is cut by the insertion at ``EXPIRE``.
+     - low
+     - Stated in the specification. The interval wins, as the rev B rule
+       allows.
+     - ``eco_expire``, ``eco_packet`` (rev B)
+   * - U4
+     - The 56-bit packer rule had passed the packer model for rev A only in
+       ``make model``.
+     - low
+     - Runs at 56 bits with the rev B rule and with 4 bits of margin were
+       added to ``make model``.
+     - ``make model`` (Elastic buffer models, section "Packer model")
 
 Deriving the plan's latency table brought up two faults in the first
 22.5 Gbaud rules: a whole-packet deletion always emptied the head window, so

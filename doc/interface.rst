@@ -1002,9 +1002,11 @@ so a far end whose skew packets start with another primitive can still
 cause an insertion. At 8b/10b and in release 1.1 at 22.5 Gbaud, ``DUE``
 inserts 16 dwords before the interval ends whenever ``h0`` is not a skew
 dword. With the rev B rule on, an insertion at ``DUE`` that finds ``h0.tpos``
-2 or 3 waits one packet. At the next packet start ``EXPIRE`` holds and the
-triple has ended, because a triple that crosses a packet boundary ends in
-the next packet's first two dwords.
+2 or 3 waits one packet, which ends the triple that it found. At the next
+packet start ``EXPIRE`` holds and the insertion goes ahead, even inside a
+second triple that starts in the packet passed, or when the skew dword of
+the far end's packet at ``h0`` is not its first. Release 1.1 started to ask
+at ``since`` 2,032 and so had two more packet starts to wait through.
 
 Packets move the fill in steps of four, so at 22.5 Gbaud the fill is held
 in a band of four around the set point, from 6 to 9: an inserted packet starts
@@ -1097,7 +1099,7 @@ Q. Its entries ahead *E* are the lane's fill just before Q joins it, in the
 cycle in which Q's fourth dword is written. The inserted packets that pass
 it, *P*, are those whose first dword is delivered after Q joins the fill and
 before the dword itself is delivered. After a reset, an enable, a select
-change or a rate change, the lane is in start-up until the first packet
+change, a rate change or a word without lock, the lane is in start-up until the first packet
 joins the fill with *E* of 6 or more, because until then the buffer has no
 set point. The requirement covers every dword written after start-up with
 *E* of at most 8.
@@ -1110,13 +1112,15 @@ The far-end conditions are those of the SAS standard and of "Fill bound":
    * - far end against this transmitter
      - what the far end must send
    * - slower, or at the same rate (down to -100 ppm)
-     - an ALIGN or NOTIFY packet in every 2,048 of its dwords, at any offset
-       (SAS clock skew management)
+     - a packet that starts with an ALIGN or NOTIFY in every 2,048 of its
+       dwords, at any offset (SAS clock skew management)
    * - faster (up to +100 ppm)
      - a deletable packet in every 1,008 dwords ("Fill bound")
 
-Under these conditions no packet is inserted for the interval (rule 4 of
-"Decision"), the fill just before every packet joins it after start-up (its
+The conditions also ask that the source is not switched and keeps its
+lock, since a select change or a lost lock starts the lane's count again
+through the ``rejoin`` mark ("Write side"). Under these conditions no
+packet is inserted for the interval (rule 4 of "Decision"), the fill just before every packet joins it after start-up (its
 *E*) stays within the band of 6 to 9, and every dword that the requirement
 covers takes at most 36 cycles.
 
