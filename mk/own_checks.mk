@@ -130,7 +130,8 @@ own-cells:
 	@python3 scripts/own_cells.py --quad-def $(OWN_QUAD_DIR)/$(OWN_STAGE).def --core-def $(OWN_CORE_DIR)/$(OWN_STAGE).def
 
 # Partition utilization
-own_utilization = python3 scripts/utilization.py $(addprefix --lef ,$(TECH_LEF) $(SC_LEFS) $(rtmr_quad_MACRO_LEFS))
+# The routed partition is held to the plan's 52% within half a point.
+own_utilization = python3 scripts/utilization.py --target 52 --tolerance 0.5 $(addprefix --lef ,$(TECH_LEF) $(SC_LEFS) $(rtmr_quad_MACRO_LEFS))
 
 .PHONY: own-utilization
 own-utilization:
@@ -240,9 +241,10 @@ endef
 $(OWN_BAD)/rtmr_quad_slvt.def: FORCE
 	$(call bad_quad_def,cells,sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /')
 
-# Partition rows a quarter longer than the floorplan's
+# Partition rows 2% longer than the floorplan's, about one point less
+# utilization, twice the half point that the check allows
 $(OWN_BAD)/rtmr_quad_rows.def: FORCE
-	$(call bad_quad_def,utilization,awk '/^ROW / { $$8 = int($$8 * 1.25) } { print }')
+	$(call bad_quad_def,utilization,awk '/^ROW / { $$8 = int($$8 * 1.02) } { print }')
 
 # Every 50th cell of the partition one site further east, 2% of them
 own_move_cells = awk '/^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
@@ -290,7 +292,7 @@ own-bad-cells: $(OWN_BAD)/rtmr_quad_slvt.def
 	$(call expect_failure,cells,python3 scripts/own_cells.py --quad-def $< --core-def $(CORE)/$(OWN_STAGE).def,slvt_rtmr_quad,a partition DEF whose LVT cells are all SLVT)
 
 own-bad-utilization: $(OWN_BAD)/rtmr_quad_rows.def
-	$(call expect_failure,utilization,$(own_utilization) --def $<,utilization:.[0-9],a partition DEF with rows a quarter longer)
+	$(call expect_failure,utilization,$(own_utilization) --def $<,utilization:.[0-9],a partition DEF with rows 2% longer)
 
 own-bad-listed-miss:
 	$(call expect_failure,listed_miss,$(MAKE) --no-print-directory check-floorplan-quad CHECK_STAGE=$(OWN_STAGE) \

@@ -52,7 +52,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--halo", type=float, default=2.0, help="keep-out round each macro, um")
     parser.add_argument("--target", type=float, default=52.0)
-    parser.add_argument("--tolerance", type=float, default=2.0)
+    parser.add_argument("--tolerance", type=float, default=0.5, help="points either side of the target")
     args = parser.parse_args()
 
     def stop(text):
@@ -123,8 +123,8 @@ def main():
 
     utilization = 100.0 * cell_area / free_area
     ok = abs(utilization - args.target) <= args.tolerance
-    print("%s utilization: %.1f%% = %.1f um2 of standard cells (fill aside, taps in) over %.1f um2, the core of %.1f um2 "
-          "less %.1f um2 of macros and %.1f um halos and blockages; target %.0f%% +- %.0f points" % (
+    print("%s utilization: %.2f%% = %.1f um2 of standard cells (fill aside, taps in) over %.1f um2, the core of %.1f um2 "
+          "less %.1f um2 of macros and %.1f um halos and blockages; target %g%% +- %g points" % (
               "PASS" if ok else "FAIL", utilization, cell_area, free_area, core_area, kept_out, args.halo,
               args.target, args.tolerance))
     print("INFO utilization_with_macros: %.1f%% = cells and macros (%.1f um2) over the whole core" % (
