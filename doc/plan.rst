@@ -345,11 +345,12 @@ Partition
 
 Utilization is counted as the placed standard cells, taps included, over the
 core that the SRAM column and its 2 um halo leave. Scan flops, taps, repair
-and the clock tree grow the synthesized cells by about 20% (20.5% in the
-first routed partition), so the floorplan sizes the core for the grown cells
-at 52%. The floorplan check holds that planned figure to 52%, and the
-project's own utilization check measures the routed partition (51.9% at
-commit 9716537).
+and the clock tree grow the synthesized cell area by about 21% (20.5% in the
+first routed partition, 20.9% in the routed partition of commit ababffb), so
+the floorplan sizes the core for the grown cells at 52%. The floorplan check
+holds that planned figure to 52% within half a point, with the growth of the
+last routed run, and the project's own utilization check holds the routed
+partition to the same band (51.62% at commit ababffb).
 
 The shape follows from the top, which must be about three times as wide as
 tall. A margin of 1.08 um (4 rows) on each side keeps the partition's rows off

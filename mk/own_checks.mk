@@ -294,9 +294,19 @@ own-bad-cells: $(OWN_BAD)/rtmr_quad_slvt.def
 own-bad-utilization: $(OWN_BAD)/rtmr_quad_rows.def
 	$(call expect_failure,utilization,$(own_utilization) --def $<,utilization:.[0-9],a partition DEF with rows 2% longer)
 
-own-bad-listed-miss:
-	$(call expect_failure,listed_miss,$(MAKE) --no-print-directory check-floorplan-quad CHECK_STAGE=$(OWN_STAGE) \
-	    PENDING_FILE=tests/cases/pending_utilization_figure -o $(QUAD)/$(OWN_STAGE).odb,utilization,a pending row that quotes another utilization)
+# The partition's planned cell area 3% higher, which puts the planned figure
+# above the band, with a pending row that quotes another figure. The layout
+# is the partition's own, read in place.
+OWN_BAD_PLAN := $(OWN_BAD)/listed_miss
+$(OWN_BAD_PLAN)/2_floorplan.area.txt: $(QUAD)/2_floorplan.area.txt FORCE
+	@mkdir -p $(@D)
+	@ln -sfn $(abspath $(QUAD)/$(OWN_STAGE).odb) $(@D)/$(OWN_STAGE).odb
+	awk '$$1 == "planned_cell_area_um2" { $$2 = $$2 * 1.03 } { print }' $< > $@
+
+own-bad-listed-miss: LEVEL := rtmr_quad
+own-bad-listed-miss: $(OWN_BAD_PLAN)/2_floorplan.area.txt
+	$(call expect_failure,listed_miss,env $(pnr_env) RESULTS_DIR=$(OWN_BAD_PLAN) STAGE=$(OWN_STAGE) \
+	    PENDING_FILE=tests/cases/pending_utilization_figure $(pnr) scripts/check_floorplan.tcl,utilization,a planned utilization 3% higher and a pending row that quotes another figure)
 
 own-bad-eco-size: $(OWN_BAD)/rtmr_quad_moved.def
 	$(call expect_failure,eco_size,$(eco_size) --before $(QUAD)/$(OWN_STAGE).def --after $<,eco_size,a partition DEF with every 50th cell moved one site)
