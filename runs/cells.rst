@@ -348,3 +348,136 @@ routed) and ``tx_elastic`` (7,522). The top, whose RTL changed only in the
 crossbar's lock clear, has 530 fewer, which comes from synthesis and layout
 rather than from the change. The total stays within 5% of the plan's 164,000 and 49.2%
 above the estimate of about 112,000.
+
+Utilization at commit ababffb
+-----------------------------
+
+The routed 1.1 partition fills 52.89% of the free core of its RTL-freeze
+outline (52.81% planned at the floorplan), against 52% within half a point.
+Commit ababffb shrinks the 22.5 Gbaud packer's bit buffer from 146 to 106
+bits, 40 flops a lane, so we laid the partition out again on the same
+floorplan and measured it before touching any class that the layout adds.
+Areas are cell outlines from the kit's LEFs, and utilization counts the
+cells and taps over the 8,859.1 um\ :sup:`2` that the SRAM column and its
+halo leave (``make own-utilization``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - class, routed partition
+     - release 1.1 cells
+     - release 1.1 um\ :sup:`2`
+     - ababffb cells
+     - ababffb um\ :sup:`2`
+   * - flops
+     - 5,348
+     - 1,949.7
+     - 5,192
+     - 1,892.8
+   * - clock gates
+     - 4
+     - 2.8
+     - 4
+     - 2.8
+   * - inverters on QN
+     - 4,317
+     - 193.6
+     - 4,171
+     - 187.3
+   * - other inverters
+     - 2,000
+     - 92.5
+     - 1,947
+     - 89.3
+   * - other logic
+     - 17,068
+     - 2,036.3
+     - 16,803
+     - 1,988.7
+   * - port buffers
+     - 860
+     - 67.4
+     - 860
+     - 67.2
+   * - repair
+     - 949
+     - 84.3
+     - 934
+     - 83.0
+   * - clock tree
+     - 356
+     - 57.2
+     - 331
+     - 46.7
+   * - hold buffers
+     - 1,667
+     - 138.8
+     - 1,848
+     - 152.3
+   * - tie cells
+     - 320
+     - 14.0
+     - 320
+     - 14.0
+   * - cells
+     - 32,889
+     - 4,636.6
+     - 32,410
+     - 4,524.3
+   * - taps
+     - 1,672
+     - 48.8
+     - 1,672
+     - 48.8
+   * - utilization, rev A
+     -
+     - 52.89%
+     -
+     - 51.62%
+   * - utilization, rev B
+     -
+     - 53.18%
+     -
+     - 51.92%
+
+The smaller packer takes 156 flops and 479 routed cells, 112 um\ :sup:`2`,
+out of the partition. Both revisions now lie inside the band, rev A 0.12
+points above its lower edge and rev B 0.58 points below its upper edge. The
+ECO adds 196 cells (26 um\ :sup:`2`), and the later ``tx_elastic`` change,
+a few flops a lane with their logic, about 10 um\ :sup:`2` or 0.1 points,
+which still fits.
+
+So we removed nothing more. The classes that the work order named would
+each take rev A below 51.5%:
+
+- About 820 of the 1,848 hold buffers, some 67 um\ :sup:`2` or 0.75
+  points, lie between input ports and their first flops, most of them
+  behind the AND gate in front of the input register (357 on
+  ``xbar_tx_word``, 302 on ``phy_rx_data``, 107 on ``reg_req_*``). They
+  follow from the minimum input delay of 0 ps at the mean arrival. At the
+  fast corner an input register's clock comes up to about 18 ps after that
+  mean once the tree's derates count, and the 8 ps uncertainty, the hold
+  time and the flow's 10 to 12 ps hold margin come on top, against about
+  22 ps of port buffer and gate. A minimum input delay derived from the
+  top's shortest launch could remove many of them. Release 1.1 had about
+  700 there.
+- The 320 tie cells (14 um\ :sup:`2`, 0.16 points) hold the SRAMs' write
+  masks and unused data bits. Even with all of them gone rev A would read
+  51.46%.
+
+Hold buffers rose by 181 over release 1.1 with the margins unchanged, and
+the tree spends 10.5 um\ :sup:`2` less. The worst setup path at SS is now a
+PHY input with three hold buffers (``phy_rx_data[10]`` into lane 0, +79.5 ps
+at sign-off against +97.5 ps in release 1.1), because lane 0's input
+registers are clocked 28 ps before the mean arrival.
+
+The floorplan's planned figure takes the synthesized cell area times the
+growth up to routing. With the old growth of 20.5% it read 51.42%, 0.08
+points under the band, while the routed partition measured 51.62%. The
+growth in this run is 20.9% (20.6% in release 1.1), and the floorplan now
+uses it (commit 4244c2a), which gives 51.59% planned. The layout did not
+change with it.
+
+The ECO netlist of rev B cannot be split by class, because the cell
+breakdown does not know the names of the ECO's cells, so only its totals
+are given.

@@ -509,3 +509,58 @@ routing.rst, signoff.rst, own_checks.rst and bench.rst.
      -
      -
      - PASS rtmr_quad and rtmr_quad_eco; FAIL rtmr_core (latency goal), rtmr_core_eco (latency and two tool rows)
+   * - L13
+     - ababffb (planned figure from 4244c2a)
+     - rtmr_quad rev A, packer at 106 bits
+     - placed, flow report
+     - +113.5
+     - 0
+     - not run
+     - worst spot 92%, nothing over 115%
+     - not run
+     - 4,371.4 (49.34%); 51.59% planned
+     - 28,215 synthesized, 30,230 placed
+   * - L14
+     - ababffb
+     - rtmr_quad rev A, packer at 106 bits
+     - routed, flow report
+     - +76.7
+     - 0
+     - +10.2
+     - 2 tracks, 0 edges short
+     - 0
+     - 4,573.0 (51.62%)
+     - 32,410 routed
+   * - E12
+     - ababffb
+     - rtmr_quad rev B, packer at 106 bits
+     - ECO stage; loop +118.1 rev A, +102.6 rev B at SS
+     -
+     -
+     -
+     -
+     -
+     - 4,599.4 (51.92%)
+     - 196 added, 0 moved, 508 nets routed
+   * - S21
+     - ababffb
+     - rtmr_quad rev A, packer at 106 bits
+     - sign-off, timing only (SIGNOFF PARTIAL, 8 passed)
+     - +79.5
+     - 0
+     - +8.9
+     -
+     - not run
+     - 10,543 die
+     - 32,410 routed
+   * - S22
+     - ababffb
+     - rtmr_quad rev B, packer at 106 bits
+     - sign-off, timing only (SIGNOFF PARTIAL, 8 passed)
+     - +78.6
+     - 0
+     - +8.9
+     -
+     - not run
+     - 10,543 die
+     - 32,606 routed
