@@ -58,11 +58,17 @@ set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 # Cells are on their rows only from detailed placement on.
 set legalized [expr {$stage eq "3_place"}]
 
-# Area of every instance, macros and taps included
+# Area of every instance, macros and taps included, fill aside
 set placed_area 0.0
+set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set placed_area [expr {$placed_area + $area}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    }
 }
 
 # Outline, macros, keep-outs and pins of the level

@@ -11,7 +11,7 @@ set free_area [lindex [gets $area_report] 1]
 close $area_report
 set utilization [expr {100.0 * $planned_area / $free_area}]
 verdict utilization [expr {abs($utilization - 52.0) <= 0.5}] [format "%.2f%% planned at the floorplan, against 52%%" $utilization]
-puts [format "CHECK utilization at %s: %.2f%% with taps, scan and repair" $stage [expr {100.0 * $placed_area / $core_area}]]
+puts [format "CHECK utilization at %s: %.2f%% with taps, scan and repair" $stage [expr {100.0 * ($placed_area - $macro_area) / $free_area}]]
 
 # SRAM column
 # Four macros in a 2 by 2 block at the core's centre: lanes 0 and 1 west in
