@@ -443,12 +443,12 @@ halo leave (``make own-utilization``).
 The smaller packer takes 156 flops and 479 routed cells, 112 um\ :sup:`2`,
 out of the partition. Both revisions now lie inside the band, rev A 0.12
 points above its lower edge and rev B 0.58 points below its upper edge. The
-ECO adds 196 cells (26 um\ :sup:`2`), and the later ``tx_elastic`` change,
-a few flops a lane with their logic, about 10 um\ :sup:`2` or 0.1 points,
-which still fits.
+ECO adds 196 cells (26 um\ :sup:`2`). A planned ``tx_elastic`` change of a
+few flops a lane with their logic should add about 10 um\ :sup:`2` (0.1
+points), which still fits.
 
-So we removed nothing more. The classes that the work order named would
-each take rev A below 51.5%:
+So we removed nothing more. Each of the layout-added classes that could be
+cut would take rev A below 51.5%:
 
 - About 820 of the 1,848 hold buffers, some 67 um\ :sup:`2` or 0.75
   points, lie between input ports and their first flops, most of them
