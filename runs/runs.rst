@@ -564,3 +564,14 @@ routing.rst, signoff.rst, own_checks.rst and bench.rst.
      - not run
      - 10,543 die
      - 32,606 routed
+   * - S23
+     - ababffb
+     - rtmr_quad rev A, packer at 106 bits
+     - sign-off, layout groups only (SIGNOFF PARTIAL, 11 passed, antenna N/A); IR drop 0.77%
+     -
+     -
+     -
+     -
+     - DRC pass, LVS pass
+     - 10,543 die, 4,524.3 cell area
+     - 28,215 synthesized
