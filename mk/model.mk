@@ -159,13 +159,13 @@ pipe_pkt_expect := buffer overflow, word dropped
 
 model_runs += pipe_pkt_window_only
 pipe_pkt_window_only_model := eb_pipeline
-pipe_pkt_window_only_set := MODE=2 PACKET_FIX=true SUPPLY=2 OFFSET=1
+pipe_pkt_window_only_set := MODE=2 PACKET_FIX=true INTERVAL_RULE=false SUPPLY=2 OFFSET=1
 pipe_pkt_window_only_edit := -e 's@    if PACKET_FIX & !below & !due() then@    if false then@'
 pipe_pkt_window_only_expect := buffer overflow, word dropped
 
 model_runs += pipe_pkt_rule_only
 pipe_pkt_rule_only_model := eb_pipeline
-pipe_pkt_rule_only_set := MODE=2 PACKET_FIX=true SUPPLY=2 OFFSET=1
+pipe_pkt_rule_only_set := MODE=2 PACKET_FIX=true INTERVAL_RULE=false SUPPLY=2 OFFSET=1
 pipe_pkt_rule_only_edit := -e 's@^  CAPACITY: .*;@  CAPACITY: 4;@'
 pipe_pkt_rule_only_expect := buffer overflow, word dropped
 
@@ -191,12 +191,45 @@ pipe_pkt_fix_due_expect := pass
 
 model_runs += pipe_pkt_fix_due_margin
 pipe_pkt_fix_due_margin_model := eb_pipeline
-pipe_pkt_fix_due_margin_set := MODE=2 PACKET_FIX=true REV_B=true SUPPLY=0 OFFSET=0 HOLD=true DUE_MARGIN=11
+pipe_pkt_fix_due_margin_set := MODE=2 PACKET_FIX=true INTERVAL_RULE=false REV_B=true SUPPLY=0 OFFSET=0 HOLD=true DUE_MARGIN=11
 pipe_pkt_fix_due_margin_expect := interval of LIMIT dwords without a skew primitive
+
+# A far end that keeps only the interval, one skew packet in LIMIT dwords,
+# at the transmitter's rate or slower
+model_runs += pipe_pkt_interval
+pipe_pkt_interval_model := eb_pipeline
+pipe_pkt_interval_set := MODE=2 PACKET_FIX=true SUPPLY=3 OFFSET=0 COVER_INTERVAL=true
+pipe_pkt_interval_expect := pass
+
+model_runs += pipe_pkt_interval_revb
+pipe_pkt_interval_revb_model := eb_pipeline
+pipe_pkt_interval_revb_set := MODE=2 PACKET_FIX=true REV_B=true SUPPLY=3 OFFSET=0 COVER_INTERVAL=true
+pipe_pkt_interval_revb_expect := pass
+
+# The liveness check alone runs past the time limit here, so this run
+# leaves it out
+model_runs += pipe_pkt_interval_slow_16
+pipe_pkt_interval_slow_16_model := eb_pipeline
+pipe_pkt_interval_slow_16_set := MODE=2 PACKET_FIX=true SUPPLY=3 OFFSET=-1 SLOW_GAP=16 COVER_INTERVAL=true
+pipe_pkt_interval_slow_16_edit := -e 's@^liveness .*@@'
+pipe_pkt_interval_slow_16_expect := pass
+
+# A slower far end that loses a word in 40 lets an insertion below the band
+# overshoot into HIGH, and the deletion of its skew packet that follows
+# shortens the interval that the line sees
+model_runs += pipe_pkt_interval_slow
+pipe_pkt_interval_slow_model := eb_pipeline
+pipe_pkt_interval_slow_set := MODE=2 PACKET_FIX=true SUPPLY=3 OFFSET=-1 SLOW_GAP=40
+pipe_pkt_interval_slow_expect := forced insertion although the far end keeps the interval
+
+model_runs += pipe_pkt_interval_release_1_1
+pipe_pkt_interval_release_1_1_model := eb_pipeline
+pipe_pkt_interval_release_1_1_set := MODE=2 PACKET_FIX=true INTERVAL_RULE=false SUPPLY=3 OFFSET=0
+pipe_pkt_interval_release_1_1_expect := forced insertion although the far end keeps the interval
 
 model_runs += pipe_pkt_fix_empty
 pipe_pkt_fix_empty_model := eb_pipeline
-pipe_pkt_fix_empty_set := MODE=2 PACKET_FIX=true SUPPLY=2 OFFSET=1
+pipe_pkt_fix_empty_set := MODE=2 PACKET_FIX=true INTERVAL_RULE=false SUPPLY=2 OFFSET=1
 pipe_pkt_fix_empty_edit := -e 's@    if PACKET_FIX & !below & !due() then@    if PACKET_FIX \& (wr_cnt != fetch_cnt | pend) then@'
 pipe_pkt_fix_empty_expect := pass
 
@@ -320,6 +353,12 @@ bad_due_model := eb_pipeline
 bad_due_set := MODE=0 SUPPLY=0 OFFSET=0
 bad_due_edit := -e 's@begin return since >= LIMIT - DUE_MARGIN; end;@begin return false; end;@'
 bad_due_expect := interval of LIMIT dwords without a skew primitive
+
+model_runs += bad_expire
+bad_expire_model := eb_pipeline
+bad_expire_set := MODE=2 PACKET_FIX=true SUPPLY=1 OFFSET=0
+bad_expire_edit := -e 's@(expire() | next_plain())@next_plain()@'
+bad_expire_expect := interval of LIMIT dwords without a skew primitive
 
 model_runs += bad_pair
 bad_pair_model := eb_pipeline

@@ -11,8 +11,10 @@ const
   CHECK_UNDERRUN: false;
   ROTATION: false;
   PACKET_FIX: false;
+  INTERVAL_RULE: true;
   HOLD: false;
   COVER_DUE: false;
+  COVER_INTERVAL: false;
 
 -- Modes and scaled sizes
 const
@@ -23,7 +25,12 @@ const
   NONE: 0;
   ANY: 1;
   DENSE: 2;
+  INTERVAL: 3;
   DENSITY: SUPPLY = DENSE;
+  TRACKED: SUPPLY = DENSE | SUPPLY = INTERVAL;
+
+  -- At 22.5 Gbaud a due packet waits for the far end's own skew packet
+  PACKET_INTERVAL: MODE = PKT & PACKET_FIX & INTERVAL_RULE;
 
   DEPTH: (MODE = PKT) ? 12 : ((MODE = SATA) ? 10 : 9);
   -- At 22.5 Gbaud the band's lower edge must hold one packet, as at full size
@@ -35,9 +42,10 @@ const
   CAPACITY: (MODE = PKT & PACKET_FIX) ? 5 : 4;
   QUEUE: 4;
   LIMIT: (MODE = SAS) ? 10 : ((MODE = SATA) ? 16 : 64);
-  DUE_MARGIN: (MODE = PKT) ? 16 : 3;
+  DUE_MARGIN: (MODE = PKT) ? (PACKET_INTERVAL ? 8 : 16) : 3;
+  EXPIRE_MARGIN: PACKET_INTERVAL ? 4 : 1;
   DEL_MARGIN: (MODE = SAS) ? 1 : ((MODE = SATA) ? 2 : 16);
-  SPACING: (MODE = PKT) ? (LIMIT / 2 - DEL_MARGIN) / 4 : LIMIT / 2 - DEL_MARGIN;
+  SPACING: (SUPPLY = INTERVAL) ? ((MODE = PKT) ? LIMIT / 4 : LIMIT) : ((MODE = PKT) ? (LIMIT / 2 - DEL_MARGIN) / 4 : LIMIT / 2 - DEL_MARGIN);
   JITTER: 1;
   SLOW_GAP: 4;
   COUNT: 2 * DEPTH;
@@ -108,12 +116,24 @@ var
 
 -- Interval flags, exact in the cycle that uses them
 function due(): boolean; begin return since >= LIMIT - DUE_MARGIN; end;
-function expire(): boolean; begin return since >= LIMIT - 1; end;
+function expire(): boolean; begin return since >= LIMIT - EXPIRE_MARGIN; end;
 function del_ok(): boolean; begin return since < LIMIT / 2 - DEL_MARGIN; end;
 
 function rev_b_defers(): boolean;
 begin
   return REV_B & (window[0].tpos = 2 | window[0].tpos = 3) & !near_empty & !expire();
+end;
+
+-- The packet after h0 is whole in the window and carries no skew dword
+function next_plain(): boolean;
+begin
+  return CAPACITY > WINDOW & win_count > WINDOW & !window[CAPACITY - 1].skew;
+end;
+
+-- Interval insertion at a packet start, before the rev B exception
+function interval_due(): boolean;
+begin
+  return due() & win_count > 0 & !window[0].skew & (expire() | next_plain());
 end;
 
 function all_skew(n: 1..WINDOW): boolean;
@@ -169,6 +189,25 @@ begin
     end;
     return DO_NOTHING;
   end;
+
+  if PACKET_INTERVAL then
+    if below | interval_due() then
+      if win_count > 0 & rev_b_defers() then
+        return DO_PASS;
+      end;
+      return DO_INSERT;
+    end;
+    if win_count = 0 then
+      return DO_NOTHING;
+    end;
+    if high & win_count >= WINDOW & window[0].pstart & del_ok() then
+      if all_skew(WINDOW) then
+        return DO_DELETE;
+      end;
+    end;
+    return DO_PASS;
+  end;
+
   if win_count = 0 then
     if PACKET_FIX & !below & !due() then
       return DO_NOTHING;
@@ -187,6 +226,15 @@ begin
     end;
   end;
   return DO_PASS;
+end;
+
+-- Fill or interval asks for an insertion, before the rev B exception
+function insertion_asked(): boolean;
+begin
+  if PACKET_INTERVAL then
+    return below | interval_due();
+  end;
+  return below | (due() & !window[0].skew);
 end;
 
 -- An insertion that neither the fill nor an empty window asked for
@@ -303,8 +351,8 @@ begin
 end;
 
 -- Words the far end may send next. An open pair, triple or packet fixes the
--- next word, and the density leaves room for a triple only if the deletable
--- word owed after it still comes in time.
+-- next word, and the density or the interval leaves room for a triple only
+-- if the deletable or skew word owed after it still comes in time.
 function allowed(kind: Kind): boolean;
 begin
   if source_triple > 0 then
@@ -323,7 +371,7 @@ begin
     return false;
   end;
 
-  if !DENSITY | kind = SKEW_WORD then
+  if !TRACKED | kind = SKEW_WORD then
     return true;
   end;
   if kind = TRIPLE_WORD then
@@ -419,7 +467,12 @@ ruleset ready: boolean; send: boolean; kind: Kind; offset: boolean do
     delivered := false;
 
     cover "forced insertion" !COVER_DUE | (action = DO_INSERT & forced_insertion());
-    cover "rev B deferral" !COVER_DUE | !REV_B | (action = DO_PASS & phase = 0 & (below | (due() & !window[0].skew)));
+    cover "rev B deferral" !COVER_DUE | !REV_B | (action = DO_PASS & phase = 0 & insertion_asked());
+    cover "rev B deferral at the interval's end" !COVER_DUE | !REV_B | !PACKET_INTERVAL | (action = DO_PASS & phase = 0 & !below & interval_due());
+    cover "interval insertion on the next plain packet" !COVER_DUE | !PACKET_INTERVAL | (action = DO_INSERT & ins = 0 & !below & !expire());
+    cover "interval insertion on expiry" !COVER_DUE | !PACKET_INTERVAL | (action = DO_INSERT & ins = 0 & !below & expire());
+    cover "far end's skew packet at the last packet start" !COVER_INTERVAL | (action = DO_PASS & phase = 0 & since = LIMIT - 4 & window[0].skew);
+    cover "due with the far end's skew packet next" !COVER_INTERVAL | (action = DO_PASS & phase = 0 & due() & !expire() & win_count = CAPACITY & !window[0].skew & window[CAPACITY - 1].skew);
 
     switch action
     case DO_PASS:
@@ -440,6 +493,9 @@ ruleset ready: boolean; send: boolean; kind: Kind; offset: boolean do
     case DO_INSERT:
       if DENSITY & forced_insertion() then
         error "forced insertion although the far end keeps the density";
+      end;
+      if SUPPLY = INTERVAL & forced_insertion() then
+        error "forced insertion although the far end keeps the interval";
       end;
       if REV_B & ins = 0 & open_triple & !near_empty & !expire() then
         error "insertion inside a triple primitive sequence";
@@ -565,7 +621,7 @@ ruleset ready: boolean; send: boolean; kind: Kind; offset: boolean do
     if send then
       in_kind := kind;
       in_pstart := MODE = PKT & source_pos = 0;
-      if DENSITY & (MODE != PKT | source_pos = 0) then
+      if TRACKED & (MODE != PKT | source_pos = 0) then
         if kind = SKEW_WORD & !source_pair then
           gap := 0;
         else
