@@ -7,7 +7,9 @@ far end's clock and keeps the clock skew interval. A slip in these rules
 misorders primitives, so we model-checked them in Murphi before the RTL of
 ``tx_elastic`` is trusted. The rules are those of the Lane core interface,
 section "Transmit lane", in SAS mode, in SATA mode and at 22.5 Gbaud, with
-and without the rev B rule.
+and without the rev B rule. The pipeline model also carries the 22.5 Gbaud
+rule that lets the far end's own skew packet keep the interval (section
+"The interval rule at 22.5 Gbaud").
 
 There are three models in ``model/murphi``. ``eb_messages.m`` treats the buffer
 as a queue of messages and checks the rules and the rate argument of section
@@ -228,11 +230,14 @@ buffer is full, which stands in for a far end that happens to be slower just
 then, so that forced insertions can be reached without an overflow ending the
 run first.
 
-Its supply of deletable words is one of three. ``DENSE`` keeps the minimum
+Its supply of deletable words is one of four. ``DENSE`` keeps the minimum
 density of section "Fill bound", scaled: the starts of two deletable units (a
 dword, a SATA pair or a control packet of four) are at most ``LIMIT`` / 2
-less the deletion margin apart. ``ANY`` puts no bound on them, and ``NONE``
-sends none. The far end sends SATA ALIGNs in pairs, triple sequences whole,
+less the deletion margin apart. ``INTERVAL`` keeps only the interval, and
+only the pipeline model has it: at 22.5 Gbaud the starts of two skew packets
+are at most ``LIMIT`` / 4 packets apart, and closer where the far end
+chooses. ``ANY`` puts no bound on them, and ``NONE`` sends none. The far
+end sends SATA ALIGNs in pairs, triple sequences whole,
 and at 22.5 Gbaud packets of four: data, four ALIGN or NOTIFY, or a run of one
 triple primitive over three packets. Triples are sent only in rev B runs,
 because without rev B no rule reads ``tpos``.
@@ -277,9 +282,13 @@ Sizes
      - 10, 16, 64
      - 10, 16, 64
    * - ``DUE`` margin
-     - 16
+     - 16, and 8 with the interval rule at 22.5 Gbaud
      - 3, 3, 16
-     - 3, 3, 16
+     - 3, 3, 8 (16 with the release 1.1 rule)
+   * - ``EXPIRE`` margin
+     - 1, and 4 with the interval rule at 22.5 Gbaud
+     - 1
+     - 1, 1, 4 (1 with the release 1.1 rule)
    * - ``DEL_OK`` margin
      - 16
      - 1, 2, 16
@@ -312,6 +321,13 @@ it. With the models 12 is the least that keeps the interval with rev B and 4
 without it (``pipe_pkt_fix_due_margin`` shows 11 failing), so the
 specification's 16 leaves 4 dwords. We kept 16 and took ``LIMIT`` = 64,
 which asks the far end for a deletable packet in every four.
+
+The release 1.1 runs keep ``EXPIRE`` at ``LIMIT`` - 1, which no packet
+start reaches, so in them rev B may defer until the interval runs out, where
+the specification's ``LIMIT`` - 5 ends the deferral at ``since`` =
+``LIMIT`` - 4. The margins
+of the interval rule are derived in section "The interval rule at
+22.5 Gbaud".
 
 The pipeline's set point is 4 because a word needs three cycles from the
 input register to the window. At one dword a cycle the fill holds the unread
@@ -355,12 +371,75 @@ round to the address read one lap earlier, the window fills and stops the
 prefetch, the queue fills and stops the decision, and at 22.5 Gbaud a
 deletion empties a full window.
 
+The interval rule at 22.5 Gbaud
+-------------------------------
+
+Release 1.1 starts an inserted packet at a packet start on ``DUE``
+(``since`` >= ``LIMIT`` - 16) whenever ``h0`` is not ``skew``. A far end that
+keeps only the SAS interval may send its ALIGN packet as late as ``since`` =
+``LIMIT`` - 4, so the lane inserts a packet in every interval that the far
+end's own packet would have kept. ``pipe_pkt_interval_release_1_1`` reaches
+it at ``since`` = 48 with the far end's packet still to come.
+
+The interval rule inserts only when no skew dword from the far end would
+reach the line before the interval ends. At a packet start, after rules 1
+and 2 and the insertion on ``BELOW``, a packet is inserted for the interval
+when ``DUE`` holds, the window is not empty, ``h0`` is not ``skew``, and
+either ``EXPIRE`` holds or ``NEXT_PLAIN`` does. ``NEXT_PLAIN`` means that the
+window holds five words and ``h4``, the first dword of the next packet, is
+not ``skew``. The rev B exception applies to both insertions. An empty window
+with ``DUE`` now waits, because the next word may be the far end's skew
+packet. The switch ``INTERVAL_RULE`` selects the rule, and the runs of
+finding 1, ``pipe_pkt_fix_empty`` and ``pipe_pkt_fix_due_margin`` turn it off
+to keep the release 1.1 rule that they were written for.
+
+At full size ``DUE`` is ``since`` >= ``LIMIT`` - 8 and ``EXPIRE`` is
+``since`` >= ``LIMIT`` - 4. These margins count packets, not a share of the
+interval. ``since`` moves by four between packet starts, so ``DUE`` gives one
+packet start before ``EXPIRE``, and an insertion on ``EXPIRE`` lands at
+``since`` <= ``LIMIT`` - 1. The model keeps both margins at their full size
+with ``LIMIT`` = 64, as it kept the ``DUE`` margin of 16 for release 1.1.
+Skew dwords come in whole packets, so ``since`` is a multiple of four at every
+packet start, and the model meets ``DUE`` first at 56 and ``EXPIRE`` at 60.
+
+With the ``INTERVAL`` far end, the check "forced insertion although the far
+end keeps the interval" fails any insertion that neither ``BELOW`` nor an
+empty window asked for. ``COVER_INTERVAL`` asks that the far end's skew
+packet reach the head at ``since`` = 60 and that a ``DUE`` decision find it
+in ``h4``, so that a pass cannot come from a far end that never reaches the
+interval's end. With ``COVER_DUE`` the rule must also be seen to insert on
+``NEXT_PLAIN`` and on ``EXPIRE``, and rev B to defer an insertion that
+``DUE`` asks for.
+
+The far end keeps only the interval at the transmitter's rate in
+``pipe_pkt_interval`` and ``pipe_pkt_interval_revb``, and is slower by one
+word in 16 in ``pipe_pkt_interval_slow_16``. All three pass with both covers
+reached, and ``pipe_pkt_fix_due`` reaches all five of its covers. A far end
+slower by one word in 40 still gets a forced insertion (finding 7).
+
+``bad_expire`` shows why ``EXPIRE`` must stay. At the model's request rate
+the window holds three or four words at most packet starts, so
+``NEXT_PLAIN`` is false at ``since`` = 56 and 60, and the fourth data dword
+after 60 ends the interval. The dense, faster and slower runs with the fix
+give the same state counts as with the release 1.1 rule, because in them
+``since`` never reaches ``DUE``. Order, framing and the interval hold in
+every passing run, and so does the liveness property wherever it is
+checked. Rumur finds no deadlock.
+
 Results
 -------
 
 ``make model`` took 11 minutes on four threads. Times are wall-clock seconds.
 Every ``msg_pkt`` run and every 22.5 Gbaud pipeline run with the fix uses the
-specification's band, scaled to 4 to 7.
+specification's band, scaled to 4 to 7. With the interval rule added, the
+message and pipeline runs were run again, two at a time on four threads each,
+and all 62 gave the expected result in about 11 minutes. Passing runs gave
+the state counts of the table, at times a few seconds apart, and the
+longest model run was ``bad_stuck`` at 150 seconds. With the liveness
+property, ``pipe_pkt_interval_slow_16`` ran past five minutes in its
+liveness check, so that run leaves the property out, and its 16.1 million
+states are checked for safety and the covers only. The packer runs were not
+repeated, since their model and settings did not change.
 
 .. list-table::
    :header-rows: 1
@@ -512,17 +591,17 @@ specification's band, scaled to 4 to 7.
      - 146,351
      - 0
    * - ``pipe_pkt_window_only``
-     - five-word window without the rule 3 change
+     - five-word window without the rule 3 change, release 1.1 rule
      - overflow, finding 1
      - 291,228
      - 2
    * - ``pipe_pkt_rule_only``
-     - the rule 3 change without the fifth window slot
+     - the rule 3 change without the fifth window slot, release 1.1 rule
      - overflow, finding 1
      - 292,909
      - 2
    * - ``pipe_pkt_fix``
-     - 22.5 Gbaud as specified, ``rot`` modelled
+     - 22.5 Gbaud with the fix and the interval rule, ``rot`` modelled
      - pass
      - 1,301,448
      - 35
@@ -537,17 +616,43 @@ specification's band, scaled to 4 to 7.
      - 1,148,981
      - 26
    * - ``pipe_pkt_fix_due``
-     - with the fix, rev B, no supply, hold, both covers reached
+     - with the fix, rev B, no supply, hold, all five covers reached
      - pass
-     - 259,594
-     - 7
+     - 275,844
+     - 6
    * - ``pipe_pkt_fix_due_margin``
-     - as ``pipe_pkt_fix_due`` with a ``DUE`` margin of 11
+     - as ``pipe_pkt_fix_due`` with the release 1.1 rule and a ``DUE``
+       margin of 11
      - interval expires, expected
      - 31,360
      - 0
+   * - ``pipe_pkt_interval``
+     - with the fix, interval far end, same rate, both covers reached
+     - pass
+     - 68,921
+     - 2
+   * - ``pipe_pkt_interval_revb``
+     - as above with rev B
+     - pass
+     - 220,205
+     - 7
+   * - ``pipe_pkt_interval_release_1_1``
+     - as ``pipe_pkt_interval`` with the release 1.1 rule
+     - forced insertion, expected
+     - 38,723
+     - 0
+   * - ``pipe_pkt_interval_slow_16``
+     - interval far end, one word in 16 slower, no liveness property
+     - pass
+     - 16,114,781
+     - 96
+   * - ``pipe_pkt_interval_slow``
+     - interval far end, one word in 40 slower
+     - forced insertion, finding 7
+     - 1,944,047
+     - 11
    * - ``pipe_pkt_fix_empty``
-     - the plan's variant of rule 3
+     - the plan's variant of rule 3, release 1.1 rule
      - pass
      - 327,089
      - 9
@@ -600,6 +705,11 @@ specification's band, scaled to 4 to 7.
      - no ``DUE``
      - interval expires, expected
      - 3,296
+     - 0
+   * - ``bad_expire``
+     - interval rule without ``EXPIRE``
+     - interval expires, expected
+     - 48,735
      - 0
    * - ``bad_pair``
      - SATA deletion of one ALIGN
@@ -669,7 +779,8 @@ and rev B still defers at a fill of 3 (``msg_pkt_slow``).
 Every check was seen to fail once on a seeded fault: a window that takes the
 read data ahead of the words that stay (order), a read one address ahead
 (data), no full check (a read and a write on one address, and without that
-check a write over an unread word), no ``DUE`` (interval), a SATA deletion of
+check a write over an unread word), no ``DUE`` and no ``EXPIRE`` at
+22.5 Gbaud (interval), a SATA deletion of
 one ALIGN (pair), an inserted packet of three (framing), a decision that
 ignores the room flag (queue), a room flag at three (room invariant), a read
 that ignores ``pend`` (window), a fill that counts a pair deletion as one
@@ -718,7 +829,8 @@ Proposed fix, checked by ``pipe_pkt_fix`` and its rev B, slower and forced
 runs. At 22.5 Gbaud:
 
 * the window holds up to five words and a read is issued when
-  ``win_count + pend`` < 5; ``h4`` is a prefetch slot that no rule reads;
+  ``win_count + pend`` < 5; ``h4`` is a prefetch slot, which only the
+  interval rule's ``NEXT_PLAIN`` reads;
 * rule 5 deletes when ``win_count`` >= 4 (instead of = 4);
 * rule 3 starts an inserted packet on an empty window only when ``BELOW`` or
   ``DUE`` holds, and otherwise delivers nothing.
@@ -828,6 +940,52 @@ words in the buffer, and the next word finds it full. With a slower far end
 no supply is needed, as the section says (the ``slow`` runs, which in the
 pipeline model send no deletable word at all).
 
+7. A deletion after an insertion below the band brings back the forced insertion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interval rule removes the forced insertion for a far end that keeps only
+the interval at the transmitter's rate (``pipe_pkt_interval``), but not for
+one that is slower. In ``pipe_pkt_interval_slow`` the far end loses a word,
+``BELOW`` starts a packet, and the far end's words keep arriving while the
+four ALIGNs go out, so the fill rises from 3 to 8 and ``HIGH`` holds. The far
+end's next skew packet reaches the head at ``since`` = 4, inside ``DEL_OK``,
+and is deleted. The far end may send its next one up to 60 dwords after the
+deleted one, which is 64 after the inserted packet, and it has not come by
+``since`` = 60, so ``EXPIRE`` inserts:
+
+.. code-block:: text
+
+   cycle  fill  flags  window          since  phase  decision
+      63     3         ^D D D             36      0  (queue full)
+      64     4  B      ^D D D             36      0  insert (BELOW of cycle 63)
+      70     8         ^D D D D ^S         0      0  pass
+      76     8  H      ^S S S S            4      0  delete 4
+     154     3         ^D D               56      0  pass, h4 not in the window
+     160     3         ^D D               60      0  insert (EXPIRE), forced
+
+Each step follows the rules. The deletion is what the fill band asks for,
+and the insertion is what the interval asks for once the far end's packet is
+gone. With a far end that keeps only the interval, deleting its skew packet
+at ``since`` = *k* lets the line see up to *k* + ``LIMIT`` - 4 dwords
+without one. Such a far end keeps the line's interval only while none of its
+skew packets is deleted, and that needs an insertion below the band never to
+lift the fill above it. At full size the band is also four wide, so one
+inserted packet with one word of jitter from the far end, or a stale
+``BELOW`` in a cycle that commits a packet, can lift the fill from 5 to 10
+in the same way. This was not run at full size. If it happens, every drift
+of a slower far end below the band can end in one forced insertion at the
+set point, the latency case that the rule was meant to remove.
+
+Two changes were tried and neither holds. Refusing a deletion after an
+inserted packet until a skew packet of the far end has passed still fails,
+because the far end may send two skew packets close together and the second
+one is deleted, and the dense faster far end then overflows the buffer. A
+band one wider at the top (4 to 8 in the model) still fails, since the fill
+then overshoots to 9, and the dense faster far end overflows at the depth of
+12. The fault is open. The specification must either bound the overshoot
+below ``HIGH`` or state that a far end at or below the rate can see one
+forced insertion after each deletion, and give the latency for it.
+
 What we had to decide
 ---------------------
 
@@ -850,6 +1008,19 @@ What we had to decide
 * A faster far end gains one word a lap of the write counter, far more than
   +200 ppm, to reach the bound in few steps. The deletion supply stays 1.5 to
   3.3 times that gain, around the 2.4 of section "Fill bound".
+* The interval rule's margins are counted in packets and kept at full size
+  (section "The interval rule at 22.5 Gbaud"). ``NEXT_PLAIN`` is computed
+  exact in the cycle that uses it, as the other flags are, which is what the
+  registered flag computed a cycle ahead gives.
+* With ``BELOW`` and an empty window the rule inserts without asking the
+  rev B exception, because there is no ``h0`` to read. Rev B defers an
+  insertion on ``NEXT_PLAIN`` but never one on ``EXPIRE``, so it keeps one
+  packet of deferral room.
+* A far end that keeps the interval is one whose skew packets start at most
+  ``LIMIT`` / 4 packets apart. Slower forms lose a word in 16 or in 40
+  requests. At one word in 4, as in the other slow runs, an insertion below
+  the band comes so often that the far end's packet never reaches the head
+  at ``since`` = 60, so that setting would show nothing.
 
 What the models leave out
 -------------------------
@@ -872,6 +1043,12 @@ What the models leave out
   while the models' fill ends at the window, so their flags see that many
   dwords less.
 * Latency.
+* The interval rule in the message model, which keeps the release 1.1 rule at
+  22.5 Gbaud. The packer model needs no change, because it lets a due
+  insertion come at any packet start, which covers the new rule.
+* An interval far end that is faster, which overflows for want of deletions
+  as ``msg_pkt_sparse`` does, and slower ones other than by a word in 16
+  and in 40.
 
 Cases for the testbench
 -----------------------
@@ -921,3 +1098,13 @@ specification as it is today and change with it.
    * - sparse far end
      - each mode, far end fast, deletable words below the density
      - ``TX_OVERFLOW``, with the interval and pairs kept
+   * - interval far end
+     - 22.5 Gbaud, one ALIGN packet in every 2,048 dwords, as late as
+       ``since`` 2,044, far end at the transmitter's rate
+     - release 1.1: an inserted packet at ``since`` 2,032 in every interval.
+       With the interval rule: no ``TX_INSERT``
+   * - deletion after an insertion below the band
+     - as above with the far end slightly slower and one word of jitter,
+       its ALIGN packet early in the interval after a ``BELOW`` insertion
+     - with the interval rule as modelled: ``TX_DELETE`` of four, then one
+       inserted packet at ``since`` 2,044 (finding 7)
