@@ -13,7 +13,7 @@ requirement at 22.5 Gbaud after release 1.1. U1 to U4 come from a reading
 of the release 1.2 insertion rule by a reviewer who had no part in it,
 given the rule's text and the documents but not the RTL. The rule's first
 RTL had been committed before that reading, and the fix of U1 followed
-it. The runs named in the last column
+it. U5 comes from the Murphi pipeline model of the rule. The runs named in the last column
 are the testbench's, unless a row names sign-off, the floorplan check or the
 Murphi models of the elastic buffer.
 
@@ -431,6 +431,20 @@ Murphi models of the elastic buffer.
      - Runs at 56 bits with the rev B rule and with 4 bits of margin were
        added to ``make model``.
      - ``make model`` (Elastic buffer models, section "Packer model")
+   * - U5
+     - With a far end that keeps only the interval and is slower than this
+       transmitter, a ``BELOW`` insertion lets a second far-end packet join
+       the fill before the next decision, ``HIGH`` then deletes the far
+       end's next skew packet, and ``EXPIRE`` forces an insertion before the
+       one after it arrives.
+     - medium
+     - None found. Holding deletions back after an inserted packet, or a
+       band one entry wider, still forced the insertion in the model and let
+       a faster far end overflow. The specification states the case, which
+       at -100 ppm follows about one ``BELOW`` insertion in 40,000 dwords,
+       and the bound that every dword keeps in it.
+     - ``pipe_pkt_interval_slow`` (fails as expected); not reached by the
+       bench
 
 Deriving the plan's latency table brought up two faults in the first
 22.5 Gbaud rules: a whole-packet deletion always emptied the head window, so

@@ -1119,10 +1119,24 @@ The far-end conditions are those of the SAS standard and of "Fill bound":
 
 The conditions also ask that the source is not switched and keeps its
 lock, since a select change or a lost lock starts the lane's count again
-through the ``rejoin`` mark ("Write side"). Under these conditions no
-packet is inserted for the interval (rule 4 of "Decision"), the fill just before every packet joins it after start-up (its
+through the ``rejoin`` mark ("Write side"). Under these conditions, but
+for one case, no packet is inserted for the interval (rule 4 of
+"Decision"), the fill just before every packet joins it after start-up (its
 *E*) stays within the band of 6 to 9, and every dword that the requirement
 covers takes at most 36 cycles.
+
+The one case follows an insertion by ``BELOW`` with a far end slower than
+this transmitter. The far end's words keep arriving while the four ALIGNs
+go out, so a second packet can join the fill before the next decision and
+lift it above 9. The far end's next skew packet then reaches ``h0`` with
+``HIGH`` and ``DEL_OK`` and is deleted, and ``since`` counts on from the
+inserted packet, so ``EXPIRE`` inserts a packet before the far end's
+following skew packet arrives (Elastic buffer models, finding 7). At
+-100 ppm a ``BELOW`` insertion comes about once in 40,000 dwords. While
+the fill is above 9 the dwords are not counted, and each dword keeps the
+bound below. The bench does
+not reach this case, and no rule that avoids it without letting a faster
+far end overflow was found.
 
 Every dword at 22.5 Gbaud, inside the conditions or not and during
 start-up too, takes at most

@@ -320,6 +320,16 @@ packer_after_request_56_model := tx_packer
 packer_after_request_56_set := POP_LIMIT=28 POP_AFTER_REQUEST=true
 packer_after_request_56_expect := pass
 
+model_runs += packer_after_request_56_revb
+packer_after_request_56_revb_model := tx_packer
+packer_after_request_56_revb_set := POP_LIMIT=28 POP_AFTER_REQUEST=true REV_B=true
+packer_after_request_56_revb_expect := pass
+
+model_runs += packer_after_request_56_margin
+packer_after_request_56_margin_model := tx_packer
+packer_after_request_56_margin_set := POP_LIMIT=28 POP_AFTER_REQUEST=true MARGIN=2
+packer_after_request_56_margin_expect := pass
+
 # Seeded faults, one for each check, so that every check is seen to fail
 model_runs += bad_pop
 bad_pop_model := eb_pipeline
