@@ -112,7 +112,13 @@ end does.
      - pop while fewer than 52 bits stay after this cycle's request
      - underrun
    * - ``packer_after_request_56``
-     - the same at 56 bits (not taken)
+     - the same at 56 bits (release 1.2)
+     - pass, 16.9 million states
+   * - ``packer_after_request_56_revb``
+     - 56 bits with the rev B rule
+     - pass, 17.1 million states
+   * - ``packer_after_request_56_margin``
+     - 56 bits with 4 bits of margin
      - pass, 16.9 million states
 
 So one more queued dword does not help, since the packer, not the queue,
@@ -123,9 +129,13 @@ a buffer of 146 bits.
 With ``POP_AFTER_REQUEST`` the packer pops while fewer than the threshold
 stay after the request of the cycle, which the request register already
 tells. Then 56 bits is the least threshold that passes, with a buffer of
-106 bits. The rule was tried against the latency limit and left the
-bench's figure unchanged (run B12 in the run records), so the RTL keeps the
-rule of 96 bits.
+106 bits. Release 1.1 kept the rule of 96 bits, because this one left the
+bench's figure unchanged (run B12 in the run records). Release 1.2 takes
+it, since it saves 40 bits of buffer in every lane and a slot of the
+latency bound. The release 1.2 insertion rule never inserts at ``DUE`` with
+an empty window and inserts at the ``rejoin`` mark only at a packet start,
+so its deliveries are among those that the model's free ``DUE`` choice
+already makes.
 
 The message and pipeline models keep the write side of release 1.0, which
 writes every word. The whole-packet write side of release 1.1 is left out of
