@@ -81,7 +81,7 @@
       "+test=trace+switch24g+eco_sata +eco=1",
       "+test=cfg+enable24g+eco_expire +eco=1",
       "+test=resets+source24g+eco_packet +eco=1",
-      "+test=xbar+overflow24g +eco=1"
+      "+test=xbar+overflow24g+latency24g_gap +eco=1"
     ]
   },
   "spec": "doc/interface.rst",

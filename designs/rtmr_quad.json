@@ -69,7 +69,7 @@
       "+test=trace+switch24g",
       "+test=cfg+enable24g",
       "+test=resets+source24g",
-      "+test=xbar+overflow24g"
+      "+test=xbar+overflow24g+latency24g_gap"
     ]
   },
   "spec": "doc/interface.rst",

@@ -20,6 +20,9 @@ package rtmr_tx_model_pkg;
     logic [1:0] tpos;
     logic pstart;
     logic [7:0] ahead;
+    logic [1:0] place;
+    logic startup;
+    logic [15:0] inserts;
   } entry_t;
 
   // A delivered dword waiting for the encoder or packer
@@ -31,6 +34,9 @@ package rtmr_tx_model_pkg;
     logic from_line;
     logic buffered;
     logic [7:0] ahead;
+    logic [1:0] place;
+    logic startup;
+    logic [7:0] passed;
   } queued_t;
 
   // Last bit of a packed dword, for the latency figure
@@ -38,7 +44,22 @@ package rtmr_tx_model_pkg;
     logic [31:0] last_bit;
     logic [31:0] arrive;
     logic [7:0] ahead;
+    logic [1:0] place;
+    logic startup;
+    logic [7:0] passed;
   } mark_t;
+
+  // One received dword as presented, with the tags that its latency bound
+  // reads at 22.5 Gbaud: entries ahead of its packet at the commit, inserted
+  // packets that passed it, its place in the packet, and start-up
+  typedef struct packed {
+    logic [31:0] arrive;
+    logic [31:0] presented;
+    logic [7:0] ahead;
+    logic [7:0] passed;
+    logic [1:0] place;
+    logic startup;
+  } sample_t;
 
   localparam int DEPTH = 64;
   localparam int SET_POINT = 8;
@@ -107,17 +128,21 @@ package rtmr_tx_model_pkg;
     longint count_lo [16];
     longint count_hi [16];
 
-    // Latency of dwords that came from a receive line, over the whole run
-    // and with the buffer at its set point: a dword counts for the second
-    // figure when the buffer held at most SET_POINT entries ahead of it as
-    // it was written (ahead of its packet at 22.5 Gbaud, where a packet
-    // joins the fill when its fourth word is written).
+    // Latency of dwords that came from a receive line. Each presented dword
+    // leaves a sample for the testbench, which empties the queue.
     int worst_latency;
-    int latency_samples;
-    int worst_latency_set;
-    int latency_set_samples;
+    sample_t samples [$];
     bit trace_latency;
+
+    // Start-up lasts from a reset, an enable, a select change or a rate
+    // change until the first packet commit with 6 or more entries ahead.
+    // The entries ahead at later commits are kept as a range.
+    bit settled;
+    int settled_low;
+    int settled_high;
+    int unsigned packets_inserted;
     int forced_inserts;
+    int forced_most;
 
     function new();
       enabled = 0;
@@ -131,9 +156,10 @@ package rtmr_tx_model_pkg;
         count_hi[e] = 0;
       end
       worst_latency = -1;
-      latency_samples = 0;
-      worst_latency_set = -1;
-      latency_set_samples = 0;
+      settled_low = 255;
+      settled_high = -1;
+      forced_inserts = 0;
+      forced_most = 0;
       clear();
     endfunction
 
@@ -183,6 +209,8 @@ package rtmr_tx_model_pkg;
       out_data = '0;
       out_underrun = 0;
       rate_seen = 3'd0;
+      settled = 0;
+      packets_inserted = 0;
     endfunction
 
     function void count(int event_id, int amount = 1);
@@ -235,23 +263,27 @@ package rtmr_tx_model_pkg;
       item.from_line = entry.data.from_line;
       item.buffered = 1'b1;
       item.ahead = entry.ahead;
+      item.place = entry.place;
+      item.startup = entry.startup;
+      item.passed = 8'(16'(packets_inserted) - entry.inserts);
       return item;
     endfunction
 
-    function void note_latency(logic [31:0] arrive, logic [7:0] ahead, longint cycle);
+    function void note_latency(logic [31:0] arrive, logic [7:0] ahead, logic [1:0] place, logic startup, logic [7:0] passed, longint cycle);
       int latency;
+      sample_t sample;
       latency = int'(cycle - longint'(arrive));
-      latency_samples++;
       if (latency > worst_latency) begin
-        if (trace_latency) $display("latency %0d at cycle %0d (arrived %0d) fill %0d", latency, cycle, arrive, fill);
+        if (trace_latency) $display("latency %0d at cycle %0d (arrived %0d) fill %0d ahead %0d passed %0d dword %0d start-up %0d", latency, cycle, arrive, fill, ahead, passed, place, startup);
         worst_latency = latency;
       end
-      if (int'(ahead) <= SET_POINT) begin
-        latency_set_samples++;
-        if (latency > worst_latency_set) begin
-          worst_latency_set = latency;
-        end
-      end
+      sample.arrive = arrive;
+      sample.presented = 32'(cycle);
+      sample.ahead = ahead;
+      sample.passed = passed;
+      sample.place = place;
+      sample.startup = startup;
+      samples.push_back(sample);
     endfunction
 
     // One cycle. Inputs are those of this cycle: the crossbar word at the
@@ -366,7 +398,12 @@ package rtmr_tx_model_pkg;
               pops = 1;
             end
           end else if ((below || (due && win_count > 0 && !h0.skew && (expire || next_plain))) && !hold_for_triple) begin
-            if (!below) forced_inserts++;
+            if (!below) begin
+              forced_inserts++;
+              forced_most++;
+            end
+            packets_inserted++;
+            if (trace_latency) $display("insert at cycle %0d: fill %0d below %0d due %0d expire %0d since %0d window %0d", cycle, fill, below, due, expire, since, win_count);
             deliver = 1;
             item = inserted(rot);
             ins_anum = rot;
@@ -376,6 +413,7 @@ package rtmr_tx_model_pkg;
           end else if (win_count == 0) begin
             deliver = 0;
           end else if (high && win_count >= 4 && h0.pstart && win[0].del && win[1].del && win[2].del && win[3].del && del_ok) begin
+            if (trace_latency) $display("delete at cycle %0d: fill %0d since %0d", cycle, fill, since);
             pops = 4;
             count(EV_TX_DELETE, 4);
           end else begin
@@ -455,8 +493,19 @@ package rtmr_tx_model_pkg;
         if (rate == 3'd4 && !in_pstart && packet_words == 3) begin
           commit_cnt = write_at + 1;
           written = 4;
+          if (!settled && fill_now >= PACKET_LOW) begin
+            settled = 1;
+          end
+          if (trace_latency) $display("commit at cycle %0d: E %0d start-up %0d since %0d", cycle, fill_now, !settled, since);
+          if (settled) begin
+            if (fill_now < settled_low) settled_low = fill_now;
+            if (fill_now > settled_high) settled_high = fill_now;
+          end
           for (int k = 0; k < 4; k++) begin
             mem[(write_at - 32'(k)) % DEPTH].ahead = 8'(fill_now);
+            mem[(write_at - 32'(k)) % DEPTH].place = 2'(3 - k);
+            mem[(write_at - 32'(k)) % DEPTH].startup = !settled;
+            mem[(write_at - 32'(k)) % DEPTH].inserts = 16'(packets_inserted);
           end
         end else if (rate != 3'd4) begin
           mem[write_at % DEPTH].ahead = 8'(fill_now);
@@ -495,7 +544,7 @@ package rtmr_tx_model_pkg;
           out_valid = 1;
           count(EV_TX_DWORD);
           if (head.from_line) begin
-            note_latency(head.arrive, head.ahead, cycle + 1);
+            note_latency(head.arrive, head.ahead, head.place, head.startup, head.passed, cycle + 1);
           end
         end
       end else begin
@@ -515,7 +564,7 @@ package rtmr_tx_model_pkg;
             count(EV_TX_UNDERRUN);
           end
           while (marks.size() > 0 && longint'(marks[0].last_bit) < sent_bits) begin
-            note_latency(marks[0].arrive, marks[0].ahead, cycle + 1);
+            note_latency(marks[0].arrive, marks[0].ahead, marks[0].place, marks[0].startup, marks[0].passed, cycle + 1);
             void'(marks.pop_front());
           end
         end
@@ -538,6 +587,9 @@ package rtmr_tx_model_pkg;
             mark.last_bit = 32'(sent_bits + longint'(nb) + ((head.phase == 2'd0) ? 33 : 31));
             mark.arrive = head.arrive;
             mark.ahead = head.ahead;
+            mark.place = head.place;
+            mark.startup = head.startup;
+            mark.passed = head.passed;
             marks.push_back(mark);
           end
           bits = bits | ({{(PACKER_BITS-52){1'b0}}, chunk} << nb);
@@ -567,6 +619,9 @@ package rtmr_tx_model_pkg;
     // An entry without its latency tag, which merging leaves aside
     function entry_t untagged(entry_t entry);
       entry.ahead = '0;
+      entry.place = '0;
+      entry.startup = '0;
+      entry.inserts = '0;
       return entry;
     endfunction
 
@@ -613,11 +668,17 @@ package rtmr_tx_model_pkg;
       if (other.worst_latency > worst_latency) begin
         worst_latency = other.worst_latency;
       end
-      if (other.worst_latency_set > worst_latency_set) begin
-        worst_latency_set = other.worst_latency_set;
-      end
       if (other.forced_inserts < forced_inserts) begin
         forced_inserts = other.forced_inserts;
+      end
+      if (other.forced_most > forced_most) begin
+        forced_most = other.forced_most;
+      end
+      if (other.settled_low < settled_low) begin
+        settled_low = other.settled_low;
+      end
+      if (other.settled_high > settled_high) begin
+        settled_high = other.settled_high;
       end
     endfunction
 

@@ -136,9 +136,11 @@ module rtmr_core_tb;
   longint core_reset_lo [$];
   longint core_reset_hi [$];
 
-  // Latency
-  int worst_latency;
-  int worst_latency_set;
+  // Latency at 22.5 Gbaud: the worst counted dword, the worst of the
+  // whole run, and the worst dword that an inserted packet passed
+  int worst_counted;
+  int worst_run;
+  int worst_forced;
 
   // The build's crossbar reach, read from XBAR_REACH
   int reach;
@@ -435,12 +437,16 @@ module rtmr_core_tb;
     foreach (merged[i]) begin
       if (merged[i].model.fill < low) low = merged[i].model.fill;
       if (merged[i].model.fill > high) high = merged[i].model.fill;
-      if (merged[i].model.worst_latency > worst_latency && latency_lanes[l]) begin
-        worst_latency = merged[i].model.worst_latency;
+    end
+
+    // Kept hypotheses presented the same words, so their samples agree
+    if (latency_kind[l] != LATENCY_OFF) begin
+      foreach (merged[0].model.samples[s]) begin
+        latency_sample(l, merged[0].model.samples[s]);
       end
-      if (merged[i].model.worst_latency_set > worst_latency_set && latency_lanes[l]) begin
-        worst_latency_set = merged[i].model.worst_latency_set;
-      end
+    end
+    foreach (merged[i]) begin
+      merged[i].model.samples.delete();
     end
     fill_lo[l][cycle_index()] = byte'(low);
     fill_hi[l][cycle_index()] = byte'(high);
@@ -453,7 +459,120 @@ module rtmr_core_tb;
     end
   endfunction
 
-  bit [15:0] latency_lanes;
+  // ---------------------------------------------------------------
+  // Latency at 22.5 Gbaud
+
+  localparam int LATENCY_OFF = 0;
+  localparam int LATENCY_SET_POINT = 1;
+  localparam int LATENCY_GAP = 2;
+  localparam int COUNTED_FLOOR = 1000;
+  localparam int BAND_LOW = 6;
+  localparam int BAND_HIGH = 9;
+
+  int latency_kind [LANES];
+  int lane_counted [LANES];
+  int lane_worst_counted [LANES];
+  int lane_worst [LANES];
+  int lane_passed [LANES];
+  int lane_worst_passed [LANES];
+  int lane_startup [LANES];
+  int lane_margin [LANES];
+  int lane_over [LANES];
+  sample_t lane_worst_sample [LANES];
+
+  // Bound of one dword in whole PHY request slots, with the packer as
+  // built (at most 106 bits at the start of a cycle). Dword k of its
+  // packet, with E entries ahead of the packet at its commit and P inserted
+  // packets passing it afterwards, waits for those bits, its own header and
+  // its own dwords up to k.
+  function automatic int latency_bound(int ahead, int passed, int place);
+    int line_bits;
+    int slots;
+    line_bits = 150 * (ahead / 4);
+    if (ahead % 4 > 0) begin
+      line_bits += 32 * (ahead % 4) + 20;
+    end
+    line_bits += 106 + 150 * passed + 2 + 32 * (place + 1);
+    slots = (line_bits + 39) / 40;
+    return 6 + 2 * (3 - place) + 4 + ((slots - 1) * 440 + 224) / 225;
+  endfunction
+
+  function automatic void latency_sample(int l, sample_t sample);
+    int latency;
+    int bound;
+    latency = int'(sample.presented) - int'(sample.arrive);
+    bound = latency_bound(int'(sample.ahead), int'(sample.passed), int'(sample.place));
+    // The first dword over its bound is reported, the rest counted. The
+    // bound takes the packer at its 106-bit maximum at the commit and rounds
+    // every wait up to whole request slots, so the forced case of
+    // latency24g_gap comes four to six cycles under it (38 against 42, 44).
+    if (latency > bound) begin
+      lane_over[l]++;
+    end
+    if (latency > bound && lane_over[l] == 1) begin
+      fail($sformatf("lane %0d: dword %0d of a packet arrived at cycle %0d, presented at %0d: %0d cycles over its bound of %0d (E %0d, P %0d, start-up %0d)",
+                     l, sample.place, sample.arrive, sample.presented, latency, bound, sample.ahead, sample.passed, sample.startup));
+    end
+    if (bound - latency < lane_margin[l]) begin
+      lane_margin[l] = bound - latency;
+    end
+    if (latency > lane_worst[l]) begin
+      lane_worst[l] = latency;
+      lane_worst_sample[l] = sample;
+    end
+    if (sample.startup) begin
+      lane_startup[l]++;
+    end else if (sample.ahead <= 8) begin
+      lane_counted[l]++;
+      if (latency > lane_worst_counted[l]) lane_worst_counted[l] = latency;
+    end
+    if (!sample.startup && sample.passed > 0) begin
+      lane_passed[l]++;
+      if (latency > lane_worst_passed[l]) lane_worst_passed[l] = latency;
+    end
+    if (latency_kind[l] == LATENCY_SET_POINT) begin
+      if (latency > worst_run) worst_run = latency;
+      if (!sample.startup && sample.ahead <= 8 && latency > worst_counted) worst_counted = latency;
+    end
+    if (latency_kind[l] == LATENCY_GAP && !sample.startup && sample.passed > 0 && latency > worst_forced) begin
+      worst_forced = latency;
+    end
+  endfunction
+
+  // Measure the given lanes from here on
+  function automatic void latency_watch(logic [15:0] lanes, int kind);
+    for (int l = 0; l < LANES; l++) begin
+      if (lanes[l]) begin
+        latency_kind[l] = kind;
+        lane_counted[l] = 0;
+        lane_worst_counted[l] = -1;
+        lane_worst[l] = -1;
+        lane_passed[l] = 0;
+        lane_worst_passed[l] = -1;
+        lane_startup[l] = 0;
+        lane_margin[l] = 1000;
+        lane_over[l] = 0;
+        lane_worst_sample[l] = '0;
+        foreach (hyps[l][i]) begin
+          hyps[l][i].model.settled_low = 255;
+          hyps[l][i].model.settled_high = -1;
+          hyps[l][i].model.forced_inserts = 0;
+          hyps[l][i].model.forced_most = 0;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void latency_report(int l);
+    tx_lane m;
+    sample_t worst;
+    m = hyps[l][0].model;
+    worst = lane_worst_sample[l];
+    $display("lane %0d: %0d counted dwords, worst %0d; %0d start-up dwords; %0d dwords passed after start-up, worst %0d; E after start-up %0d to %0d; forced insertions %0d",
+             l, lane_counted[l], lane_worst_counted[l], lane_startup[l], lane_passed[l], lane_worst_passed[l], m.settled_low, m.settled_high, m.forced_most);
+    $display("lane %0d: worst of all %0d cycles against its bound of %0d (E %0d, P %0d, dword %0d, start-up %0d, arrived at cycle %0d); least margin to the bound %0d; %0d dwords over their bound",
+             l, lane_worst[l], latency_bound(int'(worst.ahead), int'(worst.passed), int'(worst.place)), worst.ahead, worst.passed, worst.place, worst.startup, worst.arrive, lane_margin[l], lane_over[l]);
+  endfunction
 
   // phy_rate follows the training state
   function automatic void check_rate(int l, logic [2:0] seen);
@@ -1355,11 +1474,11 @@ module rtmr_core_tb;
     errors = 0;
     reported = 0;
     cyc = 0;
-    worst_latency = -1;
-    worst_latency_set = -1;
+    worst_counted = -1;
+    worst_run = -1;
+    worst_forced = -1;
     reach = 16;
     reach_known = 0;
-    latency_lanes = '0;
     watch_lane = -1;
     watch_event = EV_TX_DWORD;
     watch_lo = new[HISTORY];
@@ -1386,6 +1505,7 @@ module rtmr_core_tb;
       h.alive_prev = '1;
       hyps[l].push_back(h);
       lane_failed[l] = 0;
+      latency_kind[l] = LATENCY_OFF;
       rate_check[l] = 1;
       rx_on[l] = 0;
       rx_on_changed[l] = 0;
@@ -1460,13 +1580,14 @@ module rtmr_core_tb;
 
     cfg_drain();
     wait_cycles(20);
-    // The target holds with the buffer at its set point: the first figure
-    // counts the dwords written with at most the set point's 8 entries
-    // ahead of them. The worst of the whole run, dwords written behind a
-    // fuller buffer included, is printed beside it.
-    if (worst_latency_set >= 0 && latency_lanes != 0) begin
-      $display("FIGURE rx_to_tx_cycles %0d", worst_latency_set);
-      $display("FIGURE rx_to_tx_cycles_run %0d", worst_latency);
+    if (worst_counted >= 0) begin
+      $display("FIGURE rx_to_tx_cycles %0d", worst_counted);
+    end
+    if (worst_run >= 0) begin
+      $display("FIGURE rx_to_tx_cycles_run %0d", worst_run);
+    end
+    if (worst_forced >= 0) begin
+      $display("FIGURE rx_to_tx_cycles_forced %0d", worst_forced);
     end
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -2010,6 +2131,7 @@ module rtmr_core_tb;
     case (test)
       "workload": test_workload();
       "latency24g": test_latency();
+      "latency24g_gap": test_latency_gap();
       "rotation": test_rotation();
       "offsets": test_offsets();
       "oob": test_oob();
@@ -2063,58 +2185,109 @@ module rtmr_core_tb;
     events_check(16'hFFFF, 16'h0E01);
   endtask
 
-  // 22.5 Gbaud, buffer at its set point, far end 100 ppm fast, and a gap
-  // in its clock skew primitives that forces insertions
-  task automatic test_latency();
-    logic [15:0] measured;
-    logic [15:0] sources;
-    measured = 16'b1000_0100_0010_0001;
-    sources = 16'b0100_1000_0100_0010;
-    latency_lanes = measured;
-    events_baseline(measured, 16'h3E01);
+  // Even lanes transmit at 22.5 Gbaud what the odd lane beside them
+  // receives, to a PHY that requests in every slot of its fixed phase
+  task automatic latency_lanes_start(logic [15:0] measured, int kind);
+    fresh_lanes(measured | (measured << 1));
+    latency_watch(measured, kind);
     for (int l = 0; l < LANES; l++) begin
       if (measured[l]) begin
-        select(l, (l % 4 == 3) ? 2 : (l % 4) + 1);
+        select(l, (l % 4) + 1);
       end
     end
-    start_lanes(measured | sources, 3'd4, 1'b0);
+    start_lanes(measured | (measured << 1), 3'd4, 1'b0);
     for (int l = 0; l < LANES; l++) begin
       if (measured[l]) begin
         sink[l].set(2, 225, 440, 0);
       end
     end
     wait_cycles(10);
+  endtask
+
+  // A far end whose words run ppm off this transmitter's rate, with a clock
+  // skew packet every period dwords, the first after about first dwords
+  function automatic void latency_far_end(int l, int ppm, int period, int first);
+    source[l].skew_every = period - 4;
+    source[l].flush();
+    source[l].skew_next = first;
+    source[l].other_prim_per_thousand = 30;
+    source[l].set_rate(longint'(225) * longint'(1000000 + ppm), 64'd440000000);
+    source[l].running = 1;
+  endfunction
+
+  // Far ends inside the conditions of the 36-cycle figure: the fill bound's
+  // density at +100 ppm, and the SAS interval alone at 0 and -100 ppm with
+  // the skew packet at different offsets. Each SAS lane reaches the end of
+  // an interval once after start-up.
+  task automatic test_latency();
+    logic [15:0] measured;
+    measured = 16'b0101_0101_0101_0101;
+    events_baseline(measured, 16'h3E01);
+    latency_lanes_start(measured, LATENCY_SET_POINT);
+    latency_far_end(1, 100, 1008, 200);
+    latency_far_end(9, 100, 1008, 704);
+    latency_far_end(3, 0, 2048, 2044);
+    latency_far_end(5, 0, 2048, 600);
+    latency_far_end(11, 0, 2048, 1300);
+    latency_far_end(7, -100, 2048, 100);
+    latency_far_end(13, -100, 2048, 1000);
+    latency_far_end(15, -100, 2048, 2044);
+    wait_cycles(7000);
+    stop_all();
     for (int l = 0; l < LANES; l++) begin
-      if (sources[l]) begin
-        // The far end keeps the fill bound's density, an ALIGN packet in
-        // every 1,000 dwords, except for one gap of 2,200 dwords below, so
-        // that DUE forces one insertion in each measured lane once the fill
-        // has settled in its band.
-        source[l].flush();
-        source[l].skew_every = 1000;
-        source[l].skew_next = 200 + 8 * l;
-        source[l].other_prim_per_thousand = 30;
-        source[l].set_rate(2250225, 4400000);
-        source[l].running = 1;
+      if (measured[l]) begin
+        tx_lane lane_model;
+        lane_model = hyps[l][0].model;
+        latency_report(l);
+        if (lane_model.forced_most > 0) begin
+          fail($sformatf("lane %0d: %0d forced insertions with its far end inside the conditions", l, lane_model.forced_most));
+        end
+        if (lane_counted[l] < COUNTED_FLOOR) begin
+          fail($sformatf("lane %0d: %0d counted dwords, fewer than %0d", l, lane_counted[l], COUNTED_FLOOR));
+        end
+        if (lane_model.settled_high < 0) begin
+          fail($sformatf("lane %0d: start-up never ended", l));
+        end else if (lane_model.settled_low < BAND_LOW || lane_model.settled_high > BAND_HIGH) begin
+          fail($sformatf("lane %0d: entries ahead at packet commits after start-up from %0d to %0d, outside %0d to %0d",
+                         l, lane_model.settled_low, lane_model.settled_high, BAND_LOW, BAND_HIGH));
+        end
       end
     end
+    latency_watch(measured, LATENCY_OFF);
+    events_check(measured, 16'h3E01);
+  endtask
+
+  // Far ends outside the conditions: the fill bound's density, then one gap
+  // of 2,200 dwords in the skew packets, longer than the interval, so that
+  // DUE forces an insertion in each lane once its fill has settled
+  task automatic test_latency_gap();
+    logic [15:0] measured;
+    measured = 16'b0001_0001_0001_0001;
+    latency_lanes_start(measured, LATENCY_GAP);
+    latency_far_end(1, 100, 1008, 200);
+    latency_far_end(5, 0, 1008, 400);
+    latency_far_end(9, 100, 1008, 600);
+    latency_far_end(13, 0, 1008, 800);
     wait_cycles(2500);
     for (int l = 0; l < LANES; l++) begin
-      if (sources[l]) begin
-        source[l].skew_next = 2200 + 8 * l;
+      if (measured[l]) begin
+        source[l + 1].skew_next = 2200 + 8 * l;
       end
     end
     wait_cycles(6500);
     stop_all();
     for (int l = 0; l < LANES; l++) begin
-      if (measured[l] && hyps[l][0].model.forced_inserts == 0) begin
-        fail($sformatf("lane %0d saw no forced insertion", l));
-      end
-      if (measured[l] && hyps[l][0].model.latency_set_samples < 1000) begin
-        fail($sformatf("lane %0d: %0d dwords measured at the set point", l, hyps[l][0].model.latency_set_samples));
+      if (measured[l]) begin
+        latency_report(l);
+        if (hyps[l][0].model.forced_inserts == 0) begin
+          fail($sformatf("lane %0d saw no forced insertion", l));
+        end
+        if (lane_passed[l] == 0) begin
+          fail($sformatf("lane %0d: no dword after start-up was passed by an inserted packet", l));
+        end
       end
     end
-    events_check(measured, 16'h3E01);
+    latency_watch(measured, LATENCY_OFF);
   endtask
 
   // Clock skew management: SAS rotation, SATA pairs, 22.5 Gbaud packets

@@ -723,6 +723,7 @@ package rtmr_tb_pkg;
           select_on = change.value[4];
           select_lane = int'(change.value[3:0]);
           select_written = 1;
+          model.settled = 0;
         end
         CH_ENABLE: begin
           model.enabled = change.value[0];
