@@ -199,15 +199,26 @@ design review (R1 to R13) and of its second round.
        ``FIGURE tx_dwords_per_kcycle`` and gives the activity for power.
      - throughput goal
    * - latency24g
-     - Four lanes at 22.5 Gbaud with the buffer at its set point, the far end
-       100 ppm fast, and a gap in its ALIGN packets that forces whole-packet
-       insertions. It prints ``FIGURE rx_to_tx_cycles`` from the model's
-       timing of every dword written with at most the set point's 8
-       entries ahead, and ``FIGURE rx_to_tx_cycles_run`` over every dword;
-       the cycle compare ties the model's timing to the design. It fails a
-       measured lane with no forced insertion or with fewer than 1,000
-       dwords written at the set point.
-     - R3, 24G whole-packet insertion
+     - Eight lanes at 22.5 Gbaud with far ends inside the conditions of the
+       36-cycle figure: two at +100 ppm with the fill bound's density, and
+       six that keep only the SAS interval, at 0 and -100 ppm, with the
+       skew packet at different offsets. Every dword is held to its bound
+       from its entries ahead, the inserted packets that pass it and its
+       place in the packet, start-up dwords included. It prints
+       ``FIGURE rx_to_tx_cycles`` over the counted dwords (after start-up,
+       at most 8 entries ahead) and ``FIGURE rx_to_tx_cycles_run`` over
+       all, and fails a forced insertion, a lane with fewer than 1,000
+       counted dwords, and entries ahead outside 6 to 9 at a commit after
+       start-up.
+     - R3, R18 to R20
+   * - latency24g_gap
+     - Four lanes whose far end leaves a gap of 2,200 dwords in its skew
+       packets, longer than the interval, so that each lane gets a forced
+       insertion. Every dword is held to its bound, and the run prints
+       ``FIGURE rx_to_tx_cycles_forced`` over the dwords that an inserted
+       packet passed after start-up. It runs after ``xbar`` and
+       ``overflow24g``.
+     - R19, R21
    * - rotation
      - SAS lanes whose far end sends few clock skew primitives, so that
        ALIGN(0) to ALIGN(3) are inserted in rotation, SATA lanes with pairs

@@ -2217,8 +2217,9 @@ module rtmr_core_tb;
 
   // Far ends inside the conditions of the 36-cycle figure: the fill bound's
   // density at +100 ppm, and the SAS interval alone at 0 and -100 ppm with
-  // the skew packet at different offsets. Each SAS lane reaches the end of
-  // an interval once after start-up.
+  // the skew packet at different offsets. Lanes 4, 6, 10 and 12 reach the
+  // end of a whole interval once; on lanes 2 and 14 the far end's first
+  // packet comes about 30 dwords before their first interval ends.
   task automatic test_latency();
     logic [15:0] measured;
     measured = 16'b0101_0101_0101_0101;
