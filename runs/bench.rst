@@ -812,3 +812,191 @@ where they stand, so with a smaller packer the same dwords wait in the
 queue instead. The rule is not taken, and the RTL of release 1.1 is unchanged.
 The plan's section "Latency at 22.5 Gbaud" derives the forced case that
 this run leaves at 38 cycles (design review R17).
+
+Latency against its bound, far ends inside the conditions (B13)
+===============================================================
+
+``latency24g`` now measures eight lanes at 22.5 Gbaud with far ends inside
+the conditions of the 36-cycle figure, and ``latency24g_gap`` keeps the
+2,200-dword gap of the old run on four lanes. The model tags each dword at
+its packet's commit with the entries ahead (E), its place in the packet
+(k) and whether the lane is still in start-up, and at its delivery with
+the inserted packets that passed it (P). The bench asserts every dword
+against its bound in request slots, start-up dwords included. In
+``latency24g`` it also fails a forced insertion, a lane with fewer than
+1,000 counted dwords, and E outside 6 to 9 at a commit after start-up.
+Bench copy of commit 5c89754, seed 1:
+
+.. code-block:: text
+
+   obj/bench +verilator+seed+1 +test=latency24g +period_ns=0.909
+   FIGURE rx_to_tx_cycles 37   FIGURE rx_to_tx_cycles_run 37   BENCH FAIL
+   obj/bench +verilator+seed+1 +test=latency24g_gap +period_ns=0.909
+   FIGURE rx_to_tx_cycles_forced 38   BENCH FAIL
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - far end
+     - counted dwords, worst
+     - E after start-up
+     - forced
+     - dwords over the bound
+   * - 0
+     - +100 ppm, a skew packet every 1,008 dwords from dword 200
+     - 3,767, 30
+     - 6 to 8
+     - 0
+     - 3 (start-up)
+   * - 8
+     - the same from dword 704
+     - 3,751, 30
+     - 3 to 8
+     - 0
+     - 7
+   * - 2, 4, 10
+     - 0 ppm, a skew packet every 2,048 dwords from dword 2,044, 600 and 1,300
+     - 3,767, 30
+     - 6 to 7
+     - 0
+     - 3 (start-up)
+   * - 6
+     - -100 ppm, every 2,048 dwords from dword 100
+     - 80, 37
+     - 3 to 11
+     - 0
+     - 6
+   * - 12, 14
+     - -100 ppm, every 2,048 dwords from dword 1,000 and 2,044
+     - 3,767, 30
+     - 6 to 7
+     - 0
+     - 3 (start-up)
+
+No lane sees a forced insertion, so the new interval rule holds for every
+SAS-interval far end here. Three checks fail on the design, and the run
+stays in as a listed miss:
+
+* Inserted dwords still owed at a commit. Every lane misses the bound by
+  one cycle at start-up (``MISMATCH latency24g cycle 3385: lane 0: dword 2
+  of a packet arrived at cycle 3357, presented at 3386: 29 cycles over its
+  bound of 28 (E 0, P 1, start-up 1)``, the same on all eight lanes), and
+  lanes 6 and 8 miss it after start-up (lane 8: arrived 4626, presented
+  4656, 30 against 28, E 4, P 0, k 2; lane 6: arrived 3516, presented 3553,
+  37 against 36, E 8, P 0, k 0). In each case an inserted packet started a
+  few cycles before the commit, so its later dwords are in neither E (the
+  fill counts buffered dwords only) nor P (its first dword came before the
+  commit). The gap run misses the same way behind its forced insertion
+  (lane 8: arrived 5544, presented 5582, 38 against 36, E 8, P 0). A copy
+  of the model that counted in P every inserted packet with a dword not
+  yet packed at the commit met the bound on every dword of both runs; that
+  copy was not kept.
+* A deletion inside the band. ``HIGH`` reads the fill just after a commit,
+  E + 4, so a far-end skew packet that comes with ``DEL_OK`` is deleted
+  while E is 6 or 7. On lane 6 the far end's first packet was deleted at
+  cycle 3508 (``since`` 72), the next commit had E 3, and ``BELOW``
+  started two packets, at 3515 and 3521, the second read from the fill of
+  the cycle before while the fill was already 8. E then stayed at 10 and
+  11 for the rest of the interval, since the far end's next packet comes
+  after ``DEL_OK`` has ended. Lane 8, 100 ppm fast, lost its packet at
+  4614 and went down to E 3 with one insertion after it.
+* So lane 6 counts 80 dwords against the floor of 1,000, its E runs from 3
+  to 11, and its dword of cycle 3516 (E 8, passed by the insertion of
+  3521 that began before its commit at 3527) gives the figure of 37.
+
+Every other lane stays at E 6 or 7 and its worst dword takes 30 cycles
+against a bound of 34. The gap run's forced case takes 37 and 38 cycles
+against bounds of 42 and 44 (E 7 and 8, P 1), four to six under the bound,
+which counts the packer at its 106-bit maximum and rounds every wait up to
+whole request slots.
+
+Each check on a bad input (B14)
+===============================
+
+The four patches in ``tests/cases`` were applied together to one copy of
+the bench (``latency_band_narrow.patch`` by hand, because its context
+overlaps the floor's), and the copy was run on the design of commit
+415e606:
+
+.. code-block:: text
+
+   latency_floor_high:  MISMATCH latency24g cycle 10301: lane 0: 3767 counted dwords, fewer than 4000
+   latency_band_narrow: MISMATCH latency24g cycle 10301: lane 0: entries ahead at packet
+                        commits after start-up from 6 to 8, outside 7 to 9
+   latency_bound_tight: lane 8: 19 dwords over their bound (7 with the bound as stated),
+                        lane 6: 7 (6), least margin -3 and -2
+   latency_gap_none:    MISMATCH latency24g_gap cycle 9674: lane 0 saw no forced insertion
+                        FIGURE rx_to_tx_cycles_forced 30
+
+The floor and band messages come on all eight lanes and the gap message on
+all four. The tighter bound adds misses only where the design already
+comes within a cycle of it, because the steady dwords keep four cycles of
+margin. The check of forced insertions in ``latency24g`` is shown failing
+by release 1.1 below.
+
+The SAS-interval far end on release 1.1 (B15)
+=============================================
+
+A scratch copy took ``rtl/`` and ``model/`` from commit d9d086f (release
+1.1's interval rule and its 96-bit packer), with the tags of B13 added to
+that model, and the bench of this commit. Nothing of the copy was
+committed. ``latency24g``, seed 1:
+
+.. code-block:: text
+
+   MISMATCH latency24g cycle 10301: lane 4: 1 forced insertions with its far end inside the conditions
+   MISMATCH latency24g cycle 10301: lane 6: 4 counted dwords, fewer than 1000
+   FIGURE rx_to_tx_cycles 37   FIGURE rx_to_tx_cycles_run 45   BENCH FAIL
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - far end
+     - 1.1: forced, E after start-up, worst counted, worst of all
+     - now: forced, E after start-up, worst counted, worst of all
+   * - 0, 8
+     - +100 ppm, fill bound density
+     - 0, 5 to 11 and 4 to 11, 37, 37 and 38
+     - 0, 6 to 8 and 3 to 8, 30, 30
+   * - 4, 10
+     - 0 ppm, SAS interval
+     - 1 each, 5 to 11 and 8 to 14, 37, 37 and 45
+     - 0, 6 to 7, 30, 30
+   * - 6, 12
+     - -100 ppm, SAS interval
+     - 1 each, 8 to 14 and 5 to 11, 37, 44 and 37
+     - 0, 3 to 11 and 6 to 7, 37 and 30, 37 and 30
+   * - 2, 14
+     - 0 and -100 ppm, first packet at dword 2,044
+     - 0, 8 to 11, 37, 37
+     - 0, 6 to 7, 30, 30
+
+On 1.1 each of lanes 4, 6, 10 and 12 reaches the end of one whole interval
+in the run and gets one forced insertion there, at ``since`` 2,032 (lane
+4 at cycle 7,107). The
+lanes whose first far-end packet comes at dword 2,044 reach ``since``
+2,016 at most and see none in either release. The current design has no
+forced insertion on any lane, and except for lane 6 (B13) its worst
+counted dword takes 30 cycles, where 1.1 gives 37 on every lane.
+
+Whole bench of both tops (B16)
+==============================
+
+``signoff run --only bench`` on ``rtmr_core`` and ``rtmr_core_eco``, sources
+of commit 32f1dbb:
+
+.. code-block:: text
+
+   rtmr_core:     FAIL bench 14 of 16 items passed, 442 s
+   rtmr_core_eco: FAIL bench 14 of 16 items passed, 667 s
+   both fail:     latency24g (lanes 6 and 8 as in B13), and
+                  xbar+overflow24g+latency24g_gap on the bound at start-up
+                  (the xbar and overflow24g parts report no mismatch)
+   both print:    rx_to_tx_cycles 37, rx_to_tx_cycles_run 37,
+                  rx_to_tx_cycles_forced 38, tx_dwords_per_kcycle 16000
+
+Sign-off takes no figure from a failed run, so its report holds only
+``bench_tx_dwords_per_kcycle``. Every other run passes in both. Coverage
+and mutants were not run with the new runs.
