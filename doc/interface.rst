@@ -901,8 +901,16 @@ buffered dwords that the encoder took from the transmit queue before cycle
 stands ahead of a new word in the lane, and the set point of 8 entries holds
 the whole transmit path at 8 dwords. The loop reads four flags of the fill,
 each computed from ``fill`` of the cycle before: ``ABOVE`` (``fill`` > 8),
-``HIGH`` (``fill`` > 9), ``BELOW`` (``fill`` < 8, and ``fill`` < 6 at
+``HIGH``, ``BELOW`` (``fill`` < 8, and ``fill`` < 6 at
 22.5 Gbaud) and ``NEAR_EMPTY`` (``fill`` <= 2). They reset to 0, 0, 1 and 1.
+``HIGH`` is used at 22.5 Gbaud only and judges the fill of a commit cycle
+alone: in a cycle in which a packet's fourth dword is written it is loaded
+with ``fill`` > 9, that is, with the packet's entries ahead (*E*, "Latency")
+above 9; a whole-packet deletion clears it, also in a commit cycle; in
+other cycles it keeps its value, and at 8b/10b it is clear. Between two
+commits the fill swings by the four words of the last packet, so a flag
+read from it in every cycle would find it above 9 just after a commit with
+*E* of 6, and a deletion would take the fill below the band.
 
 Head window
 ~~~~~~~~~~~
@@ -1010,7 +1018,7 @@ at ``since`` 2,032 and so had two more packet starts to wait through.
 
 Packets move the fill in steps of four, so at 22.5 Gbaud the fill is held
 in a band of four around the set point, from 6 to 9: an inserted packet starts
-below 6 and a deletion needs more than 9. A band from 8 to 11 would keep the
+below 6 and a deletion needs *E* above 9 at the last commit (``HIGH``). A band from 8 to 11 would keep the
 fill above the set point, and a dword behind an insertion would then wait
 about 38 cycles, more than the latency limit of 36.
 
@@ -1097,8 +1105,11 @@ dword. The plan derives the bound.
 At 22.5 Gbaud, take a dword that is dword *k* (0 to 3) of a received packet
 Q. Its entries ahead *E* are the lane's fill just before Q joins it, in the
 cycle in which Q's fourth dword is written. The inserted packets that pass
-it, *P*, are those whose first dword is delivered after Q joins the fill and
-before the dword itself is delivered. After a reset, an enable, a select
+it, *P*, are those with a dword not yet taken by the packer when Q joins
+the fill, or whose first dword is delivered after that, and whose first
+dword is delivered before the dword itself. A packet that started a few
+cycles before Q's commit thus counts in *P*, since its later dwords stand
+ahead of Q but are not in the fill. After a reset, an enable, a select
 change, a rate change or a word without lock, the lane is in start-up until the first packet
 joins the fill with *E* of 6 or more, because until then the buffer has no
 set point. The requirement covers every dword written after start-up with
@@ -1177,8 +1188,9 @@ the 22.5 Gbaud slots of "PHY transfers". The bound grows with *E* + 4 *P*:
 
 Three cases lie outside the 36 cycles:
 
-* A dword written with *E* of 9, which the band allows between a commit and
-  the deletion that follows, has a bound of 40 cycles and is not counted.
+* A dword written with *E* of 9, or of 10 between the commit that sets
+  ``HIGH`` and the deletion that follows, has a bound of 40 or 42 cycles
+  and is not counted.
 * A start-up dword follows the same bound with its own *E* and *P*, and
   the packets inserted while the buffer was empty pass it.
 * A far end outside the conditions, such as one whose skew packets are

@@ -79,15 +79,15 @@
        max_fill <= 7'd0;
      end else begin
        if (take_delete_one) begin
-@@ -535,6 +553,7 @@
-       above <= fill > 7'(EB_SET_POINT);
-       high <= fill > 7'(EB_PACKET_HIGH);
+@@ -543,6 +561,7 @@
+         high <= fill > 7'(EB_PACKET_HIGH);
+       end
        below <= packet ? (fill < 7'(EB_PACKET_LOW)) : (fill < 7'(EB_SET_POINT));
 +      near_empty <= fill <= 7'd2;
        if (max_fill_clear) begin
          max_fill <= 7'd0;
        end else if (fill > max_fill) begin
-@@ -568,6 +587,7 @@
+@@ -576,6 +595,7 @@
        due_sas <= 1'b0;
        due_sata <= 1'b0;
        expire <= 1'b0;
@@ -95,7 +95,7 @@
        del_ok_sas <= 1'b1;
        del_ok_sata <= 1'b1;
      end else if (skew_delivered) begin
-@@ -575,6 +595,7 @@
+@@ -583,6 +603,7 @@
        due_sas <= 1'b0;
        due_sata <= 1'b0;
        expire <= 1'b0;
@@ -103,7 +103,7 @@
        del_ok_sas <= 1'b1;
        del_ok_sata <= 1'b1;
      end else if (plain_delivered) begin
-@@ -582,6 +603,8 @@
+@@ -590,6 +611,8 @@
        due_sas <= since >= sas_due_from;
        due_sata <= since >= sata_due_from;
        expire <= since >= (cfg_sata ? 12'(SATA_INTERVAL - 5) : 12'(SAS_INTERVAL - 5));

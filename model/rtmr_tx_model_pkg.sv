@@ -143,6 +143,7 @@ package rtmr_tx_model_pkg;
     int settled_low;
     int settled_high;
     int unsigned packets_inserted;
+    int unsigned packets_packed;
     int forced_inserts;
     int forced_most;
 
@@ -214,6 +215,7 @@ package rtmr_tx_model_pkg;
       rate_seen = 3'd0;
       settled = 0;
       packets_inserted = 0;
+      packets_packed = 0;
     endfunction
 
     function void count(int event_id, int amount = 1);
@@ -312,6 +314,7 @@ package rtmr_tx_model_pkg;
       bit expire;
       bit next_plain;
       bit started;
+      bit committed;
       bit del_ok;
       entry_t h0;
       bit hold_for_triple;
@@ -377,6 +380,7 @@ package rtmr_tx_model_pkg;
       // Decision
       decide = queue_count <= ((rate == 3'd4) ? 1 : 2);
       started = 0;
+      committed = 0;
       deliver = 0;
       item = '0;
       pops = 0;
@@ -504,6 +508,7 @@ package rtmr_tx_model_pkg;
         if (rate == 3'd4 && !in_pstart && packet_words == 3) begin
           commit_cnt = write_at + 1;
           written = 4;
+          committed = 1;
           if (!settled && fill_now >= PACKET_LOW) begin
             settled = 1;
           end
@@ -516,7 +521,7 @@ package rtmr_tx_model_pkg;
             mem[(write_at - 32'(k)) % DEPTH].ahead = 8'(fill_now);
             mem[(write_at - 32'(k)) % DEPTH].place = 2'(3 - k);
             mem[(write_at - 32'(k)) % DEPTH].startup = !settled;
-            mem[(write_at - 32'(k)) % DEPTH].inserts = 16'(packets_inserted);
+            mem[(write_at - 32'(k)) % DEPTH].inserts = 16'(packets_packed);
           end
         end else if (rate != 3'd4) begin
           mem[write_at % DEPTH].ahead = 8'(fill_now);
@@ -536,7 +541,11 @@ package rtmr_tx_model_pkg;
       // Fill flags come from this cycle's fill. The fill drops on deletions
       // here and when the encoder takes a buffered dword below.
       above = fill > SET_POINT;
-      high = fill > PACKET_HIGH;
+      if (rate != 3'd4 || (decide && !deliver && pops == 4)) begin
+        high = 0;
+      end else if (committed) begin
+        high = fill_now > PACKET_HIGH;
+      end
       below = fill < ((rate == 3'd4) ? PACKET_LOW : SET_POINT);
       near_empty = fill <= 2;
       fill = fill_now + written - (deliver ? 0 : pops);
@@ -588,6 +597,9 @@ package rtmr_tx_model_pkg;
           head = queue[0];
           pop_queue();
           fill -= int'(head.buffered);
+          if (!head.buffered && head.phase == 2'd3) begin
+            packets_packed++;
+          end
           if (head.phase == 2'd0) begin
             chunk = {18'b0, head.dword, (head.ctl != 4'd0) ? HDR_CTRL : HDR_DATA};
             chunk_bits = 34;

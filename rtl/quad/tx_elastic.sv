@@ -531,9 +531,17 @@ module tx_elastic
       end else begin
         fill <= fill_stay;
       end
-      // Packets of four keep the fill from 6 to 9 at 22.5 Gbaud.
+      // Packets of four keep the fill from 6 to 9 at 22.5 Gbaud. HIGH is
+      // judged on the fill in the cycle of a packet commit, the entries
+      // ahead of that packet, since the fill between two commits swings by
+      // the four words of the last one. A deletion clears it until the next
+      // commit judges the fill again; at 8b/10b it stays clear.
       above <= fill > 7'(EB_SET_POINT);
-      high <= fill > 7'(EB_PACKET_HIGH);
+      if (take_delete_four || !packet) begin
+        high <= 1'b0;
+      end else if (packet_commit) begin
+        high <= fill > 7'(EB_PACKET_HIGH);
+      end
       below <= packet ? (fill < 7'(EB_PACKET_LOW)) : (fill < 7'(EB_SET_POINT));
       if (max_fill_clear) begin
         max_fill <= 7'd0;
