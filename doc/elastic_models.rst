@@ -198,7 +198,8 @@ sequence number and the far end's own state.
      - one word an address, left undefined once it has been read
    * - ``fill``, ``ABOVE``, ``HIGH``, ``BELOW``, ``NEAR_EMPTY``
      - ``fill`` exact but without the transmit queue, the flags from ``fill``
-       of the cycle before
+       of the cycle before, ``HIGH`` at 22.5 Gbaud from ``fill`` of the last
+       commit cycle (section "``HIGH`` at a packet commit")
    * - ``pend`` and the read data
      - a read in cycle *c* returns its word in *c* + 1
    * - window, ``win_count``
@@ -425,7 +426,8 @@ The far end keeps only the interval at the transmitter's rate in
 ``pipe_pkt_interval`` and ``pipe_pkt_interval_revb``, and is slower by one
 word in 16 in ``pipe_pkt_interval_slow_16``. All three pass with both covers
 reached, and ``pipe_pkt_fix_due`` reaches all five of its covers. A far end
-slower by one word in 40 still gets a forced insertion (finding 7).
+slower by one word in 40 still gets a forced insertion (finding 7), also
+with ``HIGH`` at a packet commit.
 
 ``bad_expire`` shows why ``EXPIRE`` must stay. At the model's request rate
 the window holds three or four words at most packet starts, so
@@ -435,6 +437,48 @@ give the same state counts as with the release 1.1 rule, because in them
 ``since`` never reaches ``DUE``. Order, framing and the interval hold in
 every passing run, and so does the liveness property wherever it is
 checked. Rumur finds no deadlock.
+
+``HIGH`` at a packet commit
+---------------------------
+
+Release 1.2 loads ``HIGH`` only in a commit cycle, the cycle that writes a
+packet's fourth dword, with ``fill`` > 9 of that cycle, which is the entries
+ahead (*E*) of the joining packet. A whole-packet deletion clears it, also
+in a commit cycle, and it holds in every other cycle (Lane core interface,
+section "Write side"). Between two commits the fill swings by the four words
+of the last packet, so the earlier flag, computed every cycle, could delete
+a skew packet with *E* of only 6 or 7. The pipeline model follows the
+release 1.2 rule with the switch ``HIGH_AT_COMMIT``. It acts only together
+with the interval rule, so the runs of release 1.0 and 1.1 keep the flag
+computed every cycle, and ``HIGH_AT_COMMIT=false`` brings that flag back
+for a release 1.2 run. ``BELOW``, ``ABOVE`` and ``NEAR_EMPTY`` are
+unchanged.
+
+The model keeps ``PACKET_HIGH`` = 7 and compares it with the model's
+``fill`` of the commit cycle, as it compared it with ``fill`` of every cycle
+before. That fill differs from the specification's in two ways. It counts
+every written word, so in a commit cycle it still holds the joining
+packet's first three dwords, and it leaves out the transmit queue (up to two
+dwords at full size). In the model's entries ahead, ``HIGH`` therefore means
+*E* > 4. The band's scaling (set point 6 for 8) would put the specification's
+*E* > 9 at *E* > 7, and that exact form (``pipe_pkt_fix_entries_ahead``,
+which compares ``fill`` - 3) lets the fill pass the depth of 12 with the
+dense, faster far end. A deletion then needs four more words in the buffer
+than with the flag of every cycle, and the depth of 12 was already the least
+that held the band. The model thus deletes three entries earlier than the
+specification would, and its interval runs are pessimistic about finding 7.
+A faithful check of the exact form would need the depth raised by those
+four words, to 16. Even at the depth of 12, ``pipe_pkt_interval_slow`` in
+the exact form ran past five minutes (28 million states with no error found
+by then), so the deeper form was not run.
+
+With the commit flag the dense runs keep the order, the framing and the
+band, and none overflows at the depth of 12. ``pipe_pkt_interval``,
+``pipe_pkt_interval_revb`` and ``pipe_pkt_fix_empty`` (release 1.1) give
+the state counts of before. The other passing runs at 22.5 Gbaud reach
+different counts, up to 33% more in ``pipe_pkt_fix_old_band``, since the
+flag no longer follows from the fill of the cycle before. Every result is
+the expected one, and finding 7 remains.
 
 Results
 -------
@@ -449,7 +493,14 @@ longest model run was ``bad_stuck`` at 150 seconds. With the liveness
 property, ``pipe_pkt_interval_slow_16`` ran past five minutes in its
 liveness check, so that run leaves the property out, and its 16.1 million
 states are checked for safety and the covers only. The packer runs were not
-repeated, since their model and settings did not change.
+repeated, since their model and settings did not change. With ``HIGH`` at
+a packet commit, every ``pipe_pkt`` run and the four seeded faults at
+22.5 Gbaud (``bad_full``, ``bad_overwrite``, ``bad_expire``,
+``bad_packet``) were run again, three at a time on four threads each, and
+all 24 gave the expected result. Their rows hold the new figures. The
+machine was fully loaded by other work meanwhile, so their times are about
+two to three times those of the other rows, and ``pipe_pkt_interval_slow_16`` took 231
+of its 300 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -598,99 +649,104 @@ repeated, since their model and settings did not change.
    * - ``pipe_pkt``
      - 22.5 Gbaud as first written, dense, faster
      - overflow, finding 1
-     - 146,351
-     - 0
+     - 151,677
+     - 2
    * - ``pipe_pkt_window_only``
      - five-word window without the rule 3 change, release 1.1 rule
      - overflow, finding 1
-     - 291,228
-     - 2
+     - 295,044
+     - 4
    * - ``pipe_pkt_rule_only``
      - the rule 3 change without the fifth window slot, release 1.1 rule
      - overflow, finding 1
-     - 292,909
-     - 2
+     - 330,759
+     - 4
    * - ``pipe_pkt_fix``
      - 22.5 Gbaud with the fix and the interval rule, ``rot`` modelled
      - pass
-     - 1,301,448
-     - 35
+     - 1,508,208
+     - 84
    * - ``pipe_pkt_fix_revb``
      - with the fix, rev B, dense, faster
      - pass
-     - 583,307
-     - 15
+     - 677,112
+     - 42
    * - ``pipe_pkt_fix_slow``
      - with the fix, rev B, no supply, slower
      - pass
-     - 1,148,981
-     - 26
+     - 1,177,595
+     - 53
    * - ``pipe_pkt_fix_due``
      - with the fix, rev B, no supply, hold, all five covers reached
      - pass
-     - 275,844
-     - 6
+     - 275,690
+     - 15
    * - ``pipe_pkt_fix_due_margin``
      - as ``pipe_pkt_fix_due`` with the release 1.1 rule and a ``DUE``
        margin of 11
      - interval expires, expected
-     - 31,360
+     - 28,612
      - 0
    * - ``pipe_pkt_interval``
      - with the fix, interval far end, same rate, both covers reached
      - pass
      - 68,921
-     - 2
+     - 4
    * - ``pipe_pkt_interval_revb``
      - as above with rev B
      - pass
      - 220,205
-     - 7
+     - 16
    * - ``pipe_pkt_interval_release_1_1``
      - as ``pipe_pkt_interval`` with the release 1.1 rule
      - forced insertion, expected
-     - 38,723
-     - 0
+     - 42,265
+     - 1
    * - ``pipe_pkt_interval_slow_16``
      - interval far end, one word in 16 slower, no liveness property
      - pass
-     - 16,114,781
-     - 96
+     - 19,195,273
+     - 231
    * - ``pipe_pkt_interval_slow``
      - interval far end, one word in 40 slower
      - forced insertion, finding 7
-     - 1,944,047
-     - 11
+     - 2,458,995
+     - 31
+   * - ``pipe_pkt_fix_entries_ahead``
+     - as ``pipe_pkt_fix`` with ``HIGH`` on the entries ahead alone
+     - overflow, expected
+     - 156,537
+     - 3
    * - ``pipe_pkt_fix_empty``
      - the plan's variant of rule 3, release 1.1 rule
      - pass
      - 327,089
-     - 9
+     - 20
    * - ``pipe_pkt_fix_old_band``
      - with the fix, the earlier band of 8 to 11 scaled to 6 to 9, depth 14
      - pass
-     - 518,973
-     - 15
+     - 687,738
+     - 42
    * - ``pipe_pkt_fix_half_rate``
      - with the fix, one pull in two cycles, empty queue checked
      - pass
-     - 159,179
-     - 4
+     - 176,992
+     - 12
    * - ``pipe_pkt_fix_queue``
      - with the fix, two pulls in three cycles, empty queue checked
      - pass
-     - 326,175
-     - 9
+     - 377,865
+     - 20
    * - ``pipe_pkt_set_point_4``
      - with the fix, set point 4, two pulls in three cycles, empty queue checked
      - queue empty, expected
-     - 158,738
-     - 1
+     - 184,580
+     - 2
    * - ``pipe_pkt_drop``
      - with the fix, any supply, words dropped as specified
      - framing lost, finding 3
-     - 462,517
-     - 3
+     - 1,359,529
+     - 15
    * - ``bad_pop``
      - window takes the read data ahead of the words that stay
      - order error, expected
@@ -705,12 +761,12 @@ repeated, since their model and settings did not change.
      - no full check, one thread
      - read and write on one address, expected
      - 403,217
-     - 9
+     - 16
    * - ``bad_overwrite``
      - no full check and no check of one address
      - write over an unread word, expected
-     - 383,175
-     - 2
+     - 356,928
+     - 5
    * - ``bad_due``
      - no ``DUE``
      - interval expires, expected
@@ -719,7 +775,7 @@ repeated, since their model and settings did not change.
    * - ``bad_expire``
      - interval rule without ``EXPIRE``
      - interval expires, expected
-     - 48,735
+     - 54,891
      - 0
    * - ``bad_pair``
      - SATA deletion of one ALIGN
@@ -729,7 +785,7 @@ repeated, since their model and settings did not change.
    * - ``bad_packet``
      - inserted packet of three
      - framing lost, expected
-     - 237
+     - 263
      - 0
    * - ``bad_queue``
      - decision ignores the room flag
@@ -957,20 +1013,21 @@ The interval rule removes the forced insertion for a far end that keeps only
 the interval at the transmitter's rate (``pipe_pkt_interval``), but not for
 one that is slower. In ``pipe_pkt_interval_slow`` the far end loses a word,
 ``BELOW`` starts a packet, and the far end's words keep arriving while the
-four ALIGNs go out, so the fill rises from 3 to 8 and ``HIGH`` holds. The far
-end's next skew packet reaches the head at ``since`` = 4, inside ``DEL_OK``,
-and is deleted. The far end may send its next one up to 60 dwords after the
-deleted one, which is 64 after the inserted packet, and it has not come by
-``since`` = 60, so ``EXPIRE`` inserts:
+four ALIGNs go out, so the fill rises from 3 to 8. The far end's skew packet
+commits in cycle 75 with a fill of 8, which loads ``HIGH``, and the data
+packet behind it loads it again in cycle 81. The skew packet reaches the
+head at ``since`` = 8, inside ``DEL_OK``, and is deleted. The far end may
+send its next one up to 60 dwords after the deleted one, and it has not come
+by ``since`` = 60, so ``EXPIRE`` inserts:
 
 .. code-block:: text
 
    cycle  fill  flags  window          since  phase  decision
-      63     3         ^D D D             36      0  (queue full)
-      64     4  B      ^D D D             36      0  insert (BELOW of cycle 63)
-      70     8         ^D D D D ^S         0      0  pass
-      76     8  H      ^S S S S            4      0  delete 4
-     154     3         ^D D               56      0  pass, h4 not in the window
+      63     3         ^D D D             24      0  (queue full)
+      64     4  B      ^D D D             24      0  insert (BELOW of cycle 63)
+      75     8         D ^D D D            3      3  pass, skew packet commits
+      81     8  H      D ^S S S            7      3  pass, data packet commits
+      82     8  H      ^S S S S            8      0  delete 4
      160     3         ^D D               60      0  insert (EXPIRE), forced
 
 Each step follows the rules. The deletion is what the fill band asks for,
@@ -979,12 +1036,23 @@ gone. With a far end that keeps only the interval, deleting its skew packet
 at ``since`` = *k* lets the line see up to *k* + ``LIMIT`` - 4 dwords
 without one. Such a far end keeps the line's interval only while none of its
 skew packets is deleted, and that needs an insertion below the band never to
-lift the fill above it. At full size the band is also four wide, so one
-inserted packet with one word of jitter from the far end, or a stale
-``BELOW`` in a cycle that commits a packet, can lift the fill from 5 to 10
-in the same way. This was not run at full size. If it happens, every drift
-of a slower far end below the band can end in one forced insertion at the
-set point, the latency case that the rule was meant to remove.
+lift the fill above ``HIGH``.
+
+``HIGH`` at a packet commit does not remove the finding from the model. The
+flag computed every cycle found the fill of 8 just after a commit. The
+commit flag finds it in the commit cycle itself, because the overshoot of
+the inserted packet is still in the buffer when the far end's skew packet
+and the packet behind it join, and the model's fill counts their first three
+dwords (section "``HIGH`` at a packet commit"). In the model's entries
+ahead the skew packet joins with *E* = 5, which the specification's *E* > 9
+would not take as ``HIGH`` if the model were scaled exactly. At full size
+the commit flag raises the entries ahead that a deletion needs from 6 to 10,
+so an insertion below the band must lift *E* from 5 to 10 to bring the
+finding back. One inserted packet with one word of jitter from the far end,
+or a stale ``BELOW`` in a cycle that commits a packet, still does that. This
+was not run at full size. If it happens, every drift of a slower far end
+below the band can end in one forced insertion at the set point, the
+latency case that the rule was meant to remove.
 
 Two changes were tried and neither holds. Refusing a deletion after an
 inserted packet until a skew packet of the far end has passed still fails,
@@ -1116,5 +1184,7 @@ specification as it is today and change with it.
    * - deletion after an insertion below the band
      - as above with the far end slightly slower and one word of jitter,
        its ALIGN packet early in the interval after a ``BELOW`` insertion
-     - with the interval rule as modelled: ``TX_DELETE`` of four, then one
-       inserted packet at ``since`` 2,044 (finding 7)
+     - with the interval rule and ``HIGH`` at a packet commit as modelled:
+       ``TX_DELETE`` of four, then one inserted packet at ``since`` 2,044
+       (finding 7). As specified, no ``TX_DELETE`` unless *E* passes 9 at
+       the commit of the ALIGN packet or the packet behind it

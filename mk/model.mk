@@ -216,7 +216,8 @@ pipe_pkt_interval_slow_16_expect := pass
 
 # A slower far end that loses a word in 40 lets an insertion below the band
 # overshoot into HIGH, and the deletion of its skew packet that follows
-# shortens the interval that the line sees
+# shortens the interval that the line sees. HIGH judged at a packet commit
+# still finds the overshoot, since the skew packet joins while it lasts.
 model_runs += pipe_pkt_interval_slow
 pipe_pkt_interval_slow_model := eb_pipeline
 pipe_pkt_interval_slow_set := MODE=2 PACKET_FIX=true SUPPLY=3 OFFSET=-1 SLOW_GAP=40
@@ -226,6 +227,14 @@ model_runs += pipe_pkt_interval_release_1_1
 pipe_pkt_interval_release_1_1_model := eb_pipeline
 pipe_pkt_interval_release_1_1_set := MODE=2 PACKET_FIX=true INTERVAL_RULE=false SUPPLY=3 OFFSET=0
 pipe_pkt_interval_release_1_1_expect := forced insertion although the far end keeps the interval
+
+# HIGH on the entries ahead alone, without the three words of the joining
+# packet that the model's fill counts, lets the fill pass the depth of 12
+model_runs += pipe_pkt_fix_entries_ahead
+pipe_pkt_fix_entries_ahead_model := eb_pipeline
+pipe_pkt_fix_entries_ahead_set := MODE=2 PACKET_FIX=true ROTATION=true SUPPLY=2 OFFSET=1
+pipe_pkt_fix_entries_ahead_edit := -e 's@^        high := fill > PACKET_HIGH;@        high := fill - 3 > PACKET_HIGH;@'
+pipe_pkt_fix_entries_ahead_expect := buffer overflow, word dropped
 
 model_runs += pipe_pkt_fix_empty
 pipe_pkt_fix_empty_model := eb_pipeline

@@ -12,6 +12,7 @@ const
   ROTATION: false;
   PACKET_FIX: false;
   INTERVAL_RULE: true;
+  HIGH_AT_COMMIT: true;
   HOLD: false;
   COVER_DUE: false;
   COVER_INTERVAL: false;
@@ -31,6 +32,9 @@ const
 
   -- At 22.5 Gbaud a due packet waits for the far end's own skew packet
   PACKET_INTERVAL: MODE = PKT & PACKET_FIX & INTERVAL_RULE;
+
+  -- Release 1.2 judges HIGH only on the entries ahead of a joining packet
+  COMMIT_HIGH: PACKET_INTERVAL & HIGH_AT_COMMIT;
 
   DEPTH: (MODE = PKT) ? 12 : ((MODE = SATA) ? 10 : 9);
   -- At 22.5 Gbaud the band's lower edge must hold one packet, as at full size
@@ -70,6 +74,7 @@ var
   in_valid: boolean;
   in_kind: Kind;
   in_pstart: boolean;
+  in_last: boolean;
   last_tpos: 0..3;
   sram: array [Address] of Word;
   wr_cnt: Count;
@@ -385,6 +390,7 @@ begin
   in_valid := false;
   undefine in_kind;
   undefine in_pstart;
+  undefine in_last;
   last_tpos := 0;
   undefine sram;
   wr_cnt := 0;
@@ -589,8 +595,18 @@ ruleset ready: boolean; send: boolean; kind: Kind; offset: boolean do
     end;
 
     -- fill flags from this cycle's fill, used in the next
-    if MODE = PKT then
+    -- The deletion wins over a commit. At a commit the fill still counts
+    -- the joining packet's first three words, which keeps the depth of 12.
+    if COMMIT_HIGH then
+      if action = DO_DELETE then
+        high := false;
+      elsif written & in_last then
+        high := fill > PACKET_HIGH;
+      end;
+    elsif MODE = PKT then
       high := fill > PACKET_HIGH;
+    end;
+    if MODE = PKT then
       below := fill < PACKET_LOW;
     else
       above := fill > SET_POINT;
@@ -621,6 +637,7 @@ ruleset ready: boolean; send: boolean; kind: Kind; offset: boolean do
     if send then
       in_kind := kind;
       in_pstart := MODE = PKT & source_pos = 0;
+      in_last := MODE = PKT & source_pos = 3;
       if TRACKED & (MODE != PKT | source_pos = 0) then
         if kind = SKEW_WORD & !source_pair then
           gap := 0;
@@ -643,6 +660,7 @@ ruleset ready: boolean; send: boolean; kind: Kind; offset: boolean do
     else
       undefine in_kind;
       undefine in_pstart;
+      undefine in_last;
     end;
   end;
 end;
