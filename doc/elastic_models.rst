@@ -73,7 +73,10 @@ this gives after a start, to reach the underrun of the steady state.
 The model leaves out the class bits of the words, the interval count (a due
 insertion may come at any packet start, which only adds deliveries) and a
 far end that cuts packets short, which only removes words, as a slower far
-end does.
+end does. Its decision deletes only from a window of four or more words and
+has no deletion wait of release 1.2 (section "The deletion wait at
+22.5 Gbaud"), which delivers nothing for up to three more cycles before a
+deletion. The pop thresholds below were sized without those cycles.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +202,8 @@ sequence number and the far end's own state.
    * - ``fill``, ``ABOVE``, ``HIGH``, ``BELOW``, ``NEAR_EMPTY``
      - ``fill`` exact but without the transmit queue, the flags from ``fill``
        of the cycle before, ``HIGH`` at 22.5 Gbaud from ``fill`` of the last
-       commit cycle (section "``HIGH`` at a packet commit")
+       commit cycle and cleared under the band (section "``HIGH`` at a
+       packet commit")
    * - ``pend`` and the read data
      - a read in cycle *c* returns its word in *c* + 1
    * - window, ``win_count``
@@ -480,6 +484,58 @@ different counts, up to 33% more in ``pipe_pkt_fix_old_band``, since the
 flag no longer follows from the fill of the cycle before. Every result is
 the expected one, and finding 7 remains.
 
+The deletion wait at 22.5 Gbaud
+-------------------------------
+
+Release 1.2 adds two changes to the 22.5 Gbaud rules (Lane core interface,
+sections "Write side" and "Decision"). A ``fill`` under 6 clears ``HIGH``,
+so ``HIGH`` and ``BELOW`` never hold together. A new rule after "``win_count``
+= 0: deliver nothing" lets a deletion wait for its packet: with ``HIGH``, a
+window of one to three words, ``h0`` a packet start with ``del``, and
+``DEL_OK``, the decision delivers nothing and pops nothing, because the rest
+of the packet is already committed and being fetched. Without it the
+deletion needs four words in the window at the packet start, and in a long
+testbench run the window held three at every packet start of the far end's
+deletable packet, since the phase repeats with the PHY's request pattern. No
+packet was deleted at +100 ppm and the fill grew without bound. The deletion
+also leaves out an ``h0`` with the ``rejoin`` mark, which rule 3 inserts at
+first anyway.
+
+The switch ``DELETE_WAIT`` turns both changes on. Like ``HIGH_AT_COMMIT`` it
+acts only with the interval rule, so it is on in every release 1.2 run and
+off in the runs of release 1.0 and 1.1. The model clears ``HIGH`` in any
+cycle whose ``fill`` (the one the flags are computed from) is under 4,
+after the deletion and commit terms, and an invariant checks that ``HIGH``
+and ``BELOW`` never hold together. The model has no ``rejoin`` mark, since
+it leaves out the whole-packet write side, so that exclusion is not
+modelled. Its window also takes words as they are written rather than whole
+committed packets, so while the decision waits, the rest of the packet may
+still be on its way from the far end. The liveness property shows that no
+wait lasts for good.
+
+The model's window does hold fewer than four words at such a decision. The
+cover "deletion waits for its packet" (switch ``COVER_WAIT``, set in
+``pipe_pkt_fix``) is reached at two pulls in three cycles, where the wait
+decision fires 1,592 times in ``pipe_pkt_fix`` and 597 times in
+``pipe_pkt_fix_revb``. At one pull in two cycles the window always holds
+four words by then: ``pipe_pkt_fix_half_rate`` with the cover set explored
+its whole state space without reaching it. A wait can start with a single
+word in the window, when the packet joins just as the packet ahead of it
+leaves, and it then lasts three cycles while ``h1`` to ``h3`` arrive one a
+cycle (trace in finding 5). The Lane core interface, section "Decision",
+expects a cycle or two.
+
+With the wait the passing runs at 22.5 Gbaud keep the order, the framing
+and the band, and none overflows. ``pipe_pkt_interval``,
+``pipe_pkt_interval_revb``, ``pipe_pkt_interval_slow_16``,
+``pipe_pkt_fix_due`` and ``pipe_pkt_fix_half_rate`` give the state counts of
+before, and the other passing runs differ by at most 5%. One result changes:
+the wait delivers nothing for up to three cycles just before a deletion, and
+at two pulls in three cycles the queue runs empty after a deletion followed
+by a deletable packet that has to wait (finding 5). Without the wait, with
+the clear under the band alone, ``pipe_pkt_fix_queue`` passes with the
+state count of before. Finding 7 does not change (section "Findings").
+
 Results
 -------
 
@@ -500,7 +556,12 @@ a packet commit, every ``pipe_pkt`` run and the four seeded faults at
 all 24 gave the expected result. Their rows hold the new figures. The
 machine was fully loaded by other work meanwhile, so their times are about
 two to three times those of the other rows, and ``pipe_pkt_interval_slow_16`` took 231
-of its 300 seconds.
+of its 300 seconds. With the deletion wait, the same 24 runs were run again,
+three at a time on four threads each on a loaded machine. All gave the
+expected result except ``pipe_pkt_fix_queue``, which now runs the queue
+empty (finding 5) and expects that. Their rows hold the new figures, and
+``pipe_pkt_interval_slow_16`` took 222 seconds. ``pipe_sas``, run as a check
+that the 8b/10b modes are untouched, gave its state count of before.
 
 .. list-table::
    :header-rows: 1
@@ -649,43 +710,44 @@ of its 300 seconds.
    * - ``pipe_pkt``
      - 22.5 Gbaud as first written, dense, faster
      - overflow, finding 1
-     - 151,677
+     - 143,285
      - 2
    * - ``pipe_pkt_window_only``
      - five-word window without the rule 3 change, release 1.1 rule
      - overflow, finding 1
-     - 295,044
+     - 272,200
      - 4
    * - ``pipe_pkt_rule_only``
      - the rule 3 change without the fifth window slot, release 1.1 rule
      - overflow, finding 1
-     - 330,759
-     - 4
+     - 285,144
+     - 3
    * - ``pipe_pkt_fix``
-     - 22.5 Gbaud with the fix and the interval rule, ``rot`` modelled
+     - 22.5 Gbaud with the fix and the interval rule, ``rot`` modelled,
+       deletion wait reached
      - pass
-     - 1,508,208
-     - 84
+     - 1,516,716
+     - 86
    * - ``pipe_pkt_fix_revb``
      - with the fix, rev B, dense, faster
      - pass
-     - 677,112
-     - 42
+     - 680,429
+     - 36
    * - ``pipe_pkt_fix_slow``
      - with the fix, rev B, no supply, slower
      - pass
-     - 1,177,595
-     - 53
+     - 1,176,659
+     - 59
    * - ``pipe_pkt_fix_due``
      - with the fix, rev B, no supply, hold, all five covers reached
      - pass
      - 275,690
-     - 15
+     - 14
    * - ``pipe_pkt_fix_due_margin``
      - as ``pipe_pkt_fix_due`` with the release 1.1 rule and a ``DUE``
        margin of 11
      - interval expires, expected
-     - 28,612
+     - 30,152
      - 0
    * - ``pipe_pkt_interval``
      - with the fix, interval far end, same rate, both covers reached
@@ -696,57 +758,57 @@ of its 300 seconds.
      - as above with rev B
      - pass
      - 220,205
-     - 16
+     - 11
    * - ``pipe_pkt_interval_release_1_1``
      - as ``pipe_pkt_interval`` with the release 1.1 rule
      - forced insertion, expected
-     - 42,265
-     - 1
+     - 34,064
+     - 0
    * - ``pipe_pkt_interval_slow_16``
      - interval far end, one word in 16 slower, no liveness property
      - pass
      - 19,195,273
-     - 231
+     - 222
    * - ``pipe_pkt_interval_slow``
      - interval far end, one word in 40 slower
      - forced insertion, finding 7
-     - 2,458,995
-     - 31
+     - 2,384,898
+     - 30
    * - ``pipe_pkt_fix_entries_ahead``
      - as ``pipe_pkt_fix`` with ``HIGH`` on the entries ahead alone
      - overflow, expected
-     - 156,537
-     - 3
+     - 139,283
+     - 2
    * - ``pipe_pkt_fix_empty``
      - the plan's variant of rule 3, release 1.1 rule
      - pass
      - 327,089
-     - 20
+     - 17
    * - ``pipe_pkt_fix_old_band``
      - with the fix, the earlier band of 8 to 11 scaled to 6 to 9, depth 14
      - pass
-     - 687,738
-     - 42
+     - 718,782
+     - 49
    * - ``pipe_pkt_fix_half_rate``
      - with the fix, one pull in two cycles, empty queue checked
      - pass
      - 176,992
-     - 12
+     - 11
    * - ``pipe_pkt_fix_queue``
      - with the fix, two pulls in three cycles, empty queue checked
-     - pass
-     - 377,865
-     - 20
+     - queue empty, finding 5
+     - 373,776
+     - 3
    * - ``pipe_pkt_set_point_4``
      - with the fix, set point 4, two pulls in three cycles, empty queue checked
      - queue empty, expected
-     - 184,580
-     - 2
+     - 140,666
+     - 1
    * - ``pipe_pkt_drop``
      - with the fix, any supply, words dropped as specified
      - framing lost, finding 3
-     - 1,359,529
-     - 15
+     - 1,056,793
+     - 13
    * - ``bad_pop``
      - window takes the read data ahead of the words that stay
      - order error, expected
@@ -761,11 +823,11 @@ of its 300 seconds.
      - no full check, one thread
      - read and write on one address, expected
      - 403,217
-     - 16
+     - 15
    * - ``bad_overwrite``
      - no full check and no check of one address
      - write over an unread word, expected
-     - 356,928
+     - 384,852
      - 5
    * - ``bad_due``
      - no ``DUE``
@@ -775,8 +837,8 @@ of its 300 seconds.
    * - ``bad_expire``
      - interval rule without ``EXPIRE``
      - interval expires, expected
-     - 54,891
-     - 0
+     - 59,049
+     - 1
    * - ``bad_pair``
      - SATA deletion of one ALIGN
      - lone ALIGN, expected
@@ -785,7 +847,7 @@ of its 300 seconds.
    * - ``bad_packet``
      - inserted packet of three
      - framing lost, expected
-     - 263
+     - 294
      - 0
    * - ``bad_queue``
      - decision ignores the room flag
@@ -979,19 +1041,43 @@ but the testbench's workload at one dword a cycle will see ``TX_UNDERRUN`` and
 ALIGN(0) whenever the fill sits above the set point and a deletable dword
 arrives. In SATA mode such an ALIGN(0) is a lone ALIGN.
 
-5. Without the band the queue can run empty after a deletion
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+5. The queue can run empty around a deletion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A deletion at 22.5 Gbaud is followed by up to two decisions that deliver
 nothing while the window refills. With the fix but no band the scaled
 deletion took the fill from 5 to 1, and at two pulls in three cycles the
 packer then found the queue empty (cycle 77 of ``pipe_pkt_fix_queue`` in its
 first form). With the band a deletion leaves at least 4 (6 at full size), and
-the queue no longer runs empty at two pulls in three cycles
+the queue no longer ran empty at two pulls in three cycles
 (``pipe_pkt_fix_queue``) nor at one in two (``pipe_pkt_fix_half_rate``). The
 line needs 0.545 dwords a cycle, between the two. A band whose lower edge is
-below one packet brings the fault back (``pipe_pkt_set_point_4``). The
-packer's bit buffer is not in the model, so the case stays with the
+below one packet brings the fault back (``pipe_pkt_set_point_4``).
+
+The deletion wait of release 1.2 brings it back at two pulls in three
+cycles. In ``pipe_pkt_fix_queue`` the far end sends three deletable packets
+in a row. The first is deleted from a full window, which clears ``HIGH`` and
+leaves one word, so the second passes one word a cycle as it arrives. The
+commit of the data packet behind the third loads ``HIGH`` again just as the
+third reaches ``h0`` alone, and the decision waits three cycles for ``h1``
+to ``h3``. With the deletion, four cycles in a row deliver nothing:
+
+.. code-block:: text
+
+   cycle  req  fill  flags  window        pend  queue  phase  decision
+     138    r    10  H      ^S S S S ^S   .     2      0      delete 4
+     139    .     7         ^S            .     1      0      pass
+     140    r     7         -             p     2      1      (window empty)
+     143    r     8         S             p     2      3      pass, data packet commits
+     144    r     8  H      ^S            p     2      0      wait
+     145    .     8  H      ^S S          p     1      0      wait
+     146    r     8  H      ^S S S        p     1      0      wait
+     147    r     8  H      ^S S S S      p     0      0      delete 4, queue empty
+
+At one pull in two cycles the wait is never reached
+(``pipe_pkt_fix_half_rate``). The packer's bit buffer is in neither model
+together with the wait, so whether the pop threshold of release 1.2 covers
+the wait's cycles at the line rate is open, and the case stays with the
 testbench.
 
 6. Below the density the buffer overflows
@@ -1014,21 +1100,21 @@ the interval at the transmitter's rate (``pipe_pkt_interval``), but not for
 one that is slower. In ``pipe_pkt_interval_slow`` the far end loses a word,
 ``BELOW`` starts a packet, and the far end's words keep arriving while the
 four ALIGNs go out, so the fill rises from 3 to 8. The far end's skew packet
-commits in cycle 75 with a fill of 8, which loads ``HIGH``, and the data
-packet behind it loads it again in cycle 81. The skew packet reaches the
-head at ``since`` = 8, inside ``DEL_OK``, and is deleted. The far end may
-send its next one up to 60 dwords after the deleted one, and it has not come
-by ``since`` = 60, so ``EXPIRE`` inserts:
+commits in cycle 73 with a fill of 7, and the data packet behind it commits
+in cycle 79 with a fill of 8, which loads ``HIGH``. The skew packet reaches
+the head whole at ``since`` = 4, inside ``DEL_OK``, and is deleted. The far
+end may send its next one up to 60 dwords after the deleted one, and it has
+not come by ``since`` = 60, so ``EXPIRE`` inserts:
 
 .. code-block:: text
 
    cycle  fill  flags  window          since  phase  decision
-      63     3         ^D D D             24      0  (queue full)
-      64     4  B      ^D D D             24      0  insert (BELOW of cycle 63)
-      75     8         D ^D D D            3      3  pass, skew packet commits
-      81     8  H      D ^S S S            7      3  pass, data packet commits
-      82     8  H      ^S S S S            8      0  delete 4
-     160     3         ^D D               60      0  insert (EXPIRE), forced
+      67     3         ^D D D             24      0  (queue full)
+      68     4  B      ^D D D             24      0  insert (BELOW of cycle 67)
+      73     7         ^D D D D ^S         0      3  insert, skew packet commits
+      79     8         D ^S S S            3      3  pass, data packet commits
+      80     8  H      ^S S S S            4      0  delete 4
+     164     3         ^D D               60      0  insert (EXPIRE), forced
 
 Each step follows the rules. The deletion is what the fill band asks for,
 and the insertion is what the interval asks for once the far end's packet is
@@ -1044,8 +1130,9 @@ commit flag finds it in the commit cycle itself, because the overshoot of
 the inserted packet is still in the buffer when the far end's skew packet
 and the packet behind it join, and the model's fill counts their first three
 dwords (section "``HIGH`` at a packet commit"). In the model's entries
-ahead the skew packet joins with *E* = 5, which the specification's *E* > 9
-would not take as ``HIGH`` if the model were scaled exactly. At full size
+ahead the packet that loads ``HIGH`` joins with *E* = 5, which the
+specification's *E* > 9 would not take as ``HIGH`` if the model were scaled
+exactly. At full size
 the commit flag raises the entries ahead that a deletion needs from 6 to 10,
 so an insertion below the band must lift *E* from 5 to 10 to bring the
 finding back. One inserted packet with one word of jitter from the far end,
@@ -1053,6 +1140,12 @@ or a stale ``BELOW`` in a cycle that commits a packet, still does that. This
 was not run at full size. If it happens, every drift of a slower far end
 below the band can end in one forced insertion at the set point, the
 latency case that the rule was meant to remove.
+
+The deletion wait and the clear of ``HIGH`` under the band (section "The
+deletion wait at 22.5 Gbaud") do not change the finding either. The skew
+packet is whole in the window when it reaches ``h0``, so the wait plays no
+part, and ``HIGH`` is loaded with a fill of 8 in the cycle before the
+deletion, so the clear under the band never acts. ``pipe_pkt_interval_slow`` fails as before.
 
 Two changes were tried and neither holds. Refusing a deletion after an
 inserted packet until a skew packet of the far end has passed still fails,
@@ -1090,6 +1183,10 @@ What we had to decide
   (section "The interval rule at 22.5 Gbaud"). ``NEXT_PLAIN`` is computed
   exact in the cycle that uses it, as the other flags are, which is what the
   registered flag computed a cycle ahead gives.
+* The deletion wait reads ``h0.skew`` for ``h0.del``, since at 22.5 Gbaud
+  every skew packet of the model's far end is deletable, as in the deletion.
+  The clear of ``HIGH`` under the band is applied after the deletion and
+  commit terms, which cannot load it from such a fill anyway.
 * With ``BELOW`` and an empty window the rule inserts without asking the
   rev B exception, because there is no ``h0`` to read. Rev B defers an
   insertion on ``NEXT_PLAIN`` but never one on ``EXPIRE``, so it keeps one
@@ -1113,6 +1210,9 @@ What the models leave out
 * The 8b/10b encoder, the 128b/150b packer and its bit buffer, and the PHY
   gearboxes. An underrun is reported when a request finds the queue empty.
 * Resets, lane disable, rate changes and register accesses.
+* The whole-packet write side and the ``rejoin`` mark at 22.5 Gbaud, with
+  the insertion at the mark and its exclusion from the deletion. The
+  pipeline window takes words as they are written.
 * Triple primitives in SATA mode and broken triples.
 * Jitter beyond one word (pipeline) or two (messages), and request rates
   above two in three cycles except in the runs that name them.
@@ -1173,6 +1273,13 @@ specification as it is today and change with it.
    * - queue after a packet deletion
      - 22.5 Gbaud, a deletable packet at the head at fill 10
      - no ``TX_UNDERRUN`` from the packer
+   * - deletion wait
+     - 22.5 Gbaud, far end 100 ppm fast, three ALIGN packets in a row with
+       ``HIGH``, the third reaching ``h0`` with one to three words in the
+       window, PHY at its line rate
+     - ``TX_DELETE`` of four after a wait of up to three cycles, the fill
+       bounded, no ``TX_UNDERRUN`` from the packer (not model-checked at
+       the line rate)
    * - sparse far end
      - each mode, far end fast, deletable words below the density
      - ``TX_OVERFLOW``, with the interval and pairs kept

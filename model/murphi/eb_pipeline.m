@@ -13,9 +13,11 @@ const
   PACKET_FIX: false;
   INTERVAL_RULE: true;
   HIGH_AT_COMMIT: true;
+  DELETE_WAIT: true;
   HOLD: false;
   COVER_DUE: false;
   COVER_INTERVAL: false;
+  COVER_WAIT: false;
 
 -- Modes and scaled sizes
 const
@@ -35,6 +37,9 @@ const
 
   -- Release 1.2 judges HIGH only on the entries ahead of a joining packet
   COMMIT_HIGH: PACKET_INTERVAL & HIGH_AT_COMMIT;
+
+  -- With it, a deletion waits for a short window and a low fill clears HIGH
+  WAIT_DELETE: COMMIT_HIGH & DELETE_WAIT;
 
   DEPTH: (MODE = PKT) ? 12 : ((MODE = SATA) ? 10 : 9);
   -- At 22.5 Gbaud the band's lower edge must hold one packet, as at full size
@@ -141,6 +146,12 @@ begin
   return due() & win_count > 0 & !window[0].skew & (expire() | next_plain());
 end;
 
+-- A deletable packet start with the rest of its packet still to come
+function deletion_waits(): boolean;
+begin
+  return WAIT_DELETE & high & win_count > 0 & win_count < WINDOW & window[0].pstart & window[0].skew & del_ok();
+end;
+
 function all_skew(n: 1..WINDOW): boolean;
 begin
   for i: 0..WINDOW-1 do
@@ -203,6 +214,9 @@ begin
       return DO_INSERT;
     end;
     if win_count = 0 then
+      return DO_NOTHING;
+    end;
+    if deletion_waits() then
       return DO_NOTHING;
     end;
     if high & win_count >= WINDOW & window[0].pstart & del_ok() then
@@ -479,6 +493,7 @@ ruleset ready: boolean; send: boolean; kind: Kind; offset: boolean do
     cover "interval insertion on expiry" !COVER_DUE | !PACKET_INTERVAL | (action = DO_INSERT & ins = 0 & !below & expire());
     cover "far end's skew packet at the last packet start" !COVER_INTERVAL | (action = DO_PASS & phase = 0 & since = LIMIT - 4 & window[0].skew);
     cover "due with the far end's skew packet next" !COVER_INTERVAL | (action = DO_PASS & phase = 0 & due() & !expire() & win_count = CAPACITY & !window[0].skew & window[CAPACITY - 1].skew);
+    cover "deletion waits for its packet" !COVER_WAIT | (room & action = DO_NOTHING & ins = 0 & phase = 0 & deletion_waits());
 
     switch action
     case DO_PASS:
@@ -603,6 +618,9 @@ ruleset ready: boolean; send: boolean; kind: Kind; offset: boolean do
       elsif written & in_last then
         high := fill > PACKET_HIGH;
       end;
+      if WAIT_DELETE & fill < PACKET_LOW then
+        high := false;
+      end;
     elsif MODE = PKT then
       high := fill > PACKET_HIGH;
     end;
@@ -671,5 +689,8 @@ invariant "fill counts the window, the read in flight and the unread words"
 
 invariant "room flag matches the queue"
   room = (queue <= 2);
+
+invariant "HIGH and BELOW never hold together"
+  !WAIT_DELETE | !(high & below);
 
 liveness "words keep leaving" out_seq = 0;
