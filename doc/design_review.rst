@@ -13,7 +13,8 @@ requirement at 22.5 Gbaud after release 1.1. U1 to U4 come from a reading
 of the release 1.2 insertion rule by a reviewer who had no part in it,
 given the rule's text and the documents but not the RTL. The rule's first
 RTL had been committed before that reading, and the fix of U1 followed
-it. U5 comes from the Murphi pipeline model of the rule. The runs named in the last column
+it. U5 comes from the Murphi pipeline model of the rule, and U6 and U7
+from the bench runs of the rule (runs/bench.rst, B13). The runs named in the last column
 are the testbench's, unless a row names sign-off, the floorplan check or the
 Murphi models of the elastic buffer.
 
@@ -445,6 +446,31 @@ Murphi models of the elastic buffer.
        and the bound that every dword keeps in it.
      - ``pipe_pkt_interval_slow`` (fails as expected); not reached by the
        bench
+   * - U6
+     - ``HIGH`` was read from the fill in every cycle, and between two
+       commits the fill swings from *E* to *E* + 4. With a far end at
+       -100 ppm whose first skew packet came 100 dwords after start-up, that
+       packet reached ``h0`` just after a commit with *E* of 6 or 7, found
+       ``HIGH`` and ``DEL_OK`` and was deleted. *E* fell to 3, ``BELOW``
+       started two packets (the second from the flag of the cycle before,
+       with the fill already 8), *E* rose to 11, and a counted dword took 37
+       cycles.
+     - high
+     - At 22.5 Gbaud ``HIGH`` is loaded only at a packet commit, with that
+       packet's *E* above 9, and a deletion clears it until the next
+       commit. A deletion then needs *E* of 10 and leaves 6 or more.
+     - ``latency24g`` (lane 6), on the RTL of the fix
+   * - U7
+     - The bound's *P* counted only inserted packets whose first dword came
+       after the dword's commit. A packet started a few cycles before the
+       commit still had dwords outside the packer, ahead of the dword but in
+       neither *E* nor *P*, and start-up dwords and the forced case missed
+       their bound by one or two cycles.
+     - medium
+     - *P* counts every inserted packet with a dword not yet taken by the
+       packer at the commit (Lane core interface, section "Latency"; plan,
+       section "Latency at 22.5 Gbaud"). The bound's formula stays.
+     - ``latency24g``, ``latency24g_gap``
 
 Deriving the plan's latency table brought up two faults in the first
 22.5 Gbaud rules: a whole-packet deletion always emptied the head window, so

@@ -903,14 +903,16 @@ the whole transmit path at 8 dwords. The loop reads four flags of the fill,
 each computed from ``fill`` of the cycle before: ``ABOVE`` (``fill`` > 8),
 ``HIGH``, ``BELOW`` (``fill`` < 8, and ``fill`` < 6 at
 22.5 Gbaud) and ``NEAR_EMPTY`` (``fill`` <= 2). They reset to 0, 0, 1 and 1.
-``HIGH`` is used at 22.5 Gbaud only and judges the fill of a commit cycle
-alone: in a cycle in which a packet's fourth dword is written it is loaded
+``HIGH`` is used at 22.5 Gbaud only. It judges the fill of a commit cycle,
+the cycle in which a packet's fourth dword is written: there it is loaded
 with ``fill`` > 9, that is, with the packet's entries ahead (*E*, "Latency")
-above 9; a whole-packet deletion clears it, also in a commit cycle; in
-other cycles it keeps its value, and at 8b/10b it is clear. Between two
-commits the fill swings by the four words of the last packet, so a flag
-read from it in every cycle would find it above 9 just after a commit with
-*E* of 6, and a deletion would take the fill below the band.
+above 9. A whole-packet deletion clears it, also in a commit cycle, and so
+does a ``fill`` under 6. In other cycles it keeps its value. At 8b/10b it
+is clear. Between two commits the fill swings by the four words of the
+last packet, so a flag read from the fill in every cycle would find it
+above 9 just after a commit with *E* of 6, and a deletion would take the
+fill below the band.
+``BELOW`` and ``HIGH`` never hold together.
 
 Head window
 ~~~~~~~~~~~
@@ -986,6 +988,9 @@ packet still owed.
    ``NEXT_PLAIN``: start an inserted packet, with the rev B exception as in
    SAS mode.
 #. ``win_count`` = 0: deliver nothing.
+#. ``HIGH``, ``win_count`` < 4, ``h0.pstart``, ``h0.del`` and ``DEL_OK``:
+   deliver nothing. The deletion waits for the rest of the packet, which is
+   already written, so the wait lasts at most three cycles.
 #. ``HIGH``, ``win_count`` >= 4, ``h0.pstart`` and ``del`` set in ``h0`` to
    ``h3``, and ``DEL_OK``: delete ``h0`` to ``h3``.
 #. Otherwise pass ``h0``.

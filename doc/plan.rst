@@ -190,8 +190,10 @@ ceil(*L* / 40):
 * The *E* entries ahead of Q, which end at a packet boundary because Q
   starts one: floor(*E* / 4) whole packets of 150 bits and the *E* mod 4
   last dwords of one more packet with its 20 FEC bits.
-* 150 bits for each inserted packet that passes the dword. A deletion only
-  takes bits away.
+* 150 bits for each inserted packet that passes the dword. This counts a
+  packet that started before Q joined the fill but still had a dword
+  outside the packer then: those dwords stand ahead of Q and are in
+  neither the packer's bits nor the fill. A deletion only takes bits away.
 * Q's header and its dwords up to this one.
 
 The first slot at or after *c* falls by *c* + 1, and slot *j* + *m* falls at
@@ -224,7 +226,13 @@ other insertion.
 The smaller packer of release 1.2 (106 bits instead of 146) takes one slot
 out of the bound. The band of 6 to 9 stays: its lower edge keeps an
 inserted packet from starting before the fill is under 6, and with *E* of 9
-a dword is not counted and has a bound of 40.
+a dword is not counted and has a bound of 40. ``HIGH`` is judged on *E* at
+each commit: read from the fill in every cycle, it found the fill above 9
+just after a commit with *E* of 6, and a far-end skew packet deleted then
+took a lane at -100 ppm to *E* of 3 and one counted dword to 37 cycles
+(runs/bench.rst, B13). A deletion now needs *E* of 10, so a dword written
+between that commit and the deletion has a bound of 42 and is not counted
+either.
 
 Memories
 --------

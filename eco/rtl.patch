@@ -49,7 +49,7 @@
    // Decision
    // BELOW never holds with ABOVE or HIGH, nor DUE with DEL_OK, so each
    // mode's insert and delete terms are disjoint without a priority chain.
-@@ -329,10 +346,10 @@
+@@ -330,10 +347,10 @@
    logic pop_one;
    logic packet_start;
  
@@ -62,7 +62,7 @@
    assign sata_delete = ~pair & above & window_pair & window[0].align & window[1].align & del_ok;
  
    // At 22.5 Gbaud an interval insertion waits while the far end's skew
-@@ -340,7 +357,7 @@
+@@ -341,7 +358,7 @@
    // is known to be plain, at EXPIRE whenever h0 is plain. An empty window
    // waits for the SRAM, since its next word may be that skew packet.
    assign packet_insert = (owed != 2'd0)
@@ -70,8 +70,8 @@
 +                         | ((phase == 2'd0) & (below_loop | (~window_empty & window[0].rejoin)
                                                 | (due & ~window_empty & ~window[0].skew & (expire | next_plain))));
    assign packet_delete = (owed == 2'd0) & (phase == 2'd0) & high & window_four & window[0].pstart
-                          & window[0].del & window[1].del & window[2].del & window[3].del & del_ok;
-@@ -520,6 +537,7 @@
+                          & window[0].del & window[1].del & window[2].del & window[3].del & del_ok
+@@ -529,6 +546,7 @@
        above <= 1'b0;
        high <= 1'b0;
        below <= 1'b1;
@@ -79,7 +79,7 @@
        max_fill <= 7'd0;
      end else begin
        if (take_delete_one) begin
-@@ -543,6 +561,7 @@
+@@ -553,6 +571,7 @@
          high <= fill > 7'(EB_PACKET_HIGH);
        end
        below <= packet ? (fill < 7'(EB_PACKET_LOW)) : (fill < 7'(EB_SET_POINT));
@@ -87,7 +87,7 @@
        if (max_fill_clear) begin
          max_fill <= 7'd0;
        end else if (fill > max_fill) begin
-@@ -576,6 +595,7 @@
+@@ -586,6 +605,7 @@
        due_sas <= 1'b0;
        due_sata <= 1'b0;
        expire <= 1'b0;
@@ -95,7 +95,7 @@
        del_ok_sas <= 1'b1;
        del_ok_sata <= 1'b1;
      end else if (skew_delivered) begin
-@@ -583,6 +603,7 @@
+@@ -593,6 +613,7 @@
        due_sas <= 1'b0;
        due_sata <= 1'b0;
        expire <= 1'b0;
@@ -103,7 +103,7 @@
        del_ok_sas <= 1'b1;
        del_ok_sata <= 1'b1;
      end else if (plain_delivered) begin
-@@ -590,6 +611,8 @@
+@@ -600,6 +621,8 @@
        due_sas <= since >= sas_due_from;
        due_sata <= since >= sata_due_from;
        expire <= since >= (cfg_sata ? 12'(SATA_INTERVAL - 5) : 12'(SAS_INTERVAL - 5));

@@ -424,6 +424,9 @@ package rtmr_tx_model_pkg;
             count(EV_TX_INSERT);
           end else if (win_count == 0) begin
             deliver = 0;
+          end else if (high && win_count < 4 && h0.pstart && h0.del && del_ok) begin
+            // the deletion waits for the rest of the packet
+            deliver = 0;
           end else if (high && win_count >= 4 && h0.pstart && win[0].del && win[1].del && win[2].del && win[3].del && del_ok) begin
             if (trace_latency) $display("delete at cycle %0d: fill %0d since %0d", cycle, fill, since);
             pops = 4;
@@ -541,7 +544,7 @@ package rtmr_tx_model_pkg;
       // Fill flags come from this cycle's fill. The fill drops on deletions
       // here and when the encoder takes a buffered dword below.
       above = fill > SET_POINT;
-      if (rate != 3'd4 || (decide && !deliver && pops == 4)) begin
+      if (rate != 3'd4 || (decide && !deliver && pops == 4) || fill < PACKET_LOW) begin
         high = 0;
       end else if (committed) begin
         high = fill_now > PACKET_HIGH;

@@ -319,6 +319,7 @@ module tx_elastic
   logic sata_delete;
   logic packet_insert;
   logic packet_delete;
+  logic packet_wait;
   logic want_insert;
   logic window_held;
   logic take_insert;
@@ -343,10 +344,18 @@ module tx_elastic
                          | ((phase == 2'd0) & (below | (~window_empty & window[0].rejoin)
                                                | (due & ~window_empty & ~window[0].skew & (expire | next_plain))));
   assign packet_delete = (owed == 2'd0) & (phase == 2'd0) & high & window_four & window[0].pstart
-                         & window[0].del & window[1].del & window[2].del & window[3].del & del_ok;
+                         & window[0].del & window[1].del & window[2].del & window[3].del & del_ok
+                         & ~window[0].rejoin;
+  // A deletion that finds only the first words of the packet in the window
+  // waits for the rest, which the fill says are already on their way.
+  // Otherwise the window's depth at a packet start, which repeats with the
+  // PHY's request pattern, could keep a far end's deletable packets from
+  // ever being deleted.
+  assign packet_wait = (owed == 2'd0) & (phase == 2'd0) & high & ~window_empty & ~window_four
+                       & window[0].pstart & window[0].del & del_ok & ~window[0].rejoin;
 
   assign want_insert = (packet & packet_insert) | (sata_rules & sata_insert) | (sas_rules & sas_insert);
-  assign window_held = (packet & (packet_insert | packet_delete)) | (sata_rules & (sata_insert | sata_delete))
+  assign window_held = (packet & (packet_insert | packet_delete | packet_wait)) | (sata_rules & (sata_insert | sata_delete))
                        | (sas_rules & sas_insert);
 
   assign take_insert = queue_room & want_insert;
@@ -535,9 +544,10 @@ module tx_elastic
       // judged on the fill in the cycle of a packet commit, the entries
       // ahead of that packet, since the fill between two commits swings by
       // the four words of the last one. A deletion clears it until the next
-      // commit judges the fill again; at 8b/10b it stays clear.
+      // commit judges the fill again; at 8b/10b it stays clear. A fill
+      // under 6 clears it too, so that it never holds with BELOW.
       above <= fill > 7'(EB_SET_POINT);
-      if (take_delete_four || !packet) begin
+      if (take_delete_four || !packet || fill < 7'(EB_PACKET_LOW)) begin
         high <= 1'b0;
       end else if (packet_commit) begin
         high <= fill > 7'(EB_PACKET_HIGH);
