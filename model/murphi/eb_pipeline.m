@@ -162,6 +162,15 @@ begin
   return true;
 end;
 
+-- A whole packet at the head is deleted
+function packet_deleted(): boolean;
+begin
+  if high & win_count >= WINDOW & window[0].pstart & del_ok() then
+    return all_skew(WINDOW);
+  end;
+  return false;
+end;
+
 -- Decision rules, first match wins
 function decide(): Action;
 begin
@@ -219,10 +228,8 @@ begin
     if deletion_waits() then
       return DO_NOTHING;
     end;
-    if high & win_count >= WINDOW & window[0].pstart & del_ok() then
-      if all_skew(WINDOW) then
-        return DO_DELETE;
-      end;
+    if packet_deleted() then
+      return DO_DELETE;
     end;
     return DO_PASS;
   end;
@@ -239,10 +246,8 @@ begin
     end;
     return DO_INSERT;
   end;
-  if high & win_count >= WINDOW & window[0].pstart & del_ok() then
-    if all_skew(WINDOW) then
-      return DO_DELETE;
-    end;
+  if packet_deleted() then
+    return DO_DELETE;
   end;
   return DO_PASS;
 end;
