@@ -14,7 +14,10 @@ of the release 1.2 insertion rule by a reviewer who had no part in it,
 given the rule's text and the documents but not the RTL. The rule's first
 RTL had been committed before that reading, and the fix of U1 followed
 it. U5 comes from the Murphi pipeline model of the rule, and U6 and U7
-from the bench runs of the rule (runs/bench.rst, B13). The runs named in the last column
+from the bench runs of the rule (runs/bench.rst, B13). U8 to U12 come from
+a reading of the fix of U6 by a second reviewer who had no part in it,
+made on its RTL with a copy of ``latency24g`` run for 400,000 cycles
+(runs/bench.rst, B17), and from the Murphi pipeline model of the fix. The runs named in the last column
 are the testbench's, unless a row names sign-off, the floorplan check or the
 Murphi models of the elastic buffer.
 
@@ -471,6 +474,70 @@ Murphi models of the elastic buffer.
        packer at the commit (Lane core interface, section "Latency"; plan,
        section "Latency at 22.5 Gbaud"). The bound's formula stays.
      - ``latency24g``, ``latency24g_gap``
+   * - U8
+     - With the far end 100 ppm faster and a deletable packet every 1,008
+       dwords, the far end's packet reached ``h0`` at a packet start with
+       only three words in the window, every time: the window's depth at a
+       packet start repeats with the PHY's request pattern, and 1,008 dwords
+       are a whole number of its periods. No deletion came in 400,000
+       cycles, and the fill of lane 0 grew to 29 entries (a dword then took
+       70 cycles); at this rate the buffer overflows after about 1 ms. The
+       fault does not depend on the ``HIGH`` rule.
+     - high
+     - A deletion that finds ``HIGH``, ``DEL_OK`` and a deletable packet
+       start at ``h0`` with fewer than four words in the window waits for
+       the rest of the packet, which is already written (Lane core
+       interface, section "Decision", rule 6).
+     - 400,000-cycle copy of ``latency24g`` (B17): 5 deletions on each
+       +100 ppm lane, fill at most 11 entries ahead; ``pipe_pkt_fix``
+       (the wait's cover)
+   * - U9
+     - A ``HIGH`` kept from an earlier commit could hold together with
+       ``BELOW`` once the fill drained after a gap in commits (a select
+       change, a lost lock, an abandoned packet), and a head with the
+       ``rejoin`` mark that was also deletable met both the insertion and
+       the deletion term. The RTL's terms assume both pairs exclusive.
+     - medium
+     - ``HIGH`` is cleared in any cycle with the fill under 6, and the
+       deletion leaves out a head with the ``rejoin`` mark.
+     - the Murphi pipeline model's new invariant (``HIGH`` never with
+       ``BELOW``); the ``rejoin`` case has no run of its own
+   * - U10
+     - ``BELOW`` reads a fill under 6, which lasts one or two cycles after
+       a commit, and packet starts repeat with the request pattern. With
+       the far end 100 ppm slower the flag met a packet start only now and
+       then, and *E* fell to 2 in the 400,000-cycle run.
+     - low
+     - None in release 1.2. A ``BELOW`` held from a commit with *E* under
+       6 until a packet starts was tried and dropped: it inserted a second
+       packet before the first showed in *E*, left two lanes at 0 ppm at
+       *E* 8 to 11 with 4 counted dwords, and forced insertions on a third
+       (B17). A low *E* shortens latency; the specification states the
+       range seen.
+     - 400,000-cycle copy of ``latency24g`` (B17), a listed miss of its
+       band check
+   * - U11
+     - *E* changes by one or two from commit to commit, so with a faster
+       far end ``HIGH`` arms on some commits with *E* of 10 and not on
+       others, a far-end packet can meet it unarmed, and after a deletion
+       *E* can be 4 or 5. The band of 6 to 9 holds in the 10,000-cycle
+       runs but not over 400,000 cycles, where *E* ranged from 4 to 11.
+     - low
+     - None in release 1.2; the specification states the range seen, the
+       dwords with *E* above 8 are not counted, and every dword kept its
+       bound (whole-run worst 36 cycles).
+     - 400,000-cycle copy of ``latency24g`` (B17), a listed miss of its
+       band check
+   * - U12
+     - The wait, a deletion and the waits before it can deliver nothing
+       for four cycles. In the Murphi pipeline model a far end that sends
+       three deletable packets in a row, with the PHY taking two words in
+       three cycles, then empties the transmit queue.
+     - medium
+     - None in release 1.2. The bench's runs, the paired requests of
+       ``ready`` among them, show no underrun; the packer model has not
+       been run with the wait.
+     - ``pipe_pkt_fix_queue`` (now fails as expected)
 
 Deriving the plan's latency table brought up two faults in the first
 22.5 Gbaud rules: a whole-packet deletion always emptied the head window, so

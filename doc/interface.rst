@@ -1061,7 +1061,8 @@ deletable dword (a control packet of four at 22.5 Gbaud) in every
 ``LIMIT`` / 2 - 16 dwords: one in 1,008 in SAS mode. Then no deletion is ever
 undone by a forced insertion, because the next deletable dword arrives before
 ``DUE``, and at least one dword is deleted in every 2,048 while ``ABOVE``
-holds, more than twice the 0.41 needed. In SATA mode the far end must send its
+holds (``HIGH`` at 22.5 Gbaud, where a packet of four goes), more than twice
+the 0.41 needed. In SATA mode the far end must send its
 ALIGN pairs at most 112 dwords apart to supply deletions. A far end that
 sends only the minimum that the standards ask for (one in 2,048 for SAS, a pair
 in 256 for SATA) supplies no net deletion; the buffer then fills at the offset
@@ -1137,9 +1138,15 @@ The conditions also ask that the source is not switched and keeps its
 lock, since a select change or a lost lock starts the lane's count again
 through the ``rejoin`` mark ("Write side"). Under these conditions, but
 for one case, no packet is inserted for the interval (rule 4 of
-"Decision"), the fill just before every packet joins it after start-up (its
-*E*) stays within the band of 6 to 9, and every dword that the requirement
-covers takes at most 36 cycles.
+"Decision"), and every dword that the requirement covers takes at most 36
+cycles. The fill just before a packet joins it after start-up (its *E*) is
+held near the band of 6 to 9 but not always in it: ``HIGH`` arms only at
+commits with *E* of 10 or more, *E* varies by one or two from commit to
+commit, and ``BELOW`` meets a packet start only when its one or two cycles
+fall there. Over 400,000 cycles *E* ranged from 4 to 11 with the far end
+100 ppm faster and from 2 to 8 with it 100 ppm slower (Lane core design
+review, U10 and U11). Dwords with *E* above 8 are not counted, and every
+dword keeps its bound below.
 
 The one case follows an insertion by ``BELOW`` with a far end slower than
 this transmitter. The far end's words keep arriving while the four ALIGNs

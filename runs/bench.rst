@@ -1000,3 +1000,66 @@ of commit 32f1dbb:
 Sign-off takes no figure from a failed run, so its report holds only
 ``bench_tx_dwords_per_kcycle``. Every other run passes in both. Coverage
 and mutants were not run with the new runs.
+
+HIGH at a commit, the deletion wait, and a long run (B17)
+=========================================================
+
+Three designs were run at 22.5 Gbaud with a copy of the bench whose only
+changes were a plusarg for the length of ``latency24g`` (7,000 cycles in
+the bench) and ``$display`` lines on the elastic buffer's commits,
+deletions, waits and inserted packets. Nothing of the copy was committed.
+Each copy was built with Verilator from the sources of the run list and
+run with seed 1 and the bench's plusargs; these are not sign-off runs.
+
+.. code-block:: text
+
+   obj/bench +verilator+seed+1 +test=latency24g +lat_cycles=400000 +cycles=1000000 +period_ns=0.909
+
+Commit eeb17c0 (``HIGH`` loaded at a commit, no wait). The twelve runs of
+the top bench pass, ``latency24g`` gives 30 cycles on every lane with *E*
+from 6 to 8, and ``latency24g_gap`` gives the forced case 38 against its
+bound of 44. Over 400,000 cycles the run fails: lane 0 (+100 ppm) deleted
+nothing, its *E* grew to 29 and a dword took 70 cycles; lane 8 deleted
+twice and reached *E* 21 (56 cycles); lanes 6, 12 and 14 (-100 ppm) fell
+to *E* 2. A monitor on each decision that found the far end's skew packet
+at ``h0`` at a packet start showed, on lane 0, ``DEL_OK`` set, ``HIGH`` set
+from about 80,000 cycles on, and three words in the window every time
+(Design review, U8 and U11).
+
+A scratch change on top of it, not kept, held ``BELOW`` from a commit with
+*E* under 6 until an inserted packet started, with the deletion wait
+below. Over 400,000 cycles it inserted a second packet before the first
+showed in *E*: lanes 2 and 10 (0 ppm) stayed at *E* 8 to 11 with 4
+counted dwords, lane 4 deleted its far end's skew packet and took 106
+forced insertions, and lane 8 gave a counted dword of 42 cycles (*E* 5,
+*P* 2). It was dropped (U10).
+
+Commit 99668ba (the deletion wait, ``HIGH`` cleared under the band, no
+deletion of a ``rejoin`` head):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - the twelve runs of the top bench
+     - all pass; ``FIGURE rx_to_tx_cycles 30``, ``rx_to_tx_cycles_run 30``,
+       ``rx_to_tx_cycles_forced 38``
+   * - ``latency24g`` for 400,000 cycles
+     - fails on the band check only (listed miss, U10 and U11):
+       ``FIGURE rx_to_tx_cycles 34``, ``rx_to_tx_cycles_run 36``, no
+       forced insertion, no dword over its bound
+   * - lanes 0 and 8, +100 ppm
+     - 5 deletions each (2 and 5 of them after a wait), *E* 4 to 11 and 4
+       to 10, worst counted dword 34 cycles, worst of all 36 (*E* 9)
+   * - lanes 2, 4 and 10, 0 ppm
+     - no deletion, *E* 6 to 7, 218,131 counted dwords, worst 30
+   * - lanes 6, 12 and 14, -100 ppm
+     - 5 inserted packets after start-up each, *E* 2 to 8, worst 32
+       (*E* 4, *P* 1)
+   * - the twelve runs of the rev B bench (``eco/bench.patch`` and
+       ``eco/rtl.patch`` applied to a copy)
+     - all pass; ``FIGURE rx_to_tx_cycles 30``, ``rx_to_tx_cycles_run 30``,
+       ``rx_to_tx_cycles_forced 38``
+
+The sign-off runs of commit 99668ba are in runs/signoff.rst.
