@@ -575,3 +575,47 @@ routing.rst, signoff.rst, own_checks.rst and bench.rst.
      - DRC pass, LVS pass
      - 10,543 die, 4,524.3 cell area
      - 28,215 synthesized
+   * - S24
+     - 99668ba
+     - rtmr_quad rev A, release 1.2
+     - sign-off, clean run (SIGNOFF PASS, 30 passed)
+     - +69.3
+     - 0
+     - +10.0
+     -
+     - pass, LVS pass
+     - 10,543 die, 4,568.0 cell area
+     - 32,837 placed
+   * - S25
+     - 99668ba
+     - rtmr_core rev A, release 1.2
+     - sign-off, clean run (SIGNOFF FAIL, 29 passed; goals failed on a stale pending row)
+     - +82.7
+     - 0
+     - +6.9
+     -
+     - pass, LVS pass
+     - 68,331 die, 4,552.6 cell area
+     - 34,338 placed
+   * - S26
+     - 99668ba (pending list of 7a0bc1c)
+     - rtmr_quad rev B, release 1.2
+     - sign-off, clean run (SIGNOFF FAIL, 30 passed; frozen failed on 1.1's list of exceptions)
+     - +69.2
+     - 0
+     - +9.7
+     -
+     - pass, LVS pass
+     - 10,543 die, 4,593.4 cell area
+     - 33,024 placed; 188 added, 1 removed, 489 nets routed
+   * - F2
+     - bd7ee7a on the build of S24 to S27
+     - rtmr_quad rev B
+     - sign-off, frozen check alone (SIGNOFF PARTIAL, 1 passed)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
