@@ -481,3 +481,83 @@ change with it.
 The ECO netlist of rev B cannot be split by class, because the cell
 breakdown does not know the names of the ECO's cells, so only its totals
 are given.
+
+Release 1.2 (commit 99668ba)
+----------------------------
+
+The release 1.2 RTL adds the interval rule, the ``rejoin`` mark, ``HIGH``
+at a commit and the deletion wait to ``tx_elastic``. ``make cell-breakdown
+CELL_STAGES=6_final`` read the routed netlists of the clean sign-off build
+(S24 to S27 in runs/signoff.rst); the cell areas and utilization are those
+of sign-off and of the own utilization check on that build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class, routed partition
+     - release 1.1
+     - ababffb
+     - 99668ba
+   * - flops
+     - 5,348
+     - 5,192
+     - 5,228
+   * - clock gates
+     - 4
+     - 4
+     - 4
+   * - inverters on QN
+     - 4,317
+     - 4,171
+     - 4,307
+   * - other inverters
+     - 2,000
+     - 1,947
+     - 1,953
+   * - other logic
+     - 17,068
+     - 16,803
+     - 16,930
+   * - port buffers
+     - 860
+     - 860
+     - 860
+   * - repair
+     - 949
+     - 934
+     - 962
+   * - clock tree
+     - 356
+     - 331
+     - 331
+   * - hold buffers
+     - 1,667
+     - 1,848
+     - 1,946
+   * - tie cells
+     - 320
+     - 320
+     - 316
+   * - cells
+     - 32,889
+     - 32,410
+     - 32,837
+   * - cell area (um2, sign-off)
+     - 4,636.6
+     - 4,524.3
+     - 4,568.0
+   * - utilization, rev A
+     - 52.89%
+     - 51.62%
+     - not reported at this commit
+   * - utilization, rev B
+     - 53.18%
+     - 51.92%
+     - not reported at this commit
+
+Against ababffb the partition gains 427 routed cells and 43.7 um\ :sup:`2`:
+36 flops (the ``expire``, ``NEXT_PLAIN``, ``rejoin`` and ``HIGH`` state of
+four lanes and their counters), 127 logic cells, 136 inverters on QN and 98
+hold buffers. ``tx_elastic`` now has 7,839 routed cells, 903 of them hold
+buffers and 312 tie cells. The top has 34,338 routed cells (35,495 in
+release 1.1), 22,256 synthesized.

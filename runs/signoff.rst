@@ -566,3 +566,131 @@ The verdicts are those of V2: ``rtmr_core`` fails on the latency goal alone
 (38, at most 36), and ``rtmr_core_eco`` on the same goal and on its two
 ``tool:`` rows. ``record`` compared the figures with runs/signoff.csv and
 passed.
+
+Release 1.2, the clean run of both revisions (S24 to S27)
+=========================================================
+
+One ``make signoff NUM_CORES=8 SIGNOFF_RECORD=--record`` ran in a fresh clone
+of commit 99668ba with an empty build folder, beside a copy of the locked
+limits, from 15:31 to (not ended at this commit) UTC (over 3 h 30 min), with the CI run of the same commit
+beside it for its first 44 minutes. It built both levels of rev A from RTL
+to GDS with the partition's views, applied the ECO and wrote rev B, ran the
+command on the four configurations, then the own checks of both revisions
+and the bump check. Once ``rtmr_core`` had reported, the clone was moved on
+to commit 7a0bc1c, which changes only documents, the Murphi pipeline model
+(one function, no change of result) and signoff/pending, so that
+``rtmr_quad_eco`` and ``rtmr_core_eco`` read the pending list without the
+latency rows. It wrote runs/signoff.csv. With ``--record`` the ``record``
+check is not applicable. The verdict lines:
+
+.. code-block:: text
+
+   S24 SIGNOFF PASS rtmr_quad: 30 passed; not applicable: frozen, antenna, levels, record
+   S25 SIGNOFF FAIL rtmr_core (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, record
+   S26 SIGNOFF FAIL rtmr_quad_eco (not signed off): 30 passed; failed: frozen; not applicable: antenna, levels, record
+   S27 (not reported at this commit)
+
+S25 fails on one item, the pending row of the latency goal that the
+design no longer needs:
+
+.. code-block:: text
+
+   S25 FAIL  goals   3 of 4 items passed
+           fail pending/bench_rx_to_tx_cycles: nothing fails under the pending row rtmr_core:goals:bench_rx_to_tx_cycles: remove the row
+
+The goal itself passed (``bench_rx_to_tx_cycles`` 30, at most 36). The row
+was taken out in commit 7a0bc1c, after the run had read it; the top of rev A
+was not run again with the new list in this session, so it is not signed
+off in this run.
+
+S26 fails on its frozen check, whose list of allowed changes was still
+release 1.1's:
+
+.. code-block:: text
+
+   S26 FAIL  frozen  4 of 7 items passed
+           fail clock_tree: 20 changes: u_lane_0.u_tx.u_elastic.window[0][5]$_DFF_P_ (added), ... and 15 more
+           fail placement: 1 changes: _32502_ (removed)
+           fail listed: 3 frozen.except names that match no change: u_lane_*.u_tx.u_elastic.window[*][4]$_DFFE_PP_, _32215_, _32349_
+
+Release 1.2 puts the ``rejoin`` mark at bit 4 of the window slots, so the
+rev B triple bit is bit 5, and the ECO now leaves one inverter without
+readers (``_32502_``, named by the ECO stage's report) instead of 1.1's
+two. Commit bd7ee7a gives the list those names with the reason; run F2
+below shows the frozen check passing with it on the same build. Every
+other check of S26 passed. 
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rtmr_quad (S24)
+     - rtmr_core (S25)
+     - rtmr_quad_eco (S26)
+     - rtmr_core_eco (S27)
+   * - setup, SS (ps)
+     - +69.3
+     - +82.7
+     - +69.2
+     - not reported at this commit
+   * - hold, FF (ps)
+     - +10.0
+     - +6.9
+     - +9.7
+     - not reported at this commit
+   * - static IR drop
+     - 0.77%
+     - 1.73%
+     - 0.77%
+     - not reported at this commit
+   * - power (mW)
+     - 34.81
+     - 160.09
+     - 34.84
+     - not reported at this commit
+   * - die area (um2)
+     - 10,543
+     - 68,331
+     - 10,543
+     - not reported at this commit
+   * - placed cells, cell area (um2)
+     - 32,837, 4,568.0
+     - 34,338, 4,552.6
+     - 33,024, 4,593.4
+     - not reported at this commit
+   * - lines and branches covered
+     - 100%, 100%
+     - 100%, 100%
+     - 100%, 100%
+     - not reported at this commit
+   * - mutants caught, all and control
+     - 100%, 95%
+     - 100%, 100%
+     - 100%, 95%
+     - not reported at this commit
+   * - ECO
+     -
+     -
+     - 188 added, 1 removed, 0 moved or resized, 489 nets routed again
+     - not reported at this commit
+   * - latency24g at the set point and over the run, latency24g_gap forced
+       case (cycles)
+     - 30, 30, 38
+     - 30, 30, 38
+     - 30, 30, 38
+     - not reported at this commit
+
+F2: the frozen check of the rev B partition with the list of bd7ee7a
+--------------------------------------------------------------------
+
+On the build of S24 to S27, with the clone moved on to commit bd7ee7a,
+``signoff run signoff/rtmr_quad_eco.toml --only frozen --out
+/var/cache/rtmr/sig/qe_frozen`` ran while S27 was running:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 123 s
+   SIGNOFF PARTIAL rtmr_quad_eco (not signed off): 1 passed; not run: lock, design, bench, ...
+
+A partial run signs nothing off; the whole rev B partition was not run
+again with the new list in this session.
