@@ -549,7 +549,7 @@ of sign-off and of the own utilization check on that build.
    * - utilization, rev A
      - 52.89%
      - 51.62%
-     - not reported at this commit
+     - 52.11%
    * - utilization, rev B
      - 53.18%
      - 51.92%

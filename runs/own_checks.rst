@@ -267,3 +267,26 @@ same, the four-state runs of both revisions included, for example:
    PASS eco_size: 183 added + 0 moved = 183 cells, 0.53% of the 34565 instances of rtmr_quad ..., at most 1% = 345
    PASS eco_top_frozen: build/rtmr_core_eco/6_final.def equals build/rtmr_core/6_final.def, 1452619 lines or statements besides comments
    OWN CHECKS REV B PASS
+
+Release 1.2, the clean run (commit 99668ba)
+-------------------------------------------
+
+The own checks of rev A ran in the clean ``make signoff`` of commit 99668ba
+(S24 to S27 in runs/signoff.rst), on the layouts that it had just built:
+
+.. code-block:: text
+
+   PASS setup_ss_func: worst slack 66.6 ps, total negative 0.0 ps, worst endpoint phy_rate[4]
+   PASS hold_ff_func: worst slack 10.0 ps, total negative 0.0 ps, worst endpoint u_quad_1/u_lane_1.u_tx.u_elastic.ring[4][8]$_DFFE_PP_/SI
+   PASS port_skew_ports_core_clk_ss: 1408 registers, ... skew 9.8 ps, farthest 5.9 ps from the mean of 276.0 ps (at most 30)
+   PASS port_skew_boundary_core_clk_ss: 5969 registers, ... skew 19.5 ps, farthest 11.5 ps from the mean of 273.0 ps (at most 30)
+   PASS slvt_total: 1121 of 165686 cells SLVT, 0.7% (at most 32%)
+   PASS cells_total: 4 x 32837 + 34338 = 165686 placed cells, +1.0% from the plan's 164000 (within 5%)
+   INFO cells_estimate: 165686 placed cells, +47.9% from the requirements' estimate of about 112000, not met
+   PASS utilization: 52.11% = 4616.8 um2 of standard cells (fill aside, taps in) over 8859.1 um2, ...; target 52% +- 0.5 points
+   PASS channel_1: channel of 8.37 um west of u_quad_1, against 8 to 12 um
+   PASS channel_3: channel of 8.80 um west of u_quad_3, against 8 to 12 um
+   OWN CHECKS PASS
+
+The own checks of rev B and the bump check were still running when this
+record was written, and ``make handoff`` was not run on this build.

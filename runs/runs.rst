@@ -619,3 +619,14 @@ routing.rst, signoff.rst, own_checks.rst and bench.rst.
      -
      -
      -
+   * - S27
+     - 99668ba (pending list of 7a0bc1c)
+     - rtmr_core rev B, release 1.2
+     - sign-off, clean run (SIGNOFF FAIL, 28 passed; levels failed on S26, frozen and goals open on tool: rows)
+     - +82.7
+     - 0
+     - +6.9
+     -
+     - pass, LVS pass
+     - 68,331 die, 4,552.6 cell area
+     - 34,338 placed

@@ -1,65 +1,69 @@
 name,figure,value
-rtmr_core,bench_rx_to_tx_cycles,38
-rtmr_core,bench_rx_to_tx_cycles_run,38
+rtmr_core,bench_rx_to_tx_cycles,30
+rtmr_core,bench_rx_to_tx_cycles_forced,38
+rtmr_core,bench_rx_to_tx_cycles_run,30
 rtmr_core,bench_tx_dwords_per_kcycle,16000
-rtmr_core,cell_area_um2,4645.54
+rtmr_core,cell_area_um2,4552.56
 rtmr_core,core_area_um2,66967.9
 rtmr_core,die_area_um2,68331.4
 rtmr_core,excepted_endpoints,372
 rtmr_core,exceptions,8
-rtmr_core,hold_slack_ns,0.004754
+rtmr_core,hold_slack_ns,0.006887
 rtmr_core,max_delays_ns,0.909
 rtmr_core,period_ns,0.909
-rtmr_core,power_mw,161.537
-rtmr_core,setup_slack_ns,0.078709
-rtmr_core,synth_cells,22735
+rtmr_core,power_mw,160.09
+rtmr_core,setup_slack_ns,0.082697
+rtmr_core,synth_cells,22256
 rtmr_core,timed_endpoints,23922
-rtmr_core,wire_length_um,353740
-rtmr_core_eco,bench_rx_to_tx_cycles,38
-rtmr_core_eco,bench_rx_to_tx_cycles_run,38
+rtmr_core,wire_length_um,352662
+rtmr_core_eco,bench_rx_to_tx_cycles,30
+rtmr_core_eco,bench_rx_to_tx_cycles_forced,38
+rtmr_core_eco,bench_rx_to_tx_cycles_run,30
 rtmr_core_eco,bench_tx_dwords_per_kcycle,16000
-rtmr_core_eco,cell_area_um2,4645.54
+rtmr_core_eco,cell_area_um2,4552.56
 rtmr_core_eco,core_area_um2,66967.9
 rtmr_core_eco,die_area_um2,68331.4
 rtmr_core_eco,excepted_endpoints,372
 rtmr_core_eco,exceptions,8
-rtmr_core_eco,hold_slack_ns,0.004733
+rtmr_core_eco,hold_slack_ns,0.006884
 rtmr_core_eco,max_delays_ns,0.909
 rtmr_core_eco,period_ns,0.909
-rtmr_core_eco,power_mw,161.68
-rtmr_core_eco,setup_slack_ns,0.078738
-rtmr_core_eco,synth_cells,22735
+rtmr_core_eco,power_mw,160.234
+rtmr_core_eco,setup_slack_ns,0.082724
+rtmr_core_eco,synth_cells,22256
 rtmr_core_eco,timed_endpoints,23922
-rtmr_core_eco,wire_length_um,353740
-rtmr_quad,bench_rx_to_tx_cycles,38
-rtmr_quad,bench_rx_to_tx_cycles_run,38
+rtmr_core_eco,wire_length_um,352662
+rtmr_quad,bench_rx_to_tx_cycles,30
+rtmr_quad,bench_rx_to_tx_cycles_forced,38
+rtmr_quad,bench_rx_to_tx_cycles_run,30
 rtmr_quad,bench_tx_dwords_per_kcycle,16000
-rtmr_quad,cell_area_um2,4636.56
+rtmr_quad,cell_area_um2,4568
 rtmr_quad,core_area_um2,10103.9
 rtmr_quad,die_area_um2,10543.1
 rtmr_quad,excepted_endpoints,0
 rtmr_quad,exceptions,2
-rtmr_quad,hold_slack_ns,0.007486
+rtmr_quad,hold_slack_ns,0.010046
 rtmr_quad,period_ns,0.909
-rtmr_quad,power_mw,35.1273
-rtmr_quad,setup_slack_ns,0.097469
-rtmr_quad,synth_cells,28850
-rtmr_quad,timed_endpoints,22858
-rtmr_quad,wire_length_um,156737
-rtmr_quad_eco,bench_rx_to_tx_cycles,38
-rtmr_quad_eco,bench_rx_to_tx_cycles_run,38
+rtmr_quad,power_mw,34.8056
+rtmr_quad,setup_slack_ns,0.069326
+rtmr_quad,synth_cells,28485
+rtmr_quad,timed_endpoints,22386
+rtmr_quad,wire_length_um,153783
+rtmr_quad_eco,bench_rx_to_tx_cycles,30
+rtmr_quad_eco,bench_rx_to_tx_cycles_forced,38
+rtmr_quad_eco,bench_rx_to_tx_cycles_run,30
 rtmr_quad_eco,bench_tx_dwords_per_kcycle,16000
-rtmr_quad_eco,cell_area_um2,4662.22
+rtmr_quad_eco,cell_area_um2,4593.41
 rtmr_quad_eco,core_area_um2,10103.9
 rtmr_quad_eco,die_area_um2,10543.1
-rtmr_quad_eco,eco_cells_added_moved,183
-rtmr_quad_eco,eco_nets_rerouted,499
+rtmr_quad_eco,eco_cells_added_moved,188
+rtmr_quad_eco,eco_nets_rerouted,489
 rtmr_quad_eco,excepted_endpoints,0
 rtmr_quad_eco,exceptions,2
-rtmr_quad_eco,hold_slack_ns,0.006312
+rtmr_quad_eco,hold_slack_ns,0.009678
 rtmr_quad_eco,period_ns,0.909
-rtmr_quad_eco,power_mw,35.163
-rtmr_quad_eco,setup_slack_ns,0.097329
-rtmr_quad_eco,synth_cells,29111
-rtmr_quad_eco,timed_endpoints,22970
-rtmr_quad_eco,wire_length_um,158154
+rtmr_quad_eco,power_mw,34.8417
+rtmr_quad_eco,setup_slack_ns,0.069184
+rtmr_quad_eco,synth_cells,28438
+rtmr_quad_eco,timed_endpoints,22498
+rtmr_quad_eco,wire_length_um,155092

@@ -572,7 +572,7 @@ Release 1.2, the clean run of both revisions (S24 to S27)
 
 One ``make signoff NUM_CORES=8 SIGNOFF_RECORD=--record`` ran in a fresh clone
 of commit 99668ba with an empty build folder, beside a copy of the locked
-limits, from 15:31 to (not ended at this commit) UTC (over 3 h 30 min), with the CI run of the same commit
+limits, from 15:31 to about 19:50 UTC (about 4 h 20 min), with the CI run of the same commit
 beside it for its first 44 minutes. It built both levels of rev A from RTL
 to GDS with the partition's views, applied the ECO and wrote rev B, ran the
 command on the four configurations, then the own checks of both revisions
@@ -588,7 +588,7 @@ check is not applicable. The verdict lines:
    S24 SIGNOFF PASS rtmr_quad: 30 passed; not applicable: frozen, antenna, levels, record
    S25 SIGNOFF FAIL rtmr_core (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, record
    S26 SIGNOFF FAIL rtmr_quad_eco (not signed off): 30 passed; failed: frozen; not applicable: antenna, levels, record
-   S27 (not reported at this commit)
+   S27 SIGNOFF FAIL rtmr_core_eco (not signed off): 28 passed; failed: levels; open: frozen, goals; not applicable: antenna, rebuilt, record
 
 S25 fails on one item, the pending row of the latency goal that the
 design no longer needs:
@@ -618,7 +618,7 @@ rev B triple bit is bit 5, and the ECO now leaves one inverter without
 readers (``_32502_``, named by the ECO stage's report) instead of 1.1's
 two. Commit bd7ee7a gives the list those names with the reason; run F2
 below shows the frozen check passing with it on the same build. Every
-other check of S26 passed. 
+other check of S26 passed. S27 fails ``levels`` on S26's verdict and stays open on its two ``tool:`` rows: the frozen check stops with the same message as in F1 with signoff 1.6d, and the ECO goals read figures that only that check measures. Every other check of S27 passed. The own checks of rev A passed (runs/own_checks.rst); those of rev B and the bump check had not reported when this record was written.
 
 .. list-table::
    :header-rows: 1
@@ -632,53 +632,53 @@ other check of S26 passed.
      - +69.3
      - +82.7
      - +69.2
-     - not reported at this commit
+     - +82.7
    * - hold, FF (ps)
      - +10.0
      - +6.9
      - +9.7
-     - not reported at this commit
+     - +6.9
    * - static IR drop
      - 0.77%
      - 1.73%
      - 0.77%
-     - not reported at this commit
+     - 1.73%
    * - power (mW)
      - 34.81
      - 160.09
      - 34.84
-     - not reported at this commit
+     - 160.23
    * - die area (um2)
      - 10,543
      - 68,331
      - 10,543
-     - not reported at this commit
+     - 68,331
    * - placed cells, cell area (um2)
      - 32,837, 4,568.0
      - 34,338, 4,552.6
      - 33,024, 4,593.4
-     - not reported at this commit
+     - 34,338, 4,552.6
    * - lines and branches covered
      - 100%, 100%
      - 100%, 100%
      - 100%, 100%
-     - not reported at this commit
+     - 100%, 100%
    * - mutants caught, all and control
      - 100%, 95%
      - 100%, 100%
      - 100%, 95%
-     - not reported at this commit
+     - 100%, 100%
    * - ECO
      -
      -
      - 188 added, 1 removed, 0 moved or resized, 489 nets routed again
-     - not reported at this commit
+     - not measured (tool: row)
    * - latency24g at the set point and over the run, latency24g_gap forced
        case (cycles)
      - 30, 30, 38
      - 30, 30, 38
      - 30, 30, 38
-     - not reported at this commit
+     - 30, 30, 38
 
 F2: the frozen check of the rev B partition with the list of bd7ee7a
 --------------------------------------------------------------------
