@@ -556,8 +556,8 @@ of sign-off and of the own utilization check on that build.
      - not reported at this commit
 
 Against ababffb the partition gains 427 routed cells and 43.7 um\ :sup:`2`:
-36 flops (the ``expire``, ``NEXT_PLAIN``, ``rejoin`` and ``HIGH`` state of
-four lanes and their counters), 127 logic cells, 136 inverters on QN and 98
+36 flops (by count, nine a lane: ``expire``, ``NEXT_PLAIN``, the two
+``rejoin_starts`` bits and the ``rejoin`` bit of the five window slots), 127 logic cells, 136 inverters on QN and 98
 hold buffers. ``tx_elastic`` now has 7,839 routed cells, 903 of them hold
 buffers and 312 tie cells. The top has 34,338 routed cells (35,495 in
 release 1.1), 22,256 synthesized.

@@ -572,7 +572,9 @@ Release 1.2, the clean run of both revisions (S24 to S27)
 
 One ``make signoff NUM_CORES=8 SIGNOFF_RECORD=--record`` ran in a fresh clone
 of commit 99668ba with an empty build folder, beside a copy of the locked
-limits, from 15:31 to about 19:50 UTC (about 4 h 20 min), with the CI run of the same commit
+limits, from 15:31 UTC; at 19:50, when this record was written, it had
+reported the four configurations and rev A's own checks and was still
+running rev B's own checks, with the CI run of the same commit
 beside it for its first 44 minutes. It built both levels of rev A from RTL
 to GDS with the partition's views, applied the ECO and wrote rev B, ran the
 command on the four configurations, then the own checks of both revisions
