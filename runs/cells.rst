@@ -553,7 +553,7 @@ of sign-off and of the own utilization check on that build.
    * - utilization, rev B
      - 53.18%
      - 51.92%
-     - not reported at this commit
+     - 52.40%
 
 Against ababffb the partition gains 427 routed cells and 43.7 um\ :sup:`2`:
 36 flops (by count, nine a lane: ``expire``, ``NEXT_PLAIN``, the two

@@ -288,5 +288,20 @@ The own checks of rev A ran in the clean ``make signoff`` of commit 99668ba
    PASS channel_3: channel of 8.80 um west of u_quad_3, against 8 to 12 um
    OWN CHECKS PASS
 
-The own checks of rev B and the bump check were still running when this
-record was written, and ``make handoff`` was not run on this build.
+Rev B and the bump check, in the same run:
+
+.. code-block:: text
+
+   PASS setup_ss_func: worst slack 64.6 ps, total negative 0.0 ps, worst endpoint phy_rate[4]
+   PASS hold_ff_func: worst slack 10.1 ps, total negative 0.0 ps, worst endpoint u_quad_1/u_lane_1.u_tx.u_elastic.ring[4][8]$_DFFE_PP_/SI
+   PASS cells_total: 4 x 33024 + 34338 = 166434 placed cells, +1.5% from the plan's 164000 (within 5%)
+   PASS utilization: 52.40% = 4642.2 um2 of standard cells (fill aside, taps in) over 8859.1 um2, ...; target 52% +- 0.5 points
+   PASS eco_size: 188 added + 0 moved = 188 cells, 0.54% of the 34513 instances of rtmr_quad ..., at most 1% = 345
+   INFO clock_leaves: 28 clocked cells new in build/rtmr_quad_eco/6_final.def against build/rtmr_quad/6_final.def
+   PASS eco_top_frozen: build/rtmr_core_eco/6_final.def equals build/rtmr_core/6_final.def, 1440570 lines or statements besides comments
+   PASS eco_top_frozen: build/rtmr_core_eco/6_final.v equals build/rtmr_core/6_final.v, 631362 lines or statements besides comments
+   OWN CHECKS REV B PASS
+   PASS bumps_VDD: 144 feed points as generated
+   PASS bumps_VSS: 84 feed points as generated
+
+``make handoff`` was not run on this build.

@@ -572,9 +572,8 @@ Release 1.2, the clean run of both revisions (S24 to S27)
 
 One ``make signoff NUM_CORES=8 SIGNOFF_RECORD=--record`` ran in a fresh clone
 of commit 99668ba with an empty build folder, beside a copy of the locked
-limits, from 15:31 UTC; at 19:50, when this record was written, it had
-reported the four configurations and rev A's own checks and was still
-running rev B's own checks, with the CI run of the same commit
+limits, from 15:31 to 19:54 UTC (4 h 23 min; it exited 2, since three
+configurations failed), with the CI run of the same commit
 beside it for its first 44 minutes. It built both levels of rev A from RTL
 to GDS with the partition's views, applied the ECO and wrote rev B, ran the
 command on the four configurations, then the own checks of both revisions
@@ -620,7 +619,7 @@ rev B triple bit is bit 5, and the ECO now leaves one inverter without
 readers (``_32502_``, named by the ECO stage's report) instead of 1.1's
 two. Commit bd7ee7a gives the list those names with the reason; run F2
 below shows the frozen check passing with it on the same build. Every
-other check of S26 passed. S27 fails ``levels`` on S26's verdict and stays open on its two ``tool:`` rows: the frozen check stops with the same message as in F1 with signoff 1.6d, and the ECO goals read figures that only that check measures. Every other check of S27 passed. The own checks of rev A passed (runs/own_checks.rst); those of rev B and the bump check had not reported when this record was written.
+other check of S26 passed. S27 fails ``levels`` on S26's verdict and stays open on its two ``tool:`` rows: the frozen check stops with the same message as in F1 with signoff 1.6d, and the ECO goals read figures that only that check measures. Every other check of S27 passed. The own checks of both revisions and the bump check passed (runs/own_checks.rst).
 
 .. list-table::
    :header-rows: 1
