@@ -64,7 +64,7 @@
       "+test=offsets",
       "+test=oob+sata24g",
       "+test=errors",
-      "+test=lanes+delete24g",
+      "+test=lanes+delete24g+pairs24g",
       "+test=ready+dense24g +requests=tests/cases/requests_pairs_r14.txt",
       "+test=trace+switch24g",
       "+test=cfg+enable24g",

@@ -28,7 +28,8 @@ edge, so a value read in cycle *n* is the one the design presents in cycle
        set spacing, triple primitive sequences, other primitives), codes it
        with 8b/10b or packs it into 128b/150b packets, and hands out 40-bit
        words in the cycles its rate accumulator picks. At 22.5 Gbaud its clock
-       skew packets hold four ALIGNs or four NOTIFYs. It also plays OOB
+       skew packets hold four ALIGNs or four NOTIFYs, and it can send
+       NOTIFY packets back to back and then hold its words. It also plays OOB
        bursts and gaps on ``phy_rx_idle``, can start its stream at a bit
        offset, and puts code, disparity and header errors into chosen dwords,
        moving the bad character on by one place with every error.
@@ -321,6 +322,15 @@ design review (R1 to R13) and of its second round.
        deletions come often, while the PHY requests as densely as its rule
        at 22.5 Gbaud allows. No ``TX_UNDERRUN`` after the start.
      - T5, R14
+   * - pairs24g
+     - Every lane at 22.5 Gbaud, its far end 10% fast with data alone
+       until the fill reaches 18. The far end then sends two NOTIFY
+       packets back to back and one data packet, and stops for 100 cycles.
+       The first NOTIFY packet is deleted. Its deletion clears ``HIGH``,
+       and no packet commits while the far end is stopped, so the second
+       is passed. After three rounds ``TX_DELETE`` of every lane must have
+       risen by exactly 12. It runs after ``lanes`` and ``delete24g``.
+     - ``HIGH`` cleared by a deletion (run records, B18)
    * - dense24g
      - The PHY plays a request pattern from tests/cases with requests in
        *d* - 1, *d*, *d* + 2 and *d* + 3 around every pair of slots one cycle

@@ -2143,6 +2143,7 @@ module rtmr_core_tb;
       "resets": test_resets();
       "xbar": test_xbar();
       "delete24g": test_delete24g();
+      "pairs24g": test_pairs24g();
       "dense24g": test_dense24g();
       "switch24g": test_switch24g();
       "enable24g": test_enable24g();
@@ -3225,6 +3226,73 @@ module rtmr_core_tb;
     end
     require_count(lanes, EV_TX_DELETE, "packet deleted");
     require_stream(lanes);
+  endtask
+
+  // Clock skew packets in pairs. The far end runs 10% fast with data alone
+  // until the fill reaches 18, then sends two NOTIFY packets and one data
+  // packet and stops for a while. The first NOTIFY packet finds HIGH set and
+  // is deleted. That deletion clears HIGH, and with the far end stopped no
+  // packet commit loads it again, so the second NOTIFY packet is passed.
+  // Each round must therefore delete exactly four dwords in every lane.
+  localparam int PAIR_ROUNDS = 3;
+  localparam int PAIR_FILL = 18;
+  localparam int PAIR_STOP = 100;
+
+  task automatic test_pairs24g();
+    logic [31:0] at_start [LANES];
+    logic [31:0] at_end;
+    int rounds [LANES];
+    longint resume [LANES];
+    bit done;
+    fresh_lanes(16'hFFFF);
+    for (int l = 0; l < LANES; l++) begin
+      select(l, l % 4);
+      source[l].skew_every = 0;
+      source[l].other_prim_per_thousand = 0;
+    end
+    start_lanes(16'hFFFF, 3'd4, 1'b0);
+
+    // Deletions of the run before reach the counters within 768 cycles
+    wait_cycles(800);
+    for (int l = 0; l < LANES; l++) begin
+      cfg_read(16'h2000 + 16'(16 * l + EV_TX_DELETE), at_start[l]);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      stream_far_end(l, 1000, 2);
+      rounds[l] = 0;
+      resume[l] = -1;
+    end
+
+    // Rounds, each lane on its own
+    done = 0;
+    for (int c = 0; c < 5000 && !done; c++) begin
+      wait_cycles(1);
+      done = 1;
+      for (int l = 0; l < LANES; l++) begin
+        if (resume[l] >= 0 && cyc >= resume[l]) begin
+          source[l].words_left = -1;
+          resume[l] = -1;
+          rounds[l]++;
+        end
+        if (rounds[l] < PAIR_ROUNDS && resume[l] < 0 && hyps[l][0].model.fill >= PAIR_FILL) begin
+          source[l].skew_run(2);
+          resume[l] = cyc + PAIR_STOP;
+        end
+        if (rounds[l] < PAIR_ROUNDS) done = 0;
+      end
+    end
+    stop_all();
+
+    // Counts
+    wait_cycles(900);
+    for (int l = 0; l < LANES; l++) begin
+      cfg_read(16'h2000 + 16'(16 * l + EV_TX_DELETE), at_end);
+      if (at_end - at_start[l] != 32'(4 * PAIR_ROUNDS)) begin
+        fail($sformatf("lane %0d: TX_DELETE counted %0d in %0d of %0d rounds, expected %0d",
+                       l, at_end - at_start[l], rounds[l], PAIR_ROUNDS, 4 * PAIR_ROUNDS));
+      end
+    end
+    require_stream(16'hFFFF);
   endtask
 
   // The densest requests over many deletions and insertions: the far ends

@@ -94,6 +94,7 @@ package rtmr_tb_pkg;
     longint denominator;
     longint accumulator;
     int burst_per_thousand;
+    int words_left;
 
     // Idle control: segments of (value, cycles); after them idle follows idle_default
     bit idle_value [$];
@@ -139,6 +140,7 @@ package rtmr_tb_pkg;
       denominator = 1;
       accumulator = 0;
       burst_per_thousand = 0;
+      words_left = -1;
       idle_default = 1;
       words_sent = 0;
       inject_kind = ERR_NONE;
@@ -232,6 +234,7 @@ package rtmr_tb_pkg;
       rd = 1'b0;
       skew_next = skew_every;
       triple_next = triple_every;
+      words_left = -1;
     endfunction
 
     function logic [31:0] data_dword();
@@ -415,6 +418,27 @@ package rtmr_tb_pkg;
       end
     endfunction
 
+    // NOTIFY packets back to back and one data packet, behind the packets
+    // already coded. The far end stops after the word that ends the data
+    // packet, so the packet after it stays open until words_left is set
+    // back to -1.
+    function void skew_run(int count);
+      int ahead;
+      ahead = nbits + 150 * (items.size() / 4);
+      for (int p = 0; p < count; p++) begin
+        for (int i = 0; i < 4; i++) begin
+          logic [31:0] notify;
+          notify = random.next();
+          notify[15:0] = {NOTIFY_BYTE1, K28_5};
+          items.push_back(make(notify, CTL_PRIM));
+        end
+      end
+      for (int i = 0; i < 4; i++) begin
+        items.push_back(make(data_dword(), 4'b0000));
+      end
+      words_left = (ahead + 150 * (count + 1) + 39) / 40;
+    endfunction
+
     // Leading bits that shift the dword or packet boundary
     function void prefix(int count, logic [39:0] pattern);
       bits[nbits +: 40] = pattern;
@@ -447,9 +471,15 @@ package rtmr_tb_pkg;
         accumulator += denominator;
         return;
       end
+      if (words_left == 0) begin
+        return;
+      end
       encode_more();
       if (nbits < 40) begin
         return;
+      end
+      if (words_left > 0) begin
+        words_left--;
       end
       valid = 1;
       data = bits[39:0];
