@@ -561,3 +561,13 @@ Against ababffb the partition gains 427 routed cells and 43.7 um\ :sup:`2`:
 hold buffers. ``tx_elastic`` now has 7,839 routed cells, 903 of them hold
 buffers and 312 tie cells. The top has 34,338 routed cells (35,495 in
 release 1.1), 22,256 synthesized.
+
+The release run of commit 58cf8c3 (S28 to S31), which has the design
+inputs of 99668ba, built the same cells and areas. Its floorplan check
+reads the planned utilization on that build at 51.96% (``make
+check-floorplan-quad CHECK_STAGE=3_3_stitch``):
+
+.. code-block:: text
+
+   PASS utilization: 51.96% planned at the floorplan, against 52%
+   CHECK utilization at 3_3_stitch: 48.80% with taps, scan and repair

@@ -305,3 +305,43 @@ Rev B and the bump check, in the same run:
    PASS bumps_VSS: 84 feed points as generated
 
 ``make handoff`` was not run on this build.
+
+Release 1.2, the release run (commit 58cf8c3)
+---------------------------------------------
+
+The own checks of both revisions and the bump check ran again in the
+release run of commit 58cf8c3 (S28 to S31 in runs/signoff.rst), on the
+layouts that it had just built. Every line came out as in the clean run of
+99668ba above:
+
+.. code-block:: text
+
+   PASS setup_ss_func: worst slack 66.6 ps, total negative 0.0 ps, worst endpoint phy_rate[4]
+   PASS hold_ff_func: worst slack 10.0 ps, total negative 0.0 ps, worst endpoint u_quad_1/u_lane_1.u_tx.u_elastic.ring[4][8]$_DFFE_PP_/SI
+   PASS port_skew_ports_core_clk_ss: 1408 registers, ... skew 9.8 ps, farthest 5.9 ps from the mean of 276.0 ps (at most 30)
+   PASS port_skew_boundary_core_clk_ss: 5969 registers, ... skew 19.5 ps, farthest 11.5 ps from the mean of 273.0 ps (at most 30)
+   PASS slvt_total: 1121 of 165686 cells SLVT, 0.7% (at most 32%)
+   PASS cells_total: 4 x 32837 + 34338 = 165686 placed cells, +1.0% from the plan's 164000 (within 5%)
+   INFO cells_estimate: 165686 placed cells, +47.9% from the requirements' estimate of about 112000, not met
+   PASS utilization: 52.11% = 4616.8 um2 of standard cells (fill aside, taps in) over 8859.1 um2, ...; target 52% +- 0.5 points
+   OWN CHECKS PASS
+
+Rev B and the bump check, in the same run:
+
+.. code-block:: text
+
+   PASS setup_ss_func: worst slack 64.6 ps, total negative 0.0 ps, worst endpoint phy_rate[4]
+   PASS hold_ff_func: worst slack 10.1 ps, total negative 0.0 ps, worst endpoint u_quad_1/u_lane_1.u_tx.u_elastic.ring[4][8]$_DFFE_PP_/SI
+   PASS cells_total: 4 x 33024 + 34338 = 166434 placed cells, +1.5% from the plan's 164000 (within 5%)
+   PASS utilization: 52.40% = 4642.2 um2 of standard cells (fill aside, taps in) over 8859.1 um2, ...; target 52% +- 0.5 points
+   PASS eco_size: 188 added + 0 moved = 188 cells, 0.54% of the 34513 instances of rtmr_quad ..., at most 1% = 345
+   INFO clock_leaves: 28 clocked cells new in build/rtmr_quad_eco/6_final.def against build/rtmr_quad/6_final.def
+   PASS eco_top_frozen: build/rtmr_core_eco/6_final.def equals build/rtmr_core/6_final.def, 1440570 lines or statements besides comments
+   PASS eco_top_frozen: build/rtmr_core_eco/6_final.v equals build/rtmr_core/6_final.v, 631362 lines or statements besides comments
+   OWN CHECKS REV B PASS
+   PASS bumps_VDD: 144 feed points as generated
+   PASS bumps_VSS: 84 feed points as generated
+
+``make signoff`` then printed "signoff: failed: rtmr_core_eco" and exited 2,
+since the rev B top fails the release bars on its two ``tool:`` rows. ``make
+handoff`` ran on the same build (runs/signoff.rst, H2).

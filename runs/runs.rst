@@ -6,8 +6,8 @@ SS and FF with 5% derates and 27 ps and 8 ps uncertainty: after placement
 with ideal clocks (P rows, hold not measured there), after routing from the
 flow's own reports (R rows), and from the sign-off command (S rows). The
 overflow column gives the global router's overflow, or its congestion
-estimate at placement. F1 is the frozen check of the rev B top tried
-again and V1 the release bars. Records of each group are in placement.rst,
+estimate at placement. F1 and F3 are the frozen check of the rev B top tried
+again, V1 the release bars and C1 the function checks of CI. Records of each group are in placement.rst,
 routing.rst, signoff.rst, own_checks.rst and bench.rst.
 
 .. list-table::
@@ -630,3 +630,69 @@ routing.rst, signoff.rst, own_checks.rst and bench.rst.
      - pass, LVS pass
      - 68,331 die, 4,552.6 cell area
      - 34,338 placed
+   * - F3
+     - bd7ee7a on the build of S24 to S27
+     - rtmr_core rev B
+     - sign-off, frozen and goals alone (SIGNOFF PARTIAL; both open on their tool: rows)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - S28
+     - 58cf8c3
+     - rtmr_quad rev A, release 1.2
+     - sign-off, release run (SIGNOFF PASS, 31 passed, release bars)
+     - +69.3
+     - 0
+     - +10.0
+     -
+     - pass, LVS pass
+     - 10,543 die, 4,568.0 cell area
+     - 32,837 placed
+   * - S29
+     - 58cf8c3
+     - rtmr_core rev A, release 1.2
+     - sign-off, release run (SIGNOFF PASS, 31 passed, release bars)
+     - +82.7
+     - 0
+     - +6.9
+     -
+     - pass, LVS pass
+     - 68,331 die, 4,552.6 cell area
+     - 34,338 placed
+   * - S30
+     - 58cf8c3
+     - rtmr_quad rev B, release 1.2
+     - sign-off, release run (SIGNOFF PASS, 32 passed, release bars)
+     - +69.2
+     - 0
+     - +9.7
+     -
+     - pass, LVS pass
+     - 10,543 die, 4,593.4 cell area
+     - 33,024 placed; 188 added, 1 removed, 489 nets routed
+   * - S31
+     - 58cf8c3
+     - rtmr_core rev B, release 1.2
+     - sign-off, release run (SIGNOFF FAIL, 30 passed; failed only on the frozen check and the ECO goals, its two tool: rows)
+     - +82.7
+     - 0
+     - +6.9
+     -
+     - pass, LVS pass
+     - 68,331 die, 4,552.6 cell area
+     - 34,338 placed
+   * - C1
+     - d462ae4
+     - rtmr_quad and rtmr_core rev A, rtmr_quad rev B
+     - function checks with ``pairs24g`` (CI's lock, design, bench, coverage and mutants; the same alone on rev B)
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants all and control: partition 100% and 100%, top 100% and 100%, rev B partition 100% and 100%

@@ -695,3 +695,180 @@ On the build of S24 to S27, with the clone moved on to commit bd7ee7a,
 
 A partial run signs nothing off; the whole rev B partition was not run
 again with the new list in this session.
+
+Release 1.2, the release run of both revisions (S28 to S31)
+===========================================================
+
+One ``make signoff NUM_CORES=8 SIGNOFF_RECORD=--release`` ran in a fresh
+clone of commit 58cf8c3 with an empty build folder, beside a copy of the
+locked limits, from 20:58 UTC on 24 December to 01:12 UTC on 25 December (4 h 13 min; it exited 2 on the rev B
+top's verdict). Commit
+58cf8c3 has the design inputs of 99668ba (RTL, constraints, flow, floorplan
+and ECO patch). Since then only the pending list (7a0bc1c), the rev B
+partition's frozen exceptions (bd7ee7a), run records and CI have changed.
+The run built both levels of rev A from RTL to GDS with the partition's
+views, applied the ECO and wrote rev B, ran the command with ``--release``
+on the four configurations, then the own checks of both revisions and the
+bump check.
+
+A release run is a whole sign-off run with the release bars on. Every check
+runs, an open item fails instead of leaving the verdict OPEN, and the
+``record`` check compares every figure with runs/signoff.csv. The command
+refuses ``--record`` together with ``--release`` ("CI and releases compare
+figures with the record; write it in a run of your own"), so this run reads
+the record that S24 to S27 wrote on commit 99668ba and writes none. A first
+start with both options stopped on that message and was discarded. The
+verdict lines:
+
+.. code-block:: text
+
+   S28 SIGNOFF PASS rtmr_quad: 31 passed; not applicable: frozen, antenna, levels
+   S29 SIGNOFF PASS rtmr_core: 31 passed; not applicable: frozen, antenna, rebuilt
+   S30 SIGNOFF PASS rtmr_quad_eco: 32 passed; not applicable: antenna, levels
+   S31 SIGNOFF FAIL rtmr_core_eco (not signed off): 30 passed; failed: frozen, goals; not applicable: antenna, rebuilt
+
+Every figure came out as in S24 to S27, and the ``record`` check passed on
+all four (18, 19, 20 and 19 items). The rev A top and the rev B
+partition, which failed in S25 and S26 on the stale pending row and on 1.1's
+frozen exceptions, pass. The rev B top fails on exactly its two ``tool:`` rows,
+since a release run counts an open item as a failure. The frozen check
+stops with the message of F1 and F3, and the four ECO goals that read its
+figures find none:
+
+.. code-block:: text
+
+   ERROR frozen       0 of 1 items passed, 32 s
+           error run: frozen.start is the final layout itself [open: tool: ...]
+   ERROR goals        3 of 7 items passed, 0 s
+           error eco_cells_added_moved: this run measured no figure cells_added; ... [open: tool: ...]
+   PASS  record       19 of 19 items passed, 0 s
+
+Every other check of S31 passed, ``levels`` included, which reads S30's
+PASS. The own check ``own-eco-top-frozen`` stands in for the two rows
+(runs/own_checks.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rtmr_quad (S28)
+     - rtmr_core (S29)
+     - rtmr_quad_eco (S30)
+     - rtmr_core_eco (S31)
+   * - setup, SS (ps)
+     - +69.3
+     - +82.7
+     - +69.2
+     - +82.7
+   * - hold, FF (ps)
+     - +10.0
+     - +6.9
+     - +9.7
+     - +6.9
+   * - static IR drop
+     - 0.77%
+     - 1.73%
+     - 0.77%
+     - 1.73%
+   * - placed cells, cell area (um2)
+     - 32,837, 4,568.0
+     - 34,338, 4,552.6
+     - 33,024, 4,593.4
+     - 34,338, 4,552.6
+   * - mutants caught, all and control
+     - 100%, 95%
+     - 100%, 100%
+     - 100%, 95%
+     - 100%, 100%
+   * - ECO
+     -
+     -
+     - 188 added, 1 removed, 0 moved or resized, 489 nets routed again
+     - not measured (tool: row)
+   * - latency24g at the set point and over the run, latency24g_gap forced
+       case (cycles)
+     - 30, 30, 38
+     - 30, 30, 38
+     - 30, 30, 38
+     - 30, 30, 38
+
+The surviving control mutant of both partitions is mutant 105, the clear
+term of ``HIGH``. The bench run ``pairs24g`` that catches it came after this
+run's commit (runs/bench.rst, B18). The command's mutation check with it is
+run C1 below.
+
+H2: the hand-off views of release 1.2 (commit 58cf8c3)
+------------------------------------------------------
+
+``make handoff`` ran on the build of S28 to S31 while S30 and S31 were
+running (rev A first, then both). It wrote the same set of files as H1 into
+``build/handoff/revA`` and ``revB``, each with a ``sha256sums.txt``, and
+exited 0:
+
+.. code-block:: text
+
+   PASS pin_order_revA: build/handoff/revA/rtmr_quad_pin_order.txt equals doc/rtmr_quad_pin_order.txt
+   PASS sdc_rtmr_quad_func: read back alone, TIMING unconstrained 0 worst_max 69.1 timed_max 11193 ...
+   PASS sdc_rtmr_quad_shift: read back alone, TIMING unconstrained 5460 worst_max 4765.1 timed_max 857 ...
+   PASS sdc_rtmr_core_func: read back alone, TIMING unconstrained 0 worst_max 82.8 timed_max 11961 ...
+   PASS sdc_rtmr_core_shift: read back alone, TIMING unconstrained 0 worst_max 691.1 timed_max 11961 ...
+   PASS pin_order_revB: build/handoff/revB/rtmr_quad_pin_order.txt equals doc/rtmr_quad_pin_order.txt
+   PASS sdc_rtmr_quad_func: read back alone, TIMING unconstrained 0 worst_max 65.8 timed_max 11249 ...
+   PASS sdc_rtmr_quad_shift: read back alone, TIMING unconstrained 5488 worst_max 4765.4 timed_max 857 ...
+   PASS sdc_rtmr_core_func: read back alone, TIMING unconstrained 0 worst_max 82.8 timed_max 11961 ...
+   PASS sdc_rtmr_core_shift: read back alone, TIMING unconstrained 0 worst_max 691.1 timed_max 11961 ...
+
+The rev B partition reads 65.8 ps in the timer alone against the command's
++69.2 ps (S30). The rev B top keeps the rev A database, so its read-back
+equals rev A's.
+
+F3: the rev B top's tool: rows with the installed command (commit bd7ee7a)
+--------------------------------------------------------------------------
+
+The command's notes ask for every ``tool:`` row to be tried again. Before
+S28, ``signoff run signoff/rtmr_core_eco.toml --only frozen,goals`` ran on
+the build of S24 to S27 (signoff 1.6d, the installed version). The frozen
+check stopped as in F1:
+
+.. code-block:: text
+
+   OPEN  frozen       0 of 1 items passed, 34 s
+           error run: frozen.start is the final layout itself [open: tool: ...]
+   OPEN  goals        0 of 7 items passed, 0 s
+   SIGNOFF PARTIAL rtmr_core_eco (not signed off): 0 passed; open: frozen, goals; ...
+
+Both rows stay in signoff/pending, and the own check ``own-eco-top-frozen``
+stands in for them.
+
+C1: the function checks with pairs24g (commit d462ae4)
+------------------------------------------------------
+
+Commit cfcf5b1 adds the bench run ``pairs24g`` (runs/bench.rst, B18) and
+d462ae4 gives it to the rev B entries. Neither changes a design input, so
+the layouts of S28 to S31 stand. CI ran on a fresh clone of d462ae4 with an
+empty HOME while S30 was running, from 22:52 to 23:20 UTC (28 min 4 s with
+the new parallel make), and passed. Its function checks (lock, design,
+bench, coverage, mutants) catch every drawn mutant at both levels:
+
+.. code-block:: text
+
+   ci_rtmr_quad mutants, all:     100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+   ci_rtmr_quad mutants, control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   ci_rtmr_core mutants, all:     100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+   ci_rtmr_core mutants, control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+   ci: pass
+
+The same checks of the rev B partition, ``signoff run
+signoff/rtmr_quad_eco.toml --only design,bench,coverage,mutants -j 4``, ran
+on a clone of d462ae4 with the ECO sources applied, beside S30 and S31:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed
+   PASS  coverage     6 of 6 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PARTIAL rtmr_quad_eco (not signed off): 4 passed; ...
+
+with 30 of 30 and 20 of 20 mutants caught, against 19 of 20 control
+mutants in S30. These are partial runs and sign nothing off. The whole
+configurations were not run again on d462ae4.
