@@ -453,6 +453,16 @@ covers about 132,000 writes in ``rotation`` and 264,000 in ``offsets``,
 where triple sequences arrive one dword a cycle, and it catches mutant 101
 there (bench record B5).
 
+Release 1.2 left one survivor in the partition's draw of both revisions,
+mutant 105, which keeps ``HIGH`` set after a whole-packet deletion. No far
+end sent two deletable packets in a row, so the packet after a deletion
+passed either way. ``pairs24g`` sends such a pair and then holds the far
+end, so that no commit judges ``HIGH`` again before the second packet is at
+the head, and counts the deletions (bench record B18). With it the
+partition's draw is caught in full in both revisions. The other half of the
+mutated term, the clear at 8b/10b, cannot be seen at the ports, since a rate
+change resets the transmit half.
+
 Rev B
 -----
 
