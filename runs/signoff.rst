@@ -847,7 +847,10 @@ Commit cfcf5b1 adds the bench run ``pairs24g`` (runs/bench.rst, B18) and
 d462ae4 gives it to the rev B entries. Neither changes a design input, so
 the layouts of S28 to S31 stand. CI ran on a fresh clone of d462ae4 with an
 empty HOME while S30 was running, from 22:52 to 23:20 UTC (28 min 4 s with
-the new parallel make), and passed. Its function checks (lock, design,
+the new parallel make), and passed. It ran again on a fresh clone of the
+same commit with the machine otherwise idle, from 01:15 to 01:48 UTC, and
+passed in 32 min 46 s. In both runs the longest single step was the
+compile of each level's mutated bench inside the command. Its function checks (lock, design,
 bench, coverage, mutants) catch every drawn mutant at both levels:
 
 .. code-block:: text
