@@ -846,7 +846,7 @@ C1: the function checks with pairs24g (commit d462ae4)
 Commit cfcf5b1 adds the bench run ``pairs24g`` (runs/bench.rst, B18) and
 d462ae4 gives it to the rev B entries. Neither changes a design input, so
 the layouts of S28 to S31 stand. CI ran on a fresh clone of d462ae4 with an
-empty HOME while S30 was running, from 22:52 to 23:20 UTC (28 min 4 s with
+empty HOME while S29 and then S30 were running, from 22:52 to 23:20 UTC (28 min 4 s with
 the new parallel make), and passed. It ran again on a fresh clone of the
 same commit with the machine otherwise idle, from 01:15 to 01:48 UTC, and
 passed in 32 min 46 s. In both runs the longest single step was the
