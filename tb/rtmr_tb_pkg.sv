@@ -312,6 +312,16 @@ package rtmr_tb_pkg;
       triple_next--;
     endfunction
 
+    // Four NOTIFY dwords, the first open to a skew error
+    function void notify_packet();
+      for (int i = 0; i < 4; i++) begin
+        logic [31:0] notify;
+        notify = random.next();
+        notify[15:0] = {NOTIFY_BYTE1, K28_5};
+        items.push_back((i == 0) ? skew_item(notify) : make(notify, CTL_PRIM));
+      end
+    endfunction
+
     // At 128b/150b the content comes as packets of four
     function void refill_packet();
       if (skew_every > 0 && skew_next <= 0) begin
@@ -319,12 +329,7 @@ package rtmr_tb_pkg;
 
         // An error in the first dword of a packet corrupts its header
         if (notify_next()) begin
-          for (int i = 0; i < 4; i++) begin
-            logic [31:0] notify;
-            notify = random.next();
-            notify[15:0] = {NOTIFY_BYTE1, K28_5};
-            items.push_back((i == 0) ? skew_item(notify) : make(notify, CTL_PRIM));
-          end
+          notify_packet();
           return;
         end
         for (int i = 0; i < 4; i++) begin
@@ -426,12 +431,7 @@ package rtmr_tb_pkg;
       int ahead;
       ahead = nbits + 150 * (items.size() / 4);
       for (int p = 0; p < count; p++) begin
-        for (int i = 0; i < 4; i++) begin
-          logic [31:0] notify;
-          notify = random.next();
-          notify[15:0] = {NOTIFY_BYTE1, K28_5};
-          items.push_back(make(notify, CTL_PRIM));
-        end
+        notify_packet();
       end
       for (int i = 0; i < 4; i++) begin
         items.push_back(make(data_dword(), 4'b0000));
