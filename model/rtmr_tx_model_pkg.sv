@@ -143,6 +143,7 @@ package rtmr_tx_model_pkg;
     int worst_latency;
     sample_t samples [$];
     bit trace_latency;
+    string trace_lines [$];
 
     // Start-up lasts from a reset, an enable, a select change or a rate
     // change until the first packet commit with 4 or more entries ahead, no
@@ -294,7 +295,7 @@ package rtmr_tx_model_pkg;
       sample_t sample;
       latency = int'(cycle - longint'(arrive));
       if (latency > worst_latency) begin
-        if (trace_latency) $display("latency %0d at cycle %0d (arrived %0d) fill %0d ahead %0d passed %0d dword %0d start-up %0d", latency, cycle, arrive, fill, ahead, passed, place, startup);
+        if (trace_latency) trace_lines.push_back($sformatf("latency %0d at cycle %0d (arrived %0d) fill %0d ahead %0d passed %0d dword %0d start-up %0d", latency, cycle, arrive, fill, ahead, passed, place, startup));
         worst_latency = latency;
       end
       sample.arrive = arrive;
@@ -400,6 +401,7 @@ package rtmr_tx_model_pkg;
         entry_t entry;
         entry = classify(in_word);
         entry.rejoin = rate == 3'd4 && in_pstart && (rejoin_wait || rejoin_open);
+        if (trace_latency && entry.rejoin) trace_lines.push_back($sformatf("marked packet start at cycle %0d: fill %0d since %0d", cycle, fill, since));
         mem[write_at % DEPTH] = entry;
         last_dword = in_word.word[31:0];
         last_tpos = entry.tpos;
@@ -446,7 +448,7 @@ package rtmr_tx_model_pkg;
             end
             started = 1;
             packets_inserted++;
-            if (trace_latency) $display("insert at cycle %0d: fill %0d below %0d due %0d expire %0d since %0d window %0d", cycle, fill, below, due, expire, since, win_count);
+            if (trace_latency) trace_lines.push_back($sformatf("insert at cycle %0d: fill %0d below %0d due %0d expire %0d since %0d window %0d", cycle, fill, below, due, expire, since, win_count));
             deliver = 1;
             item = inserted(rot);
             ins_anum = rot;
@@ -460,7 +462,7 @@ package rtmr_tx_model_pkg;
             // the deletion waits for the rest of the packet
             deliver = 0;
           end else if (high && win_count >= 4 && h0.pstart && win[0].del && win[1].del && win[2].del && win[3].del && del_ok) begin
-            if (trace_latency) $display("delete at cycle %0d: fill %0d since %0d", cycle, fill, since);
+            if (trace_latency) trace_lines.push_back($sformatf("delete at cycle %0d: fill %0d since %0d", cycle, fill, since));
             pops = 4;
             count(EV_TX_DELETE, 4);
           end else begin
@@ -556,7 +558,7 @@ package rtmr_tx_model_pkg;
           if (!settled && inserted_now == 0 && !below && fill_now >= PACKET_LOW) begin
             settled = 1;
           end
-          if (trace_latency) $display("commit at cycle %0d: E %0d start-up %0d since %0d", cycle, fill_now, !settled, since);
+          if (trace_latency) trace_lines.push_back($sformatf("commit at cycle %0d: E %0d start-up %0d since %0d", cycle, fill_now, !settled, since));
           if (settled) begin
             if (fill_now < settled_low) settled_low = fill_now;
             if (fill_now > settled_high) settled_high = fill_now;

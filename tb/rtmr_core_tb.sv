@@ -437,6 +437,13 @@ module rtmr_core_tb;
     end
     hyps[l] = merged;
 
+    // Trace lines wait until one hypothesis is left, so that none comes from
+    // a select or enable cycle that the design did not take
+    if (merged.size() == 1) begin
+      foreach (merged[0].model.trace_lines[k]) $display("%s", merged[0].model.trace_lines[k]);
+      merged[0].model.trace_lines.delete();
+    end
+
     low = 127;
     high = 0;
     foreach (merged[i]) begin
