@@ -39,7 +39,7 @@ lanes.
 The copies are placed 114.678 um apart, each x rounded down to the 0.432 um
 grid on which the partition's sites and M5 pin tracks meet. Between outlines
 of 106.110 um this leaves channels of 8.37, 8.37 and 8.80 um from west to
-east (routed top of release 1.2, commit 99668ba).
+east (routed top of release 1.3, commit cce252c).
 
 PHY pin order
 -------------
@@ -224,29 +224,29 @@ Lane core interface (section "Decision"), to the routed rev A partition.
    top with the rev B partition's abstract and writes it again unchanged, and
    its GDS is merged again with the rev B partition's.
 
-The ECO changed the partition as follows (``build/rtmr_quad_eco/eco.txt``,
-from commit 05bf10c on the rev A partition of commit 5e31039):
+The ECO changed the partition of release 1.3 as follows
+(``build/rtmr_quad_eco/eco.txt`` and runs S32 to S35, commit cce252c):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - rev B against rev A
-   * - cells added (28 flops, 170 gates, 3 hold buffers)
-     - 201, against at most 336 (1% of 33,655)
+   * - cells added (28 of them flops)
+     - 198, against at most 340 (1% of 34,089)
    * - cells removed, resized, moved
      - 0, 0, 0
-   * - nets routed again (285 with changed pins)
-     - 525 (the sign-off command counts 530 in run S8)
+   * - nets routed again (274 with changed pins)
+     - 521 (the sign-off command counts 523 in run S34)
    * - transmit loop setup slack at SS (flow's timer)
-     - +126.3 ps before, +106.5 ps after
+     - +113.0 ps before, +91.3 ps after
    * - transmit loop setup slack at SS (``make loop-paths``, extracted)
-     - +126.4 ps before, +107.3 ps after
-   * - partition setup and hold at sign-off (runs S6 and S8)
-     - setup +88.1 ps before, +88.5 ps after; hold +8.4 ps both
-   * - top setup and hold at sign-off (runs S7 and S9)
-     - setup +63.2 ps before, +63.1 ps after; hold +6.6 ps before, +6.5 ps
+     - +114.8 ps before, +104.5 ps after
+   * - partition setup and hold at sign-off (runs S32 and S34)
+     - setup +94.5 ps before, +95.0 ps after; hold +3.2 ps before, +3.5 ps
        after
+   * - top setup and hold at sign-off (runs S33 and S35)
+     - setup +80.3 ps and hold +7.6 ps, before and after
 
 The partition's outline, pins, pin order, supply pins, clock pin and clock
 tree do not change, so the LEF view and the pin order are rev A's. Rev B

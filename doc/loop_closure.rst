@@ -140,3 +140,25 @@ an AND5x1 and an INVx1 with ten loads each on the path that the rev B hold
 term joins, and the ECO stage resizes no cell. The margin of rev B therefore
 depends on how synthesis happens to build the decision, and the ECO stage
 could upsize such cells within its allowance if a later build needs it.
+
+Release 1.3
+-----------
+
+Release 1.3 mends faults of 1.2 at the ports and changes the decision's flags (the inserted
+dwords still owed in ``BELOW``, ``refill``, ``far`` and ``head_wait``).
+Rev A's worst loop path is still the fill update through the adder chain,
+now starting at the fill itself. In rev B it runs from the window count
+through the ECO's ``due_sas_loop`` into ``HIGH`` (``make loop-paths`` on
+the routed partitions, SS, clean build of commit cce252c):
+
+.. code-block:: text
+
+   rev A  u_lane_1.u_tx.u_elastic.fill[4]$_DFF_P_/CLK
+          u_lane_1.u_tx.u_elastic.fill[6]$_DFF_P_/D
+          114.8   slack (MET)
+   rev B  u_lane_2.u_tx.u_elastic.window_count[0]$_DFFE_PP_/CLK
+          u_lane_2.u_tx.u_elastic.high$_DFFE_PP_/D
+          104.5   slack (MET)
+
+Rev A keeps more than the 60 ps that the plan holds for the ECO, and the
+ECO takes 10 ps of it, against 11 ps in release 1.1.

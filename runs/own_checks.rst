@@ -345,3 +345,65 @@ Rev B and the bump check, in the same run:
 ``make signoff`` then printed "signoff: failed: rtmr_core_eco" and exited 2,
 since the rev B top fails the release bars on its two ``tool:`` rows. ``make
 handoff`` ran on the same build (runs/signoff.rst, H2).
+
+Release 1.3, the clean run (commit cce252c)
+-------------------------------------------
+
+The own checks of both revisions and the bump check ran in the clean
+``make signoff`` of commit cce252c (S32 to S35 in runs/signoff.rst), on
+the layouts that it had built, and all passed:
+
+.. code-block:: text
+
+   PASS setup_ss_func: worst slack 37.6 ps, total negative 0.0 ps, worst endpoint phy_tx_data[409]
+   PASS hold_ff_func: worst slack 7.8 ps, total negative 0.0 ps, worst endpoint u_quad_1/u_lane_1.u_rx.rx_valid$_DFF_P_/D
+   PASS port_skew_ports_core_clk_ss: 1408 registers, ... skew 9.1 ps, farthest 4.9 ps from the mean of 279.1 ps (at most 30)
+   PASS port_skew_boundary_core_clk_ss: 5985 registers, ... skew 19.5 ps, farthest 10.7 ps from the mean of 282.4 ps (at most 30)
+   PASS slvt_total: 2151 of 165473 cells SLVT, 1.3% (at most 32%)
+   PASS cells_total: 4 x 32413 + 35821 = 165473 placed cells, +0.9% from the plan's 164000 (within 5%)
+   INFO cells_estimate: 165473 placed cells, +47.7% from the requirements' estimate of about 112000, not met
+   PASS utilization: 52.18% = 4622.9 um2 of standard cells (fill aside, taps in) over 8859.1 um2, ...; target 52% +- 0.5 point
+   PASS channel_1: channel of 8.37 um west of u_quad_1, against 8 to 12 um
+   PASS channel_3: channel of 8.80 um west of u_quad_3, against 8 to 12 um
+   OWN CHECKS PASS
+
+Rev B and the bump check, in the same run:
+
+.. code-block:: text
+
+   PASS setup_ss_func: worst slack 37.6 ps, total negative 0.0 ps, worst endpoint phy_tx_data[409]
+   PASS hold_ff_func: worst slack 6.6 ps, total negative 0.0 ps, worst endpoint u_quad_1/u_lane_1.u_rx.rx_valid$_DFF_P_/D
+   PASS cells_total: 4 x 32611 + 35821 = 166265 placed cells, +1.4% from the plan's 164000 (within 5%)
+   PASS utilization: 52.48% = 4649.4 um2 of standard cells (fill aside, taps in) over 8859.1 um2, ...; target 52% +- 0.5 points
+   PASS eco_size: 198 added + 0 moved = 198 cells, 0.58% of the 34089 instances of rtmr_quad ..., at most 1% = 340
+   INFO clock_leaves: 28 clocked cells new in build/rtmr_quad_eco/6_final.def against build/rtmr_quad/6_final.def
+   PASS eco_top_frozen: build/rtmr_core_eco/6_final.def equals build/rtmr_core/6_final.def, 1461202 lines or statements besides comments
+   PASS eco_top_frozen: build/rtmr_core_eco/6_final.v equals build/rtmr_core/6_final.v, 632337 lines or statements besides comments
+   OWN CHECKS REV B PASS
+   PASS bumps_VDD: 144 feed points as generated
+   PASS bumps_VSS: 84 feed points as generated
+
+``make signoff`` printed "signoff: not signed off, open: rtmr_core_eco" and
+exited 0. Flat setup is 29 ps less than in release 1.2 (+66.6 ps) and ends
+at a PHY output (``phy_tx_data[409]``), where the top's sign-off, which
+times the partition by its views, reads +80.3 ps (S33). Flat hold is the
+partition's input path of S32 with the top's clock arrival. Rev B reads
+1.2 ps less hold on the same endpoint, and its utilization lies 0.02 points
+under the band's upper edge.
+
+After the run, ``make check-floorplan-quad CHECK_STAGE=3_3_stitch`` read
+the planned utilization at 52.07% on the same build ("PASS utilization:
+52.07% planned at the floorplan, against 52%"), and ``make loop-paths`` and
+``make handoff`` ran there too. The transmit loop has +114.8 ps in rev A and +104.5 ps in rev B
+(Transmit loop closure, section "Release 1.3"). The hand-off wrote
+both revisions' views, each PHY pin order equals the committed one, and
+each SDC read back alone:
+
+.. code-block:: text
+
+   PASS pin_order_revA: build/handoff/revA/rtmr_quad_pin_order.txt equals doc/rtmr_quad_pin_order.txt
+   PASS sdc_rtmr_quad_func: read back alone, TIMING unconstrained 0 worst_max 94.4 timed_max 11393 ...
+   PASS sdc_rtmr_core_func: read back alone, TIMING unconstrained 0 worst_max 78.1 timed_max 11961 ...
+   PASS pin_order_revB: build/handoff/revB/rtmr_quad_pin_order.txt equals doc/rtmr_quad_pin_order.txt
+   PASS sdc_rtmr_quad_func: read back alone, TIMING unconstrained 0 worst_max 94.0 timed_max 11449 ...
+   PASS sdc_rtmr_core_func: read back alone, TIMING unconstrained 0 worst_max 78.1 timed_max 11961 ...

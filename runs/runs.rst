@@ -7,7 +7,7 @@ with ideal clocks (P rows, hold not measured there), after routing from the
 flow's own reports (R rows), and from the sign-off command (S rows). The
 overflow column gives the global router's overflow, or its congestion
 estimate at placement. F1 and F3 are the frozen check of the rev B top tried
-again, V1 the release bars, and C1 and C2 the function checks of CI. Records of each group are in placement.rst,
+again, V1 the release bars, and C1 to C3 the function checks of CI. Records of each group are in placement.rst,
 routing.rst, signoff.rst, own_checks.rst and bench.rst.
 
 .. list-table::
@@ -718,6 +718,50 @@ routing.rst, signoff.rst, own_checks.rst and bench.rst.
      - pass, LVS pass
      - 68,331 die, 4,552.6 cell area
      - 34,338 placed
+   * - S32
+     - cce252c
+     - rtmr_quad rev A, release 1.3
+     - sign-off, clean run (SIGNOFF PASS, 30 passed)
+     - +94.5
+     - 0
+     - +3.2
+     -
+     - pass, LVS pass
+     - 10,543 die, 4,574.2 cell area
+     - 32,413 placed
+   * - S33
+     - cce252c
+     - rtmr_core rev A, release 1.3
+     - sign-off, clean run (SIGNOFF PASS, 30 passed)
+     - +80.3
+     - 0
+     - +7.6
+     -
+     - pass, LVS pass
+     - 68,331 die, 4,617.4 cell area
+     - 35,821 placed
+   * - S34
+     - cce252c
+     - rtmr_quad rev B, release 1.3
+     - sign-off, clean run (SIGNOFF PASS, 31 passed)
+     - +95.0
+     - 0
+     - +3.5
+     -
+     - pass, LVS pass
+     - 10,543 die, 4,600.6 cell area
+     - 32,611 placed; 198 added, 0 removed, 523 nets routed
+   * - S35
+     - cce252c
+     - rtmr_core rev B, release 1.3
+     - sign-off, clean run (SIGNOFF OPEN, 29 passed; open only on its two tool: rows, frozen and the ECO goals)
+     - +80.3
+     - 0
+     - +7.6
+     -
+     - pass, LVS pass
+     - 68,331 die, 4,617.4 cell area
+     - 35,821 placed
    * - C1
      - d462ae4
      - rtmr_quad and rtmr_core rev A, rtmr_quad rev B
@@ -740,3 +784,14 @@ routing.rst, signoff.rst, own_checks.rst and bench.rst.
      -
      -
      - mutants all and control: partition 100% and 100%, top 100% and 95% (survivor 109)
+   * - C3
+     - cce252c
+     - CI on landing
+     - passed in 1,480 s; only the time is on record
+     -
+     -
+     -
+     -
+     -
+     -
+     -

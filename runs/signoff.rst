@@ -949,3 +949,131 @@ The time beside another bench run says little about the aim of 20 minutes.
 Each part took 18 to 28 minutes here, most of it compiling its bench while
 five other compiles shared the machine, where the same parts took 9 to 13
 minutes one level at a time (commit dd10891).
+
+Release 1.3, the clean run of both revisions (S32 to S35)
+=========================================================
+
+Commit cce252c has every RTL mend after release 1.2 (runs/bench.rst, B19 to
+B24); its design inputs are those of the trial layout R8 (commit f45879e).
+``make signoff NUM_CORES=4`` ran in a fresh clone of it with an empty build
+folder, beside a copy of the locked limits. The first call, at 18:50 UTC,
+had ``SIGNOFF_RECORD="--release --record"``. It built both levels of rev A
+from RTL to GDS with the partition's views, applied the ECO and wrote rev B
+by 18:55, and then every configuration stopped at once:
+
+.. code-block:: text
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The command takes ``--record`` only in a run of its own, so the call was
+stopped during its own checks. ``make signoff NUM_CORES=4
+SIGNOFF_RECORD=--record`` then ran on the same build from 19:03 to
+22:26 UTC (3 h 23 min). Every stage found its inputs unchanged and was not run
+again. The layouts are those of R8 bit for bit (the routed DEF of each
+level has the same checksum), since the flow ran with the same four
+threads. The run wrote runs/signoff.csv. The verdict lines:
+
+.. code-block:: text
+
+   S32 SIGNOFF PASS rtmr_quad: 30 passed; not applicable: frozen, antenna, levels, record
+   S33 SIGNOFF PASS rtmr_core: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   S34 SIGNOFF PASS rtmr_quad_eco: 31 passed; not applicable: antenna, levels, record
+   S35 SIGNOFF OPEN rtmr_core_eco (not signed off): 29 passed; open: frozen, goals; not applicable: antenna, rebuilt, record
+
+S35 is open only on its ``tool:`` rows. The frozen check was tried again
+with the installed command (signoff 1.6d) and stopped as in F1, and four of
+the seven goals read figures that only that check measures:
+
+.. code-block:: text
+
+   S35 OPEN  frozen  0 of 1 items passed
+           error run: frozen.start is the final layout itself [open: tool: ...]
+   S35 OPEN  goals   3 of 7 items passed
+           error eco_cells_added_moved: this run measured no figure cells_added; ...
+           (and cells_removed, cells_resized, eco_nets_rerouted)
+
+The three goals of the specification pass on the rev B top (16,000 dwords
+per 1,000 cycles, 30 cycles, 68,331 um2). Every other check passed in all
+four configurations, the rev B partition's frozen check among them, with
+nothing to excuse (7 of 7, no ``frozen.except`` left over). The own checks
+of both revisions and the bump check passed (runs/own_checks.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rtmr_quad (S32)
+     - rtmr_core (S33)
+     - rtmr_quad_eco (S34)
+     - rtmr_core_eco (S35)
+   * - setup, SS (ps)
+     - +94.5
+     - +80.3
+     - +95.0
+     - +80.3
+   * - hold, FF (ps)
+     - +3.2
+     - +7.6
+     - +3.5
+     - +7.6
+   * - static IR drop
+     - 0.77%
+     - 1.74%
+     - 0.77%
+     - 1.74%
+   * - power (mW)
+     - 35.03
+     - 161.14
+     - 35.06
+     - 161.28
+   * - die area (um2)
+     - 10,543
+     - 68,331
+     - 10,543
+     - 68,331
+   * - placed cells, cell area (um2)
+     - 32,413, 4,574.2
+     - 35,821, 4,617.4
+     - 32,611, 4,600.6
+     - 35,821, 4,617.4
+   * - lines and branches covered
+     - 99.80%, 99.81%
+     - 99.85%, 99.86%
+     - 99.80%, 99.81%
+     - 99.86%, 99.86%
+   * - mutants caught, all and control
+     - 100%, 100%
+     - 100%, 95%
+     - 100%, 100%
+     - 100%, 95%
+   * - ECO
+     -
+     -
+     - 198 added, 0 removed, 0 moved or resized, 523 nets routed again
+     - not measured (tool: row)
+   * - latency24g at the set point and over the run, latency24g_gap forced
+       case (cycles)
+     - 30, 30, 38
+     - 30, 30, 38
+     - 30, 30, 38
+     - 30, 30, 38
+
+The partition's hold of +3.2 ps at FF is the least of any signed-off
+layout (+10.0 ps in release 1.2). Its path runs from the input
+``phy_rx_valid[1]`` to its pin register, timed against the port budget.
+Flat timing across the hierarchy, with the top's clock arrival at the same
+register, gives +7.8 ps there (runs/own_checks.rst). Coverage is under 100% for the first
+time since release 1.0: one branch of the write side, the return of the
+rejoin mark when the marked packet is cut (``packet_abandon &&
+rejoin_open``, tx_elastic line 230), is reached by no run. Both figures
+stand above their limits, and both are listed in the README.
+
+The top's surviving control mutant is 109 again, the rejoin term of the
+22.5 Gbaud insertion that cannot hold since commit 78fbfa1 (C2).
+
+C3: CI on landing commit cce252c
+--------------------------------
+
+CI ran ``.ci/run`` on the landing of commit cce252c and passed in 1,480 s
+(24 min 40 s), against the requirements' aim of 20 minutes. Only its time
+is on record; its log was not kept.
