@@ -79,7 +79,7 @@
       "+test=lanes+delete24g+pairs24g+burst24g+eco_defer +eco=1",
       "+test=joinfill24g+ready+dense24g+eco_near_empty +eco=1 +requests=tests/cases/requests_pairs_r14.txt",
       "+test=trace+switch24g+rewrite24g+setpoint24g+eco_sata +eco=1",
-      "+test=cfg+enable24g+rejoin24g+eco_expire +eco=1",
+      "+test=cfg+enable24g+rejoin24g+rejoincut24g+eco_expire +eco=1",
       "+test=resets+source24g+headerlock24g+eco_packet +eco=1",
       "+test=xbar+overflow24g+latency24g_gap +eco=1"
     ]

@@ -67,7 +67,7 @@
       "+test=lanes+delete24g+pairs24g+burst24g",
       "+test=joinfill24g+ready+dense24g +requests=tests/cases/requests_pairs_r14.txt",
       "+test=trace+switch24g+rewrite24g+setpoint24g",
-      "+test=cfg+enable24g+rejoin24g",
+      "+test=cfg+enable24g+rejoin24g+rejoincut24g",
       "+test=resets+source24g+headerlock24g",
       "+test=xbar+overflow24g+latency24g_gap"
     ]

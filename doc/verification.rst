@@ -426,6 +426,20 @@ design review (R1 to R13) and of its second round.
        be inserted, because ``since`` starts again at the join. It runs
        after ``cfg`` and ``enable24g``.
      - interval after a select change (run records, B19)
+   * - rejoincut24g
+     - The same lanes and fill. The select moves to the second far end,
+       which stops once the lane has seen the lock-clear word, at a word
+       after which its current packet start is out. At fill 0 it sends two
+       or three dwords of its next packet, which the lane takes with
+       ``rejoin`` set, and stops again. Its receive lane is then disabled,
+       so the lock bit falls with no valid word while the marked packet is
+       open, and enabled again. The mark must go to the first packet start
+       after that, taken at fill 0. The line must carry no part of the cut
+       packet, and from the new source's 48th packet until its first skew
+       packet no packet may be inserted. A lane whose model never saw the
+       marked packet open under a word with lock 0 and no valid fails the
+       run. It runs after ``rejoin24g``.
+     - a cut rejoin packet (run records, B26)
    * - joinfill24g
      - All 16 lanes at 22.5 Gbaud change their select between two far ends
        at this transmitter's rate. The old far end's packets join with *E*
@@ -556,7 +570,8 @@ project's model of the register file reports every write to the package
 and ``u_lane_N`` in the model's instance path. In the cycle after the write,
 some open hypothesis of that lane must have just written the same entry at
 the same address: the dword, ``ctl``, the packet start and bits 40 to 47 as
-the model's ``classify`` gives them for the word at its transmit input. The
+the model's ``classify`` gives them for the word at its transmit input, and
+the ``rejoin`` mark in bit 52 as the model's write side sets it. The
 bench still never reaches into the design. A run also fails when a lane's
 model buffered words and no write of that lane was reported. The check
 covers about 132,000 writes in ``rotation`` and 264,000 in ``offsets``,

@@ -1,6 +1,6 @@
 --- a/tb/rtmr_core_tb.sv
 +++ b/tb/rtmr_core_tb.sv
-@@ -2320,6 +2320,11 @@
+@@ -2326,6 +2326,11 @@
        "source24g": test_source24g();
        "overflow24g": test_overflow24g();
        "sata24g": test_sata24g();
@@ -12,7 +12,7 @@
        default: begin
          fail($sformatf("unknown test %s", test));
        end
-@@ -4466,4 +4471,7 @@
+@@ -4616,4 +4621,7 @@
      require_count(lanes, EV_TX_DELETE, "packet deleted");
      require_stream(lanes);
    endtask

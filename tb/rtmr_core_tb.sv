@@ -2167,8 +2167,13 @@ module rtmr_core_tb;
     return 4 * quad + lane;
   endfunction
 
-  function automatic logic [7:0] class_bits(entry_t entry);
-    return {entry.tpos, entry.del, entry.skew, entry.anum, entry.align, entry.prim};
+  function automatic logic [8:0] class_bits(entry_t entry);
+    return {entry.rejoin, entry.tpos, entry.del, entry.skew, entry.anum, entry.align, entry.prim};
+  endfunction
+
+  // The rejoin mark sits above the parity bits of the buffer word
+  function automatic logic [8:0] written_class(logic [63:0] data);
+    return {data[52], data[47:40]};
   endfunction
 
   function automatic void check_buffer_writes();
@@ -2197,7 +2202,7 @@ module rtmr_core_tb;
         entry_t entry;
         model = hyps[l][i].model;
         entry = model.mem[write.address];
-        if (model.wr_cnt % DEPTH == (32'(write.address) + 1) % DEPTH && class_bits(entry) == write.data[47:40]
+        if (model.wr_cnt % DEPTH == (32'(write.address) + 1) % DEPTH && class_bits(entry) == written_class(write.data)
             && entry.data.word[35:0] == write.data[35:0] && entry.pstart == write.data[39]) begin
           found = 1;
         end
@@ -2207,7 +2212,7 @@ module rtmr_core_tb;
         entry_t entry;
         entry = hyps[l][0].model.mem[write.address];
         fail($sformatf("lane %0d buffer write %h at %0d, class bits %b, expected word %h class bits %b", l,
-                       write.data[39:0], write.address, write.data[47:40], {entry.pstart, 3'b0, entry.data.word[35:0]},
+                       write.data[39:0], write.address, written_class(write.data), {entry.pstart, 3'b0, entry.data.word[35:0]},
                        class_bits(entry)));
       end
     end
@@ -2314,6 +2319,7 @@ module rtmr_core_tb;
       "enable24g": test_enable24g();
       "rewrite24g": test_rewrite24g();
       "rejoin24g": test_rejoin24g();
+      "rejoincut24g": test_rejoincut24g();
       "joinfill24g": test_joinfill24g();
       "headerlock24g": test_headerlock24g();
       "drain": test_drain();
@@ -4156,6 +4162,147 @@ module rtmr_core_tb;
         fail($sformatf("lane %0d: run ended at step %0d before lane %0d's first skew packet reached the line", t, step[k], select_new[k]));
       end else if (join_seen[t] < 2 * JOIN_SETTLE) begin
         fail($sformatf("lane %0d: only %0d packets of lane %0d before its first skew packet", t, join_seen[t], select_new[k]));
+      end
+      join_lane[t] = -1;
+    end
+    require_stream(lanes);
+  endtask
+
+  // A select change whose marked packet is cut before its fourth dword by
+  // a word with lock 0 and no valid. The new far end stops once the lane
+  // has seen the lock-clear word, at a word after which its current packet
+  // start is out, so that the lane passes that packet over while the old
+  // source's dwords drain. At fill 0 the far end sends two or three dwords
+  // of its next packet, which the lane takes with rejoin set, and stops
+  // again. The source lane is then disabled, which clears the lock bit
+  // with no valid word, and enabled again. Its first packet start after
+  // that must wait for fill 0 and carry the mark. The lanes' states come
+  // from the model, and a lane whose marked packet was not cut that way
+  // fails the run.
+  localparam int CUT_PASS_FILL = 16;
+  localparam int CUT_LEFT_BITS = 100;
+  localparam int CUT_DISABLE_WAIT = 20;
+
+  function automatic bit cut_all(int t, int what);
+    bit all;
+    all = 1;
+    foreach (hyps[t][i]) begin
+      tx_lane model;
+      model = hyps[t][i].model;
+      case (what)
+        0: all = all & model.rejoin_wait;
+        1: all = all & (model.fill == 0) & (model.packet_words == 0);
+        2: all = all & model.rejoin_open & (model.packet_words >= 2);
+        default: all = all & model.rejoin_wait & (model.packet_words == 0);
+      endcase
+    end
+    return all;
+  endfunction
+
+  function automatic bit cut_seen(int t);
+    bit seen;
+    seen = 0;
+    foreach (hyps[t][i]) begin
+      tx_lane model;
+      model = hyps[t][i].model;
+      if (model.rejoin_open && model.packet_words > 0 && !model.in_valid && !model.in_word.word[36]) seen = 1;
+    end
+    return seen;
+  endfunction
+
+  task automatic test_rejoincut24g();
+    logic [15:0] lanes;
+    int step [4];
+    longint due [4];
+    bit cut [4];
+    cfg_packet request [4];
+    bit done;
+    lanes = '0;
+    select_lanes_start(1);
+    for (int k = 0; k < 4; k++) begin
+      lanes[select_lane[k]] = 1;
+      step[k] = 0;
+      cut[k] = 0;
+    end
+    done = 0;
+    for (int c = 0; c < 8000 && !done; c++) begin
+      wait_cycles(1);
+      done = 1;
+      for (int k = 0; k < 4; k++) begin
+        int t;
+        int b;
+        logic [8:0] settings;
+        t = select_lane[k];
+        b = select_new[k];
+        if (cut_seen(t)) cut[k] = 1;
+        case (step[k])
+          0: begin
+            request[k] = make_request(4'h2, 16'h0010 + 16'(t), {27'b0, 1'b1, 4'(select_offset(t, b))});
+            send_queue.push_back(request[k]);
+            join_open(t, b);
+            step[k] = 1;
+          end
+          1: if (cut_all(t, 0)) begin
+            if (hyps[t][0].model.fill < CUT_PASS_FILL) begin
+              fail($sformatf("lane %0d: fill %0d at the lock-clear word, under %0d, so lane %0d's words in flight could join",
+                             t, hyps[t][0].model.fill, CUT_PASS_FILL, b));
+            end
+            step[k] = 2;
+          end
+          2: if (source[b].nbits <= CUT_LEFT_BITS) begin
+            source[b].words_left = 0;
+            step[k] = 3;
+          end
+          3: if (cut_all(t, 1)) begin
+            source[b].hold_in_packet();
+            step[k] = 4;
+          end
+          4: if (cut_all(t, 2) && source[b].words_left == 0) begin
+            due[k] = cyc + CUT_DISABLE_WAIT;
+            step[k] = 5;
+          end
+          5: if (cyc >= due[k]) begin
+            if (!cut_all(t, 2)) begin
+              fail($sformatf("lane %0d: the marked packet of lane %0d closed before its source was disabled", t, b));
+            end
+            request[k] = make_request(4'h2, 16'h1000 + 16'(256 * b), {23'b0, 1'b0, lane_ctrl[b][7:0]});
+            send_queue.push_back(request[k]);
+            step[k] = 6;
+          end
+          6: if (request[k].done && cut_all(t, 3)) begin
+            settings = forced(3'd4, 1'b0);
+            source[b].running = 0;
+            request[k] = make_request(4'h2, 16'h1000 + 16'(256 * b), {23'b0, 1'b1, settings[7:0]});
+            send_queue.push_back(request[k]);
+            step[k] = 7;
+          end
+          7: if (request[k].done) begin
+            due[k] = cyc + 40;
+            step[k] = 8;
+          end
+          8: if (cyc >= due[k]) begin
+            source[b].flush();
+            source[b].skew_next = REJOIN_SKEW;
+            source[b].running = 1;
+            step[k] = 9;
+          end
+          9: if (join_closed[t]) step[k] = 10;
+          default: ;
+        endcase
+        if (step[k] != 10) done = 0;
+      end
+    end
+    stop_all();
+    for (int k = 0; k < 4; k++) begin
+      int t;
+      t = select_lane[k];
+      if (step[k] != 10) begin
+        fail($sformatf("lane %0d: run ended at step %0d before lane %0d's first skew packet reached the line", t, step[k], select_new[k]));
+      end else if (join_seen[t] < 2 * JOIN_SETTLE) begin
+        fail($sformatf("lane %0d: only %0d packets of lane %0d before its first skew packet", t, join_seen[t], select_new[k]));
+      end
+      if (!cut[k]) begin
+        fail($sformatf("lane %0d: no word with lock 0 and no valid met the open marked packet of lane %0d", t, select_new[k]));
       end
       join_lane[t] = -1;
     end
