@@ -12,7 +12,7 @@
        default: begin
          fail($sformatf("unknown test %s", test));
        end
-@@ -4623,4 +4628,7 @@
+@@ -4618,4 +4623,7 @@
      require_count(lanes, EV_TX_DELETE, "packet deleted");
      require_stream(lanes);
    endtask

@@ -4113,18 +4113,38 @@ module rtmr_core_tb;
   localparam int REJOIN_SINCE = 1500;
   localparam int REJOIN_SKEW = 800;
 
-  task automatic test_rejoin24g();
-    logic [15:0] lanes;
-    int step [4];
-    longint due [4];
-    cfg_packet request [4];
-    bit done;
+  // Rejoin runs: start and end
+  task automatic rejoin_lanes_start(output logic [15:0] lanes, output int step [4]);
     lanes = '0;
     select_lanes_start(1);
     for (int k = 0; k < 4; k++) begin
       lanes[select_lane[k]] = 1;
       step[k] = 0;
     end
+  endtask
+
+  task automatic rejoin_lanes_finish(logic [15:0] lanes, int step [4], int last_step);
+    stop_all();
+    for (int k = 0; k < 4; k++) begin
+      int t;
+      t = select_lane[k];
+      if (step[k] != last_step) begin
+        fail($sformatf("lane %0d: run ended at step %0d before lane %0d's first skew packet reached the line", t, step[k], select_new[k]));
+      end else if (join_seen[t] < 2 * JOIN_SETTLE) begin
+        fail($sformatf("lane %0d: only %0d packets of lane %0d before its first skew packet", t, join_seen[t], select_new[k]));
+      end
+      join_lane[t] = -1;
+    end
+    require_stream(lanes);
+  endtask
+
+  task automatic test_rejoin24g();
+    logic [15:0] lanes;
+    int step [4];
+    longint due [4];
+    cfg_packet request [4];
+    bit done;
+    rejoin_lanes_start(lanes, step);
     done = 0;
     for (int c = 0; c < 6000 && !done; c++) begin
       wait_cycles(1);
@@ -4161,18 +4181,7 @@ module rtmr_core_tb;
         if (step[k] != 5) done = 0;
       end
     end
-    stop_all();
-    for (int k = 0; k < 4; k++) begin
-      int t;
-      t = select_lane[k];
-      if (step[k] != 5) begin
-        fail($sformatf("lane %0d: run ended at step %0d before lane %0d's first skew packet reached the line", t, step[k], select_new[k]));
-      end else if (join_seen[t] < 2 * JOIN_SETTLE) begin
-        fail($sformatf("lane %0d: only %0d packets of lane %0d before its first skew packet", t, join_seen[t], select_new[k]));
-      end
-      join_lane[t] = -1;
-    end
-    require_stream(lanes);
+    rejoin_lanes_finish(lanes, step, 5);
   endtask
 
   // A select change whose marked packet is cut before its fourth dword by
@@ -4224,13 +4233,8 @@ module rtmr_core_tb;
     bit cut [4];
     cfg_packet request [4];
     bit done;
-    lanes = '0;
-    select_lanes_start(1);
-    for (int k = 0; k < 4; k++) begin
-      lanes[select_lane[k]] = 1;
-      step[k] = 0;
-      cut[k] = 0;
-    end
+    rejoin_lanes_start(lanes, step);
+    cut = '{default: 0};
     done = 0;
     for (int c = 0; c < 8000 && !done; c++) begin
       wait_cycles(1);
@@ -4299,21 +4303,12 @@ module rtmr_core_tb;
         if (step[k] != 10) done = 0;
       end
     end
-    stop_all();
     for (int k = 0; k < 4; k++) begin
-      int t;
-      t = select_lane[k];
-      if (step[k] != 10) begin
-        fail($sformatf("lane %0d: run ended at step %0d before lane %0d's first skew packet reached the line", t, step[k], select_new[k]));
-      end else if (join_seen[t] < 2 * JOIN_SETTLE) begin
-        fail($sformatf("lane %0d: only %0d packets of lane %0d before its first skew packet", t, join_seen[t], select_new[k]));
-      end
       if (!cut[k]) begin
-        fail($sformatf("lane %0d: no word with lock 0 and no valid met the open marked packet of lane %0d", t, select_new[k]));
+        fail($sformatf("lane %0d: no word with lock 0 and no valid met the open marked packet of lane %0d", select_lane[k], select_new[k]));
       end
-      join_lane[t] = -1;
     end
-    require_stream(lanes);
+    rejoin_lanes_finish(lanes, step, 10);
   endtask
 
   // A select change between two far ends at this transmitter's rate, with
