@@ -762,6 +762,50 @@ routing.rst, signoff.rst, own_checks.rst and bench.rst.
      - pass, LVS pass
      - 68,331 die, 4,617.4 cell area
      - 35,821 placed
+   * - S36
+     - cce252c
+     - rtmr_quad rev A, release 1.3
+     - sign-off, release run on the build of S32 to S35 (SIGNOFF PASS, 31 passed, release bars)
+     - +94.5
+     - 0
+     - +3.2
+     -
+     - pass, LVS pass
+     - 10,543 die, 4,574.2 cell area
+     - 32,413 placed
+   * - S37
+     - cce252c
+     - rtmr_core rev A, release 1.3
+     - sign-off, release run on the build of S32 to S35 (SIGNOFF PASS, 31 passed, release bars)
+     - +80.3
+     - 0
+     - +7.6
+     -
+     - pass, LVS pass
+     - 68,331 die, 4,617.4 cell area
+     - 35,821 placed
+   * - S38
+     - cce252c
+     - rtmr_quad rev B, release 1.3
+     - sign-off, release run on the build of S32 to S35 (SIGNOFF PASS, 32 passed, release bars)
+     - +95.0
+     - 0
+     - +3.5
+     -
+     - pass, LVS pass
+     - 10,543 die, 4,600.6 cell area
+     - 32,611 placed; 198 added, 0 removed, 523 nets routed
+   * - S39
+     - cce252c
+     - rtmr_core rev B, release 1.3
+     - sign-off, release run on the build of S32 to S35, stopped unfinished (14 checks passed; frozen ended on its tool: row)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - C1
      - d462ae4
      - rtmr_quad and rtmr_core rev A, rtmr_quad rev B

@@ -601,8 +601,8 @@ design no longer needs:
 
 The goal itself passed (``bench_rx_to_tx_cycles`` 30, at most 36). The row
 was taken out in commit 7a0bc1c, after the run had read it; the top of rev A
-was not run again with the new list in this session, so it is not signed
-off in this run.
+was not run again with the new list before the release run, so it is not
+signed off in this run.
 
 S26 fails on its frozen check, whose list of allowed changes was still
 release 1.1's:
@@ -694,7 +694,7 @@ On the build of S24 to S27, with the clone moved on to commit bd7ee7a,
    SIGNOFF PARTIAL rtmr_quad_eco (not signed off): 1 passed; not run: lock, design, bench, ...
 
 A partial run signs nothing off; the whole rev B partition was not run
-again with the new list in this session.
+again with the new list before the release run.
 
 Release 1.2, the release run of both revisions (S28 to S31)
 ===========================================================
@@ -1070,6 +1070,37 @@ stand above their limits, and both are listed in the README.
 
 The top's surviving control mutant is 109 again, the rejoin term of the
 22.5 Gbaud insertion that cannot hold since commit 78fbfa1 (C2).
+
+Release 1.3, the release bars (S36 to S39)
+------------------------------------------
+
+On the build of S32 to S35, ``signoff run signoff/NAME.toml --release -j
+4`` ran for each configuration in the same clone, against the
+runs/signoff.csv that S32 to S35 had just written (the file of commit
+9916008), each with an ``--out`` of its own. To save time they ran beside
+the clean run's later configurations and one another, which made each
+check several times slower than alone:
+
+.. code-block:: text
+
+   S36 SIGNOFF PASS rtmr_quad: 31 passed; not applicable: frozen, antenna, levels       (19:51 to 21:39 UTC)
+   S37 SIGNOFF PASS rtmr_core: 31 passed; not applicable: frozen, antenna, rebuilt      (20:41 to 23:05 UTC)
+   S38 SIGNOFF PASS rtmr_quad_eco: 32 passed; not applicable: antenna, levels   (21:42 to 23:52 UTC)
+   S39 rtmr_core_eco, stopped unfinished    (22:16 to 00:05 UTC; 14 checks had passed, frozen ended ERROR as in S35)
+
+``record`` passed in S36 and S37 (18 and 19 figures within 2% of the record), and
+so did the planted faults with the release bars (3 of 3 and 6 of 6).
+
+``record`` passed in S38 too (20 figures), and so did its frozen check and
+planted faults. The rev B top's run had not reached its bench, coverage,
+mutants, DRC, gate-level simulation, IR, goals, faults and record after
+close to two hours, compiling its benches one at a time on a machine that
+was by then almost idle, and it was stopped so that the records could
+land. Until then it had passed lock, size, structure, crossings, design,
+LVS, rtl, placement, equiv, grid, parasitics, electrical, slack and
+corners. Its frozen check ended as in S35, and under the release bars that
+row, with the four ECO goals, fails the top as in S31. The rev B top's
+release run is still to be made.
 
 C3: CI on landing commit cce252c
 --------------------------------
