@@ -1062,8 +1062,8 @@ The partition's hold of +3.2 ps at FF is the least of any signed-off
 layout (+10.0 ps in release 1.2). Its path runs from the input
 ``phy_rx_valid[1]`` to its pin register, timed against the port budget.
 Flat timing across the hierarchy, with the top's clock arrival at the same
-register, gives +7.8 ps there (runs/own_checks.rst). Coverage is under 100% for the first
-time since release 1.0: one branch of the write side, the return of the
+register, gives +7.8 ps there (runs/own_checks.rst). Coverage is under 100%, where release 1.2
+had 100% at every level (S24 to S31), because one branch of the write side, the return of the
 rejoin mark when the marked packet is cut (``packet_abandon &&
 rejoin_open``, tx_elastic line 230), is reached by no run. Both figures
 stand above their limits, and both are listed in the README.
