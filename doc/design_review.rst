@@ -533,8 +533,10 @@ Murphi models of the elastic buffer.
      - None in release 1.2; the specification states the range seen, the
        dwords with *E* above 8 are not counted, and every dword kept its
        bound (whole-run worst 36 cycles). After release 1.2 *E* is held
-       from 3 to 9, but the rules still do not bound its spread from
-       commit to commit (Lane core interface, section "Latency").
+       from 3 to 10 and takes up to four values from commit to commit,
+       which the rules do not bound, so a far end at this transmitter's
+       rate can see a deletion, and an insertion for the interval after
+       it is not excluded (Lane core interface, section "Latency").
      - 400,000-cycle copy of ``latency24g`` (B17), a listed miss of its
        band check
    * - U12

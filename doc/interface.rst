@@ -1053,7 +1053,8 @@ flags are then:
      - *c* is a commit cycle, the cycle in which a packet's fourth dword is
        written, ``refill`` is clear and ``fill`` > 9 in *c*
      - *c* deletes a whole packet, or ``BELOW`` is set at the end of *c*,
-       or ``fill`` < 6 in *c* (clearing wins)
+       or ``fill`` < 6 in *c* (clearing wins), or *c* is a commit cycle with
+       ``refill`` clear and ``fill`` <= 9 in *c*
 
 Both flags keep their value in other cycles. So ``BELOW`` catches the low
 point of the fill, just before a commit, whenever it falls under 4, and
@@ -1213,13 +1214,14 @@ at ``since`` 2,032 and so had two more packet starts to wait through.
 
 Packets move the fill in steps of four, so at 22.5 Gbaud the entries ahead
 of a joining packet (*E*, "Latency") are held in a band around the set
-point, from 3 to 9: an inserted packet starts after the fill and the owed
+point, from 3 to 10: an inserted packet starts after the fill and the owed
 inserted dwords fall under 4 (``BELOW``), and a deletion needs *E* above 9
 at the last commit (``HIGH``). Because ``BELOW`` counts an inserted packet
 from its start, each shortfall gets exactly one packet, and *E* lands from
-4 to 9 after an insertion, from 4 to 8 after start-up in the bench. A band from 8 to 11 would keep the fill above the
-set point, and a dword behind an insertion would then wait about 38
-cycles, more than the latency limit of 36.
+4 to 10 after an insertion, from 4 to 8 after start-up in the bench. A
+band from 8 to 11 would keep the fill above the set point, and a dword
+behind an insertion would then wait about 38 cycles, more than the
+latency limit of 36.
 
 The rev B rule is the ECO; rev A has it off.
 
@@ -1356,35 +1358,44 @@ The far-end conditions are those of the SAS standard and of "Fill bound":
 A select change starts the lane's interval count again with the packet that
 ``BELOW`` inserts once the old source's dwords have drained, and a source
 that loses lock leaves the lane as a start-up does ("Write side"), so the
-conditions carry across both. Under these conditions no packet is inserted
-for the interval (rule 4 of "Decision"), and every dword that the
-requirement covers takes at most 36 cycles.
+conditions carry across both. Under these conditions every dword that the
+requirement covers takes at most 36 cycles as long as no packet is inserted
+for the interval, and none is while the far end's skew packets are passed
+(rule 4 of "Decision"). The rules leave one case open, after a deletion
+(below).
 
-After start-up the entries ahead of a packet as it joins (its *E*) are
-held from 3 to 9. From commit to commit *E* varies over one to three
-neighbouring values, set by the phase of the far end's packets against
-the PHY's requests. ``BELOW`` starts an inserted packet once the fill and
-the owed inserted dwords fall under 4, which at a steady rate happens at a
-commit with *E* of 3, and the next commits then find *E* four higher, at
-most 7 plus that variation. ``HIGH`` deletes a packet after a commit with
-*E* of 10 or more. So a far end at this transmitter's rate or slower does
-not bring *E* to ``HIGH``, and none of its skew packets is deleted. A
-faster one is brought back from 10 to 6 by a deletion, and since the first
-skew packet after an inserted packet or a rejoin is never deleted
-(``far``, "Interval state"), no deletion takes the skew packet that the
-interval rests on. With the far end at this transmitter's rate, *E* after
-start-up keeps its values from 3 to 9, moved up by four once if they
-include 3. Dwords with *E* above 8 are not counted, and every dword keeps
-its bound below.
+After start-up the entries ahead of a packet as it joins (its *E*) are held
+from 3 to 10. From commit to commit *E* varies over up to four neighbouring
+values, set by the phase of the far end's packets against the PHY's
+requests. ``BELOW`` starts an inserted packet once the fill and the owed
+inserted dwords fall under 4, which at a steady rate happens at a commit
+with *E* of 3, and the next commits then find *E* four higher, up to 10.
+``HIGH`` deletes a packet after a commit with *E* of 10. So even with a far
+end at this transmitter's rate a commit can find *E* of 10 and load
+``HIGH``, and a deletable skew packet that then reaches ``h0`` inside
+``DEL_OK`` is deleted: the second packet of a pair, or one that comes less
+than 1,008 dwords after the one before. *E* then falls by four, and
+``BELOW`` inserts a packet once it falls under 4, which starts ``since``
+again. A faster far end is brought back from 10 to 6 by a deletion in the
+same way. The first skew packet after an inserted packet or a rejoin is
+never deleted (``far``, "Interval state"), so a deletion always comes after
+a skew packet of the far end that reached the line. Dwords with *E* above 8
+are not counted, and every dword keeps its bound below.
 
-The rules themselves do not bound the variation of *E*. Three values are
-the most that runs of the bench have shown, with far ends at this
-transmitter's rate and 1,000 ppm slower, and the argument above rests on
-it. If *E* took four values, an insertion at *E* of 3 would move it to 7 to
-10, ``HIGH`` would load at the commits with 10, and with a far end at this
-transmitter's rate that sends its skew packets in pairs the lane would
-delete the second packet of each pair and insert a packet for ``BELOW``
-again, in every interval.
+A deletion leaves ``since`` alone, so after a skew packet is deleted
+``since`` still counts from the one passed before it. After the second
+packet of a pair this changes nothing, since the next pair starts at most
+2,048 dwords after the first. Where the far end's next skew packet would
+reach ``h0`` with ``since`` above 2,044, as with single skew packets that
+come 500 to 1,000 dwords and then 2,044 dwords apart, a packet is inserted
+ahead of it. That is ``BELOW``'s packet if a commit finds *E* under 4 first,
+or else a packet for the interval (rule 4). With the far end at this
+transmitter's rate *E* does not drift, and the rules do not bound how long
+it stays at 4 or more after the deletion, so an insertion for the interval
+inside the conditions is not excluded. It would pass dwords written with *E*
+of 4 to 6, whose bound is then 36, 40 or 42 cycles. No run of the bench
+reaches this case. ``latency24g`` fails on *E* of 10 and on any forced
+insertion, and passes.
 
 Every dword at 22.5 Gbaud, inside the conditions or not and during
 start-up too, takes at most
@@ -1433,10 +1444,11 @@ Three cases lie outside the 36 cycles:
 * A far end outside the conditions, such as one whose skew packets are
   more than 2,048 dwords apart, gets a forced insertion at ``DUE`` or
   ``EXPIRE``. A dword written with *E* of 8 that such a packet passes has a
-  bound of 44 cycles.
+  bound of 44 cycles. Inside the conditions a forced insertion can also
+  follow a deletion, as above, and pass dwords with a bound of up to 42.
 
-Inside the conditions only ``BELOW`` inserts a packet after start-up, with
-the far end slower, and only ahead of a packet that joined with *E* under
-4 and the packets behind it that joined before the insertion started, one
-or two at most. Their *E* + 4 *P* stays at 8 or less, within the 36
-cycles of the bound.
+Apart from that case, inside the conditions only ``BELOW`` inserts a packet
+after start-up, with the far end slower or after a deletion, and only ahead
+of a packet that joined with *E* under 4 and the packets behind it that
+joined before the insertion started, one or two at most. Their *E* + 4 *P*
+stays at 8 or less, within the 36 cycles of the bound.

@@ -215,41 +215,38 @@ slots together, and the bench's figure lies below it (runs/bench.rst).
 
 An inserted packet that passes a dword costs it 150 bits, about 7.3
 cycles, which rounds to 8 in whole slots. With *E* = 8 and *P* = 1 the
-bound is 44 cycles. This is the forced case that release 1.1 had at the set
-point: ``DUE`` fired 16 dwords before the interval's end whenever the head
-was plain, so a far end that keeps only the SAS interval, with its skew
-packet at ``since`` 2,044, got an insertion and a deletion in every
-interval (Lane core design review, rows R17 to R21). From release 1.2 the
-insertion for the interval waits for the far end's skew packet (Lane core
-interface, section "Decision", rule 4), so inside the far-end conditions
-only ``BELOW`` can insert at this rate, and ``latency24g`` fails on any
-other insertion.
+bound is 44 cycles, so an insertion for the interval at the set point
+would break the requirement. The lane therefore inserts a packet for the
+interval only when no skew dword of the far end can reach the line before
+the interval ends (Lane core interface, section "Decision", rule 4). A far
+end that keeps the SAS interval, with its skew packet up to 2,044 dwords
+after the last, then gets no such insertion while its skew packets are
+passed, and ``latency24g`` fails on any forced insertion.
 
-The smaller packer of release 1.2 (106 bits instead of 146) takes one slot
-out of the bound, and with *E* = 8 and *k* = 0 the line bits come to
-exactly 440, eleven whole slots. Any bit more in the packer adds a slot
-and two cycles, so the packer cannot grow to cover gaps in the decision's
-deliveries, and release 1.3 closes those gaps in the decision instead.
+With *E* = 8 and *k* = 0 the line bits come to exactly 440, eleven whole
+slots. Any bit beyond the packer's 106 adds a slot and two cycles, so the
+packer cannot grow to cover gaps in the decision's deliveries, and the
+decision avoids those gaps instead. After a deletion no commit loads
+``HIGH`` until the window has refilled (Lane core interface, section
+"Write side").
 
 Because the bound rises by two cycles for each entry ahead, the set point
 must hold the entries ahead themselves, not only the fill on average. Each
 inserted packet adds exactly four entries to every later packet, while the
-phase of the far end's packets against the PHY's requests sets the
-entries ahead anywhere within a range of four, so a lane that inserts only
-when a commit finds fewer than 4 entries ahead (counting the inserted
-dwords still to be packed) ends with *E* from 4 to 7 at that commit, plus
-the variation of one or two from commit to commit. Release 1.2 inserted on a fill
-under 6 read at packet starts, which let two insertions stack before the
-first was seen and a lane settle at *E* of 9 or 10 for good. ``HIGH`` is
-judged on *E* at each commit: read from the fill in every cycle, it found
-the fill above 9 just after a commit with *E* of 6, and a far-end skew
-packet deleted then took a lane at -100 ppm to *E* of 3 and one counted
-dword to 37 cycles (runs/bench.rst, B13). A deletion needs *E* of 10, so a
-dword written between that commit and the deletion has a bound of 42 and
-is not counted. The band of *E* is thus 3 to 9, and a far end at this
-transmitter's rate or slower does not reach ``HIGH`` as long as *E* varies
-over at most three values from commit to commit, which the rules do not
-bound (Lane core interface, section "Latency").
+phase of the far end's packets against the PHY's requests spreads the
+entries ahead over up to four neighbouring values from commit to commit.
+``BELOW`` inserts when a commit finds fewer than 4 entries ahead, counting
+the inserted dwords still to be packed, so each shortfall gets exactly one
+packet, and *E* lands from 4 to 10 after it. ``HIGH`` is judged on *E* at
+each commit and not on the fill in every cycle, because just after a
+commit the fill stands four above that packet's *E*. A deletion needs *E*
+of 10, so the band of *E* is 3 to 10, and a dword written at *E* of 9 or 10
+has a bound of 40 or 42 and is not counted. With a far end at this
+transmitter's rate a commit can find *E* of 10 after an insertion, and the
+lane then deletes a deletable skew packet that comes inside ``DEL_OK`` and
+inserts a packet for ``BELOW`` once *E* falls under 4. The rules do not
+bound the spread of *E*, and an insertion for the interval after such a
+deletion is not excluded (Lane core interface, section "Latency").
 
 Memories
 --------

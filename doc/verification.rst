@@ -229,7 +229,8 @@ design review (R1 to R13) and of its second round.
        at most 8 entries ahead) and ``FIGURE rx_to_tx_cycles_run`` over
        all, and fails a forced insertion, a lane with fewer than 1,000
        counted dwords, and entries ahead outside 3 to 9 at a commit after
-       start-up.
+       start-up. The specification's band is 3 to 10. The run keeps 9 as
+       its top, so a commit at *E* of 10, which arms a deletion, fails it.
      - R3, R18 to R20
    * - latency24g_gap
      - Four lanes whose far end leaves a gap of 2,200 dwords in its skew
@@ -451,8 +452,10 @@ design review (R1 to R13) and of its second round.
        dwords to the next pair. After the change no commit after start-up may
        find *E* above 9, no dword may be deleted, no packet may be inserted
        for the interval, and no dword with *E* of 8 or less may take more
-       than 36 cycles. It runs first in its entry, before ``ready`` and
-       ``dense24g``.
+       than 36 cycles. The specification's band reaches 10 and allows a
+       deletion at this rate, after which it leaves open an insertion for
+       the interval, so this run is stricter and fails on both. It runs
+       first in its entry, before ``ready`` and ``dense24g``.
      - fill after a rejoin (run records, B23)
    * - drain
      - At 8b/10b in SAS mode, one transmit lane in each partition at rates
