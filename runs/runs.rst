@@ -806,6 +806,17 @@ routing.rst, signoff.rst, own_checks.rst and bench.rst.
      -
      -
      -
+   * - S40
+     - cce252c
+     - rtmr_core rev B, release 1.3
+     - sign-off, release run on the build of S32 to S35, alone (SIGNOFF FAIL, 30 passed; failed only frozen and goals, on their tool: rows)
+     - +80.3
+     - 0
+     - +7.6
+     -
+     - pass, LVS pass
+     - 68,331 die, 4,617.4 cell area
+     - 35,821 placed
    * - C1
      - d462ae4
      - rtmr_quad and rtmr_core rev A, rtmr_quad rev B

@@ -1099,8 +1099,32 @@ was by then almost idle, and it was stopped so that the records could
 land. Until then it had passed lock, size, structure, crossings, design,
 LVS, rtl, placement, equiv, grid, parasitics, electrical, slack and
 corners. Its frozen check ended as in S35, and under the release bars that
-row, with the four ECO goals, fails the top as in S31. The rev B top's
-release run is still to be made.
+row, with the four ECO goals, fails the top as in S31.
+
+The rev B top's release run was then made alone on the same build, with
+``signoff run signoff/rtmr_core_eco.toml --release -j 8`` and an ``--out``
+of its own, from 02:09 to 03:38 UTC on the next day (S40):
+
+.. code-block:: text
+
+   ERROR frozen       0 of 1 items passed, 29 s
+           error run: frozen.start is the final layout itself [open: tool: ...]
+   PASS  bench        16 of 16 items passed, 4037 s
+   PASS  coverage     8 of 8 items passed, 4113 s
+   PASS  drc          3 of 3 items passed, 5226 s
+   PASS  mutants      2 of 2 items passed, 5322 s
+   ERROR goals        3 of 7 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 12 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL rtmr_core_eco (not signed off): 30 passed; failed: frozen, goals; not applicable: antenna, rebuilt
+
+Every check passed but the frozen check and the four ECO goals that read
+its figures, which are the ``tool:`` rows of signoff/pending. The frozen
+check stopped with the same message as in S35, so this run is also the
+row's latest try with signoff 1.6d. Its 19 record figures are within 2% of
+the record, and its timing equals S35's (setup +80.3 ps, hold +7.6 ps).
+Mutants gave 100% overall and 95% for control, with 109 the survivor
+again.
 
 C3: CI on landing commit cce252c
 --------------------------------
