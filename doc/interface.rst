@@ -1393,9 +1393,10 @@ or else a packet for the interval (rule 4). With the far end at this
 transmitter's rate *E* does not drift, and the rules do not bound how long
 it stays at 4 or more after the deletion, so an insertion for the interval
 inside the conditions is not excluded. It would pass dwords written with *E*
-of 4 to 6, whose bound is then 36, 40 or 42 cycles. No run of the bench
-reaches this case. ``latency24g`` fails on *E* of 10 and on any forced
-insertion, and passes.
+of 4 to 6, whose bound is then 36, 40 or 42 cycles. The bench shows
+neither this case nor its absence. ``latency24g`` and ``joinfill24g``, whose
+far ends keep the SAS interval, fail on *E* of 10 and on any forced
+insertion, and pass in the sign-off runs of release 1.3.
 
 Every dword at 22.5 Gbaud, inside the conditions or not and during
 start-up too, takes at most

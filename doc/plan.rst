@@ -219,9 +219,9 @@ bound is 44 cycles, so an insertion for the interval at the set point
 would break the requirement. The lane therefore inserts a packet for the
 interval only when no skew dword of the far end can reach the line before
 the interval ends (Lane core interface, section "Decision", rule 4). A far
-end that keeps the SAS interval, with its skew packet up to 2,044 dwords
-after the last, then gets no such insertion while its skew packets are
-passed, and ``latency24g`` fails on any forced insertion.
+end that keeps the SAS interval brings its skew packet to ``h0`` with
+``since`` at most 2,044, so it gets no such insertion while its skew
+packets are passed, and ``latency24g`` fails on any forced insertion.
 
 With *E* = 8 and *k* = 0 the line bits come to exactly 440, eleven whole
 slots. Any bit beyond the packer's 106 adds a slot and two cycles, so the
@@ -241,12 +241,10 @@ packet, and *E* lands from 4 to 10 after it. ``HIGH`` is judged on *E* at
 each commit and not on the fill in every cycle, because just after a
 commit the fill stands four above that packet's *E*. A deletion needs *E*
 of 10, so the band of *E* is 3 to 10, and a dword written at *E* of 9 or 10
-has a bound of 40 or 42 and is not counted. With a far end at this
-transmitter's rate a commit can find *E* of 10 after an insertion, and the
-lane then deletes a deletable skew packet that comes inside ``DEL_OK`` and
-inserts a packet for ``BELOW`` once *E* falls under 4. The rules do not
-bound the spread of *E*, and an insertion for the interval after such a
-deletion is not excluded (Lane core interface, section "Latency").
+has a bound of 40 or 42 and is not counted. The rules do not bound the
+spread of *E*, so even a far end at this transmitter's rate can reach *E*
+of 10 and a deletion, after which an insertion for the interval is not
+excluded (Lane core interface, section "Latency").
 
 Memories
 --------
