@@ -57,7 +57,7 @@
     "top": "rtmr_core_tb",
     "files": [
       "model/rtmr_line_pkg.sv",
-      "model/rtmr_tx_model_pkg.sv",
+      "build/eco/src/model/rtmr_tx_model_pkg.sv",
       "model/rtmr_rx_model_pkg.sv",
       "build/eco/src/tb/rtmr_tb_pkg.sv",
       "build/eco/src/tb/rtmr_core_tb.sv"
@@ -71,7 +71,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +eco=1",
-      "+test=latency24g +eco=1",
+      "+test=latency24g+eco_boundary +eco=1",
       "+test=rotation+drain +eco=1",
       "+test=offsets +eco=1",
       "+test=oob+sata24g+negotiate24g +eco=1",
@@ -85,7 +85,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "model/rtmr_tx_model_pkg.sv",
+  "model": "build/eco/src/model/rtmr_tx_model_pkg.sv",
   "macros": [
     "fakeram7_256x32",
     "fakeregfile_64x64",

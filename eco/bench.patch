@@ -1,6 +1,14 @@
 --- a/tb/rtmr_core_tb.sv
 +++ b/tb/rtmr_core_tb.sv
-@@ -2333,6 +2333,11 @@
+@@ -1953,6 +1953,7 @@
+     end
+     control = header == HDR_CTRL;
+     stream_packets[l]++;
++    eco_line_packet(l, control, dwords);
+ 
+     // Distance between clock skew dwords
+     for (int i = 0; i < 4; i++) begin
+@@ -2333,6 +2334,12 @@
        "source24g": test_source24g();
        "overflow24g": test_overflow24g();
        "sata24g": test_sata24g();
@@ -9,10 +17,11 @@
 +      "eco_expire": test_eco_expire();
 +      "eco_sata": test_eco_sata();
 +      "eco_packet": test_eco_packet();
++      "eco_boundary": test_eco_boundary();
        default: begin
          fail($sformatf("unknown test %s", test));
        end
-@@ -4618,4 +4623,7 @@
+@@ -4618,4 +4625,7 @@
      require_count(lanes, EV_TX_DELETE, "packet deleted");
      require_stream(lanes);
    endtask
@@ -22,7 +31,7 @@
  endmodule
 --- /dev/null
 +++ b/tb/rtmr_eco_runs.svh
-@@ -0,0 +1,432 @@
+@@ -0,0 +1,670 @@
 +// Rev B runs of the top-level testbench, included in rtmr_core_tb
 +
 +  // ---------------------------------------------------------------
@@ -37,6 +46,8 @@
 +    ASK_DUE,
 +    ASK_NEAR_EMPTY,
 +    ASK_EMPTY,
++    ASK_EMPTY_HOLD,
++    ASK_EMPTY_EXEMPT,
 +    ASK_EXPIRE,
 +    ASK_SATA
 +  } eco_ask_t;
@@ -48,6 +59,8 @@
 +  int eco_deferred_due [LANES];
 +  int eco_near_empty_inserts [LANES];
 +  int eco_empty_inserts [LANES];
++  int eco_deferred_empty [LANES];
++  int eco_empty_exempt_inserts [LANES];
 +  int eco_expire_inserts [LANES];
 +  int eco_sata_inserts [LANES];
 +  int eco_expire_since [LANES];
@@ -65,6 +78,8 @@
 +      eco_deferred_due[l] = 0;
 +      eco_near_empty_inserts[l] = 0;
 +      eco_empty_inserts[l] = 0;
++      eco_deferred_empty[l] = 0;
++      eco_empty_exempt_inserts[l] = 0;
 +      eco_expire_inserts[l] = 0;
 +      eco_sata_inserts[l] = 0;
 +      eco_expire_since[l] = 0;
@@ -79,9 +94,13 @@
 +    if (!m.enabled || !m.eco || m.rate != m.rate_seen) return ASK_NONE;
 +    if (m.queue_count > ((m.rate == 3'd4) ? 1 : 2)) return ASK_NONE;
 +
-+    // A packet start with nothing in the window and the fill below the band
-+    if (m.rate == 3'd4 && !m.sata && m.win_count == 0 && m.ins == 0 && m.phase == 0 && m.below) begin
-+      return ASK_EMPTY;
++    // With nothing in the window, at a packet start with the fill below the
++    // band, or at 8b/10b for any decision, the last word that left the
++    // window stands in for h0
++    if (!m.sata && m.win_count == 0 && (m.rate != 3'd4 || (m.ins == 0 && m.phase == 0 && m.below))) begin
++      if (!m.triple_open) return (m.rate == 3'd4) ? ASK_EMPTY : ASK_NONE;
++      if (m.near_empty || m.since >= ((m.rate == 3'd4) ? 2044 : 2047)) return ASK_EMPTY_EXEMPT;
++      return ASK_EMPTY_HOLD;
 +    end
 +    if (m.win_count == 0 || m.win[0].tpos < 2'd2) return ASK_NONE;
 +    limit = m.sata ? 256 : 2048;
@@ -140,6 +159,16 @@
 +        if (!inserted) fail($sformatf("lane %0d: no insertion at a packet start with an empty window", l));
 +        eco_empty_inserts[l]++;
 +      end
++      ASK_EMPTY_HOLD: begin
++        if (inserted) begin
++          fail($sformatf("lane %0d: rev B insertion after the first or second dword of a triple with an empty window not deferred", l));
++        end
++        eco_deferred_empty[l]++;
++      end
++      ASK_EMPTY_EXEMPT: begin
++        if (!inserted) fail($sformatf("lane %0d: insertion with an empty window deferred under NEAR_EMPTY or EXPIRE", l));
++        eco_empty_exempt_inserts[l]++;
++      end
 +      ASK_EXPIRE: begin
 +        if (!inserted) fail($sformatf("lane %0d: EXPIRE insertion deferred", l));
 +        eco_expire_inserts[l]++;
@@ -190,9 +219,13 @@
 +  localparam int FEED_TRIPLE_RUN = 1;
 +  localparam int FEED_TRIPLE_RANDOM = 2;
 +  localparam int FEED_SPLIT = 3;
++  localparam int FEED_BOUNDARY = 4;
 +
 +  int eco_feed [LANES];
 +  int eco_run_left [LANES];
++  int eco_skew_left [LANES];
++  int eco_anum [LANES];
++  int eco_tail [LANES];
 +  logic [31:0] eco_triple = 32'h2D1E_3CBC;
 +
 +  initial begin
@@ -217,9 +250,63 @@
 +  // does not lock to a pattern.
 +  // FEED_SPLIT: packets of T, P, P, T, in which every packet start after the
 +  // first is the second dword of a triple.
++  // FEED_BOUNDARY: a clock skew packet every 2,040 dwords (an ALIGN or a
++  // NOTIFY and three other primitives, so that it is never deleted), and
++  // between them data packets and, one in two, a triple: T T T P, P T T T,
++  // P P T T with T P P P behind it, or P P P T with T T P P behind it.
++  function automatic void eco_boundary_packet(int l);
++    logic [31:0] notify;
++    int pick;
++    eco_skew_left[l] -= 4;
++    if (eco_tail[l] != 0) begin
++      for (int i = 0; i < 4; i++) begin
++        eco_push(l, (i < eco_tail[l]) ? eco_triple : source[l].other_primitive(), CTL_PRIM);
++      end
++      eco_tail[l] = 0;
++      return;
++    end
++    if (eco_skew_left[l] < 0) begin
++      eco_skew_left[l] += 2040;
++      notify = source[l].random.next();
++      notify[15:0] = {NOTIFY_BYTE1, K28_5};
++      eco_push(l, source[l].random.chance(500) ? notify : ALIGN_DWORD[eco_anum[l]], CTL_PRIM);
++      eco_anum[l] = (eco_anum[l] + 1) % 4;
++      for (int i = 1; i < 4; i++) begin
++        eco_push(l, source[l].other_primitive(), CTL_PRIM);
++      end
++      return;
++    end
++    pick = source[l].random.below(8);
++    if (pick >= 4) begin
++      for (int i = 0; i < 4; i++) begin
++        eco_push(l, source[l].data_dword(), 4'b0000);
++      end
++      return;
++    end
++
++    // Dwords of the triple in this packet, from its first or up to its last
++    for (int i = 0; i < 4; i++) begin
++      bit triple;
++      case (pick)
++        0: triple = i < 3;
++        1: triple = i > 0;
++        2: triple = i > 1;
++        default: triple = i > 2;
++      endcase
++      eco_push(l, triple ? eco_triple : source[l].other_primitive(), CTL_PRIM);
++    end
++    if (pick >= 2) begin
++      eco_tail[l] = pick - 1;
++    end
++  endfunction
++
 +  function automatic void eco_feed_packet(int l);
 +    bit triple;
 +    case (eco_feed[l])
++      FEED_BOUNDARY: begin
++        eco_boundary_packet(l);
++        return;
++      end
 +      FEED_TRIPLE_RUN: begin
 +        triple = 1'b1;
 +      end
@@ -343,10 +430,11 @@
 +  endtask
 +
 +  // 22.5 Gbaud, every packet start the second dword of a triple, and a far
-+  // end at 60% of the line rate: deferrals pass packet after packet until
-+  // the window is empty at a packet start, and the insertion goes through
-+  // there. NEAR_EMPTY never holds at such a start, because the window holds
-+  // only whole packets, so the watch fails if it does.
++  // end at 60% of the line rate: deferrals pass packet after packet, the
++  // empty window at a packet start waits for the next packet while the
++  // fill is 3 or more, and the insertion goes through at NEAR_EMPTY. With
++  // h0 in the window NEAR_EMPTY never holds at such a start, because the
++  // window holds only whole packets, so the watch fails if it does.
 +  task automatic test_eco_near_empty();
 +    logic [15:0] lanes;
 +    lanes = 16'b0010_0001_1000_0100;
@@ -361,7 +449,8 @@
 +    end
 +    wait_cycles(5000);
 +    eco_require(lanes, eco_deferred_below, "BELOW insertions deferred");
-+    eco_require(lanes, eco_empty_inserts, "insertions with an empty window");
++    eco_require(lanes, eco_deferred_empty, "insertions deferred with an empty window");
++    eco_require(lanes, eco_empty_exempt_inserts, "insertions with an empty window at NEAR_EMPTY");
 +    eco_end(lanes);
 +  endtask
 +
@@ -455,3 +544,278 @@
 +    eco_end(below_lanes | due_lanes);
 +  endtask
 +
++
++  // ---------------------------------------------------------------
++  // Triples on the line at 22.5 Gbaud
++  // The stream check hands over every packet. A run of the triple dword at
++  // the end of a far end's packet, one or more inserted ALIGN packets, and
++  // the rest of the run at the start of the next is a split triple. It is
++  // allowed only where the lane model noted NEAR_EMPTY or EXPIRE at the
++  // start of the inserted packet behind that far-end packet.
++
++  bit eco_line_on [LANES];
++  int eco_line_trailing [LANES];
++  bit eco_line_gap [LANES];
++  bit eco_line_crossing [LANES];
++  logic [127:0] eco_line_before [LANES];
++  int eco_line_crossed [LANES];
++  int eco_line_after_crossing [LANES];
++  int eco_line_exempt_splits [LANES];
++
++  initial begin
++    for (int l = 0; l < LANES; l++) begin
++      eco_line_on[l] = 0;
++    end
++  end
++
++  function automatic void eco_line_start(logic [15:0] lanes);
++    for (int l = 0; l < LANES; l++) begin
++      eco_line_on[l] = lanes[l];
++      eco_line_crossed[l] = 0;
++      eco_line_after_crossing[l] = 0;
++      eco_line_exempt_splits[l] = 0;
++      eco_line_restart(l);
++    end
++  endfunction
++
++  function automatic int eco_leading(logic [127:0] dwords);
++    int count;
++    count = 0;
++    while (count < 4 && dwords[32 * count +: 32] == eco_triple) count++;
++    return count;
++  endfunction
++
++  function automatic int eco_trailing(logic [127:0] dwords);
++    int count;
++    count = 0;
++    while (count < 4 && dwords[32 * (3 - count) +: 32] == eco_triple) count++;
++    return count;
++  endfunction
++
++  function automatic void eco_line_split(int l);
++    tx_lane m;
++    bit found;
++    bit exempt;
++    m = hyps[l][0].model;
++    found = 0;
++    exempt = 0;
++    foreach (m.insert_notes[i]) begin
++      if (m.insert_notes[i].last_packet == eco_line_before[l]) begin
++        found = 1;
++        exempt = m.insert_notes[i].exempt;
++      end
++    end
++    if (!found) begin
++      fail($sformatf("lane %0d: a triple on the line split by an inserted packet that the lane model did not start", l));
++    end else if (!exempt) begin
++      fail($sformatf("lane %0d: a triple on the line split by an inserted packet while the buffer held more than two entries", l));
++    end else begin
++      eco_line_exempt_splits[l]++;
++    end
++  endfunction
++
++  function automatic void eco_line_restart(int l);
++    eco_line_trailing[l] = 0;
++    eco_line_gap[l] = 0;
++    eco_line_crossing[l] = 0;
++  endfunction
++
++  function automatic void eco_line_packet(int l, bit control, logic [127:0] dwords);
++    int leading;
++    bit open_run;
++    if (!eco_line_on[l]) return;
++    if (control && inserted_packet(dwords)) begin
++      if (eco_line_crossing[l]) eco_line_after_crossing[l]++;
++      eco_line_crossing[l] = 0;
++      eco_line_gap[l] = 1;
++      return;
++    end
++    leading = control ? eco_leading(dwords) : 0;
++    open_run = eco_line_trailing[l] == 1 || eco_line_trailing[l] == 2;
++    eco_line_crossing[l] = 0;
++    if (open_run && leading >= 3 - eco_line_trailing[l]) begin
++      if (eco_line_gap[l]) begin
++        eco_line_split(l);
++      end else begin
++        eco_line_crossed[l]++;
++        eco_line_crossing[l] = 1;
++      end
++    end
++    eco_line_gap[l] = 0;
++    eco_line_trailing[l] = control ? eco_trailing(dwords) : 0;
++    eco_line_before[l] = dwords;
++  endfunction
++
++  // 22.5 Gbaud far ends 100 to 200 ppm slower than this transmitter, which
++  // keep the SAS interval with their own skew packets, so that only BELOW
++  // inserts, and put triples across packet boundaries. Words and requests
++  // each come in their slot's cycle or the next. The lanes start again in
++  // every round, because BELOW inserts most while the fill comes up. The
++  // line check above fails on any split triple that the rule does not allow.
++  localparam int BOUNDARY_ROUNDS = 6;
++  localparam int BOUNDARY_CYCLES = 3000;
++
++  task automatic test_eco_boundary();
++    logic [15:0] lanes;
++    int deferred;
++    int after_crossing;
++    string line;
++    lanes = 16'hFFFF;
++    eco_begin(lanes);
++    eco_watch_start(lanes);
++    eco_line_start(lanes);
++    for (int round = 0; round < BOUNDARY_ROUNDS; round++) begin
++      start_lanes(lanes, 3'd4, 1'b0);
++      for (int l = 0; l < LANES; l++) begin
++        longint ppm;
++        ppm = 100 + (100 * ((l + 5 * round) % 16)) / 15;
++        eco_feed[l] = FEED_BOUNDARY;
++        eco_skew_left[l] = source[l].random.below(2040);
++        eco_tail[l] = 0;
++        source[l].burst_per_thousand = 300;
++        run_lane(l, 225 * (1000000 - ppm), 440000000, 5, 1, 1, 500);
++      end
++      wait_cycles(BOUNDARY_CYCLES);
++      for (int l = 0; l < LANES; l++) begin
++        stop_lane_traffic(l);
++        eco_feed[l] = FEED_NONE;
++        lane_stop(l);
++      end
++      wait_cycles(20);
++      for (int l = 0; l < LANES; l++) begin
++        eco_line_restart(l);
++      end
++    end
++    deferred = 0;
++    after_crossing = 0;
++    line = "";
++    for (int l = 0; l < LANES; l++) begin
++      deferred += eco_deferred_empty[l];
++      after_crossing += eco_line_after_crossing[l];
++      line = {line, $sformatf(" %0d/%0d/%0d/%0d", eco_deferred_empty[l], eco_line_crossed[l], eco_line_after_crossing[l], eco_line_exempt_splits[l])};
++    end
++    $display("%s: deferred with an empty window, triples across a boundary, insertions right behind one, allowed splits, by lane%s", test, line);
++    if (deferred == 0) fail("no insertion deferred with an empty window");
++    if (after_crossing == 0) fail("no inserted packet right behind a triple across a packet boundary");
++    for (int l = 0; l < LANES; l++) begin
++      eco_line_on[l] = 0;
++    end
++    eco_end(lanes);
++  endtask
+--- a/model/rtmr_tx_model_pkg.sv
++++ b/model/rtmr_tx_model_pkg.sv
+@@ -50,6 +50,13 @@
+     logic [7:0] passed;
+   } mark_t;
+ 
++  // Rev B: an inserted packet at 22.5 Gbaud, with the packet passed just
++  // before it and whether NEAR_EMPTY or EXPIRE held at its start
++  typedef struct packed {
++    logic [127:0] last_packet;
++    logic exempt;
++  } insert_note_t;
++
+   // One received dword as presented, with the tags that its latency bound
+   // reads at 22.5 Gbaud: entries ahead of its packet at the commit, inserted
+   // packets that passed it, its place in the packet, and start-up
+@@ -101,6 +108,7 @@
+     bit skew_last;
+     bit below;
+     bit near_empty;
++    bit triple_open;
+     int head_wait;
+     logic [31:0] last_dword;
+     logic [1:0] last_tpos;
+@@ -118,6 +126,8 @@
+     int phase;
+     int ins;
+     int ins_anum;
++    logic [127:0] passed_packet;
++    insert_note_t insert_notes [$];
+ 
+     // Transmit queue, encoder and packer
+     queued_t queue [4];
+@@ -200,6 +210,7 @@
+       skew_last = 1;
+       below = 1;
+       near_empty = 1;
++      triple_open = 0;
+       head_wait = 0;
+       last_dword = '0;
+       last_tpos = 2'd0;
+@@ -218,6 +229,8 @@
+       phase = 0;
+       ins = 0;
+       ins_anum = 0;
++      passed_packet = '0;
++      insert_notes.delete();
+       queue_count = 0;
+       req = 0;
+       rd = 1'b0;
+@@ -426,7 +439,9 @@
+       // At 22.5 Gbaud a deletion also needs since to count from a skew
+       // dword of the far end, not from an inserted packet or a rejoin
+       del_ok = since < limit / 2 - 16 && (rate != 3'd4 || far_skew);
+-      hold_for_triple = eco && !sata && win_count > 0 && (h0.tpos == 2'd2 || h0.tpos == 2'd3) && !near_empty && !expire;
++      // Rev B: with the window empty, the last word that joined it stands in
++      // for h0, as the first or second dword of a triple
++      hold_for_triple = eco && !sata && ((win_count > 0) ? (h0.tpos == 2'd2 || h0.tpos == 2'd3) : triple_open) && !near_empty && !expire;
+       if (decide) begin
+         if (rate == 3'd4) begin
+           if (ins > 0) begin
+@@ -448,6 +463,13 @@
+             end
+             started = 1;
+             packets_inserted++;
++            if (eco) begin
++              insert_note_t note;
++              note.last_packet = passed_packet;
++              note.exempt = near_empty || expire;
++              insert_notes.push_back(note);
++              if (insert_notes.size() > 16) void'(insert_notes.pop_front());
++            end
+             if (trace_latency) trace_lines.push_back($sformatf("insert at cycle %0d: fill %0d below %0d due %0d expire %0d since %0d window %0d", cycle, fill, below, due, expire, since, win_count));
+             deliver = 1;
+             item = inserted(rot);
+@@ -490,11 +512,13 @@
+             pops = 1;
+           end
+         end else begin
+-          if (win_count == 0 || ((below || (due && !h0.skew)) && !hold_for_triple)) begin
++          if ((win_count == 0 || below || (due && !h0.skew)) && !hold_for_triple) begin
+             deliver = 1;
+             item = inserted(rot);
+             rot = (rot + 1) % 4;
+             count(EV_TX_INSERT);
++          end else if (win_count == 0) begin
++            deliver = 0;
+           end else if (above && h0.del && del_ok) begin
+             pops = 1;
+             count(EV_TX_DELETE);
+@@ -517,6 +541,9 @@
+           since++;
+         end
+         item.phase = 2'(phase);
++        if (item.buffered) begin
++          passed_packet[32 * phase +: 32] = item.dword;
++        end
+         phase = (phase + 1) % 4;
+         if (rate == 3'd4) begin
+           far_skew = item.buffered ? (!h0.rejoin && (h0.skew || far_skew)) : 0;
+@@ -539,6 +566,7 @@
+       if (pend) begin
+         win[win_count] = pend_entry;
+         win_count++;
++        triple_open = pend_entry.tpos == 2'd1 || pend_entry.tpos == 2'd2;
+       end
+       if (started && win_count > 0) begin
+         win[0].rejoin = 0;
+@@ -737,7 +765,7 @@
+       // valid too, so a select's lock-clear word must not merge away
+       same = same && (rate != 3'd4 || in_word.word[36] == other.in_word.word[36]);
+       same = same && wr_cnt == other.wr_cnt && commit_cnt == other.commit_cnt && packet_words == other.packet_words && rejoin_wait == other.rejoin_wait && rejoin_open == other.rejoin_open && inserted_ahead == other.inserted_ahead && fetch_cnt == other.fetch_cnt && fill == other.fill;
+-      same = same && above == other.above && high == other.high && refilling == other.refilling && far_skew == other.far_skew && skew_last == other.skew_last && below == other.below && near_empty == other.near_empty && head_wait == other.head_wait;
++      same = same && above == other.above && high == other.high && refilling == other.refilling && far_skew == other.far_skew && skew_last == other.skew_last && below == other.below && near_empty == other.near_empty && triple_open == other.triple_open && head_wait == other.head_wait;
+       same = same && last_dword == other.last_dword && last_tpos == other.last_tpos;
+       same = same && win_count == other.win_count && pend == other.pend;
+       same = same && since == other.since && rot == other.rot && pair == other.pair && phase == other.phase;

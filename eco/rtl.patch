@@ -10,15 +10,30 @@
      logic pstart;
      logic rejoin;
      logic skew;
-@@ -264,6 +266,7 @@
+@@ -264,8 +266,22 @@
    assign arriving.skew = sram_read_data[C_SKEW];
    assign arriving.del = sram_read_data[C_DEL];
    assign arriving.align = sram_read_data[C_ALIGN];
 +  assign arriving.triple = sram_read_data[C_TPOS + 1];
    assign arriving.rejoin = sram_read_data[C_REJOIN];
  
++  // Last word into the window
++  // Set when that word is the first or second dword of a triple. Once the
++  // window is empty, it was also the last word to leave.
++  logic triple_open;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      triple_open <= 1'b0;
++    end else if (pending) begin
++      triple_open <= sram_read_data[C_TPOS] ^ sram_read_data[C_TPOS + 1];
++    end
++  end
++
    always_ff @(posedge clk) begin
-@@ -318,16 +321,30 @@
+     if (!rst_n) begin
+       fetch_count <= 7'd0;
+@@ -318,16 +334,32 @@
    logic        next_plain;
    logic        refilling;
    logic        skew_last;
@@ -38,24 +53,26 @@
    assign sata_rules = cfg_sata & ~packet;
    assign sas_rules = ~cfg_sata & ~packet;
  
-+  // Rev B: a BELOW or DUE insertion in SAS mode waits while the head is the
-+  // second or third dword of a triple primitive sequence, unless the buffer
-+  // is near empty or the interval expires. The two flags are masked where
-+  // the loop reads them, and the masked nets are kept, so that the change
-+  // stays at these two points of the layout.
-+  assign triple_hold = ~window_empty & window[0].triple & ~near_empty & ~expire_sas;
++  // Rev B: an insertion in SAS mode waits while the head is the second or
++  // third dword of a triple primitive sequence, unless the buffer is near
++  // empty or the interval expires. With the window empty the last word to
++  // leave it stands in, so an insertion after the first or second dword of
++  // a triple waits for the word behind it, which the fill says is on its
++  // way. The two flags are masked where the loop reads them, and the masked
++  // nets are kept, so that the change stays at these points of the layout.
++  assign triple_hold = (window_empty ? triple_open : window[0].triple) & ~near_empty & ~expire_sas;
 +  assign below_loop = below & ~(triple_hold & ~cfg_sata);
 +  assign due_sas_loop = due_sas & ~triple_hold;
 +
    // Decision
    // BELOW never holds with ABOVE or HIGH, nor DUE with DEL_OK, so each
    // mode's insert and delete terms are disjoint without a priority chain.
-@@ -350,10 +367,10 @@
+@@ -350,10 +382,10 @@
    logic pop_one;
    logic packet_start;
  
 -  assign sas_insert = window_empty | below | (due & ~window[0].skew);
-+  assign sas_insert = window_empty | below_loop | (due & ~window[0].skew);
++  assign sas_insert = (window_empty & ~triple_hold) | below_loop | (due & ~window[0].skew);
    assign sas_delete = ~window_empty & above & window[0].del & del_ok;
  
 -  assign sata_insert = pair | window_empty | below | (due & ~window[0].align);
@@ -63,7 +80,7 @@
    assign sata_delete = ~pair & above & window_pair & window[0].align & window[1].align & del_ok;
  
    // At 22.5 Gbaud an interval insertion waits while the far end's skew
-@@ -361,7 +378,7 @@
+@@ -361,7 +393,7 @@
    // is known to be plain, at EXPIRE whenever h0 is plain. An empty window
    // waits for the SRAM, since its next word may be that skew packet.
    assign packet_insert = (owed != 2'd0)
@@ -72,7 +89,7 @@
                                                 | (due & ~window_empty & ~window[0].skew & (expire | next_plain))));
    assign packet_delete = (owed == 2'd0) & (phase == 2'd0) & high & window_four & window[0].pstart
                           & window[0].del & window[1].del & window[2].del & window[3].del & del_ok
-@@ -595,6 +612,7 @@
+@@ -595,6 +627,7 @@
        high <= 1'b0;
        refilling <= 1'b0;
        below <= 1'b1;
@@ -80,7 +97,7 @@
        max_fill <= 7'd0;
      end else begin
        if (take_delete_one) begin
-@@ -627,6 +645,7 @@
+@@ -627,6 +660,7 @@
          refilling <= 1'b0;
        end
        below <= below_next;
@@ -88,7 +105,7 @@
        if (max_fill_clear) begin
          max_fill <= 7'd0;
        end else if (fill > max_fill) begin
-@@ -677,6 +696,7 @@
+@@ -677,6 +711,7 @@
        due_sas <= 1'b0;
        due_sata <= 1'b0;
        expire <= 1'b0;
@@ -96,7 +113,7 @@
        del_ok_sas <= 1'b1;
        del_ok_sata <= 1'b1;
      end else if (skew_delivered) begin
-@@ -684,6 +704,7 @@
+@@ -684,6 +719,7 @@
        due_sas <= 1'b0;
        due_sata <= 1'b0;
        expire <= 1'b0;
@@ -104,7 +121,7 @@
        del_ok_sas <= far_ok;
        del_ok_sata <= far_ok;
      end else if (plain_delivered) begin
-@@ -691,6 +712,8 @@
+@@ -691,6 +727,8 @@
        due_sas <= since >= sas_due_from;
        due_sata <= since >= sata_due_from;
        expire <= since >= (cfg_sata ? 12'(SATA_INTERVAL - 5) : 12'(SAS_INTERVAL - 5));
