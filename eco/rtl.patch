@@ -10,7 +10,7 @@
      logic pstart;
      logic rejoin;
      logic skew;
-@@ -264,8 +266,22 @@
+@@ -264,8 +266,23 @@
    assign arriving.skew = sram_read_data[C_SKEW];
    assign arriving.del = sram_read_data[C_DEL];
    assign arriving.align = sram_read_data[C_ALIGN];
@@ -19,7 +19,8 @@
  
 +  // Last word into the window
 +  // Set when that word is the first or second dword of a triple. Once the
-+  // window is empty, it was also the last word to leave.
++  // window is empty, it was also the last word to leave, and h0's triple
++  // bit takes this flag (below).
 +  logic triple_open;
 +
 +  always_ff @(posedge clk) begin
@@ -33,7 +34,7 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        fetch_count <= 7'd0;
-@@ -318,16 +334,32 @@
+@@ -318,16 +335,32 @@
    logic        next_plain;
    logic        refilling;
    logic        skew_last;
@@ -55,19 +56,19 @@
  
 +  // Rev B: an insertion in SAS mode waits while the head is the second or
 +  // third dword of a triple primitive sequence, unless the buffer is near
-+  // empty or the interval expires. With the window empty the last word to
-+  // leave it stands in, so an insertion after the first or second dword of
-+  // a triple waits for the word behind it, which the fill says is on its
-+  // way. The two flags are masked where the loop reads them, and the masked
-+  // nets are kept, so that the change stays at these points of the layout.
-+  assign triple_hold = (window_empty ? triple_open : window[0].triple) & ~near_empty & ~expire_sas;
++  // empty or the interval expires. With the window empty h0's triple bit
++  // holds triple_open, so an insertion after the first or second dword of a
++  // triple waits for the word behind it, which the fill says is on its way.
++  // The two flags are masked where the loop reads them, and the masked nets
++  // are kept, so that the change stays at these points of the layout.
++  assign triple_hold = window[0].triple & ~near_empty & ~expire_sas;
 +  assign below_loop = below & ~(triple_hold & ~cfg_sata);
 +  assign due_sas_loop = due_sas & ~triple_hold;
 +
    // Decision
    // BELOW never holds with ABOVE or HIGH, nor DUE with DEL_OK, so each
    // mode's insert and delete terms are disjoint without a priority chain.
-@@ -350,10 +382,10 @@
+@@ -350,10 +383,10 @@
    logic pop_one;
    logic packet_start;
  
@@ -80,7 +81,7 @@
    assign sata_delete = ~pair & above & window_pair & window[0].align & window[1].align & del_ok;
  
    // At 22.5 Gbaud an interval insertion waits while the far end's skew
-@@ -361,7 +393,7 @@
+@@ -361,7 +394,7 @@
    // is known to be plain, at EXPIRE whenever h0 is plain. An empty window
    // waits for the SRAM, since its next word may be that skew packet.
    assign packet_insert = (owed != 2'd0)
@@ -89,7 +90,34 @@
                                                 | (due & ~window_empty & ~window[0].skew & (expire | next_plain))));
    assign packet_delete = (owed == 2'd0) & (phase == 2'd0) & high & window_four & window[0].pstart
                           & window[0].del & window[1].del & window[2].del & window[3].del & del_ok
-@@ -595,6 +627,7 @@
+@@ -453,7 +486,25 @@
+       localparam int SHIFT = (p == 3) ? 4 : p;
+ 
+       if (k + SHIFT < 5) begin : g_behind
+-        assign after[p] = (pending && window_count[k + SHIFT]) ? arriving : window[k + SHIFT];
++        class_t behind;
++
++        assign behind = (pending && window_count[k + SHIFT]) ? arriving : window[k + SHIFT];
++
++        // Rev B: a window left empty keeps triple_open in h0's triple bit,
++        // so that the loop reads one flop for the hold whether the window
++        // is empty or not.
++        if (k == 0) begin : g_head
++          class_t head;
++
++          always_comb begin
++            head = behind;
++            head.triple = (~pending & window_count[SHIFT]) ? triple_open : behind.triple;
++          end
++
++          assign after[p] = head;
++        end else begin : g_rest
++          assign after[p] = behind;
++        end
+       end else begin : g_tail
+         assign after[p] = arriving;
+       end
+@@ -595,6 +646,7 @@
        high <= 1'b0;
        refilling <= 1'b0;
        below <= 1'b1;
@@ -97,7 +125,7 @@
        max_fill <= 7'd0;
      end else begin
        if (take_delete_one) begin
-@@ -627,6 +660,7 @@
+@@ -627,6 +679,7 @@
          refilling <= 1'b0;
        end
        below <= below_next;
@@ -105,7 +133,7 @@
        if (max_fill_clear) begin
          max_fill <= 7'd0;
        end else if (fill > max_fill) begin
-@@ -677,6 +711,7 @@
+@@ -677,6 +730,7 @@
        due_sas <= 1'b0;
        due_sata <= 1'b0;
        expire <= 1'b0;
@@ -113,7 +141,7 @@
        del_ok_sas <= 1'b1;
        del_ok_sata <= 1'b1;
      end else if (skew_delivered) begin
-@@ -684,6 +719,7 @@
+@@ -684,6 +738,7 @@
        due_sas <= 1'b0;
        due_sata <= 1'b0;
        expire <= 1'b0;
@@ -121,7 +149,7 @@
        del_ok_sas <= far_ok;
        del_ok_sata <= far_ok;
      end else if (plain_delivered) begin
-@@ -691,6 +727,8 @@
+@@ -691,6 +746,8 @@
        due_sas <= since >= sas_due_from;
        due_sata <= since >= sata_due_from;
        expire <= since >= (cfg_sata ? 12'(SATA_INTERVAL - 5) : 12'(SAS_INTERVAL - 5));

@@ -347,6 +347,37 @@ def is_register(netlist, name):
     return bool(REGISTER.match(netlist.masters[name]))
 
 
+def rename_instance(netlist, name, new_name):
+    netlist.masters[new_name] = netlist.masters.pop(name)
+    netlist.pins[new_name] = netlist.pins.pop(name)
+    for pin, net in netlist.pins[new_name].items():
+        if netlist.driver.get(net) == (name, pin):
+            netlist.driver[net] = (new_name, pin)
+        netlist.loads[net] = [(new_name, load_pin) if (load, load_pin) == (name, pin) else (load, load_pin)
+                              for load, load_pin in netlist.loads[net]]
+
+
+def align_register_names(old, new):
+    """Rev B registers that synthesis named with another cell type than rev A
+    (an enable folded into the logic, say) take the rev A name, since the name
+    before the type is that of the same RTL register. Returns the pairs."""
+    def by_register(netlist):
+        names = defaultdict(list)
+        for name in netlist.masters:
+            if is_register(netlist, name):
+                names[name.split("$")[0]].append(name)
+        return names
+    old_names, new_names = by_register(old), by_register(new)
+    pairs = []
+    for register, names in sorted(new_names.items()):
+        olds = old_names.get(register, [])
+        if len(names) == 1 and len(olds) == 1 and names[0] != olds[0] \
+                and names[0] not in old.masters and olds[0] not in new.masters:
+            rename_instance(new, names[0], olds[0])
+            pairs.append((names[0], olds[0]))
+    return pairs
+
+
 def is_macro(netlist, name, macros):
     return netlist.masters[name] in macros
 
@@ -739,6 +770,8 @@ def main():
         report = []
 
         # Registers
+        for name, old_name in align_register_names(old, new):
+            report.append("register %s takes its rev A name %s" % (name, old_name))
         new_registers = sorted(name for name in new.masters if is_register(new, name) and name not in old.masters)
         lost = sorted(name for name in old.masters if is_register(old, name) and name not in new.masters)
         if lost:

@@ -16,8 +16,8 @@ gds = "build/rtmr_quad_eco/6_final.gds"
 [frozen]
 start = "$base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_lane_*.u_tx.u_elastic.window[*][5]$_DFF*", "u_lane_*.u_tx.u_elastic.near_empty$_DFF_P_", "u_lane_*.u_tx.u_elastic.expire_sas$_DFFE_PP_"]
-reason = "Rev B adds seven flops to each lane's elastic buffer (the triple bit, bit 5 of the five head window slots since release 1.2 put the rejoin mark at bit 4, near_empty and expire_sas), each on a clock leaf of its lane's gated clock."
+except = ["u_lane_*.u_tx.u_elastic.window[*][5]$_DFF*", "u_lane_*.u_tx.u_elastic.near_empty$_DFF_P_", "u_lane_*.u_tx.u_elastic.expire_sas$_DFFE_PP_", "u_lane_*.u_tx.u_elastic.triple_open$_DFFE_PP_"]
+reason = "Rev B adds eight flops to each lane's elastic buffer (the triple bit, bit 5 of the five head window slots since release 1.2 put the rejoin mark at bit 4, near_empty, expire_sas and triple_open), each on a clock leaf of its lane's gated clock."
 
 # Size of the ECO
 # The routed rev A partition holds 33,655 cells besides fill, 1,660 taps and
