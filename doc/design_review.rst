@@ -21,7 +21,9 @@ made on its RTL with a copy of ``latency24g`` run for 400,000 cycles
 to V6 are faults seen at the ports of the design of commit 8dd1e81, and W1
 to W6 come from a reading of their mends by a reviewer who had no part in
 them, given the requirements and the documents but not the RTL, with the
-cases worked through a model of the rules written for the reading. The runs
+cases worked through a model of the rules written for the reading. X1 and
+X2 are a fault and a statement seen at the ports of the design of commit
+dd831a5. The runs
 named in the last column
 are the testbench's, unless a row names sign-off, the floorplan check or the
 Murphi models of the elastic buffer.
@@ -533,7 +535,7 @@ Murphi models of the elastic buffer.
      - None in release 1.2; the specification states the range seen, the
        dwords with *E* above 8 are not counted, and every dword kept its
        bound (whole-run worst 36 cycles). After release 1.2 *E* is held
-       from 3 to 10 and takes up to four values from commit to commit,
+       at 10 or less and takes up to four values from commit to commit,
        which the rules do not bound, so a far end at this transmitter's
        rate can see a deletion, and an insertion for the interval after
        it is not excluded (Lane core interface, section "Latency").
@@ -658,6 +660,33 @@ Murphi models of the elastic buffer.
      - The sentence is limited to the rev B runs, whose far ends stop only
        at the end of a run.
      - none of its own
+   * - X1
+     - Rev B split a far end's triple across a packet boundary at
+       22.5 Gbaud. Packet A ended with the first two dwords and packet B
+       began with the third. B's commit found *E* of 3 and set ``BELOW``,
+       and at the packet start two cycles later the window was empty while
+       B was read from the SRAM. The hold read only ``h0``, so ``BELOW``'s
+       packet started with the fill at 5. At 8b/10b the insertion on an
+       empty window took no account of the triple either.
+     - high
+     - ``triple_open`` keeps whether the last word into the window had
+       ``tpos`` 1 or 2, and with the window empty it stands in for
+       ``h0.tpos`` in the hold, at both rates. The RTL keeps it in
+       ``h0``'s triple bit while the window is empty, so the loop still
+       reads one flop.
+     - ``eco_boundary`` (runs/bench.rst, B27); the 8b/10b part has no run
+       that reaches it
+   * - X2
+     - The specification held *E* from 3 to 10 after start-up. A far end at
+       this transmitter's rate whose phase against the PHY's requests
+       moved after start-up set ``BELOW`` between two commits that found
+       *E* of 4, and the next commit, before ``BELOW``'s packet could
+       start, found *E* of 2.
+     - low
+     - The documents hold *E* at 10 or less, with ``BELOW``'s packet after a
+       commit with *E* under 4 (3 at a steady phase). A lower *E* only
+       shortens a dword's wait.
+     - none of its own; ``latency24g`` fails *E* outside 3 to 9
 
 Deriving the plan's latency table brought up two faults in the first
 22.5 Gbaud rules: a whole-packet deletion always emptied the head window, so

@@ -328,7 +328,7 @@ Sizes
      - 2, 2, 6
      - 4, 4, 6
    * - band at 22.5 Gbaud
-     - 6 to 9, from release 1.3 entries ahead of 3 to 10
+     - 6 to 9, from release 1.3 entries ahead of 10 or less
      - 4 to 7
      - 4 to 7
    * - ``NEAR_EMPTY``

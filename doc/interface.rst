@@ -1081,6 +1081,11 @@ whole-packet deletion at 22.5 Gbaud find four words in the window. Its data arri
 and join the window at the end of that cycle, behind the words that stay. So a
 word written in cycle *w* is in the window in cycle *w* + 3 at the earliest.
 
+With the rev B rule, ``triple_open`` says that the last word to join the
+window had a ``tpos`` of 1 or 2. It is loaded whenever a word joins and
+resets to 0. Once the window is empty that word was also the last to leave
+it, so the word behind it may continue its triple.
+
 ``head_wait`` counts the insertions made while ``h0`` waits. It is cleared
 in a cycle that finds the window empty or whose decision pops a word, and
 otherwise goes up by one with each insertion, to at most 15. At 22.5 Gbaud
@@ -1118,14 +1123,20 @@ and pops it. The rules are taken in order, first match wins.
 
 In SAS mode at 8b/10b (rates 0 to 3):
 
-#. ``win_count`` = 0: insert ALIGN(``rot``).
+#. ``win_count`` = 0: insert ALIGN(``rot``), unless the rev B hold
+   applies, in which case deliver nothing.
 #. ``BELOW``, or ``DUE`` with ``h0`` not ``skew``: insert ALIGN(``rot``),
-   except that with the rev B rule on, when ``h0.tpos`` is 2 or 3 and neither
-   ``NEAR_EMPTY`` nor ``EXPIRE`` holds, it passes ``h0`` instead.
+   unless the rev B hold applies, in which case pass ``h0``.
 #. ``ABOVE`` and ``h0.del`` and ``DEL_OK``: delete ``h0``.
 #. Otherwise pass ``h0``.
 
 Each insertion in SAS mode advances ``rot`` by one, modulo 4.
+
+The rev B hold applies when the rev B rule is on, neither ``NEAR_EMPTY`` nor
+``EXPIRE`` holds, and the next dword may continue a triple: ``h0.tpos`` is 2
+or 3, or the window is empty and ``triple_open`` is set ("Head window"). An
+empty window waits until the next word joins it, whose own ``tpos`` is then
+read, or until ``NEAR_EMPTY`` rises.
 
 In SATA mode (rates 0 to 3), with ``pair`` owing the second ALIGN of an
 inserted pair:
@@ -1169,13 +1180,12 @@ packet still owed.
 
 #. ``ins`` > 0: insert ALIGN of the current packet.
 #. ``phase`` > 0: pass ``h0`` if ``win_count`` > 0, else deliver nothing.
-#. ``BELOW``: start an inserted packet, with the rev B exception as in SAS
-   mode. Also start one when ``h0.rejoin`` is set and ``since`` > 0,
-   without the exception. The mark is cleared when a packet starts, on
+#. ``BELOW``: start an inserted packet, unless the rev B hold applies.
+   Also start one when ``h0.rejoin`` is set and ``since`` > 0, without
+   the hold. The mark is cleared when a packet starts, on
    ``h0`` or on the word that joins an empty window in that cycle.
 #. ``DUE``, ``win_count`` > 0, ``h0`` not ``skew``, and ``EXPIRE`` or
-   ``NEXT_PLAIN``: start an inserted packet, with the rev B exception as in
-   SAS mode.
+   ``NEXT_PLAIN``: start an inserted packet, unless the rev B hold applies.
 #. ``win_count`` = 0: deliver nothing.
 #. ``HIGH``, ``win_count`` < 4, ``h0.pstart``, ``h0.del``, ``h0.rejoin``
    clear and ``DEL_OK``: deliver nothing. The deletion waits for the rest
@@ -1214,11 +1224,11 @@ at ``since`` 2,032 and so had two more packet starts to wait through.
 
 Packets move the fill in steps of four, so at 22.5 Gbaud the entries ahead
 of a joining packet (*E*, "Latency") are held in a band around the set
-point, from 3 to 10: an inserted packet starts after the fill and the owed
+point, at 10 or less: an inserted packet starts after the fill and the owed
 inserted dwords fall under 4 (``BELOW``), and a deletion needs *E* above 9
 at the last commit (``HIGH``). Because ``BELOW`` counts an inserted packet
-from its start, each shortfall gets exactly one packet, and *E* lands from
-4 to 10 after an insertion, from 4 to 8 after start-up in the bench. A
+from its start, each shortfall gets exactly one packet, and the commits
+after it find *E* four higher, up to 10. A
 band from 8 to 11 would keep the fill above the set point, and a dword
 behind an insertion would then wait about 38 cycles, more than the
 latency limit of 36.
@@ -1226,9 +1236,8 @@ latency limit of 36.
 The rev B rule is the ECO; rev A has it off.
 
 With the rules above and a far end that keeps its line rate, ``NEAR_EMPTY``
-never holds while the rev B exception is asked about, so the exception
-always defers in practice and the buffer is kept from running dry by the
-empty window instead. At 8b/10b the first dword of a triple passes only with
+never holds when an insertion meets ``h0.tpos`` of 2 or 3, so the hold
+always defers there in practice. At 8b/10b the first dword of a triple passes only with
 ``BELOW`` clear, and with such a far end ``head_wait`` does not reach 15, so
 the fill was 8 or more two cycles before. Until the third dword reaches
 ``h0`` at most five buffered dwords leave (the queue's three, then the first
@@ -1236,11 +1245,22 @@ and second dwords of the triple), so ``NEAR_EMPTY`` reads a fill of 3 or
 more. After a far end stops, the lane passes its last dwords at any fill,
 and there ``NEAR_EMPTY`` with ``h0.tpos`` 2 or 3 lets an insertion through. At 22.5 Gbaud the window holds
 only whole packets, and a packet start in ``h0`` means a fill of 4 or more.
-Where the buffer runs low, deferrals pass packet after packet until the
-window is empty at a packet start, and rule 3 then starts an inserted packet
-(the empty window sets no ``h0.tpos``). The rev B runs of the bench, whose
-far ends stop only at the end of a run, fail any decision that asks for an
-insertion and finds ``NEAR_EMPTY`` with ``h0.tpos`` 2 or 3.
+
+An empty window is common at a 22.5 Gbaud packet start, because a packet is
+read from the SRAM only after its commit. Take a far end whose packet A ends
+with the first two dwords of a triple and whose packet B begins with the
+third. B's commit in cycle *c* finds *E* of 3 and sets ``BELOW``, and the
+decisions of *c* and *c* + 1 pass A's last two dwords. At the packet start
+in *c* + 2 B's words are still being read and the fill is 5, so the
+insertion waits. B's first dword is passed when it joins the window, and
+the packet is inserted at the packet start after B. Where the buffer runs
+low, the hold passes packet after packet, an empty window at a packet start
+waits while ``NEAR_EMPTY`` is clear, and rule 3 starts the inserted packet
+once the fill is 2 or less. The rev B runs of the bench, whose far ends stop
+only at the end of a run, fail any decision that asks for an insertion and
+finds ``NEAR_EMPTY`` with ``h0.tpos`` 2 or 3, any insertion that the hold
+should have deferred, and any triple on the line that an inserted packet
+splits without ``NEAR_EMPTY`` or ``EXPIRE``.
 
 SATA does not use 22.5 Gbaud, but a SATA lane can be forced to rate 4. It
 then runs the 22.5 Gbaud rules above with the SATA interval (``LIMIT`` 256),
@@ -1365,11 +1385,18 @@ for the interval, and none is while the far end's skew packets are passed
 (below).
 
 After start-up the entries ahead of a packet as it joins (its *E*) are held
-from 3 to 10. From commit to commit *E* varies over up to four neighbouring
+at 10 or less. From commit to commit *E* varies over up to four neighbouring
 values, set by the phase of the far end's packets against the PHY's
-requests. ``BELOW`` starts an inserted packet once the fill and the owed
-inserted dwords fall under 4, which at a steady rate happens at a commit
-with *E* of 3, and the next commits then find *E* four higher, up to 10.
+requests. ``BELOW``'s packet follows a commit with *E* under 4. That is 3
+while the phase stays put, and can be lower when the phase moves, which the
+one cycle of freedom on each side of "PHY transfers" allows. For example, a
+far end at this transmitter's rate may send its words in their slot's cycle
+while the PHY requests in the cycle after, until start-up ends, and then
+the other way round. After commits with *E* of 4 the fill then falls to 3
+between two commits, which sets ``BELOW``, and the next commit comes before
+the packet start at which ``BELOW``'s packet could begin and finds *E* of 2.
+A lower *E* only shortens a dword's wait. The commits after the insertion
+find *E* four higher, up to 10.
 ``HIGH`` deletes a packet after a commit with *E* of 10. So even with a far
 end at this transmitter's rate a commit can find *E* of 10 and load
 ``HIGH``, and a deletable skew packet that then reaches ``h0`` inside

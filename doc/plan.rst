@@ -235,13 +235,15 @@ must hold the entries ahead themselves, not only the fill on average. Each
 inserted packet adds exactly four entries to every later packet, while the
 phase of the far end's packets against the PHY's requests spreads the
 entries ahead over up to four neighbouring values from commit to commit.
-``BELOW`` inserts when a commit finds fewer than 4 entries ahead, counting
-the inserted dwords still to be packed, so each shortfall gets exactly one
-packet, and *E* lands from 4 to 10 after it. ``HIGH`` is judged on *E* at
-each commit and not on the fill in every cycle, because just after a
+``BELOW`` inserts a packet once the fill falls under 4, counting the
+inserted dwords still to be packed, so each shortfall gets exactly one
+packet, and the commits after it find *E* four higher. ``HIGH`` is judged on
+*E* at each commit and not on the fill in every cycle, because just after a
 commit the fill stands four above that packet's *E*. A deletion needs *E*
-of 10, so the band of *E* is 3 to 10, and a dword written at *E* of 9 or 10
-has a bound of 40 or 42 and is not counted. The rules do not bound the
+of 10, so *E* is held at 10 or less, and a dword written at *E* of 9 or 10
+has a bound of 40 or 42 and is not counted. At the low end ``BELOW``'s
+packet follows a commit with *E* of 3, or of 2 where the phase of the far
+end's words against the PHY's requests moves. The rules do not bound the
 spread of *E*, so even a far end at this transmitter's rate can reach *E*
 of 10 and a deletion, after which an insertion for the interval is not
 excluded (Lane core interface, section "Latency").
@@ -602,16 +604,19 @@ In SAS mode, a due ALIGN insertion waits until after the third dword of a
 triple primitive sequence, unless the buffer is within two entries of empty or
 the interval would expire. The Lane core interface, section "Decision",
 specifies it as the rev B rule. The requirements estimate it at about 120
-gates and 8 flops per partition. The rule needs seven flops a lane (the
-triple bit of the five head window slots, ``NEAR_EMPTY`` and ``EXPIRE``), 28
-a partition, and a few gates that mask the two loop flags ``BELOW`` and
-``DUE`` where the loop reads them. Added or moved cells must stay under 1% of
+gates and 8 flops per partition. The rule needs eight flops a lane (the
+triple bit of the five head window slots, ``NEAR_EMPTY``, ``EXPIRE`` and
+``triple_open``), 32 a partition, and the gates that mask the two loop flags
+``BELOW`` and ``DUE`` where the loop reads them, hold the empty-window
+insertion at 8b/10b, and load ``triple_open`` into ``h0``'s triple bit when
+the window empties. Added or moved cells must stay under 1% of
 the rev A partition's instances: 33,655 at commit 5e31039 (31,991 cells,
 1,660 taps and four SRAMs, fill aside), so at most 336. It lands on the
 transmit loop.
 
-Rev A is laid out to take it. The rev A model and bench already carry the rule
-behind a bench option, and the class bits already mark triple primitives. The
+Rev A is laid out to take it. The rev A model and bench carry the rule
+behind a bench option, the ECO's bench patch adds the hold with an empty
+window to the model, and the class bits already mark triple primitives. The
 loop cluster is placed below 60% local density, its clock leaves keep spare
 fanout, and the loop keeps the 60 ps of setup slack above.
 

@@ -229,8 +229,10 @@ design review (R1 to R13) and of its second round.
        at most 8 entries ahead) and ``FIGURE rx_to_tx_cycles_run`` over
        all, and fails a forced insertion, a lane with fewer than 1,000
        counted dwords, and entries ahead outside 3 to 9 at a commit after
-       start-up. The specification's band is 3 to 10. The run keeps 9 as
-       its top, so a commit at *E* of 10, which arms a deletion, fails it.
+       start-up. The specification holds *E* at 10 or less, and ``BELOW``'s
+       packet follows a commit with *E* under 4, which can be 2. The run is
+       stricter at both ends, so a commit at *E* of 10, which arms a
+       deletion, or of 2 fails it.
      - R3, R18 to R20
    * - latency24g_gap
      - Four lanes whose far end leaves a gap of 2,200 dwords in its skew
@@ -597,9 +599,10 @@ Rev B
 Rev B is tested by the same bench and model, with the model's rev B rule
 turned on by ``+eco=1`` in every run. Its RTL change and the bench's
 additions are the patches ``eco/rtl.patch`` and ``eco/bench.patch``, which
-make applies in name order to a copy of ``rtl/`` and ``tb/`` in
-``build/eco/src``. The bench patch adds five directed runs in a file of their
-own, ``tb/rtmr_eco_runs.svh``, which the bench includes at its end, and it lets
+make applies in name order to a copy of ``rtl/``, ``tb/`` and ``model/`` in
+``build/eco/src``. The bench patch brings the model's rule to the hold with
+an empty window, adds six directed runs in a file of their own,
+``tb/rtmr_eco_runs.svh``, which the bench includes at its end, and lets
 ``+test`` name several runs joined by ``+``, run one after the other.
 Sign-off takes at most twelve runs, so each directed run follows a short
 rev A run in the same entry (``+test=lanes+eco_defer +eco=1``). The
@@ -608,9 +611,10 @@ list all twelve rev A runs in this way.
 
 Before every decision of a watched lane, the bench reads the model's flags
 and window. When ``BELOW`` or ``DUE`` asks for an insertion while ``h0.tpos``
-is 2 or 3, it notes which case of the rule applies: a deferral, the
-``NEAR_EMPTY`` or ``EXPIRE`` exception, or SATA mode, where the rule does not
-apply. After the decision it checks the model's insertion count against that
+is 2 or 3, or an insertion is asked with the window empty and
+``triple_open`` set, it notes which case of the rule applies: a deferral,
+the ``NEAR_EMPTY`` or ``EXPIRE`` exception, or SATA mode, where the rule does
+not apply. After the decision it checks the model's insertion count against that
 case and counts the case. A directed run fails when one of its counts is 0 on
 any of its lanes, so each run shows that its case happened, in all four
 partitions. Because every transmitted dword is compared with the model, a
@@ -635,13 +639,14 @@ design without the rule fails as soon as one insertion is deferred.
      - 22.5 Gbaud, every packet made of the triple primitive, two other
        primitives and the triple primitive again, so every packet start is
        the second dword of a triple. The far end runs at 60% of the line
-       rate, and deferrals drain the buffer until the window is empty at a
-       packet start. Since release 1.1, ``NEAR_EMPTY`` cannot hold there
-       (Lane core interface, rev B rule): the run asks for insertions with
-       an empty window and fails any decision that finds ``NEAR_EMPTY``
-       with ``h0.tpos`` 2 or 3.
-     - ``BELOW`` deferrals, insertions with an empty window (273 per lane,
-       run B10); 1.0's ``NEAR_EMPTY`` insertions (65)
+       rate, and deferrals drain the buffer. With ``h0`` in the window
+       ``NEAR_EMPTY`` cannot hold at a packet start (Lane core interface,
+       rev B rule), and the run fails any decision that finds it with
+       ``h0.tpos`` 2 or 3. An empty window after the last dword of a packet,
+       the first of a triple, waits while ``NEAR_EMPTY`` is clear, and the
+       insertion goes through at ``NEAR_EMPTY``.
+     - ``BELOW`` deferrals (162), deferrals with an empty window (64),
+       insertions with an empty window at ``NEAR_EMPTY`` (259), run B27
    * - eco_expire
      - The same packets at the line rate with no clock skew primitive, so
        ``DUE`` is deferred at every packet start until ``EXPIRE`` holds.
@@ -658,6 +663,22 @@ design without the rule fails as soon as one insertion is deferred.
        clock skew primitive (``DUE``). Their packet starts see ``tpos`` 1, 2
        and 3 in turn, and each interval of 508 packets moves that by one.
      - ``BELOW`` deferrals (9 to 22), ``DUE`` deferrals (4)
+   * - eco_boundary
+     - 22.5 Gbaud on all 16 lanes, far ends 100 to 200 ppm slower than this
+       transmitter that keep the SAS interval with a skew packet every
+       2,040 dwords (an ALIGN or NOTIFY and three other primitives, never
+       deleted), so only ``BELOW`` inserts. One packet in two carries a
+       triple, and half of those cross a packet boundary after its first
+       or second dword. Words and requests each come in their slot's
+       cycle or the next. Six rounds of 3,000 cycles start the lanes
+       again, because ``BELOW`` inserts most while the fill comes up. The
+       run reads the line: a triple split by an inserted ALIGN packet
+       fails unless the model noted ``NEAR_EMPTY`` or ``EXPIRE`` at the
+       start of that packet.
+     - in all lanes together, deferrals with an empty window (7) and
+       inserted packets right behind a triple across a boundary (46), with
+       one split allowed at ``NEAR_EMPTY``, run
+       B27
 
 Neither exception can be reached at 8b/10b while the far end keeps its line
 rate, as in these runs. A lane then passes the first dword of a triple only
@@ -679,6 +700,11 @@ directed run fails, and so does ``offsets``, where the rule holds insertions
 too. The SATA lanes of ``eco_sata`` show no difference between the
 revisions. They fail when the rule is also applied in SATA mode (a trial
 change of the RTL that drops ``cfg_sata`` from the mask of ``BELOW``).
+No run reaches the hold with an empty window at 8b/10b: a trial change of
+the RTL that inserts on an empty window at 8b/10b as rev A does passes
+every rev B entry that runs at 8b/10b (runs/bench.rst, B27). It needs a
+fill of 3 or more with the window empty, which a far end at its line rate
+does not give.
 
 The figures below come from the function checks of sign-off
 (``--only design,bench,coverage,mutants``) with the limits and exclusions of
