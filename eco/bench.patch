@@ -31,7 +31,7 @@
  endmodule
 --- /dev/null
 +++ b/tb/rtmr_eco_runs.svh
-@@ -0,0 +1,670 @@
+@@ -0,0 +1,669 @@
 +// Rev B runs of the top-level testbench, included in rtmr_core_tb
 +
 +  // ---------------------------------------------------------------
@@ -94,12 +94,11 @@
 +    if (!m.enabled || !m.eco || m.rate != m.rate_seen) return ASK_NONE;
 +    if (m.queue_count > ((m.rate == 3'd4) ? 1 : 2)) return ASK_NONE;
 +
-+    // With nothing in the window, at a packet start with the fill below the
-+    // band, or at 8b/10b for any decision, the last word that left the
-+    // window stands in for h0
-+    if (!m.sata && m.win_count == 0 && (m.rate != 3'd4 || (m.ins == 0 && m.phase == 0 && m.below))) begin
-+      if (!m.triple_open) return (m.rate == 3'd4) ? ASK_EMPTY : ASK_NONE;
-+      if (m.near_empty || m.since >= ((m.rate == 3'd4) ? 2044 : 2047)) return ASK_EMPTY_EXEMPT;
++    // A packet start with nothing in the window and the fill below the band,
++    // where the last word that left the window stands in for h0
++    if (m.rate == 3'd4 && !m.sata && m.win_count == 0 && m.ins == 0 && m.phase == 0 && m.below) begin
++      if (!m.triple_open) return ASK_EMPTY;
++      if (m.near_empty || m.since >= 2044) return ASK_EMPTY_EXEMPT;
 +      return ASK_EMPTY_HOLD;
 +    end
 +    if (m.win_count == 0 || m.win[0].tpos < 2'd2) return ASK_NONE;
@@ -752,18 +751,19 @@
        queue_count = 0;
        req = 0;
        rd = 1'b0;
-@@ -426,7 +439,9 @@
+@@ -426,7 +439,10 @@
        // At 22.5 Gbaud a deletion also needs since to count from a skew
        // dword of the far end, not from an inserted packet or a rejoin
        del_ok = since < limit / 2 - 16 && (rate != 3'd4 || far_skew);
 -      hold_for_triple = eco && !sata && win_count > 0 && (h0.tpos == 2'd2 || h0.tpos == 2'd3) && !near_empty && !expire;
 +      // Rev B: with the window empty, the last word that joined it stands in
-+      // for h0, as the first or second dword of a triple
++      // for h0, as the first or second dword of a triple. At 8b/10b an empty
++      // window inserts before the hold is asked.
 +      hold_for_triple = eco && !sata && ((win_count > 0) ? (h0.tpos == 2'd2 || h0.tpos == 2'd3) : triple_open) && !near_empty && !expire;
        if (decide) begin
          if (rate == 3'd4) begin
            if (ins > 0) begin
-@@ -448,6 +463,13 @@
+@@ -448,6 +464,13 @@
              end
              started = 1;
              packets_inserted++;
@@ -777,22 +777,7 @@
              if (trace_latency) trace_lines.push_back($sformatf("insert at cycle %0d: fill %0d below %0d due %0d expire %0d since %0d window %0d", cycle, fill, below, due, expire, since, win_count));
              deliver = 1;
              item = inserted(rot);
-@@ -490,11 +512,13 @@
-             pops = 1;
-           end
-         end else begin
--          if (win_count == 0 || ((below || (due && !h0.skew)) && !hold_for_triple)) begin
-+          if ((win_count == 0 || below || (due && !h0.skew)) && !hold_for_triple) begin
-             deliver = 1;
-             item = inserted(rot);
-             rot = (rot + 1) % 4;
-             count(EV_TX_INSERT);
-+          end else if (win_count == 0) begin
-+            deliver = 0;
-           end else if (above && h0.del && del_ok) begin
-             pops = 1;
-             count(EV_TX_DELETE);
-@@ -517,6 +541,9 @@
+@@ -517,6 +540,9 @@
            since++;
          end
          item.phase = 2'(phase);
@@ -802,7 +787,7 @@
          phase = (phase + 1) % 4;
          if (rate == 3'd4) begin
            far_skew = item.buffered ? (!h0.rejoin && (h0.skew || far_skew)) : 0;
-@@ -539,6 +566,7 @@
+@@ -539,6 +565,7 @@
        if (pend) begin
          win[win_count] = pend_entry;
          win_count++;
@@ -810,7 +795,7 @@
        end
        if (started && win_count > 0) begin
          win[0].rejoin = 0;
-@@ -737,7 +765,7 @@
+@@ -737,7 +764,7 @@
        // valid too, so a select's lock-clear word must not merge away
        same = same && (rate != 3'd4 || in_word.word[36] == other.in_word.word[36]);
        same = same && wr_cnt == other.wr_cnt && commit_cnt == other.commit_cnt && packet_words == other.packet_words && rejoin_wait == other.rejoin_wait && rejoin_open == other.rejoin_open && inserted_ahead == other.inserted_ahead && fetch_cnt == other.fetch_cnt && fill == other.fill;

@@ -73,7 +73,7 @@
    logic packet_start;
  
 -  assign sas_insert = window_empty | below | (due & ~window[0].skew);
-+  assign sas_insert = (window_empty & ~triple_hold) | below_loop | (due & ~window[0].skew);
++  assign sas_insert = window_empty | below_loop | (due & ~window[0].skew);
    assign sas_delete = ~window_empty & above & window[0].del & del_ok;
  
 -  assign sata_insert = pair | window_empty | below | (due & ~window[0].align);
