@@ -666,16 +666,15 @@ Murphi models of the elastic buffer.
        began with the third. B's commit found *E* of 3 and set ``BELOW``,
        and at the packet start two cycles later the window was empty while
        B was read from the SRAM. The hold read only ``h0``, so ``BELOW``'s
-       packet started with the fill at 5. At 8b/10b the insertion on an
-       empty window took no account of the triple either.
+       packet started with the fill at 5.
      - high
      - ``triple_open`` keeps whether the last word into the window had
        ``tpos`` 1 or 2, and with the window empty it stands in for
-       ``h0.tpos`` in the hold, at both rates. The RTL keeps it in
-       ``h0``'s triple bit while the window is empty, so the loop still
-       reads one flop.
-     - ``eco_boundary`` (runs/bench.rst, B27); the 8b/10b part has no run
-       that reaches it
+       ``h0.tpos`` in the hold. The RTL keeps it in ``h0``'s triple bit
+       while the window is empty, so the loop still reads one flop. At
+       8b/10b the insertion on an empty window stays as it was, since no
+       far end was found that reaches the case there (not proved).
+     - ``eco_boundary`` (runs/bench.rst, B27)
    * - X2
      - The specification held *E* from 3 to 10 after start-up. A far end at
        this transmitter's rate whose phase against the PHY's requests

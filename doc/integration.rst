@@ -208,12 +208,15 @@ Lane core interface (section "Decision"), to the routed rev A partition.
    rev A databases.
 #. The patched partition is synthesized with the rev A script and settings.
 #. ``scripts/eco_patch.py`` compares that netlist with the routed rev A
-   netlist. Registers pair by name. The rule adds seven registers a lane and
-   masks the loop flags ``BELOW`` and ``DUE`` in two kept nets
-   (``below_loop``, ``due_sas_loop``). The fan-in cones of the new registers
-   and of the kept nets are copied, reusing every rev A net that a solver
-   proves equal, and the loop's readers of the two flags move to the kept
-   nets.
+   netlist. Registers pair by name, and a register that synthesis typed
+   otherwise in rev B (an enable folded into the logic) takes its rev A
+   name. The rule adds eight registers a lane and masks the loop flags
+   ``BELOW`` and ``DUE`` in two kept nets (``below_loop``,
+   ``due_sas_loop``). The fan-in cones of the new registers and of the kept
+   nets are copied, reusing every rev A net that a solver proves equal, and
+   the loop's readers of the two flags move to the kept nets. A change of
+   rev A logic that takes another way is not carried, and sign-off's
+   ``rtl`` check then fails.
 #. ``flow/eco.tcl`` applies the patch to the routed rev A database. The new
    cells are placed with every rev A cell locked, each new flop goes on the
    clock leaf of its lane's elastic buffer and into a scan chain of its lane,
@@ -224,28 +227,29 @@ Lane core interface (section "Decision"), to the routed rev A partition.
    top with the rev B partition's abstract and writes it again unchanged, and
    its GDS is merged again with the rev B partition's.
 
-The ECO changed the partition of release 1.3 as follows
-(``build/rtmr_quad_eco/eco.txt`` and runs S32 to S35, commit cce252c):
+The ECO changes the partition of release 1.3 as follows
+(``build/rtmr_quad_eco/eco.txt`` of release 1.4, on the rev A layout of
+commit cce252c, and runs S32, S33, S43 to S45):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - rev B against rev A
-   * - cells added (28 of them flops)
-     - 198, against at most 340 (1% of 34,089)
+   * - cells added (32 of them flops)
+     - 257, against at most 340 (1% of 34,089)
    * - cells removed, resized, moved
      - 0, 0, 0
-   * - nets routed again (274 with changed pins)
-     - 521 (the sign-off command counts 523 in run S34)
+   * - nets routed again (296 with changed pins)
+     - 595 (the sign-off command counts 599 in run S43)
    * - transmit loop setup slack at SS (flow's timer)
-     - +113.0 ps before, +91.3 ps after
+     - +113.0 ps before, +98.3 ps after
    * - transmit loop setup slack at SS (``make loop-paths``, extracted)
-     - +114.8 ps before, +104.5 ps after
-   * - partition setup and hold at sign-off (runs S32 and S34)
-     - setup +94.5 ps before, +95.0 ps after; hold +3.2 ps before, +3.5 ps
+     - +114.8 ps before, +102.1 ps after
+   * - partition setup and hold at sign-off (runs S32 and S44)
+     - setup +94.5 ps before, +94.4 ps after; hold +3.2 ps before, +3.5 ps
        after
-   * - top setup and hold at sign-off (runs S33 and S35)
+   * - top setup and hold at sign-off (runs S33 and S45)
      - setup +80.3 ps and hold +7.6 ps, before and after
 
 The partition's outline, pins, pin order, supply pins, clock pin and clock

@@ -1123,8 +1123,7 @@ and pops it. The rules are taken in order, first match wins.
 
 In SAS mode at 8b/10b (rates 0 to 3):
 
-#. ``win_count`` = 0: insert ALIGN(``rot``), unless the rev B hold
-   applies, in which case deliver nothing.
+#. ``win_count`` = 0: insert ALIGN(``rot``).
 #. ``BELOW``, or ``DUE`` with ``h0`` not ``skew``: insert ALIGN(``rot``),
    unless the rev B hold applies, in which case pass ``h0``.
 #. ``ABOVE`` and ``h0.del`` and ``DEL_OK``: delete ``h0``.
@@ -1134,9 +1133,11 @@ Each insertion in SAS mode advances ``rot`` by one, modulo 4.
 
 The rev B hold applies when the rev B rule is on, neither ``NEAR_EMPTY`` nor
 ``EXPIRE`` holds, and the next dword may continue a triple: ``h0.tpos`` is 2
-or 3, or the window is empty and ``triple_open`` is set ("Head window"). An
-empty window waits until the next word joins it, whose own ``tpos`` is then
-read, or until ``NEAR_EMPTY`` rises.
+or 3, or the window is empty and ``triple_open`` is set ("Head window").
+At 8b/10b rule 1 inserts on an empty window before the hold is asked, so
+the second case applies at 22.5 Gbaud, where an empty window waits until the
+next word joins it, whose own ``tpos`` is then read, or until
+``NEAR_EMPTY`` rises.
 
 In SATA mode (rates 0 to 3), with ``pair`` owing the second ALIGN of an
 inserted pair:
@@ -1261,6 +1262,12 @@ only at the end of a run, fail any decision that asks for an insertion and
 finds ``NEAR_EMPTY`` with ``h0.tpos`` 2 or 3, any insertion that the hold
 should have deferred, and any triple on the line that an inserted packet
 splits without ``NEAR_EMPTY`` or ``EXPIRE``.
+
+At 8b/10b an insertion on an empty window (rule 1) is not held. It would
+break the rev B rule only with the window empty and a fill of 3 or more
+just after a triple's first or second dword. Below the set point those dwords pass
+one at a time between insertions, and working through the rules found no
+far end that gives the case, but that is not proved.
 
 SATA does not use 22.5 Gbaud, but a SATA lane can be forced to rate 4. It
 then runs the 22.5 Gbaud rules above with the SATA interval (``LIMIT`` 256),

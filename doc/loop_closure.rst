@@ -162,3 +162,29 @@ the routed partitions, SS, clean build of commit cce252c):
 
 Rev A keeps more than the 60 ps that the plan holds for the ECO, and the
 ECO takes 10 ps of it, against 11 ps in release 1.1.
+
+Release 1.4
+-----------
+
+Release 1.4 changes only rev B, whose hold also reads ``triple_open`` while
+the window is empty at 22.5 Gbaud. Rev A's loop is that of release 1.3. A
+first form of the change chose between ``triple_open`` and ``h0``'s triple
+bit in the loop by the window count, behind the output of
+``window_count[0]``, which drives 15 loads. On the routed rev B partition
+that path closed at -13.6 ps (extracted) and -27.5 ps in the ECO stage's own
+timing, so the selection moved to the window's next-state logic, which
+loads ``triple_open`` into ``h0``'s triple bit when the window is left
+empty. The hold then reads flops only, as in release 1.3, and rev B's worst
+loop path is the fill update of rev A again (``make loop-paths``, SS, the
+build of commit cce252c with the ECO of release 1.4):
+
+.. code-block:: text
+
+   rev A  u_lane_1.u_tx.u_elastic.fill[4]$_DFF_P_/CLK
+          u_lane_1.u_tx.u_elastic.fill[6]$_DFF_P_/D
+          114.8   slack (MET)
+   rev B  u_lane_1.u_tx.u_elastic.fill[4]$_DFF_P_/CLK
+          u_lane_1.u_tx.u_elastic.fill[6]$_DFF_P_/D
+          102.1   slack (MET)
+
+The ECO takes 13 ps of rev A's margin, against 10 ps in release 1.3.

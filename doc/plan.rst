@@ -607,9 +607,8 @@ specifies it as the rev B rule. The requirements estimate it at about 120
 gates and 8 flops per partition. The rule needs eight flops a lane (the
 triple bit of the five head window slots, ``NEAR_EMPTY``, ``EXPIRE`` and
 ``triple_open``), 32 a partition, and the gates that mask the two loop flags
-``BELOW`` and ``DUE`` where the loop reads them, hold the empty-window
-insertion at 8b/10b, and load ``triple_open`` into ``h0``'s triple bit when
-the window empties. Added or moved cells must stay under 1% of
+``BELOW`` and ``DUE`` where the loop reads them and load ``triple_open``
+into ``h0``'s triple bit when the window empties. Added or moved cells must stay under 1% of
 the rev A partition's instances: 33,655 at commit 5e31039 (31,991 cells,
 1,660 taps and four SRAMs, fill aside), so at most 336. It lands on the
 transmit loop.

@@ -646,7 +646,8 @@ design without the rule fails as soon as one insertion is deferred.
        the first of a triple, waits while ``NEAR_EMPTY`` is clear, and the
        insertion goes through at ``NEAR_EMPTY``.
      - ``BELOW`` deferrals (162), deferrals with an empty window (64),
-       insertions with an empty window at ``NEAR_EMPTY`` (259), run B27
+       insertions with an empty window at ``NEAR_EMPTY`` (259), runs B27 and
+       S44
    * - eco_expire
      - The same packets at the line rate with no clock skew primitive, so
        ``DUE`` is deferred at every packet start until ``EXPIRE`` holds.
@@ -677,8 +678,7 @@ design without the rule fails as soon as one insertion is deferred.
        start of that packet.
      - in all lanes together, deferrals with an empty window (7) and
        inserted packets right behind a triple across a boundary (46), with
-       one split allowed at ``NEAR_EMPTY``, run
-       B27
+       one split allowed at ``NEAR_EMPTY``, runs B27 and S44
 
 Neither exception can be reached at 8b/10b while the far end keeps its line
 rate, as in these runs. A lane then passes the first dword of a triple only
@@ -700,11 +700,8 @@ directed run fails, and so does ``offsets``, where the rule holds insertions
 too. The SATA lanes of ``eco_sata`` show no difference between the
 revisions. They fail when the rule is also applied in SATA mode (a trial
 change of the RTL that drops ``cfg_sata`` from the mask of ``BELOW``).
-No run reaches the hold with an empty window at 8b/10b: a trial change of
-the RTL that inserts on an empty window at 8b/10b as rev A does passes
-every rev B entry that runs at 8b/10b (runs/bench.rst, B27). It needs a
-fill of 3 or more with the window empty, which a far end at its line rate
-does not give.
+At 8b/10b the insertion on an empty window is not held (Lane core
+interface, "Decision"), and no run shows a far end that would need it.
 
 The figures below come from the function checks of sign-off
 (``--only design,bench,coverage,mutants``) with the limits and exclusions of

@@ -50,6 +50,82 @@ of hold at FF. A partial sign-off of the rev B partition (frozen, equiv, rtl,
 structure, placement, routing, slack) passed every check, with the frozen
 check's exceptions covering the 28 new flops.
 
+E3: the hold with an empty window (release 1.4)
+-----------------------------------------------
+
+The rev B hold now also reads ``triple_open`` while the window is empty
+(Design review, X1). The patch adds ``triple_open``, one flop a lane, and
+the ECO was made again from the routed rev A partition of release 1.3 by
+``make eco``. Three forms were laid out.
+
+The first chose between ``triple_open`` and ``h0``'s triple bit in the
+loop by the window count, and also held the insertion on an empty window at
+8b/10b. The ECO (not committed) closed the loop at -27.5 ps at SS:
+
+.. code-block:: text
+
+   transmit loop setup slack at SS: 113.0 ps before (u_lane_3.u_tx.u_elastic.fill[6]$_DFF_P_/D), -27.5 ps after (u_lane_2.u_tx.u_elastic.high$_DFFE_PP_/D)
+
+Its worst path started at ``window_count[0]``, whose output drives 15 loads
+(114 ps), and went through the select and three new gates into ``DUE``'s
+mask. The second form (commit ad3f61b) loads ``triple_open`` into ``h0``'s
+triple bit when the window is left empty, on the window's own next-state
+logic, so the hold reads flops only. Synthesis then mapped
+``window_count[0]`` without its enable, and the netlist patch failed on a
+rev A register that it could not find by name. The patch now gives such a
+register its rev A name, since the name before the cell type is that of the
+same RTL register. That ECO added 328 cells and kept the loop at +74.5 ps,
+but sign-off's ``rtl`` check found 585 registers whose next states differ
+from the RTL (runs/signoff.rst, S42). The netlist patch carries a change of
+rev A logic only through the kept nets ``below_loop`` and ``due_sas_loop``
+and the new registers, and the 8b/10b hold changed the decision's shared
+insertion term, which is neither.
+
+The committed form drops the 8b/10b part, so every change reaches the loop
+through the two kept nets and the new triple bits:
+
+.. code-block:: text
+
+   new registers: 32 (u_lane_0 8, u_lane_1 8, u_lane_2 8, u_lane_3 8)
+   copied cells: 225, new nets: 257, rev A nets used as they are: 158
+   rev A nets that simulate alike: 204 tried, 168 proved equal
+   register u_lane_0.u_tx.u_elastic.window_count[0]$_DFF_P_ takes its rev A name u_lane_0.u_tx.u_elastic.window_count[0]$_DFFE_PP_
+   added and moved: 257 of at most 340 (1% of rev A's cells): PASS
+   transmit loop setup slack at SS: 113.0 ps before (u_lane_3.u_tx.u_elastic.fill[6]$_DFF_P_/D), 98.3 ps after (u_lane_3.u_tx.u_elastic.since[7]$_DFFE_PP_/D)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (S34)
+     - second form (S41, S42)
+     - committed form
+   * - cells added (flops, gates, hold buffers)
+     - 198 (28, 170, 0)
+     - 328 (32, 293, 3)
+     - 257 (32, 225, 0)
+   * - cells removed, resized, moved
+     - 0, 0, 0
+     - 0, 0, 0
+     - 0, 0, 0
+   * - nets routed again (with changed pins)
+     - 521 (274)
+     - 716 (327)
+     - 595 (296)
+   * - loop slack at SS, ECO stage
+     - +91.3 ps
+     - +74.5 ps
+     - +98.3 ps
+
+The requirements' estimate of about 120 gates and 8 flops is exceeded, as
+it was before. The project's equivalence script, which CI runs on the
+placed netlist, was also run on the routed rev B netlist of the committed
+form and came out inconclusive: it found no relation between the registers
+without a named reset, and listed the SRAM pins among the points that
+differ. It was not run on rev A's routed netlist for comparison, so the
+sign-off checks ``equiv`` and ``rtl`` are the judges. Its equivalence with the RTL and the sign-off figures of the committed
+form are in runs/signoff.rst (S43 to S45).
+
 The rev B top
 -------------
 

@@ -78,7 +78,7 @@ Fill is left out on both sides, because the ECO removes and refills it.
        buffer, inverter or clock gate as in rev A
 
 The clock check fails when no clocked cell is new, since it then has nothing
-to judge. The ECO adds seven flops to each lane, 28 in the partition, and
+to judge. The ECO adds eight flops to each lane, 32 in the partition, and
 each gets an item of its own.
 
 In ``make own-checks-bad`` the size check is fed a rev A DEF with every 50th
@@ -407,3 +407,38 @@ each SDC read back alone:
    PASS pin_order_revB: build/handoff/revB/rtmr_quad_pin_order.txt equals doc/rtmr_quad_pin_order.txt
    PASS sdc_rtmr_quad_func: read back alone, TIMING unconstrained 0 worst_max 94.0 timed_max 11449 ...
    PASS sdc_rtmr_core_func: read back alone, TIMING unconstrained 0 worst_max 78.1 timed_max 11961 ...
+
+Release 1.4, rev B
+------------------
+
+Rev A is that of release 1.3. The rev B checks ran with ``make
+own-checks-eco NUM_CORES=4`` on the build of commit cce252c's clean run,
+after ``make eco`` had made the rev B partition again with the committed
+form of the mend (commit b84eb14) and ``make handoff`` had written the
+views, beside the release run S44:
+
+.. code-block:: text
+
+   PASS setup_ss_func: worst slack 38.6 ps, total negative 0.0 ps, worst endpoint phy_tx_data[409]
+   PASS hold_ff_func: worst slack 6.5 ps, total negative 0.0 ps, worst endpoint u_quad_1/u_lane_1.u_rx.rx_valid$_DFF_P_/D
+   PASS port_skew_boundary_core_clk_ss: 5985 registers, ... skew 19.5 ps, farthest 10.6 ps from the mean of 282.4 ps (at most 30)
+   PASS cells_total: 4 x 32670 + 35821 = 166501 placed cells, +1.5% from the plan's 164000 (within 5%)
+   FAIL utilization: 52.55% = 4655.9 um2 of standard cells (fill aside, taps in) over 8859.1 um2, ...; target 52% +- 0.5 points
+   PASS eco_size: 257 added + 0 moved = 257 cells, 0.75% of the 34089 instances of rtmr_quad ..., at most 1% = 340
+   INFO clock_leaves: 32 clocked cells new in build/rtmr_quad_eco/6_final.def against build/rtmr_quad/6_final.def
+   PASS eco_top_frozen: build/rtmr_core_eco/6_final.def equals build/rtmr_core/6_final.def, 1461202 lines or statements besides comments
+   OWN CHECKS REV B FAIL: own-utilization
+
+The scan shift of both levels, the four-state simulation and every clock
+leaf of the 32 new flops passed. The routed utilization of rev B leaves the
+band by 0.05 points. The outline is rev A's, at 52.18%, and the ECO's 257
+cells add 0.37 points. The second form of the mend, with its 328 cells,
+measured 52.63% in the same checks, so no form of the mend fits the band,
+and the miss stands in signoff/pending as ``utilization_rev_b``. The
+hand-off wrote the rev B views again:
+
+.. code-block:: text
+
+   PASS pin_order_revB: build/handoff/revB/rtmr_quad_pin_order.txt equals doc/rtmr_quad_pin_order.txt
+   PASS sdc_rtmr_quad_func: read back alone, TIMING unconstrained 0 worst_max 94.3 timed_max 11457 ...
+   PASS sdc_rtmr_core_func: read back alone, TIMING unconstrained 0 worst_max 78.0 timed_max 11961 ...

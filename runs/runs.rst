@@ -817,6 +817,72 @@ routing.rst, signoff.rst, own_checks.rst and bench.rst.
      - pass, LVS pass
      - 68,331 die, 4,617.4 cell area
      - 35,821 placed
+   * - E13
+     - 7cc5025
+     - rtmr_quad rev B, hold with an empty window, select in the loop
+     - ECO stage; loop +113.0 rev A, -27.5 rev B at SS (flow's timer)
+     - -27.5
+     -
+     -
+     -
+     -
+     - outline unchanged
+     - 303 added, 0 moved, 696 nets routed
+   * - E14
+     - ad3f61b
+     - rtmr_quad rev B, triple_open in h0's triple bit, 8b/10b hold
+     - ECO stage; loop +74.5 at SS (flow's timer)
+     - +74.5
+     -
+     - +8.0
+     -
+     -
+     - outline unchanged
+     - 328 added, 0 moved, 716 nets routed
+   * - S41
+     - ad3f61b
+     - rtmr_quad rev B
+     - sign-off, partial record (slack, frozen, goals, record)
+     - +92.0
+     - 0
+     - +3.3
+     -
+     -
+     -
+     - 328 added, 718 nets routed
+   * - S42
+     - ad3f61b
+     - rtmr_quad rev B
+     - sign-off, release run stopped after rtl failed (585 registers differ from the RTL)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - E15
+     - b84eb14
+     - rtmr_quad rev B, without the 8b/10b hold
+     - ECO stage; loop +98.3 at SS (flow's timer), +102.1 extracted
+     - +85.9
+     -
+     - +7.9
+     -
+     -
+     - 4,655.9 cell area (52.55%)
+     - 257 added, 0 moved, 595 nets routed
+   * - S43
+     - b84eb14
+     - rtmr_quad rev B
+     - sign-off, partial record (slack, frozen, goals, record)
+     - +94.4
+     - 0
+     - +3.5
+     -
+     -
+     -
+     - 257 added, 599 nets routed
    * - C1
      - d462ae4
      - rtmr_quad and rtmr_core rev A, rtmr_quad rev B

@@ -56,14 +56,14 @@ rtmr_quad_eco,bench_tx_dwords_per_kcycle,16000
 rtmr_quad_eco,cell_area_um2,4600.62
 rtmr_quad_eco,core_area_um2,10103.9
 rtmr_quad_eco,die_area_um2,10543.1
-rtmr_quad_eco,eco_cells_added_moved,198
-rtmr_quad_eco,eco_nets_rerouted,523
+rtmr_quad_eco,eco_cells_added_moved,257
+rtmr_quad_eco,eco_nets_rerouted,599
 rtmr_quad_eco,excepted_endpoints,0
 rtmr_quad_eco,exceptions,2
-rtmr_quad_eco,hold_slack_ns,0.003529
+rtmr_quad_eco,hold_slack_ns,0.003482
 rtmr_quad_eco,period_ns,0.909
 rtmr_quad_eco,power_mw,35.0622
-rtmr_quad_eco,setup_slack_ns,0.095006
+rtmr_quad_eco,setup_slack_ns,0.094353
 rtmr_quad_eco,synth_cells,28919
 rtmr_quad_eco,timed_endpoints,22898
 rtmr_quad_eco,wire_length_um,156710
