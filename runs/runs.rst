@@ -883,6 +883,28 @@ routing.rst, signoff.rst, own_checks.rst and bench.rst.
      -
      -
      - 257 added, 599 nets routed
+   * - S44
+     - b84eb14
+     - rtmr_quad rev B, release 1.4
+     - sign-off, release run (SIGNOFF PASS, 32 passed, release bars)
+     - +94.4
+     - 0
+     - +3.5
+     -
+     - pass, LVS pass
+     - 10,543 die, 4,607.1 cell area
+     - 32,670 placed; 257 added, 0 removed, 599 nets routed
+   * - S45
+     - b84eb14
+     - rtmr_core rev B, release 1.4
+     - sign-off, release run (SIGNOFF FAIL, 28 passed; failed frozen and goals on their tool: rows, and levels and record because the partition's run S44 was not under build/signoff)
+     - +80.2
+     - 0
+     - +7.6
+     -
+     - pass, LVS pass
+     - 68,331 die, 4,617.4 cell area
+     - 35,821 placed
    * - C1
      - d462ae4
      - rtmr_quad and rtmr_core rev A, rtmr_quad rev B
