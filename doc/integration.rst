@@ -250,7 +250,8 @@ commit cce252c, and runs S32, S33, S43 to S45):
      - setup +94.5 ps before, +94.4 ps after; hold +3.2 ps before, +3.5 ps
        after
    * - top setup and hold at sign-off (runs S33 and S45)
-     - setup +80.3 ps and hold +7.6 ps, before and after
+     - setup +80.3 ps before, +80.2 ps after; hold +7.6 ps before and
+       after
 
 The partition's outline, pins, pin order, supply pins, clock pin and clock
 tree do not change, so the LEF view and the pin order are rev A's. Rev B

@@ -176,7 +176,7 @@ timing, so the selection moved to the window's next-state logic, which
 loads ``triple_open`` into ``h0``'s triple bit when the window is left
 empty. The hold then reads flops only, as in release 1.3, and rev B's worst
 loop path is the fill update of rev A again (``make loop-paths``, SS, the
-build of commit cce252c with the ECO of release 1.4):
+build of commit cce252c with the ECO of commit b84eb14):
 
 .. code-block:: text
 

@@ -242,8 +242,9 @@ packet, and the commits after it find *E* four higher. ``HIGH`` is judged on
 commit the fill stands four above that packet's *E*. A deletion needs *E*
 of 10, so *E* is held at 10 or less, and a dword written at *E* of 9 or 10
 has a bound of 40 or 42 and is not counted. At the low end ``BELOW``'s
-packet follows a commit with *E* of 3, or of 2 where the phase of the far
-end's words against the PHY's requests moves. The rules do not bound the
+packet follows a commit with *E* of 3, or lower where the phase of the far
+end's words against the PHY's requests moves (2 in the example of the Lane
+core interface, section "Latency"). The rules do not bound the
 spread of *E*, so even a far end at this transmitter's rate can reach *E*
 of 10 and a deletion, after which an insertion for the interval is not
 excluded (Lane core interface, section "Latency").
