@@ -672,9 +672,11 @@ Murphi models of the elastic buffer.
        ``tpos`` 1 or 2, and with the window empty it stands in for
        ``h0.tpos`` in the hold. The RTL keeps it in ``h0``'s triple bit
        while the window is empty, so the loop still reads one flop. At
-       8b/10b the insertion on an empty window stays as it was, since no
-       far end was found that reaches the case there (not proved).
-     - ``eco_boundary`` (runs/bench.rst, B27)
+       8b/10b rule 1 keeps its form, because the window cannot run empty
+       inside a triple there while ``NEAR_EMPTY`` is clear (Lane core
+       interface, "Decision").
+     - ``eco_boundary`` (runs/bench.rst, B27), ``make prove``, bounded
+       (B28)
    * - X2
      - The specification held *E* from 3 to 10 after start-up. A far end at
        this transmitter's rate whose phase against the PHY's requests

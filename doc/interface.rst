@@ -1134,10 +1134,10 @@ Each insertion in SAS mode advances ``rot`` by one, modulo 4.
 The rev B hold applies when the rev B rule is on, neither ``NEAR_EMPTY`` nor
 ``EXPIRE`` holds, and the next dword may continue a triple: ``h0.tpos`` is 2
 or 3, or the window is empty and ``triple_open`` is set ("Head window").
-At 8b/10b rule 1 inserts on an empty window before the hold is asked, so
-the second case applies at 22.5 Gbaud, where an empty window waits until the
-next word joins it, whose own ``tpos`` is then read, or until
-``NEAR_EMPTY`` rises.
+At 8b/10b rule 1 inserts on an empty window before the hold is asked,
+which never splits a triple there (below), so the second case applies at
+22.5 Gbaud, where an empty window waits until the next word joins it,
+whose own ``tpos`` is then read, or until ``NEAR_EMPTY`` rises.
 
 In SATA mode (rates 0 to 3), with ``pair`` owing the second ALIGN of an
 inserted pair:
@@ -1247,6 +1247,27 @@ more. After a far end stops, the lane passes its last dwords at any fill,
 and there ``NEAR_EMPTY`` with ``h0.tpos`` 2 or 3 lets an insertion through. At 22.5 Gbaud the window holds
 only whole packets, and a packet start in ``h0`` means a fill of 4 or more.
 
+At 8b/10b the window does not run empty between the dwords of a triple
+while ``NEAR_EMPTY`` is clear, whatever the far end does, so rule 1 splits
+no triple that the hold would keep. While the window has room, a word joins
+it three cycles after its write, so an empty window leaves only the queue
+and the words of the last two cycles in the fill. The first dword of a
+triple is passed in one of two ways:
+
+- With ``BELOW`` clear, the fill was 8 or more in the cycle before and is
+  at least 6 in the cycle of the pass. At most two of those words are in
+  the queue, so three or more stand behind the first dword. At most two of
+  them were written in the last two cycles, so the second dword is in the
+  window, and the third joins it by the next cycle, before the second can
+  be passed.
+- After ``h0`` has waited through 15 insertions, the queue holds inserted
+  dwords only. If the window runs empty behind the first dword, the second
+  was written no earlier than the cycle before the pass, and the fill that
+  ``NEAR_EMPTY`` reads in the next decision is 2 or less, so an insertion
+  there is the exception. A second dword that is passed under the hold was
+  read with a fill of 3 or more, so the third had been written by then and
+  joins the window before it can empty.
+
 An empty window is common at a 22.5 Gbaud packet start, because a packet is
 read from the SRAM only after its commit. Take a far end whose packet A ends
 with the first two dwords of a triple and whose packet B begins with the
@@ -1262,12 +1283,6 @@ only at the end of a run, fail any decision that asks for an insertion and
 finds ``NEAR_EMPTY`` with ``h0.tpos`` 2 or 3, any insertion that the hold
 should have deferred, and any triple on the line that an inserted packet
 splits without ``NEAR_EMPTY`` or ``EXPIRE``.
-
-At 8b/10b an insertion on an empty window (rule 1) is not held. It would
-break the rev B rule only with the window empty and a fill of 3 or more
-just after a triple's first or second dword. Below the set point those dwords pass
-one at a time between insertions, and working through the rules found no
-far end that gives the case, but that is not proved.
 
 SATA does not use 22.5 Gbaud, but a SATA lane can be forced to rate 4. It
 then runs the 22.5 Gbaud rules above with the SATA interval (``LIMIT`` 256),

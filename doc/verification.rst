@@ -700,8 +700,8 @@ directed run fails, and so does ``offsets``, where the rule holds insertions
 too. The SATA lanes of ``eco_sata`` show no difference between the
 revisions. They fail when the rule is also applied in SATA mode (a trial
 change of the RTL that drops ``cfg_sata`` from the mask of ``BELOW``).
-At 8b/10b the insertion on an empty window is not held (Lane core
-interface, "Decision"), and no run shows a far end that would need it.
+At 8b/10b rule 1 inserts on an empty window without asking the hold, which
+the proof below supports for its bound (Lane core interface, "Decision").
 
 The figures below come from the function checks of sign-off
 (``--only design,bench,coverage,mutants``) with the limits and exclusions of
@@ -730,3 +730,73 @@ by ``lanes+eco_defer``, since rev B reads ``tpos``.
      - 465 of 465
      - 30 of 30
      - 20 of 20
+
+Proof of the rule
+~~~~~~~~~~~~~~~~~
+
+``make prove`` checks the rev B rule on one transmit lane of the patched RTL
+(``tx_lane`` from ``build/eco/src``) with SymbiYosys, from reset, with any
+far end and any PHY requests. The property is read on the line: a dword
+passed right after an insertion must not continue the triple of the dword
+passed before it, unless the insertion found ``NEAR_EMPTY`` or ``EXPIRE``.
+Triples are counted among the passed dwords by the write side's rule, and
+the write side's own ``tpos`` must agree, since a cut packet takes dwords
+out of the far end's stream between the two. At 8b/10b the proof also
+asserts that no decision finds the window empty after the first or second
+dword of a triple with ``NEAR_EMPTY`` clear, as "Decision" states.
+
+The far end may send any word in any cycle, with two limits: no packet is
+cut and no word finds the buffer full, because both take dwords out of the
+stream where the rule cannot see them. The 8b/10b proof runs at 12 Gbaud,
+since the lane reads the rate only as 22.5 Gbaud or not, and draws the
+words from six (two primitives of the triple class, ALIGN(0), a NOTIFY,
+another primitive and data), which cover every class bit. With any word
+it reached 25 cycles in the time that six words took to 28.
+
+The proofs are bounded, and the cover tasks show what the bounds reach. At
+22.5 Gbaud a hold comes at cycle 13 and the hold at a packet start with an
+empty window at cycle 14. At 8b/10b a hold comes at cycle 15 and ``h0``'s
+fifteenth insertion at cycle 21. Longer histories, such as an interval
+near its end, are outside the bounds, and unbounded proofs ran for over an
+hour without an answer (runs/bench.rst, B28, where the figures below come
+from). Given the hold of release 1.3, which
+read ``h0`` only while the window held a word, the 22.5 Gbaud proof fails
+at cycle 18: a far end's packet ends with the first two dwords of a
+triple, the window is empty at the next packet start while the next packet
+is read, and ``BELOW``'s packet goes out with the fill at 5, the case of
+``eco_boundary``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 12 20 30
+
+   * - task
+     - rate
+     - bound
+     - result
+     - time
+   * - ``packet``
+     - 22.5 Gbaud
+     - 28 cycles
+     - no failure
+     - 648 s
+   * - ``coded``
+     - 8b/10b (12 Gbaud)
+     - 28 cycles
+     - no failure
+     - 1,094 s
+   * - ``packet_old_hold``
+     - 22.5 Gbaud
+     - 24 cycles
+     - fails at cycle 18, as it must
+     - 4 s
+   * - ``packet_reach``
+     - 22.5 Gbaud
+     - 20 cycles
+     - both covers reached
+     - 5 s
+   * - ``coded_reach``
+     - 8b/10b
+     - 24 cycles
+     - both covers reached
+     - 10 s
