@@ -229,7 +229,7 @@ Lane core interface (section "Decision"), to the routed rev A partition.
 
 The ECO changes the partition of release 1.3 as follows
 (``build/rtmr_quad_eco/eco.txt`` of release 1.4, on the rev A layout of
-commit cce252c, and runs S32, S33, S43 to S45):
+commit cce252c, and runs S32, S33, S43 to S49):
 
 .. list-table::
    :header-rows: 1
@@ -249,7 +249,7 @@ commit cce252c, and runs S32, S33, S43 to S45):
    * - partition setup and hold at sign-off (runs S32 and S44)
      - setup +94.5 ps before, +94.4 ps after; hold +3.2 ps before, +3.5 ps
        after
-   * - top setup and hold at sign-off (runs S33 and S45)
+   * - top setup and hold at sign-off (runs S33 and S49)
      - setup +80.3 ps before, +80.2 ps after; hold +7.6 ps before and
        after
 
@@ -258,6 +258,9 @@ tree do not change, so the LEF view and the pin order are rev A's. Rev B
 brings a new partition GDS, netlist, SPEF and Liberty views, and a top GDS
 merged with them. Rev B is signed off by its own configurations
 (``rtmr_quad_eco`` and ``rtmr_core_eco``) with the same limits as rev A. The
-partition's printed SIGNOFF PASS. The top's printed SIGNOFF OPEN, because the
-command does not run its frozen check on a top that equals its start, and an
-own check (``make own-eco-top-frozen``) shows its DEF and netlist unchanged.
+partition prints SIGNOFF PASS (runs S44 and S46). The top prints SIGNOFF
+FAIL under the release bars (run S49) and SIGNOFF OPEN without them (S40
+of release 1.3), only because the command does not run its frozen check on
+a top that equals its start, and the ECO goals read that check's figures.
+An own check (``make own-eco-top-frozen``) shows its DEF and netlist
+unchanged.

@@ -735,8 +735,9 @@ Proof of the rule
 ~~~~~~~~~~~~~~~~~
 
 ``make prove`` checks the rev B rule on one transmit lane of the patched RTL
-(``tx_lane`` from ``build/eco/src``) with SymbiYosys, from reset, with any
-far end and any PHY requests. The property is read on the line: a dword
+(``tx_lane`` from ``build/eco/src``) with SymbiYosys, from reset, with a
+far end and PHY requests that are free but for the limits below. The
+property is read on the line: a dword
 passed right after an insertion must not continue the triple of the dword
 passed before it, unless the insertion found ``NEAR_EMPTY`` or ``EXPIRE``.
 Triples are counted among the passed dwords by the write side's rule, and
@@ -751,7 +752,7 @@ stream where the rule cannot see them. The 8b/10b proof runs at 12 Gbaud,
 since the lane reads the rate only as 22.5 Gbaud or not, and draws the
 words from six (two primitives of the triple class, ALIGN(0), a NOTIFY,
 another primitive and data), which cover every class bit. With any word
-it reached 25 cycles in the time that six words took to 28.
+each step of the proof took several times longer.
 
 The proofs are bounded, and the cover tasks show what the bounds reach. At
 22.5 Gbaud a hold comes at cycle 13 and the hold at a packet start with an
@@ -759,12 +760,13 @@ empty window at cycle 14. At 8b/10b a hold comes at cycle 15 and ``h0``'s
 fifteenth insertion at cycle 21. Longer histories, such as an interval
 near its end, are outside the bounds, and unbounded proofs ran for over an
 hour without an answer (runs/bench.rst, B28, where the figures below come
-from). Given the hold of release 1.3, which
-read ``h0`` only while the window held a word, the 22.5 Gbaud proof fails
-at cycle 18: a far end's packet ends with the first two dwords of a
-triple, the window is empty at the next packet start while the next packet
-is read, and ``BELOW``'s packet goes out with the fill at 5, the case of
-``eco_boundary``.
+from).
+
+Given the hold of release 1.3, which read ``h0`` only while the window held
+a word, the 22.5 Gbaud proof fails at cycle 18. A far end's packet ends
+with the first two dwords of a triple, the window is empty at the next
+packet start while the next packet is read, and ``BELOW``'s packet goes
+out with the fill at 5, the case of ``eco_boundary``.
 
 .. list-table::
    :header-rows: 1

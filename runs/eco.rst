@@ -126,6 +126,49 @@ differ. It was not run on rev A's routed netlist for comparison, so the
 sign-off checks ``equiv`` and ``rtl`` are the judges. Its equivalence with the RTL and the sign-off figures of the committed
 form are in runs/signoff.rst (S43 to S45).
 
+E4: a patch synthesized for area (release 1.4, not committed)
+--------------------------------------------------------------
+
+The rev B partition's routed utilization is 52.55%, 0.05 points above the
+band, on rev A's frozen outline (4,655.9 um2 of cells in 8,859.1 um2; the
+band ends at 4,651.0 um2). The ECO adds only the patch's cells, with no
+hold or repair buffers in E3, so the patch's cell area decides the figure.
+Of its 32.95 um2, the 32 new flops take 11.66 um2 and the 225 gates
+21.29 um2, and the gates are nearly all of the smallest drive that the
+library has.
+
+As a third attempt the rev B partition was synthesized in a scratch copy
+with an area goal in place of the default one, and the netlist patch was
+worked out against the same routed rev A netlist, without layout:
+
+.. code-block:: text
+
+   synthesis, area goal: 29078 cells, area 4802.9 (default goal: 28916 cells, area 4797.1)
+   new registers: 32 (u_lane_0 8, u_lane_1 8, u_lane_2 8, u_lane_3 8)
+   copied cells: 218, new nets: 250, rev A nets used as they are: 151
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - cells added
+     - cell area added
+     - routed utilization
+   * - committed (default goal, E3)
+     - 257
+     - 32.95 um2
+     - 52.55%
+   * - area goal
+     - 250
+     - 32.16 um2
+     - 52.55% (4,655.1 um2), estimated from the patch
+
+The area goal saves 0.8 um2 of the 4.9 um2 that the band needs, so it was
+not laid out. The rest would have to come from the flops, and the rule needs
+the triple bit in each of the five window places besides ``near_empty``,
+``expire_sas`` and ``triple_open``. The miss stays listed in signoff/pending
+with the figure of E3.
+
 The rev B top
 -------------
 

@@ -905,6 +905,50 @@ routing.rst, signoff.rst, own_checks.rst and bench.rst.
      - pass, LVS pass
      - 68,331 die, 4,617.4 cell area
      - 35,821 placed
+   * - S46
+     - b84eb14
+     - rtmr_quad rev B, release 1.4
+     - sign-off, release run in its own folder under build/signoff (SIGNOFF PASS, 32 passed, release bars)
+     - +94.4
+     - 0
+     - +3.5
+     -
+     - pass, LVS pass
+     - 10,543 die, 4,607.1 cell area
+     - 32,670 placed; 257 added, 0 removed, 599 nets routed
+   * - S47
+     - b84eb14
+     - rtmr_core rev B, release 1.4
+     - sign-off, release run after S46 (SIGNOFF FAIL, 28 passed; failed frozen and goals on their tool: rows, and levels and record only on their own pending rows, since dropped)
+     - +80.2
+     - 0
+     - +7.6
+     -
+     - pass, LVS pass
+     - 68,331 die, 4,617.4 cell area
+     - 35,821 placed
+   * - S48
+     - f7fb2ec
+     - rtmr_core rev B, release 1.4
+     - sign-off, ``--only levels,record`` (levels pass; record cannot run without figures)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - S49
+     - f7fb2ec
+     - rtmr_core rev B, release 1.4
+     - sign-off, release run (SIGNOFF FAIL, 30 passed; failed only frozen and goals, on their tool: rows)
+     - +80.2
+     - 0
+     - +7.6
+     -
+     - pass, LVS pass
+     - 68,331 die, 4,617.4 cell area
+     - 35,821 placed
    * - C1
      - d462ae4
      - rtmr_quad and rtmr_core rev A, rtmr_quad rev B
