@@ -751,8 +751,8 @@ cut and no word finds the buffer full, because both take dwords out of the
 stream where the rule cannot see them. The 8b/10b proof runs at 12 Gbaud,
 since the lane reads the rate only as 22.5 Gbaud or not, and draws the
 words from six (two primitives of the triple class, ALIGN(0), a NOTIFY,
-another primitive and data), which cover every class bit. With any word
-each step of the proof took several times longer.
+another primitive and data), which cover every class bit, since any word
+made each step of the proof several times longer (B28).
 
 The proofs are bounded, and the cover tasks show what the bounds reach. At
 22.5 Gbaud a hold comes at cycle 13 and the hold at a packet start with an

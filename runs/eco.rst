@@ -137,9 +137,10 @@ Of its 32.95 um2, the 32 new flops take 11.66 um2 and the 225 gates
 21.29 um2, and the gates are nearly all of the smallest drive that the
 library has.
 
-As a third attempt the rev B partition was synthesized in a scratch copy
-with an area goal in place of the default one, and the netlist patch was
-worked out against the same routed rev A netlist, without layout:
+As a third attempt the rev B partition was synthesized in a scratch copy of
+commit 4742766 whose synthesis script asked for an area goal in place of
+the default one (not committed), and the netlist patch was worked out
+against the same routed rev A netlist of the clean run, without layout:
 
 .. code-block:: text
 
