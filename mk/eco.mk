@@ -52,7 +52,7 @@ $(QUAD_ECO)/1_synth.v: $(QUAD_ECO)/synth.stamp
 # placed, routed and filled on the rev A database.
 ECO_START := $(ECO_BASE)/6_final
 $(QUAD_ECO)/eco.stamp: $(QUAD_ECO)/1_synth.v $(call eco_base_target,$(ECO_BASE),6_final.odb) FORCE
-	$(call content_stamp,$< $(ECO_START).odb $(ECO_START).v flow/load.tcl flow/netlist.tcl flow/eco.tcl flow/stream.tcl scripts/eco_patch.py scripts/scan_shift.py $(rtmr_quad_SDC_FILES) $(rtmr_quad_GDS_FILES),$(finish_env) $(PNR_VERSION))
+	$(call content_stamp,$< $(ECO_START).odb $(ECO_START).v flow/load.tcl flow/netlist.tcl flow/eco.tcl flow/stream.tcl flow/stream.py scripts/eco_patch.py scripts/scan_shift.py $(rtmr_quad_SDC_FILES) $(rtmr_quad_GDS_FILES),$(finish_env) $(PNR_VERSION))
 $(QUAD_ECO)/eco_patch.txt: $(QUAD_ECO)/eco.stamp
 	@echo "netlist patch of rtmr_quad rev B"
 	@python3 scripts/eco_patch.py --old $(ECO_START).v --new $(QUAD_ECO)/1_synth.v --top rtmr_quad \
@@ -78,7 +78,7 @@ QUAD_ECO_VIEWS := $(addprefix $(QUAD_ECO)/rtmr_quad_,$(addsuffix .lib,$(VIEW_COR
 # again with the rev B partition's GDS.
 CORE_ECO_LEFS = $(SC_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(QUAD_ECO)/rtmr_quad.lef
 $(CORE_ECO)/eco.stamp: $(QUAD_ECO)/6_final.gds $(QUAD_ECO)/rtmr_quad.lef $(call eco_base_target,$(ECO_CORE_BASE),6_final.odb) FORCE
-	$(call content_stamp,$(ECO_CORE_BASE)/1_synth.v $(ECO_CORE_BASE)/6_final.def $(QUAD_ECO)/6_final.gds $(QUAD_ECO)/rtmr_quad.lef $(KIT_GDS_FILES) flow/eco_top.tcl flow/stream.tcl,$(stage_env) $(PNR_VERSION))
+	$(call content_stamp,$(ECO_CORE_BASE)/1_synth.v $(ECO_CORE_BASE)/6_final.def $(QUAD_ECO)/6_final.gds $(QUAD_ECO)/rtmr_quad.lef $(KIT_GDS_FILES) flow/eco_top.tcl flow/stream.tcl flow/stream.py,$(stage_env) $(PNR_VERSION))
 $(CORE_ECO)/6_final.gds: $(CORE_ECO)/eco.stamp
 	@echo "rev B top: rev A layout with the rev B partition"
 	@cp -f $(ECO_CORE_BASE)/1_synth.v $(@D)/1_synth.v

@@ -28,7 +28,7 @@ $(BUILD_DIR)/%/5_route.odb: $(BUILD_DIR)/%/route.stamp
 
 # Fill, netlist and GDS
 $(BUILD_DIR)/%/finish.stamp: $(BUILD_DIR)/%/5_route.odb FORCE
-	$(call content_stamp,$< flow/load.tcl flow/finish.tcl flow/stream.tcl $($*_GDS_FILES),$(finish_env) $(PNR_VERSION))
+	$(call content_stamp,$< flow/load.tcl flow/finish.tcl flow/stream.tcl flow/stream.py $($*_GDS_FILES),$(finish_env) $(PNR_VERSION))
 $(BUILD_DIR)/%/6_final.odb: $(BUILD_DIR)/%/finish.stamp
 	@echo "fill and GDS of $*"
 	@env $(finish_env) $(call run_pnr,flow/finish.tcl,6_final)
