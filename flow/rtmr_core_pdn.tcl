@@ -20,7 +20,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# M5 straps off the M3 tracks
+# The offset keeps the M3 pads of the rail vias 30 nm or more from the nearest
+# usable M3 track, as in the partition grid (tip-to-side rule).
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.309
 
 # M6 straps clear of the SRAM edges
 # The SRAM grid's M5 straps end at the macros' top and bottom edges. Where an
