@@ -145,6 +145,22 @@ own-utilization:
 own-channels:
 	@$(MAKE) --no-print-directory check-floorplan-core CHECK_STAGE=$(OWN_STAGE) -o $(CORE)/$(OWN_STAGE).odb
 
+# Spacing at short edges
+# The kit's tip-to-side and tip-to-tip spacings, measured on every shape of
+# each level's GDS (scripts/short_edge_gaps.py says why).
+OWN_TOP_GDS ?= $(OWN_CORE_DIR)/6_final.gds
+PYTHON_EXE ?= python3
+short_edge_gaps = $(PYTHON_EXE) scripts/short_edge_gaps.py
+quad_layers := M1,M2,M3
+
+.PHONY: own-short-edges
+own-short-edges:
+	@echo "spacing at short edges of $(OWN_QUAD_DIR)/6_final.gds and $(OWN_TOP_GDS)"
+	@status=0; \
+	$(short_edge_gaps) --gds $(OWN_QUAD_DIR)/6_final.gds --top rtmr_quad --layers $(quad_layers) --item short_edges_rtmr_quad || status=1; \
+	$(short_edge_gaps) --gds $(OWN_TOP_GDS) --top rtmr_core --item short_edges_rtmr_core || status=1; \
+	exit $$status
+
 # Rev B
 # The folders are those of the ECO's make fragment, whose top stays rev A's
 # database. The ECO's size and the clock nets of its new flops are judged
@@ -186,10 +202,12 @@ define run_checks
 	echo "$(3) PASS"
 endef
 
-OWN_CHECKS := own-scan-quad own-scan-core own-four-state own-timing own-skew own-cells own-utilization own-channels
+OWN_CHECKS := own-scan-quad own-scan-core own-four-state own-timing own-skew own-cells own-utilization own-channels \
+    own-short-edges
 OWN_CHECKS_ECO := own-scan-quad own-scan-core own-four-state own-timing own-skew own-cells own-utilization own-eco-size \
-    own-eco-clock own-eco-top-frozen
-own_eco = OWN_PREFIX=eco_ OWN_QUAD_DIR=$(OWN_ECO_QUAD_DIR) OWN_CORE_DIR=$(OWN_ECO_CORE_DIR) OWN_RTL_ROOT=$(OWN_ECO_RTL_ROOT)
+    own-eco-clock own-eco-top-frozen own-short-edges
+own_eco = OWN_PREFIX=eco_ OWN_QUAD_DIR=$(OWN_ECO_QUAD_DIR) OWN_CORE_DIR=$(OWN_ECO_CORE_DIR) OWN_RTL_ROOT=$(OWN_ECO_RTL_ROOT) \
+    OWN_TOP_GDS=$(OWN_ECO_TOP_AFTER)/6_final.gds
 
 .PHONY: own-checks own-checks-eco
 own-checks:
@@ -272,7 +290,7 @@ $(OWN_BAD)/rtmr_core_func_late.sdc: constraints/rtmr_core_func.sdc FORCE
 	    'set_timing_derate -clock -cell_delay -late 3.0 [get_cells u_quad_0/*]' >> $@
 
 OWN_BAD_CHECKS := own-bad-scan own-bad-four-state own-bad-timing own-bad-cells own-bad-utilization own-bad-listed-miss \
-    own-bad-eco-size own-bad-eco-clock own-bad-eco-top-frozen
+    own-bad-eco-size own-bad-eco-clock own-bad-eco-top-frozen own-bad-short-edges
 
 .PHONY: own-checks-bad $(OWN_BAD_CHECKS)
 own-checks-bad:
@@ -318,3 +336,10 @@ $(OWN_BAD)/rtmr_core_moved.def: $(CORE)/$(OWN_STAGE).def
 	sed '0,/\(- u_quad_1 rtmr_quad + FIXED ( [0-9]*\)/s//\14/' $< > $@
 own-bad-eco-top-frozen: $(OWN_BAD)/rtmr_core_moved.def
 	$(call expect_failure,eco_top_frozen,$(eco_top_frozen) --pair $(CORE)/$(OWN_STAGE).def $<,eco_top_frozen,a top DEF with u_quad_1 moved)
+
+# An M3 pad 21 nm beside a wire in a copy of the partition's GDS
+$(OWN_BAD)/rtmr_quad_short_edge.gds: $(QUAD)/6_final.gds
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) tests/cases/short_edge_gap.py $< rtmr_quad $@
+own-bad-short-edges: $(OWN_BAD)/rtmr_quad_short_edge.gds
+	$(call expect_failure,short_edges,$(short_edge_gaps) --gds $< --top rtmr_quad --layers $(quad_layers) --item short_edges_rtmr_quad,short_edges_rtmr_quad_M3,a partition GDS with an M3 pad 21 nm beside a wire)
