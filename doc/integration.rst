@@ -39,7 +39,7 @@ lanes.
 The copies are placed 114.678 um apart, each x rounded down to the 0.432 um
 grid on which the partition's sites and M5 pin tracks meet. Between outlines
 of 106.110 um this leaves channels of 8.37, 8.37 and 8.80 um from west to
-east (routed top of release 1.3, commit cce252c).
+east (routed top of release 1.5, commit ec444f7).
 
 PHY pin order
 -------------
@@ -145,7 +145,10 @@ SHA-256 sums in ``sha256sums.txt``.
    * - GDS
      - ``rtmr_quad.gds``, ``rtmr_core.gds``
      - The top's GDS contains the partition's. The SRAM models have no
-       layout and stay black boxes.
+       layout and stay black boxes. Every via cell carries its level's name
+       (``rtmr_core_VIA_...``, ``rtmr_quad_VIA_...``), so that vias of the
+       same size but different metal stay apart when the GDS is merged by
+       cell name. The kit's cells keep their names.
    * - LEF abstract
      - ``rtmr_quad.lef``
      - The partition as the top places it.
@@ -227,9 +230,9 @@ Lane core interface (section "Decision"), to the routed rev A partition.
    top with the rev B partition's abstract and writes it again unchanged, and
    its GDS is merged again with the rev B partition's.
 
-The ECO changes the partition of release 1.3 as follows
-(``build/rtmr_quad_eco/eco.txt`` of release 1.4, on the rev A layout of
-commit cce252c, and runs S32, S33, S43 to S49):
+The ECO changes the partition of release 1.5 as follows
+(``build/rtmr_quad_eco/eco.txt`` on the rev A layout of commit ec444f7,
+and runs S50 to S53):
 
 .. list-table::
    :header-rows: 1
@@ -237,20 +240,20 @@ commit cce252c, and runs S32, S33, S43 to S49):
    * - figure
      - rev B against rev A
    * - cells added (32 of them flops)
-     - 257, against at most 340 (1% of 34,089)
+     - 258, against at most 341 (1% of 34,194)
    * - cells removed, resized, moved
      - 0, 0, 0
-   * - nets routed again (296 with changed pins)
-     - 595 (the sign-off command counts 599 in run S43)
+   * - nets routed again (301 with changed pins)
+     - 618 (the sign-off command counts 621 in run S52)
    * - transmit loop setup slack at SS (flow's timer)
-     - +113.0 ps before, +98.3 ps after
+     - +98.1 ps before, +88.3 ps after
    * - transmit loop setup slack at SS (``make loop-paths``, extracted)
-     - +114.8 ps before, +102.1 ps after
-   * - partition setup and hold at sign-off (runs S32 and S44)
-     - setup +94.5 ps before, +94.4 ps after; hold +3.2 ps before, +3.5 ps
+     - +98.7 ps before, +95.4 ps after
+   * - partition setup and hold at sign-off (runs S50 and S52)
+     - setup +80.8 ps before, +80.7 ps after; hold +9.1 ps before, +9.2 ps
        after
-   * - top setup and hold at sign-off (runs S33 and S49)
-     - setup +80.3 ps before, +80.2 ps after; hold +7.6 ps before and
+   * - top setup and hold at sign-off (runs S51 and S53)
+     - setup +89.6 ps before, +89.7 ps after; hold +4.3 ps before and
        after
 
 The partition's outline, pins, pin order, supply pins, clock pin and clock
@@ -258,9 +261,9 @@ tree do not change, so the LEF view and the pin order are rev A's. Rev B
 brings a new partition GDS, netlist, SPEF and Liberty views, and a top GDS
 merged with them. Rev B is signed off by its own configurations
 (``rtmr_quad_eco`` and ``rtmr_core_eco``) with the same limits as rev A. The
-partition prints SIGNOFF PASS (runs S44 and S46). The top prints SIGNOFF
-FAIL under the release bars (run S49) and SIGNOFF OPEN without them (S40
-of release 1.3), only because the command does not run its frozen check on
-a top that equals its start, and the ECO goals read that check's figures.
+partition prints SIGNOFF PASS (run S52). The top prints SIGNOFF OPEN (run
+S53), and printed SIGNOFF FAIL under the release bars in release 1.4 (run
+S49), only because the command does not run its frozen check on a top that
+equals its start, and the ECO goals read that check's figures.
 An own check (``make own-eco-top-frozen``) shows its DEF and netlist
 unchanged.

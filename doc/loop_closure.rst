@@ -188,3 +188,23 @@ build of commit cce252c with the ECO of commit b84eb14):
           102.1   slack (MET)
 
 The ECO takes 13 ps of rev A's margin, against 10 ps in release 1.3.
+
+Release 1.5
+-----------
+
+Release 1.5 moves the M5 straps of the partition's grid 9 nm east, and both
+revisions were laid out again with the RTL of release 1.4. Rev A's worst
+loop path now starts at the lane's registered rate, and rev B's is the
+same path (``make loop-paths``, SS, the build of commit ec444f7):
+
+.. code-block:: text
+
+   rev A  u_lane_1.u_tx.lane_rate[2]$_DFF_P_/CLK
+          u_lane_1.u_tx.u_elastic.fill[6]$_DFF_P_/D
+          98.7   slack (MET)
+   rev B  u_lane_1.u_tx.lane_rate[2]$_DFF_P_/CLK
+          u_lane_1.u_tx.u_elastic.fill[6]$_DFF_P_/D
+          95.4   slack (MET)
+
+Rev A keeps more than the 60 ps held for the ECO, and the ECO takes 3 ps of
+it.

@@ -442,3 +442,53 @@ hand-off wrote the rev B views again:
    PASS pin_order_revB: build/handoff/revB/rtmr_quad_pin_order.txt equals doc/rtmr_quad_pin_order.txt
    PASS sdc_rtmr_quad_func: read back alone, TIMING unconstrained 0 worst_max 94.3 timed_max 11457 ...
    PASS sdc_rtmr_core_func: read back alone, TIMING unconstrained 0 worst_max 78.0 timed_max 11961 ...
+
+Release 1.5
+-----------
+
+Release 1.5 moves the M5 straps of both grids and streams the GDS with the
+project's own script. ``make own-checks``, ``make own-checks-eco`` and
+``make check-bumps`` ran with four cores on the work tree's build of commit
+ec444f7, whose routed DEFs equal those of the clean run S50 to S53, beside
+S51 and S52, and ran again at the end of the clean run's ``make signoff``
+with the same figures. Rev A passed every check, and rev B every check but
+the partition's routed utilization:
+
+.. code-block:: text
+
+   PASS setup_ss_func: worst slack 66.4 ps, total negative 0.0 ps, worst endpoint phy_tx_data[399]
+   PASS hold_ff_func: worst slack 8.7 ps, total negative 0.0 ps, worst endpoint u_counters.g_group[2].g_counter[1].count[0]$_SDFFE_PP0P_/SI
+   PASS port_skew_boundary_core_clk_ss: 5985 registers, ... skew 23.9 ps, farthest 12.4 ps from the mean of 271.8 ps (at most 30)
+   PASS cells_total: 4 x 32518 + 35070 = 165142 placed cells, +0.7% from the plan's 164000 (within 5%)
+   PASS utilization: 52.33% = 4636.0 um2 of standard cells (fill aside, taps in) over 8859.1 um2, ...; target 52% +- 0.5 points
+   PASS short_edges_rtmr_core_M3: 0 gaps below the rule in 425857 polygons
+   OWN CHECKS PASS
+
+   rev B
+   PASS setup_ss_func: worst slack 69.4 ps, total negative 0.0 ps, worst endpoint phy_tx_data[399]
+   PASS cells_total: 4 x 32776 + 35070 = 166174 placed cells, +1.3% from the plan's 164000 (within 5%)
+   FAIL utilization: 52.70% = 4669.1 um2 of standard cells (fill aside, taps in) over 8859.1 um2, ...; target 52% +- 0.5 points
+   PASS eco_size: 258 added + 0 moved = 258 cells, 0.75% of the 34194 instances of rtmr_quad ..., at most 1% = 341
+   PASS eco_top_frozen: build/rtmr_core_eco/6_final.def equals build/rtmr_core/6_final.def, 1455766 lines or statements besides comments
+   PASS short_edges_rtmr_core_M3: 0 gaps below the rule in 429805 polygons
+   OWN CHECKS REV B FAIL: own-utilization
+
+Rev A's routed utilization rose from 52.18% to 52.33%, and the ECO's 258
+cells bring rev B to 52.70%, 0.20 points above the band. The miss stays
+listed as ``utilization_rev_b``. The spacing at short edges
+(``own-short-edges``) was clean on M1, M2, M3, M8 and M9 of both levels in
+both revisions. Its bad input is in ``make own-checks-bad`` (a copy of
+the partition's GDS with an M3 pad 21 nm beside a wire, which fails on
+``short_edges_rtmr_quad_M3``). No sign-off configuration plants a fault for
+it yet.
+
+``make handoff`` then wrote both revisions' views on the same build, with
+the committed pin order, and each hand-off SDC read back alone gave the
+committed constraints' figures:
+
+.. code-block:: text
+
+   PASS pin_order_revA: build/handoff/revA/rtmr_quad_pin_order.txt equals doc/rtmr_quad_pin_order.txt
+   PASS sdc_rtmr_core_func: read back alone, TIMING unconstrained 0 worst_max 89.6 timed_max 11961 ...
+   PASS pin_order_revB: build/handoff/revB/rtmr_quad_pin_order.txt equals doc/rtmr_quad_pin_order.txt
+   PASS sdc_rtmr_core_func: read back alone, TIMING unconstrained 0 worst_max 89.7 timed_max 11961 ...

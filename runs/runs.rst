@@ -145,6 +145,17 @@ routing.rst, signoff.rst, own_checks.rst and bench.rst.
      - 0
      - 4,622.9 standard cells (52.18%), rev B 4,649.4 (52.48%)
      - 32,413
+   * - R9
+     - ec444f7
+     - rtmr_quad and rtmr_core (flow's reports)
+     - routed, M5 straps 9 nm east and the GDS streamed with via cells named per level (signoff.rst, release 1.5); top +60.1/+8.4 ps; no M3 gap under the tip-to-side rule
+     - +80.7
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 4,636.0 standard cells (52.33%), rev B 4,669.1 (52.70%)
+     - 32,518
    * - S1
      - 9716537
      - rtmr_quad
@@ -949,6 +960,72 @@ routing.rst, signoff.rst, own_checks.rst and bench.rst.
      - pass, LVS pass
      - 68,331 die, 4,617.4 cell area
      - 35,821 placed
+   * - S50
+     - ec444f7
+     - rtmr_quad rev A, release 1.5
+     - sign-off, clean run (SIGNOFF PASS, 30 passed)
+     - +80.8
+     - 0
+     - +9.1
+     -
+     - pass, LVS pass
+     - 10,543 die, 4,587.3 cell area
+     - 32,518 placed
+   * - S51
+     - ec444f7
+     - rtmr_core rev A, release 1.5
+     - sign-off, clean run (SIGNOFF PASS, 30 passed)
+     - +89.6
+     - 0
+     - +4.3
+     -
+     - pass, LVS pass
+     - 68,331 die, 4,577.1 cell area
+     - 35,070 placed
+   * - S52
+     - ec444f7
+     - rtmr_quad rev B, release 1.5
+     - sign-off, clean run (SIGNOFF PASS, 31 passed)
+     - +80.7
+     - 0
+     - +9.2
+     -
+     - pass, LVS pass
+     - 10,543 die, 4,620.3 cell area
+     - 32,776 placed
+   * - S53
+     - ec444f7
+     - rtmr_core rev B, release 1.5
+     - sign-off, clean run (SIGNOFF OPEN, 29 passed; open only frozen and goals, on their tool: rows)
+     - +89.7
+     - 0
+     - +4.3
+     -
+     - pass, LVS pass
+     - 68,331 die, 4,577.1 cell area
+     - 35,070 placed
+   * - S54
+     - ec444f7
+     - rtmr_core rev A, release 1.5
+     - sign-off, ``--only drc,lvs --seed 2`` (both pass)
+     - 
+     - 
+     - 
+     -
+     - pass on 148 of 736 windows, LVS pass
+     - 
+     - 
+   * - S55
+     - ec444f7
+     - rtmr_core rev B, release 1.5
+     - sign-off, ``--only drc,lvs --seed 2`` (both pass)
+     - 
+     - 
+     - 
+     -
+     - pass on 148 of 736 windows, LVS pass
+     - 
+     - 
    * - C1
      - d462ae4
      - rtmr_quad and rtmr_core rev A, rtmr_quad rev B
