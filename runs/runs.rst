@@ -1059,3 +1059,14 @@ routing.rst, signoff.rst, own_checks.rst and bench.rst.
      -
      -
      -
+   * - C5
+     - 52c69b7
+     - CI on a fresh clone
+     - passed in 25 min 22 s (1,522 s)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
