@@ -405,6 +405,11 @@ The receive events of a dword (0, 1, 2, 4 and 5, and 14 with the first dword
 of its packet) are raised in the cycle in which the dword is on
 ``xbar_rx_word`` with ``xbar_rx_valid``, so a dword dropped before it goes to
 the crossbar, by a disable or a change of rate, raises none.
+``RX_LOCK_LOST`` comes one cycle later, in the cycle after the dword that
+brings the error count to 4 is on the crossbar (at 128b/150b, the last dword
+of the packet whose header brings it to 4). A disable or a change of rate
+raises none when it resets the receiver before that cycle, and none when it
+drops a held lock.
 
 ``RX_ALIGN`` and ``RX_NOTIFY`` recognize a primitive by its characters, and a
 code error in the dword does not stop the count. At 8b/10b a dword is an
