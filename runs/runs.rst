@@ -1059,10 +1059,32 @@ routing.rst, signoff.rst, own_checks.rst and bench.rst.
      -
      -
      -
+   * - C4
+     - 2db3454
+     - CI on landing
+     - passed in 1,474 s; only the time is on record
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - C5
      - 52c69b7
      - CI on a fresh clone
      - passed in 25 min 22 s (1,522 s)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - C6
+     - aef4214
+     - CI on landing
+     - passed in 1,560 s (26 min 0 s); only the time is on record
      -
      -
      -

@@ -20,8 +20,9 @@ layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3"
 reason = "The top is frozen for the ECO; only the partition's views and GDS are new."
 
 # Size of the ECO, held to the partition's bound
-# The routed rev A partition holds 33,655 cells besides fill, taps included,
-# so 1% is 336 cells. The top itself should show none.
+# The bound is the partition's, 336 cells, 1% of the rev A layout of commit
+# 2976a49 and a little under 1% of the present one's 34,194. The top itself
+# should show none.
 [[goal]]
 figure = "eco_cells_added_moved"
 value = "cells_added + cells_moved"

@@ -20,9 +20,10 @@ except = ["u_lane_*.u_tx.u_elastic.window[*][5]$_DFF*", "u_lane_*.u_tx.u_elastic
 reason = "Rev B adds eight flops to each lane's elastic buffer (the triple bit, bit 5 of the five head window slots since release 1.2 put the rejoin mark at bit 4, near_empty, expire_sas and triple_open), each on a clock leaf of its lane's gated clock."
 
 # Size of the ECO
-# The routed rev A partition holds 33,655 cells besides fill, 1,660 taps and
-# the 4 SRAMs among them, so 1% is 336 cells. Added and moved cells together
-# stay under it, and so do removed and resized cells.
+# The bound is 1% of the 33,655 cells besides fill of the rev A layout of
+# commit 2976a49, taps and the 4 SRAMs among them. The present rev A holds
+# 34,194, so 336 is a little under its 1% (341). Added and moved cells
+# together stay under it, and so do removed and resized cells.
 [[goal]]
 figure = "eco_cells_added_moved"
 value = "cells_added + cells_moved"
